@@ -1,0 +1,345 @@
+gfprx interface
+===============
+
+gfprx has four lane inputs on the west edge, the burst output on the east
+edge, and the register ring, clocks, reset and scan on the south edge. This
+note gives everything that can be seen at those ports and through the
+registers. The internal structure is in the gfprx specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - lane0_clk to lane3_clk
+     - in
+     - 1
+     -
+     - forwarded lane clocks, 875 MHz
+   * - laneN_data
+     - in
+     - 32
+     - laneN_clk
+     - bytes 4N to 4N+3 of a word, byte 4N in bits 31:24
+   * - laneN_valid
+     - in
+     - 1
+     - laneN_clk
+     - the lane carries a word in this cycle
+   * - laneN_marker
+     - in
+     - 1
+     - laneN_clk
+     - with valid, the word starts an ODUC frame
+   * - core_clk
+     - in
+     - 1
+     -
+     - core clock, 1.0625 GHz
+   * - rst_n
+     - in
+     - 1
+     - core_clk
+     - reset, active low
+   * - out_valid
+     - out
+     - 1
+     - core_clk
+     - a burst word is offered
+   * - out_ready
+     - in
+     - 1
+     - core_clk
+     - the word is taken in this cycle if out_valid is high
+   * - out_data
+     - out
+     - 128
+     - core_clk
+     - burst word, byte 0 in bits 127:120
+   * - out_channel
+     - out
+     - 5
+     - core_clk
+     - channel (tributary number) of the burst
+   * - out_sop
+     - out
+     - 1
+     - core_clk
+     - first word of a packet
+   * - out_eop
+     - out
+     - 1
+     - core_clk
+     - last word of a packet
+   * - out_error
+     - out
+     - 1
+     - core_clk
+     - with out_eop, the packet is damaged or cut
+   * - out_bytes
+     - out
+     - 9
+     - core_clk
+     - bytes in the burst, 1 to 256, on every word of it
+   * - ring_clk
+     - in
+     - 1
+     -
+     - register ring clock, 250 MHz
+   * - ring_in_valid, ring_in_data
+     - in
+     - 1, 8
+     - ring_clk
+     - ring bytes from the previous node
+   * - ring_out_valid, ring_out_data
+     - out
+     - 1, 8
+     - ring_clk
+     - ring bytes to the next node
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - scan_in
+     - in
+     - 13
+     -
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 13
+     -
+     - scan chain outputs, low in functional use
+
+Lane inputs
+-----------
+
+Each lane is sampled on the rising edge of its own clock. A word is taken
+when laneN_valid is high. The marker is set on all four lanes with the word
+that starts an ODUC frame. The four lanes may be skewed against each other by
+up to two lane cycles, with clock phases up to 2.3 ns apart. The block never
+holds the lanes back. While a lane's domain is in reset its inputs are
+ignored.
+
+A word is the ODUC stream's next 16 bytes. A frame is 956 words (4 rows of
+239), word 0 of each row is overhead, and byte 15 of the row 4 overhead word
+is the OMFI. The gfprx specification gives the multiframe, calendar, GMP,
+ODUflex and GFP-F rules that decide which client bytes are delivered.
+
+Burst output
+------------
+
+The output carries bursts. A burst is one page of one channel: 1 to 16 words
+holding 1 to 256 bytes of one packet, in order. A word is transferred in
+each cycle in which out_valid and out_ready are both high. out_valid stays
+high, with the word unchanged, until the word is taken. out_ready may change
+at any time.
+
+* out_data carries 16 bytes, byte 0 in bits 127:120. The last word of a
+  burst carries (out_bytes - 1) mod 16 + 1 bytes from bit 127 down, and the
+  rest of it is zero.
+* out_channel and out_bytes are the same on every word of a burst.
+* out_sop is high on the first word of a packet's first burst, and out_eop on
+  the last word of its last burst. out_error is high only with out_eop, and
+  marks a packet that was cut.
+* Bursts of one channel come in packet order, and a packet's bursts come in
+  byte order. Bursts of other channels may come between them.
+* Channels with a queued page are served round robin, one burst each.
+
+A packet is cut, and ends with out_eop and out_error, when its tributary is
+aborted (see the specification) or when no free page is left for it. A cut
+packet carries exactly the whole 16-byte words of it that were written before
+the cut: if the packet had received n client bytes, 16 x floor(n / 16) bytes
+are delivered. A packet cut before its first word was written is not
+delivered at all. Both are counted as packets cut.
+
+Register ring
+-------------
+
+The ring is 8 bits wide on ring_clk. A packet is 8 bytes on 8 consecutive
+cycles with ring_in_valid high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Field
+   * - 0
+     - hop count
+   * - 1
+     - command: bit 0 write (1) or read (0), bit 7 done
+   * - 2, 3
+     - register address, high byte first
+   * - 4 to 7
+     - data, bits 31:24 first
+
+A node forwards a packet that arrives with a nonzero hop count, with the count
+decreased by one and one cycle of latency. It claims a packet that arrives
+with hop count 0 and command bit 7 clear. A packet with bit 7 set passes
+unchanged. A claimed packet does not leave at once: after the register access
+the node sends it on with hop count FF, bit 7 set, and for a read the
+register's value in bytes 4 to 7 (for a write, the data as written). The ring
+master has one packet in flight and sends the next only when the last has
+come back. Valid is low between packets. While the ring domain is in reset
+ring_out_valid is low and the inputs are ignored. A packet claimed when rst_n
+falls is lost.
+
+Registers
+---------
+
+Registers are 32 bits, addressed by register number. Writes to read-only or
+unmapped registers are ignored, and unmapped registers read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0000
+     - ID
+     - RO
+     - 4750_5258
+   * - 0001
+     - CONFIG
+     - RO
+     - bits 4:0 N_TRIB
+   * - 0002
+     - SCRATCH
+     - RW
+     - any value, 0 after reset
+   * - 0003
+     - STATUS
+     - RO
+     - bit 0 deskew aligned, bit 1 ODUC frame in sync, bit 2 multiframe
+       locked, bits 12:8 OMFI of the last frame, bits 19:16 lane N out of
+       reset (as seen by the core), bit 20 calendar commit pending
+   * - 0008
+     - MARKER_ERRORS
+     - RO
+     - re-hunts by marker mismatch
+   * - 0009
+     - OVERFLOWS
+     - RO
+     - re-hunts by lane FIFO overflow
+   * - 000A
+     - LANE_RESETS
+     - RO
+     - re-hunts by a lane going into reset
+   * - 000B
+     - FRAME_LOSSES
+     - RO
+     - ODUC frame losses
+   * - 000C
+     - MULTIFRAME_LOSSES
+     - RO
+     - multiframe losses
+   * - 0010 to 001F
+     - OH
+     - RO
+     - OH words of the last whole frame: 0010 + 4r + i holds bytes 4i to
+       4i+3 of row r+1's OH word, byte 4i in bits 31:24
+   * - 0020
+     - COMMIT
+     - RW
+     - write with bit 0 set to commit the standby calendar, reads 1 while
+       pending. Writing 0 has no effect.
+   * - 0040 + s
+     - CAL_STANDBY[s]
+     - RW
+     - slot s (0 to 19): bits 4:0 tributary, bit 8 enable. A tributary of
+       N_TRIB or more is stored with the enable clear.
+   * - 0060 + s
+     - CAL_ACTIVE[s]
+     - RO
+     - active entry of slot s, same layout
+   * - 0080 + t
+     - TRIB_STATUS[t]
+     - RO
+     - tributary t below N_TRIB: bit 0 framer in frame, bits 5:4 delineation
+       state (0 HUNT, 1 PRESYNC, 2 SYNC), bits 30:16 active Cm
+   * - 1000 + 16c + 2k
+     - COUNT_LO[c][k]
+     - RO
+     - bits 31:0 of counter k of channel c (c below N_TRIB), and latches
+       bits 63:32
+   * - 1000 + 16c + 2k + 1
+     - COUNT_HI[c][k]
+     - RO
+     - bits 63:32 latched by the last COUNT_LO read of any counter
+
+The global counters (0008 to 000C) are 32 bits and wrap. The per-channel
+counters are 64 bits and wrap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Counter
+     - Counted when
+   * - 0
+     - packets delivered
+     - a word with out_eop is taken
+   * - 1
+     - bytes delivered
+     - the last word of a burst is taken (adds out_bytes)
+   * - 2
+     - packets delivered with error
+     - a word with out_eop and out_error is taken
+   * - 3
+     - frames dropped
+     - the delineator drops a frame in SYNC (reserved PLI, short, type, tHEC)
+   * - 4
+     - delineation losses
+     - the delineator goes from SYNC to HUNT on a cHEC error
+   * - 5
+     - packets cut
+     - a packet ends by abort or for lack of a page, delivered or not
+
+A counter read returns the counter as of an instant between the request's
+arrival in the core and the reply, so it includes every event counted before
+the request and may include later ones.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Buffer write and buffer read on one bank in one cycle
+     - The write is done. The read waits one cycle. Throughput is unchanged
+       at the ports.
+   * - Two page joins in one cycle
+     - Both are queued in order. The descriptor and link RAMs each take one
+       write per cycle. A page is visible to the scheduler only once both are
+       written.
+   * - Link write and link read of one entry
+     - Never in one cycle: a link is read only when its list holds two
+       pages, and a link written in the previous cycle is forwarded.
+   * - Sweeper and a ring counter read
+     - The read is served from the sweeper's write-back of that entry and
+       never takes a RAM port.
+   * - Calendar commit and a multiframe start
+     - A commit written before the multiframe's first payload word reaches the
+       slot demultiplexer is applied there, otherwise at the next start. The
+       standby copy is copied whole.
+   * - Calendar write while a commit is pending
+     - The standby entry changes, and the swap copies the value it holds at
+       the multiframe start.
+   * - Two page joins and an abort on one channel
+     - Pages already joined are delivered as joined. The abort marks the
+       packet's last written page.
+   * - Abort and a packet end in one word
+     - The abort comes first: the packet open before the abort is cut.
+   * - Abort and the end of a page with no free page
+     - The packet is cut once, on its last written page.

@@ -1,0 +1,622 @@
+gfprx receive mapper
+====================
+
+gfprx takes one 100G ODUC slice from the line-side FEC decoder on four
+source-synchronous lanes and delivers the client packets of up to N_TRIB
+ODUflex(GFP-F) tributaries as one 128-bit burst stream. It is built in ASAP7
+for a core clock of 1.0625 GHz (941.18 ps). The 400G framer places four
+copies. The block is one flat level, ``gfprx``, with 12 SRAM macros.
+
+What is seen at the ports and registers is given in the interface
+description (its own document). This note gives the internal structure, the
+rules that every unit keeps, and the derivation of the main sizes and
+margins.
+
+Data flow
+---------
+
+At most one 16-byte word enters the core per cycle. The lanes carry
+4 x 32 bits at 875 MHz, which is 0.824 words per core cycle, so about one core
+cycle in six is idle. Every unit after the lane receivers passes a word with
+its tributary number and a valid bit, and no unit can stall the one before
+it. Only the burst output has back-pressure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Module
+     - Clock
+     - Job
+   * - Lane receiver
+     - u_lane0 to u_lane3
+     - gfprx_lane_rx
+     - laneN_clk, core_clk
+     - capture at the pins, 16-entry dual-clock FIFO
+   * - Deskew
+     - u_deskew
+     - gfprx_deskew
+     - core_clk
+     - marker alignment, merge into 128-bit words
+   * - Slot demultiplexer
+     - u_slot
+     - gfprx_slot
+     - core_clk
+     - ODUC frame count, OH capture, calendar, GMP
+   * - ODUflex framer
+     - u_framer
+     - gfprx_framer
+     - core_clk
+     - FAS hunt at 16 offsets, realignment, OH removal
+   * - GFP-F delineator
+     - u_gfp
+     - gfprx_gfp
+     - core_clk
+     - cHEC hunt, header chain, descrambling
+   * - Packet assembler
+     - u_assembler
+     - gfprx_assembler
+     - core_clk
+     - compaction, pages, buffer writes
+   * - Burst scheduler
+     - u_scheduler
+     - gfprx_scheduler
+     - core_clk
+     - join queue, page lists, round robin, buffer reads, output FIFO
+   * - Statistics
+     - u_stats
+     - gfprx_stats
+     - core_clk
+     - per-channel counters in two 64x64 RAMs
+   * - Ring node
+     - u_ring
+     - gfprx_ring
+     - ring_clk, core_clk
+     - 8-bit register ring and register file
+
+Lane N carries bytes 4N to 4N+3 of each word, byte 0 first, so a word is
+``{lane0_data, lane1_data, lane2_data, lane3_data}`` with byte 0 in bits
+127:120. This byte order holds on every internal bus. The FEC decoder raises
+the marker on all four lanes with the word that starts an ODUC frame (one
+word in 956), so the deskew alignment also gives the ODUC frame phase.
+
+Word bus and aborts
+~~~~~~~~~~~~~~~~~~~
+
+From the slot demultiplexer to the packet assembler every unit passes the
+same kind of bus, one entry per cycle::
+
+   valid        a word is present
+   trib[4:0]    its tributary (below N_TRIB)
+   data[127:0]  the word
+   abort[N_TRIB-1:0]
+
+An abort bit ends everything that tributary had in flight: the framer goes
+out of frame, the delineator goes to HUNT, and the assembler closes the open
+packet with the error mark. The abort bits travel in the same pipeline
+registers as the words, including cycles without a word, so every unit sees
+an abort exactly between the last word before the event and the first word
+after it. In a cycle that carries both, the abort applies first and the word
+is the first after the gap. No unit acts on an abort before it reaches its
+own stage. Each unit passes the abort bits it receives, ORed with those it
+raises itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Raised by
+     - Event
+     - Tributaries
+   * - u_slot
+     - deskew re-hunt, ODUC frame loss, multiframe loss
+     - all
+   * - u_slot
+     - calendar swap that changes the tributary's set of slots, enable
+       included
+     - each such tributary
+   * - u_framer
+     - in-frame to out-of-frame by FAS misses
+     - that one
+   * - u_gfp
+     - SYNC to HUNT by a cHEC error
+     - that one
+
+A unit that raises an abort for a tributary passes no data of that
+tributary in the same cycle.
+
+Tributary contexts
+~~~~~~~~~~~~~~~~~~
+
+Framer, delineator and assembler keep their per-tributary state in flops,
+N_TRIB entries each, behind one clock gate per entry. A unit registers the
+incoming word first and reads the context of its tributary from that
+register, so the update stage starts with the context in hand. The update
+takes one stage. When two consecutive words belong to the same tributary the
+new context is forwarded into the next update through a 2:1 mux. Words two
+or more cycles apart read the written context. No loop spans more than one
+cycle.
+
+Lane receiver
+-------------
+
+The 34 capture flops of a lane (32 data, valid, marker) take the pins on the
+lane clock and stand beside the pins. In the next lane cycle a captured valid
+word (data and marker, 33 bits) is written into a 16-entry FIFO of flops,
+one clock gate per entry. The write pointer crosses to core_clk in Gray code
+through a two-flop synchronizer, and the read pointer crosses back the same
+way. The read side shows the head entry combinationally from the FIFO flops.
+
+A word that finds the FIFO full (as the lane side sees it) is dropped and
+toggles an overflow flag, which the core synchronizes and turns into a
+one-cycle overflow event.
+
+The lane domain takes rst_n through its own two-flop reset synchronizer
+with asynchronous clear. The core synchronizes the output of that
+synchronizer (lane reset state) with two more flops. While a lane is in
+reset, and until its release has been seen in core_clk, the core holds that
+lane's read pointer and its copy of the write pointer at zero and treats the
+lane as empty. A lane whose clock stopped with stale entries is then never
+read.
+
+Depth. Lane-to-lane skew is at most two lane cycles (2.29 ns). Pointer
+synchronization costs about two cycles of the reading clock and one of the
+writing clock, and the read adds one more. With the head held for two lane
+cycles and three more cycles in flight, at most 6 entries are in use during
+alignment, which leaves 10 of the 16 free.
+
+Deskew
+------
+
+Deskew starts in HUNT. It reads each lane on its own (pops the head) until a
+marker is at its head, and then holds that lane. When all four heads carry a
+marker it goes to ALIGNED and from then on reads the four lanes together
+whenever none is empty, and passes the merged word with ``sof`` set when the
+markers are set.
+
+ALIGNED goes back to HUNT, raises a re-hunt event (an abort of every
+tributary) and increments a counter, when:
+
+* the four heads read together carry the marker on some lanes but not all
+  (marker mismatch counter),
+* a lane's FIFO overflows (overflow counter), or
+* a lane goes into reset (lane reset counter).
+
+Slot demultiplexer
+------------------
+
+ODUC frame
+~~~~~~~~~~
+
+The ODUC frame is 4 rows of 3,824 bytes, which is 4 x 239 words. Word 0 of
+each row (columns 1 to 16) is overhead, and the other 238 words of a row are
+payload, so a frame has 952 payload words. The frame counter is set to word 0
+by a word with ``sof``. The frame is in sync from the first ``sof`` after
+reset or loss. In sync, a word with ``sof`` at any index other than 0, or a
+word at index 0 without ``sof``, is an ODUC frame loss: every tributary is
+aborted, the multiframe is unlocked and the counter restarts at the next
+``sof``. A deskew re-hunt also ends frame sync and multiframe lock.
+
+The four OH words of each frame are captured, and the set is copied to the
+registers when the row 4 OH word has been taken, so the registers always show
+one whole frame.
+
+Multiframe
+~~~~~~~~~~
+
+A frame holds 952 payload words and 952 mod 20 = 12, so the slot of a word
+depends on the frame's place in the 20-frame OPUC multiframe. That place
+comes from OMFI, in the row 4 OH word, byte 15 (bits 7:0, values 0 to 19).
+
+* Unlocked: three consecutive frames whose OMFI values step by one (modulo
+  20) lock the multiframe. The frame after the third is predicted to carry the
+  third's OMFI plus one.
+* Locked: each frame's OMFI is compared with the prediction when its row 4 OH
+  word arrives. A mismatch is a multiframe loss: every tributary is aborted
+  and the lock restarts.
+* While unlocked every payload word is idle.
+
+In lock, the first payload word of the frame with OMFI m is slot 12m mod 20,
+and the following payload words count on modulo 20 (the OH words do not
+count). The multiframe starts with the first payload word of the frame with
+OMFI 0.
+
+Calendar
+~~~~~~~~
+
+The calendar maps each of the 20 slots to a tributary number and an enable.
+The ring writes a standby copy and then sets the commit bit. At the first
+multiframe start after the commit, the standby copy becomes active and the
+commit bit clears. For each tributary whose set of enabled slots differs
+between the old and new active copies, an abort is sent with that first word
+of the multiframe, and its GMP state (Cm, its pending value and the
+accumulator) is cleared. A write of a tributary number of N_TRIB or more
+stores the entry with its enable cleared.
+
+GMP
+~~~
+
+Each tributary t with n_t enabled slots has the GMP period of one multiframe,
+in which it owns P_t = 952 n_t slot words. Its justification control for the
+next multiframe comes in the frame whose OMFI equals the lowest enabled slot
+number of t: JC1, JC2 and JC3 are byte 15 of the row 1, row 2 and row 3 OH
+words of that frame.
+
+* ``Cm = {JC1[6:0], JC2[7:0]}`` (15 bits). JC3 is the CRC-8 of JC1 and JC2
+  (generator x^8 + x^3 + x^2 + 1, register cleared at the start, bytes taken
+  MSB first). JC1 bit 7 is sent as 0 and not checked.
+* A JC whose CRC matches and whose Cm is at most P_t becomes the pending Cm.
+  Others are ignored and the last good value stays pending.
+* At each multiframe start the pending Cm becomes the active Cm and every
+  accumulator is cleared. After reset, and after a calendar change of the
+  tributary, the active and pending Cm are 0, so the tributary carries no
+  data until a JC has been received in one whole multiframe.
+* Each slot word of t adds Cm to the accumulator. If the sum reaches P_t the
+  word is data and P_t is subtracted, otherwise the word is stuff. This is the
+  data/stuff rule of ITU-T G.709 (generic mapping procedure annex), word j of
+  the period being data when (j x Cm) mod P_t < Cm.
+
+Stuff words are dropped here. Data words go on with their tributary number.
+
+ODUflex framer
+--------------
+
+Each tributary's data words form an ODUflex byte stream: frames of 4 rows of
+3,824 bytes (956 words), the frame alignment signal F6 F6 F6 28 28 28 in
+columns 1 to 6 of row 1, at any byte offset relative to the 16-byte words.
+
+* Search. A tributary's word and the last 5 bytes of its previous word are
+  searched for the FAS at all 16 byte offsets. The alignment ``a`` is the byte
+  position of the FAS's first byte modulo 16.
+* Out of frame (OOF). A FAS found at offset a is a candidate. If the same
+  offset shows the FAS exactly 956 words later, the framer goes in frame (IF).
+  Otherwise the search goes on, and the latest FAS found becomes the candidate.
+* In frame. Each frame's FAS is checked at its expected place. Five
+  consecutive misses take the framer OOF, and an abort is sent for the
+  tributary. A FAS found resets the miss count.
+* An abort received for the tributary takes the framer OOF at once and
+  clears the candidate.
+* In frame, words are realigned by the offset with the previous word's
+  tail, so that each ODUflex row of 3,824 bytes is exactly 239 words. Word 0
+  of each row (ODU and OPU overhead, columns 1 to 16) is removed, and the
+  other 238 are passed on. The first frame passed is the one that starts with
+  the FAS that took the framer in frame.
+
+Nothing is passed while OOF. The realigned word whose first byte is stream
+byte 16k + a is passed with the input word that completes it.
+
+GFP-F delineator
+----------------
+
+The OPUflex payload carries GFP-F frames back to back, across rows and
+frames. A frame is a 4-byte core header (PLI, 2 bytes, and cHEC, 2 bytes)
+and a payload area of PLI bytes. cHEC and tHEC are the CRC-16 with generator
+x^16 + x^12 + x^5 + 1, register cleared, bytes MSB first, over the two bytes
+before them. The core header is sent XORed with B6 AB 31 E0. The payload
+area is scrambled with the self-synchronous x^43 + 1 scrambler, bits MSB
+first, which runs over payload areas only and holds its state across core
+headers (ITU-T G.7041, payload area scrambling).
+
+Delineation (ITU-T G.7041 core header delineation, DELTA = 1, no error
+correction):
+
+* HUNT. Every byte offset is a candidate. The first offset of a word whose
+  descrambled header has a matching cHEC moves the state to PRESYNC, and the
+  chain is followed from it. A word in which the chain then meets a bad cHEC
+  goes back to HUNT, and the rest of that word is not searched again.
+* PRESYNC. The next header, 4 + PLI bytes on, must check. If it does the state
+  is SYNC, otherwise HUNT.
+* SYNC. Every header on the chain must check. A bad one takes the state to
+  HUNT, raises a delineation loss (counted per channel) and sends an abort for
+  the tributary, with no data of that word.
+* An abort received for the tributary takes the state to HUNT.
+
+Frames are delivered only in SYNC: the first is the frame whose header moved
+PRESYNC to SYNC.
+
+The loop. A 100G tributary sends words back to back, a word can hold four
+headers (idle frames are 4 bytes), and each header is placed by the PLI of
+the one before. The chain is kept out of the per-tributary loop:
+
+* Stage 1 works from the word and the context's 3-byte tail alone. For each
+  of the 16 header offsets -3 to 12 whose four bytes are present (a negative
+  offset is a header that began in the previous word), it removes the core
+  header scrambling, checks the cHEC and gives the next header offset,
+  entry + 4 + PLI.
+* Stage 2 follows every entry through the word by pointer doubling. For each
+  entry it gives the offset at which the chain leaves the word, the header
+  count and whether every cHEC on the chain was good.
+* Stage 3 is the loop. From the carried position (bytes from the word's
+  start to the next header, 17 bits, since a header at offset 12 with PLI
+  65,535 places the next one 65,551 bytes on) and the state, it selects one
+  entry of those tables and computes the next position. The loop is a 16:1
+  select, a 17-bit subtract and a compare.
+
+Later stages mark each byte as core header, payload area or idle, remove
+the core headers by byte compaction, and descramble the payload area as one
+stream with the tributary's 43-bit history. The history holds the last 43
+payload-area bits that arrived while the state was PRESYNC or SYNC, and is
+cleared when the state goes to HUNT. Only then is the payload header checked:
+
+* The payload header is the first 4 payload-area bytes: type (PTI 15:13, PFI
+  12, EXI 11:8, UPI 7:0) and tHEC over the type.
+* PLI 0 is an idle frame. PLI 1 to 3 is reserved, PLI 4 to 11 leaves fewer
+  than 8 client bytes, and a tHEC error, a PTI other than 000 or an EXI other
+  than 0000 marks an unsupported frame. All of these are dropped and counted
+  (frames dropped, per channel). Idle frames are not counted.
+* A frame that passes has PLI - 4 client bytes, which follow the payload
+  header and include a pFCS when PFI is set. The pFCS is not checked.
+
+Because a frame has at least 8 client bytes, a packet's tail, 8 header bytes
+and 8 client bytes exceed 16 bytes, and one input word ends at most one
+client packet.
+
+Output to the assembler, per cycle, besides the word bus's valid, trib and
+abort: the client bytes compacted from byte 0, first those of the open packet
+(``len_a``, 0 to 16, with ``eop_a`` when the packet ends), then those of a new
+packet (``sop_b``, ``len_b``, and ``eop_b`` when it also ends in this word).
+``eop_a`` implies ``len_a`` > 0, and ``sop_b`` is only given when no packet
+stays open after the first part.
+
+Packet assembler and buffer
+---------------------------
+
+The packet buffer is eight fakeram_256x128 (single port, 32 KB) holding 128
+pages of 256 bytes. Each page has a start bank b, kept in its descriptor:
+word w (0 to 15) of page p is in bank (b + w) mod 8 at address 2p + w/8.
+
+* Payload bytes are appended to the channel's partial word (up to 15 bytes,
+  in the context) and full words are written to the buffer. When a packet
+  ends its last full word and its final partial word can be written in the
+  same cycle. A word ends at most one packet, and the start of the next packet
+  stays in its partial word, so these two writes are always consecutive words
+  of one packet and fall in different banks.
+* A packet's first page starts one bank after the last word written to the
+  buffer by any channel. A continuation page keeps the start bank of the page
+  before it, which is one bank after that page's word 15. Writes of
+  consecutive packets, and of short packets of one channel, so spread over all
+  banks.
+* A page is taken from the free map when its first word is written. Two free
+  pages are kept ready, because one word can need two new pages.
+* A page that ends its packet joins the channel's queue at once, with eop.
+  A page that fills (word 15 written) while its packet goes on is held, and
+  joins when the packet's next word has been written to the next page, or
+  when the packet ends or is cut. The packet's last written page is therefore
+  always at hand to be marked.
+* With no free page for a packet's next word, the packet is cut: the held or
+  open page joins with eop and the error mark, and the rest of the packet is
+  dropped and counted (packets cut, per channel).
+* An abort for the tributary cuts its open packet the same way and clears
+  the partial word. A packet with no written word is dropped and counted, and
+  takes no page.
+
+The assembler gives the scheduler up to two page joins per cycle, in order,
+each with channel, page, byte count (1 to 256), sop, eop, error and start
+bank.
+
+Burst scheduler and output
+--------------------------
+
+u_page_link and u_burst_desc (fakeregfile_128x64) hold the next page and the
+descriptor of each page. Each has one write port, and two pages can join in
+one cycle, so joins pass through a queue in flops of N_TRIB + 2 entries that
+writes one descriptor and at most one link per cycle. A channel's queue is two
+linked lists used alternately, each with its own head, tail and count, so a
+link names the page two places later in the channel's order and the reads of
+two links overlap. A page is counted only once its entries are written. A
+link is read only when its list holds two pages or more, and a link written
+in the previous cycle is forwarded, so a read never meets a write of the same
+entry.
+
+Round robin runs over the channels with a queued page, one page per burst.
+Descriptors and links are read two bursts ahead, so bursts follow without a
+gap even when each is one word long. Buffer reads that meet a write on their
+bank wait one cycle. A page returns to the free map once its last word has
+been read. A 4-entry output FIFO at the east edge decouples the read pipeline
+from out_ready, which is used in the same cycle only to pop it.
+
+Statistics
+----------
+
+Six counters per channel, 64 bits, in two fakeregfile_64x64, three per RAM
+at entry 3c + k, so 20 channels need 60 of 64 entries. Events add into
+narrow accumulators in flops. A sweeper does one read-modify-write per RAM
+per cycle and visits each entry every 64 cycles, which bounds the
+accumulators (16 bytes x 64 cycles fits 11 bits). After reset the sweeper
+zeroes both RAMs in one pass before it counts, and events of that pass wait
+in the accumulators. A ring read of a counter is served from the sweeper's
+write-back of that entry, so it never contends for a RAM port.
+
+Ring node
+---------
+
+The ring node forwards other nodes' packets with one ring_clk cycle of
+latency and claims its own (interface description, register ring). A
+claimed packet is held while the access crosses to core_clk: a request toggle
+with held address, command and data, and an acknowledge toggle back with
+held read data, each through a two-flop synchronizer. The node then sends
+the packet on with the read data and the done bit.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup, hold uncertainty
+     - Sinks (estimate)
+   * - core_clk
+     - core_clk
+     - 941.18 ps
+     - 28 ps, 8 ps
+     - 10,000 flops, 12 SRAMs
+   * - lane0_clk to lane3_clk
+     - laneN_clk
+     - 1142.86 ps
+     - 30 ps, 8 ps
+     - 580 flops each
+   * - ring_clk
+     - ring_clk
+     - 4.0 ns
+     - 30 ps, 8 ps
+     - 400 flops
+
+All six clocks are asynchronous to each other. The lane clocks share a source
+but differ in phase by up to 2.3 ns, and the design does not rely on their
+relation. The crossings are the lane FIFO pointers and read data, the lane
+reset state and overflow flags, the ring request and acknowledge toggles with
+their held data, and rst_n into the lane and ring domains. ring_clk takes the
+lanes' uncertainty, because the requirements give none for it.
+
+The modes are ``func`` and ``shift``. In shift every clock port carries
+200 MHz (5 ns), scan_en is held high and rst_n high.
+
+Resets
+------
+
+rst_n is the only reset, active low.
+
+* Core. rst_n is registered at the south edge, timed at 450 ps on core_clk,
+  and spread as a pipelined synchronous reset of three stages. Every core
+  flop with a reset is cleared by the fifth core_clk edge after rst_n falls.
+* Lanes and ring. Each takes rst_n through its own two-flop synchronizer with
+  asynchronous clear, and its flops have a synchronous reset from it. These
+  ten flops are the only ones without scan, since ASAP7's scan flops have no
+  asynchronous reset, and every other flop has a synchronous reset or none.
+* A lane clock that stops keeps its domain in reset from rst_n until it runs
+  again. The core treats that lane as empty until it sees the release.
+
+Minimum length. rst_n must stay low for 16 ring_clk cycles (64 ns) with all
+clocks running. The ring domain needs one edge to clear its flops after its
+synchronizer's output is asserted, the core needs five cycles, each lane
+three, and the lane reset state needs two core cycles to reach the deskew.
+The longest of these is the ring's 12 ns, so 64 ns leaves room for a clock
+at its slowest.
+
+Release order is free. The domains leave reset in any order and each copes:
+
+* A lane released before the core writes words into its FIFO. The core's
+  read side, still held at zero, sees them once its release and the lane's
+  have both been seen, and deskew hunts for a marker whatever the order.
+* A lane released after the core is treated as empty until then.
+* A ring released first may send a request toggle to a core in reset. The
+  core's toggle synchronizer is cleared with the core and takes the request
+  after its release. A request in flight when rst_n falls is lost, and the
+  ring master times out.
+
+No port accepts a transfer while its domain is in reset: lane words are
+ignored, out_valid and ring_out_valid are low.
+
+Clock gates and wrappers
+------------------------
+
+Clock gates (gfprx_clock_gate, an ICGx1 cell) sit on each tributary's
+context registers and each FIFO entry. Their test enable is scan_en. The
+falling-edge SRAM input registers are not gated, because ASAP7's gate samples
+its enable before the rising edge and a group enabled in the same cycle as
+its data would load one cycle late. The macros' ce_in and we_in decide
+instead.
+
+Every SRAM input is driven by a falling-edge register beside the macro's
+pins (gfprx_buffer_bank, gfprx_regfile_2p). Each SRAM output is captured by a
+rising-edge register in the same wrapper. A read requested in cycle k (from
+flops) is latched at the falling edge, done at edge k+1, and its data is in
+the capture register in cycle k+2. Synchronizers are gfprx_sync (two flops)
+and gfprx_reset_sync (two flops with asynchronous clear).
+
+Timing budget
+-------------
+
+A core stage has 941 ps, less 28 ps of uncertainty, 90 to 115 ps of scan
+flop overhead at SS (SDFHx1 LVT clock to QN 68 to 88 ps, setup 20 to 27 ps)
+and the 5% derate, which leaves about 770 ps of logic and wire. That is
+roughly 24 LVT gates at SS, and every loop above must fit in it. SLVT is
+used on the worst paths only, up to 35% of the cells.
+
+The fakeram and fakeregfile Liberty views are typical only, so sign-off
+derates them by 10%, giving 240 ps from clock to output and 55 ps of setup
+and of hold. A falling-edge register beside the pins gives the local path
+half a period for setup and 470 ps of hold margin, where rising-edge
+registers would need four or five delay cells at FF on each of about 1,700
+SRAM inputs. The path into these registers is a half cycle: after
+uncertainty, setup, clock to output and clock derate about 315 ps remain, so
+the write-select logic sits under the channels and every address and control
+leaves a flop. At about 0.7 ps/um of repeated wire, 180 um costs about
+130 ps.
+
+Lane window. Data is valid from 250 ps before to 250 ps after each rising
+lane clock edge at the pins, so the inputs take ``set_input_delay -max
+892.86`` ps and ``-min 250`` ps against the clock pin. With clock insertion
+Dc and data path Dd to a capture flop, setup slack is 250 - (Dd - Dc) -
+setup - 30 ps and hold slack is 250 + (Dd - Dc) - hold - 8 ps. Dd is kept
+short and Dc at most 120 ps, and data delay is added only if hold fails at
+FF.
+
+Clock trees
+-----------
+
+* core_clk is rooted at the middle of the south edge, with at most 350 ps of
+  insertion and 80 ps of skew over all flops and SRAM clock pins. The SRAM
+  clock pins hang on the register tree. Port registers (out_*, out_ready,
+  rst_n) must lie within 47 ps of the mean arrival (5% of the period).
+* Each lane clock pin is in the middle of its lane's pins. The lane domain is
+  placed in a region beside the pins, and its tree is balanced over all of
+  it. Insertion is at most 120 ps, and skew over the 34 capture flops at most
+  20 ps.
+* ring_clk has a small tree beside the ring node.
+* Clock nets are routed on M5 and above with double width and spacing.
+
+Floorplan
+---------
+
+* The die is a 3:2 rectangle with its long edges north and south, and
+  signals route on M1 to M7. Utilization (standard cells, taps and macros over
+  the core area) is 56% at the floorplan, with the synthesized netlist after
+  the scan swap.
+* The macros take 12,266 um2 (8 x 1,404.5, 2 x 280.9 and 2 x 234.1). With
+  about 7,500 um2 of cells including scan flops the core is about 35,350 um2,
+  or 230 x 153 um. The outline is fixed at RTL freeze from the measured area.
+* The eight buffer macros (16.72 x 84 um, pins on the west edge in M4) stand
+  in a row along the north edge from x = 30 um to the east edge, as four
+  facing pairs. Both pin edges of a pair face a 15 um channel between them.
+  The east macro of each pair is MX and the west one R180, so that the
+  address and control pins come to the channel's south mouth, next to the
+  logic, and rd_out goes to the north end. Each channel holds its two banks'
+  falling-edge input registers and read capture registers. Rows under 14 um
+  beside a macro get no taps, hence 15 um.
+* The west strip (x below 30 um) holds the four lane receivers, lane 0 at the
+  south and lane 3 at the north, each in a region beside its pins.
+* In the band south of the macros the deskew and slot demultiplexer are at
+  the west, the framer and delineator in the middle, the assembler under the
+  channels and the scheduler with its output FIFO at the east edge.
+* The four two-port macros sit along the south edge east of the middle, pins
+  facing west, beside the assembler and the scheduler.
+* Pins: west edge the lanes (35 pins each, clock in the middle), east edge
+  the burst output in the 60 um below the macro row, south edge core_clk,
+  ring_clk, rst_n, the ring and scan. The north edge has none.
+* Power: M1 and M2 rails, M5 vertical and M6 horizontal straps, and M7
+  vertical straps that are the block's power pins. M5 straps reach the
+  macros' M4 supply pins. Static IR drop is judged with feed points where a
+  parent's M8 straps at a 20 um pitch cross the M7 pins.
+
+Scan
+----
+
+Every flop but the ten reset synchronizer flops becomes a scan flop (SDFH,
+SDFL). Chains stay inside one clock domain, so they need no lockup latches:
+8 core chains, one per lane and one for the ring, 13 in all, on
+scan_in[12:0], scan_out[12:0] and scan_en. Falling-edge flops come first in
+their chains. Chains are stitched by location after global placement, and no
+chain ends on a synchronizer's first stage. In func the scan outputs carry no
+data. The RTL declares the scan ports and ties scan_out low.
+
+Sizing
+------
+
+N_TRIB sets the tributary contexts and channels, within 8 to 20, and
+throughput does not depend on it. It is set at the first synthesis to come
+nearest 48,000 synthesized standard cells. Channel numbers are 5 bits wide
+for any N_TRIB.
