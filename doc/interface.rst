@@ -116,7 +116,7 @@ Ports
      - out
      - 13
      -
-     - scan chain outputs, low in functional use
+     - scan chain outputs, no data in functional use
 
 Lane inputs
 -----------
@@ -180,10 +180,11 @@ cycles with ring_in_valid high:
    * - 4 to 7
      - data, bits 31:24 first
 
-A node forwards a packet that arrives with a nonzero hop count, with the count
-decreased by one and one cycle of latency. It claims a packet that arrives
-with hop count 0 and command bit 7 clear. A packet with bit 7 set passes
-unchanged. A claimed packet does not leave at once: after the register access
+A packet with command bit 7 set (a reply) passes unchanged, whatever its hop
+count. Of the others, a node forwards a packet that arrives with a nonzero
+hop count, with the count decreased by one and one cycle of latency, and
+claims a packet that arrives with hop count 0. The master therefore reaches
+the k-th copy on the ring with hop count k. A claimed packet does not leave at once: after the register access
 the node sends it on with hop count FF, bit 7 set, and for a read the
 register's value in bytes 4 to 7 (for a write, the data as written). The ring
 master has one packet in flight and sends the next only when the last has

@@ -490,11 +490,12 @@ rst_n is the only reset, active low.
   again. The core treats that lane as empty until it sees the release.
 
 Minimum length. rst_n must stay low for 16 ring_clk cycles (64 ns) with all
-clocks running. The ring domain needs one edge to clear its flops after its
-synchronizer's output is asserted, the core needs five cycles, each lane
-three, and the lane reset state needs two core cycles to reach the deskew.
-The longest of these is the ring's 12 ns, so 64 ns leaves room for a clock
-at its slowest.
+clocks running. The reset synchronizers assert at once. The core needs five
+core_clk edges (4.7 ns) to clear its flops, each lane one lane_clk edge
+(1.1 ns) and then two core_clk edges until the deskew sees the lane in
+reset, and the ring side three ring_clk edges (12 ns) to clear its flops and
+its acknowledge synchronizer. The longest is the ring's 12 ns, so 64 ns
+leaves room for a clock at its slowest.
 
 Release order is free. The domains leave reset in any order and each copes:
 
@@ -566,7 +567,9 @@ Clock trees
   placed in a region beside the pins, and its tree is balanced over all of
   it. Insertion is at most 120 ps, and skew over the 34 capture flops at most
   20 ps.
-* ring_clk has a small tree beside the ring node.
+* ring_clk has a small tree beside the ring node. The ring inputs are
+  captured by flops and the ring outputs leave flops, so a copy joined
+  directly to the next has the whole period between them.
 * Clock nets are routed on M5 and above with double width and spacing.
 
 Floorplan
@@ -600,18 +603,38 @@ Floorplan
 * Power: M1 and M2 rails, M5 vertical and M6 horizontal straps, and M7
   vertical straps that are the block's power pins. M5 straps reach the
   macros' M4 supply pins. Static IR drop is judged with feed points where a
-  parent's M8 straps at a 20 um pitch cross the M7 pins.
+  parent's M8 straps at a 20 um pitch cross the M7 pins. The drops of the
+  block and its parent add, so the block's grid is sized for 1% per rail at
+  those feed points and leaves the other 1% of the 2% budget to the parent.
 
 Scan
 ----
 
 Every flop but the ten reset synchronizer flops becomes a scan flop (SDFH,
 SDFL). Chains stay inside one clock domain, so they need no lockup latches:
-8 core chains, one per lane and one for the ring, 13 in all, on
-scan_in[12:0], scan_out[12:0] and scan_en. Falling-edge flops come first in
-their chains. Chains are stitched by location after global placement, and no
-chain ends on a synchronizer's first stage. In func the scan outputs carry no
-data. The RTL declares the scan ports and ties scan_out low.
+8 core chains, one per lane and one for the ring, 13 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Domain
+   * - 0 to 7
+     - scan_in[7:0], scan_out[7:0]
+     - core_clk
+   * - 8 to 11
+     - scan_in[11:8], scan_out[11:8]
+     - lane0_clk to lane3_clk
+   * - 12
+     - scan_in[12], scan_out[12]
+     - ring_clk
+
+Falling-edge flops come first in their chains. Chains are stitched by
+location after global placement, and no chain ends on a synchronizer's first
+stage. The RTL declares the scan ports and ties scan_out low. After
+stitching, scan_out follows the last flop of its chain in func too, and
+carries no data there.
 
 Sizing
 ------

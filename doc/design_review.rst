@@ -1,0 +1,217 @@
+gfprx design review
+===================
+
+The plan was reviewed before design work by reviewers who had no part in
+it. They had only the requirements and the plan, and they worked concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. Every finding below was shown with a failing case, and the plan
+was fixed before the specification was written from it.
+
+Rows DR-1 to DR-15 come from that first review. Rows R2-1 to R2-6 come from
+a second review of the plan after the page handling and the abort path had
+changed, and their fixes are stated in the gfprx specification under the
+sections named. Tests are testbench runs (``+test=NAME``), assertions in the
+RTL, or checks of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 32 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Deskew can lock on any ODUC frame. A lock on the frame with OMFI 1
+       numbered its first payload word slot 0 instead of 12, so every word
+       went to the wrong tributary and GMP read JC from the wrong frames.
+     - serious
+     - The multiframe locks on three frames whose OMFI steps by one, and the
+       first payload word of the frame with OMFI m is slot 12m mod 20. Every
+       tributary is idle until lock (Slot demultiplexer).
+     - deskew, calendar
+   * - DR-2
+     - An idle frame's core header arrives as B6 AB 31 E0. Checked as
+       received, its CRC-16 is B02A instead of 31E0 and the PLI reads
+       46,763, so HUNT never ends and nothing is delivered.
+     - serious
+     - Stage 1 removes the B6AB31E0 pattern at every candidate offset before
+       the cHEC check and the PLI add.
+     - workload, short_packets, long_frames
+   * - DR-3
+     - The payload header was taken off before the x^43+1 descrambler,
+       although it is scrambled with the payload. Read scrambled, EXI is
+       nonzero in about 15 frames of 16, and the missing 32 bits of history
+       corrupt the first 43 client bits of every packet.
+     - serious
+     - The payload area, header included, is descrambled as one stream. Only
+       then are the tHEC, the type and the header handled.
+     - workload, long_frames
+   * - DR-4
+     - Packet A ends with 2 bytes of a word in which packet B (PLI 10, 6
+       client bytes) ends at byte 15. A's word 8 and B's word 0 both fall in
+       bank 0, a single-port macro that cannot stall, and with a 15-byte
+       partial word the word needs three writes. PLI 4 gave an empty packet.
+     - serious
+     - Frames with fewer than 8 client bytes (PLI below 12) are dropped and
+       counted. A word then ends at most one packet, and its two writes are
+       consecutive words of that packet in different banks.
+     - short_packets, errors, assertion "no bank written twice in a cycle"
+   * - DR-5
+     - A 260-byte packet whose partial word holds bytes 240 to 247 fills one
+       page and ends on the next in the same word. Two descriptors and two
+       links must then be written in one cycle into RAMs with one write
+       port, which happens for about three packets in four of 257 to 271
+       bytes.
+     - serious
+     - Joins pass through a queue in flops of N_TRIB + 2 entries that writes
+       one descriptor and at most one link per cycle. The scheduler counts a
+       page only once its entries are written.
+     - long_frames, assertion "join queue never overflows"
+   * - DR-6
+     - A tributary disabled in mid-packet left its open page outside both the
+       queue and the free map, so after about 110 such events every packet
+       was truncated. The packet had sop without eop, and on re-enable the
+       delineator, still in SYNC, finished it with new bytes. A deskew
+       re-hunt spliced bytes in the same way.
+     - serious
+     - An abort ends the tributary's open packet with eop and the error
+       mark, clears the partial word and sends the delineator to HUNT. R2-3
+       to R2-6 complete this fix (Word bus and aborts).
+     - abort, calendar, deskew, with all 128 pages free after the drain
+   * - DR-7
+     - Lane 3's clock stops with both pointers at 9 and rst_n pulses. The
+       core clears its read pointer, still sees write pointer 9 and reads 9
+       stale words. When the clock returns, the pointer reset changes three
+       Gray bits at once, and the writer sees a full FIFO and drops live
+       words.
+     - serious
+     - The core synchronizes each lane's reset state. Until it has seen the
+       lane's release it holds that lane's read pointer and write pointer
+       copy at zero and treats the lane as empty (Lane receiver).
+     - reset_lanes, reset
+   * - DR-8
+     - ASAP7's clock gate samples its enable before the rising edge. A word
+       and bank select launched at edge k would open a gate on the
+       falling-edge SRAM input registers at k+1, and capture at k+1.5
+       whatever is then on their inputs. Static timing passes this.
+     - serious
+     - These registers are not gated. The macros' ce_in and we_in select
+       the access.
+     - workload and short_packets on the synthesized and routed netlists
+   * - DR-9
+     - A calendar change takes about four ring writes (0.4 us) and a
+       multiframe lasts 21.9 us, so about one change in 50 straddles a
+       multiframe start and a half-written calendar goes active.
+     - minor
+     - The standby copy goes active at the first multiframe start after the
+       commit bit is set.
+     - calendar
+   * - DR-10
+     - A calendar entry naming tributary 25 at N_TRIB = 20 indexes past the
+       context arrays and corrupts another tributary's state.
+     - minor
+     - A tributary number of N_TRIB or more is stored with its enable
+       cleared.
+     - calendar, ring
+   * - DR-11
+     - Packets of 8 to 16 bytes arrive at up to 0.82 per cycle, but each
+       one-word burst took two output cycles, so the buffer filled.
+     - minor
+     - Descriptors and links are read two bursts ahead (see also R2-2).
+     - short_packets
+   * - DR-12
+     - A header at offset 12 of a word with PLI 65,535 places the next
+       header 65,551 bytes from the word's start, which wraps a 16-bit
+       position.
+     - minor
+     - The carried position is 17 bits wide.
+     - long_frames
+   * - DR-13
+     - In R0 and MY the buffer macros' address and control pins sit at the
+       north end of the macro row, about 255 um from the scheduler on a
+       half-cycle path.
+     - minor
+     - The east macro of each pair is MX and the west one R180, which brings
+       these pins to the channel's south mouth.
+     - floorplan check script (macro orientation)
+   * - DR-14
+     - Counted with scan flops the cells take about 7,500 um2, which puts a
+       225 x 150 um core at 58.6% instead of 56%.
+     - minor
+     - The core is sized at 56% from the netlist after the scan swap (about
+       230 x 153 um).
+     - floorplan check script (utilization)
+   * - DR-15
+     - SDFHx1 LVT at SS costs 90 to 115 ps of clock to output and setup, not
+       the 75 ps assumed, which overstated the logic depth of a stage.
+     - minor
+     - The budget was corrected to about 770 ps of logic and wire per stage
+       (Timing budget).
+     - placed timing at SS
+   * - R2-1
+     - Every packet started in bank 0. One channel of 8-byte packets then
+       writes and reads a single-port macro at 0.82 words per cycle each,
+       so the reads fall behind and the pages run out.
+     - serious
+     - Each page has its own start bank, kept in its descriptor. A packet's
+       first page starts one bank after the last word written by any
+       channel, and a continuation page keeps the start bank of the page
+       before it (Packet assembler and buffer).
+     - short_packets, assertion "no bank written twice in a cycle"
+   * - R2-2
+     - Following a page link took two cycles per page, so one busy channel
+       could dequeue only 0.5 pages per cycle against up to 0.82 arriving.
+     - serious
+     - Each channel's queue is two linked lists used alternately, each with
+       its own head, tail and count. A link names the page two places later,
+       and two link reads overlap (Burst scheduler and output).
+     - short_packets
+   * - R2-3
+     - A full page joined the queue as soon as the packet's next byte
+       arrived. That byte was still in the partial word, so a packet cut
+       afterwards had no page left to mark and ended without eop.
+     - serious
+     - A full page is held until the packet's next word has been written to
+       the next page, or until the packet ends or is cut (Packet assembler
+       and buffer).
+     - abort, backpressure
+   * - R2-4
+     - After a gap of 8 words modulo 239 the framer stayed in frame on its
+       old alignment and removed a payload word in place of the overhead
+       word. A packet over that place passed with 16 foreign and 16 missing
+       bytes and no error.
+     - serious
+     - An abort takes the framer out of frame at once and clears its
+       candidate, so it must find the FAS again (ODUflex framer).
+     - deskew, abort
+   * - R2-5
+     - Two enabled tributaries swapped between slots by a calendar commit
+       stayed enabled, so no abort was raised. A packet open at the swap
+       ended with the other client's data and no error.
+     - serious
+     - An abort is raised for every tributary whose set of enabled slots
+       differs between the old and new active calendars, and its GMP state
+       is cleared (Calendar).
+     - calendar
+   * - R2-6
+     - The abort ran as a direct signal and overtook older words of the
+       tributary still in the pipeline. A packet could then open after the
+       abort and be spliced with data from after the gap.
+     - serious
+     - Abort bits travel in the same pipeline registers as the words, also
+       in cycles without a word, so every unit sees an abort between the
+       last word before the event and the first word after it (Word bus and
+       aborts).
+     - abort
+
+Not judged
+----------
+
+The static IR drop limit of 2% per rail could not be judged, because the
+plan gave no width or pitch for the M7 straps before the grid was sized. It
+is now covered by sign-off's ir check, run with the feed points that the
+gfprx specification gives under Floorplan, where a parent's M8 straps at a
+20 um pitch cross the block's M7 power pins.
