@@ -172,7 +172,10 @@ Deskew starts in HUNT. It reads each lane on its own (pops the head) until a
 marker is at its head, and then holds that lane. When all four heads carry a
 marker it goes to ALIGNED and from then on reads the four lanes together
 whenever none is empty, and passes the merged word with ``sof`` set when the
-markers are set.
+markers are set. In HUNT, a lane that overflows while it holds a marker drops
+that marker and hunts on, because the markers of the other lanes are then a
+frame away from it. A set of heads that shows a marker mismatch is left in
+place, so the hunt starts from it.
 
 ALIGNED goes back to HUNT, raises a re-hunt event (an abort of every
 tributary) and increments a counter, when:
