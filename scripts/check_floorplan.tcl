@@ -1,0 +1,532 @@
+set failures 0
+
+proc result {ok name text} {
+  global failures
+  if {$ok} {
+    puts "PASS  $name  $text"
+  } else {
+    puts "FAIL  $name  $text"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc fmt {value} {
+  return [format %.2f $value]
+}
+
+# FLOW SETTINGS
+set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
+set settings [dict create]
+set handle [open $config_file]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $handle
+
+proc setting {name} {
+  global settings config_file
+  if {![dict exists $settings $name]} {
+    result 0 settings/$name "not set in $config_file"
+    return ""
+  }
+  return [dict get $settings $name]
+}
+
+# LAYOUTS
+# The floorplan, before placement repair adds buffers, gives the
+# utilization. The placed design, with its chains stitched, gives the rest.
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+set macro_sizes {fakeram_256x128 8 fakeregfile_128x64 2 fakeregfile_64x64 2}
+
+proc load_block {def} {
+  global lef_dir macro_sizes
+  set db [odb::dbDatabase_create]
+  odb::read_lef $db $lef_dir/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    odb::read_lef $db $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach {macro count} $macro_sizes {
+    odb::read_lef $db $lef_dir/$macro.lef
+  }
+  set chip [odb::read_def [$db getTech] $def]
+  if {$chip eq "NULL"} {
+    puts "FAIL  read  $def could not be read"
+    puts "FLOORPLAN FAIL"
+    exit 1
+  }
+  return [$chip getBlock]
+}
+
+set placed_def $::env(DEF)
+set floorplan_def [expr {[info exists ::env(FLOORPLAN_DEF)] ? $::env(FLOORPLAN_DEF) : $placed_def}]
+set block [load_block $floorplan_def]
+set dbu [$block getDbUnitsPerMicron]
+
+# UTILIZATION
+# Standard cells, taps and macros over the core area.
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+if {$core_area <= 0} {
+  puts "FAIL  outline  $floorplan_def has no core area"
+  puts "FLOORPLAN FAIL"
+  exit 1
+}
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {[$master isBlock] || ([string match CORE* $type] && $type ni {CORE_SPACER CORE_ANTENNACELL})} {
+    set used_area [expr {$used_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set utilization [expr {100.0 * $used_area / $core_area}]
+result [expr {abs($utilization - 56.0) <= 1.0}] utilization \
+  "[fmt $utilization]% of [fmt $core_area] um2 in [file tail $floorplan_def], target 56 +- 1"
+set target [setting TARGET_UTILIZATION]
+result [expr {$target eq "56"}] settings/TARGET_UTILIZATION "$target, target 56"
+
+if {$floorplan_def ne $placed_def} {
+  set block [load_block $placed_def]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+
+# OUTLINE
+set ratio [expr {$die_width / $die_height}]
+result [expr {abs($ratio - 1.5) <= 0.015}] outline \
+  "[fmt $die_width] x [fmt $die_height] um, ratio [format %.3f $ratio], target 3:2 with the long edges north and south"
+
+# MACROS
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+foreach {macro count} $macro_sizes {
+  set found [llength [lsearch -all -inline -exact [lmap inst $macros { [$inst getMaster] getName }] $macro]]
+  result [expr {$found == $count}] macros/count/$macro "$found placed, $count expected"
+}
+
+proc macros_of {name} {
+  global macros
+  set found {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend found [list [[$inst getBBox] xMin] $inst]
+    }
+  }
+  return [lmap pair [lsort -integer -index 0 $found] { lindex $pair 1 }]
+}
+
+# West (-1) or east (+1): the side of the macro's signal pins, as placed.
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0 - $middle}]
+    incr count
+  }
+  if {$count == 0} {
+    return 0
+  }
+  return [expr {$sum > 0 ? 1 : -1}]
+}
+
+proc side_name {side} {
+  return [dict get {-1 west 0 none 1 east} $side]
+}
+
+# Buffer macros stand in facing pairs along the north edge. The west macro
+# of a pair is R180 and the east one MX, so both pin edges face the channel.
+set buffers [macros_of fakeram_256x128]
+if {[llength $buffers] == 8} {
+  set row_bottom [[[lindex $buffers 0] getBBox] yMin]
+  foreach index {0 1 2 3 4 5 6 7} {
+    set inst [lindex $buffers $index]
+    set box [$inst getBBox]
+    set west [expr {$index % 2 == 0}]
+    set wanted [expr {$west ? "R180" : "MX"}]
+    set orient [$inst getOrient]
+    result [expr {$orient eq $wanted}] macros/orient/[$inst getName] \
+      "$orient, [expr {$west ? "west" : "east"}] macro of pair [expr {$index / 2}] wants $wanted"
+    set side [pin_side $inst]
+    set facing [expr {$west ? 1 : -1}]
+    result [expr {$side == $facing}] macros/pins/[$inst getName] "pins face [side_name $side], the channel is [side_name $facing]"
+    set gap [um [expr {[$core yMax] - [$box yMax]}]]
+    result [expr {$gap >= 0 && $gap <= 1.5}] macros/north/[$inst getName] "[fmt $gap] um below the core's north edge"
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+  }
+  set west_edge [um [expr {[[[lindex $buffers 0] getBBox] xMin] - [$die xMin]}]]
+  result [expr {$west_edge >= 30.0}] macros/west_strip "buffer row starts at x = [fmt $west_edge] um, the lane strip needs 30"
+  # A channel needs 15 um so that its rows keep 14 um beside the halos and
+  # get taps. Pairs abut, or leave a gap that holds tapped rows too.
+  foreach pair {0 1 2 3} {
+    set west [[lindex $buffers [expr {2 * $pair}]] getBBox]
+    set east [[lindex $buffers [expr {2 * $pair + 1}]] getBBox]
+    set channel [um [expr {[$east xMin] - [$west xMax]}]]
+    result [expr {$channel >= 15.0 && $channel <= 20.0}] macros/channel/$pair "[fmt $channel] um between the pin edges, target 15 to 20"
+    if {$pair < 3} {
+      set next [[lindex $buffers [expr {2 * $pair + 2}]] getBBox]
+      set back [um [expr {[$next xMin] - [$east xMax]}]]
+      result [expr {abs($back) <= 0.06 || $back >= 15.0}] macros/abut/$pair "[fmt $back] um to the next pair, which must abut (within a site) or leave 15"
+    }
+  }
+}
+
+# Two-port macros sit on the south edge east of the middle, pins west.
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach name {fakeregfile_128x64 fakeregfile_64x64} {
+  foreach inst [macros_of $name] {
+    set box [$inst getBBox]
+    set side [pin_side $inst]
+    result [expr {$side == -1}] macros/pins/[$inst getName] "pins face [side_name $side], target west"
+    set gap [um [expr {[$box yMin] - [$core yMin]}]]
+    set east [expr {[$box xMin] >= $middle_x}]
+    result [expr {$gap >= 0 && $gap <= 1.5 && $east}] macros/south/[$inst getName] \
+      "[fmt $gap] um above the core's south edge, [expr {$east ? "east" : "west"}] of the middle"
+  }
+}
+
+# KEEP-OUTS
+# The rows stop a halo short of every macro, so placement keeps out of it.
+# A row under 14 um gets no tap, so none may be left, in a channel or
+# between abutting pairs.
+set halo_x [setting MACRO_ROWS_HALO_X]
+set halo_y [setting MACRO_ROWS_HALO_Y]
+if {$halo_x ne "" && $halo_y ne ""} {
+  result [expr {$halo_x > 0 && $halo_y > 0}] halo/settings "$halo_x x $halo_y um"
+  set keep_x [expr {round($halo_x * $dbu) - 1}]
+  set keep_y [expr {round($halo_y * $dbu) - 1}]
+  set intruders {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach inst $macros {
+      set macro [$inst getBBox]
+      if {[$box xMax] > [$macro xMin] - $keep_x && [$box xMin] < [$macro xMax] + $keep_x &&
+          [$box yMax] > [$macro yMin] - $keep_y && [$box yMin] < [$macro yMax] + $keep_y} {
+        lappend intruders "[$row getName] at [$inst getName]"
+      }
+    }
+  }
+  result [expr {[llength $intruders] == 0}] halo/rows "[llength $intruders] rows reach into a halo [lrange $intruders 0 4]"
+}
+
+set short_rows {}
+foreach row [$block getRows] {
+  if {[um [[$row getBBox] dx]] < 14.0} {
+    lappend short_rows [$row getName]
+  }
+}
+result [expr {[llength $short_rows] == 0}] rows/short "[llength $short_rows] rows under 14 um [lrange $short_rows 0 4]"
+
+# PINS
+# Lanes on the west edge, the burst output on the east edge below the macro
+# row, everything else on the south edge, nothing on the north edge.
+proc edge_of {box} {
+  global die
+  set distance [dict create \
+    west [expr {abs([$box xMin] - [$die xMin])}] \
+    east [expr {abs([$die xMax] - [$box xMax])}] \
+    south [expr {abs([$box yMin] - [$die yMin])}] \
+    north [expr {abs([$die yMax] - [$box yMax])}]]
+  set best west
+  dict for {edge value} $distance {
+    if {$value < [dict get $distance $best]} {
+      set best $edge
+    }
+  }
+  return $best
+}
+
+set misplaced {}
+set pin_layers {}
+set lane_pins [dict create]
+set east_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes $box
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level < 1 || $level > 7} {
+        lappend pin_layers "$name on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+  if {[llength $boxes] == 0} {
+    lappend misplaced "$name unplaced"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set edge [edge_of $box]
+  if {[string match lane* $name]} {
+    set wanted west
+    regexp {^lane([0-9])} $name -> lane
+    dict lappend lane_pins $lane [list [expr {([$box yMin] + [$box yMax]) / 2}] $name]
+  } elseif {[string match out_* $name]} {
+    set wanted east
+    lappend east_pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $name]
+  } else {
+    set wanted south
+  }
+  if {$edge ne $wanted} {
+    lappend misplaced "$name $edge"
+  }
+}
+result [expr {[llength $misplaced] == 0}] pins/sides "[llength $misplaced] pins off their edge [lrange $misplaced 0 5]"
+result [expr {[llength $pin_layers] == 0}] pins/layers "[llength $pin_layers] pins outside M1 to M7 [lrange $pin_layers 0 5]"
+
+# Lane 0 at the south, lane 3 at the north, each clock in the middle of its
+# lane's 35 pins.
+set previous_top ""
+foreach lane {0 1 2 3} {
+  if {![dict exists $lane_pins $lane]} {
+    result 0 pins/lane$lane "no pins"
+    continue
+  }
+  set sorted [lsort -real -index 0 [dict get $lane_pins $lane]]
+  set names [lmap pin $sorted { lindex $pin 1 }]
+  set position [lsearch -exact $names lane${lane}_clk]
+  set middle [expr {([llength $names] - 1) / 2.0}]
+  result [expr {[llength $names] == 35 && $position >= 0 && abs($position - $middle) <= 2}] pins/lane$lane \
+    "[llength $names] pins, clock at position $position of 0 to [expr {[llength $names] - 1}]"
+  set bottom [lindex $sorted 0 0]
+  if {$previous_top ne ""} {
+    result [expr {$bottom > $previous_top}] pins/lane_order/$lane "lane $lane lies north of lane [expr {$lane - 1}]"
+  }
+  set previous_top [lindex $sorted end 0]
+}
+
+if {[info exists row_bottom] && [llength $east_pins] > 0} {
+  set sorted [lsort -real -index 0 $east_pins]
+  set low [um [expr {$row_bottom - [lindex $sorted 0 0]}]]
+  set high [um [expr {$row_bottom - [lindex $sorted end 0]}]]
+  result [expr {$high >= 0 && $low <= 60.0}] pins/east_band \
+    "burst pins from [fmt $low] to [fmt $high] um below the macro row, target within 60"
+}
+
+# ROUTING LAYERS
+set min_layer [setting MIN_ROUTING_LAYER]
+set max_layer [setting MAX_ROUTING_LAYER]
+result [expr {$min_layer eq "M1" && $max_layer eq "M7"}] routing/layers "$min_layer to $max_layer, target M1 to M7"
+
+set high_wires {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set layer [$wire getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} {
+        lappend high_wires "[$net getName] on [$layer getName]"
+        break
+      }
+    }
+  }
+}
+result [expr {[llength $high_wires] == 0}] routing/supply "[llength $high_wires] supply nets above M7 [lrange $high_wires 0 3]"
+
+# SCAN CHAINS
+# Chain k runs from scan_in[k] to scan_out[k]: 0 to 7 on core_clk, 8 to 11 on
+# lane0_clk to lane3_clk and 12 on ring_clk. Every flop but the ten reset
+# synchronizer flops is in exactly one chain, falling-edge flops first.
+proc is_flop {master} {
+  return [regexp {^(SDF|DFF)} [$master getName]]
+}
+
+proc is_scan {master} {
+  return [string match SDF* [$master getName]]
+}
+
+# {port NAME} or {pin ITERM}, or empty for an undriven net.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  return {}
+}
+
+proc is_falling {master} {
+  return [regexp {^(SDFL|DFFL)} [$master getName]]
+}
+
+# The clock port behind a net, through buffers, inverters and clock gates,
+# and whether the tree inverts it. Nets are remembered, because before the
+# tree is built one net can reach every flop of a domain.
+set clock_roots [dict create]
+
+proc clock_root {net} {
+  global clock_roots
+  set key [$net getName]
+  if {[dict exists $clock_roots $key]} {
+    return [dict get $clock_roots $key]
+  }
+  set root {}
+  lassign [driver_of $net] kind driver
+  if {$kind eq "port"} {
+    set root [list $driver 0]
+  } elseif {$kind eq "pin"} {
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    set input ""
+    set inverts 0
+    if {[string match INV* $master]} {
+      set input A
+      set inverts 1
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set input A
+    } elseif {[string match ICG* $master]} {
+      set input CLK
+    }
+    if {$input ne ""} {
+      set next [[$cell findITerm $input] getNet]
+      if {$next ne "NULL"} {
+        lassign [clock_root $next] port inverted
+        if {$port ne ""} {
+          set root [list $port [expr {$inverted ^ $inverts}]]
+        }
+      }
+    }
+  }
+  dict set clock_roots $key $root
+  return $root
+}
+
+proc clock_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  return [clock_root $net]
+}
+
+# Walks back from a scan output to its scan input, through buffers and
+# inverters, and returns the flops from the input to the output.
+proc trace_chain {index} {
+  global block
+  set port [$block findBTerm "scan_out\[$index\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return [list "" {}]
+  }
+  set net [$port getNet]
+  set flops {}
+  for {set step 0} {$step < 20000} {incr step} {
+    lassign [driver_of $net] kind driver
+    if {$kind eq ""} {
+      return [list "" $flops]
+    }
+    if {$kind eq "port"} {
+      return [list $driver [lreverse $flops]]
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[is_scan $master]} {
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [list "" $flops]
+    }
+    if {$net eq "NULL"} {
+      return [list "" $flops]
+    }
+  }
+  return [list "" $flops]
+}
+
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
+  lane0_clk lane1_clk lane2_clk lane3_clk ring_clk}
+set chained [dict create]
+for {set index 0} {$index < 13} {incr index} {
+  lassign [trace_chain $index] start flops
+  set wanted [lindex $chain_clocks $index]
+  if {$start ne "scan_in\[$index\]" || [llength $flops] == 0} {
+    result 0 scan/chain$index "scan_out\[$index\] does not lead back to scan_in\[$index\] (reached '$start' after [llength $flops] flops)"
+    continue
+  }
+  set foreign {}
+  set order_broken 0
+  set seen_rising 0
+  foreach inst $flops {
+    dict incr chained [$inst getName]
+    set clock [lindex [clock_of $inst] 0]
+    if {$clock ne $wanted} {
+      lappend foreign "[$inst getName] on '$clock'"
+    }
+    set falling [is_falling [$inst getMaster]]
+    if {$falling && $seen_rising} {
+      set order_broken 1
+    }
+    if {!$falling} {
+      set seen_rising 1
+    }
+  }
+  set last [[lindex $flops end] getName]
+  set ends_on_meta [string match *.meta* $last]
+  result [expr {[llength $foreign] == 0 && !$order_broken && !$ends_on_meta}] scan/chain$index \
+    "[llength $flops] flops on $wanted, [llength $foreign] foreign [lrange $foreign 0 2], falling-edge flops [expr {$order_broken ? "not first" : "first"}], ends on $last"
+}
+if {[dict size $chained] > 0} {
+  set scan_flops 0
+  set plain_flops {}
+  set unchained {}
+  set repeated {}
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {![is_flop $master]} {
+      continue
+    }
+    if {![is_scan $master]} {
+      lappend plain_flops [$inst getName]
+      continue
+    }
+    incr scan_flops
+    set name [$inst getName]
+    if {![dict exists $chained $name]} {
+      lappend unchained $name
+    } elseif {[dict get $chained $name] > 1} {
+      lappend repeated $name
+    }
+  }
+  result [expr {[llength $unchained] == 0 && [llength $repeated] == 0}] scan/coverage \
+    "$scan_flops scan flops, [llength $unchained] in no chain [lrange $unchained 0 3], [llength $repeated] in two"
+  result [expr {[llength $plain_flops] == 10}] scan/plain_flops \
+    "[llength $plain_flops] flops without scan, 10 expected (reset synchronizers) [lrange $plain_flops 0 3]"
+}
+
+if {$failures > 0} {
+  puts "FLOORPLAN FAIL ($failures)"
+  exit 1
+}
+puts "FLOORPLAN PASS"
+exit 0
