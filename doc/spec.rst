@@ -646,3 +646,12 @@ N_TRIB sets the tributary contexts and channels, within 8 to 20, and
 throughput does not depend on it. It is set at the first synthesis to come
 nearest 48,000 synthesized standard cells. Channel numbers are 5 bits wide
 for any N_TRIB.
+
+The first synthesis of the whole RTL gave 73,931 cells at N_TRIB = 14, and
+63,068 at N_TRIB = 8, against the plan's 43,800 at 10. The delineator
+(21,200 cells at 14, with 5,100 flops carrying words and chain tables through
+eleven stages), the slot demultiplexer (11,300, mostly enabled flops for the
+overhead words and GMP state) and the buffer wrappers (6,500, half of them
+the write-data and read-capture flops) are the main excess. Every value of
+N_TRIB is above the target, so N_TRIB is 8, the end of the range nearest to
+it.

@@ -2,7 +2,7 @@
 module gfprx
   import gfprx_pkg::*;
 #(
-  parameter int N_TRIB = 14
+  parameter int N_TRIB = 8
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
