@@ -182,13 +182,16 @@ cycles with ring_in_valid high:
 
 A packet with command bit 7 set (a reply) passes unchanged, whatever its hop
 count. Of the others, a node forwards a packet that arrives with a nonzero
-hop count, with the count decreased by one and one cycle of latency, and
+hop count, with the count decreased by one and two ring_clk cycles from
+its input pins to its output pins, and
 claims a packet that arrives with hop count 0. The master therefore reaches
 the k-th copy on the ring with hop count k. A claimed packet does not leave at once: after the register access
 the node sends it on with hop count FF, bit 7 set, and for a read the
 register's value in bytes 4 to 7 (for a write, the data as written). The ring
 master has one packet in flight and sends the next only when the last has
-come back. Valid is low between packets. While the ring domain is in reset
+come back. Valid is low for at least one cycle between packets, and a packet
+that arrives while the node holds a claimed one is dropped (this only
+follows a master time-out). While the ring domain is in reset
 ring_out_valid is low and the inputs are ignored. A packet claimed when rst_n
 falls is lost.
 

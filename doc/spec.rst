@@ -433,8 +433,8 @@ write-back of that entry, so it never contends for a RAM port.
 Ring node
 ---------
 
-The ring node forwards other nodes' packets with one ring_clk cycle of
-latency and claims its own (interface description, register ring). A
+The ring node forwards other nodes' packets through an input and an output
+register, and claims its own (interface description, register ring). A
 claimed packet is held while the access crosses to core_clk: a request toggle
 with held address, command and data, and an acknowledge toggle back with
 held read data, each through a two-flop synchronizer. The node then sends
@@ -471,7 +471,8 @@ All six clocks are asynchronous to each other. The lane clocks share a source
 but differ in phase by up to 2.3 ns, and the design does not rely on their
 relation. The crossings are the lane FIFO pointers and read data, the lane
 reset state and overflow flags, the ring request and acknowledge toggles with
-their held data, and rst_n into the lane and ring domains. ring_clk takes the
+their held data, the ring reset state, and rst_n into the lane and ring
+domains. ring_clk takes the
 lanes' uncertainty, because the requirements give none for it.
 
 The modes are ``func`` and ``shift``. In shift every clock port carries
@@ -510,6 +511,9 @@ Release order is free. The domains leave reset in any order and each copes:
   core's toggle synchronizer is cleared with the core and takes the request
   after its release. A request in flight when rst_n falls is lost, and the
   ring master times out.
+* The core also synchronizes the ring domain's reset state and ignores the
+  request toggle until it has seen the ring's release. A ring_clk that
+  stopped across rst_n then cannot make the core replay a stale access.
 
 No port accepts a transfer while its domain is in reset: lane words are
 ignored, out_valid and ring_out_valid are low.
