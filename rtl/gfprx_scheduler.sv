@@ -421,7 +421,7 @@ module gfprx_scheduler
   logic [7:0] rd_addr_q;
   logic [2:0] reserved;     // words read and not yet taken at the port
   logic       conflict;
-  logic       issue;
+  logic       launch;
   logic       finish;
   logic [8:0] load_bytes;
   logic [3:0] word_next;
@@ -431,8 +431,8 @@ module gfprx_scheduler
   assign rd_addr = rd_addr_q;
 
   assign conflict = (wr0.en && (wr0.bank == rd_bank_q)) || (wr1.en && (wr1.bank == rd_bank_q));
-  assign issue = rd_en && !conflict;
-  assign finish = issue && (engine_word == engine_last);
+  assign launch = rd_en && !conflict;
+  assign finish = launch && (engine_word == engine_last);
   assign dq_pop = (dq_count != 3'd0) && (!engine_active || finish);
   assign load_bytes = dq_bytes[dq_rptr] - 9'd1;
   assign word_next = engine_word + 4'd1;
@@ -459,7 +459,7 @@ module gfprx_scheduler
       engine_last <= load_bytes[7:4];
       rd_bank_q <= dq_bank[dq_rptr];
       rd_addr_q <= {dq_page[dq_rptr], 1'b0};
-    end else if (issue) begin
+    end else if (launch) begin
       engine_word <= word_next;
       rd_bank_q <= rd_bank_q + 3'd1;
       rd_addr_q[0] <= word_next[3];
@@ -514,7 +514,7 @@ module gfprx_scheduler
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
     end else begin
-      tag1_valid <= issue;
+      tag1_valid <= launch;
       tag2_valid <= tag1_valid;
     end
   end
@@ -588,7 +588,7 @@ module gfprx_scheduler
         of_rptr <= of_rptr + 2'd1;
       end
       of_count <= of_count + 3'(of_push) - 3'(of_pop);
-      reserved <= reserved + 3'(issue) - 3'(of_pop);
+      reserved <= reserved + 3'(launch) - 3'(of_pop);
     end
   end
 
