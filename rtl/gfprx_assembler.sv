@@ -614,48 +614,59 @@ module gfprx_assembler
   assign cut_valid = (cut_count != 3'd0);
   assign cut_chan = cut_entry[cut_rptr];
 
+  // ASSERTION ARMING
+  // Checks wait for a first reset, because the reset pipeline itself starts
+  // unknown.
+  logic assert_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
-  abort_select : assert property (@(posedge clk) disable iff (rst)
+  abort_select : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     abort_now == (u_valid && (u_abort[u_trib] || pending[u_trib])));
 
-  forward_select : assert property (@(posedge clk) disable iff (rst)
+  forward_select : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     forward == (u_valid && (u_trib == in_q_trib)));
 
-  write_banks_differ : assert property (@(posedge clk) disable iff (rst)
+  write_banks_differ : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !(wr0.en && wr1.en && (wr0.bank == wr1.bank)));
 
-  write_order : assert property (@(posedge clk) disable iff (rst)
+  write_order : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !wr1.en || wr0.en);
 
-  cut_queue_overflow : assert property (@(posedge clk) disable iff (rst)
+  cut_queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     (cut_count + 3'(cut_push) - 3'(cut_valid)) <= 3'(CUT_DEPTH));
 
-  page_freed_twice : assert property (@(posedge clk) disable iff (rst)
+  page_freed_twice : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !free_valid || (!free_map[free_page]
                     && !(ready_valid[0] && (ready_page[0] == free_page))
                     && !(ready_valid[1] && (ready_page[1] == free_page))));
 
-  ready_pages_differ : assert property (@(posedge clk) disable iff (rst)
+  ready_pages_differ : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !(ready_valid[0] && ready_valid[1] && (ready_page[0] == ready_page[1])));
 
-  three_joins : assert property (@(posedge clk) disable iff (rst)
+  three_joins : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !(first_join && page1_join));
 
-  sop_b_after_open : assert property (@(posedge clk) disable iff (rst)
+  sop_b_after_open : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !(u_valid && u_sop_b && use_a && !u_eop_a));
 
   for (genvar t = 0; t < N_TRIB; t++) begin : g_context_check
-    page_state : assert property (@(posedge clk) disable iff (rst)
+    page_state : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
       (ctx[t].state == OPEN) || (!ctx[t].cur_valid && !ctx[t].held_valid));
 
-    one_open_page : assert property (@(posedge clk) disable iff (rst)
+    one_open_page : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
       !(ctx[t].cur_valid && ctx[t].held_valid));
 
-    freed_in_use : assert property (@(posedge clk) disable iff (rst)
+    freed_in_use : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
       !(free_valid && ((ctx[t].cur_valid && (ctx[t].cur_page == free_page))
                        || (ctx[t].held_valid && (ctx[t].held_page == free_page)))));
 
-    taken_in_use : assert property (@(posedge clk) disable iff (rst)
+    taken_in_use : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
       !(take && ((ctx[t].cur_valid && (ctx[t].cur_page == page_new))
                  || (ctx[t].held_valid && (ctx[t].held_page == page_new)))));
   end

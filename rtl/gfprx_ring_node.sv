@@ -196,8 +196,19 @@ module gfprx_ring_node (
   // first ring_clk edge, and stays low if the clock has stopped.
   assign out_valid = out_valid_q && !rst;
 
+  // ASSERTION ARMING
+  // Checks wait for a first reset, because the reset pipeline itself starts
+  // unknown.
+  logic assert_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // PROTOCOL CHECKS
-  no_overlap: assert property (@(posedge clk) disable iff (rst)
+  no_overlap: assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     state != SEND || !forward_valid);
 
 endmodule

@@ -617,37 +617,48 @@ module gfprx_scheduler
     end
   end
 
+  // ASSERTION ARMING
+  // Checks wait for a first reset, because the reset pipeline itself starts
+  // unknown.
+  logic assert_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
   // ASSERTIONS
-  join_queue_overflow : assert property (@(posedge clk) disable iff (rst)
+  join_queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     (join_count - 5'(join_pop) + 5'(join_in)) <= 5'(JOIN_DEPTH));
 
-  join_order : assert property (@(posedge clk) disable iff (rst)
+  join_order : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !join1_valid || join0_valid);
 
-  output_fifo_overflow : assert property (@(posedge clk) disable iff (rst)
+  output_fifo_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     reserved <= 3'(OUT_DEPTH));
 
-  desc_queue_overflow : assert property (@(posedge clk) disable iff (rst)
+  desc_queue_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     burst_ahead <= 3'(DESC_DEPTH));
 
-  link_read_meets_write : assert property (@(posedge clk) disable iff (rst)
+  link_read_meets_write : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !(link_ren && link_wen && (link_raddr == link_waddr)));
 
-  desc_read_meets_write : assert property (@(posedge clk) disable iff (rst)
+  desc_read_meets_write : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !(desc_ren && desc_wen && (desc_raddr == desc_waddr)));
 
-  link_in_time : assert property (@(posedge clk) disable iff (rst)
+  link_in_time : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !choose_from_link || (link3_valid && (link3_chan == choose_chan) && (link3_list == choose_list)));
 
-  desc_channel : assert property (@(posedge clk) disable iff (rst)
+  desc_channel : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !desc3_valid || (desc_rdata[19:15] == desc3_chan));
 
   for (genvar c = 0; c < N_TRIB; c++) begin : g_list_check
-    nonempty_flag : assert property (@(posedge clk) disable iff (rst)
+    nonempty_flag : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
       nonempty[c] == (count[c] != 8'd0));
   end
 
-  out_valid_holds : assert property (@(posedge clk) disable iff (rst)
+  out_valid_holds : assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !$past(out_valid && !out_ready) || (out_valid && ($past(out_data) == out_data)
       && ($past(out_channel) == out_channel) && ($past(out_sop) == out_sop) && ($past(out_eop) == out_eop)
       && ($past(out_error) == out_error) && ($past(out_bytes) == out_bytes)));

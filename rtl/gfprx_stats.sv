@@ -286,7 +286,18 @@ module gfprx_stats #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst)
+  // ASSERTION ARMING
+  // Checks wait for a first reset, because the reset pipeline itself starts
+  // unknown.
+  logic assert_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assert_armed <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !(packet_event && !burst_taken[0] && packets_sum[EVENT_BITS]) &&
     !(burst_valid_q && !burst_taken[1] && bytes_sum[BYTE_BITS]) &&
     !(error_event && !burst_taken[2] && errors_sum[EVENT_BITS]) &&
@@ -396,13 +407,13 @@ module gfprx_stats #(
   );
 
   // REQUEST CHECKS
-  one_request: assert property (@(posedge clk) disable iff (rst)
+  one_request: assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !count_req || !req_pending && !take_ack && !add_ack && !count_ack);
 
-  valid_counter: assert property (@(posedge clk) disable iff (rst)
+  valid_counter: assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !count_req || count_chan < 5'(N_TRIB) && count_index < 3'd6);
 
-  drop_limit: assert property (@(posedge clk) disable iff (rst)
+  drop_limit: assert property (@(posedge clk) disable iff (rst !== 1'b0 || assert_armed !== 1'b1)
     !drop_valid || drop_count <= 3'd4);
 
 endmodule

@@ -1,0 +1,246 @@
+gfprx verification
+==================
+
+The top-level testbench ``gfprx_tb`` works gfprx through its ports alone. It
+feeds the four lanes from a transmit model, acts as the ring master, takes
+the burst output and compares every packet with the packets that a receive
+model computes from the rules of the gfprx specification. Eleven runs,
+chosen with ``+test=NAME``, cover sustained traffic first and then limits,
+errors and resets.
+
+Testbench
+---------
+
+* core_clk takes its period from ``+period_ns`` (941 ps at the bench's 1 ps
+  resolution). The lane clocks run at 1143 ps and ring_clk at 4 ns. Each
+  lane clock can be stopped and restarted with its own phase.
+* A source steps once per lane cycle and queues the four parts of each word,
+  one queue per lane. Each lane takes its part at the falling edge of its own
+  clock, half a cycle away from the capture edge. A word skew is a number of
+  idle entries at the head of a lane's queue.
+* The ring master sends 8-byte packets with hop count 0 and waits at most 400
+  ring_clk cycles for the packet to come back. It checks hop count FF, the
+  done bit, the address and, for a write, the data.
+* out_ready is driven and the outputs are read at the falling edge of
+  core_clk.
+* N_TRIB is read from CONFIG. The bench sets no parameter, reads no internal
+  signal, uses no DPI and writes no file. Every run has a watchdog, and the
+  last line is ``BENCH PASS`` only when no check failed.
+
+Reference model
+---------------
+
+The model is a SystemVerilog package, written from the specification and
+the interface description before the RTL.
+
+* Transmit side. Per tributary, client packets become GFP-F frames (core
+  header XORed with B6AB31E0, payload header with tHEC, payload area
+  scrambled with x^43 + 1 across frames, idle frames when no packet waits).
+  The frames fill the payload of ODUflex frames of 4 x 3824 bytes with the
+  FAS in row 1. GMP places ODUflex words in the tributary's calendar slots
+  with the Cm that the previous multiframe announced in JC1 to JC3, and the
+  ODUC framer adds the OH words with OMFI in row 4, byte 15.
+* Receive side. It takes the ODUC words as the slot demultiplexer sees them
+  and applies frame sync, multiframe lock, calendar commits, GMP, the ODUflex
+  framer, the GFP-F delineator with its descrambler history and the cut
+  rule. It gives each channel's packets in order, with error marks and cut
+  lengths, and each channel's counters.
+* Test hooks on the transmit side place dropped frame types, bad cHEC or
+  tHEC, corrupted FAS, gaps in a tributary's stream, a wrong OMFI, and a
+  packet aimed so that a given number of its bytes precede an ODUflex frame.
+
+Where only the DUT's timing decides the outcome, the model gives a window
+in place of exact packets. Inside a window each packet sent may come whole,
+may come cut to whole 16-byte words with out_error (where cuts are
+allowed) or may be missing, but it must be a packet that was sent, in
+order, and never spliced. Windows are used for:
+
+* packets cut for lack of a free page under back-pressure,
+* packets open at a deskew re-hunt, whose word of detection the
+  specification does not fix,
+* the restart after a loss of every tributary, where the DUT may relock up
+  to three frames after the model,
+* a tributary whose stream the test damages on purpose, until its framer
+  goes out of frame.
+
+The loop check ``model/gfprx_model_check.sv`` connects the transmit side to
+the receive side without the DUT. It must print ``MODEL PASS``, with every
+packet sent delivered once and in order, the dropped frames counted and the
+cuts of a calendar change in place. With the descrambler's history removed
+it reports 44 errors.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - Packets
+     - Each channel's packets equal the model's, byte for byte, with the
+       same error mark. Every exact packet must arrive before the run ends.
+   * - Model against sent
+     - Each packet the model gives is a packet the transmit side sent, or its
+       cut prefix. In workload, short_packets and long_frames no sent packet
+       may be skipped after the first.
+   * - Handshake
+     - A word offered and not taken stays, unchanged, until it is taken.
+       out_valid and, while it is high, every output are known after reset.
+   * - Bursts
+     - out_channel is below N_TRIB and with out_bytes is the same on each
+       word of a burst. A burst has (out_bytes + 15) / 16 words, out_sop
+       only on the first and out_eop only on the last. A burst without
+       out_eop holds 256 bytes. out_error comes only with out_eop. The bytes
+       after the last valid one are zero.
+   * - Packet framing
+     - No out_sop while a packet of the channel is open, and no burst
+       without out_sop when none is open.
+   * - Counters
+     - Packets, bytes and error packets delivered equal the bench's own
+       counts. Frames dropped, delineation losses and packets cut lie in the
+       model's range. The high halves read 0.
+   * - Resets
+     - out_valid is low from the fifth core_clk edge of reset, and
+       ring_out_valid is low in reset.
+   * - Assertions
+     - The RTL's own assertions (no bank written twice in a cycle, the join
+       queue never overflows, and others) are active in the four-state
+       simulator.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and checks
+     - Findings
+   * - workload
+     - Every lane valid in every cycle and out_ready high. Slot s belongs to
+       tributary s mod N_TRIB, so every channel carries GFP-F traffic, with
+       Cm up to 6 words below P and packets of 8 to 1518 bytes. The 40 frames
+       count from the first multiframe with data on every tributary, then
+       the traffic drains. Prints ``FIGURE throughput_pct`` (client bytes
+       delivered over client bytes offered, for packets the model gives once
+       every channel delivers) and ``FIGURE cycles``.
+     - DR-2, DR-3, DR-11
+   * - short_packets
+     - One channel owns all 20 slots and carries 8-byte packets at the full
+       rate of 0.82 per core cycle, then 8 to 16-byte packets. out_ready
+       drops for ten cycles six times. Nothing may be lost.
+     - DR-2, DR-3, DR-4, DR-11, R2-1, R2-2
+   * - deskew
+     - Five lane set-ups with word skews of 0 to 2 cycles and clock phases of
+       up to 2.3 ns, each locking at another OMFI (3, 8, 19, 12, 0). Each
+       checks STATUS, the OMFI, the OH registers and that no re-hunt
+       happened. Then traffic with word skews, a lane slip on the last word
+       of a frame, and a flipped marker, each forcing a re-hunt that relocks
+       at another OMFI. Packets across them end with out_error or are
+       missing.
+     - DR-1, DR-2, DR-3, DR-6, R2-4
+   * - reset
+     - rst_n for 16 ring_clk cycles from power-up and 24 times more, starting
+       at each few core cycles of a ring access (request, crossing and
+       reply). Half the releases hold core_clk so that the ring leaves reset
+       first. In the ring's first cycle a SCRATCH write and read, and in each
+       lane's first cycle the first word of a frame, which must give frame
+       sync at once. Then rst_n in the middle of a burst, and traffic again.
+     - DR-2, DR-3
+   * - reset_lanes
+     - A lane's FIFO is filled with marker words and its clock stopped while
+       rst_n pulses. The clock restarts after the core's release for lanes 3
+       and 1 and during reset for lanes 2 and 0. No marker error, overflow or
+       lane re-hunt may follow, and the OH registers must be right. Traffic
+       follows.
+     - DR-2, DR-3, DR-7
+   * - errors
+     - Frames of 0 to 7 client bytes, PLI 1 to 3, a bad tHEC, PTI and EXI
+       other than 0, a frame of PLI 65,535 and a bad cHEC. Then a flipped
+       marker, a lost marker on every lane (ODUC frame loss) and a wrong
+       OMFI (multiframe loss) in a row, and a lane without valid words for
+       1500 cycles, which overflows the others.
+     - DR-2, DR-3, DR-4, DR-12
+   * - long_frames
+     - Four channels with packets of 257 to 271, 513 to 527, a mix of both,
+       and 1000 to 16000 bytes.
+     - DR-2, DR-3, DR-5
+   * - backpressure
+     - out_ready low for 4000 cycles with four channels at full rate, so the
+       buffer fills and packets are cut. The first four bursts afterwards
+       must come from four channels. After a drain, one-page packets with
+       out_ready low must fill 126 to 128 pages. Exact traffic follows.
+     - DR-2, DR-3, DR-6, R2-3
+   * - calendar
+     - Standby writes across the start of multiframe 2 with no commit. A
+       commit in multiframe 2 disables tributary 0 and swaps the slots of
+       tributaries 1 and 2 mid-packet, with tributary numbers N_TRIB and 31
+       refused. A commit in multiframe 3 enables tributary 0 again, and a
+       standby write while it is pending gives tributary 3 another slot.
+       Tributary 3 resumes after a gap of 247 words. All four must deliver
+       again.
+     - DR-2, DR-3, DR-6, DR-9, DR-10, R2-4, R2-5
+   * - ring
+     - Every register: reset values, SCRATCH, writes to read-only and
+       unmapped addresses, CAL_STANDBY with refused numbers, COMMIT, STATUS,
+       TRIB_STATUS, CAL_ACTIVE, the OH registers and every counter of every
+       channel after traffic with dropped frames and a lost header. A packet
+       for another node must come back with its hop count one lower, and a
+       done packet must pass unchanged in one ring_clk cycle.
+     - DR-2, DR-3, DR-10
+   * - abort
+     - Five corrupted FAS take tributary 0 out of frame when 264 bytes of a
+       packet have arrived, so a full page is held and the packet ends as
+       256 bytes with out_error. Tributary 1 loses 247 words of its stream
+       and must go out of frame after five missed FAS. Then a re-hunt in the
+       word after one that ends a packet, which must arrive whole.
+     - DR-2, DR-3, DR-6, R2-3, R2-4, R2-6
+
+Choices the specification leaves open
+-------------------------------------
+
+The model settles these, and a different choice in the RTL shows as a
+failing run rather than a silent pass.
+
+* Multiframe lock counts from the frame after the third stepping OMFI, and
+  JC is taken only in lock. Runs start at OMFI 17 and announce Cm 0 in the
+  first multiframe, so either reading gives data from the second multiframe
+  start.
+* A word whose chain meets a bad cHEC, in any state, passes no data, and a
+  word that started in HUNT or PRESYNC then ends in HUNT without an abort or
+  a loss count. Hunting resumes with the next word.
+* A frame is counted as dropped when its header (PLI 1 to 11) or its payload
+  header (type or tHEC) is checked. A packet is counted as cut when at least
+  one of its client bytes has arrived.
+* The framer and delineator keep their tails across an abort. The framer
+  searches for a new FAS from the word after the one that showed the fifth
+  miss.
+* The frame after an idle frame that started delineation is read with an
+  empty descrambler history, so it is normally dropped and counted.
+* One cycle of ring latency is read as a byte that is sampled at a rising
+  edge of ring_clk and leaves at that same edge.
+
+Known weaknesses
+----------------
+
+* The counters never pass 2^32 in a run, so COUNT_HI reads 0 and the latching
+  of the high half is only checked for that value.
+* Re-hunt recovery is checked against a three-frame allowance and through
+  windows, not against exact packet lists.
+* The content of packets in a damaged stream (a gap with no abort) is not
+  checked until the framer goes out of frame.
+* Round-robin order is checked once, on the first four bursts after a long
+  stall.
+* Verilator does not run the RTL's concurrent assertions in the sign-off
+  build. They run in the four-state simulator (see tools/).
+
+Running
+-------
+
+``signoff run signoff/gfprx.toml --only design,bench`` builds the bench
+with Verilator and runs all eleven runs, which take about 34 s together on
+the full design. The loop check of the model runs with
+``verilator --binary --top-module gfprx_model_check
+model/gfprx_model_pkg.sv model/gfprx_model_check.sv``. The four-state runs
+are described in tools/.
