@@ -567,6 +567,17 @@ module gfprx_scheduler
     always_ff @(posedge clk) begin
       if (of_push && (of_wptr == 2'(i))) begin
         of_data[i] <= read_word & keep_bits;
+      end
+    end
+
+    // The head entry drives the port's control outputs directly, so these
+    // fields are cleared to keep them known before the first burst.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        of_chan[i] <= '0;
+        of_bytes[i] <= '0;
+        of_flags[i] <= '0;
+      end else if (of_push && (of_wptr == 2'(i))) begin
         of_chan[i] <= tag2_chan;
         of_bytes[i] <= tag2_bytes;
         of_flags[i] <= {tag2_sop, tag2_eop, tag2_error, tag2_last};
