@@ -161,7 +161,7 @@ with the count decreased by one. Replies (done bit set) pass unchanged. No
 copy needs a strap. The master addresses copy k in ring order (0 for the
 first copy after the master) with hop count k. Any other node on the ring
 that follows the same rule adds one to the count of every copy behind it.
-Each node that forwards a packet adds one ring_clk cycle.
+Each node that forwards a packet adds two ring_clk cycles.
 
 Scan
 ----

@@ -126,7 +126,8 @@ when laneN_valid is high. The marker is set on all four lanes with the word
 that starts an ODUC frame. The four lanes may be skewed against each other by
 up to two lane cycles, with clock phases up to 2.3 ns apart. The block never
 holds the lanes back. While a lane's domain is in reset its inputs are
-ignored.
+ignored. After a one-word slip of one lane, or a single stray marker, the
+lanes are aligned again (STATUS bit 0) within three ODUC frames.
 
 A word is the ODUC stream's next 16 bytes. A frame is 956 words (4 rows of
 239), word 0 of each row is overhead, and byte 15 of the row 4 overhead word
@@ -154,11 +155,17 @@ at any time.
 * Channels with a queued page are served round robin, one burst each.
 
 A packet is cut, and ends with out_eop and out_error, when its tributary is
-aborted (see the specification) or when no free page is left for it. A cut
-packet carries exactly the whole 16-byte words of it that were written before
-the cut: if the packet had received n client bytes, 16 x floor(n / 16) bytes
-are delivered. A packet cut before its first word was written is not
-delivered at all. Both are counted as packets cut.
+aborted (see the specification) or when no free page is left for it. A packet
+can be cut from its first client byte on, so an abort while no packet is open,
+or while a frame's headers are still arriving, cuts nothing. A cut packet
+carries exactly the whole 16-byte words of it that were written before the
+cut, and the burst of its last page has 16 bytes for every word written to
+that page (256 for a full page). After an abort, that is 16 x floor(n / 16)
+bytes of the n client bytes received. After a page shortage the word that
+found no page is lost with the rest of the packet. A packet cut before its
+first word was written is not delivered at all. Both are counted once as
+packets cut, and a packet cut for lack of a page is not counted again when its
+tributary is aborted.
 
 Register ring
 -------------
@@ -181,25 +188,32 @@ cycles with ring_in_valid high:
      - data, bits 31:24 first
 
 A packet with command bit 7 set (a reply) passes unchanged, whatever its hop
-count. Of the others, a node forwards a packet that arrives with a nonzero
-hop count, with the count decreased by one and two ring_clk cycles from
-its input pins to its output pins, and
-claims a packet that arrives with hop count 0. The master therefore reaches
-the k-th copy on the ring with hop count k. A claimed packet does not leave at once: after the register access
-the node sends it on with hop count FF, bit 7 set, and for a read the
-register's value in bytes 4 to 7 (for a write, the data as written). The ring
-master has one packet in flight and sends the next only when the last has
-come back. Valid is low for at least one cycle between packets, and a packet
-that arrives while the node holds a claimed one is dropped (this only
-follows a master time-out). While the ring domain is in reset
-ring_out_valid is low and the inputs are ignored. A packet claimed when rst_n
-falls is lost.
+count. Of the others, a node forwards a packet that arrives with a nonzero hop
+count, with the count decreased by one and two ring_clk cycles from its input
+pins to its output pins, and claims a packet that arrives with hop count 0.
+The master therefore reaches the k-th copy on the ring with hop count k. A
+claimed packet does not leave at once: after the register access the node
+sends it on with hop count FF, command bit 7 set and bits 6:0 as received, and
+for a read the register's value in bytes 4 to 7 (for a write, the data as
+written). The ring master has one packet in flight and sends the next only
+when the last has come back. Valid is low for at least one cycle between
+packets, and a packet that arrives while the node holds a claimed one is
+dropped (this only follows a master time-out). While the ring domain is in
+reset ring_out_valid is low and the inputs are ignored. After reset the node
+neither takes nor forwards a packet until ring_in_valid has been low for one
+cycle (during the reset or after it), so the tail of a packet cut by the reset
+is ignored. A
+packet claimed when rst_n falls is lost.
 
 Registers
 ---------
 
 Registers are 32 bits, addressed by register number. Writes to read-only or
-unmapped registers are ignored, and unmapped registers read 0.
+unmapped registers are ignored, and unmapped registers read 0. Within the
+ranges of the table, slots 20 to 31 of CAL_STANDBY and CAL_ACTIVE (0054 to
+005F, 0074 to 007F), TRIB_STATUS of t from N_TRIB up, and COUNT_LO and
+COUNT_HI of c from N_TRIB up or of k = 6 and 7 are unmapped. A read of an
+unmapped COUNT_LO leaves the latched high half as it was.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +238,9 @@ unmapped registers are ignored, and unmapped registers read 0.
      - STATUS
      - RO
      - bit 0 deskew aligned, bit 1 ODUC frame in sync, bit 2 multiframe
-       locked, bits 12:8 OMFI of the last frame, bits 19:16 lane N out of
-       reset (as seen by the core), bit 20 calendar commit pending
+       locked, bits 12:8 bits 4:0 of the last frame's OMFI byte (0 after
+       reset), bits 19:16 lane N out of reset (as seen by the core), bit 20
+       calendar commit pending
    * - 0008
      - MARKER_ERRORS
      - RO
@@ -250,7 +265,8 @@ unmapped registers are ignored, and unmapped registers read 0.
      - OH
      - RO
      - OH words of the last whole frame: 0010 + 4r + i holds bytes 4i to
-       4i+3 of row r+1's OH word, byte 4i in bits 31:24
+       4i+3 of row r+1's OH word, byte 4i in bits 31:24. All read 0 after
+       reset until the first row 4 OH word is taken.
    * - 0020
      - COMMIT
      - RW
@@ -260,7 +276,7 @@ unmapped registers are ignored, and unmapped registers read 0.
      - CAL_STANDBY[s]
      - RW
      - slot s (0 to 19): bits 4:0 tributary, bit 8 enable. A tributary of
-       N_TRIB or more is stored with the enable clear.
+       N_TRIB or more is stored as written, with the enable clear.
    * - 0060 + s
      - CAL_ACTIVE[s]
      - RO
@@ -280,8 +296,14 @@ unmapped registers are ignored, and unmapped registers read 0.
      - RO
      - bits 63:32 latched by the last COUNT_LO read of any counter
 
-The global counters (0008 to 000C) are 32 bits and wrap. The per-channel
-counters are 64 bits and wrap:
+The global counters (0008 to 000C) are 32 bits and wrap. A re-hunt is counted
+once, by the first of LANE_RESETS, OVERFLOWS and MARKER_ERRORS whose cause is
+present, and never as a frame or multiframe loss. Overflows and lane resets
+while the lanes are not aligned are not counted. OVERFLOWS counts re-hunts,
+not dropped words, and every overflow episode while the lanes are aligned is
+counted at least once.
+
+The per-channel counters are 64 bits and wrap:
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +322,9 @@ counters are 64 bits and wrap:
      - a word with out_eop and out_error is taken
    * - 3
      - frames dropped
-     - the delineator drops a frame in SYNC (reserved PLI, short, type, tHEC)
+     - the delineator drops a frame whose core header was checked in SYNC,
+       including the frame that moved PRESYNC to SYNC (reserved PLI, short,
+       type, tHEC)
    * - 4
      - delineation losses
      - the delineator goes from SYNC to HUNT on a cHEC error
@@ -308,9 +332,16 @@ counters are 64 bits and wrap:
      - packets cut
      - a packet ends by abort or for lack of a page, delivered or not
 
-A counter read returns the counter as of an instant between the request's
-arrival in the core and the reply, so it includes every event counted before
-the request and may include later ones.
+A frame with PLI 1 to 11 is counted as dropped with the tributary word that
+holds its core header, and a frame with a bad type or tHEC with the word that
+holds the last byte of its payload header. A cut packet is counted when it is
+cut, a few cycles after the abort or the page shortage, and not when its last
+word is taken.
+
+A COUNT_LO read returns the value that the next sweep of its counter writes
+back. It includes every event counted up to and including the cycle in which
+the request reaches the core, and may include later ones. The read waits in
+the core for up to about 69 core_clk cycles, or about 130 just after reset.
 
 Where requests meet
 -------------------
@@ -321,8 +352,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - Buffer write and buffer read on one bank in one cycle
-     - The write is done. The read waits one cycle. Throughput is unchanged
-       at the ports.
+     - The write is done. The read retries every cycle until no write meets
+       its bank. Throughput is unchanged at the ports.
    * - Two page joins in one cycle
      - Both are queued in order. The descriptor and link RAMs each take one
        write per cycle. A page is visible to the scheduler only once both are
@@ -335,11 +366,13 @@ Where requests meet
        never takes a RAM port.
    * - Calendar commit and a multiframe start
      - A commit written before the multiframe's first payload word reaches the
-       slot demultiplexer is applied there, otherwise at the next start. The
-       standby copy is copied whole.
+       calendar is applied there, otherwise at the next start. A commit in
+       that same cycle stays pending for the next start. The standby copy is
+       copied whole.
    * - Calendar write while a commit is pending
      - The standby entry changes, and the swap copies the value it holds at
-       the multiframe start.
+       the multiframe start. A write in the cycle of the swap is not part of
+       it.
    * - Two page joins and an abort on one channel
      - Pages already joined are delivered as joined. The abort marks the
        packet's last written page.

@@ -148,16 +148,22 @@ through a two-flop synchronizer, and the read pointer crosses back the same
 way. The read side shows the head entry combinationally from the FIFO flops.
 
 A word that finds the FIFO full (as the lane side sees it) is dropped and
-toggles an overflow flag, which the core synchronizes and turns into a
-one-cycle overflow event.
+toggles an overflow flag. The core synchronizes the flag and raises a
+one-cycle overflow event for every change it sees. Two drops within one
+synchronizer window can therefore cancel out and raise no event.
 
 The lane domain takes rst_n through its own two-flop reset synchronizer
 with asynchronous clear. The core synchronizes the output of that
 synchronizer (lane reset state) with two more flops. While a lane is in
 reset, and until its release has been seen in core_clk, the core holds that
 lane's read pointer and its copy of the write pointer at zero and treats the
-lane as empty. A lane whose clock stopped with stale entries is then never
-read.
+lane as empty. The lane also shows empty while the core is in reset. A lane
+whose clock stopped with stale entries is then never read. A pop of an empty
+lane is ignored.
+
+The capture flops have no reset. A word captured at the lane clock edge that
+releases the lane's reset synchronizer is written into the FIFO at the next
+edge, like any other word.
 
 Depth. Lane-to-lane skew is at most two lane cycles (2.29 ns). Pointer
 synchronization costs about two cycles of the reading clock and one of the
@@ -172,10 +178,12 @@ Deskew starts in HUNT. It reads each lane on its own (pops the head) until a
 marker is at its head, and then holds that lane. When all four heads carry a
 marker it goes to ALIGNED and from then on reads the four lanes together
 whenever none is empty, and passes the merged word with ``sof`` set when the
-markers are set. In HUNT, a lane that overflows while it holds a marker drops
-that marker and hunts on, because the markers of the other lanes are then a
-frame away from it. A set of heads that shows a marker mismatch is left in
-place, so the hunt starts from it.
+markers are set. ALIGNED starts in the cycle after the four marker heads
+are seen, and its first read takes the marker word. In HUNT, a lane that
+overflows while it holds a marker drops that marker and hunts on, because
+the markers of the other lanes are then a frame away from it. A set of heads
+that shows a marker mismatch is neither popped nor passed, so the hunt starts
+from it. No word is passed in the cycle of a re-hunt.
 
 ALIGNED goes back to HUNT, raises a re-hunt event (an abort of every
 tributary) and increments a counter, when:
@@ -198,7 +206,11 @@ by a word with ``sof``. The frame is in sync from the first ``sof`` after
 reset or loss. In sync, a word with ``sof`` at any index other than 0, or a
 word at index 0 without ``sof``, is an ODUC frame loss: every tributary is
 aborted, the multiframe is unlocked and the counter restarts at the next
-``sof``. A deskew re-hunt also ends frame sync and multiframe lock.
+``sof``. The word that shows the loss is dropped, even when it carries
+``sof``, and sync returns with the next word that carries ``sof``. A deskew
+re-hunt also ends frame sync and multiframe lock. A re-hunt and a word with
+``sof`` in the same cycle take the re-hunt first, so that word starts the new
+frame count.
 
 The four OH words of each frame are captured, and the set is copied to the
 registers when the row 4 OH word has been taken, so the registers always show
@@ -212,17 +224,21 @@ depends on the frame's place in the 20-frame OPUC multiframe. That place
 comes from OMFI, in the row 4 OH word, byte 15 (bits 7:0, values 0 to 19).
 
 * Unlocked: three consecutive frames whose OMFI values step by one (modulo
-  20) lock the multiframe. The frame after the third is predicted to carry the
-  third's OMFI plus one.
+  20) lock the multiframe, at the row 4 OH word of the third. An OMFI of 20
+  or more breaks the run, and so do a frame loss and a re-hunt. The frame
+  after the third is predicted to carry the third's OMFI plus one.
 * Locked: each frame's OMFI is compared with the prediction when its row 4 OH
   word arrives. A mismatch is a multiframe loss: every tributary is aborted
-  and the lock restarts.
-* While unlocked every payload word is idle.
+  and the lock restarts, with the frame that caused the loss as the first of
+  the new run.
+* While unlocked every payload word is idle. The payload words that follow
+  the row 4 OH word of the locking frame are already numbered and passed.
 
-In lock, the first payload word of the frame with OMFI m is slot 12m mod 20,
-and the following payload words count on modulo 20 (the OH words do not
-count). The multiframe starts with the first payload word of the frame with
-OMFI 0.
+Every payload word is numbered, locked or not. The first payload word of a
+frame is slot 12m mod 20, where m is the predicted OMFI (the last frame's
+OMFI plus one, modulo 20), and the following payload words count on modulo 20
+(the OH words do not count). The multiframe starts with the first payload
+word of the frame predicted to carry OMFI 0.
 
 Calendar
 ~~~~~~~~
@@ -230,11 +246,14 @@ Calendar
 The calendar maps each of the 20 slots to a tributary number and an enable.
 The ring writes a standby copy and then sets the commit bit. At the first
 multiframe start after the commit, the standby copy becomes active and the
-commit bit clears. For each tributary whose set of enabled slots differs
-between the old and new active copies, an abort is sent with that first word
-of the multiframe, and its GMP state (Cm, its pending value and the
-accumulator) is cleared. A write of a tributary number of N_TRIB or more
-stores the entry with its enable cleared.
+commit bit clears. The swap is made as the multiframe's first payload word
+enters the calendar stage, and that word is mapped by the new copy. For each
+tributary whose set of enabled slots differs between the old and new active
+copies, an abort is sent with that first word of the multiframe, and its GMP
+state (Cm, its pending value and the accumulator) is cleared. A multiframe
+start needs lock, so no swap is made while the multiframe is unlocked. A write
+of a tributary number of N_TRIB or more stores the entry with its enable
+cleared.
 
 GMP
 ~~~
@@ -248,16 +267,23 @@ words of that frame.
 * ``Cm = {JC1[6:0], JC2[7:0]}`` (15 bits). JC3 is the CRC-8 of JC1 and JC2
   (generator x^8 + x^3 + x^2 + 1, register cleared at the start, bytes taken
   MSB first). JC1 bit 7 is sent as 0 and not checked.
-* A JC whose CRC matches and whose Cm is at most P_t becomes the pending Cm.
-  Others are ignored and the last good value stays pending.
+* JC is taken only from a frame whose row 4 OH word leaves the multiframe
+  locked (the locking frame included), and its owner is found from that
+  frame's own OMFI.
+* A JC whose CRC matches and whose Cm is at most P_t becomes the pending Cm,
+  with P_t taken from the active calendar. Others are ignored and the last
+  good value stays pending.
 * At each multiframe start the pending Cm becomes the active Cm and every
   accumulator is cleared. After reset, and after a calendar change of the
   tributary, the active and pending Cm are 0, so the tributary carries no
   data until a JC has been received in one whole multiframe.
+* Frame loss, multiframe loss and re-hunt leave Cm and the accumulators as
+  they are. After a relock in mid-multiframe they go on from their values.
 * Each slot word of t adds Cm to the accumulator. If the sum reaches P_t the
   word is data and P_t is subtracted, otherwise the word is stuff. This is the
   data/stuff rule of ITU-T G.709 (generic mapping procedure annex), word j of
-  the period being data when (j x Cm) mod P_t < Cm.
+  the period being data when (j x Cm) mod P_t < Cm. A Cm of 0 never gives
+  data, even for a tributary with no slots.
 
 Stuff words are dropped here. Data words go on with their tributary number.
 
@@ -269,14 +295,21 @@ Each tributary's data words form an ODUflex byte stream: frames of 4 rows of
 columns 1 to 6 of row 1, at any byte offset relative to the 16-byte words.
 
 * Search. A tributary's word and the last 5 bytes of its previous word are
-  searched for the FAS at all 16 byte offsets. The alignment ``a`` is the byte
-  position of the FAS's first byte modulo 16.
-* Out of frame (OOF). A FAS found at offset a is a candidate. If the same
-  offset shows the FAS exactly 956 words later, the framer goes in frame (IF).
-  Otherwise the search goes on, and the latest FAS found becomes the candidate.
-* In frame. Each frame's FAS is checked at its expected place. Five
+  searched for the FAS at all 16 byte offsets. A FAS is found in the word
+  that holds its last byte. The alignment ``a`` is the byte position of the
+  FAS's first byte modulo 16. After reset or an abort the previous word's
+  tail is not searched, so a FAS that spans the abort is not found.
+* Out of frame (OOF). A FAS found at offset a is a candidate, and of several
+  in one word the newest (ending on the highest byte) is taken. If the same
+  offset shows the FAS exactly 956 words later, the framer goes in frame
+  (IF), whatever else that check word holds. Otherwise the search goes on:
+  any FAS found replaces the candidate, and a check word with no FAS drops
+  it.
+* In frame. Only the expected place of each frame's FAS is checked. Five
   consecutive misses take the framer OOF, and an abort is sent for the
-  tributary. A FAS found resets the miss count.
+  tributary. The word of the fifth miss is neither passed nor searched, the
+  candidate is cleared, and the search starts with the next word. A FAS
+  found resets the miss count.
 * An abort received for the tributary takes the framer OOF at once and
   clears the candidate.
 * In frame, words are realigned by the offset with the previous word's
@@ -284,6 +317,9 @@ columns 1 to 6 of row 1, at any byte offset relative to the 16-byte words.
   of each row (ODU and OPU overhead, columns 1 to 16) is removed, and the
   other 238 are passed on. The first frame passed is the one that starts with
   the FAS that took the framer in frame.
+* The word that takes the framer in frame is not passed. It completes
+  realigned word 0 of the new frame when the FAS ends on byte 0 to 5 of it,
+  and word 955 of the frame before otherwise.
 
 Nothing is passed while OOF. The realigned word whose first byte is stream
 byte 16k + a is passed with the input word that completes it.
@@ -306,7 +342,8 @@ correction):
 * HUNT. Every byte offset is a candidate. The first offset of a word whose
   descrambled header has a matching cHEC moves the state to PRESYNC, and the
   chain is followed from it. A word in which the chain then meets a bad cHEC
-  goes back to HUNT, and the rest of that word is not searched again.
+  goes back to HUNT, and the rest of that word (offsets -3 to 12) is not
+  searched again. The next word searches all its offsets, -3 to -1 included.
 * PRESYNC. The next header, 4 + PLI bytes on, must check. If it does the state
   is SYNC, otherwise HUNT.
 * SYNC. Every header on the chain must check. A bad one takes the state to
@@ -316,6 +353,20 @@ correction):
 
 Frames are delivered only in SYNC: the first is the frame whose header moved
 PRESYNC to SYNC.
+
+HUNT to PRESYNC, PRESYNC to SYNC and SYNC to HUNT can each happen within one
+word. A loss needs SYNC to have been reached before the bad header, so a word
+that goes from HUNT through PRESYNC back to HUNT raises none. The abort bit
+and the loss event of a loss word leave in that word's output cycle. A word
+whose chain meets a bad cHEC passes no data, in any state, and the hunt
+resumes with the next word. A word that ends in HUNT delivers nothing and
+counts no drops.
+
+After reset or an abort received for the tributary, the tail is invalid and
+offsets -3 to -1 of the tributary's next word are not candidates. After the
+delineator's own loss or a failure in PRESYNC the tail is kept. A word whose
+tributary number is N_TRIB or more updates no context and is treated as in
+HUNT.
 
 The loop. A 100G tributary sends words back to back, a word can hold four
 headers (idle frames are 4 bytes), and each header is placed by the PLI of
@@ -337,9 +388,12 @@ the one before. The chain is kept out of the per-tributary loop:
 
 Later stages mark each byte as core header, payload area or idle, remove
 the core headers by byte compaction, and descramble the payload area as one
-stream with the tributary's 43-bit history. The history holds the last 43
-payload-area bits that arrived while the state was PRESYNC or SYNC, and is
-cleared when the state goes to HUNT. Only then is the payload header checked:
+stream with the tributary's 43-bit history. The history starts from zero at
+the first payload-area byte after HUNT to PRESYNC and then holds the last 43
+payload-area bits. When the PRESYNC frame carries fewer than 43 payload-area
+bits (an idle frame, for example), the first SYNC frame is descrambled partly
+against zeros. It will usually fail its tHEC and is then dropped and counted.
+Only after descrambling is the payload header checked:
 
 * The payload header is the first 4 payload-area bytes: type (PTI 15:13, PFI
   12, EXI 11:8, UPI 7:0) and tHEC over the type.
@@ -359,7 +413,9 @@ abort: the client bytes compacted from byte 0, first those of the open packet
 (``len_a``, 0 to 16, with ``eop_a`` when the packet ends), then those of a new
 packet (``sop_b``, ``len_b``, and ``eop_b`` when it also ends in this word).
 ``eop_a`` implies ``len_a`` > 0, and ``sop_b`` is only given when no packet
-stays open after the first part.
+stays open after the first part. A packet ends, with its eop, in the word
+that holds the last byte of its frame, although the next core header may only
+be checked in the following word.
 
 Packet assembler and buffer
 ---------------------------
@@ -378,45 +434,89 @@ word w (0 to 15) of page p is in bank (b + w) mod 8 at address 2p + w/8.
   buffer by any channel. A continuation page keeps the start bank of the page
   before it, which is one bank after that page's word 15. Writes of
   consecutive packets, and of short packets of one channel, so spread over all
-  banks.
+  banks. The last bank written is recorded as 0 at reset, so the first packet
+  after reset starts in bank 1.
 * A page is taken from the free map when its first word is written. Two free
-  pages are kept ready, because one word can need two new pages.
+  pages are kept ready, because one word can need two new pages. The free map
+  gives the lowest free page number first and refills one ready slot per
+  cycle. A page returned to the free map in the last two cycles cannot yet be
+  taken.
 * A page that ends its packet joins the channel's queue at once, with eop.
   A page that fills (word 15 written) while its packet goes on is held, and
   joins when the packet's next word has been written to the next page, or
   when the packet ends or is cut. The packet's last written page is therefore
   always at hand to be marked.
-* With no free page for a packet's next word, the packet is cut: the held or
-  open page joins with eop and the error mark, and the rest of the packet is
-  dropped and counted (packets cut, per channel).
+* With no free page for a packet's next word (both ready slots empty), the
+  packet is cut: the held or open page joins with eop and the error mark, and
+  the rest of the packet is dropped and counted (packets cut, per channel).
 * An abort for the tributary cuts its open packet the same way and clears
   the partial word. A packet with no written word is dropped and counted, and
   takes no page.
+* An abort for a tributary that has no word in the update stage is applied
+  before that tributary's next word, or sooner in a cycle with no word in the
+  update stage. Its cut join and cut event therefore follow the abort bit by
+  a few cycles, in order with the channel's other joins.
 
 The assembler gives the scheduler up to two page joins per cycle, in order,
 each with channel, page, byte count (1 to 256), sop, eop, error and start
-bank.
+bank. A single join always takes the first place, and a held page joins ahead
+of the page of the current word. A word can cut two packets of its tributary
+(an abort, then a new packet that finds no page), so cut events pass a
+4-entry queue to the statistics, one per cycle.
 
 Burst scheduler and output
 --------------------------
 
 u_page_link and u_burst_desc (fakeregfile_128x64) hold the next page and the
-descriptor of each page. Each has one write port, and two pages can join in
-one cycle, so joins pass through a queue in flops of N_TRIB + 2 entries that
-writes one descriptor and at most one link per cycle. A channel's queue is two
-linked lists used alternately, each with its own head, tail and count, so a
-link names the page two places later in the channel's order and the reads of
-two links overlap. A page is counted only once its entries are written. A
-link is read only when its list holds two pages or more, and a link written
-in the previous cycle is forwarded, so a read never meets a write of the same
-entry.
+descriptor of each page, with the other bits of the 64-bit word written as
+zero:
 
-Round robin runs over the channels with a queued page, one page per burst.
-Descriptors and links are read two bursts ahead, so bursts follow without a
-gap even when each is one word long. Buffer reads that meet a write on their
-bank wait one cycle. A page returns to the free map once its last word has
-been read. A 4-entry output FIFO at the east edge decouples the read pipeline
-from out_ready, which is used in the same cycle only to pop it.
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - Descriptor
+     - 2:0
+     - start bank
+   * - Descriptor
+     - 3
+     - error
+   * - Descriptor
+     - 4
+     - eop
+   * - Descriptor
+     - 5
+     - sop
+   * - Descriptor
+     - 14:6
+     - byte count
+   * - Descriptor
+     - 19:15
+     - channel
+   * - Link
+     - 6:0
+     - next page
+
+Each RAM has one write port, and two pages can join in one cycle, so joins
+pass through a queue in flops of N_TRIB + 2 entries that writes one descriptor
+and at most one link per cycle. A channel's queue is two linked lists used
+alternately, each with its own head, tail and count, so a link names the page
+two places later in the channel's order and the reads of two links overlap. A
+page is counted only once its entries are written. A link is read only when
+its list holds two pages or more, and a link written in the previous cycle is
+forwarded, so a read never meets a write of the same entry.
+
+Round robin runs over the channels with a queued page, one page per burst, and
+resumes after the last channel served. Up to five chosen bursts, with their
+descriptors read, wait ahead of the read engine, so bursts follow without a
+gap even when each is one word long. A buffer read that meets a write on its
+bank retries every cycle until the bank is free. A page returns to the free
+map in the cycle after the read request of its last word. A 4-entry output
+FIFO at the east edge decouples the read pipeline from out_ready, which is
+used in the same cycle only to pop it. On an empty pipe a word reaches
+out_valid about 14 cycles after it enters the assembler.
 
 Statistics
 ----------
@@ -424,21 +524,30 @@ Statistics
 Six counters per channel, 64 bits, in two fakeregfile_64x64, three per RAM
 at entry 3c + k, so 20 channels need 60 of 64 entries. Events add into
 narrow accumulators in flops. A sweeper does one read-modify-write per RAM
-per cycle and visits each entry every 64 cycles, which bounds the
-accumulators (16 bytes x 64 cycles fits 11 bits). After reset the sweeper
+per cycle and visits each entry every 64 cycles. After reset the sweeper
 zeroes both RAMs in one pass before it counts, and events of that pass wait
 in the accumulators. A ring read of a counter is served from the sweeper's
 write-back of that entry, so it never contends for a RAM port.
+
+The first take of an accumulator after reset waits for the zeroing pass, so
+it can cover 63 + 3 N_TRIB cycles of events, which is longer than the
+64-cycle sweep. The byte accumulator must hold 16 bytes per cycle over that
+window plus up to 240 bytes of a burst whose first words were taken before
+it, that is 16 x (78 + 3 N_TRIB). Its width therefore follows N_TRIB: 11 bits
+up to N_TRIB = 16 and 12 bits above.
 
 Ring node
 ---------
 
 The ring node forwards other nodes' packets through an input and an output
-register, and claims its own (interface description, register ring). A
-claimed packet is held while the access crosses to core_clk: a request toggle
-with held address, command and data, and an acknowledge toggle back with
-held read data, each through a two-flop synchronizer. The node then sends
-the packet on with the read data and the done bit.
+register, and claims its own (interface description, register ring). Both
+registers are needed because a reply must pass unchanged, and the forwarded
+hop byte depends on the command byte behind it, which is at the input while
+the hop byte waits in the input register. A claimed packet is held while the
+access crosses to core_clk: a request toggle with held address, command and
+data, and an acknowledge toggle back with held read data, each through a
+two-flop synchronizer. The node then sends the packet on with the read data
+and the done bit.
 
 Clocks
 ------
