@@ -1,0 +1,163 @@
+include tools/tools.mk
+
+TOP := gfprx
+BUILD := build
+NUM_CORES := 6
+export NUM_CORES
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+DESIGN_JSON ?= design.json
+FUNC_SDC ?= constraints/func.sdc
+FLOW_SDC ?= $(FUNC_SDC)
+
+KEEP_MODULES := gfprx_lane_rx gfprx_deskew gfprx_slot gfprx_framer gfprx_gfp gfprx_assembler \
+  gfprx_buffer_bank gfprx_regfile_2p gfprx_scheduler gfprx_stats gfprx_ring
+CLOCK_PORTS := core_clk lane0_clk lane1_clk lane2_clk lane3_clk ring_clk
+
+RTL_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"]))' $(DESIGN_JSON))
+
+# LIBRARIES
+# Slow corner, every Vt, and the SRAM views, which are typical only.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
+EQUIVALENCE_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+
+# STOCK FLOW
+# DONT_USE_CELLS goes on the command line, where the platform cannot
+# overwrite it. Flip-flops with a Q output have no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+ORFS_WORK := $(abspath $(BUILD))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+  SYNTH_NETLIST=$(abspath $(BUILD)/synth/$(TOP).v) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# CONTENT STAMPS
+# A stage is redone when the hash of its inputs changes, not their dates. The
+# stamp is rewritten only when the hash differs.
+define stamp
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: all synth floorplan global place ci-flow eqcheck picture clean FORCE
+.DELETE_ON_ERROR:
+all: place
+
+# SYNTHESIS
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$@,$(DESIGN_JSON) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(KEEP_MODULES))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	printf 'set top %s\nset sources {%s}\nset include_dirs {%s}\nset unit_modules {%s}\n' \
+	  $(TOP) "$(RTL_SOURCES)" "$(RTL_INCLUDES)" "$(KEEP_MODULES)" > $(@D)/sources.tcl
+	$(SYNTH) $(@D) $(FUNC_SDC) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "^cells\|^area\|^registers" $(@D)/results.txt
+
+# FLOORPLAN
+# Outline, scan swap, pins, macros, lane regions, taps and power grid.
+FLOORPLAN_INPUTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/floorplan.tcl \
+  flow/pdn.tcl $(FLOW_SDC) tools/tools.mk
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
+	$(call stamp,$@,$< $(FLOORPLAN_INPUTS),$(DONT_USE_CELLS))
+
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
+	mkdir -p $(ORFS_RESULTS)
+	rm -f $(ORFS_RESULTS)/[123]_*
+	cp $(BUILD)/synth/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(@D)/$(TOP).sdc
+	cp $(ORFS_REPORTS)/2_outline.txt $(@D)/outline.txt
+	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
+	cat $(@D)/outline.txt
+
+# GLOBAL PLACEMENT AND SCAN STITCH
+global: $(BUILD)/place/global.odb
+
+$(BUILD)/place/global.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
+	$(call stamp,$@,$< flow/config.mk flow/scan_stitch.tcl tools/tools.mk,$(DONT_USE_CELLS))
+
+$(BUILD)/place/global.odb: $(BUILD)/place/global.sha
+	rm -f $(ORFS_RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(ORFS_RESULTS)/3_3_place_gp.odb $@
+	cp $(ORFS_REPORTS)/3_scan_chains.txt $(@D)/scan_chains.txt
+	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
+
+# RESIZE AND DETAILED PLACEMENT
+place: $(BUILD)/place/timing.txt $(BUILD)/place/$(TOP).png
+
+$(BUILD)/place/inputs.sha: $(BUILD)/place/global.odb FORCE
+	$(call stamp,$@,$< flow/config.mk tools/tools.mk,$(DONT_USE_CELLS))
+
+$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(ORFS_RESULTS)/3_place.odb $@
+	cp $(ORFS_RESULTS)/3_place.sdc $(@D)/$(TOP).sdc
+	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
+
+$(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
+
+# PLACED TIMING AND PICTURE
+$(BUILD)/place/report.sha: $(BUILD)/place/$(TOP).odb FORCE
+	$(call stamp,$@,$< flow/report.tcl,$(SLOW_LIBS))
+
+$(BUILD)/place/timing.txt: $(BUILD)/place/report.sha
+	STAGE_DB=$(@D)/$(TOP).odb STAGE_SDC=$(@D)/$(TOP).sdc LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' REPORT=$@ \
+	  $(PNR) flow/report.tcl > $(@D)/report.log 2>&1
+	sed -n '1,/^worst ring_clk/p' $@
+
+picture: $(BUILD)/place/$(TOP).png
+
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(LEF_DIR)/$(macro).lef)
+
+$(BUILD)/place/picture.sha: $(BUILD)/place/$(TOP).def FORCE
+	$(call stamp,$@,$< flow/picture.tcl)
+
+$(BUILD)/place/$(TOP).png: $(BUILD)/place/picture.sha
+	STAGE_DEF=$(@D)/$(TOP).def IMAGE=$(abspath $@) LEFS='$(PICTURE_LEFS)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# CONTINUOUS INTEGRATION
+# Through global placement and scan stitch, then the checks: each mode's
+# constraints and check_setup on the stitched netlist, macros and supply
+# pins, and the power grid on the floorplan. A missing file fails too.
+SHIFT_SDC ?= constraints/shift.sdc
+CHECK = LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' $(PNR) flow/checks.tcl
+ci-flow: $(BUILD)/place/global.odb
+	@status=0; \
+	for mode in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  log=$(BUILD)/place/checks_$$(basename $$mode .sdc).log; \
+	  STAGE_DB=$< MODE_SDC=$$mode $(CHECK) > $$log 2>&1 || status=1; \
+	  grep -q "^CHECK" $$log || { echo "CHECK FAIL no checks ran with $$mode"; tail -3 $$log; }; \
+	  grep -h "^CHECK\|^  - " $$log; \
+	done; \
+	log=$(BUILD)/place/checks_grid.log; \
+	STAGE_DB=$(BUILD)/floorplan/$(TOP).odb CHECK_GRID=1 $(CHECK) > $$log 2>&1 || status=1; \
+	grep -h "^CHECK\|^  - " $$log; \
+	exit $$status
+
+# EQUIVALENCE
+# The last netlist of the CI flow against the RTL, with scan_en held low.
+eqcheck: $(BUILD)/place/global.odb
+	$(call EQUIVALENCE,$(BUILD)/equivalence,$(BUILD)/place/global.v,$(BUILD)/synth/stages)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/orfs

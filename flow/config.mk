@@ -1,0 +1,47 @@
+export DESIGN_NAME = gfprx
+export DESIGN_NICKNAME = gfprx
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, so the flow only
+# loads it. SYNTH_NETLIST and FLOW_SDC are passed by the project Makefile.
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export VERILOG_FILES = $(SYNTH_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# LIBRARIES AND CORNERS
+# The SRAM views are typical only and serve both corners.
+MACROS = fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The register files ship no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# FLOORPLAN
+export TARGET_UTILIZATION = 56
+export CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M1
+export MAX_ROUTING_LAYER = M7
