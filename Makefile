@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/sim.mk
 
 TOP := gfprx
 BUILD := build
@@ -48,7 +49,8 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan global place ci-flow eqcheck picture clean FORCE
+.PHONY: all synth floorplan global place ci-flow equivalence picture clean FORCE \
+  ci signoff-function signoff-early floorplan-check model-check scan-shift reset-x
 .DELETE_ON_ERROR:
 all: place
 
@@ -156,8 +158,46 @@ ci-flow: $(BUILD)/place/global.odb
 
 # EQUIVALENCE
 # The last netlist of the CI flow against the RTL, with scan_en held low.
-eqcheck: $(BUILD)/place/global.odb
+equivalence: $(BUILD)/place/global.odb
 	$(call EQUIVALENCE,$(BUILD)/equivalence,$(BUILD)/place/global.v,$(BUILD)/synth/stages)
 
+# FUNCTION CHECKS
+# The sign-off command's bench, coverage and mutant checks need only the
+# sources. Each --only run gets its own folder, because a run empties it.
+signoff-function:
+	signoff run signoff/gfprx.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out $(BUILD)/ci/signoff-function
+
+model-check:
+	rm -rf $(BUILD)/model && mkdir -p $(BUILD)/model
+	verilator --binary -Wno-fatal --top-module gfprx_model_check -Mdir $(BUILD)/model/obj \
+	  model/gfprx_model_pkg.sv model/gfprx_model_check.sv > $(BUILD)/model/build.log 2>&1
+	$(BUILD)/model/obj/Vgfprx_model_check > $(BUILD)/model/run.log 2>&1; tail -1 $(BUILD)/model/run.log
+	grep -q "^MODEL PASS" $(BUILD)/model/run.log
+
+# EARLY CONSTRAINT CHECK AND FLOORPLAN TARGETS
+signoff-early: $(BUILD)/place/global.odb
+	signoff run signoff/gfprx.toml -j $(NUM_CORES) --early $(BUILD)/place/global.def \
+	  --out $(BUILD)/ci/signoff-early
+
+floorplan-check: $(BUILD)/place/global.odb
+	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(BUILD)/place/global.def \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	tests/check_floorplan.sh $(BUILD)/place/global.def $(BUILD)/floorplan/$(TOP).def
+
+# SCAN SHIFT AND RESET CHECKS
+scan-shift: $(BUILD)/place/global.odb
+	$(call SCAN_SHIFT,$(BUILD)/scan_shift,$(BUILD)/place/global.v,$(BUILD)/place/scan_chains.txt)
+
+reset-x: $(BUILD)/place/global.odb
+	@status=0; \
+	$(call RESET_X_RTL,$(BUILD)/reset_x/rtl) || status=1; \
+	$(call RESET_X_NETLIST,$(BUILD)/reset_x/place,$(BUILD)/place/global.v) || status=1; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/orfs
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/orfs \
+	  $(BUILD)/ci $(BUILD)/model $(BUILD)/scan_shift $(BUILD)/reset_x
