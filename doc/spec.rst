@@ -695,9 +695,12 @@ Floorplan
   signals route on M1 to M7. Utilization (standard cells, taps and macros over
   the core area) is 56% at the floorplan, with the synthesized netlist after
   the scan swap.
-* The macros take 12,266 um2 (8 x 1,404.5, 2 x 280.9 and 2 x 234.1). With
-  about 7,500 um2 of cells including scan flops the core is about 35,350 um2,
-  or 230 x 153 um. The outline is fixed at RTL freeze from the measured area.
+* The macros take 12,266 um2 (8 x 1,404.5, 2 x 280.9 and 2 x 234.1). The
+  plan assumed about 7,500 um2 of cells including scan flops, a core of about
+  35,350 um2 (230 x 153 um). The synthesized netlist at N_TRIB = 8 has
+  9,649 um2 of cells, and 11,276 um2 after the scan swap, so the core is
+  253.3 x 167.7 um (die 257.6 x 172.0 um) at 56.0%. The outline is computed
+  from the netlist by the floorplan script until RTL freeze, and fixed then.
 * The eight buffer macros (16.72 x 84 um, pins on the west edge in M4) stand
   in a row along the north edge from x = 30 um to the east edge, as four
   facing pairs. Both pin edges of a pair face a 15 um channel between them.
@@ -705,7 +708,9 @@ Floorplan
   address and control pins come to the channel's south mouth, next to the
   logic, and rd_out goes to the north end. Each channel holds its two banks'
   falling-edge input registers and read capture registers. Rows under 14 um
-  beside a macro get no taps, hence 15 um.
+  beside a macro get no taps, hence 15 um. The width that the larger outline
+  leaves in the row (about 31 um) lies between the two middle pairs, because
+  it is too narrow to widen all three gaps between pairs to a full channel.
 * The west strip (x below 30 um) holds the four lane receivers, lane 0 at the
   south and lane 3 at the north, each in a region beside its pins.
 * In the band south of the macros the deskew and slot demultiplexer are at
