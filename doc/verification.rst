@@ -120,7 +120,7 @@ Runs
    * - workload
      - Every lane valid in every cycle and out_ready high. Slot s belongs to
        tributary s mod N_TRIB, so every channel carries GFP-F traffic, with
-       Cm up to 6 words below P and packets of 8 to 1518 bytes. The 40 frames
+       Cm 1 to 7 words below P and packets of 8 to 1518 bytes. The 40 frames
        count from the first multiframe with data on every tributary, then
        the traffic drains. Prints ``FIGURE throughput_pct`` (client bytes
        delivered over client bytes offered, for packets the model gives once
@@ -144,9 +144,12 @@ Runs
      - rst_n for 16 ring_clk cycles from power-up and 24 times more, starting
        at each few core cycles of a ring access (request, crossing and
        reply). Half the releases hold core_clk so that the ring leaves reset
-       first. In the ring's first cycle a SCRATCH write and read, and in each
-       lane's first cycle the first word of a frame, which must give frame
-       sync at once. Then rst_n in the middle of a burst, and traffic again.
+       first. In the ring's first cycle a SCRATCH write and read. The lanes
+       offer marker words in reset and at the first lane_clk edge after
+       rst_n rises, which must be ignored, and the first word of a frame at
+       the second edge (the third where core_clk is held), which must give
+       frame sync at once and no marker error. Then rst_n in the middle of a
+       burst, and traffic again.
      - DR-2, DR-3
    * - reset_lanes
      - A lane's FIFO is filled with marker words and its clock stopped while
@@ -185,7 +188,11 @@ Runs
      - Every register: reset values, SCRATCH, writes to read-only and
        unmapped addresses, CAL_STANDBY with refused numbers, COMMIT, STATUS,
        TRIB_STATUS, CAL_ACTIVE, the OH registers and every counter of every
-       channel after traffic with dropped frames and a lost header. A packet
+       channel after traffic with dropped frames and a lost header. Frames
+       of PLI 1 to 11 meet every byte offset of a word, and 64 words in a
+       row each hold three idle frames and one with a bad cHEC, so that each
+       word goes from HUNT to SYNC and raises a delineation loss. Frames
+       dropped and delineation losses must match the model exactly. A packet
        for another node must come back with its hop count one lower, and a
        done packet must pass unchanged in one ring_clk cycle.
      - DR-2, DR-3, DR-10
@@ -207,9 +214,6 @@ failing run rather than a silent pass.
   JC is taken only in lock. Runs start at OMFI 17 and announce Cm 0 in the
   first multiframe, so either reading gives data from the second multiframe
   start.
-* A word whose chain meets a bad cHEC, in any state, passes no data, and a
-  word that started in HUNT or PRESYNC then ends in HUNT without an abort or
-  a loss count. Hunting resumes with the next word.
 * A frame is counted as dropped when its header (PLI 1 to 11) or its payload
   header (type or tHEC) is checked. A packet is counted as cut when at least
   one of its client bytes has arrived.
@@ -234,12 +238,27 @@ Known weaknesses
   stall.
 * Verilator does not run the RTL's concurrent assertions in the sign-off
   build. They run in the four-state simulator (see tools/).
+* Some mutants change nothing that the ports show in a zero-delay
+  simulation, so no run can catch them:
+
+  - a lane FIFO entry whose clock gate takes the inverted lane clock, which
+    writes the same word half a lane cycle early,
+  - a buffer bank whose read capture is also enabled in idle cycles, where
+    the macro's output still holds the last read,
+  - the second header of the chain table entry for offset 12, which never
+    has a second header in its word,
+  - a statistics take in the zeroing pass after reset, when no event can
+    yet have happened,
+  - the framer's miss count cleared while out of frame, where it is not
+    read,
+  - the reset value of an output FIFO entry's last-word flag, which is
+    always written before the entry is read.
 
 Running
 -------
 
 ``signoff run signoff/gfprx.toml --only design,bench`` builds the bench
-with Verilator and runs all eleven runs, which take about 34 s together on
+with Verilator and runs all eleven runs, which take about 30 s together on
 the full design. The loop check of the model runs with
 ``verilator --binary --top-module gfprx_model_check
 model/gfprx_model_pkg.sv model/gfprx_model_check.sv``. The four-state runs
