@@ -170,10 +170,13 @@ Runs
        and 1000 to 16000 bytes.
      - DR-2, DR-3, DR-5
    * - backpressure
-     - out_ready low for 4000 cycles with four channels at full rate, so the
-       buffer fills and packets are cut. The first four bursts afterwards
+     - out_ready low for 4000 cycles with channels 4 to 7 at full rate, so
+       the buffer fills and packets are cut. The first four bursts afterwards
        must come from four channels. After a drain, one-page packets with
-       out_ready low must fill 126 to 128 pages. Exact traffic follows.
+       out_ready low must fill 126 to 128 pages. Then channels 5 and 7 alone
+       send packets of 64 to 1518 bytes while out_ready is low for 3200
+       cycles. Each queues more than 40 pages on its two lists, the buffer
+       never fills, and every packet must arrive exactly.
      - DR-2, DR-3, DR-6, R2-3
    * - calendar
      - Standby writes across the start of multiframe 2 with no commit. A
@@ -238,6 +241,13 @@ Known weaknesses
   stall.
 * Verilator does not run the RTL's concurrent assertions in the sign-off
   build. They run in the four-state simulator (see tools/).
+* No run has more than one cut event waiting at a time. Four waiting cuts
+  need three words, a few cycles apart, that each cut two packets of their
+  tributary (an abort, then a new packet that finds no page). After an abort
+  a tributary delivers no client bytes until its framer and delineator are
+  back in sync, and the cycle in which the assembler applies a waiting abort
+  depends on its idle cycles, which the specification leaves open. A cut
+  queue that overwrites its next entry in every cycle therefore goes unseen.
 * Some mutants change nothing that the ports show in a zero-delay
   simulation, so no run can catch them:
 
