@@ -3,14 +3,15 @@ include tools/sim.mk
 
 TOP := gfprx
 BUILD := build
-NUM_CORES := 6
+NUM_CORES := 8
 export NUM_CORES
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 DESIGN_JSON ?= design.json
 FUNC_SDC ?= constraints/func.sdc
-FLOW_SDC ?= $(FUNC_SDC)
+SHIFT_SDC ?= constraints/shift.sdc
+FLOW_SDC ?= constraints/flow.sdc
 
 KEEP_MODULES := gfprx_lane_rx gfprx_deskew gfprx_slot gfprx_framer gfprx_gfp gfprx_assembler \
   gfprx_buffer_bank gfprx_regfile_2p gfprx_scheduler gfprx_stats gfprx_ring
@@ -24,6 +25,8 @@ RTL_INCLUDES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+FAST_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))
 MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(LIB_DIR)/$(macro).lib)
 EQUIVALENCE_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
 
@@ -49,8 +52,9 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan global place ci-flow equivalence picture clean FORCE \
-  ci signoff-function signoff-early floorplan-check model-check scan-shift reset-x
+.PHONY: all synth floorplan global place cts grt route final gds views ci-flow equivalence picture clean FORCE \
+  ci signoff-function signoff-early floorplan-check model-check scan-shift reset-x \
+  clock-report clock-report-test signoff
 .DELETE_ON_ERROR:
 all: place
 
@@ -69,8 +73,9 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 
 # FLOORPLAN
 # Outline, scan swap, pins, macros, lane regions, taps and power grid.
-FLOORPLAN_INPUTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/floorplan.tcl \
-  flow/pdn.tcl $(FLOW_SDC) tools/tools.mk
+FLOW_SETTINGS := flow/config.mk flow/rc.tcl tools/tools.mk
+FLOORPLAN_INPUTS := $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/floorplan.tcl \
+  flow/pdn.tcl $(FLOW_SDC) $(FUNC_SDC)
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
@@ -92,7 +97,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 global: $(BUILD)/place/global.odb
 
 $(BUILD)/place/global.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
-	$(call stamp,$@,$< flow/config.mk flow/scan_stitch.tcl tools/tools.mk,$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/scan_stitch.tcl,$(DONT_USE_CELLS))
 
 $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
 	rm -f $(ORFS_RESULTS)/3_*
@@ -105,7 +110,7 @@ $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
 place: $(BUILD)/place/timing.txt $(BUILD)/place/$(TOP).png
 
 $(BUILD)/place/inputs.sha: $(BUILD)/place/global.odb FORCE
-	$(call stamp,$@,$< flow/config.mk tools/tools.mk,$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOW_SETTINGS),$(DONT_USE_CELLS))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -114,6 +119,110 @@ $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
 
 $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
+
+# CLOCK TREES AND TIMING REPAIR
+# Each later stage restores its input in the stock flow's results from the
+# project's copy of the stage before, since an earlier stage that is redone
+# clears them even where its output stays the same.
+cts: $(BUILD)/cts/$(TOP).odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/cts.tcl flow/cts_repair.tcl $(FLOW_SDC) $(FUNC_SDC),$(DONT_USE_CELLS))
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
+	rm -f $(ORFS_RESULTS)/[456]_* $(ORFS_LOGS)/[456]_*
+	cp $(BUILD)/place/$(TOP).odb $(ORFS_RESULTS)/3_place.odb
+	cp $(BUILD)/place/$(TOP).sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+	cp $(ORFS_RESULTS)/4_cts.sdc $(@D)/$(TOP).sdc
+	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
+
+# GLOBAL ROUTE
+# Global route, repair on its parasitics and antenna repair.
+grt: $(BUILD)/grt/$(TOP).odb
+
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/global_route.tcl,$(DONT_USE_CELLS))
+
+$(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha
+	rm -f $(ORFS_RESULTS)/[56]_* $(ORFS_LOGS)/[56]_*
+	cp $(BUILD)/cts/$(TOP).odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(BUILD)/cts/$(TOP).sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(@D)/$(TOP).sdc
+	cp $(ORFS_REPORTS)/congestion.rpt $(@D)/congestion.rpt
+	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
+
+# DETAILED ROUTE AND FILLER CELLS
+route: $(BUILD)/route/$(TOP).odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/route_repair.tcl,$(DONT_USE_CELLS))
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	cp $(BUILD)/grt/$(TOP).odb $(ORFS_RESULTS)/5_1_grt.odb
+	cp $(BUILD)/grt/$(TOP).sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $@
+	cp $(ORFS_RESULTS)/5_route.sdc $(@D)/$(TOP).sdc
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
+	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
+
+# FINAL DATABASE
+# The stock final step writes the database, DEF and netlist for sign-off.
+final: $(BUILD)/final/$(TOP).def
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(FLOW_SETTINGS),$(DONT_USE_CELLS))
+
+$(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
+	rm -f $(ORFS_RESULTS)/6_*
+	cp $(BUILD)/route/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BUILD)/route/$(TOP).sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(ORFS_RESULTS)/6_final.odb $(@D)/$(TOP).odb
+	cp $(ORFS_RESULTS)/6_final.def $@
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/$(TOP).v
+	cp $(ORFS_RESULTS)/6_final.sdc $(@D)/$(TOP).sdc
+
+# GDS
+gds: $(BUILD)/final/$(TOP).gds
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
+	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, the constraints of both modes, and a Liberty
+# model and SPEF for each corner. Each model is written in a session of its
+# own, from the functional constraints without the driving cell, which the
+# model would otherwise count into every arc.
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(foreach corner,slow fast,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
+  $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DB=$(BUILD)/final/$(TOP).odb $(PNR) flow/views.tcl
+views: $(VIEWS)/views.sha
+
+$(VIEWS)/inputs.sha: $(BUILD)/final/$(TOP).gds FORCE
+	$(call stamp,$@,$(BUILD)/final/$(TOP).def $< flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(VIEWS)/views.sha: $(VIEWS)/inputs.sha
+	rm -f $(VIEW_FILES)
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(VIEWS)/
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/func_no_driver.sdc
+	LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' MODE_SDC=$(VIEWS)/func_no_driver.sdc VIEW_STEM=$(VIEWS)/$(TOP)_slow \
+	  VIEW_LIBRARY=$(TOP)_slow LEF_OUT=$(VIEWS)/$(TOP).lef $(VIEW) > $(VIEWS)/slow.log 2>&1
+	LIBS='$(FAST_LIBS) $(MACRO_LIBS)' MODE_SDC=$(VIEWS)/func_no_driver.sdc VIEW_STEM=$(VIEWS)/$(TOP)_fast \
+	  VIEW_LIBRARY=$(TOP)_fast $(VIEW) > $(VIEWS)/fast.log 2>&1
+	for mode in func shift; do \
+	  LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' MODE_SDC=constraints/$$mode.sdc SDC_OUT=$(VIEWS)/$(TOP)_$$mode.sdc \
+	    $(VIEW) > $(VIEWS)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
+	sha256sum $(VIEW_FILES) > $@
 
 # PLACED TIMING AND PICTURE
 $(BUILD)/place/report.sha: $(BUILD)/place/$(TOP).odb FORCE
@@ -137,11 +246,36 @@ $(BUILD)/place/$(TOP).png: $(BUILD)/place/picture.sha
 	STAGE_DEF=$(@D)/$(TOP).def IMAGE=$(abspath $@) LEFS='$(PICTURE_LEFS)' QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -gui -exit flow/picture.tcl > $(@D)/picture.log 2>&1
 
+# CLOCK AND LANE REPORT
+# Insertion, skew, lane windows, SLVT share and outline of the final layout,
+# one session a corner, with the SPEF of that corner.
+CLOCK_REPORT = openroad -exit -no_init -no_splash -threads 2 scripts/clock_report.tcl
+clock-report: $(VIEWS)/views.sha
+	@mkdir -p $(BUILD)/reports; status=0; \
+	for corner in slow fast; do \
+	  log=$(BUILD)/reports/clock_$$corner.log; \
+	  CORNER=$$corner DEF=$(BUILD)/final/$(TOP).def SPEF=$(VIEWS)/$(TOP)_$$corner.spef REPORT_DIR=$(BUILD)/reports \
+	    $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
+	  grep -q "^CLOCK REPORT" $$log || { echo "CLOCK REPORT FAIL no report at $$corner"; tail -3 $$log; status=1; }; \
+	  grep -h "^FAIL\|^refused\|^CLOCK REPORT" $$log; \
+	done; \
+	cat $(BUILD)/reports/slow/lanes.txt $(BUILD)/reports/fast/lanes.txt > $(BUILD)/reports/lanes.txt 2>/dev/null || status=1; \
+	exit $$status
+
+clock-report-test: $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).odb
+	tests/clock_report_fault.sh $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).def
+
+# SIGN-OFF
+# The whole run on the final layout, then the project's own checks of what
+# it does not measure.
+signoff: $(VIEWS)/views.sha
+	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full
+	$(MAKE) clock-report clock-report-test scan-shift reset-x
+
 # CONTINUOUS INTEGRATION
 # Through global placement and scan stitch, then the checks: each mode's
 # constraints and check_setup on the stitched netlist, macros and supply
 # pins, and the power grid on the floorplan. A missing file fails too.
-SHIFT_SDC ?= constraints/shift.sdc
 CHECK = LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' $(PNR) flow/checks.tcl
 ci-flow: $(BUILD)/place/global.odb
 	@status=0; \
@@ -199,5 +333,6 @@ reset-x: $(BUILD)/place/global.odb
 ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence $(BUILD)/orfs \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route \
+	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
 	  $(BUILD)/ci $(BUILD)/model $(BUILD)/scan_shift $(BUILD)/reset_x

@@ -16,14 +16,19 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # CASE ANALYSIS
-# scan_en is also the clock gates' test enable, and must be low in
-# functional use.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow reads these constraints with scan_free set and leaves
+# scan_en and scan_in free, so that the shift paths from QN to SI get hold
+# repair. Sign-off holds them as below.
+if {![info exists ::scan_free] || !$::scan_free} {
+  # scan_en is also the clock gates' test enable, and must be low in
+  # functional use.
+  set_case_analysis 0 [get_ports scan_en]
 
-# With scan_en low the first flop of each chain never loads scan_in. Holding
-# the inputs takes those SI pins out of functional timing, where no budget
-# is given for them.
-set_case_analysis 0 [get_ports {scan_in[*]}]
+  # With scan_en low the first flop of each chain never loads scan_in.
+  # Holding the inputs takes those SI pins out of functional timing, where
+  # no budget is given for them.
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -42,6 +42,26 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# CLOCK TREES
+# The trees are built by the project's script before the stock step, which
+# keeps them. The constraints are read again on the built tree ahead of
+# timing repair, from the flow's own copy of their path.
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+export PROJECT_SDC = $(FLOW_SDC)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS = -keep_tree -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# REPAIR
+# Hold is repaired on estimated wires and missed by up to 2 ps once they are
+# extracted, so repair keeps 3 ps in hand.
+export HOLD_SLACK_MARGIN = 3
+
 # ROUTING
 export MIN_ROUTING_LAYER = M1
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl

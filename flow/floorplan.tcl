@@ -55,16 +55,35 @@ if {$spare >= 45.0} {
 }
 set buffer_y [expr {$core_top - $buffer_height}]
 
+# Both orientations flip the macro's height, so its M4 pins come to lie on
+# tracks only where the flipped pin centre does. The row drops to the
+# highest such place.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+set track_origin [expr {double($track_origin) / $dbu}]
+set track_pitch [expr {double($track_step) / $dbu}]
+set bank_master [[find_macro $block {^g_bank\[0\]\.u_bank\.}] getMaster]
+set pin_box [[lindex [[$bank_master findMTerm clk] getMPins] 0] getBBox]
+set pin_centre [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set flip_offset [expr {$buffer_height - $pin_centre - $track_origin}]
+set buffer_y [expr {floor(($buffer_y + $flip_offset) / $track_pitch) * $track_pitch - $flip_offset}]
+
+# Pairs that abut keep 72 nm apart, off the site grid, because their M4
+# obstructions are wide metal, which needs 72 nm of spacing.
+set abut_gap 0.072
 set x $row_start
 for {set bank 0} {$bank < 8} {incr bank} {
   set inst [find_macro $block "^g_bank\\\[$bank\\\]\\.u_bank\\."]
-  set x [expr {ceil($x / $site_width) * $site_width}]
+  if {$bank % 2 == 1 || $bank == 0 || [lindex $pair_gaps [expr {$bank / 2 - 1}]] > 0} {
+    set x [expr {ceil($x / $site_width) * $site_width}]
+  }
   place_macro -macro_name [$inst getName] -orientation [expr {$bank % 2 ? "MX" : "R180"}] \
     -location [list $x $buffer_y] -exact
   if {$bank % 2 == 0} {
     set x [expr {$x + $buffer_width + $channel}]
   } elseif {$bank < 7} {
-    set x [expr {$x + $buffer_width + [lindex $pair_gaps [expr {$bank / 2}]]}]
+    set gap [lindex $pair_gaps [expr {$bank / 2}]]
+    set x [expr {$x + $buffer_width + ($gap > 0 ? $gap : $abut_gap)}]
   }
 }
 
@@ -85,12 +104,65 @@ set gap [expr {($core_right - $middle - $used) / [llength $two_port]}]
 if {$gap < 15.0} {
   utl::error FLW 902 "two-port macros get channels of [format %.1f $gap] um, 15 um needed"
 }
+
+# The M4 pins on the west edge are 24 nm wide. Each macro goes to the
+# nearest site from which its pins lie midway between M5 tracks, so that no
+# pin invites a via from M5 on its own track.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [expr {double($m5_origin) / $dbu}]
+set m5_pitch [expr {double($m5_step) / $dbu}]
 set x $middle
 foreach inst $two_port {
   set x [expr {$x + $gap}]
-  place_macro -macro_name [$inst getName] -orientation R0 \
-    -location [list [snap $x $site_width] $core_bottom] -exact
+  set pin_box [[lindex [[[$inst getMaster] findMTerm wclk] getMPins] 0] getBBox]
+  set pin_x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set best ""
+  for {set step -4} {$step <= 4} {incr step} {
+    set candidate [expr {[snap $x $site_width] + $step * $site_width}]
+    set phase [expr {fmod($candidate + $pin_x - $m5_origin, $m5_pitch) / $m5_pitch}]
+    set cost [expr {abs($phase - 0.5) * 100.0 + abs($step)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $candidate]
+    }
+  }
+  set x [lindex $best 1]
+  place_macro -macro_name [$inst getName] -orientation R0 -location [list $x $core_bottom] -exact
   set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu}]
+}
+
+# PIN ACCESS OF THE TWO-PORT MACROS
+# The router would reach some M4 pins with a via from M5 just inside the
+# macro, and the M4 patch that the via needs shorts the macro's supply rail
+# behind the pin. M5 is closed over the pin column, so that every pin is
+# entered on M4 from the channel.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst $two_port {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 [expr {[$box xMin] - round(0.036 * $dbu)}] [$box yMin] \
+    [expr {[$box xMin] + round(0.1 * $dbu)}] [$box yMax]
+}
+
+# TWO-PORT WRAPPERS
+# The placer would pull a wrapper's registers to the far side of its macro,
+# towards the scheduler, and its wires would then run round the macro and
+# into the pins from inside it. Each wrapper is held in its channel on the
+# pin side, from the macro's west edge back to half the channel's width.
+foreach inst $two_port {
+  set wrapper [regsub {\.g_[0-9]+\.u_ram$} [$inst getName] {}]
+  set box [$inst getBBox]
+  set region [odb::dbRegion_create $block ${wrapper}_region]
+  odb::dbBox_create $region [expr {[$box xMin] - round($gap / 2.0 * $dbu)}] [$box yMin] \
+    [expr {[$box xMin] - round($halo * $dbu)}] [expr {[$box yMax] + round(10.0 * $dbu)}]
+  set group [odb::dbGroup_create $region ${wrapper}_cells]
+  set members 0
+  foreach cell [$block getInsts] {
+    if {[string first "${wrapper}." [$cell getName]] == 0 && ![[$cell getMaster] isBlock]} {
+      $group addInst $cell
+      incr members
+    }
+  }
+  utl::info FLW 905 "$wrapper held west of its macro, $members cells"
 }
 
 foreach inst [$block getInsts] {

@@ -22,10 +22,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # MACRO GRIDS
 # The SRAMs bring their supply in M4 rails across the whole macro. M5 straps
-# cross them and drop vias to every rail.
+# cross them and drop vias to every rail. At the core's 5.4 um pitch a
+# register file of 8.4 um got two pairs and dropped 2.3% at its pins, so the
+# straps over the macros stand five times as close.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64} \
   -halo {0.5 1.0 0.5 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

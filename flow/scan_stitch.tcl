@@ -172,6 +172,31 @@ foreach chain $chains {
 }
 close $report
 
+# PORT BUFFERS
+# The stock port buffering ran before the chains existed, when scan_in had
+# no load and scan_out was tied, so each scan port gets its buffer here.
+# Each output buffer stands at its pin, and every buffer is dont_touch, so
+# that repair cannot take it out again.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net "scan_in\[$index\]" \
+    -buffer_name scan_in_buffer$index -net_name scan_in_buffered$index
+
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set last_net [$scan_out getNet]
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $scan_out disconnect
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer$index]
+  $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMax], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $last_net
+  set port_net [odb::dbNet_create $block scan_out_buffered$index]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+}
+set_dont_touch [get_cells {scan_in_buffer* scan_out_buffer*}]
+global_connect
+
 set total 0
 foreach chain $chains {
   incr total [llength $chain]

@@ -79,3 +79,23 @@ standard cells after the scan swap, macros excluded.
      - n/a
      - n/a
      - r04_reset_x
+   * - S1 whole sign-off, layout 8
+     - working tree after 32c7d30
+     - GDS, sign-off
+     - +48 setup (SS)
+     - 0
+     - -24 ps (shift FF)
+     - 0
+     - 0
+     - 12,021
+     - r05_first_signoff
+   * - S2 whole sign-off, layout 11
+     - working tree after 4c4f2f8, flow landed in the next commit
+     - GDS, sign-off
+     - +76.5 (worst over all clocks, func SS)
+     - 0
+     - +1.8 ps (FF)
+     - 0 after detailed route
+     - 1 marker
+     - 12,021
+     - r05_first_signoff

@@ -1,0 +1,144 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# Returns the buffers of a clock's tree, through its clock gates.
+proc tree_buffers {block port} {
+  set found {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[set gated [$inst findITerm GCLK]] != "NULL"} {
+        lappend nets [$gated getNet]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend found $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Returns the centre of the instances that own a list of terminals, in um.
+proc centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set count [llength $iterms]
+  return [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
+}
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked apart
+# from the registers beside their pins. Their clock pins leave core_clk here
+# and join the register tree once it is built.
+set sram_clock_pins {}
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend sram_clock_pins $iterm
+  }
+}
+foreach iterm $sram_clock_pins {
+  $iterm disconnect
+}
+
+# CORE AND RING TREES
+# Built together with every clock, which balances the branches behind the
+# clock gates against the rest. core_clk is rooted at its pin in the middle
+# of the south edge, with skew bounded at 60 ps of the 80 ps target, skew on
+# purpose included.
+clock_tree_synthesis -buf_list $tree_buffers -max_skew 60
+
+# LANE TREES
+# The stock lane trees are four to six levels deep, above the 120 ps
+# target. Each lane gets a buffer after its clock pin that drives the lane's
+# clock gates and two leaf buffers, which share the registers without a
+# gate, so that every flop sees one cell between that buffer and its clock
+# pin. The gates become the LVT ICGx5, which drives a FIFO entry of 33 flops
+# on its own and loads the buffer with a third of what the tree builder's
+# choice does.
+set lane_gate [$db findMaster ICGx5_ASAP7_75t_L]
+foreach lane {0 1 2 3} {
+  remove_buffers {*}[lmap inst [tree_buffers $block lane${lane}_clk] {$inst getName}]
+  set root_net [[$block findBTerm lane${lane}_clk] getNet]
+  set flop_pins {}
+  foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] != "NULL"} {
+      $inst swapMaster $lane_gate
+    } else {
+      lappend flop_pins [list [lindex [$inst getLocation] 1] $iterm]
+    }
+  }
+  set flop_pins [lmap item [lsort -integer -index 0 $flop_pins] {lindex $item 1}]
+  set half [expr {[llength $flop_pins] / 2}]
+  set index 0
+  foreach group [list [lrange $flop_pins 0 [expr {$half - 1}]] [lrange $flop_pins $half end]] {
+    insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [lmap iterm $group {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }] -location [centre $group] -buffer_name lane${lane}_clk_leaf$index -net_name lane${lane}_clk_leaf$index
+    incr index
+  }
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [$root_net getName] \
+    -location [centre [$root_net getITerms]] -buffer_name lane${lane}_clk_root -net_name lane${lane}_clk_root
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each macro is clocked from the net that feeds the leaf buffer of most of
+# the registers driving its inputs, which are the falling-edge registers of
+# its wrapper. A clock pin loads 25 fF, more than a whole leaf of flops, so
+# each macro gets a buffer of its own there rather than joining the leaf.
+set sram_macros {}
+foreach iterm $sram_clock_pins {
+  dict lappend sram_macros [[$iterm getInst] getName] $iterm
+}
+dict for {name clock_pins} $sram_macros {
+  set macro [$block findInst $name]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set votes [dict create]
+  foreach flop [get_fanin -to $inputs -startpoints_only -only_cells] {
+    set inst [$block findInst [get_full_name $flop]]
+    if {$inst == "NULL" || [set clock_pin [$inst findITerm CLK]] == "NULL" || [$clock_pin getNet] == "NULL"} {
+      continue
+    }
+    dict incr votes [[$clock_pin getNet] getName]
+  }
+  if {[dict size $votes] == 0} {
+    utl::error FLW 940 "no register drives $name"
+  }
+  set leaf [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]]
+  set leaf_buffer ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || [$leaf_buffer findITerm A] == "NULL"} {
+    utl::error FLW 942 "[$leaf getName] of $name is not driven by a clock buffer"
+  }
+  set feed [[$leaf_buffer findITerm A] getNet]
+  foreach iterm $clock_pins {
+    $iterm connect $feed
+  }
+  set pin_box [[lindex $clock_pins 0] getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+  set stem [string map {. _ [ _ ] _ \\ {}} [regsub {\.u_ram$} $name {}]]_clock
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [lmap iterm $clock_pins {
+    string cat $name / [[$iterm getMTerm] getName]
+  }] -location $location -buffer_name $stem -net_name $stem
+  utl::info FLW 941 "$name is clocked beside [$leaf_buffer getName], from [$feed getName]"
+}
+
+# CLOCK ROUTING RULE
+# Double width and spacing on M5 to M7, where the clock nets are routed.
+create_ndr -name clock_double -width {M5:M7 *2} -spacing {M5:M7 *2}
+assign_ndr -ndr clock_double -all_clocks

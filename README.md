@@ -9,45 +9,58 @@ channels as one 128-bit valid/ready burst stream. It is built in ASAP7 for a
 core clock of 1.0625 GHz as one flat block with 12 SRAM macros, and the
 400G framer places four copies.
 
-![Placed gfprx: buffer macros along the north edge, lane regions on the west
-strip, two-port macros on the south edge](doc/images/gfprx_placed.png)
+![Routed gfprx: buffer macro pairs along the north edge, lane regions on
+the west strip, two-port macros on the south edge](doc/images/gfprx_routed.png)
 
-The picture is the placed block of run R4 (commit 812016a). The block is
-**not signed off**: the clock trees, routing and GDS are not built yet, so
-no whole sign-off run has been made.
+The picture is the routed block of sign-off run S2. The block is **not
+signed off**: S2 fails three items, listed below and in `signoff/pending`.
+The RTL is frozen (see the specification's Sizing section).
 
 ## Targets and results
 
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| Setup at SS with OCV, func | positive | core_clk +33.0 ps, lanes +151.8 ps, ring +659.8 ps, ideal clocks at placement | R4, 812016a |
-| Hold at SS and FF, func and shift | positive | not measured (no clock tree yet) | |
-| Setup in shift | positive | not measured | |
-| core_clk skew, insertion | 80 ps, 350 ps | not measured (no clock tree yet) | |
-| Lane capture skew, insertion, window slack at SS and FF | 20 ps, 120 ps, positive | not measured (no clock tree yet); setup slack from the pin window at placement +151.8 ps | R4, 812016a |
-| Deskew up to two lane cycles | shown by the testbench | run deskew passes | B1, 6c1c8ec |
-| Throughput, workload run | 100% | 100% | B1, 6c1c8ec |
-| SLVT share | at most 35% | 3.5% | R4, 812016a |
-| Static IR drop per rail | 2% (block share 1%) | 1.26% VDD, 1.64% VSS at placement, estimate without clock tree | R4, 812016a |
-| Utilization at the floorplan | 56% | 56.0% (56.7% after placement) | R4, 812016a |
-| Outline | 3:2, long edges north and south | die 257.6 x 172.0 um, core 253.3 x 167.7 um | R4, 812016a |
-| Size | about 48,000 cells | 63,068 synthesized cells at N_TRIB = 8, the smallest allowed | R1 |
-| Coverage | 90% lines and branches | passes | B1, 6c1c8ec |
-| Mutants | 85% of 30, 70% of 20 control | 80% (24 of 30), control passes | B1, 6c1c8ec |
+Figures of sign-off run S2 unless another run is named. S2 ran on layout 11,
+built from the RTL of commit f4fb7b9 and the flow scripts as landed with
+these figures. The clock tree script was still being edited for the slew
+miss when S2 ended, and those edits have not been through sign-off. Clock
+and lane figures come from the project's clock report on S2's layout and
+extracted parasitics.
 
-Runs are listed in `runs/runs.rst`, with a record of each. Open items stand
-in `signoff/pending`.
+| Target | Required | Measured |
+|---|---|---|
+| Setup at SS with 5% OCV, func | positive | +76.5 ps |
+| Setup in shift | positive | +216.2 ps (SS) |
+| Hold at SS and FF, both modes | positive | +1.8 ps (FF), +13.0 ps (SS) |
+| core_clk skew, insertion at SS | 80 ps, 350 ps | 34.3 ps, 249.7 ps (FF: 28.5 ps, 152.5 ps) |
+| Lane capture skew over 34 flops, SS / FF | 20 ps | 4.9 to 8.6 ps / 5.5 to 8.9 ps |
+| Lane insertion, SS / FF | 120 ps | 104.3 to 116.7 ps / 65.9 to 76.0 ps |
+| Lane window slack, setup and hold, SS / FF | positive | at least 170.8 ps / 187.5 ps |
+| Deskew up to two lane cycles | shown by the testbench | run deskew passes |
+| Throughput, workload run | 100% | 100% |
+| SLVT share | at most 35% | 3.15% |
+| Static IR drop per rail | 2% (block share 1%) | VDD 1.14%, VSS 1.42% |
+| Clock slew at TT | 60 ps | 60.52 ps on 6 lane FIFO clock pins |
+| DRC | no marker beyond a stock block's | 1 marker (V0.M1.AUX.3) |
+| Utilization at the floorplan | 56% | 56.0% (57.65% routed) |
+| Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um |
+| Size | about 48,000 cells | 62,958 synthesized cells at N_TRIB = 8, the smallest allowed |
+| Coverage | 90% lines and branches | 99.2% lines, 97.9% branches |
+| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 80% (16 of 20) |
+| Gate-level simulation, equivalence, LVS, routing, antenna | pass | pass |
+
+Runs are listed in `runs/runs.rst`, with a record of each, and the sign-off
+figures of S2 are in `runs/signoff.csv`.
 
 ## Open
 
-- Clock trees, routing, GDS, hand-off views and the whole sign-off run in
-  both modes.
-- Six surviving mutants of the all draw (80% against 85%).
-- Size: 63,068 cells against about 48,000; the delineator's pipeline carries
-  more flops than the plan assumed.
-- IR drop at placement is above the block's 1% share on both rails.
-- The locked limits give a planned size of 96,000 cells, twice the
-  requirements' 48,000, so sign-off's size check allows up to 144,000.
+- Clock slew of 60.52 ps at TT on six lane FIFO clock pins, behind an LVT
+  clock gate that drives a FIFO entry of 33 flops.
+- One DRC marker (V0.M1.AUX.3) at (192.21, 43.06), not yet traced.
+- IR drop on VSS is 1.42%, above the block's 1% share of the 2% budget
+  (the 2% limit itself passes).
+- Size: 62,958 cells against about 48,000. The delineator carries more flops
+  than the plan assumed (run record R1).
+- The locked limits plan 96,000 cells, twice the requirements' 48,000, so
+  sign-off's size check allows up to 144,000.
 
 ## Layout of the repository
 
@@ -72,7 +85,10 @@ It runs the model loop check, the sign-off function checks (bench, coverage,
 mutants), the flow through global placement with its constraint, macro and
 grid checks, equivalence of the placed netlist with the RTL, the early
 constraint check, the floorplan check, the scan shift simulation and the
-reset X check. `make place` builds the placed block from committed files.
+reset X check, in about 18 minutes. `make gds` and `make views` build the
+routed block and the hand-off views (GDS, LEF, Liberty and SPEF per corner,
+netlist, SDC of both modes) from committed files, and `make signoff` runs
+the whole sign-off and the project's own clock, scan and reset checks.
 
 The project needs the installed sign-off command `signoff`, which is its
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator
