@@ -773,3 +773,11 @@ overhead words and GMP state) and the buffer wrappers (6,500, half of them
 the write-data and read-capture flops) are the main excess. Every value of
 N_TRIB is above the target, so N_TRIB is 8, the end of the range nearest to
 it.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit f4fb7b9, which the first whole sign-off runs
+used. Its outline is fixed with it: die 257.58 x 171.99 um (44,301 um2) and
+core 253.26 x 167.67 um (42,464 um2). Later RTL changes need a reason from a
+report, a review or a failing test.
