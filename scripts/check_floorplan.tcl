@@ -179,7 +179,9 @@ if {[llength $buffers] == 8} {
   set west_edge [um [expr {[[[lindex $buffers 0] getBBox] xMin] - [$die xMin]}]]
   result [expr {$west_edge >= 30.0}] macros/west_strip "buffer row starts at x = [fmt $west_edge] um, the lane strip needs 30"
   # A channel needs 15 um so that its rows keep 14 um beside the halos and
-  # get taps. Pairs abut, or leave a gap that holds tapped rows too.
+  # get taps. Pairs abut, or leave a gap that holds tapped rows too. Abutting
+  # pairs stand up to 0.1 um apart, because their wide M4 pins need 72 nm of
+  # spacing across the boundary.
   foreach pair {0 1 2 3} {
     set west [[lindex $buffers [expr {2 * $pair}]] getBBox]
     set east [[lindex $buffers [expr {2 * $pair + 1}]] getBBox]
@@ -188,7 +190,7 @@ if {[llength $buffers] == 8} {
     if {$pair < 3} {
       set next [[lindex $buffers [expr {2 * $pair + 2}]] getBBox]
       set back [um [expr {[$next xMin] - [$east xMax]}]]
-      result [expr {abs($back) <= 0.06 || $back >= 15.0}] macros/abut/$pair "[fmt $back] um to the next pair, which must abut (within a site) or leave 15"
+      result [expr {($back >= 0.0 && $back <= 0.1) || $back >= 15.0}] macros/abut/$pair "[fmt $back] um to the next pair, which must abut (0 to 0.1 um) or leave 15"
     }
   }
 }
