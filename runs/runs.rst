@@ -90,7 +90,7 @@ standard cells after the scan swap, macros excluded.
      - 12,021
      - r05_first_signoff
    * - S2 whole sign-off, layout 11
-     - working tree after 4c4f2f8, flow landed in the next commit
+     - 5a12ecb (rebuilds the same final DEF)
      - GDS, sign-off
      - +76.5 (worst over all clocks, func SS)
      - 0

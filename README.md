@@ -19,11 +19,9 @@ The RTL is frozen (see the specification's Sizing section).
 ## Targets and results
 
 Figures of sign-off run S2 unless another run is named. S2 ran on layout 11,
-built from the RTL of commit f4fb7b9 and the flow scripts as landed with
-these figures. The clock tree script was still being edited for the slew
-miss when S2 ended, and those edits have not been through sign-off. Clock
-and lane figures come from the project's clock report on S2's layout and
-extracted parasitics.
+built from the RTL of commit f4fb7b9. The flow as landed rebuilds S2's final
+DEF bit for bit. Clock and lane figures come from the project's clock report
+on S2's layout and extracted parasitics.
 
 | Target | Required | Measured |
 |---|---|---|
