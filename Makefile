@@ -235,16 +235,36 @@ $(BUILD)/place/timing.txt: $(BUILD)/place/report.sha
 
 picture: $(BUILD)/place/$(TOP).png
 
+# Standard cells coloured by unit over the macros. The viewer's picture is
+# then cut to a small palette, which takes the PNG to about an eighth of its
+# size.
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(LEF_DIR)/$(macro).lef)
+PICTURE_SCRIPTS := flow/picture.tcl flow/picture_palette.py
+
+define picture
+STAGE_DEF=$(@D)/$(TOP).def IMAGE=$(abspath $(@D))/viewer.png LEFS='$(PICTURE_LEFS)' QT_QPA_PLATFORM=offscreen \
+  openroad -no_splash -gui -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+python3 flow/picture_palette.py $(@D)/viewer.png $@
+grep "^unit " $(@D)/picture.log
+endef
 
 $(BUILD)/place/picture.sha: $(BUILD)/place/$(TOP).def FORCE
-	$(call stamp,$@,$< flow/picture.tcl)
+	$(call stamp,$@,$< $(PICTURE_SCRIPTS))
 
 $(BUILD)/place/$(TOP).png: $(BUILD)/place/picture.sha
-	STAGE_DEF=$(@D)/$(TOP).def IMAGE=$(abspath $@) LEFS='$(PICTURE_LEFS)' QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -gui -exit flow/picture.tcl > $(@D)/picture.log 2>&1
+	$(picture)
+
+# The README picture is copied from the routed one.
+.PHONY: picture-routed
+picture-routed: $(BUILD)/final/$(TOP).png
+
+$(BUILD)/final/picture.sha: $(BUILD)/final/$(TOP).def FORCE
+	$(call stamp,$@,$< $(PICTURE_SCRIPTS))
+
+$(BUILD)/final/$(TOP).png: $(BUILD)/final/picture.sha
+	$(picture)
 
 # CLOCK AND LANE REPORT
 # Insertion, skew, lane windows, SLVT share and outline of the final layout,

@@ -14,5 +14,72 @@ gui::fit
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
-save_image -area [list 0 0 $width $height] -resolution [expr {$width / 640.0}] $::env(IMAGE)
+
+# The macros show by their M4 blockage, which no standard cell has.
+gui::set_display_controls "Layers/M4" visible true
+
+# UNITS
+# One highlight group per unit, in the order of the GUI's eight highlight
+# colours. Buffers added by the clock trees and by repair belong to no unit
+# and stay dark.
+set units {
+  lanes      #00ff00 {u_lane*}
+  "deskew, slot demux" #ffff00 {u_deskew* u_slot*}
+  framer     #00ffff {u_framer*}
+  delineator #ff00ff {u_gfp*}
+  assembler  #ff0000 {u_assembler* g_bank* u_page_link* u_burst_desc*}
+  scheduler  #008000 {u_scheduler*}
+  statistics #800080 {u_stats*}
+  ring       #0000ff {u_ring*}
+}
+
+set rules {}
+set group 0
+foreach {label colour patterns} $units {
+  foreach pattern $patterns {
+    lappend rules $pattern $group
+  }
+  set count($group) 0
+  incr group
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  foreach {pattern group} $rules {
+    if {[string match $pattern $name]} {
+      gui::highlight_inst $name $group
+      incr count($group)
+      break
+    }
+  }
+}
+
+# A unit without cells means a renamed instance, and the picture would
+# silently leave it out.
+set group 0
+foreach {label colour patterns} $units {
+  puts [format "unit %-20s %6d cells" $label $count($group)]
+  if {$count($group) == 0} {
+    error "no cells match $patterns"
+  }
+  incr group
+}
+
+# LEGEND
+# Two rows of four in a strip below the die.
+set strip 16.0
+set column [expr {$width / 4.0}]
+set index 0
+foreach {label colour patterns} $units {
+  set x [expr {4.0 + ($index % 4) * $column}]
+  set y [expr {-4.5 - ($index / 4) * 7.0}]
+  gui::add_label $x $y $label "left center" $colour 11
+  incr index
+}
+
+save_image -area [list 0 -$strip $width $height] -resolution [expr {$width / 640.0}] $::env(IMAGE)
