@@ -9,11 +9,15 @@ channels as one 128-bit valid/ready burst stream. It is built in ASAP7 for a
 core clock of 1.0625 GHz as one flat block with 12 SRAM macros, and the
 400G framer places four copies.
 
-![Routed gfprx: buffer macro pairs along the north edge, lane regions on
-the west strip, two-port macros on the south edge](doc/images/gfprx_routed.png)
+![Routed gfprx of sign-off run S2: standard cells coloured by unit over the
+pale SRAM macros, with the legend below the die](doc/images/gfprx_routed.png)
 
-The picture is the routed block of sign-off run S2. The block is **not
-signed off**: S2 fails three items, listed below and in `signoff/pending`.
+The picture is the routed block of sign-off run S2, drawn from its final DEF
+by `make picture-routed` and copied from `build/final/gfprx.png`. The
+assembler's colour also covers the wrappers of the buffer, page link and
+descriptor macros. Buffers of the clock trees and of repair belong to no unit
+and stay dark. The block is **not signed off**: S2 fails three items, listed
+below and in `signoff/pending`.
 The RTL is frozen (see the specification's Sizing section).
 
 ## Targets and results
