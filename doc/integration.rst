@@ -3,9 +3,10 @@ gfprx integration notes
 
 gfprx is a hard macro that maps one 100G ODUC slice to client bursts, and
 the 400G framer places four copies of it, one per slice. Each copy is a 3:2
-rectangle of about 230 x 153 um with its long edges north and south. The
-outline is fixed at RTL freeze, and the LEF gives its exact size. The block
-routes on M1 to M7, so the parent can cross it on M8 and above.
+rectangle of 257.58 x 171.99 um (core 253.26 x 167.67 um) with its long edges
+north and south. The outline is fixed at RTL freeze, and the LEF gives its
+exact size. The block routes on M1 to M7, so the parent can cross it on M8
+and above.
 
 Views
 -----
