@@ -11,8 +11,10 @@ was fixed before the specification was written from it.
 Rows DR-1 to DR-15 come from that first review. Rows R2-1 to R2-6 come from
 a second review of the plan after the page handling and the abort path had
 changed, and their fixes are stated in the gfprx specification under the
-sections named. Tests are testbench runs (``+test=NAME``), assertions in the
-RTL, or checks of the flow.
+sections named. Rows R3-1 to R3-4 are cases found after RTL freeze in the
+documents and in sign-off run S2, and the open ones give their S2 figures
+until they are closed. Tests are testbench runs (``+test=NAME``), assertions
+in the RTL, or checks of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +208,40 @@ RTL, or checks of the flow.
        last word before the event and the first word after it (Word bus and
        aborts).
      - abort
+   * - R3-1
+     - The integration notes gave the outline as about 230 x 153 um, the
+       planned size. The frozen die is 257.58 x 171.99 um, so a parent
+       floorplan laid out from the notes would leave each copy 27.6 um too
+       narrow and 19.0 um too short.
+     - minor
+     - The notes give the frozen die and core (253.26 x 167.67 um), as in
+       the specification under RTL freeze.
+     - none for the text. The die itself is held by sign-off's die area
+       goal (S2).
+   * - R3-2
+     - The README picture showed the standard cells and the filler cells in
+       one grey, so no unit could be told from another and the placement
+       could not be read against the data flow.
+     - minor
+     - The standard cells are coloured by unit over the macros, with a
+       legend below the die. ``make picture-routed`` draws the picture from
+       the final DEF, and the README names the run (S2).
+     - ``make picture-routed`` on S2, which stops when a unit matches no cell
+   * - R3-3
+     - Hold is closed by buffers rather than by structure. S2 holds 2,849
+       hold buffers (711 at the clock trees and 2,138 after global route)
+       for a worst hold slack of +1.8 ps at FF.
+     - minor
+     - Open. To be addressed by the closure work on hold buffers.
+     - closure run record for hold (open)
+   * - R3-4
+     - The lane insertion target of 120 ps was read at the 34 capture flops
+       only (104.3 to 116.7 ps at SS in S2). Over every sink of a lane domain
+       the insertion is 121.4 to 134.7 ps at SS, above the target.
+     - serious
+     - Open. The clock report is to check insertion over every sink of each
+       lane domain.
+     - clock report (open)
 
 Not judged
 ----------
