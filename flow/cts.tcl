@@ -62,10 +62,14 @@ clock_tree_synthesis -buf_list $tree_buffers -max_skew 60
 # target. Each lane gets a buffer after its clock pin that drives the lane's
 # clock gates and two leaf buffers, which share the registers without a
 # gate, so that every flop sees one cell between that buffer and its clock
-# pin. The gates become the LVT ICGx5, which drives a FIFO entry of 33 flops
-# on its own and loads the buffer with a third of what the tree builder's
+# pin. The gates become the ICGx5, which drives a FIFO entry of 33 flops on
+# its own and loads the buffer with a third of what the tree builder's
 # choice does.
-set lane_gate [$db findMaster ICGx5_ASAP7_75t_L]
+#
+# The root buffer and the gates are SLVT. With LVT, a FIFO entry's flops
+# were clocked 121 to 135 ps after the pin at SS, over the 120 ps target,
+# and the gate's output slew reached 60.5 ps at TT, over the 60 ps limit.
+set lane_gate [$db findMaster ICGx5_ASAP7_75t_SL]
 foreach lane {0 1 2 3} {
   remove_buffers {*}[lmap inst [tree_buffers $block lane${lane}_clk] {$inst getName}]
   set root_net [[$block findBTerm lane${lane}_clk] getNet]
@@ -87,7 +91,7 @@ foreach lane {0 1 2 3} {
     }] -location [centre $group] -buffer_name lane${lane}_clk_leaf$index -net_name lane${lane}_clk_leaf$index
     incr index
   }
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [$root_net getName] \
+  insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [$root_net getName] \
     -location [centre [$root_net getITerms]] -buffer_name lane${lane}_clk_root -net_name lane${lane}_clk_root
 }
 

@@ -1,3 +1,6 @@
+# SCAN ORDER
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port budgets count from the mean arrival of the tree, so the constraints
 # are read again now that it stands.
