@@ -52,9 +52,9 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: all synth floorplan global place cts grt route final gds views ci-flow equivalence picture clean FORCE \
+.PHONY: all synth floorplan global place cts grt route eco final gds views ci-flow equivalence picture clean FORCE \
   ci signoff-function signoff-early floorplan-check model-check scan-shift reset-x \
-  clock-report clock-report-test signoff
+  clock-report clock-report-test signoff scan-shift-final reset-x-final
 .DELETE_ON_ERROR:
 all: place
 
@@ -127,7 +127,7 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/cts.tcl flow/cts_repair.tcl $(FLOW_SDC) $(FUNC_SDC),$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl $(FLOW_SDC) $(FUNC_SDC),$(DONT_USE_CELLS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	rm -f $(ORFS_RESULTS)/[456]_* $(ORFS_LOGS)/[456]_*
@@ -136,6 +136,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	$(ORFS) do-4_1_cts do-4_cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	cp $(ORFS_RESULTS)/4_cts.sdc $(@D)/$(TOP).sdc
+	cp $(ORFS_REPORTS)/4_scan_chains.txt $(@D)/scan_chains.txt
 	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
 
 # GLOBAL ROUTE
@@ -171,17 +172,40 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	cp $(ORFS_REPORTS)/5_route_drc.rpt $(@D)/drc.rpt
 	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
 
+# ECO
+# Last fixes on the routed database: nets under the router's markers, cells
+# whose pins got notch patches on M1, and endpoints that miss on extracted
+# wires. Each is found by query, and an empty list leaves the layout as it
+# is.
+flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
+ECO_FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+eco: $(BUILD)/eco/$(TOP).odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(BUILD)/route/drc.rpt $(FLOW_SETTINGS) flow/eco.tcl flow/global_route.tcl,$(SLOW_LIBS) $(FAST_LIBS))
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
+	@SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' \
+	  STAGE_DB=$(BUILD)/route/$(TOP).odb STAGE_SDC=$(BUILD)/route/$(TOP).sdc ROUTE_DRC=$(BUILD)/route/drc.rpt \
+	  ECO_DB=$@ ECO_DRC=$(@D)/drc.rpt ECO_REPORT=$(@D)/eco.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FILL_CELLS='$(ECO_FILL_CELLS)' \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+	  $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -5 $(@D)/eco.log; exit 1; }
+	cp $(BUILD)/route/$(TOP).sdc $(@D)/$(TOP).sdc
+	cat $(@D)/eco.txt
+
 # FINAL DATABASE
 # The stock final step writes the database, DEF and netlist for sign-off.
 final: $(BUILD)/final/$(TOP).def
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(FLOW_SETTINGS),$(DONT_USE_CELLS))
 
 $(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
 	rm -f $(ORFS_RESULTS)/6_*
-	cp $(BUILD)/route/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
-	cp $(BUILD)/route/$(TOP).sdc $(ORFS_RESULTS)/5_route.sdc
+	cp $(BUILD)/eco/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BUILD)/eco/$(TOP).sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	cp $(ORFS_RESULTS)/6_final.odb $(@D)/$(TOP).odb
 	cp $(ORFS_RESULTS)/6_final.def $@
@@ -290,7 +314,7 @@ clock-report-test: $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).odb
 # it does not measure.
 signoff: $(VIEWS)/views.sha
 	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full
-	$(MAKE) clock-report clock-report-test scan-shift reset-x
+	$(MAKE) clock-report clock-report-test scan-shift-final reset-x-final
 
 # CONTINUOUS INTEGRATION
 # Through global placement and scan stitch, then the checks: each mode's
@@ -349,10 +373,18 @@ reset-x: $(BUILD)/place/global.odb
 	$(call RESET_X_NETLIST,$(BUILD)/reset_x/place,$(BUILD)/place/global.v) || status=1; \
 	exit $$status
 
+# The same two checks on the final routed netlist, whose chains follow the
+# order by clock leaf that the clock tree stage gave them.
+scan-shift-final: $(BUILD)/final/$(TOP).def
+	$(call SCAN_SHIFT,$(BUILD)/scan_shift_final,$(BUILD)/final/$(TOP).v,$(BUILD)/cts/scan_chains.txt)
+
+reset-x-final: $(BUILD)/final/$(TOP).def
+	$(call RESET_X_NETLIST,$(BUILD)/reset_x/final,$(BUILD)/final/$(TOP).v)
+
 # CONTINUOUS INTEGRATION
 ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco \
 	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
-	  $(BUILD)/ci $(BUILD)/model $(BUILD)/scan_shift $(BUILD)/reset_x
+	  $(BUILD)/ci $(BUILD)/model $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x

@@ -692,7 +692,8 @@ Floorplan
 ---------
 
 * The die is a 3:2 rectangle with its long edges north and south, and
-  signals route on M1 to M7. Utilization (standard cells, taps and macros over
+  the block uses M1 to M7. Signals route on M2 to M7, and M1 carries the
+  cells' pins and the rails. Utilization (standard cells, taps and macros over
   the core area) is 56% at the floorplan, with the synthesized netlist after
   the scan swap.
 * The macros take 12,266 um2 (8 x 1,404.5, 2 x 280.9 and 2 x 234.1). The

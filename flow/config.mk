@@ -60,7 +60,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 3
 
 # ROUTING
-export MIN_ROUTING_LAYER = M1
+# Signals start on M2, and M1 keeps the cells' pins and the rails. Router
+# wires on M1 met the pins' shapes a few nm off their centre, and the notch
+# patches that closed the gap left M1 wider than the V0 under it, which the
+# kit's rule V0.M1.AUX.3 forbids (run record for the DRC class).
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -334,7 +334,8 @@ if {[info exists row_bottom] && [llength $east_pins] > 0} {
 # ROUTING LAYERS
 set min_layer [setting MIN_ROUTING_LAYER]
 set max_layer [setting MAX_ROUTING_LAYER]
-result [expr {$min_layer eq "M1" && $max_layer eq "M7"}] routing/layers "$min_layer to $max_layer, target M1 to M7"
+result [expr {$min_layer in {M1 M2} && $max_layer eq "M7"}] routing/layers \
+  "signals on $min_layer to $max_layer, target within M1 to M7"
 
 set high_wires {}
 foreach net [$block getNets] {
