@@ -130,7 +130,9 @@ if {$spef_file ne ""} {
   set parasitics "placement estimate"
 }
 
-line "corner $corner, libraries $flavour, parasitics $parasitics, layout [file tail $def_file]"
+set parasitics_file [expr {$spef_file ne "" ? $spef_file : "placement estimate"}]
+set layout_sum [string range [lindex [exec sha256sum $def_file] 0] 0 11]
+line "corner $corner, libraries $flavour, parasitics $parasitics_file, layout $def_file (sha256 $layout_sum)"
 value corner $corner
 result [expr {$spef_file ne ""}] parasitics "$parasitics"
 
@@ -495,11 +497,18 @@ proc slack_of {pin side} {
   return $slack
 }
 
-set lane_table {}
-set lane_details {}
+# Each lane's items go to the lane report as {lane item figure limit where
+# ok}, and each port as {lane port flop clock data setup hold}.
+set lane_rows {}
+set lane_ports {}
+proc lane_item {lane clock item figure limit where ok text} {
+  global lane_rows
+  result $ok $clock/$item $text
+  lappend lane_rows [list $lane $item $figure $limit $where $ok]
+}
+
 foreach lane {0 1 2 3} {
   set clock lane${lane}_clk
-  set period [get_property [get_clocks $clock] period]
   set ports {}
   foreach bterm [$block getBTerms] {
     if {[string match lane${lane}_data* [$bterm getName]]} {
@@ -520,11 +529,27 @@ foreach lane {0 1 2 3} {
   }
   set count [dict size $flops]
   value $clock.capture_flops $count
+
+  # WHOLE LANE CLOCK
+  # Every sink counts, the FIFO entries behind clock gates included. The
+  # item is reported even where the capture flops cannot be found.
+  set tree_times [dict get $clock_latencies $clock]
+  lassign [spread $tree_times] tree_low tree_high tree_mean tree_low_pin tree_high_pin
+  set tree_count [dict size $tree_times]
+  value $clock.tree_insertion_ps [ps $tree_high]
+  value $clock.tree_skew_ps [ps [expr {$tree_high - $tree_low}]]
+  set tree_item [list $lane $clock tree_insertion [ps $tree_high] "<= $LANE_INSERTION_PS" \
+    "$tree_count sinks, latest $tree_high_pin" [expr {$tree_high <= $LANE_INSERTION_PS}] \
+    "[ps $tree_high] ps at $tree_high_pin over $tree_count sinks, skew [ps [expr {$tree_high - $tree_low}]] ps, limit $LANE_INSERTION_PS"]
+
   if {$count != 34 || [llength $ports] != 34 || [llength $bare_ports]} {
-    result 0 $clock/capture "$count capture flops from [llength $ports] ports, 34 expected, ports reaching none: [lrange $bare_ports 0 3]"
+    lane_item $lane $clock capture - "34 flops" "$count flops from [llength $ports] ports" 0 \
+      "$count capture flops from [llength $ports] ports, 34 expected, ports reaching none: [lrange $bare_ports 0 3]"
+    lane_item {*}$tree_item
     continue
   }
 
+  # CAPTURE FLOPS AND PORTS
   set times [dict create]
   set setup_worst ""
   set hold_worst ""
@@ -534,57 +559,55 @@ foreach lane {0 1 2 3} {
     dict set by_inst [dict get $sink inst] $name
   }
   dict for {flop port} $flops {
-    if {![dict exists $by_inst $flop]} {
+    if {![dict exists $by_inst $flop] || ![dict exists $clock_latencies $clock [dict get $by_inst $flop]]} {
       lappend missing $flop
       continue
     }
     set pin_name [dict get $by_inst $flop]
-    if {![dict exists $clock_latencies $clock $pin_name]} {
-      lappend missing $flop
-      continue
-    }
     set time [dict get $clock_latencies $clock $pin_name]
     dict set times $pin_name $time
     set cell [get_cells -of_objects [dict get $clock_sinks $clock $pin_name pin]]
-    set label [get_full_name $cell]
     set data_pin [get_pins -of_objects $cell -filter "lib_pin_name == D"]
-    set setup [slack_of $data_pin max]
-    set hold [slack_of $data_pin min]
+    set port_object [get_ports $port]
+    set setup [slack_of $port_object max]
+    set hold [slack_of $port_object min]
     if {$setup eq "" || $hold eq ""} {
-      lappend missing $flop
+      lappend missing $port
       continue
     }
     set data [expr {max([get_property $data_pin arrival_max_rise], [get_property $data_pin arrival_max_fall]) - 892.86}]
-    lappend lane_details [list $lane $port $label $time $data $setup $hold]
+    lappend lane_ports [list $lane $port [get_full_name $cell] $time $data $setup $hold]
     if {$setup_worst eq "" || $setup < [lindex $setup_worst 0]} {
-      set setup_worst [list $setup $label]
+      set setup_worst [list $setup $port]
     }
     if {$hold_worst eq "" || $hold < [lindex $hold_worst 0]} {
-      set hold_worst [list $hold $label]
+      set hold_worst [list $hold $port]
     }
   }
   if {[llength $missing]} {
-    result 0 $clock/capture "[llength $missing] capture flops without a clock arrival or window slack [lrange $missing 0 2]"
+    lane_item $lane $clock capture - "34 flops" "[llength $missing] without figures" 0 \
+      "[llength $missing] capture flops or ports without a clock arrival or window slack [lrange $missing 0 2]"
+    lane_item {*}$tree_item
     continue
   }
 
   lassign [spread $times] low high mean low_pin high_pin
   set skew [expr {$high - $low}]
-  lassign [spread [dict get $clock_latencies $clock]] tree_low tree_high
-  lassign $setup_worst setup setup_flop
-  lassign $hold_worst hold hold_flop
+  lassign $setup_worst setup setup_port
+  lassign $hold_worst hold hold_port
   value $clock.capture_skew_ps [ps $skew]
   value $clock.capture_insertion_ps [ps $high]
   value $clock.setup_slack_ps [ps $setup]
   value $clock.hold_slack_ps [ps $hold]
-  value $clock.tree_insertion_ps [ps $tree_high]
-  value $clock.tree_skew_ps [ps [expr {$tree_high - $tree_low}]]
-  result [expr {$skew <= $LANE_SKEW_PS}] $clock/capture_skew "[ps $skew] ps, [ps $low] at $low_pin to [ps $high] at $high_pin, limit $LANE_SKEW_PS"
-  result [expr {$high <= $LANE_INSERTION_PS}] $clock/insertion "[ps $high] ps at $high_pin, limit $LANE_INSERTION_PS"
-  result [expr {$setup > $LANE_SLACK_PS}] $clock/window_setup "[ps $setup] ps at $setup_flop, must exceed $LANE_SLACK_PS"
-  result [expr {$hold > $LANE_SLACK_PS}] $clock/window_hold "[ps $hold] ps at $hold_flop, must exceed $LANE_SLACK_PS"
-  info_line $clock/tree "insertion [ps $tree_high] ps, skew [ps [expr {$tree_high - $tree_low}]] ps over [dict size [dict get $clock_latencies $clock]] sinks"
-  lappend lane_table [list $lane $count $skew $low $high $setup $hold $tree_high [expr {$tree_high - $tree_low}]]
+  lane_item $lane $clock capture_skew [ps $skew] "<= $LANE_SKEW_PS" "34 flops, [ps $low] to [ps $high]" \
+    [expr {$skew <= $LANE_SKEW_PS}] "[ps $skew] ps, [ps $low] at $low_pin to [ps $high] at $high_pin, limit $LANE_SKEW_PS"
+  lane_item $lane $clock capture_insertion [ps $high] "<= $LANE_INSERTION_PS" "latest $high_pin" \
+    [expr {$high <= $LANE_INSERTION_PS}] "[ps $high] ps at $high_pin, limit $LANE_INSERTION_PS"
+  lane_item {*}$tree_item
+  lane_item $lane $clock window_setup [ps $setup] "> $LANE_SLACK_PS" "worst port $setup_port" \
+    [expr {$setup > $LANE_SLACK_PS}] "[ps $setup] ps at $setup_port, must exceed $LANE_SLACK_PS"
+  lane_item $lane $clock window_hold [ps $hold] "> $LANE_SLACK_PS" "worst port $hold_port" \
+    [expr {$hold > $LANE_SLACK_PS}] "[ps $hold] ps at $hold_port, must exceed $LANE_SLACK_PS"
 }
 
 # RING CLOCK
@@ -649,24 +672,30 @@ info_line utilization [format "%.2f%% of %.1f um2" $utilization [expr {$core_wid
 
 # LANE REPORT
 set lanes [open $report_dir/lanes.txt w]
-puts $lanes "Lane capture at the $corner corner ($flavour libraries, parasitics $parasitics), in ps"
+puts $lanes "Lane clocks at the $corner corner ($flavour libraries), in ps"
 puts $lanes ""
-puts $lanes [format "%-5s %6s %8s %9s %9s %9s %9s %10s %9s" \
-  lane flops skew clock_min clock_max setup hold tree_max tree_skew]
-foreach row $lane_table {
-  lassign $row lane count skew low high setup hold tree_high tree_skew
-  puts $lanes [format "%-5s %6d %8.1f %9.1f %9.1f %9.1f %9.1f %10.1f %9.1f" \
-    $lane $count $skew $low $high $setup $hold $tree_high $tree_skew]
+puts $lanes "Layout      $def_file (sha256 $layout_sum)"
+puts $lanes "Parasitics  $parasitics_file"
+puts $lanes "Constraints $sdc_file"
+puts $lanes ""
+puts $lanes [format "%-5s %-18s %8s %8s  %-6s %s" lane item figure limit result where]
+foreach row $lane_rows {
+  lassign $row lane item figure limit where ok
+  puts $lanes [format "%-5s %-18s %8s %8s  %-6s %s" $lane $item $figure $limit [expr {$ok ? "PASS" : "FAIL"}] $where]
 }
 puts $lanes ""
-puts $lanes "Limits: skew $LANE_SKEW_PS, clock_max $LANE_INSERTION_PS, setup and hold slack above $LANE_SLACK_PS."
-puts $lanes "Clock is the late arrival at the flop, data the late delay from the pin to D."
+puts $lanes "Capture is over the 34 flops that take a lane's ports, tree over every sink of the lane clock."
+puts $lanes "Clock is the late arrival at the flop, data the late delay from the pin to D, and the slacks are"
+puts $lanes "those of the port against the window of 250 ps either side of the rising edge at the clock pin."
 puts $lanes ""
 puts $lanes [format "%-5s %-16s %-44s %8s %8s %8s %8s" lane port flop clock data setup hold]
-foreach row [lsort -index 0 [lsort -index 1 -dictionary $lane_details]] {
+foreach row [lsort -index 0 [lsort -index 1 -dictionary $lane_ports]] {
   lassign $row lane port flop time data setup hold
   puts $lanes [format "%-5s %-16s %-44s %8.1f %8.1f %8.1f %8.1f" $lane $port $flop $time $data $setup $hold]
 }
+set lane_failures [llength [lsearch -all -index 5 $lane_rows 0]]
+puts $lanes ""
+puts $lanes [expr {$lane_failures ? "LANE REPORT FAIL $lane_failures" : "LANE REPORT PASS"}]
 close $lanes
 
 finish
