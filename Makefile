@@ -221,15 +221,30 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, the constraints of both modes, and a Liberty
-# model and SPEF for each corner. Each model is written in a session of its
-# own, from the functional constraints without the driving cell, which the
-# model would otherwise count into every arc.
+# GDS, abstract LEF, netlist, the constraints of both modes, SPEF at each
+# corner and a Liberty model for each mode and corner, with the lane report
+# at each corner and the checksums of all. Each model is written in a
+# session of its own, from its mode's constraints without the driving cell,
+# which the model would otherwise count into every arc.
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(foreach corner,slow fast,$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef) \
-  $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+CORNER_LIBS_slow = $(SLOW_LIBS) $(MACRO_LIBS)
+CORNER_LIBS_fast = $(FAST_LIBS) $(MACRO_LIBS)
+MODEL_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_FILES := $(MODEL_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
+  $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+LANE_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_lanes_$(corner).txt)
 VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DB=$(BUILD)/final/$(TOP).odb $(PNR) flow/views.tcl
-views: $(VIEWS)/views.sha
+
+# $(call view_model,MODE,CORNER,SETTINGS)
+define view_model
+LIBS='$(CORNER_LIBS_$(2))' MODE_SDC=$(VIEWS)/$(1)_no_driver.sdc SPEF=$(VIEWS)/$(TOP)_$(2).spef \
+  MODEL_OUT=$(VIEWS)/$(TOP)_$(1)_$(2).lib VIEW_LIBRARY=$(TOP)_$(1)_$(2) $(3) \
+  $(VIEW) > $(VIEWS)/$(1)_$(2).log 2>&1 || { tail -5 $(VIEWS)/$(1)_$(2).log; exit 1; }
+endef
+
+views: $(VIEWS)/$(TOP).sha256 timing-model-check
 
 $(VIEWS)/inputs.sha: $(BUILD)/final/$(TOP).gds FORCE
 	$(call stamp,$@,$(BUILD)/final/$(TOP).def $< flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
@@ -238,15 +253,47 @@ $(VIEWS)/views.sha: $(VIEWS)/inputs.sha
 	rm -f $(VIEW_FILES)
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(VIEWS)/
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/func_no_driver.sdc
-	LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' MODE_SDC=$(VIEWS)/func_no_driver.sdc VIEW_STEM=$(VIEWS)/$(TOP)_slow \
-	  VIEW_LIBRARY=$(TOP)_slow LEF_OUT=$(VIEWS)/$(TOP).lef $(VIEW) > $(VIEWS)/slow.log 2>&1
-	LIBS='$(FAST_LIBS) $(MACRO_LIBS)' MODE_SDC=$(VIEWS)/func_no_driver.sdc VIEW_STEM=$(VIEWS)/$(TOP)_fast \
-	  VIEW_LIBRARY=$(TOP)_fast $(VIEW) > $(VIEWS)/fast.log 2>&1
-	for mode in func shift; do \
-	  LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' MODE_SDC=constraints/$$mode.sdc SDC_OUT=$(VIEWS)/$(TOP)_$$mode.sdc \
+	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(VIEWS)/shift_no_driver.sdc
+	$(call view_model,func,slow,SPEF_OUT=$(VIEWS)/$(TOP)_slow.spef LEF_OUT=$(VIEWS)/$(TOP).lef)
+	$(call view_model,func,fast,SPEF_OUT=$(VIEWS)/$(TOP)_fast.spef)
+	$(call view_model,shift,slow)
+	$(call view_model,shift,fast)
+	for mode in $(VIEW_MODES); do \
+	  LIBS='$(CORNER_LIBS_slow)' MODE_SDC=constraints/$$mode.sdc SDC_OUT=$(VIEWS)/$(TOP)_$$mode.sdc \
 	    $(VIEW) > $(VIEWS)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
 	sha256sum $(VIEW_FILES) > $@
+
+# Every hand-off file with its checksum, as sha256sum -c reads it there.
+$(VIEWS)/$(TOP).sha256: $(VIEWS)/views.sha $(LANE_FILES)
+	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES) $(LANE_FILES)) > $(notdir $@)
+	cat $@
+
+# TIMING MODEL CHECK
+# Each model against the routed netlist with its SPEF, in the same mode and
+# corner. The pins must agree within 2% of their clock's period.
+TIMING_CHECK := $(BUILD)/timing_model
+TIMING_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(LEF_DIR)/$(macro).lef)
+MODEL_CHECK = python3 scripts/model_check.py --timer '$(PNR)' --netlist $(VIEWS)/$(TOP).v --lefs '$(TIMING_LEFS)' \
+  --model-lefs '$(LEF_DIR)/asap7_tech_1x_201209.lef $(VIEWS)/$(TOP).lef'
+.PHONY: timing-model-check timing-model-check-test
+timing-model-check: $(TIMING_CHECK)/summary.txt
+
+$(TIMING_CHECK)/inputs.sha: $(VIEWS)/$(TOP).sha256 FORCE
+	$(call stamp,$@,$< scripts/model_check.py scripts/pin_timing.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
+
+$(TIMING_CHECK)/summary.txt: $(TIMING_CHECK)/inputs.sha
+	rm -rf $(TIMING_CHECK)/func $(TIMING_CHECK)/shift $@.new
+	@status=0; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  $(MODEL_CHECK) --mode $(mode) --corner $(corner) --libs '$(CORNER_LIBS_$(corner))' \
+	    --spef $(VIEWS)/$(TOP)_$(corner).spef --model $(VIEWS)/$(TOP)_$(mode)_$(corner).lib \
+	    --sdc constraints/$(mode).sdc --work $(TIMING_CHECK) --summary $@.new || status=1;)) \
+	[ $$status -eq 0 ] && mv $@.new $@
+
+timing-model-check-test: $(VIEWS)/$(TOP).sha256
+	tests/model_check_fault.sh $(VIEWS) $(TIMING_CHECK)/fault $(MODEL_CHECK) --libs '$(CORNER_LIBS_fast)'
 
 # PLACED TIMING AND PICTURE
 $(BUILD)/place/report.sha: $(BUILD)/place/$(TOP).odb FORCE
@@ -292,18 +339,36 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/picture.sha
 
 # CLOCK AND LANE REPORT
 # Insertion, skew, lane windows, SLVT share and outline of the final layout,
-# one session a corner, with the SPEF of that corner.
+# one session a corner, with the SPEF of that corner. A report with misses
+# still goes into the views, and clock-report fails on them.
+REPORTS := $(BUILD)/reports
 CLOCK_REPORT = openroad -exit -no_init -no_splash -threads 2 scripts/clock_report.tcl
-clock-report: $(VIEWS)/views.sha
-	@mkdir -p $(BUILD)/reports; status=0; \
-	for corner in slow fast; do \
-	  log=$(BUILD)/reports/clock_$$corner.log; \
-	  CORNER=$$corner DEF=$(BUILD)/final/$(TOP).def SPEF=$(VIEWS)/$(TOP)_$$corner.spef REPORT_DIR=$(BUILD)/reports \
-	    $(CLOCK_REPORT) > $$log 2>&1 || status=1; \
-	  grep -q "^CLOCK REPORT" $$log || { echo "CLOCK REPORT FAIL no report at $$corner"; tail -3 $$log; status=1; }; \
-	  grep -h "^FAIL\|^refused\|^CLOCK REPORT" $$log; \
+
+$(REPORTS)/inputs.sha: $(VIEWS)/views.sha FORCE
+	$(call stamp,$@,$(BUILD)/final/$(TOP).def $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
+	  scripts/clock_report.tcl $(FUNC_SDC))
+
+$(REPORTS)/lanes.txt: $(REPORTS)/inputs.sha
+	rm -rf $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/$(corner))
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner DEF=$(BUILD)/final/$(TOP).def SPEF=$(VIEWS)/$(TOP)_$$corner.spef REPORT_DIR=$(REPORTS) \
+	    $(CLOCK_REPORT) > $(REPORTS)/clock_$$corner.log 2>&1 & \
+	done; wait
+	@for corner in $(VIEW_CORNERS); do \
+	  grep -q "^CLOCK REPORT" $(REPORTS)/clock_$$corner.log && grep -q "^LANE REPORT" $(REPORTS)/$$corner/lanes.txt || \
+	    { echo "CLOCK REPORT FAIL no report at $$corner"; tail -3 $(REPORTS)/clock_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/$(corner)/lanes.txt) > $@
+
+$(VIEWS)/$(TOP)_lanes_%.txt: $(REPORTS)/lanes.txt
+	cp $(REPORTS)/$*/lanes.txt $@
+
+clock-report: $(REPORTS)/lanes.txt
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  grep -h "^FAIL\|^refused\|^CLOCK REPORT" $(REPORTS)/clock_$$corner.log; \
+	  grep -q "^CLOCK REPORT PASS" $(REPORTS)/clock_$$corner.log || status=1; \
 	done; \
-	cat $(BUILD)/reports/slow/lanes.txt $(BUILD)/reports/fast/lanes.txt > $(BUILD)/reports/lanes.txt 2>/dev/null || status=1; \
 	exit $$status
 
 clock-report-test: $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).odb

@@ -15,13 +15,19 @@ if {[info exists ::env(SDC_OUT)]} {
   exit
 }
 
-# PARASITICS AND TIMING MODEL
-# One session for each corner, because a model written with several corners
-# loaded takes the slow clock to output at the fast one.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEW_STEM).spef
-read_spef $::env(VIEW_STEM).spef
-write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(VIEW_STEM).lib
+# PARASITICS
+# Extracted once a corner. The other mode's session of that corner reads
+# the same file.
+if {[info exists ::env(SPEF_OUT)]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(SPEF_OUT)
+}
+read_spef $::env(SPEF)
+
+# TIMING MODEL
+# One session for each corner and mode, because a model written with
+# several corners loaded takes the slow clock to output at the fast one.
+write_timing_model -library_name $::env(VIEW_LIBRARY) $::env(MODEL_OUT)
 
 if {[info exists ::env(LEF_OUT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
