@@ -346,7 +346,7 @@ CLOCK_REPORT = openroad -exit -no_init -no_splash -threads 2 scripts/clock_repor
 
 $(REPORTS)/inputs.sha: $(VIEWS)/views.sha FORCE
 	$(call stamp,$@,$(BUILD)/final/$(TOP).def $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
-	  scripts/clock_report.tcl $(FUNC_SDC))
+	  scripts/clock_report.tcl $(FUNC_SDC),$(SLOW_LIBS) $(FAST_LIBS))
 
 $(REPORTS)/lanes.txt: $(REPORTS)/inputs.sha
 	rm -rf $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/$(corner))
