@@ -377,9 +377,13 @@ clock-report-test: $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).odb
 # SIGN-OFF
 # The whole run on the final layout, then the project's own checks of what
 # it does not measure.
-signoff: $(VIEWS)/views.sha
-	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full
-	$(MAKE) clock-report clock-report-test scan-shift-final reset-x-final
+# Each runs even when one before it fails, and any failure fails the target.
+signoff: $(VIEWS)/$(TOP).sha256
+	@status=0; \
+	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test \
+	  scan-shift-final reset-x-final || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Through global placement and scan stitch, then the checks: each mode's

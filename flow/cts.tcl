@@ -66,6 +66,10 @@ clock_tree_synthesis -buf_list $tree_buffers -max_skew 60
 # its own and loads the buffer with a third of what the tree builder's
 # choice does.
 #
+# Each gate moves to the centre of its FIFO entry's flops. The placer had
+# left the gates at the north edge of their flops, 15 um from their centre,
+# and the longest entries then saw 63 ps of slew at TT.
+#
 # The root buffer and the gates are SLVT. With LVT, a FIFO entry's flops
 # were clocked 121 to 135 ps after the pin at SS, over the 120 ps target,
 # and the gate's output slew reached 60.5 ps at TT, over the 60 ps limit.
@@ -78,6 +82,14 @@ foreach lane {0 1 2 3} {
     set inst [$iterm getInst]
     if {[$inst findITerm GCLK] != "NULL"} {
       $inst swapMaster $lane_gate
+      set entry_pins {}
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend entry_pins $load
+        }
+      }
+      lassign [centre $entry_pins] gate_x gate_y
+      $inst setLocation [ord::microns_to_dbu $gate_x] [ord::microns_to_dbu $gate_y]
     } else {
       lappend flop_pins [list [lindex [$inst getLocation] 1] $iterm]
     }
@@ -93,6 +105,17 @@ foreach lane {0 1 2 3} {
   }
   insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [$root_net getName] \
     -location [centre [$root_net getITerms]] -buffer_name lane${lane}_clk_root -net_name lane${lane}_clk_root
+
+  # A new buffer joins no group, so legalization pushed the root buffers out
+  # of their lane's region, up to 17 um from the gates they drive. The
+  # lane's buffers join its region here.
+  set group [$block findGroup lane${lane}_domain]
+  if {$group == "NULL"} {
+    utl::error FLW 943 "no region group for lane $lane"
+  }
+  foreach inst [tree_buffers $block lane${lane}_clk] {
+    $group addInst $inst
+  }
 }
 
 # SRAMS ON THE REGISTER TREE
