@@ -160,7 +160,7 @@ $(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha
 route: $(BUILD)/route/$(TOP).odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/route_repair.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOW_SETTINGS) tools/route_repair.tcl,$(DONT_USE_CELLS))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*

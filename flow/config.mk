@@ -68,4 +68,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
