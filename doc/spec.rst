@@ -753,8 +753,11 @@ SDFL). Chains stay inside one clock domain, so they need no lockup latches:
      - ring_clk
 
 Falling-edge flops come first in their chains. Chains are stitched by
-location after global placement, and no chain ends on a synchronizer's first
-stage. The RTL declares the scan ports and ties scan_out low. After
+location after global placement, and once the clock trees stand, the flops
+of each chain are ordered again so that those on one clock leaf follow each
+other, with the leaves in the order of the first stitch. A QN to SI hop
+then sees the skew between two leaves only where the chain changes leaf.
+No chain ends on a synchronizer's first stage. The RTL declares the scan ports and ties scan_out low. After
 stitching, scan_out follows the last flop of its chain in func too, and
 carries no data there.
 
