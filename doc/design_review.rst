@@ -12,8 +12,7 @@ Rows DR-1 to DR-15 come from that first review. Rows R2-1 to R2-6 come from
 a second review of the plan after the page handling and the abort path had
 changed, and their fixes are stated in the gfprx specification under the
 sections named. Rows R3-1 to R3-4 are cases found after RTL freeze in the
-documents and in sign-off run S2, and the open ones give their S2 figures
-until they are closed. Tests are testbench runs (``+test=NAME``), assertions
+documents and in sign-off run S2. Tests are testbench runs (``+test=NAME``), assertions
 in the RTL, or checks of the flow.
 
 .. list-table::
@@ -232,16 +231,22 @@ in the RTL, or checks of the flow.
        hold buffers (711 at the clock trees and 2,138 after global route)
        for a worst hold slack of +1.8 ps at FF.
      - minor
-     - Open. To be addressed by the closure work on hold buffers.
-     - closure run record for hold (open)
+     - After the trees are built, each scan chain is ordered by clock leaf,
+       since 2,614 of the buffers sat on QN to SI hops between leaves. The
+       layout of commit 93ad3b8 (L15) holds 606 hold buffers: 250 at the
+       changes of leaf along the chains and 352 on short functional paths
+       between gated and free branches of the core tree.
+     - hold buffer record (L15), scan shift simulation of the final netlist
    * - R3-4
      - The lane insertion target of 120 ps was read at the 34 capture flops
        only (104.3 to 116.7 ps at SS in S2). Over every sink of a lane domain
        the insertion is 121.4 to 134.7 ps at SS, above the target.
      - serious
-     - Open. The clock report is to check insertion over every sink of each
-       lane domain.
-     - clock report (open)
+     - The clock report judges the insertion over all 585 sinks of each lane
+       as well as at the capture flops. SLVT lane gates and root buffers,
+       root buffers kept in their lane region and each gate at its flops'
+       centre give 96.0 to 102.1 ps at SS and 60.8 to 64.3 ps at FF (L15).
+     - clock report, lane clock record (L12 to L15)
 
 Not judged
 ----------
