@@ -94,7 +94,8 @@
       "+test=backpressure",
       "+test=calendar",
       "+test=ring",
-      "+test=abort"
+      "+test=abort",
+      "+test=cuts"
     ]
   },
   "spec": "doc/spec.rst",
