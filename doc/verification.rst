@@ -4,7 +4,7 @@ gfprx verification
 The top-level testbench ``gfprx_tb`` works gfprx through its ports alone. It
 feeds the four lanes from a transmit model, acts as the ring master, takes
 the burst output and compares every packet with the packets that a receive
-model computes from the rules of the gfprx specification. Eleven runs,
+model computes from the rules of the gfprx specification. Twelve runs,
 chosen with ``+test=NAME``, cover sustained traffic first and then limits,
 errors and resets.
 
@@ -141,22 +141,33 @@ Runs
        missing.
      - DR-1, DR-2, DR-3, DR-6, R2-4
    * - reset
-     - rst_n for 16 ring_clk cycles from power-up and 24 times more, starting
-       at each few core cycles of a ring access (request, crossing and
-       reply). Half the releases hold core_clk so that the ring leaves reset
-       first. In the ring's first cycle a SCRATCH write and read. The lanes
-       offer marker words in reset and at the first lane_clk edge after
-       rst_n rises, which must be ignored, and the first word of a frame at
-       the second edge (the third where core_clk is held), which must give
-       frame sync at once and no marker error. Then rst_n in the middle of a
-       burst, and traffic again.
+     - The block first runs 3 us from power-up with no reset, random lane
+       entries, random ring packets (SCRATCH, COMMIT and calendar writes
+       among them) and out_ready at 50%. After rst_n for 16 ring_clk cycles
+       every register with a stated reset value must read it. Then 50 more
+       resets of that length during a SCRATCH write on the ring: rst_n falls
+       in each core_clk cycle from 28 to 62 after the send starts (the
+       request and acknowledge crossings lie between 35 and 55) and every
+       fourth cycle elsewhere, up to the reply's end. Releases take turns:
+       all together, ring first (core_clk held 10 ns) and core last (core_clk
+       held 60 ns, until the first request waits in the core). The ring's
+       first packet, in its first cycle, reads SCRATCH, which must be 0, so
+       the cut access was neither completed nor replayed. The lanes offer
+       marker words in reset and at the first lane_clk edge after rst_n
+       rises, which must be ignored, and the first word of a frame at the
+       second edge (the third where core_clk is held), which must give frame
+       sync at once and no marker error. Then rst_n in a burst with about 90
+       pages queued behind it, after which nothing old may come out and the
+       channel counters read 0, and traffic again.
      - DR-2, DR-3
    * - reset_lanes
      - A lane's FIFO is filled with marker words and its clock stopped while
        rst_n pulses. The clock restarts after the core's release for lanes 3
-       and 1 and during reset for lanes 2 and 0. No marker error, overflow or
-       lane re-hunt may follow, and the OH registers must be right. Traffic
-       follows.
+       and 1 and during reset for lanes 2 and 0. Then all four clocks stop
+       with marker words in the FIFOs, STATUS must show no lane out of reset
+       after rst_n, and the clocks restart after the core's release with
+       other phases. No marker error, overflow or lane re-hunt may follow,
+       and the OH registers must be right. Traffic follows.
      - DR-2, DR-3, DR-7
    * - errors
      - Frames of 0 to 7 client bytes, PLI 1 to 3, a bad tHEC, PTI and EXI
@@ -206,6 +217,60 @@ Runs
        and must go out of frame after five missed FAS. Then a re-hunt in the
        word after one that ends a packet, which must arrive whole.
      - DR-2, DR-3, DR-6, R2-3, R2-4, R2-6
+   * - cuts
+     - Channels 1 and 2 own slots 0 to 9 and 10 to 19. Each of 24 attempts
+       holds out_ready low and sends, on one channel, one packet of 248
+       bytes, 126 of 8 bytes and packet F, which takes the last page. A bad
+       cHEC right after F's last byte aborts the channel in word L, a short
+       frame at the start of L+1 takes the hunt to PRESYNC, and packet P of 8
+       bytes lies wholly in L+2, followed by packet Q. F must arrive cut to
+       its whole words (a full held page in half the attempts), P and Q are
+       lost for lack of a page, and every channel counter must match
+       exactly. When L, L+1 and L+2 reach the assembler back to back, the
+       abort is still waiting as P arrives and one word queues two cuts.
+       Three cuts an attempt on alternating channels place each second cut
+       on a queue entry last written for the other channel.
+     - DR-2, DR-3
+
+Resets against the requirements
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requirement
+     - Run and step
+   * - rst_n at the minimum length (16 ring_clk cycles) alone
+     - reset, the 50 resets in a ring access, each timed from the fall
+   * - at the minimum length with lane clocks stopped
+     - reset_lanes, one lane at a time and all four at once
+   * - at the minimum length in mid-traffic
+     - reset, in a burst with pages queued, and the resets in a ring access
+   * - at the minimum length from a random start state
+     - reset, the first reset after 3 us without one
+   * - in each cycle of a ring transfer between clocks
+     - reset, each core_clk cycle of the request and acknowledge crossings
+   * - all domains together, in each release order
+     - reset, together, ring first and core last
+   * - an access in the first cycle after release, ring
+     - reset, a SCRATCH read in the ring's first cycle after every reset
+   * - an access in the first cycle after release, lanes
+     - reset, words at the first lane_clk edge ignored and the frame's first
+       word at the second taken
+   * - an access in the first cycle after release, core
+     - reset, core last: the SCRATCH request already waits when core_clk
+       restarts, and out_valid must stay low with out_ready high
+   * - no port accepts a transfer in reset
+     - reset and reset_lanes, marker words offered in reset, ring packets
+       sent into a ring in reset, and the out_valid and ring_out_valid
+       checks
+
+The core's reset is synchronous, so it needs core_clk running, and a reset
+of the core alone is not defined. The interface gives no reset value for
+the calendar copies, so they are not checked after reset. The reset run also
+stops ring_clk across rst_n with a request raised, but the injected fault
+that step aims at (the core taking a request before it has seen the ring's
+release) did not fail the run, so the step covers nothing in this list.
 
 Choices the specification leaves open
 -------------------------------------
@@ -241,13 +306,15 @@ Known weaknesses
   stall.
 * Verilator does not run the RTL's concurrent assertions in the sign-off
   build. They run in the four-state simulator (see tools/).
-* No run has more than one cut event waiting at a time. Four waiting cuts
-  need three words, a few cycles apart, that each cut two packets of their
-  tributary (an abort, then a new packet that finds no page). After an abort
-  a tributary delivers no client bytes until its framer and delineator are
-  back in sync, and the cycle in which the assembler applies a waiting abort
-  depends on its idle cycles, which the specification leaves open. A cut
-  queue that overwrites its next entry in every cycle therefore goes unseen.
+* The cuts run reaches two cuts from one word in 6 of its 24 attempts (seen
+  in a copy of the RTL with a display on the push, outside the repository),
+  but no run has more than two cuts waiting. A waiting abort is applied in
+  any cycle without a word in the assembler, unless a lower-numbered
+  tributary also waits, so each two-cut word needs its own loss word and
+  hunt word just before it. Four waiting cuts would need three such words
+  in consecutive cycles. A cut queue that overwrites its next entry in every
+  cycle therefore goes unseen, because the entry it overwrites is read in
+  that same cycle unless the queue is full.
 * Some mutants change nothing that the ports show in a zero-delay
   simulation, so no run can catch them:
 
@@ -257,8 +324,9 @@ Known weaknesses
     the macro's output still holds the last read,
   - the second header of the chain table entry for offset 12, which never
     has a second header in its word,
-  - a statistics take in the zeroing pass after reset, when no event can
-    yet have happened,
+  - a statistics take in the zeroing pass after reset, which lasts 64
+    cycles, when no packet, drop, loss or cut can yet have happened because
+    multiframe lock alone takes three ODUC frames,
   - the framer's miss count cleared while out of frame, where it is not
     read,
   - the reset value of an output FIFO entry's last-word flag, which is
@@ -268,7 +336,7 @@ Running
 -------
 
 ``signoff run signoff/gfprx.toml --only design,bench`` builds the bench
-with Verilator and runs all eleven runs, which take about 30 s together on
+with Verilator and runs all twelve runs, which take about 24 s together on
 the full design. The loop check of the model runs with
 ``verilator --binary --top-module gfprx_model_check
 model/gfprx_model_pkg.sv model/gfprx_model_check.sv``. The four-state runs
