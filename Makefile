@@ -378,9 +378,11 @@ clock-report-test: $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).odb
 # The whole run on the final layout, then the project's own checks of what
 # it does not measure.
 # Each runs even when one before it fails, and any failure fails the target.
+# SIGNOFF_ARGS passes --record or --release to the sign-off command.
+SIGNOFF_ARGS ?=
 signoff: $(VIEWS)/$(TOP).sha256
 	@status=0; \
-	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test \
 	  scan-shift-final reset-x-final || status=1; \
 	exit $$status
