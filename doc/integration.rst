@@ -2,38 +2,19 @@ gfprx integration notes
 =======================
 
 gfprx is a hard macro that maps one 100G ODUC slice to client bursts, and
-the 400G framer places four copies of it, one per slice. Each copy is a 3:2
-rectangle of 257.58 x 171.99 um (core 253.26 x 167.67 um) with its long edges
-north and south. The outline is fixed at RTL freeze, and the LEF gives its
-exact size. The block routes on M1 to M7, so the parent can cross it on M8
-and above.
+the 400G framer places four copies of it, one per slice. These notes are for
+the team that places the copies. Figures come from sign-off run S3 on the
+layout of commit 538f730 unless another run is named.
 
-Views
------
+Outline and pins
+----------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Content
-   * - GDS
-     - full layout, SRAM macros merged in
-   * - LEF
-     - outline, signal pins, M7 power pins and routing obstructions
-   * - Liberty
-     - one per corner (SS 0.63 V 100 C, FF 0.77 V 0 C)
-   * - Netlist
-     - Verilog of the routed block, scan chains included
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - ``func`` and ``shift``
-
-The Liberty views are written from an SDC without the driving cell on the
-inputs, so the parent's timing applies its own drivers to the block's pins.
-
-Pins
-----
+The outline was fixed at RTL freeze: die 257.58 x 171.99 um (44,301 um2),
+core 253.26 x 167.67 um, a 3:2 rectangle with its long edges north and
+south. The block uses M1 to M7, with signals on M2 to M7, so the parent can
+cross it on M8 and above. The LEF of the views is the only source of pin
+positions: the table below gives sides, and a parent floorplan takes the
+coordinates from the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +22,7 @@ Pins
    * - Group
      - Edge
      - Pins
-     - Budget outside the block
+     - Budget outside the block (func)
    * - Lane N (0 to 3)
      - west, lane 0 at the south and lane 3 at the north
      - laneN_data[31:0], laneN_valid, laneN_marker, laneN_clk
@@ -76,108 +57,209 @@ Pins
      - VDD, VSS
      -
 
-The budgets apply in func. In shift every signal port has 2.0 ns outside the
-block against a 5 ns clock. Each lane is a group of 35 pins with laneN_clk
-in its middle, so the forwarded clock has its own data on both sides. The
-north edge has no pins. The meaning of every port is given in the gfprx
-interface description.
+Each lane is a group of 35 pins with laneN_clk in its middle. The north
+edge has no pins. The meaning of every port is in the gfprx interface
+description.
 
-Power
------
-
-The block's power pins are its M7 vertical straps. The parent must run M8
-straps across them at a pitch of 20 um or finer and connect at every
-crossing. The block's static IR drop is judged with feed points at those
-crossings, so a coarser parent grid invalidates the block's figure.
-
-The requirement of 2% per rail covers the whole path from the parent's
-supply to the cells, and the drops of the two levels add. The parent must
-therefore keep its own drop, down to the M8 crossings, to its share of that
-budget. The block's measured drop is in the README's table of results.
-
-Clocks
-------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Frequency (func)
-     - Source
-     - Relation
-   * - core_clk
-     - 1.0625 GHz
-     - chip PLL
-     - asynchronous to every other clock
-   * - lane0_clk to lane3_clk
-     - 875 MHz
-     - FEC decoder, forwarded with the lane's data
-     - asynchronous to core_clk and ring_clk, and to each other
-   * - ring_clk
-     - 250 MHz
-     - control ring
-     - asynchronous to every other clock
-
-The lane clocks share a source but may differ in phase by up to 2.3 ns, and
-the block does not rely on their relation. Lane data may be skewed by up to
-two lane cycles from lane to lane, which deskew absorbs.
+Lane window
+-----------
 
 Each lane is single data rate and center aligned. At the block's pins the
 data, valid and marker must be valid from 250 ps before to 250 ps after each
-rising edge of laneN_clk. The block's constraints time the lane inputs
-against the clock pin itself, with 892.86 ps maximum and 250 ps minimum input
-delay, and the lane tree and capture flops are balanced for that edge. The
-parent must therefore route each lane clock with its data as one
-source-synchronous group and drive the clock pin as the window assumes. Any
-buffer, multiplexer or extra wire that the parent puts on laneN_clk and not
-on its data (a scan clock multiplexer, for instance) moves the edge inside
-the window and must be counted against it. The Liberty views carry each lane
-input's setup and hold against its laneN_clk pin, so the parent can check
-the window with its own drivers.
+rising edge of laneN_clk. The block times its lane inputs against the clock
+pin itself, and each lane's tree and capture flops are balanced for that
+edge. The parent must route each lane clock with its data as one
+source-synchronous group. Any buffer, multiplexer or wire that it puts on
+laneN_clk and not on the data moves the edge inside the window and must be
+counted against the slack below. The lane clocks share a source but may be
+up to 2.3 ns apart, and the block does not rely on their relation.
+
+.. list-table:: Lane clocks at the pins, S3 (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Target
+   * - capture skew over the 34 capture flops
+     - 1.6 to 2.3
+     - 1.8 to 2.5
+     - 20
+   * - insertion at the capture flops
+     - 86.0 to 90.1
+     - 55.0 to 58.1
+     - 120
+   * - insertion over all 585 sinks
+     - 95.9 to 103.6
+     - 60.7 to 65.4
+     - 120
+   * - window setup slack, worst port
+     - 158.8 (lane0_data[1])
+     - 205.0
+     - above 0
+   * - window hold slack, worst port
+     - 204.1 (lane1_data[3])
+     - 206.3
+     - above 0
+
+The per-lane report of the views (``gfprx_lanes_slow.txt`` and
+``gfprx_lanes_fast.txt``) gives these figures for each lane, with every
+port's slack and the worst port named.
+
+core_clk
+--------
+
+core_clk enters at the middle of the south edge. Its insertion delay from
+the pin to the latest sink is 237.5 ps at SS and 149.6 ps at FF, with
+a skew of 31.8 ps and 32.4 ps over its 16,495 sinks. The parent
+balances its own core_clk tree against these figures. The port budgets of the
+burst and reset pins count from the mean arrival at the block's port
+registers, which lie within 13.1 ps of their mean at SS.
+
+Timing models
+-------------
+
+The views carry a Liberty model for each mode (func, shift) at SS and FF,
+each written in a session of its own from its mode's constraints without the
+driving cell. A check of the project times every pin from each model and
+from the routed netlist with its SPEF in the same mode and corner, and they
+agree within 2% of the pin's clock period (worst difference under 1 ps).
+The models leave the 5% OCV derates out of their clock-to-output arcs, while
+the input checks include them, so the parent must apply its own cell and net
+derates to each block instance. rst_n is not modelled exactly: its maximum
+delay to the lane and ring reset synchronizers is missing from the model,
+which is 30 ps optimistic there at SS.
 
 Reset
 -----
 
 rst_n is the block's only reset, active low, and timed on core_clk. The
-parent must drive it from a core_clk register. It must stay low for at least
-16 ring_clk cycles (64 ns) with all clocks running.
+parent must drive it from a core_clk register and hold it low for at least
+16 ring_clk cycles (64 ns) with all clocks running. Inside, the core needs
+five core_clk edges to clear, each lane one edge of its own clock and then
+two core_clk edges before deskew sees the lane in reset, and the ring side
+three ring_clk edges.
 
-The release order is free. The core, the four lane domains and the ring
-domain may leave reset in any order, and the four copies need no sequence
-among themselves. A lane whose clock is stopped stays in reset until the
-clock runs again. Deskew hunts while any lane is in reset and aligns again
-once every lane delivers words. While a domain is in reset its inputs are
-ignored, and out_valid and ring_out_valid are low. A ring packet that a copy
-has claimed when rst_n falls is lost, so the ring master must time out on
-it.
+Release order is free. The core, the four lane domains and the ring domain
+leave reset in any order, and the four copies need no sequence among
+themselves. A lane whose clock is stopped stays in reset until the clock
+runs again. While a domain is in reset its inputs are ignored, and
+out_valid and ring_out_valid are low. A ring packet that a copy has claimed
+when rst_n falls is lost, so the ring master must time out on it.
 
 Register ring
 -------------
 
 The ring is 8 bits wide on ring_clk and runs from the master through the
 four copies and back. The parent connects ring_out_valid and ring_out_data
-of each copy to ring_in_valid and ring_in_data of the next. Every copy
-claims a request that arrives with hop count 0 and forwards other requests
-with the count decreased by one. Replies (done bit set) pass unchanged. No
-copy needs a strap. The master addresses copy k in ring order (0 for the
-first copy after the master) with hop count k. Any other node on the ring
-that follows the same rule adds one to the count of every copy behind it.
-Each node that forwards a packet adds two ring_clk cycles.
+of each copy to ring_in_valid and ring_in_data of the next. Every copy claims
+a request that arrives with hop count 0 and forwards other requests with the
+count decreased by one. Replies pass unchanged. The master addresses copy k
+in ring order (0 for the first copy after the master) with hop count k. Each
+copy that forwards a packet adds two ring_clk cycles from pin to pin. On a
+ring of four copies, a request and its reply together pass the three other
+copies, which adds six ring_clk cycles to the claiming copy's own access,
+whichever copy it is.
 
 Scan
 ----
 
 The block has 13 scan chains, each inside one clock domain, so none has a
-lockup latch. Eight are on core_clk, one on each lane clock and one on
-ring_clk. In shift every clock port must carry 200 MHz, scan_en must be held
+lockup latch. In shift every clock port carries 200 MHz, scan_en is held
 high and rst_n high. scan_en is also the test enable of the clock gates, so
-it must be low in functional use. scan_out carries no data then and must be
-ignored. The ten reset synchronizer flops are the only flops outside the
-chains.
+it must be low in functional use, and scan_out carries no data then.
 
-Status
-------
+.. list-table::
+   :header-rows: 1
 
-The block is not signed off yet. The table of targets against measured
-results in the README gives the current state of every target, and views
-handed over before sign-off can still change.
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 6
+     - core_clk
+     - 2,060 each
+   * - 7
+     - core_clk
+     - 2,059
+   * - 8 to 11
+     - lane0_clk to lane3_clk
+     - 583 each
+   * - 12
+     - ring_clk
+     - 89
+
+Falling-edge flops come first in each chain, then rising-edge flops, and
+every scan flop inverts (SI to QN), so a chain of odd length inverts the
+data. The chains are ordered by clock leaf after the trees are built; the
+first and last flop of each are listed in the build's chain file, and the
+scan shift simulation of the project shifts a pattern through every chain
+of the final routed netlist. The ten reset synchronizer flops are the only
+flops outside the chains.
+
+Power
+-----
+
+The block's power pins are its M7 vertical straps, a VDD and VSS pair every
+5.4 um. The block's static drop is judged with feed points where a parent's
+M8 straps, 20 um apart for each net, cross those straps: VDD at y = 10, 30,
+50 um and so on, VSS at y = 20, 40, 60 um. The parent must run its M8 at that
+pitch or finer and connect at every crossing, or the block's figure no
+longer holds.
+
+The 2% per rail of the requirements covers the whole path from the supply to
+the cells, and the drops of the two levels add. The block takes 1% and leaves
+1% to the parent, down to the M8 crossings. With 103.7 mW on the
+workload at TT, the block's own drop is 0.69% on VDD and 0.93% on VSS
+(S3).
+
+Sign-off charges each SRAM macro its Liberty power plus the requirements'
+estimate (1.8 mW per 256x128 macro, 0.9 mW per two-port macro), so a
+two-port macro draws 5.8 mW in that figure.
+
+Views
+-----
+
+``make views`` writes the hand-off set from the final database into the
+build's views folder, with the checksum of every file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - gfprx.gds
+     - layout with the SRAM instances; the kit ships no layout for the SRAM
+       masters, so their cells are empty and the parent's stream-out
+       supplies them
+   * - gfprx.lef
+     - outline, signal pins, M7 power pins and M1 to M7 obstructions
+   * - gfprx_func_slow.lib, gfprx_func_fast.lib, gfprx_shift_slow.lib,
+       gfprx_shift_fast.lib
+     - timing models by mode and corner (SS 0.63 V 100 C, FF)
+   * - gfprx.v
+     - routed netlist with the scan chains
+   * - gfprx_slow.spef, gfprx_fast.spef
+     - parasitics of the routed block
+   * - gfprx_func.sdc, gfprx_shift.sdc
+     - each mode's constraints as the timer holds them on the built tree
+   * - gfprx_lanes_slow.txt, gfprx_lanes_fast.txt
+     - per-lane report
+   * - gfprx.sha256
+     - checksums of all of the above
+
+The views of release 1.0 come from the layout of commit 538f730, which
+run S3 signed off as described in the README.
+
+Open items
+----------
+
+* The sign-off DRC deck runs on 94 of the die's 468 windows in each run,
+  so the rest of the die is sampled rather than checked.
+* The SRAM masters have no layout in the kit, and their cells in the GDS are
+  empty. Their timing views are typical only, so paths through them are
+  estimates at SS and FF.
+* Sign-off charges each two-port macro 5.8 mW (Liberty plus the
+  requirements' 0.9 mW), so the IR figures rest on more current than the
+  requirements' estimate.
+* The items that the verification plan lists as open: three mutant
+  survivors and one reset step not seen to fail on its fault.

@@ -77,6 +77,11 @@ of logic). The tree builder balances gated and free branches only
 coarsely, and the remaining skew of 37 ps at SS is within the 80 ps
 target, so these stay as buffers.
 
+The closing layout L16 (run S3), with the new power grid, holds 695
+(229 after the tree, 466 after global route): 197 on QN to SI hops, 495
+functional, 2 shared by both and 1 on a port input. The functional class
+moves with each tree.
+
 Not run
 -------
 

@@ -99,3 +99,83 @@ standard cells after the scan swap, macros excluded.
      - 1 marker
      - 12,021
      - r05_first_signoff
+   * - B2 bench additions (cuts run, resets)
+     - 52e54df (cherry-picked as 9c846d3)
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r06_bench_additions
+   * - V1 hand-off views, model check, lane report
+     - b5f5eae, on the layout of S2
+     - views, model check, lane report
+     - not rerun (S2: +76.5)
+     - not rerun
+     - not rerun (S2: +1.8 ps FF)
+     - n/a
+     - n/a
+     - 12,021
+     - r07_views
+   * - L12 SLVT lane gates, scan order by leaf, signals on M1
+     - 398fc48
+     - GDS, timing group, ECO on M1
+     - +54.9
+     - 0
+     - +3.1 ps (shift FF)
+     - 0 after detailed route
+     - 0 router; 125 notch cells, 20 left after the ECO
+     - not read
+     - r09_lane_clocks, r10_drc_eco, r11_hold_buffers
+   * - L13 signals from M2, ECO stage
+     - 8b3100e
+     - GDS, clock report
+     - not run
+     - not run
+     - not run
+     - 0 after detailed route
+     - 0 router, 0 notch cells
+     - not read
+     - r09_lane_clocks, r10_drc_eco
+   * - L14 lane buffers in their regions
+     - working tree after 8b3100e
+     - GDS, timing group, clock report
+     - +39.6
+     - 0
+     - +4.4 ps
+     - 1 gcell edge by one track
+     - 0 router
+     - not read
+     - r09_lane_clocks
+   * - L15 lane gates at their flops' centre
+     - 93ad3b8
+     - GDS, timing group, clock report
+     - +55.2
+     - 0
+     - +4.0 ps (shift FF)
+     - 1 gcell edge by one track
+     - 0 router
+     - not read
+     - r09_lane_clocks, r11_hold_buffers
+   * - IR-A to IR-D power grid
+     - working trees after 91a0551
+     - GDS, grid, power and ir
+     - not run
+     - not run
+     - not run
+     - 0 after detailed route
+     - 0 router
+     - not read
+     - r08_ir_drop
+   * - S3 whole sign-off, layout L16
+     - 0746ad5 (layout from 538f730)
+     - GDS, views, sign-off, own checks
+     - +34.6 (func SS)
+     - 0
+     - +5.2 ps (shift FF)
+     - 0 after detailed route
+     - 0 judged markers
+     - 11,863
+     - r12_closing_signoff

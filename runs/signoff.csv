@@ -1,16 +1,16 @@
 name,figure,value
 gfprx,bench_cycles,84293
 gfprx,bench_throughput_pct,100
-gfprx,cell_area_um2,12020.8
+gfprx,cell_area_um2,11862.7
 gfprx,core_area_um2,42464.1
 gfprx,die_area_um2,44301.2
 gfprx,excepted_endpoints,1273
 gfprx,exceptions,15
-gfprx,hold_slack_ns,0.001792
+gfprx,hold_slack_ns,0.005201
 gfprx,max_delays_ns,7.08404
 gfprx,period_ns,0.94118
-gfprx,power_mw,103.839
-gfprx,setup_slack_ns,0.076469
+gfprx,power_mw,103.72
+gfprx,setup_slack_ns,0.034599
 gfprx,synth_cells,63047
 gfprx,timed_endpoints,78903
-gfprx,wire_length_um,642955
+gfprx,wire_length_um,635167

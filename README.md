@@ -9,56 +9,90 @@ channels as one 128-bit valid/ready burst stream. It is built in ASAP7 for a
 core clock of 1.0625 GHz as one flat block with 12 SRAM macros, and the
 400G framer places four copies.
 
-![Routed gfprx of sign-off run S2: standard cells coloured by unit over the
-pale SRAM macros, with the legend below the die](doc/images/gfprx_routed.png)
+![Routed gfprx, standard cells coloured by unit over the macros: buffer
+macro pairs along the north edge, lane regions on the west strip, two-port
+macros on the south edge](doc/images/gfprx_routed.png)
 
-The picture is the routed block of sign-off run S2, drawn from its final DEF
-by `make picture-routed` and copied from `build/final/gfprx.png`. The
-assembler's colour also covers the wrappers of the buffer, page link and
-descriptor macros. Buffers of the clock trees and of repair belong to no unit
-and stay dark. The block is **not signed off**: S2 fails three items, listed
-below and in `signoff/pending`.
-The RTL is frozen (see the specification's Sizing section).
+The picture is the routed block of sign-off run S3 (layout L16, flow of
+commit 538f730), drawn by `make picture-routed` with the standard cells of
+each unit in their own colour; the buffer, page-link and descriptor wrappers
+count as the assembler. Clock, repair and hold buffers carry no unit name
+and stay dark.
+
+**Signed off.** Run S3, a whole `make signoff SIGNOFF_ARGS=--record` from
+commit 0746ad5, ended in `SIGNOFF PASS gfprx: 28 passed` (not applicable:
+frozen, antenna, rebuilt, levels, faults, record), and the project's own
+timing model check, clock and lane report, scan shift simulation and
+four-state reset check passed in the same run. The RTL is frozen (see the
+specification's Sizing section).
 
 ## Targets and results
 
-Figures of sign-off run S2 unless another run is named. S2 ran on layout 11,
-built from the RTL of commit f4fb7b9. The flow as landed rebuilds S2's final
-DEF bit for bit. Clock and lane figures come from the project's clock report
-on S2's layout and extracted parasitics.
+Figures of sign-off run S3 on layout L16 unless another source is named.
+Clock and lane figures come from the project's clock report on the same
+layout and its extracted SPEF at each corner.
 
 | Target | Required | Measured |
 |---|---|---|
-| Setup at SS with 5% OCV, func | positive | +76.5 ps |
-| Setup in shift | positive | +216.2 ps (SS) |
-| Hold at SS and FF, both modes | positive | +1.8 ps (FF), +13.0 ps (SS) |
-| core_clk skew, insertion at SS | 80 ps, 350 ps | 34.3 ps, 249.7 ps (FF: 28.5 ps, 152.5 ps) |
-| Lane capture skew over 34 flops, SS / FF | 20 ps | 4.9 to 8.6 ps / 5.5 to 8.9 ps |
-| Lane insertion, SS / FF | 120 ps | 104.3 to 116.7 ps / 65.9 to 76.0 ps |
-| Lane window slack, setup and hold, SS / FF | positive | at least 170.8 ps / 187.5 ps |
+| Setup at SS with 5% OCV, func | positive | +34.6 ps |
+| Setup in shift | positive | +287.7 ps (SS) |
+| Hold at SS and FF, both modes | positive | +5.2 ps (shift FF), +6.7 ps (func FF), +28.9 ps (SS) |
+| core_clk skew, insertion | 80 ps, 350 ps | SS 31.8 ps, 237.5 ps; FF 32.4 ps, 149.6 ps |
+| Lane capture skew over 34 flops, SS / FF | 20 ps | 1.6 to 2.3 ps / 1.8 to 2.5 ps |
+| Lane insertion at the capture flops, SS / FF | 120 ps | 86.0 to 90.1 ps / 55.0 to 58.1 ps |
+| Lane insertion over all 585 sinks, SS / FF | 120 ps | 95.9 to 103.6 ps / 60.7 to 65.4 ps |
+| Lane window slack, setup and hold, SS / FF | positive | at least 158.8 and 204.1 ps / 205.0 and 206.3 ps |
 | Deskew up to two lane cycles | shown by the testbench | run deskew passes |
 | Throughput, workload run | 100% | 100% |
-| SLVT share | at most 35% | 3.15% |
-| Static IR drop per rail | 2% (block share 1%) | VDD 1.14%, VSS 1.42% |
-| Clock slew at TT | 60 ps | 60.52 ps on 6 lane FIFO clock pins |
-| DRC | no marker beyond a stock block's | 1 marker (V0.M1.AUX.3) |
-| Utilization at the floorplan | 56% | 56.0% (57.65% routed) |
+| SLVT share | at most 35% | 2.04% |
+| Static IR drop per rail | 2% (block share 1%) | VDD 0.69%, VSS 0.93% |
+| Clock slew at TT | 60 ps | 53.4 ps |
+| DRC | no marker beyond a stock block's | 0 in the 94 windows the deck ran |
+| Routing, LVS, antenna | clean | 0 router violations, 0 opens and shorts; LVS passes; no antenna rules in the kit |
+| Utilization | 56% at the floorplan | 56.0% at the floorplan, 57.28% routed |
 | Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um |
 | Size | estimate of about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 62,958 synthesized cells at N_TRIB = 8, the smallest allowed (an estimate corrected, not a miss) |
-| Coverage | 90% lines and branches | 99.2% lines, 97.9% branches |
+| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches |
 | Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 80% (16 of 20) |
-| Gate-level simulation, equivalence, LVS, routing, antenna | pass | pass |
+| Gate-level simulation, equivalence | pass | 12 runs from four starts on both netlists; routed netlist equal to the synthesized one |
+| Timing models against the routed netlist | within 2% of the period | worst difference under 1 ps, func and shift at SS and FF |
+| Power on the workload at TT | (reported) | 103.7 mW, 65.3 mW of it in the macros |
 
-Runs are listed in `runs/runs.rst`, with a record of each, and the sign-off
-figures of S2 are in `runs/signoff.csv`.
+The whole table of sign-off figures is `runs/signoff.csv`, recorded by S3.
+Runs are listed in `runs/runs.rst`, with a record of each.
 
-## Open
+## Release 1.0
 
-- Clock slew of 60.52 ps at TT on six lane FIFO clock pins, behind an LVT
-  clock gate that drives a FIFO entry of 33 flops.
-- One DRC marker (V0.M1.AUX.3) at (192.21, 43.06), not yet traced.
-- IR drop on VSS is 1.42%, above the block's 1% share of the 2% budget
-  (the 2% limit itself passes).
+Release 1.0 is the layout L16 of commit 538f730 and the RTL of f4fb7b9,
+signed off by run S3. It holds the RTL and its testbench, the constraints of
+both modes, the flow from synthesis to GDS with its ECO stage, and the
+scripts that build the hand-off set. `make signoff` rebuilds every stage
+from a clean checkout and runs the sign-off command and the project's own
+checks; `make views` builds the GDS, LEF, a Liberty model for each mode at
+SS and FF, the routed netlist, SPEF at each corner, the SDC of each mode,
+the per-lane report and the checksum list. The integration notes give what
+the parent must hold.
+
+Closed in this release: the lane clock slew and insertion over every sink,
+the V0.M1.AUX.3 marker (signals now route from M2), the block's 1% share of
+the IR drop, hold buffers cut from 2,849 to 695 by ordering the scan chains
+by clock leaf, and the scan and reset checks on the final netlist.
+
+Open:
+
+- The DRC deck of the sign-off command runs on 94 of the die's 468 windows
+  per run, so the rest of the die is sampled, not checked.
+- 495 of the 695 hold buffers of L16 sit on short functional paths
+  between gated and free branches of the core tree, which the tree builder
+  balances only coarsely; they were not attacked.
+- Three mutant survivors, and one reset step (ring_clk stopped across
+  rst_n) that was not seen to fail on its fault, are listed in the
+  verification plan.
+- The SRAM masters have no layout in the kit, so their cells in the GDS
+  are empty.
+- The register files are charged 5.8 mW each in sign-off's power (Liberty
+  plus the requirements' 0.9 mW), against the requirements' estimate of
+  0.9 mW; the IR figures rest on that and on typical-only SRAM views.
 
 ## Layout of the repository
 
@@ -83,10 +117,17 @@ It runs the model loop check, the sign-off function checks (bench, coverage,
 mutants), the flow through global placement with its constraint, macro and
 grid checks, equivalence of the placed netlist with the RTL, the early
 constraint check, the floorplan check, the scan shift simulation and the
-reset X check, in about 18 minutes. `make gds` and `make views` build the
-routed block and the hand-off views (GDS, LEF, Liberty and SPEF per corner,
-netlist, SDC of both modes) from committed files, and `make signoff` runs
-the whole sign-off and the project's own clock, scan and reset checks.
+reset X check. On a clean clone of commit 0746ad5 with an empty HOME it
+passed in 13 min 17 s.
+
+`make gds` builds the routed block from committed files, through the ECO
+stage on the routed database, and `make views` the hand-off set with the
+timing model check and the per-lane report. `make signoff` runs the whole
+sign-off and then the project's own checks: the timing model check and its
+fault test, the clock and lane report at SS and FF and its fault test, and
+the scan shift simulation and the four-state reset check on the final
+routed netlist. `make signoff SIGNOFF_ARGS=--record` also renews
+`runs/signoff.csv`.
 
 The project needs the installed sign-off command `signoff`, which is its
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator
