@@ -78,3 +78,17 @@ Not run or not judged
 * faults and rebuilt have no entries, so sign-off judged neither.
 * The SRAM masters have no layout and typical-only timing views; figures
   through them are estimates.
+
+Release run
+-----------
+
+R1 is ``signoff run signoff/gfprx.toml --release`` from commit eec1810 on
+the same layout, into its own folder. It applies the release bars, with
+nothing open in ``signoff/pending``, and compares the figures with
+``runs/signoff.csv``::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS gfprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's own checks were not run again for R1; S3 ran them on the same
+layout.

@@ -179,3 +179,13 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,863
      - r12_closing_signoff
+   * - R1 release run, layout L16
+     - eec1810 (layout from 538f730)
+     - sign-off with --release
+     - +34.6 (func SS)
+     - 0
+     - +5.2 ps (shift FF)
+     - 0 after detailed route
+     - 0 judged markers
+     - 11,863
+     - r12_closing_signoff

@@ -23,7 +23,10 @@ and stay dark.
 commit 0746ad5, ended in `SIGNOFF PASS gfprx: 28 passed` (not applicable:
 frozen, antenna, rebuilt, levels, faults, record), and the project's own
 timing model check, clock and lane report, scan shift simulation and
-four-state reset check passed in the same run. The RTL is frozen (see the
+four-state reset check passed in the same run. The release run R1,
+`signoff run --release` from commit eec1810 on the same layout, also ended
+in `SIGNOFF PASS gfprx: 29 passed`, with its figures within the recorded
+ones. The RTL is frozen (see the
 specification's Sizing section).
 
 ## Targets and results
