@@ -26,3 +26,15 @@ endef
 
 # SIMULATION
 SIM_EXE := poppy
+
+# GLOBAL ROUTE CONGESTION
+# $(call GRT_CONGESTION,LOG,OUT): the last congestion table that laypnr's
+# global route prints in the stage log (GRT-0096). It prints the table on
+# every run, with or without overflow, whereas its congestion report file
+# is written only when overflow remains. A log without the table fails.
+define GRT_CONGESTION
+awk '/GRT-0096\] Final congestion report/ {table = ""; keep = 1} keep {table = table $$0 "\n"} \
+  keep && /^Total/ {keep = 0; last = table} END {if (last == "") exit 1; printf "%s", last}' $(1) > $(2) || \
+  { echo "GLOBAL ROUTE FAIL no congestion table in $(1)"; rm -f $(2); exit 1; }
+grep "^Total" $(2)
+endef
