@@ -38,6 +38,12 @@ ORFS_WORK := $(abspath $(BUILD))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
+# $(call clear_stock,PATTERNS): removes the stock flow's results, reports and
+# logs that match, so that a stage reads nothing that an earlier run left.
+# Each stage clears its own files and those of every stage after it.
+clear_stock = rm -f $(foreach dir,$(ORFS_RESULTS) $(ORFS_REPORTS) $(ORFS_LOGS),$(addprefix $(dir)/,$(1)))
+STOCK_GRT_FILES := congestion*.rpt grt_antennas.log
+STOCK_ROUTE_FILES := 5_2_* 5_3_* 5_route* 6_* drt_antennas.log
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
   SYNTH_NETLIST=$(abspath $(BUILD)/synth/$(TOP).v) FLOW_SDC=$(abspath $(FLOW_SDC)) \
@@ -83,7 +89,7 @@ $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	mkdir -p $(ORFS_RESULTS)
-	rm -f $(ORFS_RESULTS)/[123]_*
+	$(call clear_stock,[1-6]_* $(STOCK_GRT_FILES) $(STOCK_ROUTE_FILES))
 	cp $(BUILD)/synth/$(TOP).v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
@@ -100,7 +106,7 @@ $(BUILD)/place/global.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/scan_stitch.tcl,$(DONT_USE_CELLS))
 
 $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
-	rm -f $(ORFS_RESULTS)/3_*
+	$(call clear_stock,[3-6]_* $(STOCK_GRT_FILES) $(STOCK_ROUTE_FILES))
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(ORFS_RESULTS)/3_3_place_gp.odb $@
 	cp $(ORFS_REPORTS)/3_scan_chains.txt $(@D)/scan_chains.txt
@@ -113,6 +119,7 @@ $(BUILD)/place/inputs.sha: $(BUILD)/place/global.odb FORCE
 	$(call stamp,$@,$< $(FLOW_SETTINGS),$(DONT_USE_CELLS))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
+	$(call clear_stock,3_4_* 3_5_* 3_place* 3_detailed_place.rpt 3_resizer.rpt [456]_* $(STOCK_GRT_FILES) $(STOCK_ROUTE_FILES))
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(ORFS_RESULTS)/3_place.odb $@
 	cp $(ORFS_RESULTS)/3_place.sdc $(@D)/$(TOP).sdc
@@ -130,7 +137,7 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl $(FLOW_SDC) $(FUNC_SDC),$(DONT_USE_CELLS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
-	rm -f $(ORFS_RESULTS)/[456]_* $(ORFS_LOGS)/[456]_*
+	$(call clear_stock,[456]_* $(STOCK_GRT_FILES) $(STOCK_ROUTE_FILES))
 	cp $(BUILD)/place/$(TOP).odb $(ORFS_RESULTS)/3_place.odb
 	cp $(BUILD)/place/$(TOP).sdc $(ORFS_RESULTS)/3_place.sdc
 	$(ORFS) do-4_1_cts do-4_cts
@@ -140,30 +147,37 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
 
 # GLOBAL ROUTE
-# Global route, repair on its parasitics and antenna repair.
+# Global route, repair on its parasitics and antenna repair. The congestion
+# figures (congestion.txt: resource, demand and overflow by layer) come from
+# the table that global route prints in the stage log on every run; the
+# report file of overflowing areas exists only when overflow remains, so
+# the stage does not copy it.
 grt: $(BUILD)/grt/$(TOP).odb
 
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/global_route.tcl,$(DONT_USE_CELLS))
 
 $(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha
-	rm -f $(ORFS_RESULTS)/[56]_* $(ORFS_LOGS)/[56]_*
+	rm -f $(@D)/congestion.rpt $(@D)/congestion.txt
+	$(call clear_stock,[56]_* $(STOCK_GRT_FILES) $(STOCK_ROUTE_FILES))
 	cp $(BUILD)/cts/$(TOP).odb $(ORFS_RESULTS)/4_cts.odb
 	cp $(BUILD)/cts/$(TOP).sdc $(ORFS_RESULTS)/4_cts.sdc
 	$(ORFS) do-5_1_grt
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
 	cp $(ORFS_RESULTS)/5_1_grt.sdc $(@D)/$(TOP).sdc
-	cp $(ORFS_REPORTS)/congestion.rpt $(@D)/congestion.rpt
+	$(call GRT_CONGESTION,$(ORFS_LOGS)/5_1_grt.log,$(@D)/congestion.txt)
 	STAGE_DB=$@ $(PNR) flow/export.tcl > $(@D)/export.log 2>&1
 
 # DETAILED ROUTE AND FILLER CELLS
+# The router writes its DRC report on every run, empty when it leaves no
+# marker; the stage has cleared the one of any earlier run.
 route: $(BUILD)/route/$(TOP).odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(FLOW_SETTINGS) tools/route_repair.tcl,$(DONT_USE_CELLS))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
-	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route* $(ORFS_RESULTS)/6_*
+	$(call clear_stock,$(STOCK_ROUTE_FILES))
 	cp $(BUILD)/grt/$(TOP).odb $(ORFS_RESULTS)/5_1_grt.odb
 	cp $(BUILD)/grt/$(TOP).sdc $(ORFS_RESULTS)/5_1_grt.sdc
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -185,6 +199,7 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(BUILD)/route/drc.rpt $(FLOW_SETTINGS) flow/eco.tcl flow/global_route.tcl,$(SLOW_LIBS) $(FAST_LIBS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
+	rm -f $(@D)/drc.rpt $(@D)/eco.txt
 	@SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' \
 	  STAGE_DB=$(BUILD)/route/$(TOP).odb STAGE_SDC=$(BUILD)/route/$(TOP).sdc ROUTE_DRC=$(BUILD)/route/drc.rpt \
 	  ECO_DB=$@ ECO_DRC=$(@D)/drc.rpt ECO_REPORT=$(@D)/eco.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -203,7 +218,7 @@ $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(FLOW_SETTINGS),$(DONT_USE_CELLS))
 
 $(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
-	rm -f $(ORFS_RESULTS)/6_*
+	$(call clear_stock,6_*)
 	cp $(BUILD)/eco/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
 	cp $(BUILD)/eco/$(TOP).sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -216,7 +231,7 @@ $(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
 gds: $(BUILD)/final/$(TOP).gds
 
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
-	rm -f $(ORFS_RESULTS)/6_1_merged.gds $(ORFS_RESULTS)/6_final.gds
+	$(call clear_stock,6_1_merged.gds 6_final.gds 6_1_merge.log)
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
