@@ -778,11 +778,12 @@ the write-data and read-capture flops) are the main excess. Every value of
 N_TRIB is above the estimate, so N_TRIB is 8, the end of the range nearest to
 it.
 
-The planned size is therefore corrected to the synthesized count at N_TRIB =
-8, 62,958 cells, on which the 56% utilization and the frozen outline are
-built. The estimate of 48,000 is not a limit. The sign-off size check holds
-the netlist to a ceiling of 96,000 cells, twice the estimate, because
-synthesis settings alone move the count by about half.
+The planned size is therefore corrected to the synthesized netlist at
+N_TRIB = 8, 63,047 standard cells (the 12 macros not counted), on which the
+56% utilization and the frozen outline are built. The estimate of 48,000 is
+not a limit. The sign-off size check holds the same netlist, without its
+buffers and tie cells, to a ceiling of 96,000 cells, twice the estimate,
+because synthesis settings alone move the count by about half.
 
 RTL freeze
 ~~~~~~~~~~

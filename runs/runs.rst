@@ -189,3 +189,13 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,863
      - r12_closing_signoff
+   * - R2 release 1.0.1, fresh clone, empty build folder
+     - a22c532 (layout from 538f730, unchanged)
+     - synthesis to GDS, views, sign-off with --release, own checks
+     - +34.6 (func SS)
+     - 0
+     - +5.2 ps (shift FF)
+     - 0 after global and detailed route
+     - 0 judged markers
+     - 11,863
+     - r13_release_1_0_1

@@ -26,7 +26,8 @@ timing model check, clock and lane report, scan shift simulation and
 four-state reset check passed in the same run. The release run R1,
 `signoff run --release` from commit eec1810 on the same layout, also ended
 in `SIGNOFF PASS gfprx: 29 passed`, with its figures within the recorded
-ones. The RTL is frozen (see the
+ones, and release run R2 of 1.0.1 rebuilt the same layout from a fresh
+clone and passed with the same figures. The RTL is frozen (see the
 specification's Sizing section).
 
 ## Targets and results
@@ -54,7 +55,7 @@ layout and its extracted SPEF at each corner.
 | Routing, LVS, antenna | clean | 0 router violations, 0 opens and shorts; LVS passes; no antenna rules in the kit |
 | Utilization | 56% at the floorplan | 56.0% at the floorplan, 57.28% routed |
 | Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um |
-| Size | estimate of about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 62,958 synthesized cells at N_TRIB = 8, the smallest allowed (an estimate corrected, not a miss) |
+| Size | estimate of about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 63,047 standard cells in the synthesized netlist at N_TRIB = 8, the smallest allowed (sign-off's synth_cells; the 12 macros are not counted) |
 | Coverage | 90% lines and branches | 99.8% lines, 99.5% branches |
 | Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 80% (16 of 20) |
 | Gate-level simulation, equivalence | pass | 12 runs from four starts on both netlists; routed netlist equal to the synthesized one |
@@ -64,19 +65,32 @@ layout and its extracted SPEF at each corner.
 The whole table of sign-off figures is `runs/signoff.csv`, recorded by S3.
 Runs are listed in `runs/runs.rst`, with a record of each.
 
-## Release 1.0
+## Release 1.0.1
+
+Release 1.0.1 is the layout L16 of release 1.0, rebuilt from a clean
+checkout. Release 1.0 (commit 18da23d) stopped at global route when built in
+an empty build folder, because the stage copied a report that the router
+writes only with overflow left. In 1.0.1 every stage clears the stock flow's
+results, reports and logs of itself and the stages after it before it runs,
+and global route takes its congestion table from the stage log, which holds
+it on every run. No RTL, constraint or layout setting changed.
+
+Release run R2, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of
+commit a22c532 with an empty build folder, took 46 min 49 s and ended in
+`SIGNOFF PASS gfprx: 28 passed`, with the project's own checks passing. Its
+layout is bit for bit that of S3 and every figure equals S3's
+(`runs/r13_release_1_0_1.rst`).
 
 Release 1.0 is the layout L16 of commit 538f730 and the RTL of f4fb7b9,
 signed off by run S3. It holds the RTL and its testbench, the constraints of
 both modes, the flow from synthesis to GDS with its ECO stage, and the
 scripts that build the hand-off set. `make signoff` rebuilds every stage
-from a clean checkout and runs the sign-off command and the project's own
-checks; `make views` builds the GDS, LEF, a Liberty model for each mode at
+and runs the sign-off command and the project's own checks; `make views` builds the GDS, LEF, a Liberty model for each mode at
 SS and FF, the routed netlist, SPEF at each corner, the SDC of each mode,
 the per-lane report and the checksum list. The integration notes give what
 the parent must hold.
 
-Closed in this release: the lane clock slew and insertion over every sink,
+Closed in release 1.0: the lane clock slew and insertion over every sink,
 the V0.M1.AUX.3 marker (signals now route from M2), the block's 1% share of
 the IR drop, hold buffers cut from 2,849 to 695 by ordering the scan chains
 by clock leaf, and the scan and reset checks on the final netlist.
