@@ -235,13 +235,106 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# ECO 1: CHANNEL ENABLE
+# Release 1.1 is an ECO on the routed 1.0 database. Its logic is synthesized
+# alone and added with new cells only; the 1.0 cells stay FIRM and in place.
+# The new and changed nets are routed incrementally with the 1.0 router
+# settings, and the 1.0 ECO stage's queries then run on the ECO's route and
+# its own router report as a check that must find nothing. The final step
+# and the GDS merge are the stock flow's, in a flow variant of their own.
+ECO1 := $(BUILD)/eco1
+ECO1_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco1
+ECO1_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+ECO1_UNITS := --unit channel_enable=u_assembler/ --unit discard=u_ring/u_regs.
+ECO1_ENV = SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+.PHONY: eco1 eco1-gds
+
+$(ECO1)/logic/inputs.sha: FORCE
+	$(call stamp,$@,eco/gfprx_eco1_logic.sv eco/gfprx_eco1_logic.sdc tools/synth.tcl tools/tools.mk,)
+
+$(ECO1)/logic/gfprx_eco1_logic.v: $(ECO1)/logic/inputs.sha
+	printf 'set top gfprx_eco1_logic\nset sources {eco/gfprx_eco1_logic.sv}\nset include_dirs {}\nset unit_modules {}\n' \
+	  > $(@D)/sources.tcl
+	$(SYNTH) $(@D) eco/gfprx_eco1_logic.sdc > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "^cells\|^registers" $(@D)/results.txt
+
+# Registers take the names that the patched design's synthesis gives them.
+$(ECO1)/logic/cells.tcl: $(ECO1)/logic/gfprx_eco1_logic.v $(ECO1)/synth/$(TOP).v scripts/eco_netlist.py
+	python3 scripts/eco_netlist.py --netlist $< --registers $(@D)/registers.tsv \
+	  --reference $(ECO1)/synth/registers.tsv $(ECO1_UNITS) --out $@
+
+$(ECO1)/place/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO1)/logic/cells.tcl FORCE
+	$(call stamp,$@,$^ $(BUILD)/final/$(TOP).sdc $(BUILD)/synth/registers.tsv flow/eco1_place.tcl,$(ECO1_FILL_CELLS))
+
+$(ECO1)/place/$(TOP).odb: $(ECO1)/place/inputs.sha
+	$(ECO1_ENV) START_DB=$(BUILD)/final/$(TOP).odb START_SDC=$(BUILD)/final/$(TOP).sdc ECO_CELLS=$(ECO1)/logic/cells.tcl \
+	  REGISTERS=$(BUILD)/synth/registers.tsv FILL_CELLS='$(ECO1_FILL_CELLS)' ECO_REPORT=$(@D)/eco1.txt \
+	  ECO_NETS=$(@D)/nets.txt ECO_SCAN=$(@D)/scan.txt ECO_PLACED_DB=$@ \
+	  $(PNR) flow/eco1_place.tcl > $(@D)/place.log 2>&1 || { tail -5 $(@D)/place.log; exit 1; }
+	cat $(@D)/eco1.txt
+
+$(ECO1)/route/inputs.sha: $(ECO1)/place/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(ECO1)/place/nets.txt $(FLOW_SETTINGS) flow/eco1_route.tcl flow/global_route.tcl,)
+
+$(ECO1)/route/$(TOP).odb: $(ECO1)/route/inputs.sha
+	rm -f $(@D)/drc.rpt
+	ECO_PLACED_DB=$(ECO1)/place/$(TOP).odb ECO_NETS=$(ECO1)/place/nets.txt ECO_DRC=$(@D)/drc.rpt ECO_DB=$@ \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+	  $(PNR) flow/eco1_route.tcl > $(@D)/route.log 2>&1 || { tail -5 $(@D)/route.log; exit 1; }
+	grep "^ECO ROUTE" $(@D)/route.log
+
+# The 1.0 ECO stage's queries on the ECO's route must find nothing to
+# change. Its database is a scratch copy that nothing reads.
+$(ECO1)/check/eco.txt: $(ECO1)/route/$(TOP).odb flow/eco.tcl
+	rm -f $@ && mkdir -p $(@D)
+	@$(ECO1_ENV) STAGE_DB=$< STAGE_SDC=$(BUILD)/final/$(TOP).sdc ROUTE_DRC=$(ECO1)/route/drc.rpt \
+	  ECO_DB=$(@D)/scratch.odb ECO_DRC=$(@D)/drc.rpt ECO_REPORT=$@.new FILL_CELLS='$(ECO1_FILL_CELLS)' \
+	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
+	  $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -5 $(@D)/eco.log; exit 1; }
+	cat $@.new
+	rm -f $(@D)/scratch.odb $(@D)/scratch.spef
+	grep -q "^eco: nothing to change" $@.new || { echo "ECO CHECK FAIL the queries found work on the ECO's route"; exit 1; }
+	mv $@.new $@
+
+$(ECO1)/final/$(TOP).def: $(ECO1)/check/eco.txt
+	mkdir -p $(ECO1_RESULTS) $(@D)
+	rm -f $(ECO1_RESULTS)/[56]_*
+	cp $(ECO1)/route/$(TOP).odb $(ECO1_RESULTS)/5_route.odb
+	cp $(BUILD)/final/$(TOP).sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ORFS) FLOW_VARIANT=eco1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(ECO1_RESULTS)/6_final.odb $(@D)/$(TOP).odb
+	cp $(ECO1_RESULTS)/6_final.v $(@D)/$(TOP).v
+	cp $(ECO1_RESULTS)/6_final.sdc $(@D)/$(TOP).sdc
+	cp $(ECO1_RESULTS)/6_final.def $@
+
+$(ECO1)/final/$(TOP).gds: $(ECO1)/final/$(TOP).def
+	rm -f $(ECO1_RESULTS)/6_1_merged.gds $(ECO1_RESULTS)/6_final.gds
+	$(ORFS) FLOW_VARIANT=eco1 do-gds
+	cp $(ECO1_RESULTS)/6_final.gds $@
+
+# The chain list of the ECO: each run adds its flops to its chain.
+$(ECO1)/scan_chains.txt: $(ECO1)/place/$(TOP).odb $(BUILD)/cts/scan_chains.txt
+	awk 'NR == FNR {added[$$2] += $$NF; next} {$$4 += added[$$2]; print}' $(ECO1)/place/scan.txt \
+	  $(BUILD)/cts/scan_chains.txt > $@
+
+eco1: $(ECO1)/final/$(TOP).def $(ECO1)/scan_chains.txt
+eco1-gds: $(ECO1)/final/$(TOP).gds
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, the constraints of both modes, SPEF at each
 # corner and a Liberty model for each mode and corner, with the lane report
 # at each corner and the checksums of all. Each model is written in a
 # session of its own, from its mode's constraints without the driving cell,
 # which the model would otherwise count into every arc.
-VIEWS := $(BUILD)/views
+# FINAL, VIEWS, REPORTS, TIMING_CHECK and CHAINS name the layout that the
+# views and the own checks read. The ECO's targets below set them to its
+# own layout.
+FINAL ?= $(BUILD)/final
+CHAINS ?= $(BUILD)/cts/scan_chains.txt
+VIEWS ?= $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 CORNER_LIBS_slow = $(SLOW_LIBS) $(MACRO_LIBS)
@@ -250,7 +343,7 @@ MODEL_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(V
 VIEW_FILES := $(MODEL_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
   $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
 LANE_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_lanes_$(corner).txt)
-VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DB=$(BUILD)/final/$(TOP).odb $(PNR) flow/views.tcl
+VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DB=$(FINAL)/$(TOP).odb $(PNR) flow/views.tcl
 
 # $(call view_model,MODE,CORNER,SETTINGS)
 define view_model
@@ -261,12 +354,12 @@ endef
 
 views: $(VIEWS)/$(TOP).sha256 timing-model-check
 
-$(VIEWS)/inputs.sha: $(BUILD)/final/$(TOP).gds FORCE
-	$(call stamp,$@,$(BUILD)/final/$(TOP).def $< flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
+$(VIEWS)/inputs.sha: $(FINAL)/$(TOP).gds FORCE
+	$(call stamp,$@,$(FINAL)/$(TOP).def $< flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
 
 $(VIEWS)/views.sha: $(VIEWS)/inputs.sha
 	rm -f $(VIEW_FILES)
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(VIEWS)/
+	cp $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).v $(VIEWS)/
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/func_no_driver.sdc
 	grep -v '^set_driving_cell' $(SHIFT_SDC) > $(VIEWS)/shift_no_driver.sdc
 	$(call view_model,func,slow,SPEF_OUT=$(VIEWS)/$(TOP)_slow.spef LEF_OUT=$(VIEWS)/$(TOP).lef)
@@ -287,7 +380,7 @@ $(VIEWS)/$(TOP).sha256: $(VIEWS)/views.sha $(LANE_FILES)
 # TIMING MODEL CHECK
 # Each model against the routed netlist with its SPEF, in the same mode and
 # corner. The pins must agree within 2% of their clock's period.
-TIMING_CHECK := $(BUILD)/timing_model
+TIMING_CHECK ?= $(BUILD)/timing_model
 TIMING_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(LEF_DIR)/$(macro).lef)
 MODEL_CHECK = python3 scripts/model_check.py --timer '$(PNR)' --netlist $(VIEWS)/$(TOP).v --lefs '$(TIMING_LEFS)' \
@@ -356,17 +449,17 @@ $(BUILD)/final/$(TOP).png: $(BUILD)/final/picture.sha
 # Insertion, skew, lane windows, SLVT share and outline of the final layout,
 # one session a corner, with the SPEF of that corner. A report with misses
 # still goes into the views, and clock-report fails on them.
-REPORTS := $(BUILD)/reports
+REPORTS ?= $(BUILD)/reports
 CLOCK_REPORT = openroad -exit -no_init -no_splash -threads 2 scripts/clock_report.tcl
 
 $(REPORTS)/inputs.sha: $(VIEWS)/views.sha FORCE
-	$(call stamp,$@,$(BUILD)/final/$(TOP).def $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
+	$(call stamp,$@,$(FINAL)/$(TOP).def $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
 	  scripts/clock_report.tcl $(FUNC_SDC),$(SLOW_LIBS) $(FAST_LIBS))
 
 $(REPORTS)/lanes.txt: $(REPORTS)/inputs.sha
 	rm -rf $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/$(corner))
 	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner DEF=$(BUILD)/final/$(TOP).def SPEF=$(VIEWS)/$(TOP)_$$corner.spef REPORT_DIR=$(REPORTS) \
+	  CORNER=$$corner DEF=$(FINAL)/$(TOP).def SPEF=$(VIEWS)/$(TOP)_$$corner.spef REPORT_DIR=$(REPORTS) \
 	    $(CLOCK_REPORT) > $(REPORTS)/clock_$$corner.log 2>&1 & \
 	done; wait
 	@for corner in $(VIEW_CORNERS); do \
@@ -461,11 +554,12 @@ reset-x: $(BUILD)/place/global.odb
 
 # The same two checks on the final routed netlist, whose chains follow the
 # order by clock leaf that the clock tree stage gave them.
-scan-shift-final: $(BUILD)/final/$(TOP).def
-	$(call SCAN_SHIFT,$(BUILD)/scan_shift_final,$(BUILD)/final/$(TOP).v,$(BUILD)/cts/scan_chains.txt)
+CHECKS_FINAL ?= $(BUILD)
+scan-shift-final: $(FINAL)/$(TOP).def
+	$(call SCAN_SHIFT,$(CHECKS_FINAL)/scan_shift_final,$(FINAL)/$(TOP).v,$(CHAINS))
 
-reset-x-final: $(BUILD)/final/$(TOP).def
-	$(call RESET_X_NETLIST,$(BUILD)/reset_x/final,$(BUILD)/final/$(TOP).v)
+reset-x-final: $(FINAL)/$(TOP).def
+	$(call RESET_X_NETLIST,$(CHECKS_FINAL)/reset_x/final,$(FINAL)/$(TOP).v)
 
 # CONTINUOUS INTEGRATION
 ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
