@@ -213,7 +213,9 @@ unmapped registers are ignored, and unmapped registers read 0. Within the
 ranges of the table, slots 20 to 31 of CAL_STANDBY and CAL_ACTIVE (0054 to
 005F, 0074 to 007F), TRIB_STATUS of t from N_TRIB up, and COUNT_LO and
 COUNT_HI of c from N_TRIB up or of k = 6 and 7 are unmapped. A read of an
-unmapped COUNT_LO leaves the latched high half as it was.
+unmapped COUNT_LO leaves the latched high half as it was. DISCARDS and
+CHANNEL_ENABLE belong to release 1.1, and release 1.0 treats 000D and 0021
+as unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +263,11 @@ unmapped COUNT_LO leaves the latched high half as it was.
      - MULTIFRAME_LOSSES
      - RO
      - multiframe losses
+   * - 000D
+     - DISCARDS
+     - RO
+     - release 1.1: packets discarded by a disabled channel, all channels
+       together (see Channel enable)
    * - 0010 to 001F
      - OH
      - RO
@@ -272,6 +279,11 @@ unmapped COUNT_LO leaves the latched high half as it was.
      - RW
      - write with bit 0 set to commit the standby calendar, reads 1 while
        pending. Writing 0 has no effect.
+   * - 0021
+     - CHANNEL_ENABLE
+     - RW
+     - release 1.1: bit t enables channel t (t below N_TRIB), all ones after
+       reset. Bits from N_TRIB up read 0 and ignore writes.
    * - 0040 + s
      - CAL_STANDBY[s]
      - RW
@@ -296,7 +308,7 @@ unmapped COUNT_LO leaves the latched high half as it was.
      - RO
      - bits 63:32 latched by the last COUNT_LO read of any counter
 
-The global counters (0008 to 000C) are 32 bits and wrap. A re-hunt is counted
+The global counters (0008 to 000D) are 32 bits and wrap. A re-hunt is counted
 once, by the first of LANE_RESETS, OVERFLOWS and MARKER_ERRORS whose cause is
 present, and never as a frame or multiframe loss. Overflows and lane resets
 while the lanes are not aligned are not counted. OVERFLOWS counts re-hunts,
@@ -343,6 +355,68 @@ back. It includes every event counted up to and including the cycle in which
 the request reaches the core, and may include later ones. The read waits in
 the core for up to about 69 core_clk cycles, or about 130 just after reset.
 
+Channel enable
+--------------
+
+Release 1.1 adds an enable for each channel. A disabled channel delivers no
+new packet, while its framer and delineator go on working, so the channel
+stays in SYNC and needs no hunt when it is enabled again. The release is an
+ECO of the routed 1.0 block, and everything else at the ports and registers
+is as in release 1.0.
+
+* The enable is sampled once per packet, when the packet's first client byte
+  enters the packet assembler.
+* A packet that starts while its channel is disabled is discarded whole. None
+  of its bytes is written to the buffer, it takes no page and joins nothing to
+  the channel's queue, no burst of it is sent, and no per-channel counter
+  moves for it. DISCARDS counts it once, when it starts, whether it later
+  ends, is aborted or meets a page shortage.
+* An abort or a page shortage during a discarded packet cuts nothing and is
+  not counted as a packet cut (k = 5).
+* A packet that is open when its bit is cleared completes and is delivered as
+  in release 1.0, and is cut as in release 1.0 if an abort or a page shortage
+  meets it.
+* A packet that starts after the bit is set again is delivered. A packet is
+  never delivered in part because of the enable.
+* The framer, the delineator, TRIB_STATUS and counters k = 3 and 4 behave on
+  a disabled channel as on an enabled one. Other channels are not affected.
+* Reset enables every channel, so a host that never writes CHANNEL_ENABLE
+  sees the behaviour of release 1.0.
+
+Write window
+~~~~~~~~~~~~
+
+Whether a packet of a channel whose bit a write changes uses the old or the
+new value depends on when its first client byte reaches the assembler. At
+the ports this is bounded by two times.
+
+* The new value is used by every packet whose first client byte is captured
+  at the lane pins, on any lane, after the ring_clk edge that drives the
+  first byte of the write's reply on ring_out_data.
+* The old value is used by every packet whose reference word is captured at
+  the lane pins, on the first lane to carry it, more than the enable depth
+  before the ring_clk edge that takes byte 0 of the write request from
+  ring_in. The enable depth is derived in the gfprx specification (Channel
+  enable).
+* In between, either value may be used. Packets of one channel are sampled in
+  order, so after a single write, once a packet has used the new value every
+  later packet of that channel uses it too.
+
+The reference word of a packet is the ODUC word that carries the last byte of
+the realigned 16-byte word holding the packet's first client byte. Realigned
+words start at the frame alignment ``a`` of the tributary's ODUflex stream
+(stream bytes 16k + a to 16k + a + 15, counted over the tributary's data
+words), and the framer passes each one with the data word that completes it.
+The reference word is therefore the tributary's data word that holds stream
+byte 16k + a + 15. That is the word of the first byte itself when a = 0 or
+when the first byte lies in the later of the two data words, and otherwise
+the tributary's next data word, which the calendar and GMP can place many
+words later.
+
+A DISCARDS read includes every packet discarded whose reference word was
+captured more than the enable depth before the read request's byte 0 was
+taken from ring_in, and may include later ones.
+
 Where requests meet
 -------------------
 
@@ -380,3 +454,15 @@ Where requests meet
      - The abort comes first: the packet open before the abort is cut.
    * - Abort and the end of a page with no free page
      - The packet is cut once, on its last written page.
+   * - CHANNEL_ENABLE write and the first client byte of a packet of that
+       channel (release 1.1)
+     - The packet uses the old or the new value, as the write window
+       states. It is delivered or discarded whole.
+   * - CHANNEL_ENABLE write that clears the bit of a channel with an open
+       packet (release 1.1)
+     - The open packet completes and is delivered as in release 1.0. The
+       next packet of the channel is discarded if it starts after the write
+       takes effect.
+   * - Abort or page shortage and a discarded packet (release 1.1)
+     - Nothing is cut or counted, and the channel's next packet is sampled
+       as usual.

@@ -464,6 +464,161 @@ of the page of the current word. A word can cut two packets of its tributary
 (an abort, then a new packet that finds no page), so cut events pass a
 4-entry queue to the statistics, one per cycle.
 
+Channel enable (release 1.1)
+----------------------------
+
+Release 1.1 adds CHANNEL_ENABLE and DISCARDS (interface description, Channel
+enable). It is made as an ECO of the routed 1.0 database with added cells
+only, so the RTL change is held to 41 new registers at N_TRIB = 8 and an
+added term in the next state of two existing ones. No state machine, port
+or other register changes.
+
+* u_assembler holds ``channel_enable[N_TRIB-1:0]``, reset to all ones with
+  the core. The register file raises ``enable_write`` in its ACCESS state
+  for a write to 0021 and gives ``access_wdata[N_TRIB-1:0]`` as the value, so
+  a write takes effect at the core_clk edge that ends ACCESS, the edge at
+  which the acknowledge toggles.
+* The enable is applied at the assembler's input register:
+  ``in_q_sop_b <= in_sop_b && enable_sel``, where ``enable_sel`` is
+  ``channel_enable[in_trib]``, or 1 for a tributary number of N_TRIB or more.
+  The delineator gives ``sop_b`` only in the word that holds the packet's
+  first client byte, so each packet start is sampled once.
+* A masked start never opens the context, which stays IDLE (or DROP after a
+  cut for lack of a page). The packet's later part-a bytes, its eop, an abort
+  and a page shortage then meet a context with no open packet and do nothing,
+  which is the 1.0 behaviour for bytes of an unknown packet. The context loop
+  gains no logic.
+* A start that finds its channel disabled raises ``discard = in_valid &&
+  in_sop_b && !enable_sel`` (with in_valid qualified by the assembler's reset,
+  as for in_q_valid). The register file takes it into ``discard_q`` and adds
+  that to the 32-bit ``discards`` counter beside the global counters, two
+  core_clk edges after the start enters the input register.
+* The read multiplexer gains CHANNEL_ENABLE and DISCARDS. Both terms are zero
+  at every 1.0 address.
+
+Enable depth
+~~~~~~~~~~~~
+
+The write window at the ports needs the longest time from a word's capture
+at the lane pins to the assembler's input register. No unit after the lane
+FIFOs stalls, so this is a count of register stages, with three allowances:
+lane-to-lane skew, a synchronizer that resolves late, and the framer's
+realignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Cycles
+   * - Lane-to-lane skew, first to last lane of one word
+     - laneN_clk
+     - 2
+   * - Capture flops of the last lane (the reference edge)
+     - laneN_clk
+     - 0
+   * - FIFO entry and write pointer
+     - laneN_clk
+     - 1
+   * - Write pointer synchronizer, first flop: the next core_clk edge, or
+       the one after when it resolves late
+     - core_clk
+     - 2
+   * - Write pointer synchronizer, second flop
+     - core_clk
+     - 1
+   * - Deskew output register
+     - core_clk
+     - 1
+   * - Slot demultiplexer: frame, calendar, update and output stages
+     - core_clk
+     - 4
+   * - Framer: input, context and output stages
+     - core_clk
+     - 3
+   * - Delineator: input, header candidates, two chain table stages,
+       delineation, two byte map stages, compaction, descrambler, payload
+       headers, output
+     - core_clk
+     - 11
+   * - Assembler input register
+     - core_clk
+     - 1
+
+The sum is 3 lane cycles and 23 core cycles, 3 x 1,142.86 + 23 x 941.18 =
+25,076 ps or 26.64 core cycles. The enable depth is therefore **27 core_clk
+cycles** (25.41 ns), counted from the lane clock edge at which the first
+lane captures the packet's reference word to the core_clk edge that loads
+the assembler's input register.
+
+* Deskew reads the four lanes in the cycle in which the last of them shows
+  the word. The core reads faster than a lane writes, so in ALIGNED the last
+  lane's FIFO keeps no backlog. Only the first words after ALIGNED is reached
+  can wait longer, up to about 1.3 ns while that backlog drains, and they
+  belong to the ODUC frame at which alignment starts. No payload word is
+  passed before the multiframe locks in the third frame after it, so no
+  packet starts in them.
+* The count holds for the reference word (interface description, Write
+  window), the data word that completes the realigned word holding the
+  packet's first client byte. When that realigned word spans two data words,
+  the framer holds its first part until the completing word arrives, and
+  that wait depends on the calendar and GMP, not on the pipeline.
+* The delineator passes a client byte with the word that holds it, and the
+  stages above hold no other bytes back.
+
+We checked the count on the 1.0 testbench with a probe that records the
+lane clock edge at which each FIFO entry was captured and follows the word
+through the deskew, slot demultiplexer and framer registers to the
+assembler's input register. Every stage matched the delays above, with no
+mismatch. The simulator has no late synchronizer, and the testbench's
+periods are 1.143 ns and 0.941 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Words
+     - Last lane to input register
+     - First lane to input register
+   * - workload
+     - 30,192
+     - 20.905 to 21.845 ns
+     - the same (no skew)
+   * - short_packets
+     - 6,096
+     - 20.905 to 21.845 ns
+     - the same (no skew)
+   * - calendar
+     - 28,883
+     - 20.905 to 21.845 ns
+     - the same (no skew)
+   * - deskew
+     - 12,218
+     - 20.905 to 21.845 ns
+     - 23.191 to 25.274 ns
+
+The last-lane figures are one lane cycle and 21 to 22 core cycles, as the
+table gives without the late synchronizer cycle. In the deskew run a lane
+slip on top of a two-word skew leaves three lane cycles between the first
+and last lane, one more than the interface allows, and the 25.274 ns that
+follows is still within the enable depth.
+
+Write timing
+~~~~~~~~~~~~
+
+The ring node takes byte 0 of a request at a ring_clk edge R0 and toggles
+the request at R8, after byte 7. The core takes the toggle through two flops
+(the first core_clk edge after R8, or the one after), enters ACCESS at the
+next edge and loads ``channel_enable`` at the edge after that. A write
+therefore takes effect no sooner than 8 ring_clk cycles and 3 core_clk
+cycles after R0 (34.82 ns, 37 core_clk cycles), and a read samples its
+register at the same edge. That is at least 8 cycles more than the enable
+depth with the two edges into DISCARDS, so the interface's old-value bound
+and its DISCARDS read bound hold. The acknowledge toggles at the same edge
+and crosses two ring_clk flops, and the node drives the reply's first byte no
+sooner than the third ring_clk edge after it, so a write has always taken
+effect before its reply leaves.
+
 Burst scheduler and output
 --------------------------
 
@@ -791,3 +946,7 @@ The RTL is frozen as of commit f4fb7b9, which the first whole sign-off runs
 used. Its outline is fixed with it: die 257.58 x 171.99 um (44,301 um2) and
 core 253.26 x 167.67 um (42,464 um2). Later RTL changes need a reason from a
 report, a review or a failing test.
+
+Release 1.1 leaves rtl/ as frozen. Its RTL change (Channel enable) is a
+patch in eco/ that the build applies to a copy, and the layout change is an
+ECO on the routed 1.0 database.
