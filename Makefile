@@ -60,7 +60,7 @@ endef
 
 .PHONY: all synth floorplan global place cts grt route eco final gds views ci-flow equivalence picture clean FORCE \
   ci signoff-function signoff-early floorplan-check model-check scan-shift reset-x \
-  clock-report clock-report-test signoff scan-shift-final reset-x-final
+  clock-report clock-report-test signoff scan-shift-final reset-x-final eco1-src eco1-synth eco1-model-check eco1-function
 .DELETE_ON_ERROR:
 all: place
 
@@ -439,6 +439,55 @@ model-check:
 	$(BUILD)/model/obj/Vgfprx_model_check > $(BUILD)/model/run.log 2>&1; tail -1 $(BUILD)/model/run.log
 	grep -q "^MODEL PASS" $(BUILD)/model/run.log
 
+# RELEASE 1.1 ECO
+# rtl/, tb/ and model/ stay as release 1.0, so that the 1.0 flow rebuilds its
+# database. The copy gets every patch in eco/, the RTL first, then the model,
+# then the others by name, and its design description names the copy.
+ECO1 := $(BUILD)/eco1
+ECO1_COPIED := rtl tb model macros
+ECO1_PATCHES := $(wildcard eco/rtl.patch) $(wildcard eco/model.patch) \
+  $(sort $(filter-out eco/rtl.patch eco/model.patch,$(wildcard eco/*.patch)))
+ECO1_INPUTS := design.json scripts/eco_design.py $(ECO1_PATCHES) $(foreach dir,$(ECO1_COPIED),$(wildcard $(dir)/*))
+eco1-src: $(ECO1)/design.json
+
+$(ECO1)/src.sha: FORCE
+	$(call stamp,$@,$(ECO1_INPUTS),$(ECO1_PATCHES))
+
+$(ECO1)/design.json: $(ECO1)/src.sha
+	rm -rf $(ECO1)/src && mkdir -p $(ECO1)/src
+	cp -r $(ECO1_COPIED) design.json $(ECO1)/src/
+	for patch in $(ECO1_PATCHES); do patch -p1 -s --fuzz=0 -d $(ECO1)/src < $$patch || exit 1; done
+	python3 scripts/eco_design.py --copy $(ECO1)/src --copied $(ECO1_COPIED) --out $@
+
+# The reference netlist of the ECO's equivalence check, synthesized from the
+# patched copy exactly as release 1.0 is.
+eco1-synth: $(ECO1)/synth/$(TOP).v
+
+$(ECO1)/synth/inputs.sha $(ECO1)/synth/$(TOP).v: DESIGN_JSON := $(ECO1)/design.json
+
+$(ECO1)/synth/inputs.sha: $(ECO1)/design.json FORCE
+	$(call stamp,$@,$(DESIGN_JSON) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(KEEP_MODULES))
+
+$(ECO1)/synth/$(TOP).v: $(ECO1)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	printf 'set top %s\nset sources {%s}\nset include_dirs {%s}\nset unit_modules {%s}\n' \
+	  $(TOP) "$(RTL_SOURCES)" "$(RTL_INCLUDES)" "$(KEEP_MODULES)" > $(@D)/sources.tcl
+	$(SYNTH) $(@D) $(FUNC_SDC) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "^cells\|^area\|^registers" $(@D)/results.txt
+
+# The patched model's loop check, then the 1.0 testbench and the ECO's
+# additions on the patched copy.
+eco1-model-check: $(ECO1)/design.json
+	rm -rf $(ECO1)/model && mkdir -p $(ECO1)/model
+	verilator --binary -Wno-fatal --top-module gfprx_model_check -Mdir $(ECO1)/model/obj \
+	  $(ECO1)/src/model/gfprx_model_pkg.sv $(ECO1)/src/model/gfprx_model_check.sv > $(ECO1)/model/build.log 2>&1
+	$(ECO1)/model/obj/Vgfprx_model_check > $(ECO1)/model/run.log 2>&1; tail -1 $(ECO1)/model/run.log
+	grep -q "^MODEL PASS" $(ECO1)/model/run.log
+
+eco1-function: $(ECO1)/design.json
+	signoff run signoff/gfprx_eco1.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out $(BUILD)/ci/eco1-function
+
 # EARLY CONSTRAINT CHECK AND FLOORPLAN TARGETS
 signoff-early: $(BUILD)/place/global.odb
 	signoff run signoff/gfprx.toml -j $(NUM_CORES) --early $(BUILD)/place/global.def \
@@ -468,9 +517,9 @@ reset-x-final: $(BUILD)/final/$(TOP).def
 	$(call RESET_X_NETLIST,$(BUILD)/reset_x/final,$(BUILD)/final/$(TOP).v)
 
 # CONTINUOUS INTEGRATION
-ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
+ci: model-check signoff-function eco1-model-check eco1-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco \
 	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
-	  $(BUILD)/ci $(BUILD)/model $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x
+	  $(BUILD)/ci $(BUILD)/model $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x $(BUILD)/eco1
