@@ -246,6 +246,7 @@ ECO1 := $(BUILD)/eco1
 ECO1_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco1
 ECO1_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO1_UNITS := --unit channel_enable=u_assembler/ --unit discard=u_ring/u_regs.
+ECO1_HOLD_MARGIN_PS := 15
 ECO1_ENV = SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 .PHONY: eco1 eco1-gds
@@ -265,11 +266,13 @@ $(ECO1)/logic/cells.tcl: $(ECO1)/logic/gfprx_eco1_logic.v $(ECO1)/synth/$(TOP).v
 	  --reference $(ECO1)/synth/registers.tsv $(ECO1_UNITS) --out $@
 
 $(ECO1)/place/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO1)/logic/cells.tcl FORCE
-	$(call stamp,$@,$^ $(BUILD)/final/$(TOP).sdc $(BUILD)/synth/registers.tsv flow/eco1_place.tcl,$(ECO1_FILL_CELLS))
+	$(call stamp,$@,$(BUILD)/final/$(TOP).odb $(ECO1)/logic/cells.tcl $(BUILD)/final/$(TOP).sdc $(BUILD)/synth/registers.tsv \
+	  flow/eco1_place.tcl,$(ECO1_FILL_CELLS) $(ECO1_HOLD_MARGIN_PS))
 
 $(ECO1)/place/$(TOP).odb: $(ECO1)/place/inputs.sha
 	$(ECO1_ENV) START_DB=$(BUILD)/final/$(TOP).odb START_SDC=$(BUILD)/final/$(TOP).sdc ECO_CELLS=$(ECO1)/logic/cells.tcl \
-	  REGISTERS=$(BUILD)/synth/registers.tsv FILL_CELLS='$(ECO1_FILL_CELLS)' ECO_REPORT=$(@D)/eco1.txt \
+	  REGISTERS=$(BUILD)/synth/registers.tsv FILL_CELLS='$(ECO1_FILL_CELLS)' HOLD_MARGIN_PS=$(ECO1_HOLD_MARGIN_PS) \
+	  ECO_REPORT=$(@D)/eco1.txt \
 	  ECO_NETS=$(@D)/nets.txt ECO_SCAN=$(@D)/scan.txt ECO_PLACED_DB=$@ \
 	  $(PNR) flow/eco1_place.tcl > $(@D)/place.log 2>&1 || { tail -5 $(@D)/place.log; exit 1; }
 	cat $(@D)/eco1.txt
@@ -322,6 +325,36 @@ $(ECO1)/scan_chains.txt: $(ECO1)/place/$(TOP).odb $(BUILD)/cts/scan_chains.txt
 
 eco1: $(ECO1)/final/$(TOP).def $(ECO1)/scan_chains.txt
 eco1-gds: $(ECO1)/final/$(TOP).gds
+
+# The hand-off set and the own checks of the ECO's layout.
+ECO1_LAYOUT := FINAL=$(ECO1)/final VIEWS=$(ECO1)/views REPORTS=$(ECO1)/reports TIMING_CHECK=$(ECO1)/timing_model \
+  CHAINS=$(ECO1)/scan_chains.txt CHECKS_FINAL=$(ECO1)
+.PHONY: eco1-views eco1-report eco1-report-test eco1-checks
+eco1-views: $(ECO1)/final/$(TOP).gds
+	$(MAKE) --no-print-directory $(ECO1_LAYOUT) $(ECO1)/views/$(TOP).sha256
+
+# New clock leaves against their siblings at SS, TT and FF, and the hold
+# of the scan hops into and out of each run at FF in both modes. TT reads
+# the slow SPEF, since the extraction rules have one corner.
+eco1-report: eco1-views
+	@status=0; \
+	for run in "slow func slow" "typical func slow" "fast func fast" "fast shift fast"; do \
+	  set -- $$run; \
+	  CORNER=$$1 MODE=$$2 DEF=$(ECO1)/final/$(TOP).def SPEF=$(ECO1)/views/$(TOP)_$$3.spef SCAN=$(ECO1)/place/scan.txt \
+	    REPORT=$(ECO1)/reports/eco1_$$1_$$2.txt FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -no_splash -threads 2 scripts/eco1_report.tcl > $(ECO1)/reports/eco1_$$1_$$2.log 2>&1 || status=1; \
+	  grep -h "^leaf\|^PASS\|^FAIL\|^ECO1 REPORT" $(ECO1)/reports/eco1_$$1_$$2.log; \
+	  grep -q "^ECO1 REPORT PASS" $(ECO1)/reports/eco1_$$1_$$2.log || status=1; \
+	done; \
+	exit $$status
+
+eco1-report-test: eco1-views
+	FLOW_HOME=$(FLOW_HOME) tests/eco1_report_fault.sh $(BUILD)/final/$(TOP).def $(VIEWS)/$(TOP)_slow.spef $(ECO1)/place/scan.txt
+
+# The project's own checks on the ECO's final netlist; their fault tests
+# run once, with the 1.0 checks.
+eco1-checks: eco1-views $(ECO1)/scan_chains.txt
+	$(MAKE) --no-print-directory -k $(ECO1_LAYOUT) timing-model-check clock-report scan-shift-final reset-x-final
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, the constraints of both modes, SPEF at each
@@ -536,7 +569,6 @@ model-check:
 # rtl/, tb/ and model/ stay as release 1.0, so that the 1.0 flow rebuilds its
 # database. The copy gets every patch in eco/, the RTL first, then the model,
 # then the others by name, and its design description names the copy.
-ECO1 := $(BUILD)/eco1
 ECO1_COPIED := rtl tb model macros
 ECO1_PATCHES := $(wildcard eco/rtl.patch) $(wildcard eco/model.patch) \
   $(sort $(filter-out eco/rtl.patch eco/model.patch,$(wildcard eco/*.patch)))

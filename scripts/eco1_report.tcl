@@ -138,11 +138,17 @@ foreach run [split [string trim [read $runs]] "\n"] {
   }
   set into ""
   foreach iterm [[[$first_inst findITerm QN] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
+    if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $next_inst} {
       set into "[[$iterm getInst] getName]/SI"
     }
   }
+  if {$into eq ""} {
+    result 0 hop/$group/in "no scan flop of the run follows $first"
+  }
   foreach {hop pin} [list in $into out "[$next_inst getName]/SI"] {
+    if {$pin eq ""} {
+      continue
+    }
     set path [find_timing_paths -to [get_pins $pin] -path_delay min]
     if {[llength $path] == 0} {
       result 0 hop/$group/$hop "no timed path to $pin"

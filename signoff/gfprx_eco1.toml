@@ -3,10 +3,40 @@ design = "build/eco1/design.json"
 patience = 3
 
 # The patched copy's netlist is the reference of the ECO's equivalence
-# check. The ECO's layout (def, gds) and its [frozen] table against the
-# routed 1.0 database follow with the layout change.
+# check, and the layout is the ECO on the routed 1.0 database.
 [files]
 synth = "build/eco1/synth/gfprx.v"
+def = "build/eco1/final/gfprx.def"
+gds = "build/eco1/final/gfprx.gds"
+
+# ECO
+# The ECO starts from the routed 1.0 database and adds cells only: no 1.0
+# cell moves, and the pins and outline stay.
+[frozen]
+start = "build/final/gfprx.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Bounds from the ECO's first run E1: 263 cells added, 424 nets routed
+# again.
+[[goal]]
+figure = "cells_added"
+max = 263
+
+[[goal]]
+figure = "nets_rerouted"
+max = 424
 
 [routing]
 top_supply_layer = "M7"
