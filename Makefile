@@ -385,7 +385,7 @@ LIBS='$(CORNER_LIBS_$(2))' MODE_SDC=$(VIEWS)/$(1)_no_driver.sdc SPEF=$(VIEWS)/$(
   $(VIEW) > $(VIEWS)/$(1)_$(2).log 2>&1 || { tail -5 $(VIEWS)/$(1)_$(2).log; exit 1; }
 endef
 
-views: $(VIEWS)/$(TOP).sha256 timing-model-check
+views: $(VIEWS)/$(TOP).sha256 timing-model-check eco1-views
 
 $(VIEWS)/inputs.sha: $(FINAL)/$(TOP).gds FORCE
 	$(call stamp,$@,$(FINAL)/$(TOP).def $< flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
@@ -516,16 +516,18 @@ clock-report-test: $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).odb
 	tests/clock_report_fault.sh $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).def
 
 # SIGN-OFF
-# The whole run on the final layout, then the project's own checks of what
-# it does not measure.
+# The whole run on the 1.0 layout and then on the ECO's, each followed by
+# the project's own checks of what it does not measure.
 # Each runs even when one before it fails, and any failure fails the target.
 # SIGNOFF_ARGS passes --record or --release to the sign-off command.
 SIGNOFF_ARGS ?=
-signoff: $(VIEWS)/$(TOP).sha256
+signoff: $(VIEWS)/$(TOP).sha256 eco1-views
 	@status=0; \
 	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test \
 	  scan-shift-final reset-x-final || status=1; \
+	signoff run signoff/gfprx_eco1.toml -j 8 --out $(BUILD)/signoff/eco1 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k eco1-checks eco1-report eco1-report-test || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

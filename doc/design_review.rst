@@ -12,7 +12,9 @@ Rows DR-1 to DR-15 come from that first review. Rows R2-1 to R2-6 come from
 a second review of the plan after the page handling and the abort path had
 changed, and their fixes are stated in the gfprx specification under the
 sections named. Rows R3-1 to R3-4 are cases found after RTL freeze in the
-documents and in sign-off run S2. Tests are testbench runs (``+test=NAME``), assertions
+documents and in sign-off run S2. Rows DR-E1 to DR-E5 come from the review
+of the plan of release 1.1, the channel enable made as an ECO on the routed
+1.0 database, before that change was written. Tests are testbench runs (``+test=NAME``), assertions
 in the RTL, or checks of the flow.
 
 .. list-table::
@@ -247,6 +249,53 @@ in the RTL, or checks of the flow.
        root buffers kept in their lane region and each gate at its flops'
        centre give 96.0 to 102.1 ps at SS and 60.8 to 64.3 ps at FF (L15).
      - clock report, lane clock record (L12 to L15)
+   * - DR-E1
+     - The 1.0 ECO stage, run on a functional ECO, would move and mirror
+       1.0 cells, remove them in repair and read the 1.0 router's report
+       instead of the ECO's own.
+     - serious
+     - The ECO places new cells only, with every 1.0 instance FIRM and
+       dont_touch. The 1.0 stage's queries run on the ECO's route and its
+       own router report as a check that must find nothing to change.
+     - sign-off frozen check of the ECO and its goals cells_moved,
+       cells_removed and cells_resized (0); ``make eco1`` check stage
+   * - DR-E2
+     - New flops hung on existing leaves would load them past the TT slew
+       limit and move 1.0 sinks, and a flop on a gated leaf would miss
+       register writes while the gate is off.
+     - serious
+     - Each group has its own leaf buffer, of its neighbours' cell, on the
+       parent net of the nearest ungated core_clk leaf, at the group's
+       centre.
+     - sign-off clocks check at TT; ECO leaf report (slew, insertion
+       against the sibling leaves at SS, TT and FF); clock report on the
+       ECO layout
+   * - DR-E3
+     - An enable copied later in the assembler would not keep the context
+       update loop as it is, and a register that exists only in the layout
+       fails equivalence.
+     - serious
+     - The enable masks sop_b at the input register, and the ECO builds
+       exactly the registers of the RTL patch, named as its synthesis names
+       them.
+     - placed and routed timing of the ECO at SS; sign-off equiv and rtl
+       checks of the ECO
+   * - DR-E4
+     - A rising-edge flop put among the falling-edge flops at the head of a
+       chain shortens the chain's latency by half a cycle.
+     - minor
+     - Each group is one run between two rising-edge core flops whose QN
+       drives the next SI directly.
+     - scan shift simulation of the ECO's final netlist with its chain list
+   * - DR-E5
+     - Without a stated window, a write of CHANNEL_ENABLE in mid-traffic
+       cannot be checked at the ports, since the enable is sampled deep in
+       the pipeline.
+     - serious
+     - The interface description bounds the window by the reply at
+       ring_out and by the enable depth of 27 core cycles, which the
+       specification derives.
+     - the mid-traffic enable runs of the ECO's testbench
 
 Not judged
 ----------
