@@ -22,7 +22,7 @@ diff -ruN a/tb/gfprx_tb.sv b/tb/gfprx_tb.sv
 diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 --- /dev/null
 +++ b/tb/gfprx_tb_enable.svh
-@@ -0,0 +1,649 @@
+@@ -0,0 +1,647 @@
 +// CHANNEL ENABLE
 +localparam bit [15:0] REG_DISCARDS = 16'h000D;
 +localparam bit [15:0] REG_CHANNEL_ENABLE = 16'h0021;
@@ -600,12 +600,11 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +
 +// WORKLOAD WITH ONE CHANNEL DISABLED
 +// The workload's traffic with the last channel disabled before its first
-+// word. Every other channel must deliver every client byte, and DISCARDS
-+// counts every packet of the disabled one.
++// word, so that the model discards every packet of it. Every other channel
++// must deliver every client byte, and DISCARDS must equal the model's count.
 +task automatic test_enable_workload();
 +  int channel;
 +  longint workload_end;
-+  longint offered;
 +  longint percent;
 +  watchdog_us = 120.0;
 +  bring_up();
@@ -619,37 +618,37 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +    gen.trib[t].cm_target = gen.trib[t].period_words - 1 - 3 * (t % 3);
 +  end
 +  write_channel_enable(all_channels() & ~(32'h1 << channel));
-+  hold_channel(channel);
-+  start_tracking();
++  model.set_enable(enable_now);
 +  start_stream(17);
 +  wait_multiframe(2);
-+  wait_synced(0, n_trib - 1, 30);
++  wait_synced(0, n_trib - 2, 30);
 +  workload_end = gen.frame_count + 6;
 +  sb.start_throughput();
 +  while (gen.frame_count < workload_end) begin
 +    wait_words(200);
 +  end
++  reg_expect(REG_TRIB_STATUS + 16'(channel), 32'h0000_0031, 32'h0000_0021, "TRIB_STATUS of the disabled channel");
 +  drain(6);
-+  wait_words(300);
-+  judge_channel(channel);
++
++  // The model gives no packet of the disabled channel, so its end of stream
++  // is not compared with the last packet sent.
++  sb.audit_last[channel] = gen.trib[channel].last_sent_id;
 +  sb.final_check();
 +  check_channel_counters(0);
 +  check_channel_counters(channel);
-+  check_discards(discarded[channel]);
-+  if (sb.packets[channel] != 0 || discarded[channel] == 0) begin
-+    fail($sformatf("channel %0d: %0d packets delivered and %0d discarded while disabled", channel, sb.packets[channel],
-+                   discarded[channel]));
++  if (model.discards_min != model.discards_max || model.discards_min == 0) begin
++    fail($sformatf("model: %0d to %0d discards", model.discards_min, model.discards_max));
 +  end
-+  offered = sb.exact_bytes - discarded_bytes[channel];
-+  percent = (offered == 0) ? 0 : (100 * sb.exact_delivered) / offered;
++  check_discards(model.discards_min);
++  percent = (sb.exact_bytes == 0) ? 0 : (100 * sb.exact_delivered) / sb.exact_bytes;
 +  $display("enabled channels delivered %0d of %0d client bytes (%0d%%), channel %0d discarded %0d packets", sb.exact_delivered,
-+           offered, percent, channel, discarded[channel]);
-+  if (sb.exact_delivered != offered) begin
++           sb.exact_bytes, percent, channel, model.discards_min);
++  if (sb.exact_delivered != sb.exact_bytes || sb.exact_bytes == 0) begin
 +    fail("the enabled channels lost client bytes");
 +  end
 +
 +  // rst_n in mid-traffic with the channel still disabled, pages queued
-+  // behind out_ready and the first access in the ring's first cycle
++  // behind out_ready, and the first access in the ring's first cycle
 +  for (int t = 0; t < n_trib; t++) begin
 +    set_traffic(t, 64, 1518, 0, 0);
 +  end
@@ -663,7 +662,6 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +  enable_reset(RELEASE_TOGETHER);
 +  model = new(n_trib);
 +  sb.attach(n_trib, gen, model);
-+  sb.held[channel] = 0;
 +  wait_words(500);
 +  if (sb.bursts != 0) begin
 +    fail($sformatf("%0d bursts came out after the reset", sb.bursts));
