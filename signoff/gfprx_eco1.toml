@@ -20,6 +20,30 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# RELEASE 1.1 RUNS
+# The design's bench holds the twelve runs of release 1.0, which is the most
+# a bench may have, so the channel enable runs stand in benches of their own.
+# They count for coverage and mutants, though not at a release. The second
+# builds the block at N_TRIB = 20 through the define of its default size.
+[[extra_bench]]
+top = "gfprx_tb"
+files = ["build/eco1/src/macros/ICGx1_ASAP7_75t_R.sv", "build/eco1/src/macros/fakeram_256x128.sv",
+         "build/eco1/src/macros/fakeregfile_128x64.sv", "build/eco1/src/macros/fakeregfile_64x64.sv",
+         "build/eco1/src/model/gfprx_model_pkg.sv", "build/eco1/src/tb/gfprx_tb_pkg.sv", "build/eco1/src/tb/gfprx_tb.sv"]
+inc = ["build/eco1/src/tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=enable_registers", "+test=enable_traffic", "+test=enable_workload"]
+
+[[extra_bench]]
+top = "gfprx_tb"
+files = ["build/eco1/src/macros/ICGx1_ASAP7_75t_R.sv", "build/eco1/src/macros/fakeram_256x128.sv",
+         "build/eco1/src/macros/fakeregfile_128x64.sv", "build/eco1/src/macros/fakeregfile_64x64.sv",
+         "build/eco1/src/model/gfprx_model_pkg.sv", "build/eco1/src/tb/gfprx_tb_pkg.sv", "build/eco1/src/tb/gfprx_tb.sv"]
+inc = ["build/eco1/src/tb"]
+timescale = "1ns/1ps"
+defines = ["GFPRX_N_TRIB=20"]
+plusargs = ["+test=enable_registers"]
+
 # SRAM MACROS
 # The kit's fakeregfile models have other ports than its LEF and Liberty,
 # and its fakeram model ORs a write into the stored word.
