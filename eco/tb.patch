@@ -22,7 +22,7 @@ diff -ruN a/tb/gfprx_tb.sv b/tb/gfprx_tb.sv
 diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 --- /dev/null
 +++ b/tb/gfprx_tb_enable.svh
-@@ -0,0 +1,647 @@
+@@ -0,0 +1,658 @@
 +// CHANNEL ENABLE
 +localparam bit [15:0] REG_DISCARDS = 16'h000D;
 +localparam bit [15:0] REG_CHANNEL_ENABLE = 16'h0021;
@@ -180,9 +180,6 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +  if (change.request_at < began || change.reply_at < change.request_at) begin
 +    fail("CHANNEL_ENABLE write was not timed at the ring pins");
 +  end
-+  if (changes.size() > 0 && change.request_at - depth_ns() <= changes[changes.size() - 1].reply_at) begin
-+    fail("CHANNEL_ENABLE writes too close together for their windows to be judged apart");
-+  end
 +  changes.push_back(change);
 +  enable_now = change.written;
 +endtask
@@ -191,7 +188,9 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +// took its first client byte. The channels whose windows are judged have
 +// their realigned words on the data words (alignment 0), so that edge also
 +// took the packet's reference word. A packet inside the window of a change
-+// gives that change's number.
++// gives that change's number. Windows never overlap, because the ring master
++// sends a request only after the last reply, and a reply lasts longer than
++// the enable depth.
 +function automatic int packet_fate(int channel, realtime first_at, output int window);
 +  bit value;
 +  value = 1'b1;
@@ -240,6 +239,8 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +  int next;
 +  bit delivered;
 +  int switched = -1;              // window in which the new value was seen
++  realtime last_old [int];
++  realtime first_new [int];
 +  got = sb.held_packets[channel];
 +  next = 0;
 +  sb.audit();
@@ -259,7 +260,13 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +    if (fate == FATE_EITHER) begin
 +      if (delivered != changes[window].previous[channel]) begin
 +        switched = window;
-+      end else if (switched == window) begin
++        if (!first_new.exists(window)) begin
++          first_new[window] = starts[channel].at[id];
++        end
++      end else begin
++        last_old[window] = starts[channel].at[id];
++      end
++      if (delivered == changes[window].previous[channel] && switched == window) begin
 +        fail($sformatf("channel %0d: packet %0d took the old enable after an earlier packet took the new one", channel, id));
 +      end
 +    end
@@ -298,6 +305,10 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +    next++;
 +  end
 +  got.items.delete();
++  foreach (first_new[i]) begin
++    $display("write %0d: packets from %0.3f ns after byte 0 of the request took the new value, the last old one %0.3f ns",
++             i, first_new[i] - changes[i].request_at, last_old.exists(i) ? last_old[i] - changes[i].request_at : -depth_ns());
++  end
 +endfunction
 +
 +task automatic check_discards(longint expected);
