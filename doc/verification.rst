@@ -332,6 +332,218 @@ Known weaknesses
   - the reset value of an output FIFO entry's last-word flag, which is
     always written before the entry is read.
 
+Release 1.1 runs
+----------------
+
+Release 1.1 adds the channel enable and DISCARDS (interface description,
+Channel enable). The testbench additions are ``eco/tb.patch``, which make
+applies to the patched copy after the RTL and model patches, so tb/ stays the
+release 1.0 bench and its twelve runs go unchanged on the patched RTL. A
+bench may hold twelve runs, so the new ones stand in two extra benches of
+``signoff/gfprx_eco1.toml``. They count for coverage and mutants, but not at
+a release, and gatesim does not run them.
+
+The second extra bench builds the block at N_TRIB = 20. A bench may not
+override the top's parameters, and the mutant runs simulate a flattened copy
+that has none, so the patched copy takes its default N_TRIB from the define
+``GFPRX_N_TRIB`` (``eco/n_trib.patch``), which that bench sets to 20. The
+mutant runs build the flattened copy at 8 and run that bench there, and the
+bench reads the size from CONFIG as always.
+
+Judging the write window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packets of a channel whose enable a run changes are held by the
+scoreboard in the order they arrive, and the model gives that channel's
+packets as if it were always enabled. At the end of the run each of the
+model's packets is given its outcome by the rules of the interface
+description (Write window):
+
+* At each lane 0 edge the bench notes the source word made since the last
+  edge, with the packets whose first client byte it holds. The edge that
+  takes that word at the pins times those packets. Lane 0's count of valid
+  words names the word, and the bench compares the word's lane 0 data with
+  the note. The lanes have no skew in these runs, so all four take the word
+  at that edge.
+* The toggled channel's ODUflex stream starts on a 16-byte boundary, so its
+  alignment is 0 and a packet's reference word is the word of its first
+  client byte.
+* A write is timed at the ring pins by the ring_clk edge that takes byte 0 of
+  the request and the one that drives the first byte of the reply.
+* A packet whose first client byte came after the reply takes the new value.
+  One whose reference word came more than the enable depth (27 core_clk
+  cycles, 25.41 ns) before byte 0 of the request takes the old value. In
+  between either is allowed, but within one window no packet takes the old
+  value after one that took the new value.
+
+The delivered packets must be the model's packets less those discarded,
+whole, unchanged and in order. Since every outcome inside a window is seen,
+DISCARDS must equal the number discarded exactly. A discarded packet that the
+model cuts is counted as a discard and not as a cut (k = 5). The ring master
+sends a request only after the last reply, and a reply lasts 32 ns, longer
+than the enable depth, so two windows never meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and checks
+   * - enable_registers, at N_TRIB = 8 and 20
+     - CHANNEL_ENABLE reads all N_TRIB bits set and DISCARDS reads 0 after
+       reset, and 000E and 0022 read 0. Seven patterns are written and read
+       back with the bits from N_TRIB up clear, and a write of those bits
+       alone reads 0. A CHANNEL_ENABLE write with bit 0 set leaves COMMIT and
+       the pending bit of STATUS clear, and SCRATCH and CHANNEL_ENABLE do not
+       disturb each other. Writes to DISCARDS and its neighbours change
+       nothing. Then rst_n for 16 ring_clk cycles with channels disabled, in
+       each release order, and the ring's first packet, in its first cycle,
+       reads CHANNEL_ENABLE as all ones (with the core released last, that
+       request already waits when core_clk restarts). Last, rst_n falls in
+       every third core_clk cycle of a write of 0, from 28 to 61 after the
+       send starts, and CHANNEL_ENABLE must read all ones after each.
+   * - enable_traffic
+     - Channel 1 is disabled, rst_n pulses with the core released last and
+       the first access reads CHANNEL_ENABLE, and the stream that follows
+       must deliver channel 1 in full. Channel 1 owns 8 slots with packets of
+       8 to 40 bytes, one starting every few core cycles, and channels 0, 2
+       and 3 carry 64 to 1518 bytes on 4 slots each. Twelve writes disable
+       and enable channel 1, each after a packet start at a new offset, and
+       every packet of channel 1 is judged against the windows. The run
+       fails unless, on each side, some packet started within 3 ns outside
+       a window. Then channel 1 is disabled while a 2000-byte packet is open
+       across pages, which must arrive whole. While it stays disabled, a bad cHEC right
+       after the last byte of a 300-byte packet aborts it in its last word,
+       followed by a short frame, a bad tHEC and a reserved PLI. Nothing is
+       cut or counted as cut, counters k = 3 and 4 follow the model, and
+       TRIB_STATUS shows the channel in frame and in SYNC. Channel 0 then
+       takes every page, as in the cuts run, while channel 1 sends discarded
+       packets of 500 to 1500 bytes, so channel 0's cut and lost packets come
+       out exactly only if channel 1 takes no page. Channel 1 is enabled
+       again and must deliver. Every counter of channels 0 to 3 and DISCARDS
+       are checked exactly, and channels 0, 2 and 3 are checked packet by
+       packet throughout.
+   * - enable_workload
+     - The workload's traffic on every channel, with the last channel
+       disabled before the first word, through the model's own enable. Over
+       6 frames after every other channel delivers, those channels must
+       deliver every client byte that the model gives (100%) and the
+       disabled channel none, while it stays in SYNC. DISCARDS must equal the
+       model's count. Then rst_n in mid-traffic, with pages queued behind
+       out_ready and a burst open, and the first access reads CHANNEL_ENABLE
+       as all ones. DISCARDS and the disabled channel's counters read 0, and
+       no burst comes out after the reset.
+
+In enable_traffic the windows switched between 9 and 20 ns after byte 0 of
+the request, with 10 to 15 packets inside each window and both outcomes
+seen. The new value was therefore in use about 28 ns before the upper bound
+and the old value about 35 ns after the lower bound.
+
+Each new check was seen to fail on a bad input. The 1.0 RTL fails every run,
+and the other inputs were copies of the patch with one expected value or one
+step changed, outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Failure
+   * - Register reset values, write and read, unmapped bits
+     - 1.0 RTL, and at N_TRIB = 8 an expected mask one bit wider
+     - CHANNEL_ENABLE after reset reads 0, expected FF; reads FF after
+       writing FFFFFFFF, expected 1FF
+   * - First access after each reset, reset in a write
+     - rst_n left high in the reset step, and the 1.0 RTL
+     - CHANNEL_ENABLE in the ring's first cycle reads 5A, expected FF; after a
+       write cut at 28 it reads 0
+   * - Lane timing of packet starts
+     - one bit of a noted word, and the word count off by one
+     - lane 0 carries 666294BC as word 5000, noted 666294BD; word 4001 was
+       never noted
+   * - Upper bound
+     - reply time taken as byte 0 of the request
+     - packet 1359 entered the lanes at 33629.918 ns, disabled, and was
+       delivered
+   * - Lower bound
+     - enable depth of -30 cycles
+     - packet 1361 entered the lanes at 33642.491 ns, enabled, and was not
+       delivered
+   * - One switch in a window
+     - the old and new outcomes swapped
+     - packet 1353 took the old enable after an earlier packet took the new
+       one
+   * - Whole packets in order
+     - last byte of every fiftieth held packet removed
+     - packet 1027 of 33 bytes delivered out of turn or in part
+   * - Bounds exercised
+     - 0.01 ns in place of 3 ns
+     - no packet started within 3 ns outside a window (0.116 ns before,
+       0.141 ns after)
+   * - Packet open across pages completes
+     - the open packet expected discarded, and the write sent 400 words
+       after its start or at once
+     - packet 2315 disabled and delivered; the long packet ended before its
+       channel was disabled; it started within the window
+   * - DISCARDS exact
+     - one more expected, in enable_traffic and enable_workload
+     - DISCARDS reads 614 against 615, and 15 against 16
+   * - No cut counted for a discarded packet
+     - the model's cut left in the expected count
+     - channel 1 counter 5 reads 0, expected 1
+   * - Aborted packet placed in its last word
+     - the packet one byte longer
+     - model: cut at 309 bytes, aimed at 310
+   * - Disabled channel in SYNC
+     - PRESYNC expected
+     - TRIB_STATUS reads 1DC00021, expected 11 under mask 31
+   * - No page taken by a discarded packet
+     - channel 1 enabled during the page shortage, and the 1.0 RTL
+     - the watchdog expires, as the shortage step never drains
+   * - Ring timing of writes
+     - a stale request time
+     - CHANNEL_ENABLE write was not timed at the ring pins
+   * - Workload bytes and discards
+     - one byte more expected, the model left unaware of the write, and the
+       1.0 RTL
+     - enabled channels lost client bytes; model: 0 to 0 discards; channel 7:
+       unexpected packet 21
+   * - Nothing after a reset in mid-traffic
+     - rst_n left high in the reset step
+     - 56 bursts came out after the reset; DISCARDS after reset reads
+       00000012
+
+Weaknesses of the release 1.1 runs:
+
+* The extra benches do not bind at a release and are not run on netlists.
+  The patched netlist is held to the RTL by the equivalence check.
+* The window is judged at the ports, and the RTL switches well inside it, so
+  a write that took effect up to about 28 ns later, or 35 ns sooner, would
+  still pass. Only the order within a window narrows it.
+* The toggled channel has alignment 0. A reference word later than the first
+  byte's word, which the interface allows for other alignments, is not
+  reached by a window.
+* DISCARDS never comes near 2^32, so its wrap is not seen.
+* The N_TRIB = 20 bench runs the register checks only.
+
+Mutants in the new logic. The ECO's own draw put 2 of its mutants in the
+logic that release 1.1 adds. The stuck discard input of the DISCARDS adder
+was caught by enable_traffic, and ``in_trib < N_TRIB`` stuck at 1 in the
+enable select was set aside. To see more, we ran the mutants check once with
+every module that release 1.1 leaves unchanged under [[mutants.keep]], so that
+the draw fell in gfprx, gfprx_assembler, gfprx_regs and gfprx_ring. Six
+mutants landed in the new logic and five were caught: the DISCARDS adder and
+its reset value, the reset qualifier of the discard, the enable write strobe
+(enable_registers, enable_traffic) and the enable select stuck at 0 (already
+by short_packets). The survivor is again ``in_trib < N_TRIB`` stuck at 1,
+which needs a word of a tributary of N_TRIB or more at the assembler. The
+calendar stores such a tributary with its enable clear, so no such word
+reaches it. The focused run left seven survivors in the release 1.0 logic
+of those modules (bits of the assembler's pending aborts and sweep grant, a
+free map compare, the page link read enable, the cut queue's two-cut enable
+and the register file's pending request), for which no release 1.1 run was
+written.
+
+
 Running
 -------
 
@@ -341,3 +553,13 @@ the full design. The loop check of the model runs with
 ``verilator --binary --top-module gfprx_model_check
 model/gfprx_model_pkg.sv model/gfprx_model_check.sv``. The four-state runs
 are described in tools/.
+
+For release 1.1, ``make eco1-src`` builds the patched copy, and
+``signoff run signoff/gfprx_eco1.toml --only design,bench,coverage,mutants``
+runs the 1.0 bench on it and the two extra benches in coverage and mutants.
+The twelve 1.0 runs took 25.1 s together and the four new ones 4.7 s
+(enable_traffic 2.2 s, enable_workload 1.9 s, enable_registers 0.2 s and
+0.3 s at N_TRIB = 20). Coverage is 99.76% of lines and 99.52% of branches,
+with every line of the release 1.1 change reached. The mutants check caught
+27 of 30 and 16 of 20 in control logic, and the design's bench alone, which
+binds at a release, 90% and 75%.
