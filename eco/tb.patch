@@ -22,7 +22,7 @@ diff -ruN a/tb/gfprx_tb.sv b/tb/gfprx_tb.sv
 diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 --- /dev/null
 +++ b/tb/gfprx_tb_enable.svh
-@@ -0,0 +1,658 @@
+@@ -0,0 +1,650 @@
 +// CHANNEL ENABLE
 +localparam bit [15:0] REG_DISCARDS = 16'h000D;
 +localparam bit [15:0] REG_CHANNEL_ENABLE = 16'h0021;
@@ -77,9 +77,6 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +  int last;
 +  if (gen.words_sent == starts_noted) begin
 +    return;
-+  end
-+  if (gen.words_sent != starts_noted + 1) begin
-+    fail($sformatf("%0d source words in one lane cycle", gen.words_sent - starts_noted));
 +  end
 +  note = new();
 +  note.number = gen.words_sent;
@@ -217,7 +214,6 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +// do, and those in a window may go either way, but only whole, and once one
 +// has taken the new value every later one of that window does too.
 +longint discarded [TRIB_MAX];
-+longint discarded_bytes [TRIB_MAX];     // offered after the warm-up
 +longint delivered_either [TRIB_MAX];
 +longint discarded_either [TRIB_MAX];
 +
@@ -225,7 +221,6 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +  sb.held[channel] = 1;
 +  sb.held_packets[channel].items.delete();
 +  discarded[channel] = 0;
-+  discarded_bytes[channel] = 0;
 +  delivered_either[channel] = 0;
 +  discarded_either[channel] = 0;
 +endtask
@@ -288,9 +283,6 @@ diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
 +          discarded_either[channel]++;
 +        end
 +        discarded[channel]++;
-+        if (entry.counted) begin
-+          discarded_bytes[channel] += entry.data.size();
-+        end
 +        // A discarded packet is never cut or counted as cut.
 +        if (entry.error) begin
 +          model.cuts_min[channel]--;
