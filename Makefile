@@ -352,9 +352,17 @@ eco1-report-test: eco1-views
 	FLOW_HOME=$(FLOW_HOME) tests/eco1_report_fault.sh $(BUILD)/final/$(TOP).def $(VIEWS)/$(TOP)_slow.spef $(ECO1)/place/scan.txt
 
 # The project's own checks on the ECO's final netlist; their fault tests
-# run once, with the 1.0 checks.
+# run once, with the 1.0 checks. The ECO's tests also run on its final
+# netlist here, since sign-off's gate-level runs take the design's bench
+# only, which holds the twelve 1.0 runs.
+ECO1_TESTS := enable_registers enable_traffic enable_workload
+.PHONY: eco1-netlist-bench
+eco1-netlist-bench: $(ECO1)/final/$(TOP).def $(ECO1)/design.json
+	$(call NETLIST_BENCH,$(ECO1)/netlist_bench,$(ECO1)/final/$(TOP).v,$(ECO1)/src,$(ECO1_TESTS))
+
 eco1-checks: eco1-views $(ECO1)/scan_chains.txt
-	$(MAKE) --no-print-directory -k $(ECO1_LAYOUT) timing-model-check clock-report scan-shift-final reset-x-final
+	$(MAKE) --no-print-directory -k $(ECO1_LAYOUT) timing-model-check clock-report scan-shift-final reset-x-final \
+	  eco1-netlist-bench
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, the constraints of both modes, SPEF at each

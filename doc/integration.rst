@@ -250,6 +250,27 @@ build's views folder, with the checksum of every file.
 The views of release 1.0 come from the layout of commit 538f730, which
 run S3 signed off as described in the README.
 
+Release 1.1
+-----------
+
+Release 1.1 adds CHANNEL_ENABLE (0021) and DISCARDS (000D), described in the
+interface description, as an ECO on the routed 1.0 database. For the parent
+it changes the following, and nothing else.
+
+* The outline, pins, pin order, power pins and the abstract LEF are those of
+  1.0 (the LEF file is byte for byte the same), and no 1.0 cell moved.
+* The timing models, SPEF, netlist and GDS are rebuilt from the ECO's
+  layout by ``make views`` into the build's eco1/views folder, and the
+  project's model check passes them against the ECO's routed netlist. The
+  models were not compared pin by pin with those of 1.0.
+* core_clk insertion is 237.7 ps at SS and 149.7 ps at FF, with a skew of
+  32.3 ps at both, against 237.5 and 149.6 ps and 31.8 and 32.4 ps in 1.0.
+  The lane clocks and lane windows are those of 1.0.
+* Scan chain 2 holds 2,093 flops and chain 5 holds 2,068, since each takes
+  one run of new flops in its rising-edge part. The other chains are
+  unchanged.
+* A host that never writes CHANNEL_ENABLE sees the behaviour of 1.0.
+
 Open items
 ----------
 
