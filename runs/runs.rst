@@ -199,3 +199,23 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,863
      - r13_release_1_0_1
+   * - E1 channel enable ECO, layout and ECO sign-off
+     - 6ea7f23 (ECO on layout L16)
+     - ECO placement and route, own checks, sign-off of gfprx_eco1 without the new tests
+     - +26.5 (func SS)
+     - 0
+     - +5.2 ps (shift FF)
+     - 0 (incremental route)
+     - 0 judged markers
+     - 11,897
+     - r14_eco1_channel_enable
+   * - E2 release 1.1, fresh clone, empty build folder
+     - 0609e46 (layout from 538f730 and the ECO)
+     - synthesis to GDS, ECO, views, both sign-offs with --record, own checks
+     - +34.6 (1.0), +26.5 (ECO)
+     - 0
+     - +5.2 ps (shift FF)
+     - 0
+     - 0 judged markers
+     - 11,863 / 11,897
+     - r14_eco1_channel_enable
