@@ -57,6 +57,23 @@ Decisions
   ones, which would stop its own filler placement if it ever repaired
   timing; it has not needed to on L16, and it is left as it is.
 
+E1 sign-off
+-----------
+
+E1 ran ``signoff run signoff/gfprx_eco1.toml`` on this layout before the
+testbench additions were in the configuration. Every check passed but
+record, which had no figures of the ECO to compare with yet::
+
+    PASS  frozen       placement, pins, pin_order, outline: 0 changes
+    PASS  equiv        18951 of 18951 registers' next states proved equal to the synthesised netlist
+    PASS  goals        cells_moved 0, cells_removed 0, cells_resized 0, cells_added 263, nets_rerouted 424
+    PASS  slack        setup +26.5 ps (func SS), hold +5.2 ps (shift FF)
+    ERROR record       no recorded figures for gfprx_eco1
+    SIGNOFF FAIL gfprx_eco1 (not signed off): 29 passed; failed: record
+
+Its mutant run used the design's bench alone and left the stuck DISCARDS
+increment among its survivors, which the new enable_traffic run catches.
+
 Not run or not judged
 ---------------------
 
