@@ -74,6 +74,29 @@ record, which had no figures of the ECO to compare with yet::
 Its mutant run used the design's bench alone and left the stuck DISCARDS
 increment among its survivors, which the new enable_traffic run catches.
 
+E2: release 1.1 from a fresh clone
+----------------------------------
+
+E2 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+0609e46 with an empty build folder: synthesis of 1.0 and of the patched
+copy, the 1.0 flow to GDS, the ECO, both hand-off sets, both sign-offs and
+every own check. It took 1 h 28 min 37 s and renewed ``runs/signoff.csv``
+with the rows of gfprx_eco1::
+
+    SIGNOFF PASS gfprx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gfprx_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    MODEL CHECK PASS, CLOCK REPORT PASS, SCAN SHIFT PASS, RESET X PASS    (both final netlists)
+    enable_registers, enable_traffic, enable_workload on build/eco1/final/gfprx.v: BENCH PASS
+    ECO1 REPORT PASS      (SS, TT, FF func; FF shift)
+    ECO1 REPORT TEST PASS: the report fails a layout without the ECO
+
+The ECO's figures: setup +26.5 ps (func SS), +288.6 ps (shift SS), hold
++5.2 ps (shift FF), clock slew 53.4 ps at TT, IR drop 0.93%, 103.8 mW,
+57.36% utilization, 63,110 synthesized cells, coverage 99.76% of lines and
+99.52% of branches, mutants 90% and 80% of control, throughput 100%.
+Record and lock were not applicable in the clone, since it had no recorded
+rows to compare and no locked copy beside it.
+
 Not run or not judged
 ---------------------
 

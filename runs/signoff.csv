@@ -14,3 +14,18 @@ gfprx,setup_slack_ns,0.034599
 gfprx,synth_cells,63047
 gfprx,timed_endpoints,78903
 gfprx,wire_length_um,635167
+gfprx_eco1,bench_cycles,84293
+gfprx_eco1,bench_throughput_pct,100
+gfprx_eco1,cell_area_um2,11897
+gfprx_eco1,core_area_um2,42464.1
+gfprx_eco1,die_area_um2,44301.2
+gfprx_eco1,excepted_endpoints,1273
+gfprx_eco1,exceptions,15
+gfprx_eco1,hold_slack_ns,0.005201
+gfprx_eco1,max_delays_ns,7.08404
+gfprx_eco1,period_ns,0.94118
+gfprx_eco1,power_mw,103.831
+gfprx_eco1,setup_slack_ns,0.026469
+gfprx_eco1,synth_cells,63110
+gfprx_eco1,timed_endpoints,79067
+gfprx_eco1,wire_length_um,639826

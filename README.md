@@ -60,7 +60,7 @@ extracted SPEF at each corner.
 | Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um | unchanged (frozen check) |
 | Size | estimate of about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 63,047 standard cells in the synthesized netlist at N_TRIB = 8, the smallest allowed (sign-off's synth_cells; the 12 macros are not counted) | 63,110 standard cells in the synthesized patched netlist |
 | Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | 99.76% lines, 99.52% branches (99.6% and 99.4% by the design's bench alone) |
-| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 80% (16 of 20) | 90% (27 of 30), 75% (15 of 20) by the design's bench alone |
+| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 80% (16 of 20) | 90% (27 of 30), 80% (16 of 20) with the new tests; 75% of control by the design's bench alone |
 | Gate-level simulation, equivalence | pass | 12 runs from four starts on both netlists; routed netlist equal to the synthesized one | 12 runs from four starts on both netlists, the 3 new tests on the routed netlist; routed netlist equal to the patched synthesis |
 | Timing models against the routed netlist | within 2% of the period | worst difference under 1 ps, func and shift at SS and FF | worst difference under 1 ps |
 | Power on the workload at TT | (reported) | 103.7 mW, 65.3 mW of it in the macros | 103.8 mW |
