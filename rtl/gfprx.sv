@@ -1,8 +1,14 @@
 // Receive mapper: one 100G ODUC slice to per-tributary client bursts.
+
+// Default size. A bench may set it to build the block at another N_TRIB.
+`ifndef GFPRX_N_TRIB
+`define GFPRX_N_TRIB 8
+`endif
+
 module gfprx
   import gfprx_pkg::*;
 #(
-  parameter int N_TRIB = 8
+  parameter int N_TRIB = `GFPRX_N_TRIB
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
@@ -285,42 +291,50 @@ module gfprx
   );
 
   // PACKET ASSEMBLER
-  buffer_write_t wr0;
-  buffer_write_t wr1;
-  logic          join0_valid;
-  page_join_t    join0;
-  logic          join1_valid;
-  page_join_t    join1;
-  logic          free_valid;
-  logic [6:0]    free_page;
-  logic          cut_valid;
-  logic [4:0]    cut_chan;
+  buffer_write_t     wr0;
+  buffer_write_t     wr1;
+  logic              join0_valid;
+  page_join_t        join0;
+  logic              join1_valid;
+  page_join_t        join1;
+  logic              free_valid;
+  logic [6:0]        free_page;
+  logic              cut_valid;
+  logic [4:0]        cut_chan;
+  logic              enable_write;
+  logic [N_TRIB-1:0] enable_data;
+  logic [N_TRIB-1:0] channel_enable;
+  logic              discard;
 
   gfprx_assembler #(
     .N_TRIB (N_TRIB)
   ) u_assembler (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .scan_en     (scan_en),
-    .in_valid    (gfp_valid),
-    .in_trib     (gfp_trib),
-    .in_data     (gfp_data),
-    .in_len_a    (gfp_len_a),
-    .in_eop_a    (gfp_eop_a),
-    .in_sop_b    (gfp_sop_b),
-    .in_len_b    (gfp_len_b),
-    .in_eop_b    (gfp_eop_b),
-    .in_abort    (gfp_abort),
-    .wr0         (wr0),
-    .wr1         (wr1),
-    .join0_valid (join0_valid),
-    .join0       (join0),
-    .join1_valid (join1_valid),
-    .join1       (join1),
-    .free_valid  (free_valid),
-    .free_page   (free_page),
-    .cut_valid   (cut_valid),
-    .cut_chan    (cut_chan)
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .scan_en        (scan_en),
+    .in_valid       (gfp_valid),
+    .in_trib        (gfp_trib),
+    .in_data        (gfp_data),
+    .in_len_a       (gfp_len_a),
+    .in_eop_a       (gfp_eop_a),
+    .in_sop_b       (gfp_sop_b),
+    .in_len_b       (gfp_len_b),
+    .in_eop_b       (gfp_eop_b),
+    .in_abort       (gfp_abort),
+    .wr0            (wr0),
+    .wr1            (wr1),
+    .join0_valid    (join0_valid),
+    .join0          (join0),
+    .join1_valid    (join1_valid),
+    .join1          (join1),
+    .free_valid     (free_valid),
+    .free_page      (free_page),
+    .cut_valid      (cut_valid),
+    .cut_chan       (cut_chan),
+    .enable_write   (enable_write),
+    .enable_data    (enable_data),
+    .channel_enable (channel_enable),
+    .discard        (discard)
   );
 
   // PACKET BUFFER
@@ -503,7 +517,11 @@ module gfprx
     .count_chan         (count_chan),
     .count_index        (count_index),
     .count_ack          (count_ack),
-    .count_value        (count_value)
+    .count_value        (count_value),
+    .enable_write       (enable_write),
+    .enable_data        (enable_data),
+    .channel_enable     (channel_enable),
+    .discard            (discard)
   );
 
 endmodule

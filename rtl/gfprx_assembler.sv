@@ -25,7 +25,11 @@ module gfprx_assembler
   input  logic              free_valid,
   input  logic [6:0]        free_page,
   output logic              cut_valid,
-  output logic [4:0]        cut_chan
+  output logic [4:0]        cut_chan,
+  input  logic              enable_write,
+  input  logic [N_TRIB-1:0] enable_data,
+  output logic [N_TRIB-1:0] channel_enable,
+  output logic              discard      // a packet start found its channel disabled
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -68,12 +72,28 @@ module gfprx_assembler
     end
   end
 
+  // CHANNEL ENABLE
+  // A packet start of a disabled channel is masked here, so the packet never
+  // opens a context and the rest of it meets an idle one.
+  logic enable_sel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      channel_enable <= '1;
+    end else if (enable_write) begin
+      channel_enable <= enable_data;
+    end
+  end
+
+  assign enable_sel = (in_trib < 5'(N_TRIB)) ? channel_enable[in_trib] : 1'b1;
+  assign discard = in_valid && !rst && in_sop_b && !enable_sel;
+
   always_ff @(posedge clk) begin
     in_q_trib <= in_trib;
     in_q_data <= in_data;
     in_q_len_a <= in_len_a;
     in_q_eop_a <= in_eop_a;
-    in_q_sop_b <= in_sop_b;
+    in_q_sop_b <= in_sop_b && enable_sel;
     in_q_len_b <= in_len_b;
     in_q_eop_b <= in_eop_b;
   end

@@ -37,7 +37,11 @@ module gfprx_regs #(
   output logic [4:0]              count_chan,
   output logic [2:0]              count_index,
   input  logic                    count_ack,
-  input  logic [63:0]             count_value
+  input  logic [63:0]             count_value,
+  output logic                    enable_write,
+  output logic [N_TRIB-1:0]       enable_data,
+  input  logic [N_TRIB-1:0]       channel_enable,
+  input  logic                    discard
 );
 
   localparam logic [31:0] ID = 32'h4750_5258;
@@ -112,6 +116,8 @@ module gfprx_regs #(
   logic [31:0] lane_resets;
   logic [31:0] frame_losses;
   logic [31:0] mf_losses;
+  logic        discard_q;
+  logic [31:0] discards;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,6 +127,8 @@ module gfprx_regs #(
       lane_resets <= '0;
       frame_losses <= '0;
       mf_losses <= '0;
+      discard_q <= 1'b0;
+      discards <= '0;
     end else begin
       event_q <= {mf_loss_event, frame_loss_event, lane_reset_event, overflow_event, marker_error_event};
       marker_errors <= marker_errors + 32'(event_q[0]);
@@ -128,6 +136,8 @@ module gfprx_regs #(
       lane_resets <= lane_resets + 32'(event_q[2]);
       frame_losses <= frame_losses + 32'(event_q[3]);
       mf_losses <= mf_losses + 32'(event_q[4]);
+      discard_q <= discard;
+      discards <= discards + 32'(discard_q);
     end
   end
 
@@ -151,6 +161,8 @@ module gfprx_regs #(
     read_value |= {32{low_page && offset == 8'h0A}} & lane_resets;
     read_value |= {32{low_page && offset == 8'h0B}} & frame_losses;
     read_value |= {32{low_page && offset == 8'h0C}} & mf_losses;
+    read_value |= {32{low_page && offset == 8'h0D}} & discards;
+    read_value |= {32{low_page && offset == 8'h21}} & 32'(channel_enable);
     read_value |= {32{commit_hit}} & 32'(commit_pending);
     for (int r = 0; r < 4; r++) begin
       for (int i = 0; i < 4; i++) begin
@@ -236,5 +248,11 @@ module gfprx_regs #(
   assign cal_enable = access_wdata[8];
   assign count_chan = access_addr[8:4];
   assign count_index = access_addr[3:1];
+
+  // CHANNEL ENABLE
+  // The assembler holds the register, so that it sits beside the input
+  // register that it masks.
+  assign enable_write = (state == ACCESS) && access_write && low_page && offset == 8'h21;
+  assign enable_data = access_wdata[N_TRIB-1:0];
 
 endmodule

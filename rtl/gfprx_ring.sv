@@ -36,7 +36,11 @@ module gfprx_ring #(
   output logic [4:0]              count_chan,
   output logic [2:0]              count_index,
   input  logic                    count_ack,
-  input  logic [63:0]             count_value
+  input  logic [63:0]             count_value,
+  output logic                    enable_write,
+  output logic [N_TRIB-1:0]       enable_data,
+  input  logic [N_TRIB-1:0]       channel_enable,
+  input  logic                    discard
 );
 
   // RING DOMAIN RESET
@@ -113,7 +117,11 @@ module gfprx_ring #(
     .count_chan         (count_chan),
     .count_index        (count_index),
     .count_ack          (count_ack),
-    .count_value        (count_value)
+    .count_value        (count_value),
+    .enable_write       (enable_write),
+    .enable_data        (enable_data),
+    .channel_enable     (channel_enable),
+    .discard            (discard)
   );
 
 endmodule
