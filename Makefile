@@ -561,6 +561,14 @@ ci-flow: $(BUILD)/place/global.odb
 equivalence: $(BUILD)/place/global.odb
 	$(call EQUIVALENCE,$(BUILD)/equivalence,$(BUILD)/place/global.v,$(BUILD)/synth/stages)
 
+# The synthesized netlist against another revision's RTL, given as a folder
+# that holds the same files as rtl/ (REFERENCE_RTL=path).
+.PHONY: rtl-equivalence
+rtl-equivalence: RTL_SOURCES := $(addprefix $(REFERENCE_RTL)/,$(notdir $(RTL_SOURCES)))
+rtl-equivalence: $(BUILD)/synth/$(TOP).v
+	test -d "$(REFERENCE_RTL)"
+	$(call EQUIVALENCE,$(BUILD)/rtl_equivalence,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/stages)
+
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the
 # sources. Each --only run gets its own folder, because a run empties it.
