@@ -60,7 +60,7 @@ endef
 
 .PHONY: all synth floorplan global place cts grt route eco final gds views ci-flow equivalence picture clean FORCE \
   ci signoff-function signoff-early floorplan-check model-check scan-shift reset-x \
-  clock-report clock-report-test signoff scan-shift-final reset-x-final eco1-src eco1-synth eco1-model-check eco1-function
+  clock-report clock-report-test signoff scan-shift-final reset-x-final
 .DELETE_ON_ERROR:
 all: place
 
@@ -235,144 +235,12 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# ECO 1: CHANNEL ENABLE
-# Release 1.1 is an ECO on the routed 1.0 database. Its logic is synthesized
-# alone and added with new cells only; the 1.0 cells stay FIRM and in place.
-# The new and changed nets are routed incrementally with the 1.0 router
-# settings, and the 1.0 ECO stage's queries then run on the ECO's route and
-# its own router report as a check that must find nothing. The final step
-# and the GDS merge are the stock flow's, in a flow variant of their own.
-ECO1 := $(BUILD)/eco1
-ECO1_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco1
-ECO1_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
-ECO1_UNITS := --unit channel_enable=u_assembler/ --unit discard=u_ring/u_regs.
-ECO1_HOLD_MARGIN_PS := 15
-ECO1_ENV = SLOW_LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' FAST_LIBS='$(FAST_LIBS) $(MACRO_LIBS)' \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-.PHONY: eco1 eco1-gds
-
-$(ECO1)/logic/inputs.sha: FORCE
-	$(call stamp,$@,eco/gfprx_eco1_logic.sv eco/gfprx_eco1_logic.sdc tools/synth.tcl tools/tools.mk,)
-
-$(ECO1)/logic/gfprx_eco1_logic.v: $(ECO1)/logic/inputs.sha
-	printf 'set top gfprx_eco1_logic\nset sources {eco/gfprx_eco1_logic.sv}\nset include_dirs {}\nset unit_modules {}\n' \
-	  > $(@D)/sources.tcl
-	$(SYNTH) $(@D) eco/gfprx_eco1_logic.sdc > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -h "^cells\|^registers" $(@D)/results.txt
-
-# Registers take the names that the patched design's synthesis gives them.
-$(ECO1)/logic/cells.tcl: $(ECO1)/logic/gfprx_eco1_logic.v $(ECO1)/synth/$(TOP).v scripts/eco_netlist.py
-	python3 scripts/eco_netlist.py --netlist $< --registers $(@D)/registers.tsv \
-	  --reference $(ECO1)/synth/registers.tsv $(ECO1_UNITS) --out $@
-
-$(ECO1)/place/inputs.sha: $(BUILD)/final/$(TOP).odb $(ECO1)/logic/cells.tcl FORCE
-	$(call stamp,$@,$(BUILD)/final/$(TOP).odb $(ECO1)/logic/cells.tcl $(BUILD)/final/$(TOP).sdc $(BUILD)/synth/registers.tsv \
-	  flow/eco1_place.tcl,$(ECO1_FILL_CELLS) $(ECO1_HOLD_MARGIN_PS))
-
-$(ECO1)/place/$(TOP).odb: $(ECO1)/place/inputs.sha
-	$(ECO1_ENV) START_DB=$(BUILD)/final/$(TOP).odb START_SDC=$(BUILD)/final/$(TOP).sdc ECO_CELLS=$(ECO1)/logic/cells.tcl \
-	  REGISTERS=$(BUILD)/synth/registers.tsv FILL_CELLS='$(ECO1_FILL_CELLS)' HOLD_MARGIN_PS=$(ECO1_HOLD_MARGIN_PS) \
-	  ECO_REPORT=$(@D)/eco1.txt \
-	  ECO_NETS=$(@D)/nets.txt ECO_SCAN=$(@D)/scan.txt ECO_PLACED_DB=$@ \
-	  $(PNR) flow/eco1_place.tcl > $(@D)/place.log 2>&1 || { tail -5 $(@D)/place.log; exit 1; }
-	cat $(@D)/eco1.txt
-
-$(ECO1)/route/inputs.sha: $(ECO1)/place/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(ECO1)/place/nets.txt $(FLOW_SETTINGS) flow/eco1_route.tcl flow/global_route.tcl,)
-
-$(ECO1)/route/$(TOP).odb: $(ECO1)/route/inputs.sha
-	rm -f $(@D)/drc.rpt
-	ECO_PLACED_DB=$(ECO1)/place/$(TOP).odb ECO_NETS=$(ECO1)/place/nets.txt ECO_DRC=$(@D)/drc.rpt ECO_DB=$@ \
-	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
-	  $(PNR) flow/eco1_route.tcl > $(@D)/route.log 2>&1 || { tail -5 $(@D)/route.log; exit 1; }
-	grep "^ECO ROUTE" $(@D)/route.log
-
-# The 1.0 ECO stage's queries on the ECO's route must find nothing to
-# change. Its database is a scratch copy that nothing reads.
-$(ECO1)/check/eco.txt: $(ECO1)/route/$(TOP).odb flow/eco.tcl
-	rm -f $@ && mkdir -p $(@D)
-	@$(ECO1_ENV) STAGE_DB=$< STAGE_SDC=$(BUILD)/final/$(TOP).sdc ROUTE_DRC=$(ECO1)/route/drc.rpt \
-	  ECO_DB=$(@D)/scratch.odb ECO_DRC=$(@D)/drc.rpt ECO_REPORT=$@.new FILL_CELLS='$(ECO1_FILL_CELLS)' \
-	  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
-	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
-	  $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -5 $(@D)/eco.log; exit 1; }
-	cat $@.new
-	rm -f $(@D)/scratch.odb $(@D)/scratch.spef
-	grep -q "^eco: nothing to change" $@.new || { echo "ECO CHECK FAIL the queries found work on the ECO's route"; exit 1; }
-	mv $@.new $@
-
-$(ECO1)/final/$(TOP).def: $(ECO1)/check/eco.txt
-	mkdir -p $(ECO1_RESULTS) $(@D)
-	rm -f $(ECO1_RESULTS)/[56]_*
-	cp $(ECO1)/route/$(TOP).odb $(ECO1_RESULTS)/5_route.odb
-	cp $(BUILD)/final/$(TOP).sdc $(ECO1_RESULTS)/5_route.sdc
-	$(ORFS) FLOW_VARIANT=eco1 do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	cp $(ECO1_RESULTS)/6_final.odb $(@D)/$(TOP).odb
-	cp $(ECO1_RESULTS)/6_final.v $(@D)/$(TOP).v
-	cp $(ECO1_RESULTS)/6_final.sdc $(@D)/$(TOP).sdc
-	cp $(ECO1_RESULTS)/6_final.def $@
-
-$(ECO1)/final/$(TOP).gds: $(ECO1)/final/$(TOP).def
-	rm -f $(ECO1_RESULTS)/6_1_merged.gds $(ECO1_RESULTS)/6_final.gds
-	$(ORFS) FLOW_VARIANT=eco1 do-gds
-	cp $(ECO1_RESULTS)/6_final.gds $@
-
-# The chain list of the ECO: each run adds its flops to its chain.
-$(ECO1)/scan_chains.txt: $(ECO1)/place/$(TOP).odb $(BUILD)/cts/scan_chains.txt
-	awk 'NR == FNR {added[$$2] += $$NF; next} {$$4 += added[$$2]; print}' $(ECO1)/place/scan.txt \
-	  $(BUILD)/cts/scan_chains.txt > $@
-
-eco1: $(ECO1)/final/$(TOP).def $(ECO1)/scan_chains.txt
-eco1-gds: $(ECO1)/final/$(TOP).gds
-
-# The hand-off set and the own checks of the ECO's layout.
-ECO1_LAYOUT := FINAL=$(ECO1)/final VIEWS=$(ECO1)/views REPORTS=$(ECO1)/reports TIMING_CHECK=$(ECO1)/timing_model \
-  CHAINS=$(ECO1)/scan_chains.txt CHECKS_FINAL=$(ECO1)
-.PHONY: eco1-views eco1-report eco1-report-test eco1-checks
-eco1-views: $(ECO1)/final/$(TOP).gds
-	$(MAKE) --no-print-directory $(ECO1_LAYOUT) $(ECO1)/views/$(TOP).sha256
-
-# New clock leaves against their siblings at SS, TT and FF, and the hold
-# of the scan hops into and out of each run at FF in both modes. TT reads
-# the slow SPEF, since the extraction rules have one corner.
-eco1-report: eco1-views
-	@status=0; \
-	for run in "slow func slow" "typical func slow" "fast func fast" "fast shift fast"; do \
-	  set -- $$run; \
-	  CORNER=$$1 MODE=$$2 DEF=$(ECO1)/final/$(TOP).def SPEF=$(ECO1)/views/$(TOP)_$$3.spef SCAN=$(ECO1)/place/scan.txt \
-	    REPORT=$(ECO1)/reports/eco1_$$1_$$2.txt FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_init -no_splash -threads 2 scripts/eco1_report.tcl > $(ECO1)/reports/eco1_$$1_$$2.log 2>&1 || status=1; \
-	  grep -h "^leaf\|^PASS\|^FAIL\|^ECO1 REPORT" $(ECO1)/reports/eco1_$$1_$$2.log; \
-	  grep -q "^ECO1 REPORT PASS" $(ECO1)/reports/eco1_$$1_$$2.log || status=1; \
-	done; \
-	exit $$status
-
-eco1-report-test: eco1-views
-	FLOW_HOME=$(FLOW_HOME) tests/eco1_report_fault.sh $(BUILD)/final/$(TOP).def $(VIEWS)/$(TOP)_slow.spef $(ECO1)/place/scan.txt
-
-# The project's own checks on the ECO's final netlist; their fault tests
-# run once, with the 1.0 checks. The ECO's tests also run on its final
-# netlist here, since sign-off's gate-level runs take the design's bench
-# only, which holds the twelve 1.0 runs.
-ECO1_TESTS := enable_registers enable_traffic enable_workload
-.PHONY: eco1-netlist-bench
-eco1-netlist-bench: $(ECO1)/final/$(TOP).def $(ECO1)/design.json
-	$(call NETLIST_BENCH,$(ECO1)/netlist_bench,$(ECO1)/final/$(TOP).v,$(ECO1)/src,$(ECO1_TESTS))
-
-eco1-checks: eco1-views $(ECO1)/scan_chains.txt
-	$(MAKE) --no-print-directory -k $(ECO1_LAYOUT) timing-model-check clock-report scan-shift-final reset-x-final \
-	  eco1-netlist-bench
-
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, the constraints of both modes, SPEF at each
 # corner and a Liberty model for each mode and corner, with the lane report
 # at each corner and the checksums of all. Each model is written in a
 # session of its own, from its mode's constraints without the driving cell,
 # which the model would otherwise count into every arc.
-# FINAL, VIEWS, REPORTS, TIMING_CHECK and CHAINS name the layout that the
-# views and the own checks read. The ECO's targets below set them to its
-# own layout.
 FINAL ?= $(BUILD)/final
 CHAINS ?= $(BUILD)/cts/scan_chains.txt
 VIEWS ?= $(BUILD)/views
@@ -393,7 +261,7 @@ LIBS='$(CORNER_LIBS_$(2))' MODE_SDC=$(VIEWS)/$(1)_no_driver.sdc SPEF=$(VIEWS)/$(
   $(VIEW) > $(VIEWS)/$(1)_$(2).log 2>&1 || { tail -5 $(VIEWS)/$(1)_$(2).log; exit 1; }
 endef
 
-views: $(VIEWS)/$(TOP).sha256 timing-model-check eco1-views
+views: $(VIEWS)/$(TOP).sha256 timing-model-check
 
 $(VIEWS)/inputs.sha: $(FINAL)/$(TOP).gds FORCE
 	$(call stamp,$@,$(FINAL)/$(TOP).def $< flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
@@ -524,18 +392,15 @@ clock-report-test: $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).odb
 	tests/clock_report_fault.sh $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).def
 
 # SIGN-OFF
-# The whole run on the 1.0 layout and then on the ECO's, each followed by
-# the project's own checks of what it does not measure.
+# The whole run, then the project's own checks of what it does not measure.
 # Each runs even when one before it fails, and any failure fails the target.
 # SIGNOFF_ARGS passes --record or --release to the sign-off command.
 SIGNOFF_ARGS ?=
-signoff: $(VIEWS)/$(TOP).sha256 eco1-views
+signoff: $(VIEWS)/$(TOP).sha256
 	@status=0; \
 	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test \
 	  scan-shift-final reset-x-final || status=1; \
-	signoff run signoff/gfprx_eco1.toml -j 8 --out $(BUILD)/signoff/eco1 $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k eco1-checks eco1-report eco1-report-test || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -583,54 +448,6 @@ model-check:
 	$(BUILD)/model/obj/Vgfprx_model_check > $(BUILD)/model/run.log 2>&1; tail -1 $(BUILD)/model/run.log
 	grep -q "^MODEL PASS" $(BUILD)/model/run.log
 
-# RELEASE 1.1 ECO
-# rtl/, tb/ and model/ stay as release 1.0, so that the 1.0 flow rebuilds its
-# database. The copy gets every patch in eco/, the RTL first, then the model,
-# then the others by name, and its design description names the copy.
-ECO1_COPIED := rtl tb model macros
-ECO1_PATCHES := $(wildcard eco/rtl.patch) $(wildcard eco/model.patch) \
-  $(sort $(filter-out eco/rtl.patch eco/model.patch,$(wildcard eco/*.patch)))
-ECO1_INPUTS := design.json scripts/eco_design.py $(ECO1_PATCHES) $(foreach dir,$(ECO1_COPIED),$(wildcard $(dir)/*))
-eco1-src: $(ECO1)/design.json
-
-$(ECO1)/src.sha: FORCE
-	$(call stamp,$@,$(ECO1_INPUTS),$(ECO1_PATCHES))
-
-$(ECO1)/design.json: $(ECO1)/src.sha
-	rm -rf $(ECO1)/src && mkdir -p $(ECO1)/src
-	cp -r $(ECO1_COPIED) design.json $(ECO1)/src/
-	for patch in $(ECO1_PATCHES); do patch -p1 -s --fuzz=0 -d $(ECO1)/src < $$patch || exit 1; done
-	python3 scripts/eco_design.py --copy $(ECO1)/src --copied $(ECO1_COPIED) --out $@
-
-# The reference netlist of the ECO's equivalence check, synthesized from the
-# patched copy exactly as release 1.0 is.
-eco1-synth: $(ECO1)/synth/$(TOP).v
-
-$(ECO1)/synth/inputs.sha $(ECO1)/synth/$(TOP).v: DESIGN_JSON := $(ECO1)/design.json
-
-$(ECO1)/synth/inputs.sha: $(ECO1)/design.json FORCE
-	$(call stamp,$@,$(DESIGN_JSON) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(KEEP_MODULES))
-
-$(ECO1)/synth/$(TOP).v: $(ECO1)/synth/inputs.sha
-	rm -rf $(@D)/stages
-	printf 'set top %s\nset sources {%s}\nset include_dirs {%s}\nset unit_modules {%s}\n' \
-	  $(TOP) "$(RTL_SOURCES)" "$(RTL_INCLUDES)" "$(KEEP_MODULES)" > $(@D)/sources.tcl
-	$(SYNTH) $(@D) $(FUNC_SDC) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -h "^cells\|^area\|^registers" $(@D)/results.txt
-
-# The patched model's loop check, then the 1.0 testbench and the ECO's
-# additions on the patched copy.
-eco1-model-check: $(ECO1)/design.json
-	rm -rf $(ECO1)/model && mkdir -p $(ECO1)/model
-	verilator --binary -Wno-fatal --top-module gfprx_model_check -Mdir $(ECO1)/model/obj \
-	  $(ECO1)/src/model/gfprx_model_pkg.sv $(ECO1)/src/model/gfprx_model_check.sv > $(ECO1)/model/build.log 2>&1
-	$(ECO1)/model/obj/Vgfprx_model_check > $(ECO1)/model/run.log 2>&1; tail -1 $(ECO1)/model/run.log
-	grep -q "^MODEL PASS" $(ECO1)/model/run.log
-
-eco1-function: $(ECO1)/design.json
-	signoff run signoff/gfprx_eco1.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
-	  --out $(BUILD)/ci/eco1-function
-
 # EARLY CONSTRAINT CHECK AND FLOORPLAN TARGETS
 signoff-early: $(BUILD)/place/global.odb
 	signoff run signoff/gfprx.toml -j $(NUM_CORES) --early $(BUILD)/place/global.def \
@@ -661,9 +478,9 @@ reset-x-final: $(FINAL)/$(TOP).def
 	$(call RESET_X_NETLIST,$(CHECKS_FINAL)/reset_x/final,$(FINAL)/$(TOP).v)
 
 # CONTINUOUS INTEGRATION
-ci: model-check signoff-function eco1-model-check eco1-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
+ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco \
 	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
-	  $(BUILD)/ci $(BUILD)/model $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x $(BUILD)/eco1
+	  $(BUILD)/ci $(BUILD)/model $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x

@@ -1,747 +1,0 @@
-diff -ruN a/tb/gfprx_tb.sv b/tb/gfprx_tb.sv
---- a/tb/gfprx_tb.sv
-+++ b/tb/gfprx_tb.sv
-@@ -723,6 +723,7 @@
-   endfunction
- 
-   `include "gfprx_tb_tests.svh"
-+  `include "gfprx_tb_enable.svh"
- 
-   // RUN SELECTION
-   initial begin
-@@ -773,6 +774,9 @@
-       "ring":          test_ring();
-       "abort":         test_abort();
-       "cuts":          test_cuts();
-+      "enable_registers": test_enable_registers();
-+      "enable_traffic":   test_enable_traffic();
-+      "enable_workload":  test_enable_workload();
-       default:         fail($sformatf("no run named %s", test_name));
-     endcase
-     finish_run();
-diff -ruN a/tb/gfprx_tb_enable.svh b/tb/gfprx_tb_enable.svh
---- /dev/null
-+++ b/tb/gfprx_tb_enable.svh
-@@ -0,0 +1,650 @@
-+// CHANNEL ENABLE
-+localparam bit [15:0] REG_DISCARDS = 16'h000D;
-+localparam bit [15:0] REG_CHANNEL_ENABLE = 16'h0021;
-+
-+// The enable depth of the specification, from the lane edge that takes a
-+// packet's reference word to the assembler's input register.
-+localparam int ENABLE_DEPTH_CYCLES = 27;
-+
-+localparam int FATE_DELIVERED = 0;
-+localparam int FATE_DISCARDED = 1;
-+localparam int FATE_EITHER = 2;
-+
-+function automatic bit [31:0] all_channels();
-+  return 32'((64'(1) << n_trib) - 1);
-+endfunction
-+
-+// PACKET STARTS AT THE LANES
-+// At each lane 0 edge the source word made since the last edge is noted
-+// with the packets whose first client byte it holds. The enable runs keep
-+// lane 0 free of skew, gaps and holds, so its count of valid words names the
-+// word at the pins, and the edge that takes that word times its packets.
-+bit         starts_on;
-+longint     starts_base;
-+longint     starts_noted;
-+int         started_id [TRIB_MAX];
-+word_note   notes [$];
-+start_log   starts [TRIB_MAX];
-+
-+function automatic int last_started(int t);
-+  tx_trib source;
-+  source = gen.trib[t];
-+  if (source.current != null && source.current.id >= 0 && source.frame_read >= 9) begin
-+    return source.current.id;
-+  end
-+  return source.last_sent_id;
-+endfunction
-+
-+// Called with the lanes idle, before start_stream.
-+function automatic void start_tracking();
-+  starts_on = 1;
-+  starts_base = lane_popped[0];
-+  starts_noted = 0;
-+  notes.delete();
-+  for (int c = 0; c < TRIB_MAX; c++) begin
-+    started_id[c] = -1;
-+    starts[c] = new();
-+  end
-+endfunction
-+
-+function automatic void note_source_word();
-+  word_note note;
-+  int last;
-+  if (gen.words_sent == starts_noted) begin
-+    return;
-+  end
-+  note = new();
-+  note.number = gen.words_sent;
-+  note.data = lane_q[0].items[lane_q[0].items.size() - 1][31:0];
-+  for (int t = 0; t < n_trib; t++) begin
-+    last = last_started(t);
-+    for (int id = started_id[t] + 1; id <= last; id++) begin
-+      note.channel.push_back(t);
-+      note.id.push_back(id);
-+    end
-+    if (last > started_id[t]) begin
-+      started_id[t] = last;
-+    end
-+  end
-+  notes.push_back(note);
-+  starts_noted = gen.words_sent;
-+endfunction
-+
-+function automatic void time_word_at_pins();
-+  longint number;
-+  word_note note;
-+  if (lane_valid[0] !== 1'b1) begin
-+    return;
-+  end
-+  number = lane_popped[0] - starts_base;
-+  while (notes.size() > 0 && notes[0].number < number) begin
-+    fail($sformatf("source word %0d never reached lane 0", notes[0].number));
-+    void'(notes.pop_front());
-+  end
-+  if (notes.size() == 0 || notes[0].number != number) begin
-+    fail($sformatf("lane 0 carries word %0d, which was never noted", number));
-+    return;
-+  end
-+  note = notes.pop_front();
-+  if (lane_data[0] !== note.data) begin
-+    fail($sformatf("lane 0 carries %08h as word %0d, noted %08h", lane_data[0], number, note.data));
-+  end
-+  foreach (note.id[i]) begin
-+    starts[note.channel[i]].at[note.id[i]] = $realtime;
-+  end
-+endfunction
-+
-+always @(posedge lane_clk[0]) begin
-+  if (starts_on && gen != null) begin
-+    note_source_word();
-+    time_word_at_pins();
-+  end
-+end
-+
-+// RING TIMES
-+// The request is timed by the ring_clk edge that takes its byte 0 from
-+// ring_in, and the reply by the edge that drives its first byte on ring_out.
-+int      ring_in_bytes;
-+int      ring_out_bytes;
-+realtime ring_in_first_at;
-+realtime ring_out_first_at;
-+
-+always @(posedge ring_clk) begin
-+  if (ring_in_valid === 1'b1) begin
-+    if (ring_in_bytes == 0) begin
-+      ring_in_first_at = $realtime;
-+    end
-+    ring_in_bytes++;
-+  end else begin
-+    ring_in_bytes = 0;
-+  end
-+end
-+
-+always @(negedge ring_clk) begin
-+  if (ring_out_valid === 1'b1) begin
-+    if (ring_out_bytes == 0) begin
-+      ring_out_first_at = $realtime - RING_HALF;
-+    end
-+    ring_out_bytes++;
-+  end else begin
-+    ring_out_bytes = 0;
-+  end
-+end
-+
-+// ENABLE CHANGES
-+enable_change changes [$];
-+bit [31:0]    enable_now;
-+
-+function automatic real depth_ns();
-+  return ENABLE_DEPTH_CYCLES * core_period;
-+endfunction
-+
-+task automatic write_channel_enable(bit [31:0] value);
-+  enable_change change;
-+  realtime began;
-+  change = new();
-+  change.previous = enable_now;
-+  change.written = value & all_channels();
-+  began = $realtime;
-+  reg_write(REG_CHANNEL_ENABLE, value);
-+  change.request_at = ring_in_first_at;
-+  change.reply_at = ring_out_first_at;
-+  if (change.request_at < began || change.reply_at < change.request_at) begin
-+    fail("CHANNEL_ENABLE write was not timed at the ring pins");
-+  end
-+  changes.push_back(change);
-+  enable_now = change.written;
-+endtask
-+
-+// The enable that a packet of the channel must see, from the lane edge that
-+// took its first client byte. The channels whose windows are judged have
-+// their realigned words on the data words (alignment 0), so that edge also
-+// took the packet's reference word. A packet inside the window of a change
-+// gives that change's number. Windows never overlap, because the ring master
-+// sends a request only after the last reply, and a reply lasts longer than
-+// the enable depth.
-+function automatic int packet_fate(int channel, realtime first_at, output int window);
-+  bit value;
-+  value = 1'b1;
-+  window = -1;
-+  foreach (changes[i]) begin
-+    if (first_at > changes[i].reply_at) begin
-+      value = changes[i].written[channel];
-+    end else if (first_at >= changes[i].request_at - depth_ns()) begin
-+      if (changes[i].previous[channel] != changes[i].written[channel]) begin
-+        window = i;
-+        return FATE_EITHER;
-+      end
-+      value = changes[i].written[channel];
-+    end else begin
-+      break;
-+    end
-+  end
-+  return value ? FATE_DELIVERED : FATE_DISCARDED;
-+endfunction
-+
-+// JUDGING A HELD CHANNEL
-+// The model gives each packet of the channel as if it were always enabled.
-+// Those that must arrive do, whole and in order, those that must not never
-+// do, and those in a window may go either way, but only whole, and once one
-+// has taken the new value every later one of that window does too.
-+longint discarded [TRIB_MAX];
-+longint delivered_either [TRIB_MAX];
-+longint discarded_either [TRIB_MAX];
-+
-+task automatic hold_channel(int channel);
-+  sb.held[channel] = 1;
-+  sb.held_packets[channel].items.delete();
-+  discarded[channel] = 0;
-+  delivered_either[channel] = 0;
-+  discarded_either[channel] = 0;
-+endtask
-+
-+function automatic void judge_channel(int channel);
-+  entry_queue got;
-+  expect_entry entry;
-+  int id;
-+  int fate;
-+  int window;
-+  int next;
-+  bit delivered;
-+  int switched = -1;              // window in which the new value was seen
-+  realtime last_old [int];
-+  realtime first_new [int];
-+  got = sb.held_packets[channel];
-+  next = 0;
-+  sb.audit();
-+  while (model.expected[channel].size() > 0) begin
-+    entry = model.expected[channel].pop();
-+    if (entry.window) begin
-+      fail($sformatf("channel %0d: the model opened a window on a held channel", channel));
-+      continue;
-+    end
-+    id = packet_id(channel, entry.data);
-+    if (!starts[channel].at.exists(id)) begin
-+      fail($sformatf("channel %0d: packet %0d has no lane time", channel, id));
-+      continue;
-+    end
-+    fate = packet_fate(channel, starts[channel].at[id], window);
-+    delivered = next < got.size() && sb.same(entry, got.items[next].data, got.items[next].error);
-+    if (fate == FATE_EITHER) begin
-+      if (delivered != changes[window].previous[channel]) begin
-+        switched = window;
-+        if (!first_new.exists(window)) begin
-+          first_new[window] = starts[channel].at[id];
-+        end
-+      end else begin
-+        last_old[window] = starts[channel].at[id];
-+      end
-+      if (delivered == changes[window].previous[channel] && switched == window) begin
-+        fail($sformatf("channel %0d: packet %0d took the old enable after an earlier packet took the new one", channel, id));
-+      end
-+    end
-+    if (delivered) begin
-+      next++;
-+      if (fate == FATE_DISCARDED) begin
-+        fail($sformatf("channel %0d: packet %0d entered the lanes at %0.3f ns, disabled, and was delivered", channel, id,
-+                       starts[channel].at[id]));
-+      end else if (fate == FATE_EITHER) begin
-+        delivered_either[channel]++;
-+      end
-+    end else begin
-+      if (fate == FATE_DELIVERED) begin
-+        fail($sformatf("channel %0d: packet %0d entered the lanes at %0.3f ns, enabled, and was not delivered%s", channel, id,
-+                       starts[channel].at[id], (next < got.size()) ? $sformatf(" (%s came)",
-+                       sb.describe(channel, got.items[next].data, got.items[next].error)) : ""));
-+      end else begin
-+        if (fate == FATE_EITHER) begin
-+          discarded_either[channel]++;
-+        end
-+        discarded[channel]++;
-+        // A discarded packet is never cut or counted as cut.
-+        if (entry.error) begin
-+          model.cuts_min[channel]--;
-+          model.cuts_max[channel]--;
-+        end
-+      end
-+    end
-+  end
-+  while (next < got.size()) begin
-+    fail($sformatf("channel %0d: %s delivered out of turn or in part", channel,
-+                   sb.describe(channel, got.items[next].data, got.items[next].error)));
-+    next++;
-+  end
-+  got.items.delete();
-+  foreach (first_new[i]) begin
-+    $display("write %0d: packets from %0.3f ns after byte 0 of the request took the new value, the last old one %0.3f ns",
-+             i, first_new[i] - changes[i].request_at, last_old.exists(i) ? last_old[i] - changes[i].request_at : -depth_ns());
-+  end
-+endfunction
-+
-+task automatic check_discards(longint expected);
-+  bit [31:0] value;
-+  reg_read(REG_DISCARDS, value);
-+  if (value != 32'(expected)) begin
-+    fail($sformatf("DISCARDS reads %0d, expected %0d", value, expected));
-+  end
-+endtask
-+
-+// Distances of the nearest packet starts outside a change's window, on the
-+// side where the outcome is fixed.
-+function automatic void window_margins(int channel, enable_change change, output real before_ns, output real after_ns,
-+                                       output int in_window);
-+  realtime first_at;
-+  before_ns = 1.0e9;
-+  after_ns = 1.0e9;
-+  in_window = 0;
-+  foreach (starts[channel].at[id]) begin
-+    first_at = starts[channel].at[id];
-+    if (first_at < change.request_at - depth_ns()) begin
-+      before_ns = (change.request_at - depth_ns() - first_at < before_ns) ? change.request_at - depth_ns() - first_at : before_ns;
-+    end else if (first_at > change.reply_at) begin
-+      after_ns = (first_at - change.reply_at < after_ns) ? first_at - change.reply_at : after_ns;
-+    end else begin
-+      in_window++;
-+    end
-+  end
-+endfunction
-+
-+// RESET WITH CHANNELS DISABLED
-+// rst_n at its minimum length. The ring's first packet after the release,
-+// in its first cycle, reads CHANNEL_ENABLE, which must be all ones. With the
-+// core released last, that request already waits when core_clk restarts.
-+task automatic enable_reset(int order);
-+  @(negedge core_clk);
-+  rst_n = 0;
-+  ring_loss_allowed = 1;
-+  sb.clear_counts();
-+  #(16 * 2 * RING_HALF);
-+  fork
-+    begin
-+      @(negedge core_clk);
-+      if (order == RELEASE_TOGETHER) begin
-+        rst_n = 1;
-+      end else begin
-+        core_run = 0;
-+        #8.0;
-+        rst_n = 1;
-+        #((order == RELEASE_CORE_LAST) ? 60.0 : 10.0);
-+        core_run = 1;
-+      end
-+    end
-+    begin
-+      wait (rst_n === 1'b1);
-+      repeat (2) @(posedge ring_clk);
-+      ring_loss_allowed = 0;
-+      ring_rx.clear();
-+      reg_expect(REG_CHANNEL_ENABLE, 32'hFFFF_FFFF, all_channels(), "CHANNEL_ENABLE read in the ring's first cycle");
-+    end
-+  join
-+  enable_now = all_channels();
-+  changes.delete();
-+  reg_expect(REG_DISCARDS, 32'hFFFF_FFFF, 32'h0, "DISCARDS after reset");
-+endtask
-+
-+// A CHANNEL_ENABLE write cut by rst_n must neither finish nor come back.
-+task automatic reset_in_enable_write(int offset);
-+  ring_loss_allowed = 1;
-+  fork
-+    ring_send({8'h00, 8'h01, REG_CHANNEL_ENABLE, 32'h0});
-+    begin
-+      repeat (offset) @(negedge core_clk);
-+      rst_n = 0;
-+    end
-+  join
-+  #(16 * 2 * RING_HALF);
-+  @(negedge core_clk);
-+  rst_n = 1;
-+  wait_ring_ready();
-+  reg_expect(REG_CHANNEL_ENABLE, 32'hFFFF_FFFF, all_channels(), $sformatf("CHANNEL_ENABLE after a write cut at %0d", offset));
-+endtask
-+
-+// REGISTER ACCESS
-+task automatic test_enable_registers();
-+  bit [31:0] patterns [7];
-+  bit [31:0] value;
-+  watchdog_us = 40.0;
-+  bring_up();
-+  enable_now = all_channels();
-+  $display("N_TRIB %0d, CHANNEL_ENABLE mask %08h", n_trib, all_channels());
-+
-+  // reset values and the neighbours
-+  reg_expect(REG_CHANNEL_ENABLE, 32'hFFFF_FFFF, all_channels(), "CHANNEL_ENABLE after reset");
-+  reg_expect(REG_DISCARDS, 32'hFFFF_FFFF, 32'h0, "DISCARDS after reset");
-+  reg_expect(16'h000E, 32'hFFFF_FFFF, 32'h0, "unmapped 000E");
-+  reg_expect(16'h0022, 32'hFFFF_FFFF, 32'h0, "unmapped 0022");
-+
-+  // write and read, bits from N_TRIB up ignored
-+  patterns = '{32'h0000_0000, 32'hFFFF_FFFF, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h1 << (n_trib - 1),
-+               ~all_channels(), 32'h0123_4567};
-+  foreach (patterns[i]) begin
-+    reg_write(REG_CHANNEL_ENABLE, patterns[i]);
-+    reg_expect(REG_CHANNEL_ENABLE, 32'hFFFF_FFFF, patterns[i] & all_channels(), $sformatf("CHANNEL_ENABLE after writing %08h",
-+               patterns[i]));
-+  end
-+
-+  // The write with bit 0 set must not reach COMMIT at 0020.
-+  reg_write(REG_CHANNEL_ENABLE, 32'hFFFF_FFFF);
-+  reg_expect(REG_COMMIT, 32'h1, 32'h0, "COMMIT after a CHANNEL_ENABLE write");
-+  reg_expect(REG_STATUS, 32'h0010_0000, 32'h0, "STATUS commit pending after a CHANNEL_ENABLE write");
-+  reg_write(REG_SCRATCH, 32'h0);
-+  reg_write(REG_CHANNEL_ENABLE, 32'h0);
-+  reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after a CHANNEL_ENABLE write");
-+  reg_write(REG_SCRATCH, 32'hFFFF_FFFF);
-+  reg_expect(REG_CHANNEL_ENABLE, 32'hFFFF_FFFF, 32'h0, "CHANNEL_ENABLE after a SCRATCH write");
-+
-+  // DISCARDS is read-only, and writes around it change nothing
-+  reg_write(REG_DISCARDS, 32'hFFFF_FFFF);
-+  reg_write(REG_MULTIFRAME_LOSSES, 32'hFFFF_FFFF);
-+  reg_write(16'h000E, 32'hFFFF_FFFF);
-+  reg_expect(REG_DISCARDS, 32'hFFFF_FFFF, 32'h0, "DISCARDS after writes");
-+  reg_expect(REG_CHANNEL_ENABLE, 32'hFFFF_FFFF, 32'h0, "CHANNEL_ENABLE after writes to DISCARDS");
-+
-+  // reset with channels disabled, in each release order
-+  reg_write(REG_CHANNEL_ENABLE, 32'h5A5A_5A5A);
-+  enable_reset(RELEASE_TOGETHER);
-+  reg_write(REG_CHANNEL_ENABLE, 32'h1);
-+  enable_reset(RELEASE_RING_FIRST);
-+  reg_write(REG_CHANNEL_ENABLE, 32'h0);
-+  enable_reset(RELEASE_CORE_LAST);
-+  reg_write(REG_CHANNEL_ENABLE, ~all_channels());
-+  reg_expect(REG_CHANNEL_ENABLE, 32'hFFFF_FFFF, 32'h0, "CHANNEL_ENABLE after writing bits from N_TRIB up");
-+
-+  // rst_n in a write of 0, across the request and acknowledge crossings
-+  for (int offset = 28; offset <= 62; offset += 3) begin
-+    reset_in_enable_write(offset);
-+  end
-+  reg_read(REG_SCRATCH, value);
-+  if (value != 32'h0) begin
-+    fail($sformatf("SCRATCH reads %08h after the resets", value));
-+  end
-+endtask
-+
-+// ENABLE IN TRAFFIC
-+localparam int TOGGLES = 12;
-+
-+// Places the next packet of the source so that it ends on byte 3 of a word,
-+// with the given length give or take 15 bytes. Returns that length.
-+function automatic int aim_at_byte_3(tx_trib source, int length);
-+  longint first;
-+  first = payload_below(source.position) + (source.frame_bytes.size() - source.frame_read);
-+  return length + ((12 - int'(first % 16) - length) % 16 + 16) % 16;
-+endfunction
-+
-+task automatic wait_started(int channel, int id);
-+  while (!starts[channel].at.exists(id)) begin
-+    #(LANE_PERIOD);
-+  end
-+endtask
-+
-+task automatic test_enable_traffic();
-+  int channel;
-+  int others [3];
-+  tx_trib source;
-+  int long_id;
-+  int aborted_id;
-+  int length;
-+  int window;
-+  real before_ns;
-+  real after_ns;
-+  real closest_before;
-+  real closest_after;
-+  int in_window;
-+  bit [31:0] value;
-+  watchdog_us = 150.0;
-+  bring_up();
-+
-+  // reset with the channel disabled: its packets come through afterwards
-+  channel = 1;
-+  others = '{0, 2, 3};
-+  enable_now = all_channels();
-+  write_channel_enable(all_channels() & ~(32'h1 << channel));
-+  reg_expect(REG_CHANNEL_ENABLE, 32'hFFFF_FFFF, all_channels() & ~(32'h1 << channel), "CHANNEL_ENABLE before reset");
-+  enable_reset(RELEASE_CORE_LAST);
-+
-+  // The channel owns 8 slots and carries short packets, so one starts every
-+  // few core cycles. The other three share the rest.
-+  for (int s = 0; s < SLOTS; s++) begin
-+    start_trib[s] = (s % 5 < 2) ? channel : others[s % 3];
-+    start_enable[s] = 1;
-+  end
-+  new_stream(17, 40);
-+  gen.trib[channel].position -= gen.trib[channel].position % 16;
-+  sb.strict = 1;
-+  set_traffic(channel, 8, 40, 0, 0);
-+  foreach (others[i]) begin
-+    set_traffic(others[i], 64, 1518, 0, 0);
-+  end
-+  for (int t = 0; t < 4; t++) begin
-+    full_rate(t);
-+  end
-+  hold_channel(channel);
-+  start_tracking();
-+  start_stream(17);
-+  wait_multiframe(2);
-+  wait_synced(0, 3, 10);
-+  wait_frames(1);
-+
-+  // disable and enable again, each request at another offset from the
-+  // channel's packet starts
-+  closest_before = 1.0e9;
-+  closest_after = 1.0e9;
-+  for (int i = 0; i < TOGGLES; i++) begin
-+    int id;
-+    id = started_id[channel];
-+    while (started_id[channel] == id) begin
-+      #(LANE_PERIOD);
-+    end
-+    #(0.37 * i);
-+    write_channel_enable(enable_now ^ (32'h1 << channel));
-+    wait_words(300);
-+  end
-+  wait_words(200);
-+  foreach (changes[i]) begin
-+    window_margins(channel, changes[i], before_ns, after_ns, in_window);
-+    $display("write %0d: request at %0.3f ns, reply at %0.3f ns, %0d packets in the window, nearest starts %0.3f ns before it and %0.3f ns after it",
-+             i, changes[i].request_at, changes[i].reply_at, in_window, before_ns, after_ns);
-+    closest_before = (before_ns < closest_before) ? before_ns : closest_before;
-+    closest_after = (after_ns < closest_after) ? after_ns : closest_after;
-+  end
-+  if (closest_before > 3.0 || closest_after > 3.0) begin
-+    fail($sformatf("no packet started within 3 ns outside a window (%0.3f ns before, %0.3f ns after)", closest_before,
-+                   closest_after));
-+  end
-+
-+  // disabled while a packet is open across pages, which completes
-+  source = gen.trib[channel];
-+  long_id = source.next_id;
-+  source.insert_packet(2000);
-+  wait_started(channel, long_id);
-+  wait_words(120);
-+  write_channel_enable(enable_now & ~(32'h1 << channel));
-+  if (source.last_sent_id >= long_id) begin
-+    fail("the long packet ended before its channel was disabled");
-+  end
-+  if (packet_fate(channel, starts[channel].at[long_id], window) != FATE_DELIVERED) begin
-+    fail("the long packet started within the window");
-+  end
-+
-+  // An abort in a discarded packet: a bad cHEC right after its last byte
-+  // takes the delineator to HUNT in the word that ends it. Then a short
-+  // frame, a dropped frame and a reserved PLI while the channel hunts and
-+  // syncs again. The model gives cut packets out of turn, so the order of
-+  // sent packets is no longer checked.
-+  wait_words(400);
-+  sb.strict = 0;
-+  aborted_id = source.next_id;
-+  length = aim_at_byte_3(source, 300);
-+  source.insert_packet(length);
-+  source.insert_bad_chec(4);
-+  source.insert_short(6);
-+  source.insert_packet(40);
-+  source.insert_packet(40);
-+  source.insert_bad_thec(40);
-+  source.insert_reserved(2);
-+  wait_started(channel, aborted_id);
-+  while (source.last_sent_id <= aborted_id + 2) begin
-+    wait_words(20);
-+  end
-+  wait_words(300);
-+  if (model.last_cut_bytes[channel] != length - 4) begin
-+    fail($sformatf("model: the aborted packet was cut at %0d bytes, aimed at %0d", model.last_cut_bytes[channel], length - 4));
-+  end
-+  reg_expect(REG_TRIB_STATUS + 16'(channel), 32'h0000_0031, 32'h0000_0021, "TRIB_STATUS of the disabled channel");
-+
-+  // A page shortage while the disabled channel's packets are discarded:
-+  // channel 0 takes every page, and the disabled channel must take none.
-+  foreach (others[i]) begin
-+    gen.trib[others[i]].traffic_on = 0;
-+  end
-+  source.min_length = 500;
-+  source.max_length = 1500;
-+  wait_words(1500);
-+  cut_attempt(0, 1);
-+  reg_expect(REG_TRIB_STATUS + 16'(channel), 32'h0000_0031, 32'h0000_0021, "TRIB_STATUS of the disabled channel");
-+
-+  // enabled again
-+  write_channel_enable(enable_now | (32'h1 << channel));
-+  wait_words(1500);
-+  drain(6);
-+  wait_words(500);
-+  judge_channel(channel);
-+  sb.final_check();
-+  check_all_counters(0, 3);
-+  check_discards(discarded[channel]);
-+  $display("channel %0d: %0d packets delivered, %0d discarded, %0d of those in windows delivered and %0d discarded", channel,
-+           sb.packets[channel], discarded[channel], delivered_either[channel], discarded_either[channel]);
-+endtask
-+
-+// WORKLOAD WITH ONE CHANNEL DISABLED
-+// The workload's traffic with the last channel disabled before its first
-+// word, so that the model discards every packet of it. Every other channel
-+// must deliver every client byte, and DISCARDS must equal the model's count.
-+task automatic test_enable_workload();
-+  int channel;
-+  longint workload_end;
-+  longint percent;
-+  watchdog_us = 120.0;
-+  bring_up();
-+  channel = n_trib - 1;
-+  enable_now = all_channels();
-+  calendar_round_robin(n_trib);
-+  new_stream(17, 40);
-+  sb.strict = 1;
-+  for (int t = 0; t < n_trib; t++) begin
-+    set_traffic(t, 8, 1518, 0, 0);
-+    gen.trib[t].cm_target = gen.trib[t].period_words - 1 - 3 * (t % 3);
-+  end
-+  write_channel_enable(all_channels() & ~(32'h1 << channel));
-+  model.set_enable(enable_now);
-+  start_stream(17);
-+  wait_multiframe(2);
-+  wait_synced(0, n_trib - 2, 30);
-+  workload_end = gen.frame_count + 6;
-+  sb.start_throughput();
-+  while (gen.frame_count < workload_end) begin
-+    wait_words(200);
-+  end
-+  reg_expect(REG_TRIB_STATUS + 16'(channel), 32'h0000_0031, 32'h0000_0021, "TRIB_STATUS of the disabled channel");
-+  drain(6);
-+
-+  // The model gives no packet of the disabled channel, so its end of stream
-+  // is not compared with the last packet sent.
-+  sb.audit_last[channel] = gen.trib[channel].last_sent_id;
-+  sb.final_check();
-+  check_channel_counters(0);
-+  check_channel_counters(channel);
-+  if (model.discards_min != model.discards_max || model.discards_min == 0) begin
-+    fail($sformatf("model: %0d to %0d discards", model.discards_min, model.discards_max));
-+  end
-+  check_discards(model.discards_min);
-+  percent = (sb.exact_bytes == 0) ? 0 : (100 * sb.exact_delivered) / sb.exact_bytes;
-+  $display("enabled channels delivered %0d of %0d client bytes (%0d%%), channel %0d discarded %0d packets", sb.exact_delivered,
-+           sb.exact_bytes, percent, channel, model.discards_min);
-+  if (sb.exact_delivered != sb.exact_bytes || sb.exact_bytes == 0) begin
-+    fail("the enabled channels lost client bytes");
-+  end
-+
-+  // rst_n in mid-traffic with the channel still disabled, pages queued
-+  // behind out_ready, and the first access in the ring's first cycle
-+  for (int t = 0; t < n_trib; t++) begin
-+    set_traffic(t, 64, 1518, 0, 0);
-+  end
-+  ready_low_cycles = 1000000;
-+  wait_words(1000);
-+  ready_low_cycles = 0;
-+  while (sb.in_burst == 0) begin
-+    @(negedge core_clk);
-+  end
-+  source_on = 0;
-+  enable_reset(RELEASE_TOGETHER);
-+  model = new(n_trib);
-+  sb.attach(n_trib, gen, model);
-+  wait_words(500);
-+  if (sb.bursts != 0) begin
-+    fail($sformatf("%0d bursts came out after the reset", sb.bursts));
-+  end
-+  for (int k = 0; k < 6; k++) begin
-+    check_counter(channel, k, 0, 0);
-+  end
-+endtask
-diff -ruN a/tb/gfprx_tb_pkg.sv b/tb/gfprx_tb_pkg.sv
---- a/tb/gfprx_tb_pkg.sv
-+++ b/tb/gfprx_tb_pkg.sv
-@@ -59,6 +59,29 @@
-     endfunction
-   endclass
- 
-+  // PACKET STARTS
-+  // A source word on its way to the lane pins, with the packets whose first
-+  // client byte it holds.
-+  class word_note;
-+    longint number;
-+    bit [31:0] data;
-+    int channel[$];
-+    int id[$];
-+  endclass
-+
-+  // Lane edge that took each packet's first client byte, by packet number.
-+  class start_log;
-+    realtime at[int];
-+  endclass
-+
-+  // A CHANNEL_ENABLE write as seen at the ring pins.
-+  class enable_change;
-+    bit [31:0] previous;
-+    bit [31:0] written;
-+    realtime request_at;
-+    realtime reply_at;
-+  endclass
-+
-   function automatic int packet_id(int channel, byte unsigned data[$]);
-     if (data.size() < 4 || data[0] != 8'(channel)) begin
-       return -1;
-@@ -101,9 +124,14 @@
-     longint model_packets[TRIB_MAX];
-     longint model_cuts[TRIB_MAX];
- 
-+    // Packets of a held channel are kept, in order, and judged by the test.
-+    bit held[TRIB_MAX];
-+    entry_queue held_packets[TRIB_MAX];
-+
-     function new();
-       for (int c = 0; c < TRIB_MAX; c++) begin
-         assembly[c] = new();
-+        held_packets[c] = new();
-       end
-     endfunction
- 
-@@ -293,6 +321,13 @@
-     function void match(int channel, byte unsigned data[$], bit cut);
-       entry_queue queue;
-       expect_entry entry;
-+      if (held[channel]) begin
-+        entry = new();
-+        entry.error = cut;
-+        entry.data = data;
-+        held_packets[channel].push(entry);
-+        return;
-+      end
-       if (model == null) begin
-         error($sformatf("channel %0d: packet before any stream", channel));
-         return;
-@@ -383,6 +418,9 @@
-     // END OF A RUN
-     function int missing(int channel);
-       int count = 0;
-+      if (held[channel]) begin
-+        return 0;
-+      end
-       foreach (model.expected[channel].items[i]) begin
-         if (!model.expected[channel].items[i].window) begin
-           count++;
