@@ -46,18 +46,3 @@ endef
 
 RESET_X_RTL = $(call RESET_X,$(1),$(addprefix +incdir+,$(RTL_INCLUDES)) $(RTL_SOURCES) macros/ICGx1_ASAP7_75t_R.sv)
 RESET_X_NETLIST = $(call RESET_X,$(1),$(1)/cells.v $(2),$(SIM_NETLIST_OPTIONS),$(call CELL_MODELS,$(1)))
-
-# TESTBENCH ON A NETLIST
-# $(1) work folder, $(2) netlist, $(3) source copy with tb/, model/ and
-# macros/, $(4) test names. Each test is one run at core_clk's period; the
-# bench prints its verdict as BENCH PASS or BENCH FAIL.
-define NETLIST_BENCH
-( rm -rf $(1) && mkdir -p $(1) && $(call CELL_MODELS,$(1)) && status=0 && \
-  for test in $(4); do \
-    $(SIM_RUN) $(SIM_NETLIST_OPTIONS) --timescale 1ns/1ps --top gfprx_tb +incdir+$(3)/tb $(1)/cells.v \
-      $(3)/macros/ICGx1_ASAP7_75t_R.sv $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(3)/macros/$(macro).sv) \
-      $(2) $(3)/model/gfprx_model_pkg.sv $(3)/tb/gfprx_tb_pkg.sv $(3)/tb/gfprx_tb.sv \
-      +test=$$test +period_ns=0.94118 > $(1)/$$test.log 2>&1; \
-    ( $(call SIM_VERDICT,$(1)/$$test.log,BENCH,^BENCH) ) && echo "$$test on $(2): BENCH PASS" || status=1; \
-  done; exit $$status )
-endef
