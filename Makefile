@@ -391,6 +391,18 @@ clock-report: $(REPORTS)/lanes.txt
 clock-report-test: $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).odb
 	tests/clock_report_fault.sh $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).def
 
+# HOLD BUFFERS
+# The flow's hold buffers of the final netlist by the path they serve: a
+# scan hop into SI, a functional path, or both.
+.PHONY: hold-buffers hold-buffers-test
+hold-buffers: $(FINAL)/$(TOP).def
+	mkdir -p $(REPORTS)
+	python3 scripts/hold_buffers.py $(FINAL)/$(TOP).v > $(REPORTS)/hold_buffers.txt; \
+	  status=$$?; cat $(REPORTS)/hold_buffers.txt; exit $$status
+
+hold-buffers-test: $(FINAL)/$(TOP).def
+	tests/hold_buffers_fault.sh $(FINAL)/$(TOP).v $(BUILD)/hold_buffers_test
+
 # SIGN-OFF
 # The whole run, then the project's own checks of what it does not measure.
 # Each runs even when one before it fails, and any failure fails the target.
@@ -400,7 +412,7 @@ signoff: $(VIEWS)/$(TOP).sha256
 	@status=0; \
 	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test \
-	  scan-shift-final reset-x-final || status=1; \
+	  scan-shift-final reset-x-final hold-buffers hold-buffers-test || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
