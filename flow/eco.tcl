@@ -33,8 +33,10 @@ proc signal_nets {inst} {
 }
 
 # TIMING TARGETS
-# Setup and hold on extracted wires at both corners. Endpoints that miss
-# are repaired, the new cells placed and their nets routed below.
+# Setup and hold on extracted wires at both corners. Endpoints that miss,
+# or hold within the margin, are repaired, the new cells placed and their
+# nets routed below.
+set hold_margin $::env(HOLD_MARGIN_PS)
 proc timing_figures {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file rootname $::env(ECO_DB)].spef
@@ -54,7 +56,7 @@ set figures [timing_figures]
 set timing_misses 0
 foreach {corner setup hold} $figures {
   note [format "before  %-5s setup %8.1f ps  hold %8.1f ps" $corner $setup $hold]
-  if {$setup < 0 || $hold < 0} {
+  if {$setup < 0 || $hold < $hold_margin} {
     incr timing_misses
   }
 }
@@ -66,7 +68,7 @@ if {$timing_misses} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -hold -hold_margin 1
+  repair_timing -setup -hold -hold_margin $hold_margin
   detailed_placement
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -76,7 +78,7 @@ if {$timing_misses} {
   }
   note "timing: [llength [lsort -unique $touched_nets]] nets of new or resized cells to route again"
 } else {
-  note "timing: no endpoint misses at either corner"
+  note "timing: no endpoint misses or hold under the margin at either corner"
 }
 
 # DRC TARGETS
