@@ -30,6 +30,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # FLOORPLAN
 export TARGET_UTILIZATION = 56
 export CORE_MARGIN = 2.16
+export FROZEN_CORE_UM = 253.26 167.67
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl

@@ -51,6 +51,18 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set derived_core [format "%.3f %.3f" $core_width $core_height]
+
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze, and a later RTL change keeps it as
+# long as its cells fit within one point of the target utilization.
+if {[info exists ::env(FROZEN_CORE_UM)]} {
+  lassign $::env(FROZEN_CORE_UM) core_width core_height
+  set frozen_utilization [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($core_width * $core_height)}]
+  if {$frozen_utilization > $::env(TARGET_UTILIZATION) + 1.0} {
+    utl::error FLW 960 [format "the frozen core of %s um would be %.2f%% utilized" $::env(FROZEN_CORE_UM) $frozen_utilization]
+  }
+}
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 
@@ -63,6 +75,7 @@ puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "scan_flops %d" $scan_flops]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
 puts $report [format "tap_area_um2 %.1f" $tap_total]
+puts $report "derived_core_um $derived_core"
 puts $report [format "core_um %.3f %.3f" $core_width $core_height]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "utilization_pct %.2f" \
