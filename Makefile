@@ -403,6 +403,26 @@ signoff: $(VIEWS)/$(TOP).sha256
 	  scan-shift-final reset-x-final || status=1; \
 	exit $$status
 
+# POWER BREAKDOWN
+# Sign-off's power on the workload at TT, by kind of cell, Vt and unit,
+# from its output folder (POWER_SIGNOFF=path for another run). A second
+# timer session on the same inputs, with the registers' data pins held
+# still, gives the share of their clock pins.
+POWER_SIGNOFF ?= $(BUILD)/signoff/full
+POWER_TABLES ?= $(BUILD)/power
+TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
+
+.PHONY: power-breakdown
+power-breakdown:
+	rm -rf $(POWER_TABLES) && mkdir -p $(POWER_TABLES)
+	SIGNOFF_DIR=$(POWER_SIGNOFF) LIBS='$(TYPICAL_LIBS) $(MACRO_LIBS)' OUT_DIR=$(POWER_TABLES) \
+	  openroad -exit -no_init -no_splash -threads 1 scripts/power_registers.tcl > $(POWER_TABLES)/registers.log 2>&1; \
+	  grep -q "^POWER REGISTERS PASS" $(POWER_TABLES)/registers.log || \
+	  { echo "POWER BREAKDOWN FAIL no register figures"; grep -v STA-1212 $(POWER_TABLES)/registers.log | tail -3; exit 1; }
+	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --tables $(POWER_TABLES) \
+	  --settings signoff/gfprx.limits.toml signoff/gfprx.toml --clocks $(CLOCK_PORTS) -o $(REPORTS)/power_breakdown.txt
+
 # CONTINUOUS INTEGRATION
 # Through global placement and scan stitch, then the checks: each mode's
 # constraints and check_setup on the stitched netlist, macros and supply
