@@ -219,3 +219,13 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,863 / 11,897
      - r14_eco1_channel_enable
+   * - P1 power baseline on the workload, TT
+     - 64c5046 (layout of that commit)
+     - sign-off power, power breakdown
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+     - not read
+     - r15_power_baseline
