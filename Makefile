@@ -413,15 +413,19 @@ POWER_TABLES ?= $(BUILD)/power
 TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 
-.PHONY: power-breakdown
+.PHONY: power-breakdown power-breakdown-test
 power-breakdown:
-	rm -rf $(POWER_TABLES) && mkdir -p $(POWER_TABLES)
+	rm -rf $(POWER_TABLES) $(REPORTS)/power_breakdown.txt && mkdir -p $(POWER_TABLES)
 	SIGNOFF_DIR=$(POWER_SIGNOFF) LIBS='$(TYPICAL_LIBS) $(MACRO_LIBS)' OUT_DIR=$(POWER_TABLES) \
 	  openroad -exit -no_init -no_splash -threads 1 scripts/power_registers.tcl > $(POWER_TABLES)/registers.log 2>&1; \
 	  grep -q "^POWER REGISTERS PASS" $(POWER_TABLES)/registers.log || \
 	  { echo "POWER BREAKDOWN FAIL no register figures"; grep -v STA-1212 $(POWER_TABLES)/registers.log | tail -3; exit 1; }
 	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --tables $(POWER_TABLES) \
 	  --settings signoff/gfprx.limits.toml signoff/gfprx.toml --clocks $(CLOCK_PORTS) -o $(REPORTS)/power_breakdown.txt
+
+# A cut instances file must fail, on the tables of the last breakdown.
+power-breakdown-test:
+	tests/power_breakdown_fault.sh $(POWER_SIGNOFF) $(POWER_TABLES) $(BUILD)/power_breakdown_test
 
 # CONTINUOUS INTEGRATION
 # Through global placement and scan stitch, then the checks: each mode's
