@@ -429,7 +429,11 @@ The script alone also failed, as it should, on the file cut at a line end
 (the instances no longer match the layout), on a renamed column, on a
 missing file, on a register left out of the register table (353
 unclassified instances) and on a sign-off total raised by 1%
-(``power_mw 103.679 mW against sign-off's 104.715 mW``).
+(``power_mw 103.679 mW against sign-off's 104.715 mW``). ``make power-breakdown-test`` repeats the cut file case on the tables
+of the last breakdown, and passed here::
+
+    POWER BREAKDOWN FAIL build/power_breakdown_test/signoff/power/instances.tsv line 125818 has 2 fields, not 6
+    POWER BREAKDOWN TEST PASS
 
 What it leaves out
 ------------------
