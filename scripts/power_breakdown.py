@@ -70,7 +70,10 @@ def macro_additions(paths):
     for path in paths:
         if not Path(path).is_file():
             raise Failure(f"missing file {path}")
-        settings = tomllib.loads(Path(path).read_text())
+        try:
+            settings = tomllib.loads(Path(path).read_text())
+        except tomllib.TOMLDecodeError as error:
+            raise Failure(f"{path} cannot be read: {error}")
         added.update(settings.get("power", {}).get("macro_mw", {}))
     return added
 
@@ -192,7 +195,10 @@ def main():
     report_path = signoff / "report.json"
     if not report_path.is_file():
         raise Failure(f"missing file {report_path}")
-    report = json.loads(report_path.read_text())
+    try:
+        report = json.loads(report_path.read_text())
+    except json.JSONDecodeError as error:
+        raise Failure(f"{report_path} cannot be read: {error}")
     figures = report.get("figures", {})
     missing = [name for name in FIGURES if not isinstance(figures.get(name), (int, float))]
     if missing:
@@ -230,6 +236,8 @@ def main():
             return f"{port} tree buffers and inverters" if role == "buffer" else f"{port} clock gates"
         group = "lane clocks" if re.match(r"lane\d_clk$", port) else port
         return f"{group}, buffers" if role == "buffer" else f"{group}, clock gates"
+
+    clock_keys = {clock_kind(*value) for value in clock_of.values()}
 
     # CLASSES
     register_rows = {row["instance"]: row for row in registers}
@@ -333,8 +341,7 @@ def main():
         "internal_power_mw": sum(row["internal"] for row in sums.values()),
         "switching_power_mw": sum(row["switching"] for row in sums.values()),
         "leakage_power_mw": sum(row["leakage"] for row in sums.values()),
-        "clock_power_mw": sum(sum(row[column] for column in columns) for key, row in sums.items()
-                              if "clock gates" in key or "buffers" in key and key != "hold buffers"),
+        "clock_power_mw": sum(sum(row[column] for column in columns) for key, row in sums.items() if key in clock_keys),
         "sequential_power_mw": sum(sum(row[column] for column in columns) for key, row in sums.items()
                                    if key.startswith("registers")),
         "combinational_power_mw": sum(sum(row[column] for column in columns) for key, row in sums.items()
@@ -361,7 +368,7 @@ def main():
     out.append("")
 
     order = [key for key in sorted(macros)] + [clock_kind(args.clocks[0], "buffer"), clock_kind(args.clocks[0], "gate")]
-    order += sorted({key for key in sums if key not in order and ("buffers" in key or "clock gates" in key) and key != "hold buffers"})
+    order += sorted(clock_keys - set(order))
     order += ["registers, clock pins", "registers, data and leakage", *COMBINATIONAL]
     rows = []
     for key in order:
