@@ -19,6 +19,19 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# TESTBENCH AT N_TRIB = 20
+# A bench may not override the top's parameters, so this one sets the
+# define that gives N_TRIB its default. It runs the channel enable register
+# checks and traffic at the largest accepted size.
+[[extra_bench]]
+top = "gfprx_tb"
+files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fakeregfile_128x64.sv",
+         "macros/fakeregfile_64x64.sv", "model/gfprx_model_pkg.sv", "tb/gfprx_tb_pkg.sv", "tb/gfprx_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+defines = ["GFPRX_N_TRIB=20"]
+plusargs = ["+test=enable_registers", "+test=enable_traffic"]
+
 # SRAM MACROS
 # The kit's fakeregfile models have other ports than its LEF and Liberty,
 # and its fakeram model ORs a write into the stored word.
