@@ -60,7 +60,7 @@ endef
 
 .PHONY: all synth floorplan global place cts grt route eco final gds views ci-flow equivalence picture clean FORCE \
   ci signoff-function signoff-early floorplan-check model-check scan-shift reset-x \
-  clock-report clock-report-test signoff scan-shift-final reset-x-final eco1-src eco1-synth eco1-model-check eco1-function
+  clock-report clock-report-test enable-window-test signoff scan-shift-final reset-x-final eco1-src eco1-synth eco1-model-check eco1-function
 .DELETE_ON_ERROR:
 all: place
 
@@ -532,7 +532,7 @@ SIGNOFF_ARGS ?=
 signoff: $(VIEWS)/$(TOP).sha256 eco1-views
 	@status=0; \
 	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test \
+	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
 	  scan-shift-final reset-x-final || status=1; \
 	signoff run signoff/gfprx_eco1.toml -j 8 --out $(BUILD)/signoff/eco1 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k eco1-checks eco1-report eco1-report-test || status=1; \
@@ -575,6 +575,12 @@ rtl-equivalence: $(BUILD)/synth/$(TOP).v
 signoff-function:
 	signoff run signoff/gfprx.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(BUILD)/ci/signoff-function
+
+# The channel enable traffic must fail an enable write 3 core cycles late or
+# early, and packets timed by their first byte's word in place of their
+# reference word. Each case builds the testbench, so this runs outside CI.
+enable-window-test:
+	tests/enable_window_fault.sh $(BUILD)/enable_window_fault $(NUM_CORES)
 
 model-check:
 	rm -rf $(BUILD)/model && mkdir -p $(BUILD)/model
@@ -666,4 +672,4 @@ ci: model-check signoff-function eco1-model-check eco1-function ci-flow equivale
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco \
 	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
-	  $(BUILD)/ci $(BUILD)/model $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x $(BUILD)/eco1
+	  $(BUILD)/ci $(BUILD)/model $(BUILD)/enable_window_fault $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x $(BUILD)/eco1
