@@ -295,7 +295,8 @@ in the RTL, or checks of the flow.
      - The interface description bounds the window by the reply at
        ring_out and by the enable depth of 27 core cycles, which the
        specification derives.
-     - the mid-traffic enable runs of the ECO's testbench
+     - enable_traffic in the short_packets run, judged against the window
+       that the specification's stage counts give
 
 Not judged
 ----------

@@ -6,7 +6,7 @@ feeds the four lanes from a transmit model, acts as the ring master, takes
 the burst output and compares every packet with the packets that a receive
 model computes from the rules of the gfprx specification. Twelve runs,
 chosen with ``+test=NAME``, cover sustained traffic first and then limits,
-errors and resets.
+errors, resets and the channel enable.
 
 Testbench
 ---------
@@ -129,8 +129,9 @@ Runs
    * - short_packets
      - One channel owns all 20 slots and carries 8-byte packets at the full
        rate of 0.82 per core cycle, then 8 to 16-byte packets. out_ready
-       drops for ten cycles six times. Nothing may be lost.
-     - DR-2, DR-3, DR-4, DR-11, R2-1, R2-2
+       drops for ten cycles six times. Nothing may be lost. Then
+       enable_traffic (Channel enable checks).
+     - DR-2, DR-3, DR-4, DR-11, DR-E5, R2-1, R2-2
    * - deskew
      - Five lane set-ups with word skews of 0 to 2 cycles and clock phases of
        up to 2.3 ns, each locking at another OMFI (3, 8, 19, 12, 0). Each
@@ -178,7 +179,8 @@ Runs
      - DR-2, DR-3, DR-4, DR-12
    * - long_frames
      - Four channels with packets of 257 to 271, 513 to 527, a mix of both,
-       and 1000 to 16000 bytes.
+       and 1000 to 16000 bytes. Then enable_workload (Channel enable
+       checks).
      - DR-2, DR-3, DR-5
    * - backpressure
      - out_ready low for 4000 cycles with channels 4 to 7 at full rate, so
@@ -208,7 +210,8 @@ Runs
        word goes from HUNT to SYNC and raises a delineation loss. Frames
        dropped and delineation losses must match the model exactly. A packet
        for another node must come back with its hop count one lower, and a
-       done packet must pass unchanged in one ring_clk cycle.
+       done packet must pass unchanged in one ring_clk cycle. Then
+       enable_registers (Channel enable checks).
      - DR-2, DR-3, DR-10
    * - abort
      - Five corrupted FAS take tributary 0 out of frame when 264 bytes of a
@@ -332,64 +335,156 @@ Known weaknesses
   - the reset value of an output FIFO entry's last-word flag, which is
     always written before the entry is read.
 
-Release 1.1 runs
-----------------
+Channel enable checks
+---------------------
 
-Release 1.1 adds the channel enable and DISCARDS (interface description,
-Channel enable). The testbench additions are ``eco/tb.patch``, which make
-applies to the patched copy after the RTL and model patches, so tb/ stays the
-release 1.0 bench and its twelve runs go unchanged on the patched RTL. A
-bench may hold twelve runs, so the new ones stand in two extra benches of
-``signoff/gfprx_eco1.toml``. They count for coverage and mutants, but not at
-a release, and gatesim does not run them. The project runs them on the
-ECO's final routed netlist instead (``make eco1-netlist-bench``, part of
-``make eco1-checks`` and ``make signoff``), where all three pass, and on the
-1.0 netlist enable_registers fails with 21 errors, as it should.
-
-The second extra bench builds the block at N_TRIB = 20. A bench may not
-override the top's parameters, and the mutant runs simulate a flattened copy
-that has none, so the patched copy takes its default N_TRIB from the define
-``GFPRX_N_TRIB`` (``eco/n_trib.patch``), which that bench sets to 20. The
-mutant runs build the flattened copy at 8 and run that bench there, and the
-bench reads the size from CONFIG as always.
-
-Judging the write window
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The packets of a channel whose enable a run changes are held by the
-scoreboard in the order they arrive, and the model gives that channel's
-packets as if it were always enabled. At the end of the run each of the
-model's packets is given its outcome by the rules of the interface
-description (Write window):
-
-* At each lane 0 edge the bench notes the source word made since the last
-  edge, with the packets whose first client byte it holds. The edge that
-  takes that word at the pins times those packets. Lane 0's count of valid
-  words names the word, and the bench compares the word's lane 0 data with
-  the note. The lanes have no skew in these runs, so all four take the word
-  at that edge.
-* The toggled channel's ODUflex stream starts on a 16-byte boundary, so its
-  alignment is 0 and a packet's reference word is the word of its first
-  client byte.
-* A write is timed at the ring pins by the ring_clk edge that takes byte 0 of
-  the request and the one that drives the first byte of the reply.
-* A packet whose first client byte came after the reply takes the new value.
-  One whose reference word came more than the enable depth (27 core_clk
-  cycles, 25.41 ns) before byte 0 of the request takes the old value. In
-  between either is allowed, but within one window no packet takes the old
-  value after one that took the new value.
-
-The delivered packets must be the model's packets less those discarded,
-whole, unchanged and in order. Since every outcome inside a window is seen,
-DISCARDS must equal the number discarded exactly. A discarded packet that the
-model cuts is counted as a discard and not as a cut (k = 5). The ring master
-sends a request only after the last reply, and a reply lasts 32 ns, longer
-than the enable depth, so two windows never meet.
+CHANNEL_ENABLE and DISCARDS (interface description, Channel enable) are
+checked by three tests, each of which runs after a release 1.0 test inside
+one of the twelve runs. They therefore bind at a release and run on the
+synthesized and final netlists like the rest of the bench. Each can still be
+run alone with ``+test=NAME``. Between the two tests of a run the lanes go
+idle, and the second test starts with its own reset and stream.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Test
+     - Run
+   * - enable_registers
+     - ring, after the register test
+   * - enable_traffic
+     - short_packets, after the short packet test
+   * - enable_workload
+     - long_frames, after the long frame test
+
+The workload run is unchanged and keeps every channel enabled, so its
+figures stay those of release 1.0. The N_TRIB = 20 build has a bench of its
+own in ``signoff/gfprx.toml`` (an extra bench), which sets the define
+``GFPRX_N_TRIB`` that gives the top its default N_TRIB, because a bench may
+not override the top's parameters. It runs enable_registers and
+enable_traffic. Extra benches count for coverage and mutants but not at a
+release, and gatesim does not run them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.1 run
+     - Release 1.2 run
+   * - the twelve 1.0 runs (workload to cuts)
+     - the run of the same name
+   * - enable_registers, N_TRIB = 8
+     - ring
+   * - enable_registers, N_TRIB = 20
+     - extra bench at N_TRIB = 20, ``test=enable_registers``
+   * - enable_traffic
+     - short_packets, and the extra bench at N_TRIB = 20,
+       ``test=enable_traffic``
+   * - enable_workload
+     - long_frames
+
+Judging the write window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packets of a channel whose enable a test changes are held by the
+scoreboard in the order they arrive, and the model gives that channel's
+packets as if it were always enabled. At the end of the test each of the
+model's packets is given its outcome from the lane time of its reference
+word (interface description, Write window).
+
+* At each lane 0 edge the bench notes the source word made since the last
+  edge, with the packets whose first client byte it holds and the packets
+  whose reference word it is. The edge that takes that word at the pins
+  times them. Lane 0's count of valid words names the word, and the bench
+  compares the word's lane 0 data with the note. The lanes have no skew in
+  these tests, so all four take the word at that edge.
+* The first client byte is placed in the tributary's stream from the GFP
+  frame in progress at the end of its word or of the word before. A packet
+  that is neither fills its data word exactly, which is checked. The
+  reference word is the data word that holds the last byte of the
+  realigned 16-byte word, which is aligned to the ODUflex frame.
+* A write is timed at the ring pins by the ring_clk edge R0 that takes byte 0
+  of the request.
+
+We derive the window from the specification (Channel enable, Enable depth
+and Write timing), with T the core_clk period, L the lane period and E the
+core_clk edge at which the write takes effect.
+
+* The core takes the request toggle at the first core_clk edge after R0 + 8
+  ring_clk cycles (32 ns), or at the one after where its synchronizer
+  resolves late, and loads the enable 3 core_clk cycles later. E therefore
+  lies after R0 + 32 ns + 3T and no later than R0 + 32 ns + 5T.
+* A packet start is loaded into the assembler's input register more than
+  L + 21T and at most L + 23T after the lane edge that takes its reference
+  word. These are the stage table's counts with the skew row at 0, because
+  these tests have no lane skew, and with 0 to 2 core_clk cycles for the
+  first synchronizer flop.
+* A start takes the new value only when it is loaded at an edge after E.
+
+A packet keeps the old value when its reference word is taken at or before
+R0 + 32 ns + 3T - L - 23T, and takes the new value when it is taken at or
+after R0 + 32 ns + 5T - L - 21T. At the bench's periods (941 ps and 1143 ps)
+these are **R0 + 12.037 ns and R0 + 15.801 ns**, a window of four core_clk
+cycles (3.76 ns). Inside it either value is allowed, but no packet may take
+the old value after one of the same window took the new value. The interface
+alone bounds the window by 25.41 ns before R0 and by the reply's first byte,
+at least 51 ns after it.
+
+The simulator has no late synchronizer, so the RTL switches two to three
+core_clk cycles above the window's lower edge and one to two below its upper
+edge. A write that takes effect 3 core_clk cycles late therefore fails at
+every packet placed just after the window (see Aimed writes). One that takes
+effect 3 cycles early fails at a packet placed just before the window only
+where the phase of core_clk against ring_clk moves the switch below that
+packet, as in the fault case of the bad inputs, and one 4 cycles early fails
+at every such packet.
+
+The delivered packets must be the model's packets less those discarded,
+whole, unchanged and in order. Since every outcome inside a window is seen,
+DISCARDS must equal the number discarded exactly. A discarded packet that
+the model cuts is counted as a discard and not as a cut (k = 5). The ring
+master sends a request only after the last reply, so two windows never meet.
+
+Aimed writes
+~~~~~~~~~~~~
+
+A packet is placed so that its reference word reaches the lane pins at a
+chosen time after the R0 of a write. The bench predicts the word numbers of
+the channel's next data words from the calendar (the channel runs at full
+rate, so every slot word is a data word), inserts a spacer packet whose
+length puts the next packet's first client byte in the wanted data word, and
+sends the write so that a ring_clk edge meets the wanted R0. Each write is
+aimed at one of three places:
+
+* just before the window, 0.1 ns to one core cycle below its lower edge,
+* just after it, 0.1 ns to one core cycle above its upper edge,
+* inside it, at least 0.2 ns from both edges.
+
+The test fails when an aimed packet's reference word comes at another time
+than predicted, when a write's byte 0 is not taken at the aimed edge, and
+when, for a toggled channel, no reference word lies within one core cycle
+outside its windows on each side.
+
+Reference words after the first byte
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Channel 1 has alignment 0, so its reference word is always the word of the
+first byte. Channel 4 has alignment 8 and owns every fifth slot (2, 7, 12
+and 17). A packet of channel 4 whose first client byte lies in bytes 0 to 7
+of its realigned word has it in the earlier of two data words, and its
+reference word is the channel's next data word, five ODUC words (5.71 ns)
+later or six (6.86 ns) across a row's overhead word. Its aimed writes all
+place such a packet, and its other packets are judged by the same rule, so
+a bench that timed packets by the first byte's word fails (see the table of
+bad inputs). The test counts these packets within one core cycle of a
+window and inside one, and fails below 12 and 4.
+
+Tests
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
      - Stimulus and checks
    * - enable_registers, at N_TRIB = 8 and 20
      - CHANNEL_ENABLE reads all N_TRIB bits set and DISCARDS reads 0 after
@@ -404,27 +499,26 @@ than the enable depth, so two windows never meet.
        request already waits when core_clk restarts). Last, rst_n falls in
        every third core_clk cycle of a write of 0, from 28 to 61 after the
        send starts, and CHANNEL_ENABLE must read all ones after each.
-   * - enable_traffic
+   * - enable_traffic, at N_TRIB = 8 and 20
      - Channel 1 is disabled, rst_n pulses with the core released last and
        the first access reads CHANNEL_ENABLE, and the stream that follows
-       must deliver channel 1 in full. Channel 1 owns 8 slots with packets of
-       8 to 40 bytes, one starting every few core cycles, and channels 0, 2
-       and 3 carry 64 to 1518 bytes on 4 slots each. Twelve writes disable
-       and enable channel 1, each after a packet start at a new offset, and
-       every packet of channel 1 is judged against the windows. The run
-       fails unless, on each side, some packet started within 3 ns outside
-       a window. Then channel 1 is disabled while a 2000-byte packet is open
-       across pages, which must arrive whole. While it stays disabled, a bad cHEC right
-       after the last byte of a 300-byte packet aborts it in its last word,
-       followed by a short frame, a bad tHEC and a reserved PLI. Nothing is
-       cut or counted as cut, counters k = 3 and 4 follow the model, and
-       TRIB_STATUS shows the channel in frame and in SYNC. Channel 0 then
-       takes every page, as in the cuts run, while channel 1 sends discarded
-       packets of 500 to 1500 bytes, so channel 0's cut and lost packets come
-       out exactly only if channel 1 takes no page. Channel 1 is enabled
-       again and must deliver. Every counter of channels 0 to 3 and DISCARDS
-       are checked exactly, and channels 0, 2 and 3 are checked packet by
-       packet throughout.
+       must deliver channel 1 in full. Channel 1 owns 8 slots and channel 4
+       owns 4, both with packets of 8 to 40 bytes, and channels 0, 2 and 3
+       carry 64 to 1518 bytes on the other 8 slots. Twelve aimed writes
+       toggle each of channels 1 and 4, in turn, just before, just after and
+       inside the window, and every packet of both is judged against the
+       windows. Then channel 1 is disabled while a 2000-byte packet is open
+       across pages, which must arrive whole. While it stays disabled, a bad
+       cHEC right after the last byte of a 300-byte packet aborts it in its
+       last word, followed by a short frame, a bad tHEC and a reserved PLI.
+       Nothing is cut or counted as cut, counters k = 3 and 4 follow the
+       model, and TRIB_STATUS shows the channel in frame and in SYNC.
+       Channel 0 then takes every page, as in the cuts run, while channel 1
+       sends discarded packets of 500 to 1500 bytes, so channel 0's cut and
+       lost packets come out exactly only if channel 1 takes no page.
+       Channel 1 is enabled again and must deliver. Every counter of
+       channels 0 to 4 and DISCARDS are checked exactly, and channels 0, 2
+       and 3 are checked packet by packet throughout.
    * - enable_workload
      - The workload's traffic on every channel, with the last channel
        disabled before the first word, through the model's own enable. Over
@@ -436,14 +530,28 @@ than the enable depth, so two windows never meet.
        as all ones. DISCARDS and the disabled channel's counters read 0, and
        no burst comes out after the reset.
 
-In enable_traffic the windows switched between 9 and 20 ns after byte 0 of
-the request, with 10 to 15 packets inside each window and both outcomes
-seen. The new value was therefore in use about 28 ns before the upper bound
-and the old value about 35 ns after the lower bound.
+In the short_packets run the aimed reference words came 11.25 to 11.90 ns
+after byte 0 for the writes aimed before the window, 15.92 to 16.64 ns for
+those aimed after it and 12.51 to 14.39 ns for those aimed inside it.
+Channel 1 delivered 2,172 packets and discarded 363, and of the 8 packets in
+its windows 4 were delivered and 4 discarded. Channel 4 delivered 944 and
+discarded 95, with 3 delivered and 1 discarded in its windows. In every
+window but one the packets inside kept the old value, and in the window of
+write 23 the packet at 14.39 ns took the new value. DISCARDS read 458.
+Channel 4 had 12 packets with a later reference word within a core cycle of
+a window, 4 of them inside one. In the long_frames run, enable_workload's
+enabled channels delivered 84,086 of 84,086 client bytes, and channel 7
+discarded 14 packets.
 
-Each new check was seen to fail on a bad input. The 1.0 RTL fails every run,
-and the other inputs were copies of the patch with one expected value or one
-step changed, outside the repository.
+Bad inputs
+~~~~~~~~~~
+
+Each check was seen to fail on a bad input. The bad inputs are copies of the
+testbench with one expected value or one step changed, and copies of the RTL
+with the enable write moved, made in the build folder. ``make
+enable-window-test`` repeats the rows of the window's two edges and of the
+reference word timing. Rows marked 1.1 were seen on the release 1.1 bench
+and stimulus, and the code of those checks is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -451,82 +559,124 @@ step changed, outside the repository.
    * - Check
      - Bad input
      - Failure
+     - Seen on
    * - Register reset values, write and read, unmapped bits
      - 1.0 RTL, and at N_TRIB = 8 an expected mask one bit wider
      - CHANNEL_ENABLE after reset reads 0, expected FF; reads FF after
        writing FFFFFFFF, expected 1FF
+     - 1.1
    * - First access after each reset, reset in a write
      - rst_n left high in the reset step, and the 1.0 RTL
      - CHANNEL_ENABLE in the ring's first cycle reads 5A, expected FF; after a
        write cut at 28 it reads 0
+     - 1.1
    * - Lane timing of packet starts
      - one bit of a noted word, and the word count off by one
      - lane 0 carries 666294BC as word 5000, noted 666294BD; word 4001 was
        never noted
-   * - Upper bound
-     - reply time taken as byte 0 of the request
-     - packet 1359 entered the lanes at 33629.918 ns, disabled, and was
-       delivered
-   * - Lower bound
-     - enable depth of -30 cycles
-     - packet 1361 entered the lanes at 33642.491 ns, enabled, and was not
-       delivered
+     - 1.1
+   * - Upper edge of the window
+     - RTL with the enable write strobe passed through three more flops in
+       the assembler (3 core_clk cycles late)
+     - channel 1: packet 2436 entered the lanes at 39810.119 ns
+       (reference word 16.119 ns after byte 0 of write 2, window 12.037 to
+       15.801 ns), enabled, and was not delivered (12 errors)
+     - 1.2
+   * - Lower edge of the window
+     - RTL whose register file loads the enable at the first core_clk edge
+       after the ring node's request toggle (3 core_clk cycles early)
+     - channel 1: packet 2399 entered the lanes at 39581.519 ns
+       (reference word 11.519 ns after byte 0 of write 0, window 12.037 to
+       15.801 ns), enabled, and was not delivered (7 errors)
+     - 1.2
+   * - Reference word timing
+     - packets judged by the lane time of their first byte's word
+     - channel 4: packet 1206 entered the lanes at 39916.418 ns
+       (reference word 16.133 ns after byte 0 of write 3, window 12.037 to
+       15.801 ns), disabled, and was delivered (7 errors)
+     - 1.2
    * - One switch in a window
      - the old and new outcomes swapped
-     - packet 1353 took the old enable after an earlier packet took the new
-       one
+     - channel 1: packet 2400 took the old enable after an earlier packet
+       took the new one
+     - 1.2
    * - Whole packets in order
      - last byte of every fiftieth held packet removed
-     - packet 1027 of 33 bytes delivered out of turn or in part
-   * - Bounds exercised
-     - 0.01 ns in place of 3 ns
-     - no packet started within 3 ns outside a window (0.116 ns before,
-       0.141 ns after)
+     - channel 1: packet 527 entered the lanes at 28959.620 ns, enabled, and
+       was not delivered (packet 527 of 10 bytes came)
+     - 1.2
+   * - Both edges exercised
+     - 0.01 ns in place of one core cycle
+     - channel 1: no reference word within a core cycle outside a window
+       (0.295 ns before, 0.318 ns after)
+     - 1.2
+   * - Aimed packets placed as predicted
+     - the data word predicted one lane cycle late
+     - channel 1: aimed packet 2399 has its reference word at 39588.377 ns,
+       predicted 39589.520 ns
+     - 1.2
+   * - Later reference words reached
+     - channel 4 at alignment 0
+     - channel 4: too few packets with a later reference word near the
+       windows
+     - 1.2
    * - Packet open across pages completes
      - the open packet expected discarded, and the write sent 400 words
        after its start or at once
      - packet 2315 disabled and delivered; the long packet ended before its
        channel was disabled; it started within the window
+     - 1.1
    * - DISCARDS exact
-     - one more expected, in enable_traffic and enable_workload
-     - DISCARDS reads 614 against 615, and 15 against 16
+     - one more expected, in enable_traffic and in enable_workload
+     - DISCARDS reads 451, expected 452 (1.2); 15 against 16 (1.1)
+     - 1.2, 1.1
    * - No cut counted for a discarded packet
      - the model's cut left in the expected count
      - channel 1 counter 5 reads 0, expected 1
+     - 1.1
    * - Aborted packet placed in its last word
      - the packet one byte longer
      - model: cut at 309 bytes, aimed at 310
+     - 1.1
    * - Disabled channel in SYNC
      - PRESYNC expected
      - TRIB_STATUS reads 1DC00021, expected 11 under mask 31
+     - 1.1
    * - No page taken by a discarded packet
      - channel 1 enabled during the page shortage, and the 1.0 RTL
      - the watchdog expires, as the shortage step never drains
+     - 1.1
    * - Ring timing of writes
      - a stale request time
      - CHANNEL_ENABLE write was not timed at the ring pins
+     - 1.1
    * - Workload bytes and discards
      - one byte more expected, the model left unaware of the write, and the
        1.0 RTL
      - enabled channels lost client bytes; model: 0 to 0 discards; channel 7:
        unexpected packet 21
+     - 1.1
    * - Nothing after a reset in mid-traffic
      - rst_n left high in the reset step
      - 56 bursts came out after the reset; DISCARDS after reset reads
        00000012
+     - 1.1
 
-Weaknesses of the release 1.1 runs:
+Weaknesses of the channel enable checks:
 
-* The extra benches do not bind at a release and are not run on netlists.
-  The patched netlist is held to the RTL by the equivalence check.
-* The window is judged at the ports, and the RTL switches well inside it, so
-  a write that took effect up to about 28 ns later, or 35 ns sooner, would
-  still pass. Only the order within a window narrows it.
-* The toggled channel has alignment 0. A reference word later than the first
-  byte's word, which the interface allows for other alignments, is not
-  reached by a window.
+* The window assumes no lane skew, as these tests have none. The enable
+  depth's allowance of two lane cycles for skew, and the first-lane rule of
+  the old-value bound, are not exercised with a write in flight.
+* The simulator never resolves a synchronizer late, so the allowance of one
+  core cycle on each side of the window is never used. A write that takes
+  effect one or two core cycles late, or up to three early, can still pass.
+* The aimed writes depend on full-rate GMP and a fixed calendar, and run at
+  one set of clock periods and phases. Channel 4 reaches a reference word
+  after its first byte with alignment 8 only, and its later data word is
+  always five or six ODUC words away.
 * DISCARDS never comes near 2^32, so its wrap is not seen.
-* The N_TRIB = 20 bench runs the register checks only.
+* The N_TRIB = 20 bench runs enable_registers and enable_traffic only, not
+  enable_workload, and as an extra bench it is not run on netlists.
 
 Mutants in the new logic. The ECO's own draw put 2 of its mutants in the
 logic that release 1.1 adds. The stuck discard input of the DISCARDS adder
@@ -551,18 +701,22 @@ Running
 -------
 
 ``signoff run signoff/gfprx.toml --only design,bench`` builds the bench
-with Verilator and runs all twelve runs, which take about 24 s together on
-the full design. The loop check of the model runs with
-``verilator --binary --top-module gfprx_model_check
-model/gfprx_model_pkg.sv model/gfprx_model_check.sv``. The four-state runs
-are described in tools/.
+with Verilator and runs all twelve runs, which took 22.9 s together on the
+full design (workload 1.9 s, short_packets with enable_traffic 2.5 s,
+long_frames with enable_workload 2.5 s, ring with enable_registers 1.3 s,
+calendar 3.4 s and the other seven 1.2 to 2.1 s each), against 18.8 s for
+the twelve 1.0 tests alone. The bench's budget in design.json is 30 s.
+Coverage and mutants also build the N_TRIB = 20 bench and run its two runs.
+The loop check of the model runs with ``verilator --binary --top-module
+gfprx_model_check model/gfprx_model_pkg.sv model/gfprx_model_check.sv``.
+The four-state runs are described in tools/. ``make enable-window-test``
+builds the bench on the three fault copies of the table above and runs
+enable_traffic on each, in about 4 minutes with 3 jobs.
 
-For release 1.1, ``make eco1-src`` builds the patched copy, and
-``signoff run signoff/gfprx_eco1.toml --only design,bench,coverage,mutants``
-runs the 1.0 bench on it and the two extra benches in coverage and mutants.
-The twelve 1.0 runs took 25.1 s together and the four new ones 4.7 s
-(enable_traffic 2.2 s, enable_workload 1.9 s, enable_registers 0.2 s and
-0.3 s at N_TRIB = 20). Coverage is 99.76% of lines and 99.52% of branches,
-with every line of the release 1.1 change reached. The mutants check caught
-27 of 30 and 16 of 20 in control logic, and the design's bench alone, which
-binds at a release, 90% and 75%.
+The function checks (``--only lock,design,bench,coverage,mutants``) pass.
+Coverage is 99.88% of lines and 99.68% of branches (1,697 of 1,699 and 627
+of 629), and 99.9% and 99.7% by the design's bench alone, which is what
+binds at a release. The mutants check caught 27 of 30 and 16 of 20 in
+control logic, every one of them with the design's bench alone. The folded
+tests have not yet been through gatesim, which only a full sign-off run
+does.
