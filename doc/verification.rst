@@ -717,6 +717,7 @@ The function checks (``--only lock,design,bench,coverage,mutants``) pass.
 Coverage is 99.88% of lines and 99.68% of branches (1,697 of 1,699 and 627
 of 629), and 99.9% and 99.7% by the design's bench alone, which is what
 binds at a release. The mutants check caught 27 of 30 and 16 of 20 in
-control logic, every one of them with the design's bench alone. The folded
-tests have not yet been through gatesim, which only a full sign-off run
-does.
+control logic, every one of them with the design's bench alone. On the
+synthesized netlist gatesim passes every run, the folded tests included,
+from three random starts and from all ones. Its runs on the final routed
+netlist have not been made yet.
