@@ -60,7 +60,7 @@ endef
 
 .PHONY: all synth floorplan global place cts grt route eco final gds views ci-flow equivalence picture clean FORCE \
   ci signoff-function signoff-early floorplan-check model-check scan-shift reset-x \
-  clock-report clock-report-test signoff scan-shift-final reset-x-final
+  clock-report clock-report-test enable-window-test signoff scan-shift-final reset-x-final
 .DELETE_ON_ERROR:
 all: place
 
@@ -416,8 +416,8 @@ SIGNOFF_ARGS ?=
 signoff: $(VIEWS)/$(TOP).sha256
 	@status=0; \
 	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test \
-	  scan-shift-final reset-x-final hold-buffers hold-buffers-test || status=1; \
+	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
+	  scan-shift-final reset-x-final hold-buffers hold-buffers-test power-breakdown power-breakdown-test || status=1; \
 	exit $$status
 
 # POWER BREAKDOWN
@@ -482,6 +482,12 @@ signoff-function:
 	signoff run signoff/gfprx.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out $(BUILD)/ci/signoff-function
 
+# The channel enable traffic must fail an enable write 3 core cycles late or
+# early, and packets timed by their first byte's word in place of their
+# reference word. Each case builds the testbench, so this runs outside CI.
+enable-window-test:
+	tests/enable_window_fault.sh $(BUILD)/enable_window_fault $(NUM_CORES)
+
 model-check:
 	rm -rf $(BUILD)/model && mkdir -p $(BUILD)/model
 	verilator --binary -Wno-fatal --top-module gfprx_model_check -Mdir $(BUILD)/model/obj \
@@ -524,4 +530,4 @@ ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-che
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco \
 	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
-	  $(BUILD)/ci $(BUILD)/model $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x
+	  $(BUILD)/ci $(BUILD)/model $(BUILD)/enable_window_fault $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x
