@@ -14,7 +14,10 @@ changed, and their fixes are stated in the gfprx specification under the
 sections named. Rows R3-1 to R3-4 are cases found after RTL freeze in the
 documents and in sign-off run S2. Rows DR-E1 to DR-E5 come from the review
 of the plan of release 1.1, the channel enable made as an ECO on the routed
-1.0 database, before that change was written. Tests are testbench runs (``+test=NAME``), assertions
+1.0 database, before that change was written. Release 1.2 carries the
+channel enable in the RTL and lays it out with the flow, so the rows that
+concern the ECO's placement were last judged on release 1.1 (run E2), and
+their tests now run in the design's bench and sign-off. Tests are testbench runs (``+test=NAME``), assertions
 in the RTL, or checks of the flow.
 
 .. list-table::
@@ -257,8 +260,10 @@ in the RTL, or checks of the flow.
      - The ECO places new cells only, with every 1.0 instance FIRM and
        dont_touch. The 1.0 stage's queries run on the ECO's route and its
        own router report as a check that must find nothing to change.
-     - sign-off frozen check of the ECO and its goals cells_moved,
-       cells_removed and cells_resized (0); ``make eco1`` check stage
+     - release 1.1: sign-off frozen check of the ECO and its goals
+       cells_moved, cells_removed and cells_resized (0), and the ECO's
+       check stage (run E2). Release 1.2 has no functional ECO; its ECO
+       stage repairs timing only.
    * - DR-E2
      - New flops hung on existing leaves would load them past the TT slew
        limit and move 1.0 sinks, and a flop on a gated leaf would miss
@@ -267,9 +272,10 @@ in the RTL, or checks of the flow.
      - Each group has its own leaf buffer, of its neighbours' cell, on the
        parent net of the nearest ungated core_clk leaf, at the group's
        centre.
-     - sign-off clocks check at TT; ECO leaf report (slew, insertion
-       against the sibling leaves at SS, TT and FF); clock report on the
-       ECO layout
+     - release 1.1: ECO leaf report (slew, insertion against the sibling
+       leaves at SS, TT and FF, run E2). Release 1.2: the tree builder
+       clocks the enable flops with the rest, judged by sign-off's clocks
+       check at TT and the clock report
    * - DR-E3
      - An enable copied later in the assembler would not keep the context
        update loop as it is, and a register that exists only in the layout
@@ -278,15 +284,19 @@ in the RTL, or checks of the flow.
      - The enable masks sop_b at the input register, and the ECO builds
        exactly the registers of the RTL patch, named as its synthesis names
        them.
-     - placed and routed timing of the ECO at SS; sign-off equiv and rtl
-       checks of the ECO
+     - sign-off equiv and rtl checks; the RTL equivalence of release 1.2's
+       synthesized netlist with release 1.1's patched RTL; enable_registers
+       and enable_traffic in the ring and short_packets runs, on the RTL
+       and in gate-level simulation
    * - DR-E4
      - A rising-edge flop put among the falling-edge flops at the head of a
        chain shortens the chain's latency by half a cycle.
      - minor
      - Each group is one run between two rising-edge core flops whose QN
        drives the next SI directly.
-     - scan shift simulation of the ECO's final netlist with its chain list
+     - release 1.1: scan shift simulation of the ECO's final netlist (run
+       E2). Release 1.2 stitches every flop by the flow's scan scripts, and
+       the scan shift simulation of the final netlist runs every chain
    * - DR-E5
      - Without a stated window, a write of CHANNEL_ENABLE in mid-traffic
        cannot be checked at the ports, since the enable is sampled deep in

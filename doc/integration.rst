@@ -253,23 +253,38 @@ run S3 signed off as described in the README.
 Release 1.1
 -----------
 
-Release 1.1 adds CHANNEL_ENABLE (0021) and DISCARDS (000D), described in the
-interface description, as an ECO on the routed 1.0 database. For the parent
-it changes the following, and nothing else.
+Release 1.1 added CHANNEL_ENABLE (0021) and DISCARDS (000D), described in
+the interface description, as an ECO on the routed 1.0 database. It kept
+the outline, pins, pin order, power pins and the abstract LEF of 1.0 (the
+LEF file byte for byte), moved no 1.0 cell, and gave a core_clk insertion
+of 237.7 ps at SS and 149.7 ps at FF with a skew of 32.3 ps. Its views are
+rebuilt at its release commit (see the README).
 
-* The outline, pins, pin order, power pins and the abstract LEF are those of
-  1.0 (the LEF file is byte for byte the same), and no 1.0 cell moved.
-* The timing models, SPEF, netlist and GDS are rebuilt from the ECO's
-  layout by ``make views`` into the build's eco1/views folder, and the
-  project's model check passes them against the ECO's routed netlist. The
-  models were not compared pin by pin with those of 1.0.
-* core_clk insertion is 237.7 ps at SS and 149.7 ps at FF, with a skew of
-  32.3 ps at both, against 237.5 and 149.6 ps and 31.8 and 32.4 ps in 1.0.
-  The lane clocks and lane windows are those of 1.0.
-* Scan chain 2 holds 2,093 flops and chain 5 holds 2,068, since each takes
-  one run of new flops in its rising-edge part. The other chains are
-  unchanged.
-* A host that never writes CHANNEL_ENABLE sees the behaviour of 1.0.
+Release 1.2
+-----------
+
+Release 1.2 has the function and port behaviour of release 1.1, with the
+channel enable in the RTL and the block laid out again by the flow. For the
+parent it changes the following, and nothing else. Figures come from the
+release run named in the README.
+
+* The outline, pins, pin order and power pins are those of 1.0 and 1.1, and
+  the abstract LEF is byte for byte that of 1.1.
+* Every cell was placed and routed again, so the timing models, SPEF,
+  netlist and GDS are new. The project's model check passes them against
+  the routed netlist.
+* core_clk insertion is 235.4 ps at SS and 145.8 ps at FF, with a skew of
+  27.0 and 26.4 ps, against 237.7 and 149.7 ps and 32.3 ps in 1.1. The port
+  registers lie within 16.0 ps of their mean arrival at SS (14.2 ps in 1.1).
+* The lane clocks keep their structure. Capture insertion is 86.6 to
+  90.0 ps at SS and 54.9 to 58.2 ps at FF, and the worst window slacks are
+  174.1 ps (setup) and 201.9 ps (hold) at SS, against 158.8 and 204.1 ps in
+  1.1.
+* The eight core_clk scan chains hold 2,065 flops each (2,060 and 2,059 in
+  1.0, and 2,093 and 2,068 in chains 2 and 5 of 1.1). The lane and ring
+  chains are unchanged.
+* A host that never writes CHANNEL_ENABLE sees the behaviour of 1.0, as in
+  1.1.
 
 Open items
 ----------

@@ -464,14 +464,15 @@ of the page of the current word. A word can cut two packets of its tributary
 (an abort, then a new packet that finds no page), so cut events pass a
 4-entry queue to the statistics, one per cycle.
 
-Channel enable (release 1.1)
-----------------------------
+Channel enable
+--------------
 
-Release 1.1 adds CHANNEL_ENABLE and DISCARDS (interface description, Channel
-enable). It is made as an ECO of the routed 1.0 database with added cells
-only, so the RTL change is held to 41 new registers at N_TRIB = 8 and an
-added term in the next state of two existing ones. No state machine, port
-or other register changes.
+CHANNEL_ENABLE and DISCARDS (interface description, Channel enable) came in
+release 1.1 as an ECO of the routed 1.0 database with added cells only, so
+the RTL change was held to 41 new registers at N_TRIB = 8 and an added term
+in the next state of two existing ones. Release 1.2 carries the same RTL in
+rtl/ and lays it out with the flow. No state machine, port or other register
+changes.
 
 * u_assembler holds ``channel_enable[N_TRIB-1:0]``, reset to all ones with
   the core. The register file raises ``enable_write`` in its ACCESS state
@@ -951,6 +952,13 @@ used. Its outline is fixed with it: die 257.58 x 171.99 um (44,301 um2) and
 core 253.26 x 167.67 um (42,464 um2). Later RTL changes need a reason from a
 report, a review or a failing test.
 
-Release 1.1 leaves rtl/ as frozen. Its RTL change (Channel enable) is a
-patch in eco/ that the build applies to a copy, and the layout change is an
-ECO on the routed 1.0 database.
+Release 1.1 left rtl/ as frozen and made its RTL change (Channel enable)
+as a patch that the build applied to a copy, with the layout change as an
+ECO on the routed 1.0 database. Release 1.2 folds that change into rtl/, for
+the reason given by design review rows DR-E1 to DR-E5, and keeps the
+outline. Its synthesized netlist is equivalent to that of release 1.1's
+patched RTL. The floorplan takes the frozen core (``FROZEN_CORE_UM`` in the
+flow settings) and stops if the cells would fill it more than one point
+above the target utilization. The cells of release 1.2 would have sized the
+core at 253.42 x 167.67 um, and fill the frozen one to 56.03% at the
+floorplan.
