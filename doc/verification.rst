@@ -103,6 +103,11 @@ Checks
    * - Resets
      - out_valid is low from the fifth core_clk edge of reset, and
        ring_out_valid is low in reset.
+   * - Active calendar
+     - Every enabled CAL_ACTIVE entry names a tributary below N_TRIB, read
+       after each commit of the calendar run takes effect. Words reach the
+       assembler only from enabled active slots, so no word of a tributary
+       of N_TRIB or more can reach it.
    * - Assertions
      - The RTL's own assertions (no bank written twice in a cycle, the join
        queue never overflows, and others) are active in the four-state
@@ -264,13 +269,23 @@ Resets against the requirements
      - reset and reset_lanes, marker words offered in reset, ring packets
        sent into a ring in reset, and the out_valid and ring_out_valid
        checks
+   * - a ring request raised while ring_clk stops across rst_n
+     - reset, two resets with ring_clk stopped, the second with the node's
+       request toggle left at 1
 
 The core's reset is synchronous, so it needs core_clk running, and a reset
 of the core alone is not defined. The interface gives no reset value for
-the calendar copies, so they are not checked after reset. The reset run also
-stops ring_clk across rst_n with a request raised, but the injected fault
-that step aims at (the core taking a request before it has seen the ring's
-release) did not fail the run, so the step covers nothing in this list.
+the calendar copies, so they are not checked after reset.
+
+The reset run stops ring_clk across rst_n twice with a SCRATCH write raised
+in the ring node. The node's flops keep the request until ring_clk runs
+again, and its request toggle resets to 0 like the core's acknowledge. A
+stale request therefore differs from the acknowledge only when it left the
+toggle at 1, and the first of the two steps leaves it at 0, which is why a
+core that takes a request before it has seen the ring's release passed that
+step. The second step makes one more access first, so its request leaves
+the toggle at 1. In a copy of the RTL without the wait for the ring's
+release, SCRATCH then reads 5A5A0002 where 0 is expected, and the run fails.
 
 Choices the specification leaves open
 -------------------------------------
@@ -316,21 +331,14 @@ Known weaknesses
   cycle therefore goes unseen, because the entry it overwrites is read in
   that same cycle unless the queue is full.
 * Some mutants change nothing that the ports show in a zero-delay
-  simulation, so no run can catch them:
-
-  - a lane FIFO entry whose clock gate takes the inverted lane clock, which
-    writes the same word half a lane cycle early,
-  - a buffer bank whose read capture is also enabled in idle cycles, where
-    the macro's output still holds the last read,
-  - the second header of the chain table entry for offset 12, which never
-    has a second header in its word,
-  - a statistics take in the zeroing pass after reset, which lasts 64
-    cycles, when no packet, drop, loss or cut can yet have happened because
-    multiframe lock alone takes three ODUC frames,
-  - the framer's miss count cleared while out of frame, where it is not
-    read,
-  - the reset value of an output FIFO entry's last-word flag, which is
-    always written before the entry is read.
+  simulation, so no run can catch them. The table under Mutant survivors
+  gives the reason for each: a lane FIFO entry written half a lane cycle
+  early, a buffer bank read captured again in idle cycles, the second
+  header of the chain table entry for offset 12, a statistics take in the
+  zeroing pass after reset, the framer's miss count cleared while out of
+  frame, the reset value of an output FIFO entry's last-word flag, the page
+  link register file read in every cycle, and the register file's copy of a
+  request taken one cycle early.
 
 Release 1.1 runs
 ----------------
@@ -546,6 +554,181 @@ free map compare, the page link read enable, the cut queue's two-cut enable
 and the register file's pending request), for which no release 1.1 run was
 written.
 
+
+Mutant survivors
+----------------
+
+Three mutant runs are used here, each from ``signoff run`` with the
+mutants check. The 1.0 draw is the design's own draw on the release 1.0
+RTL. The 1.1 focused run is the same check on the RTL with the channel
+enable, with every module that release 1.1 leaves unchanged under
+[[mutants.keep]], so that the draw falls in gfprx, gfprx_assembler,
+gfprx_regs and gfprx_ring. The 1.2 draw is the design's own draw on the RTL
+with the channel enable folded in. All three ran with the twelve runs of
+the design's bench, and the 1.2 draw and the focused run ran again after
+the steps below were added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Mutant
+     - Draw
+     - Test step or reason
+     - Outcome
+   * - gfprx_assembler
+     - bit 3 of the sweep grant's adder stuck at 0, so tributary 3 is never
+       swept while it is the lowest waiting
+     - 1.1 focused run
+     - long_frames, tributary 3 loses its slots mid-packet, and its cut
+       packet must come out while it has none
+     - caught: channel 3 lost its slots and 1 of its packets did not come
+       out
+   * - gfprx_assembler
+     - bit 6 of the pending aborts stuck at 0
+     - 1.1 focused run
+     - backpressure, tributaries 4 to 7 move to five slots in a row with
+       packets open, so their aborts reach the assembler without a word of
+       their own
+     - caught: channel 6 expected a packet of 1280 bytes with error, got
+       one of 1946 bytes
+   * - gfprx_assembler
+     - bit 5 of the page number in the free map compare of page 76 inverted,
+       so freeing page 108 also frees page 76
+     - 1.1 focused run
+     - backpressure, channel 5 alone takes the lower 100 pages and channel 7
+       the rest, and 8-byte packets on every channel take each page freed
+       after the release
+     - caught: packet 634 of channel 4 fits no packet sent (and the
+       scheduler's assertion desc_channel fails first in a build with
+       assertions)
+   * - gfprx_assembler
+     - bit 4 of the word in the update stage stuck at 0 in the pending
+       aborts, so an abort that a word of tributary 4 applied stays pending
+     - 1.1 focused run
+     - backpressure, after the move to five slots in a row, twelve
+       delineation losses of tributary 4, each followed by a short frame and
+       packets of 8 to 40 bytes, so that a packet opens in the same run of
+       words
+     - caught: channel 4 expected packet 1251 of 29 bytes, got packet 1252
+       of 33 bytes
+   * - gfprx_assembler
+     - the two-cut enable of the cut queue stuck at 1
+     - 1.0 draw, 1.1 focused run, 1.2 draw
+     - needs four cuts waiting (see Known weaknesses)
+     - survives
+   * - gfprx_assembler
+     - ``in_trib < N_TRIB`` stuck at 1 in the enable select
+     - 1.1 focused run (set aside in the 1.2 draw)
+     - the active calendar check of the calendar run holds the condition
+       under which it cannot be seen. A copy of the RTL whose calendar
+       accepts tributary N_TRIB fails it (CAL_ACTIVE[17] reads 00000108, an
+       enabled slot of tributary 8 with N_TRIB 8)
+     - survives, the condition is checked
+   * - gfprx
+     - page link read enable stuck at 1 at the register file
+     - 1.1 focused run
+     - not seen at the ports. The scheduler uses the link read data only in
+       the cycle in which a read lands, so the extra reads are never used.
+     - survives
+   * - gfprx_regs
+     - the pending request inverted in the copy of the request's address and
+       data
+     - 1.1 focused run
+     - not seen at the ports. The copy is then taken in every idle cycle
+       without a request, the last time in the cycle before the synchronized
+       toggle shows. The ring node holds the fields from the toggle's edge to
+       the acknowledge, so that copy already holds the request.
+     - survives
+   * - gfprx_regs
+     - the discard register stuck at 0 in the DISCARDS adder, and three more
+       mutants of the channel enable (the discard's reset qualifier, the
+       enable write strobe, bit 6 of DISCARDS' reset value)
+     - 1.1 focused run, and the first also in the 1.2 draw
+     - enable_traffic, enable_workload and enable_registers, which the
+       design's bench does not hold yet
+     - caught by those runs, for example DISCARDS reads 0, expected 614
+   * - gfprx_buffer_bank
+     - the read select stuck at 1 in the read capture of bank 7
+     - 1.0 draw, 1.2 draw
+     - not seen at the ports. The macro's read port changes only on a read,
+       and every read is captured in the next cycle, so an extra capture
+       loads the value already held.
+     - survives
+   * - gfprx_gfp_chain
+     - bit 3 of the second header of table entry 15 inverted
+     - 1.0 draw, 1.2 draw
+     - not seen at the ports. Entry 15 is the header at byte 12, so the
+       next header lies in the next word, its second-header flag is always 0
+       and every use of the pointer is gated by that flag.
+     - survives
+   * - gfprx_clock_gate
+     - the clock of the gate of lane 1's FIFO entry 2 inverted
+     - 1.0 draw, 1.2 draw
+     - not seen at the ports. The entry then takes the capture flops' word at
+       the falling edge before its own rising edge. The capture flops hold
+       that word for the whole lane cycle, and the write pointer moves only
+       at the rising edge, so no read can reach the entry early.
+     - survives
+   * - gfprx_stats
+     - take_valid stuck at 1 in the take decode
+     - 1.0 draw, 1.2 draw
+     - not seen at the ports. Outside the zeroing pass a take without valid
+       names only channels of N_TRIB and above. In the 64 cycles of the
+       zeroing pass every accumulator is already 0 and no event can arrive,
+       because frame sync and multiframe lock come first.
+     - survives
+   * - gfprx_framer
+     - the candidate bit stuck at 1 in the clear of the miss count on a
+       confirm
+     - 1.0 draw, 1.2 draw
+     - not seen at the ports. The miss count is only read while locked, and
+       lock is only entered through a confirm, which clears it.
+     - survives
+   * - gfprx_scheduler
+     - the reset value of the output FIFO entries' last-word flag inverted
+     - 1.0 draw, 1.2 draw
+     - not seen at the ports. The flag only forms the burst event of a pop,
+       and after reset every entry is written before it is popped.
+     - survives
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before, all modules
+     - Before, control
+     - After, all modules
+     - After, control
+   * - 1.0 draw
+     - 27 of 30
+     - 16 of 20
+     - not run
+     - not run
+   * - 1.1 focused run
+     - 24 of 30
+     - 14 of 20
+     - 28 of 30
+     - 14 of 20
+   * - 1.2 draw
+     - 27 of 30
+     - 15 of 20
+     - 27 of 30
+     - 15 of 20
+
+In the focused run the new steps catch four mutants of the 1.0 logic. Its
+other survivors are the page link read enable, the register file's copy of
+a request, the cut queue's two-cut enable, ``in_trib < N_TRIB`` and four
+mutants of the channel enable that only the enable runs reach. The 1.2 draw
+holds none of the mutants that the new steps catch, so its figures stay as
+they were. Its two catchable survivors are the DISCARDS
+adder, which the channel enable runs catch once they join the design's
+bench, and the cut queue's two-cut enable. The new steps add about 2 s to
+the twelve runs, measured one run at a time (backpressure from 1.2 s to
+3.0 s, calendar from 2.6 s to 2.7 s, long_frames and reset unchanged
+within 0.2 s). The workload run is unchanged and still gives 84,293 cycles
+and 100% throughput. The changed runs also pass in the four-state
+simulator.
 
 Running
 -------
