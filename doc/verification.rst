@@ -164,7 +164,10 @@ Runs
        second edge (the third where core_clk is held), which must give frame
        sync at once and no marker error. Then rst_n in a burst with about 90
        pages queued behind it, after which nothing old may come out and the
-       channel counters read 0, and traffic again.
+       channel counters read 0, and traffic again. ring_clk stops across
+       rst_n twice with a SCRATCH write raised, the second time after one
+       more access so that the request leaves the node's toggle at 1, and
+       SCRATCH must read 0 after each.
      - DR-2, DR-3
    * - reset_lanes
      - A lane's FIFO is filled with marker words and its clock stopped while
@@ -184,8 +187,9 @@ Runs
      - DR-2, DR-3, DR-4, DR-12
    * - long_frames
      - Four channels with packets of 257 to 271, 513 to 527, a mix of both,
-       and 1000 to 16000 bytes. Then enable_workload (Channel enable
-       checks).
+       and 1000 to 16000 bytes. Then tributary 3 loses its slots
+       mid-packet, and its cut packet must come out while it has none. Then
+       enable_workload (Channel enable checks).
      - DR-2, DR-3, DR-5
    * - backpressure
      - out_ready low for 4000 cycles with channels 4 to 7 at full rate, so
@@ -194,7 +198,13 @@ Runs
        out_ready low must fill 126 to 128 pages. Then channels 5 and 7 alone
        send packets of 64 to 1518 bytes while out_ready is low for 3200
        cycles. Each queues more than 40 pages on its two lists, the buffer
-       never fills, and every packet must arrive exactly.
+       never fills, and every packet must arrive exactly. Then channel 5
+       alone queues about 100 pages and channel 7 the rest, and after the
+       release 8-byte packets on channels 4 to 7 take every freed page while
+       channel 5's lower pages still wait. Last, tributaries 4 to 7 move to
+       five slots in a row with packets open, and twelve delineation losses
+       of tributary 4, each followed by a short frame and packets of 8 to 40
+       bytes, must leave the packets behind them whole.
      - DR-2, DR-3, DR-6, R2-3
    * - calendar
      - Standby writes across the start of multiframe 2 with no commit. A
@@ -203,7 +213,8 @@ Runs
        refused. A commit in multiframe 3 enables tributary 0 again, and a
        standby write while it is pending gives tributary 3 another slot.
        Tributary 3 resumes after a gap of 247 words. All four must deliver
-       again.
+       again. After the commits of multiframes 2 and 3 take effect, no
+       enabled CAL_ACTIVE entry may name a tributary of N_TRIB or more.
      - DR-2, DR-3, DR-6, DR-9, DR-10, R2-4, R2-5
    * - ring
      - Every register: reset values, SCRATCH, writes to read-only and
@@ -686,23 +697,20 @@ Weaknesses of the channel enable checks:
 * The N_TRIB = 20 bench runs enable_registers and enable_traffic only, not
   enable_workload, and as an extra bench it is not run on netlists.
 
-Mutants in the new logic. The ECO's own draw put 2 of its mutants in the
-logic that release 1.1 adds. The stuck discard input of the DISCARDS adder
-was caught by enable_traffic, and ``in_trib < N_TRIB`` stuck at 1 in the
-enable select was set aside. To see more, we ran the mutants check once with
-every module that release 1.1 leaves unchanged under [[mutants.keep]], so that
-the draw fell in gfprx, gfprx_assembler, gfprx_regs and gfprx_ring. Six
-mutants landed in the new logic and five were caught: the DISCARDS adder and
-its reset value, the reset qualifier of the discard, the enable write strobe
-(enable_registers, enable_traffic) and the enable select stuck at 0 (already
-by short_packets). The survivor is again ``in_trib < N_TRIB`` stuck at 1,
-which needs a word of a tributary of N_TRIB or more at the assembler. The
-calendar stores such a tributary with its enable clear, so no such word
-reaches it. The focused run left seven survivors in the release 1.0 logic
-of those modules (bits of the assembler's pending aborts and sweep grant, a
-free map compare, the page link read enable, the cut queue's two-cut enable
-and the register file's pending request), for which no release 1.1 run was
-written.
+Mutants in the new logic. Release 1.1's own draw put 2 of its mutants in
+the logic of the channel enable. The stuck discard input of the DISCARDS
+adder was caught by enable_traffic, and ``in_trib < N_TRIB`` stuck at 1 in
+the enable select was set aside. A focused run (see Mutant survivors) put
+six mutants in the new logic: the DISCARDS adder and its reset value, the
+reset qualifier of the discard, the enable write strobe and the enable
+select stuck at 0 are caught by the design's bench, which now holds the
+enable tests, and the survivor is again ``in_trib < N_TRIB`` stuck at 1.
+That mutant needs a word of a tributary of N_TRIB or more at the
+assembler, and the calendar stores such a tributary with its enable clear,
+so no such word reaches it. The focused run also left seven survivors in
+the release 1.0 logic of those modules. Mutant survivors gives the steps
+that now catch four of them and the reason the other three cannot be seen
+at the ports.
 
 
 Mutant survivors
@@ -795,9 +803,9 @@ the steps below were added.
        mutants of the channel enable (the discard's reset qualifier, the
        enable write strobe, bit 6 of DISCARDS' reset value)
      - 1.1 focused run, and the first also in the 1.2 draw
-     - enable_traffic, enable_workload and enable_registers, which the
-       design's bench does not hold yet
-     - caught by those runs, for example DISCARDS reads 0, expected 614
+     - enable_traffic, enable_workload and enable_registers, now in the
+       short_packets, long_frames and ring runs
+     - caught, for example DISCARDS reads 0, expected 614
    * - gfprx_buffer_bank
      - the read select stuck at 1 in the read capture of bank 7
      - 1.0 draw, 1.2 draw
@@ -864,16 +872,18 @@ the steps below were added.
      - 27 of 30
      - 15 of 20
      - 27 of 30
-     - 15 of 20
+     - 16 of 20
 
 In the focused run the new steps catch four mutants of the 1.0 logic. Its
 other survivors are the page link read enable, the register file's copy of
 a request, the cut queue's two-cut enable, ``in_trib < N_TRIB`` and four
 mutants of the channel enable that only the enable runs reach. The 1.2 draw
-holds none of the mutants that the new steps catch, so its figures stay as
-they were. Its two catchable survivors are the DISCARDS
-adder, which the channel enable runs catch once they join the design's
-bench, and the cut queue's two-cut enable. The new steps add about 2 s to
+holds none of the mutants that the new steps catch. With the channel
+enable runs in the design's bench it catches the DISCARDS adder as well
+(16 of 20 in control logic, commit b9879f1), and its one catchable
+survivor is the cut queue's two-cut enable. The others are the bank read
+capture, the chain table entry, the lane FIFO clock gate, the statistics
+take, the framer's miss count and ``in_trib < N_TRIB``. The new steps add about 2 s to
 the twelve runs, measured one run at a time (backpressure from 1.2 s to
 3.0 s, calendar from 2.6 s to 2.7 s, long_frames and reset unchanged
 within 0.2 s). The workload run is unchanged and still gives 84,293 cycles
