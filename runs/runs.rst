@@ -219,13 +219,33 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,863 / 11,897
      - r14_eco1_channel_enable
-   * - P1 power baseline on the workload, TT
-     - 64c5046 (layout of that commit)
-     - sign-off power, power breakdown
-     - not run
-     - not run
-     - not run
+   * - P1 release 1.2, the flow on the RTL with the channel enable
+     - f195c1e (flow), 815a65f (sign-off)
+     - synthesis to GDS, views, sign-off, own checks
+     - +68.8 (func SS)
+     - 0
+     - -0.17 ps (shift FF, lane1_data[17])
+     - 0
+     - 0 judged markers
+     - 11,884 (die 3 sites wider than frozen)
+     - r15_release_1_2
+   * - P2 ECO stage with a 3 ps hold margin, on P1's route
+     - 1f47d37
+     - ECO stage to GDS (34 hold buffers added)
+     - not signed off
+     - not judged
+     - +4.5 ps (stage's own timer, FF)
+     - 0
+     - not judged
      - not read
-     - not read
-     - not read
-     - r15_power_baseline
+     - r15_release_1_2
+   * - P3 frozen outline and the ECO margin
+     - 0354d33
+     - floorplan to GDS, views, sign-off, own checks
+     - +53.2 (func SS)
+     - 0
+     - +5.4 ps (shift FF)
+     - 0
+     - 0 judged markers
+     - 11,882
+     - r15_release_1_2
