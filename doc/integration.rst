@@ -297,5 +297,6 @@ Open items
 * Sign-off charges each two-port macro 5.8 mW (Liberty plus the
   requirements' 0.9 mW), so the IR figures rest on more current than the
   requirements' estimate.
-* The items that the verification plan lists as open: three mutant
-  survivors and one reset step not seen to fail on its fault.
+* The mutant survivors that the verification plan lists: the cut queue's
+  two-cut enable, which no run reaches, and six that cannot be seen at the
+  ports.
