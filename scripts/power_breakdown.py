@@ -23,7 +23,8 @@ CLOCK_GATE = re.compile(r"^ICG")
 STATE = re.compile(r"^(S?DFF|SDF|DHL|DLL|ICG)")
 
 # INSTANCE NAMES
-# Repair names each hold buffer holdN. Other cells that the flow adds have
+# Repair names each hold buffer holdN, whether a buffer or a delay cell
+# (HB). Other cells that the flow adds have
 # no unit prefix and are named after their step.
 HOLD = re.compile(r"^hold\d+$")
 FLOW_CELL = re.compile(r"^(hold|rebuffer|remap|load_slew|input|output|scan_in_buffer|scan_out_buffer)\d+$"
@@ -253,7 +254,7 @@ def main():
             kinds[name] = "tie cells"
         elif name in clock_of:
             kinds[name] = clock_kind(*clock_of[name])
-        elif HOLD.match(name) and cell.startswith("BUF"):
+        elif HOLD.match(name) and cell.startswith(("BUF", "HB")):
             kinds[name] = "hold buffers"
         elif name in register_rows:
             kinds[name] = "registers"
