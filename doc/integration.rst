@@ -298,5 +298,5 @@ Open items
   requirements' 0.9 mW), so the IR figures rest on more current than the
   requirements' estimate.
 * The mutant survivors that the verification plan lists: the cut queue's
-  two-cut enable, which no run reaches, and six that cannot be seen at the
-  ports.
+  two-cut enable, which no run reaches, and others that cannot be seen at
+  the ports.

@@ -152,3 +152,39 @@ more on scan hops and 9 fewer on functional paths, and 25,000 um more wire,
 with the same outline and 0.03 points less utilization. Power on the
 workload is 0.1 mW lower. The tree builder gives 18 more core_clk buffers
 and 5 ps less skew.
+
+The routed layout holds 67 HB1xp67 and HB2xp67 delay cells, which the
+flow's DONT_USE_CELLS bars (``*xp*``): 53 of the 747 cells named
+``holdN`` (with 531 BUFx2 and 163 BUFx4) and 14 of the lane input buffers.
+None is in the global-route netlist, so the repair on extracted wires after
+detailed routing put them there (tools/README.rst). Release 1.0's layout
+has none. They pass every sign-off check, and they are left as they are
+in this release.
+
+S4: release 1.2 from a fresh clone
+----------------------------------
+
+S4 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+57f1c14 with an empty build folder: synthesis, the flow to GDS, the views,
+the whole sign-off and every own check. It took 60 min 17 s, with CI
+sharing the machine for 15 minutes. Its final DEF and netlist are P3's bit
+for bit (sha256 99a4c17e... and df8062d2...), and it renewed
+``runs/signoff.csv``::
+
+    SIGNOFF PASS gfprx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    MODEL CHECK PASS func/slow, func/fast, shift/slow, shift/fast (worst difference 0.65 ps)
+    CLOCK REPORT PASS (SS, FF)
+    ENABLE WINDOW TEST PASS: enable_traffic fails writes 3 core cycles late or early, and packets timed by their first byte
+    SCAN SHIFT PASS: 13 chains, 14567 shift cycles
+    RESET X PASS: 8 outputs known for 5000 ns after a 64 ns reset
+    HOLD BUFFERS PASS 747 buffers classed
+    POWER BREAKDOWN PASS
+
+Each fault test failed its bad input as it should: the model of the wrong
+corner (409 pins), the layout without clock trees, a write 3 core cycles
+late (12 errors) or early (7) and packets timed by their first byte's word
+(7), a hold buffer with its output cut, and an instances file cut mid-line.
+Every figure equals P3's but those of the bench, which now holds the new
+steps: coverage 99.88% of lines and 99.68% of branches, mutants 27 of 30
+and 16 of 20 in control logic by the design's bench alone, and the twelve
+runs took 32.0 s together with the machine loaded (19.2 s in P3).

@@ -1,10 +1,11 @@
-P1: power baseline of the routed layout
-=======================================
+S4: power baseline of release 1.2
+=================================
 
-The routed layout draws 103.7 mW at TT on the bench's workload run, as
-sign-off's power check measures it. We split that figure by kind of cell,
-by Vt and by unit, as the baseline for later power recovery. Nothing in the
-design, the constraints or the flow was changed for this run.
+The routed layout of release 1.2 draws 103.7 mW at TT on the bench's
+workload run, as sign-off's power check measures it in run S4. We split
+that figure by kind of cell, by Vt and by unit, as the baseline for later
+power recovery. Nothing in the design, the constraints or the flow was
+changed for power.
 
 How it was measured
 -------------------
@@ -38,8 +39,8 @@ sums it by these rules:
   clock pin share. The rest of their internal power (data inputs and the
   QN transitions) and the switching of their output nets are counted as
   data, together with their leakage.
-* Hold buffers are the cells that the repair step names ``holdN`` (all 588
-  are BUFx2 or BUFx4, RVT).
+* Hold buffers are the cells that the repair steps name ``holdN``: 747
+  in S4, of which 531 BUFx2, 163 BUFx4 and 53 HB delay cells, all RVT.
 * Combinational logic is every other standard cell with an output. It is
   split into synthesized logic and the cells that the flow added
   (``rebuffer``, ``remap``, ``load_slew``, port and scan buffers).
@@ -67,338 +68,97 @@ registers sign-off's own power within the same tolerance.
 Results
 -------
 
-.. list-table:: Power by kind (mW)
-   :header-rows: 1
+The report of ``make power-breakdown`` on S4's sign-off output, written
+with the script of commit 72793d0 (the one before it counted the 53 HB
+hold cells as added logic)::
 
-   * - Kind
-     - Cells
-     - Internal
-     - Switching
-     - Leakage
-     - Added
-     - Total
-     - Share
-   * - fakeram_256x128
-     - 8
-     - 22.894
-     - 0.017
-     - 1.031
-     - 14.400
-     - 38.342
-     - 37.0%
-   * - fakeregfile_128x64
-     - 2
-     - 11.436
-     - 0.000
-     - 0.258
-     - 1.800
-     - 13.494
-     - 13.0%
-   * - fakeregfile_64x64
-     - 2
-     - 11.436
-     - 0.001
-     - 0.258
-     - 1.800
-     - 13.495
-     - 13.0%
-   * - core_clk tree buffers and inverters
-     - 481
-     - 2.392
-     - 5.481
-     - 0.003
-     -
-     - 7.876
-     - 7.6%
-   * - core_clk clock gates
-     - 52
-     - 0.063
-     - 0.023
-     - 0.002
-     -
-     - 0.087
-     - 0.1%
-   * - lane clock buffers
-     - 12
-     - 0.130
-     - 0.151
-     - 0.000
-     -
-     - 0.281
-     - 0.3%
-   * - lane clock gates
-     - 64
-     - 0.054
-     - 0.044
-     - 0.003
-     -
-     - 0.100
-     - 0.1%
-   * - ring_clk buffers
-     - 5
-     - 0.009
-     - 0.008
-     - 0.000
-     -
-     - 0.018
-     - 0.0%
-   * - registers, clock pins
-     - 18,951
-     - 17.556
-     -
-     -
-     -
-     - 17.556
-     - 16.9%
-   * - registers, data and leakage
-     -
-     - 3.869
-     - 1.581
-     - 0.051
-     -
-     - 5.501
-     - 5.3%
-   * - synthesized logic
-     - 43,053
-     - 1.578
-     - 3.751
-     - 0.024
-     -
-     - 5.352
-     - 5.2%
-   * - logic added by the flow
-     - 5,000
-     - 0.219
-     - 1.262
-     - 0.008
-     -
-     - 1.490
-     - 1.4%
-   * - hold buffers
-     - 588
-     - 0.068
-     - 0.018
-     - 0.000
-     -
-     - 0.085
-     - 0.1%
-   * - tie cells
-     - 315
-     - 0.000
-     - 0.000
-     - 0.000
-     -
-     - 0.000
-     - 0.0%
-   * - tap, fill and decap cells
-     - 117,753
-     - 0.000
-     - 0.000
-     - 0.000
-     -
-     - 0.000
-     - 0.0%
-   * - total
-     - 186,286
-     - 71.705
-     - 12.336
-     - 1.638
-     - 18.000
-     - 103.679
-     - 100%
+    Power breakdown of the routed layout, from build/signoff/full
+    Sign-off: 103.7 mW on the run test=workload, mode func, corner TT, over 79320 ns of the workload
+    Note: activity comes from a run without cell delays, so glitch power is left out
+    Note: the power of fakeram_256x128, fakeregfile_128x64, fakeregfile_64x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    Tolerance: 0.1% of the total, 0.104 mW
 
-.. list-table:: SRAM macros (mW, estimates)
-   :header-rows: 1
+    POWER BY KIND (mW)
+    kind                                  cells  internal  switching  leakage   added    total      %
+    -----------------------------------  ------  --------  ---------  -------  ------  -------  -----
+    fakeram_256x128                           8    22.894      0.020    1.031  14.400   38.345   37.0
+    fakeregfile_128x64                        2    11.436      0.000    0.258   1.800   13.494   13.0
+    fakeregfile_64x64                         2    11.436      0.000    0.258   1.800   13.494   13.0
+    core_clk tree buffers and inverters     422     2.377      5.413    0.002            7.792    7.5
+    core_clk clock gates                     52     0.061      0.019    0.001            0.082    0.1
+    lane clocks, buffers                     12     0.130      0.149    0.000            0.280    0.3
+    lane clocks, clock gates                 64     0.054      0.046    0.003            0.103    0.1
+    ring_clk, buffers                         5     0.009      0.008    0.000            0.018    0.0
+    registers, clock pins                 18951    17.598      0.000    0.000           17.598   17.0
+    registers, data and leakage                     3.870      1.622    0.051            5.543    5.3
+    synthesized logic                     43011     1.548      3.788    0.022            5.359    5.2
+    logic added by the flow                5352     0.224      1.267    0.010            1.501    1.4
+    hold buffers                            747     0.091      0.027    0.000            0.118    0.1
+    tie cells                               315     0.000      0.000    0.000            0.000    0.0
+    tap, fill and decap cells            119428     0.000      0.000    0.000            0.000    0.0
+    total                                188371    71.731     12.358    1.638  18.000  103.728  100.0
 
-   * - Macro
-     - Count
-     - Liberty, each
-     - Added, each
-     - Total, each
-     - Total
-   * - fakeram_256x128
-     - 8
-     - 2.993
-     - 1.800
-     - 4.793
-     - 38.342
-   * - fakeregfile_128x64
-     - 2
-     - 5.847
-     - 0.900
-     - 6.747
-     - 13.494
-   * - fakeregfile_64x64
-     - 2
-     - 5.847
-     - 0.900
-     - 6.747
-     - 13.495
+    SRAM MACROS (mW)
+    macro               count  Liberty each  added each  total each           range   total
+    ------------------  -----  ------------  ----------  ----------  --------------  ------
+    fakeram_256x128         8         2.993       1.800       4.793  4.792 to 4.796  38.345
+    fakeregfile_128x64      2         5.847       0.900       6.747  6.746 to 6.748  13.494
+    fakeregfile_64x64       2         5.847       0.900       6.747  6.747 to 6.747  13.494
 
-Each buffer bank macro draws between 4.791 and 4.796 mW, and each
-two-port macro between 6.746 and 6.748 mW.
+    LEAKAGE BY VT (uW)
+    flavour      cells  leakage  tap, tie, fill, decap  their leakage     %
+    -----------  -----  -------  ---------------------  -------------  ----
+    LVT (_L)     84236    57.37                  61093           0.00   3.5
+    RVT (_R)     98796     3.99                  55748           0.00   0.2
+    SLVT (_SL)    5327    30.16                   2902           0.00   1.8
+    SRAM macros     12  1546.80                                        94.4
 
-.. list-table:: Leakage by Vt (uW)
-   :header-rows: 1
+    POWER BY UNIT (mW)
+    unit                  cells  reg clock  reg other  clock tree  logic   hold  macros  physical   total     %
+    -------------------  ------  ---------  ---------  ----------  -----  -----  ------  --------  ------  ----
+    g_bank[*]              7260      2.698      0.654       0.954  1.080  0.003  38.345     0.000  43.734  42.2
+    u_stats                3787      1.219      0.062       0.354  0.061  0.000  13.494     0.000  15.190  14.6
+    u_gfp                 18953      4.605      2.174       1.433  2.621  0.045   0.000     0.000  10.877  10.5
+    u_burst_desc            295      0.134      0.002       0.072  0.001  0.000   6.748     0.000   6.957   6.7
+    u_page_link             257      0.118      0.001       0.070  0.000  0.000   6.746     0.000   6.935   6.7
+    u_slot                 9371      3.073      0.466       0.375  0.319  0.008   0.000     0.000   4.241   4.1
+    shared                 1144      0.000      0.000       3.961  0.054  0.000   0.000     0.000   4.015   3.9
+    u_assembler            7909      1.506      0.512       0.266  0.827  0.006   0.000     0.000   3.116   3.0
+    u_scheduler            7541      2.193      0.076       0.272  0.540  0.000   0.000     0.000   3.082   3.0
+    u_framer               4317      0.884      0.705       0.117  0.570  0.016   0.000     0.000   2.293   2.2
+    u_lane0                1210      0.123      0.190       0.095  0.131  0.013   0.000     0.000   0.552   0.5
+    u_lane3                1207      0.123      0.190       0.096  0.132  0.011   0.000     0.000   0.551   0.5
+    u_lane2                1223      0.123      0.190       0.096  0.132  0.009   0.000     0.000   0.550   0.5
+    u_lane1                1190      0.123      0.190       0.095  0.127  0.008   0.000     0.000   0.542   0.5
+    u_ring                 2715      0.505      0.001       0.018  0.009  0.000   0.000     0.000   0.533   0.5
+    u_deskew                312      0.167      0.132       0.000  0.122  0.000   0.000     0.000   0.421   0.4
+    gfprx                   252      0.005      0.000       0.000  0.134  0.000   0.000     0.000   0.139   0.1
+    tap, fill and decap  119428      0.000      0.000       0.000  0.000  0.000   0.000     0.000   0.000   0.0
 
-   * - Flavour
-     - Cells
-     - Leakage
-     - Share
-   * - LVT (_L)
-     - 86,631
-     - 58.25
-     - 3.6%
-   * - RVT (_R)
-     - 95,139
-     - 3.93
-     - 0.2%
-   * - SLVT (_SL)
-     - 4,504
-     - 28.78
-     - 1.8%
-   * - SRAM macros
-     - 12
-     - 1,546.80
-     - 94.4%
-
-The cell counts include the tap, fill and decap cells (62,723 LVT, 53,007
-RVT and 2,338 SLVT), which leak nothing here.
-
-.. list-table:: Power by unit (mW)
-   :header-rows: 1
-
-   * - Unit
-     - Register clock pins
-     - Registers, other
-     - Clock tree
-     - Logic and hold
-     - Macros
-     - Total
-   * - g_bank[0..7]
-     - 2.695
-     - 0.664
-     - 0.971
-     - 0.956
-     - 38.342
-     - 43.627
-   * - u_stats
-     - 1.216
-     - 0.061
-     - 0.432
-     - 0.061
-     - 13.495
-     - 15.265
-   * - u_gfp
-     - 4.592
-     - 2.136
-     - 1.264
-     - 2.686
-     - 0
-     - 10.677
-   * - u_page_link
-     - 0.118
-     - 0.001
-     - 0.069
-     - 0
-     - 6.746
-     - 6.934
-   * - u_burst_desc
-     - 0.133
-     - 0.002
-     - 0.038
-     - 0.001
-     - 6.748
-     - 6.922
-   * - u_slot
-     - 3.064
-     - 0.463
-     - 0.346
-     - 0.349
-     - 0
-     - 4.222
-   * - shared
-     - 0
-     - 0
-     - 3.902
-     - 0.030
-     - 0
-     - 3.932
-   * - u_assembler
-     - 1.504
-     - 0.511
-     - 0.366
-     - 0.839
-     - 0
-     - 3.221
-   * - u_scheduler
-     - 2.187
-     - 0.071
-     - 0.414
-     - 0.545
-     - 0
-     - 3.217
-   * - u_framer
-     - 0.883
-     - 0.692
-     - 0.137
-     - 0.563
-     - 0
-     - 2.276
-   * - u_lane0 to u_lane3
-     - 0.489
-     - 0.758
-     - 0.382
-     - 0.605
-     - 0
-     - 2.233
-   * - u_ring
-     - 0.503
-     - 0.001
-     - 0.041
-     - 0.010
-     - 0
-     - 0.555
-   * - u_deskew
-     - 0.166
-     - 0.142
-     - 0
-     - 0.185
-     - 0
-     - 0.494
-   * - gfprx (top level)
-     - 0.005
-     - 0
-     - 0
-     - 0.098
-     - 0
-     - 0.103
-
-Each lane draws between 0.547 and 0.578 mW. The report gives every unit on
-its own line, with its cell count.
-
-The macros draw 63% of the block, and 47.3 mW of their 65.3 mW is their
-Liberty power. Of the 23.1 mW in registers, 17.6 mW is spent at their
-clock pins whether or not their data changes, and the core_clk tree adds
-7.9 mW. Register clock pins and all clock networks together draw 25.9 mW, a
-quarter of the total. The largest clock pin shares outside the banks are
-in ``u_gfp`` (4.6 mW), ``u_slot`` (3.1 mW) and ``u_scheduler`` (2.2 mW,
-where data power is only 0.07 mW). Hold buffers draw 0.085 mW.
-
-Reconciliation with sign-off::
-
-    figure                  sign-off  breakdown  difference
-    power_mw                 103.679    103.679       0.000  ok
-    internal_power_mw         71.705     71.705       0.000  ok
-    switching_power_mw        12.336     12.336       0.000  ok
+    RECONCILIATION WITH SIGN-OFF (mW)
+    figure                  sign-off  breakdown  difference    
+    ----------------------  --------  ---------  ----------  --
+    power_mw                 103.728    103.728       0.000  ok
+    internal_power_mw         71.731     71.731       0.000  ok
+    switching_power_mw        12.358     12.358       0.000  ok
     leakage_power_mw           1.638      1.638       0.000  ok
-    clock_power_mw             8.363      8.363       0.000  ok
-    sequential_power_mw       23.057     23.057       0.000  ok
-    combinational_power_mw     6.928      6.928       0.000  ok
-    macro_power_mw            65.331     65.331       0.000  ok
-    Registers in the timer's own run: 23.057 mW against sign-off's 23.057 mW
+    clock_power_mw             8.274      8.274       0.000  ok
+    sequential_power_mw       23.142     23.142       0.000  ok
+    combinational_power_mw     6.978      6.978       0.000  ok
+    macro_power_mw            65.333     65.333       0.000  ok
+    Registers in the timer's own run: 23.142 mW against sign-off's 23.142 mW
 
     POWER BREAKDOWN PASS
+
+The macros draw 63% of the block, and 47.3 mW of their 65.3 mW is their
+Liberty power; the rest is the specification's estimate that sign-off adds.
+Of the 23.1 mW in registers, 17.6 mW is spent at their clock pins whether
+or not their data changes, and the core_clk tree adds 7.8 mW. Register
+clock pins and all clock networks together draw 25.9 mW, a quarter of the
+total. Outside the buffer banks the largest clock pin shares are in
+``u_gfp`` (4.6 mW), ``u_slot`` (3.1 mW) and ``u_scheduler`` (2.2 mW,
+where data power is only 0.08 mW). Leakage is 1.64 mW, 94% of it in the
+macros. Hold buffers draw 0.12 mW.
 
 The traced clock networks hold exactly sign-off's clock group, and the
 second session reproduces sign-off's register power before the data pins
@@ -407,33 +167,21 @@ are held.
 The run
 -------
 
-The figures come from the layout in ``/work/main/build`` at commit
-64c5046 (``build/final/gfprx.def``), whose whole sign-off run wrote
-``build/signoff/full``. The command, from the project's root, was::
+S4 ran ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+57f1c14, and its own checks include ``make power-breakdown`` and its fault
+test, which passed::
 
-    make power-breakdown POWER_SIGNOFF=/work/main/build/signoff/full
-
-It writes ``build/reports/power_breakdown.txt`` and takes about five
-minutes, nearly all in the register session on one thread. That sign-off
-run passed its power check and ended FAIL on other checks, which this
-breakdown does not judge (hold in shift at FF, 0.17 ps short at
-``u_lane1.capture_data[17]``, and the die area goal).
-
-The target was seen to fail on a bad input. With ``power/instances.tsv``
-cut at 7,000,000 bytes, in the middle of a line, it stopped with::
-
-    POWER BREAKDOWN FAIL /var/cache/gfprx-power/bad/power/instances.tsv line 123650 has 3 fields, not 6
-    make: *** [Makefile:420: power-breakdown] Error 1
-
-The script alone also failed, as it should, on the file cut at a line end
-(the instances no longer match the layout), on a renamed column, on a
-missing file, on a register left out of the register table (353
-unclassified instances) and on a sign-off total raised by 1%
-(``power_mw 103.679 mW against sign-off's 104.715 mW``). ``make power-breakdown-test`` repeats the cut file case on the tables
-of the last breakdown, and passed here::
-
-    POWER BREAKDOWN FAIL build/power_breakdown_test/signoff/power/instances.tsv line 125818 has 2 fields, not 6
+    POWER BREAKDOWN PASS
+    POWER BREAKDOWN FAIL build/power_breakdown_test/signoff/power/instances.tsv line 127323 has 3 fields, not 6
     POWER BREAKDOWN TEST PASS
+
+The report above is the same command on S4's output folder with the
+corrected hold class, ``make power-breakdown
+POWER_SIGNOFF=<S4 clone>/build/signoff/full``, about five minutes on one
+thread. When the script was written on the first 1.2 layout (run P1), it
+also failed, as it should, on the instances file cut at a line end, a
+renamed column, a missing file, a register left out of the register table
+(353 unclassified instances) and a sign-off total raised by 1%.
 
 What it leaves out
 ------------------

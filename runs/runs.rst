@@ -249,3 +249,13 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,882
      - r15_release_1_2
+   * - S4 release 1.2, fresh clone, empty build folder, --record
+     - 57f1c14
+     - synthesis to GDS, views, sign-off, own checks, power breakdown
+     - +53.2 (func SS)
+     - 0
+     - +5.4 ps (shift FF)
+     - 0
+     - 0 judged markers
+     - 11,882
+     - r15_release_1_2, r16_power_baseline

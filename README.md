@@ -13,109 +13,160 @@ core clock of 1.0625 GHz as one flat block with 12 SRAM macros, and the
 macro pairs along the north edge, lane regions on the west strip, two-port
 macros on the south edge](doc/images/gfprx_routed.png)
 
-The picture is the routed block of sign-off run S3 (layout L16, flow of
-commit 538f730), drawn by `make picture-routed` with the standard cells of
-each unit in their own colour; the buffer, page-link and descriptor wrappers
-count as the assembler. Clock, repair and hold buffers carry no unit name
-and stay dark.
+The picture is the routed block of release 1.2 (run P3, rebuilt bit for bit
+by S4), drawn by `make picture-routed` with the standard cells of each unit
+in their own colour; the buffer, page-link and descriptor wrappers count as
+the assembler. Clock, repair and hold buffers carry no unit name and stay
+dark.
 
-**Signed off.** Run S3, a whole `make signoff SIGNOFF_ARGS=--record` from
-commit 0746ad5, ended in `SIGNOFF PASS gfprx: 28 passed` (not applicable:
-frozen, antenna, rebuilt, levels, faults, record), and the project's own
-timing model check, clock and lane report, scan shift simulation and
-four-state reset check passed in the same run. The release run R1,
-`signoff run --release` from commit eec1810 on the same layout, also ended
-in `SIGNOFF PASS gfprx: 29 passed`, with its figures within the recorded
-ones, and release run R2 of 1.0.1 rebuilt the same layout from a fresh
-clone and passed with the same figures. Release 1.1, the channel enable
-made as an ECO on that layout, is signed off by run E2, which rebuilt both
-from a fresh clone and ended in SIGNOFF PASS at gfprx and gfprx_eco1. The RTL is frozen (see the
-specification's Sizing section).
+**Signed off.** Release 1.2 is signed off by run S4, a whole `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit 57f1c14 with an empty
+build folder, which ended in `SIGNOFF PASS gfprx: 27 passed`, with the project's own checks
+passing, and by the release run R3, `make signoff SIGNOFF_ARGS=--release` in
+a fresh clone of commit a2b459a, which ended in `@R3VERDICT@`
+(`runs/r15_release_1_2.rst`). Release 1.1 (the channel enable as an ECO on
+the 1.0 layout) was signed off by run E2 and release 1.0.1 by R2. The RTL
+changed once after its freeze, for release 1.2 (see the specification's
+Sizing section).
 
 ## Targets and results
 
-The 1.0 figures come from sign-off run S3 on layout L16, and the 1.1 figures
-from run E2 on the ECO's layout, unless another source is named. Clock and
-lane figures come from the project's clock report on each layout and its
-extracted SPEF at each corner.
+The 1.2 figures come from run S4 at commit 57f1c14, the 1.1 figures from
+run E2 at commit 0609e46 and the 1.0 figures from run S3 at commit 0746ad5,
+unless another source is named. Clock and lane figures come from the
+project's clock report on each layout and its extracted SPEF at each
+corner.
 
-| Target | Required | Measured, 1.0 | Measured, 1.1 |
-|---|---|---|---|
-| Setup at SS with 5% OCV, func | positive | +34.6 ps | +26.5 ps |
-| Setup in shift | positive | +287.7 ps (SS) | +288.6 ps (SS) |
-| Hold at SS and FF, both modes | positive | +5.2 ps (shift FF), +6.7 ps (func FF), +28.9 ps (SS) | as 1.0 |
-| core_clk skew, insertion | 80 ps, 350 ps | SS 31.8 ps, 237.5 ps; FF 32.4 ps, 149.6 ps | SS 32.3 ps, 237.7 ps; FF 32.3 ps, 149.7 ps |
-| Lane capture skew over 34 flops, SS / FF | 20 ps | 1.6 to 2.3 ps / 1.8 to 2.5 ps | as 1.0 |
-| Lane insertion at the capture flops, SS / FF | 120 ps | 86.0 to 90.1 ps / 55.0 to 58.1 ps | as 1.0 |
-| Lane insertion over all 585 sinks, SS / FF | 120 ps | 95.9 to 103.6 ps / 60.7 to 65.4 ps | as 1.0 |
-| Lane window slack, setup and hold, SS / FF | positive | at least 158.8 and 204.1 ps / 205.0 and 206.3 ps | as 1.0 |
-| Deskew up to two lane cycles | shown by the testbench | run deskew passes | run deskew passes |
-| Throughput, workload run | 100% | 100% | 100% (all channels enabled); one channel disabled: all other bytes delivered |
-| SLVT share | at most 35% | 2.04% | 2.13% |
-| Static IR drop per rail | 2% (block share 1%) | VDD 0.69%, VSS 0.93% | VDD 0.69%, VSS 0.93% |
-| Clock slew at TT | 60 ps | 53.4 ps | 53.4 ps (new leaves 12.1 and 22.3 ps) |
-| DRC | no marker beyond a stock block's | 0 in the 94 windows the deck ran | 0 in the 94 windows the deck ran |
-| Routing, LVS, antenna | clean | 0 router violations, 0 opens and shorts; LVS passes; no antenna rules in the kit | 0 router violations; LVS passes |
-| Utilization | 56% at the floorplan | 56.0% at the floorplan, 57.28% routed | 57.36% routed |
-| Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um | unchanged (frozen check) |
-| Size | estimate of about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 63,047 standard cells in the synthesized netlist at N_TRIB = 8, the smallest allowed (sign-off's synth_cells; the 12 macros are not counted) | 63,110 standard cells in the synthesized patched netlist |
-| Coverage | 90% lines and branches | 99.8% lines, 99.5% branches | 99.76% lines, 99.52% branches (99.6% and 99.4% by the design's bench alone) |
-| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 80% (16 of 20) | 90% (27 of 30), 80% (16 of 20) with the new tests; 75% of control by the design's bench alone |
-| Gate-level simulation, equivalence | pass | 12 runs from four starts on both netlists; routed netlist equal to the synthesized one | 12 runs from four starts on both netlists, the 3 new tests on the routed netlist; routed netlist equal to the patched synthesis |
-| Timing models against the routed netlist | within 2% of the period | worst difference under 1 ps, func and shift at SS and FF | worst difference under 1 ps |
-| Power on the workload at TT | (reported) | 103.7 mW, 65.3 mW of it in the macros | 103.8 mW |
+| Target | Required | Measured, 1.2 (S4) | Measured, 1.1 (E2) | Measured, 1.0 (S3) |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, func | positive | +53.2 ps | +26.5 ps | +34.6 ps |
+| Setup in shift | positive | +184.7 ps (SS) | +288.6 ps (SS) | +287.7 ps (SS) |
+| Hold at SS and FF, both modes | positive | +5.4 ps (shift FF), +9.0 ps (func FF), +25.3 ps (SS) | +5.2 ps (shift FF), +6.7 ps (func FF), +28.9 ps (SS) | as 1.1 |
+| core_clk skew, insertion | 80 ps, 350 ps | SS 27.0 ps, 235.4 ps; FF 26.4 ps, 145.8 ps | SS 32.3 ps, 237.7 ps; FF 32.3 ps, 149.7 ps | SS 31.8 ps, 237.5 ps; FF 32.4 ps, 149.6 ps |
+| Lane capture skew over 34 flops, SS / FF | 20 ps | 0.9 to 2.1 ps / 0.9 to 2.3 ps | 1.6 to 2.3 ps / 1.8 to 2.5 ps | as 1.1 |
+| Lane insertion at the capture flops, SS / FF | 120 ps | 86.6 to 90.0 ps / 54.9 to 58.2 ps | 86.0 to 90.1 ps / 55.0 to 58.1 ps | as 1.1 |
+| Lane insertion over all 585 sinks, SS / FF | 120 ps | 101.3 to 102.4 ps / 63.0 to 65.3 ps | 95.9 to 103.6 ps / 60.7 to 65.4 ps | as 1.1 |
+| Lane window slack, setup and hold, SS / FF | positive | at least 174.1 and 201.9 ps / 211.7 and 206.8 ps | at least 158.8 and 204.1 ps / 205.0 and 206.3 ps | as 1.1 |
+| Deskew up to two lane cycles | shown by the testbench | run deskew passes | run deskew passes | run deskew passes |
+| Throughput, workload run | 100% | 100%; with one channel disabled every other channel's bytes delivered | as 1.2 | 100% |
+| SLVT share | at most 35% | 3.52% | 2.13% | 2.04% |
+| Static IR drop per rail | 2% (block share 1%) | VDD 0.69%, VSS 0.93% | VDD 0.69%, VSS 0.93% | VDD 0.69%, VSS 0.93% |
+| Clock slew at TT | 60 ps | 51.7 ps | 53.4 ps | 53.4 ps |
+| DRC | no marker beyond a stock block's | 0 in the 94 windows the deck ran | 0 in the 94 windows | 0 in the 94 windows |
+| Routing, LVS, antenna | clean | 0 router violations, 0 opens and shorts; LVS passes; no antenna rules in the kit | as 1.2 | as 1.2 |
+| Utilization | 56% at the floorplan | 56.03% at the floorplan, 57.33% routed | 57.36% routed | 56.0% at the floorplan, 57.28% routed |
+| Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um (frozen) | unchanged (frozen check) | die 257.58 x 171.99 um |
+| Size | estimate of about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 63,110 standard cells in the synthesized netlist (sign-off's synth_cells; the 12 macros are not counted) | 63,110 (patched copy) | 63,047 |
+| Coverage | 90% lines and branches | 99.9% lines, 99.7% branches by the design's bench | 99.76% lines, 99.52% branches | 99.8% lines, 99.5% branches |
+| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 80% (16 of 20) by the design's bench | 90%, 80% with the extra benches; 75% of control by the design's bench | 90%, 80% |
+| Gate-level simulation, equivalence | pass | 12 runs, the enable tests among them, from four starts on both netlists; routed netlist equal to the synthesized one | 12 runs on both netlists, the new tests on the routed netlist | 12 runs on both netlists |
+| Timing models against the routed netlist | within 2% of the period | worst difference under 1 ps | worst difference under 1 ps | worst difference under 1 ps |
+| Power on the workload at TT | (reported) | 103.7 mW, 65.3 mW of it in the macros (breakdown below) | 103.8 mW | 103.7 mW |
 
-The whole table of sign-off figures is `runs/signoff.csv`, recorded by S3.
+The whole table of sign-off figures is `runs/signoff.csv`, recorded by S4.
 Runs are listed in `runs/runs.rst`, with a record of each.
+
+## Release 1.2
+
+Release 1.2 is the next base revision: the channel enable of release 1.1
+is in rtl/, model/ and tb/, and the flow lays the block out from it. Function
+and port behaviour are those of 1.1, and the synthesized netlist was proved
+equivalent to that of 1.1's patched RTL. The three channel enable tests now
+run inside the twelve runs of the design's bench (ring, short_packets and
+long_frames), so they bind at a release and run in sign-off's gate-level
+simulation, and an extra bench runs the register and traffic tests at
+N_TRIB = 20. For the parent nothing changes at the pins: the LEF is byte for
+byte that of 1.1 (integration notes, Release 1.2).
+
+Two settings of the flow changed, each with its reason from a report of run
+P1 (`runs/r15_release_1_2.rst`): the ECO stage repairs hold under a 3 ps
+margin, since sign-off read a 0.17 ps hold miss where the stage's own
+extraction read +1.1 ps, and the floorplan keeps the frozen core, since
+the new cells would have widened it by three sites.
+
+Closed in release 1.2:
+
+- The enable tests are in the design's bench and in gate-level simulation.
+- The write window is judged against the window that the specification's
+  stage counts give, 3.76 ns wide, and a write taking effect 3 core cycles
+  late or early fails (`make enable-window-test`).
+- A toggled channel with its reference word after its first byte's word is
+  reached inside windows (channel 4, alignment 8).
+- The N_TRIB = 20 bench runs the enable traffic as well as the register
+  checks.
+- Of the seven 1.0-logic survivors of 1.1's focused mutant run, four are
+  caught by new steps; the reset step with ring_clk stopped now fails on its
+  fault; an assertion at the ports holds that no enabled active calendar
+  entry names a tributary of N_TRIB or more.
+- The ECO stage's fill list holds every Vt.
+
+Power baseline of release 1.2, from run S4's sign-off power at TT on the
+workload run (`make power-breakdown`, `runs/r16_power_baseline.rst`):
+
+| Part | mW | Share |
+|---|---|---|
+| SRAM macros: 8 fakeram_256x128, 2 + 2 register files | 38.35, 26.99 | 63.0% |
+| Register clock pins (18,951 flops) | 17.60 | 17.0% |
+| Registers, data and leakage | 5.54 | 5.3% |
+| core_clk tree (422 buffers) and its 52 clock gates | 7.79, 0.08 | 7.6% |
+| Lane and ring clock networks | 0.40 | 0.4% |
+| Combinational logic, synthesized and added by the flow | 5.36, 1.50 | 6.6% |
+| Hold buffers (747) | 0.12 | 0.1% |
+| Leakage, included above: macros, LVT, RVT, SLVT cells | 1.547, 0.057, 0.004, 0.030 | 1.6% |
+| Total | 103.73 | |
+
+By unit, the buffer banks draw 43.7 mW, the statistics 15.2 mW, the
+delineator 10.9 mW, the page link and descriptor register files 6.9 mW
+each, the slot demultiplexer 4.2 mW, the assembler and the scheduler 3.1 mW
+each, the framer 2.3 mW and each lane 0.55 mW. Glitches and any activity
+window are left out, and the SRAM figures are estimates.
+
+Open in release 1.2:
+
+- The cut queue's two-cut enable stuck at 1 survives in every draw; it
+  needs four cuts waiting, which no run reaches.
+- The other survivors of the 1.0 draw, the 1.1 focused run and the 1.2
+  draw cannot be seen at the ports; the verification plan's Mutant
+  survivors gives the reason for each. Among them is `in_trib < N_TRIB`
+  stuck at 1, whose condition the calendar assertion holds.
+- The window check does not resolve a write one or two core cycles late or
+  up to three early, since the simulator never resolves a synchronizer
+  late, and no lane skew is applied while a write is in flight. DISCARDS
+  never wraps, and the N_TRIB = 20 bench does not run enable_workload.
+- 747 hold buffers, 486 of them on short functional paths between gated
+  and free branches of the core tree.
+- The repair on extracted wires after detailed routing placed 67 HB
+  delay cells (53 hold buffers, 14 lane input buffers), which the flow's
+  DONT_USE_CELLS bars; they pass every sign-off check and were left.
+- The twelve runs took 32.0 s together in S4 on a loaded machine (22.9 s
+  alone), within sign-off's 40 s but above the 30 s that design.json gives
+  for the bench.
+- Carried from 1.0: the DRC deck runs on 94 of the die's 468 windows per
+  run; the SRAM masters have no layout in the kit and typical-only timing
+  views; sign-off charges each register file 6.75 mW and each buffer macro
+  4.79 mW (Liberty plus the requirements' figures), on which the IR and
+  power figures rest.
+
+## Releases kept
+
+| Release | Commit | Rebuild |
+|---|---|---|
+| 1.2 | a2b459a | `make signoff SIGNOFF_ARGS=--release` (views in build/views) |
+| 1.1 | 4f7372c | `git checkout 4f7372c && make views`, which builds 1.0.1 and then the ECO's hand-off set in build/eco1/views; `make signoff` signs off both |
+| 1.0.1 | a22c532 | `git checkout a22c532 && make signoff SIGNOFF_ARGS=--release` |
 
 ## Release 1.1
 
-Release 1.1 adds a per-channel enable: CHANNEL_ENABLE (0021) stops a
+Release 1.1 added a per-channel enable: CHANNEL_ENABLE (0021) stops a
 channel's client packets whole while its framer and delineator keep
 running, and DISCARDS (000D) counts the packets so discarded (interface
-description, Channel enable). It is made as an ECO on the routed 1.0
-database. rtl/, tb/ and the 1.0 flow are unchanged, so `make` still builds
-release 1.0.1; `eco/` holds the RTL, model and testbench changes as patches,
-which make applies to a copy, and the ECO's own logic. `make eco1` adds that
-logic to the 1.0 final database with new cells only, routes the new and
-changed nets incrementally and checks the result with the 1.0 ECO stage's
-queries. `signoff/gfprx_eco1.toml` signs it off with the same limits and a
-[frozen] table against the 1.0 database.
-
-| ECO size (sign-off's frozen check) | |
-|---|---|
-| Cells added | 263 (41 registers, 215 other cells of the ECO logic, 2 clock leaf buffers, 2 scan enable buffers, 3 tap buffers) |
-| Cells removed, resized, moved | 0, 0, 0 |
-| Nets routed again | 424 |
-| Placement, pins, pin order, outline | unchanged |
-
-Filler and decap cells are not counted: 305 were removed under the new
-cells and 260 were added in the gaps left.
-
-Run E2, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
-0609e46 with an empty build folder, rebuilt 1.0 and the ECO and ended in
-SIGNOFF PASS at both gfprx and gfprx_eco1, with the project's own checks
-passing on both final netlists (`runs/r14_eco1_channel_enable.rst`).
-
-Open in release 1.1, besides the items of 1.0:
-
-- The design's bench holds the twelve 1.0 runs, the most that sign-off
-  takes, so the three new tests stand in extra benches. They count for
-  coverage and mutants but not at a release, and sign-off's gate-level runs
-  leave them out; the project runs them on the ECO's routed netlist instead.
-  At N_TRIB = 20 only the register test runs.
-- The write window is judged at the ports. The RTL switched 9 to 20 ns
-  after the request's first byte, inside bounds wide enough that a write
-  taking effect up to about 28 ns later or 35 ns sooner would still pass,
-  and the case where the reference word comes after the first byte's word is
-  not exercised. DISCARDS wrapping is not reached in simulation.
-- In a mutant run focused on the modules that the ECO changes, one mutant
-  of the new logic survives (the tributary range check of the enable
-  select, which the calendar never exercises), and seven mutants of the 1.0
-  logic of those modules survive; no test targets them yet.
-- The 1.0 ECO stage lists only LVT fill cells, which would stop its filler
-  placement if it ever repaired timing on a layout with mixed Vt; it has
-  not needed to on L16 and is left as it is.
+description, Channel enable). It was made as an ECO on the routed 1.0
+database, with 263 cells added and none removed, resized or moved, and 424
+nets routed again (`runs/r14_eco1_channel_enable.rst`). Run E2, `make
+signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 0609e46, ended in
+SIGNOFF PASS at both gfprx and gfprx_eco1. Its RTL patches, ECO scripts and
+sign-off configuration left main with release 1.2 and stay at commit
+4f7372c.
 
 ## Release 1.0.1
 
@@ -173,8 +224,7 @@ Open:
 | `model/`, `tb/` | reference model and self-checking testbench |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, pins, power grid, scan and report scripts, flow settings |
-| `eco/` | release 1.1: the RTL, model and testbench patches of the channel enable ECO, and its logic on the 1.0 nets |
-| `signoff/` | sign-off configurations of 1.0 and the ECO, locked limits and open items |
+| `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/`, `tests/` | the project's own checks and their fault tests |
 | `tools/` | the commands of synthesis, place and route, simulation and equivalence, with their versions (see `tools/README.rst`) |
 | `runs/` | table and records of the runs |
@@ -183,26 +233,25 @@ Open:
 
 Test command: `make ci`
 
-It runs the model loop check, the sign-off function checks (bench, coverage,
-mutants) of release 1.0 and of the patched copy of release 1.1, the flow
-through global placement with its constraint, macro and grid checks,
-equivalence of the placed netlist with the RTL, the early constraint check,
-the floorplan check, the scan shift simulation and the reset X check. On a
-clean clone of commit 0609e46 with an empty HOME it passed in 21 min 8 s,
-with a sign-off run of the ECO sharing the machine.
+It runs the model loop check, the sign-off function checks (bench,
+coverage, mutants, with the N_TRIB = 20 bench), the flow through global
+placement with its constraint, macro and grid checks, equivalence of the
+placed netlist with the RTL, the early constraint check, the floorplan
+check, the scan shift simulation and the reset X check. On a clean clone of
+commit 57f1c14 with an empty HOME it passed in 15 min 21 s, with run S4
+sharing the machine.
 
 `make gds` builds the routed block from committed files, through the ECO
 stage on the routed database, and `make views` the hand-off set with the
 timing model check and the per-lane report. `make signoff` runs the whole
 sign-off and then the project's own checks: the timing model check and its
-fault test, the clock and lane report at SS and FF and its fault test, and
-the scan shift simulation and the four-state reset check on the final
-routed netlist. It then does the same for release 1.1 with
-`signoff/gfprx_eco1.toml`, adding the ECO's leaf and scan hop report, its
-fault test and the three new tests on the ECO's routed netlist. `make eco1`
-builds the ECO's layout, `make eco1-gds` its GDS and `make views` also the
-1.1 hand-off set in the build's eco1/views folder. `make signoff
-SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
+fault test, the clock and lane report at SS and FF and its fault test, the
+write window fault test of the channel enable, the scan shift simulation
+and the four-state reset check on the final routed netlist, the hold buffer
+count and its fault test, and the power breakdown and its fault test.
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. `make
+rtl-equivalence REFERENCE_RTL=folder` compares the synthesized netlist with
+another revision's RTL.
 
 The project needs the installed sign-off command `signoff`, which is its
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator
