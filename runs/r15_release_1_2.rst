@@ -188,3 +188,25 @@ Every figure equals P3's but those of the bench, which now holds the new
 steps: coverage 99.88% of lines and 99.68% of branches, mutants 27 of 30
 and 16 of 20 in control logic by the design's bench alone, and the twelve
 runs took 32.0 s together with the machine loaded (19.2 s in P3).
+
+R3: the release run
+-------------------
+
+R3 is ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+a2b459a, which holds S4's recorded figures, with an empty build folder. It
+took 61 min 46 s, rebuilt the same final DEF (sha256 99a4c17e...), and every
+own check and fault test passed as in S4::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS gfprx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock was not applicable in the clone, which has no locked copy beside it.
+
+Not run or not judged
+---------------------
+
+* Releases 1.0.1 and 1.1 were not rebuilt whole here. Release 1.1's layout
+  and views were rebuilt at commit 4f7372c for the table above, and its
+  timing, clock and power checks were run on them.
+* The write window check and the survivors' steps are judged in zero-delay
+  simulation only (see the verification plan's weaknesses).

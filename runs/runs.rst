@@ -259,3 +259,13 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,882
      - r15_release_1_2, r16_power_baseline
+   * - R3 release 1.2, fresh clone, --release
+     - a2b459a
+     - synthesis to GDS, views, sign-off with --release, own checks
+     - +53.2 (func SS)
+     - 0
+     - +5.4 ps (shift FF)
+     - 0
+     - 0 judged markers
+     - 11,882
+     - r15_release_1_2

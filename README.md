@@ -23,7 +23,8 @@ dark.
 SIGNOFF_ARGS=--record` in a fresh clone of commit 57f1c14 with an empty
 build folder, which ended in `SIGNOFF PASS gfprx: 27 passed`, with the project's own checks
 passing, and by the release run R3, `make signoff SIGNOFF_ARGS=--release` in
-a fresh clone of commit a2b459a, which ended in `@R3VERDICT@`
+a fresh clone of commit a2b459a, which ended in `SIGNOFF PASS gfprx: 28 passed` in 61 min 46 s, with
+the same layout bit for bit and every own check passing
 (`runs/r15_release_1_2.rst`). Release 1.1 (the channel enable as an ECO on
 the 1.0 layout) was signed off by run E2 and release 1.0.1 by R2. The RTL
 changed once after its freeze, for release 1.2 (see the specification's
