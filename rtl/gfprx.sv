@@ -197,6 +197,7 @@ module gfprx
   ) u_slot (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .in_valid         (dsk_valid),
     .in_data          (dsk_data),
     .in_sof           (dsk_sof),
@@ -348,6 +349,7 @@ module gfprx
       .BANK (bank)
     ) u_bank (
       .clk     (core_clk),
+      .scan_en (scan_en),
       .wr0     (wr0),
       .wr1     (wr1),
       .rd_en   (rd_en),
@@ -376,6 +378,7 @@ module gfprx
     .AW    (7)
   ) u_page_link (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .wen   (link_wen),
     .waddr (link_waddr),
     .wdata (link_wdata),
@@ -389,6 +392,7 @@ module gfprx
     .AW    (7)
   ) u_burst_desc (
     .clk   (core_clk),
+    .scan_en (scan_en),
     .wen   (desc_wen),
     .waddr (desc_waddr),
     .wdata (desc_wdata),
@@ -408,6 +412,7 @@ module gfprx
     .N_TRIB (N_TRIB)
   ) u_scheduler (
     .clk         (core_clk),
+    .scan_en     (scan_en),
     .rst         (core_rst),
     .join0_valid (join0_valid),
     .join0       (join0),
@@ -459,6 +464,7 @@ module gfprx
     .N_TRIB (N_TRIB)
   ) u_stats (
     .clk         (core_clk),
+    .scan_en     (scan_en),
     .rst         (core_rst),
     .burst_valid (burst_valid),
     .burst_chan  (burst_chan),
@@ -491,6 +497,7 @@ module gfprx
     .ring_out_data      (ring_out_data),
     .core_clk           (core_clk),
     .core_rst           (core_rst),
+    .scan_en            (scan_en),
     .aligned            (aligned),
     .lane_ready         (lane_ready),
     .marker_error_event (marker_error_event),

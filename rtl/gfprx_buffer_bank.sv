@@ -5,6 +5,7 @@ module gfprx_buffer_bank
   parameter int BANK = 0
 ) (
   input  logic          clk,
+  input  logic          scan_en,
   input  buffer_write_t wr0,
   input  buffer_write_t wr1,
   input  logic          rd_en,

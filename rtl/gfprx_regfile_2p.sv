@@ -4,6 +4,7 @@ module gfprx_regfile_2p #(
   parameter int AW = 7
 ) (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          wen,
   input  logic [AW-1:0] waddr,
   input  logic [63:0]   wdata,

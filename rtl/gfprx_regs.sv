@@ -4,6 +4,7 @@ module gfprx_regs #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    ring_ready,   // ring domain out of reset, ring_clk domain
   input  logic                    req_toggle,   // ring_clk domain
   input  logic                    req_write,    // ring_clk domain, held

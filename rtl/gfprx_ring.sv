@@ -10,6 +10,7 @@ module gfprx_ring #(
   output logic [7:0]              ring_out_data,
   input  logic                    core_clk,
   input  logic                    core_rst,
+  input  logic                    scan_en,
   input  logic                    aligned,
   input  logic [3:0]              lane_ready,
   input  logic                    marker_error_event,
@@ -84,6 +85,7 @@ module gfprx_ring #(
   ) u_regs (
     .clk                (core_clk),
     .rst                (core_rst),
+    .scan_en            (scan_en),
     .ring_ready         (ring_rst_n),
     .req_toggle         (req_toggle),
     .req_write          (req_write),

@@ -6,6 +6,7 @@ module gfprx_scheduler
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 join0_valid,
   input  page_join_t           join0,
   input  logic                 join1_valid,

@@ -4,6 +4,7 @@ module gfprx_slot #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
   input  logic                    in_valid,
   input  logic [127:0]            in_data,
   input  logic                    in_sof,

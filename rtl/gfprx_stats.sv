@@ -4,6 +4,7 @@ module gfprx_stats #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        burst_valid,
   input  logic [4:0]  burst_chan,
   input  logic [8:0]  burst_bytes,
@@ -385,6 +386,7 @@ module gfprx_stats #(
     .AW    (6)
   ) u_stat_ram0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .wen   (write_valid),
     .waddr (write_entry),
     .wdata (lower_wdata),
@@ -398,6 +400,7 @@ module gfprx_stats #(
     .AW    (6)
   ) u_stat_ram1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .wen   (write_valid),
     .waddr (write_entry),
     .wdata (upper_wdata),
