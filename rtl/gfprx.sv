@@ -374,8 +374,9 @@ module gfprx
   logic [63:0] desc_rdata;
 
   gfprx_regfile_2p #(
-    .DEPTH (128),
-    .AW    (7)
+    .DEPTH        (128),
+    .AW           (7),
+    .CAPTURE_GATE (1'b0)
   ) u_page_link (
     .clk   (core_clk),
     .scan_en (scan_en),

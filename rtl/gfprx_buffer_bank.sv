@@ -40,11 +40,23 @@ module gfprx_buffer_bank
     read_q <= read && !write0 && !write1;
   end
 
+  // MACRO CLOCK GATE
+  // The macro is clocked only in cycles that access it. The gate latches
+  // ce_q, which the falling edge has already set, before the rising edge.
+  logic ram_clk;
+
+  gfprx_clock_gate u_ram_gate (
+    .clk     (clk),
+    .enable  (ce_q),
+    .scan_en (scan_en),
+    .gclk    (ram_clk)
+  );
+
   // MACRO
   logic [127:0] ram_rd_out;
 
   fakeram_256x128 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce_q),
     .we_in   (we_q),
     .addr_in (addr_q),
@@ -54,15 +66,21 @@ module gfprx_buffer_bank
 
   // READ CAPTURE
   logic read_done;
+  logic capture_clk;
 
   always_ff @(posedge clk) begin
     read_done <= read_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rd_data <= ram_rd_out;
-    end
+  gfprx_clock_gate u_capture_gate (
+    .clk     (clk),
+    .enable  (read_done),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rd_data <= ram_rd_out;
   end
 
 endmodule

@@ -66,12 +66,22 @@ module gfprx_scheduler
   assign join_pop = (join_count != 5'd0);
 
   for (genvar i = 0; i < JOIN_DEPTH; i++) begin : g_join_entry
-    always_ff @(posedge clk) begin
-      if (join_in != 2'd0 && join_wptr == 5'(i)) begin
-        join_entry[i] <= join_first;
-      end else if (join_in == 2'd2 && join_wptr_next == 5'(i)) begin
-        join_entry[i] <= join1;
-      end
+    logic load_first;
+    logic load_second;
+    logic entry_clk;
+
+    assign load_first = (join_in != 2'd0) && (join_wptr == 5'(i));
+    assign load_second = (join_in == 2'd2) && (join_wptr_next == 5'(i));
+
+    gfprx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (load_first || load_second),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      join_entry[i] <= load_first ? join_first : join1;
     end
   end
 
@@ -107,10 +117,17 @@ module gfprx_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (join_pop) begin
-      append <= join_entry[join_rptr];
-    end
+  logic append_clk;
+
+  gfprx_clock_gate u_append_gate (
+    .clk     (clk),
+    .enable  (join_pop),
+    .scan_en (scan_en),
+    .gclk    (append_clk)
+  );
+
+  always_ff @(posedge append_clk) begin
+    append <= join_entry[join_rptr];
   end
 
   // CHANNEL LISTS
@@ -150,13 +167,20 @@ module gfprx_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (append_valid) begin
-      desc_waddr <= append.page;
-      desc_wdata <= {44'd0, append.chan, append.bytes, append.sop, append.eop, append.error, append.bank};
-      link_waddr <= append_tail;
-      link_wdata <= {57'd0, append.page};
-    end
+  logic write_clk;
+
+  gfprx_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (append_valid),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    desc_waddr <= append.page;
+    desc_wdata <= {44'd0, append.chan, append.bytes, append.sop, append.eop, append.error, append.bank};
+    link_waddr <= append_tail;
+    link_wdata <= {57'd0, append.page};
   end
 
   // LINK READ TRACKING
@@ -316,8 +340,19 @@ module gfprx_scheduler
       end
     end
 
+    // The gate opens on either update, so each list keeps its own
+    // conditions below it.
+    logic list_clk;
+
+    gfprx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (append_hit[c] || link3_chan_hit[c]),
+      .scan_en (scan_en),
+      .gclk    (list_clk)
+    );
+
     for (genvar l = 0; l < 2; l++) begin : g_head
-      always_ff @(posedge clk) begin
+      always_ff @(posedge list_clk) begin
         if (forward_head && (append_to == 1'(l))) begin
           head[c][l] <= append.page;
         end else if (link3_chan_hit[c] && (link3_list == 1'(l)) && !(grant[c] && (read_list[c] == 1'(l)))) begin
@@ -377,14 +412,21 @@ module gfprx_scheduler
   assign dq_push = desc3_valid;
 
   for (genvar i = 0; i < DESC_DEPTH; i++) begin : g_desc_entry
-    always_ff @(posedge clk) begin
-      if (dq_push && (dq_wptr == 3'(i))) begin
-        dq_page[i] <= desc3_page;
-        dq_chan[i] <= desc_rdata[19:15];
-        dq_bytes[i] <= desc_rdata[14:6];
-        dq_flags[i] <= desc_rdata[5:3];
-        dq_bank[i] <= desc_rdata[2:0];
-      end
+    logic entry_clk;
+
+    gfprx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (dq_push && (dq_wptr == 3'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      dq_page[i] <= desc3_page;
+      dq_chan[i] <= desc_rdata[19:15];
+      dq_bytes[i] <= desc_rdata[14:6];
+      dq_flags[i] <= desc_rdata[5:3];
+      dq_bank[i] <= desc_rdata[2:0];
     end
   end
 
@@ -565,20 +607,39 @@ module gfprx_scheduler
   assign of_pop = out_valid && out_ready;
 
   for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out_entry
-    always_ff @(posedge clk) begin
-      if (of_push && (of_wptr == 2'(i))) begin
-        of_data[i] <= read_word & keep_bits;
-      end
+    logic push_here;
+    logic data_clk;
+    logic control_clk;
+
+    assign push_here = of_push && (of_wptr == 2'(i));
+
+    gfprx_clock_gate u_data_gate (
+      .clk     (clk),
+      .enable  (push_here),
+      .scan_en (scan_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      of_data[i] <= read_word & keep_bits;
     end
 
     // The head entry drives the port's control outputs directly, so these
-    // fields are cleared to keep them known before the first burst.
-    always_ff @(posedge clk) begin
+    // fields are cleared to keep them known before the first burst. Their
+    // gate is open in reset for that.
+    gfprx_clock_gate u_control_gate (
+      .clk     (clk),
+      .enable  (rst || push_here),
+      .scan_en (scan_en),
+      .gclk    (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
       if (rst) begin
         of_chan[i] <= '0;
         of_bytes[i] <= '0;
         of_flags[i] <= '0;
-      end else if (of_push && (of_wptr == 2'(i))) begin
+      end else begin
         of_chan[i] <= tag2_chan;
         of_bytes[i] <= tag2_bytes;
         of_flags[i] <= {tag2_sop, tag2_eop, tag2_error, tag2_last};
