@@ -36,18 +36,28 @@ proc centre {iterms} {
   return [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
 }
 
-# SRAM CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked apart
-# from the registers beside their pins. Their clock pins leave core_clk here
-# and join the register tree once it is built.
-set sram_clock_pins {}
+# SRAM CLOCK GATES
+# Each macro clock pin is driven by its own clock gate. The tree builder
+# would give the gates a tree of their own, clocked apart from the registers
+# beside their macros. Their clock pins leave core_clk here and join the
+# register tree once it is built.
+set macro_gates {}
 foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend sram_clock_pins $iterm
+  set inst [$iterm getInst]
+  if {[set gated [$inst findITerm GCLK]] == "NULL" || [$gated getNet] == "NULL"} {
+    continue
+  }
+  foreach load [[$gated getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend macro_gates [list $iterm $load]
+    }
   }
 }
-foreach iterm $sram_clock_pins {
-  $iterm disconnect
+if {[llength $macro_gates] != 16} {
+  utl::error FLW 944 "found [llength $macro_gates] macro clock gates, not 16"
+}
+foreach pair $macro_gates {
+  [lindex $pair 0] disconnect
 }
 
 # CORE AND RING TREES
@@ -118,17 +128,16 @@ foreach lane {0 1 2 3} {
   }
 }
 
-# SRAMS ON THE REGISTER TREE
-# Each macro is clocked from the net that feeds the leaf buffer of most of
-# the registers driving its inputs, which are the falling-edge registers of
-# its wrapper. A clock pin loads 25 fF, more than a whole leaf of flops, so
-# each macro gets a buffer of its own there rather than joining the leaf.
-set sram_macros {}
-foreach iterm $sram_clock_pins {
-  dict lappend sram_macros [[$iterm getInst] getName] $iterm
-}
-dict for {name clock_pins} $sram_macros {
-  set macro [$block findInst $name]
+# SRAM GATES ON THE REGISTER TREE
+# Each macro gate is clocked from the net that feeds the leaf buffer of
+# most of the registers driving its macro's inputs, which are the
+# falling-edge registers of its wrapper. The gate stands beside the macro's
+# clock pin, which loads 25 fF, so it takes the drive of an ICGx4.
+set macro_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+foreach pair $macro_gates {
+  lassign $pair gate_clock_pin macro_clock_pin
+  set gate [$gate_clock_pin getInst]
+  set name [[$macro_clock_pin getInst] getName]
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
   set votes [dict create]
   foreach flop [get_fanin -to $inputs -startpoints_only -only_cells] {
@@ -152,17 +161,11 @@ dict for {name clock_pins} $sram_macros {
     utl::error FLW 942 "[$leaf getName] of $name is not driven by a clock buffer"
   }
   set feed [[$leaf_buffer findITerm A] getNet]
-  foreach iterm $clock_pins {
-    $iterm connect $feed
-  }
-  set pin_box [[lindex $clock_pins 0] getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
-  set stem [string map {. _ [ _ ] _ \\ {}} [regsub {\.u_ram$} $name {}]]_clock
-  insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins [lmap iterm $clock_pins {
-    string cat $name / [[$iterm getMTerm] getName]
-  }] -location $location -buffer_name $stem -net_name $stem
-  utl::info FLW 941 "$name is clocked beside [$leaf_buffer getName], from [$feed getName]"
+  $gate_clock_pin connect $feed
+  $gate swapMaster $macro_gate_master
+  set pin_box [$macro_clock_pin getBBox]
+  $gate setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  utl::info FLW 941 "[$gate getName] of $name/[[$macro_clock_pin getMTerm] getName] is clocked beside [$leaf_buffer getName], from [$feed getName]"
 }
 
 # CLOCK ROUTING RULE
