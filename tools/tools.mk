@@ -11,13 +11,14 @@ PNR = $(PNR_EXE) -no_init -threads $(NUM_CORES) -exit
 
 # EQUIVALENCE
 # The reference is written from the RTL by the synthesis tool, without the
-# scan outputs, and eqcheck compares the flow's netlist with it.
+# scan outputs, and eqcheck compares the flow's netlist with it. A fourth
+# argument names other RTL sources for the reference.
 EQCHECK_EXE := eqcheck
 EQCHECK_WALL_S := 3600
 define EQUIVALENCE
 rm -rf $(1)/in && mkdir -p $(1)/in
 $(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
-  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_SOURCES) > $(1)/ref.log 2>&1
+  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(or $(4),$(RTL_SOURCES)) > $(1)/ref.log 2>&1
 python3 tools/eqcheck_job.py --top $(TOP) --netlist $(2) --stages $(3) --findings $(1)/in/ref.findings --work $(1) \
   --clocks "$(CLOCK_PORTS)" --wall $(EQCHECK_WALL_S) --threads $(NUM_CORES) $(EQUIVALENCE_LIBS)
 cd $$(readlink -f $(1)) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; \
