@@ -469,11 +469,14 @@ equivalence: $(BUILD)/place/global.odb
 
 # The synthesized netlist against another revision's RTL, given as a folder
 # that holds the same files as rtl/ (REFERENCE_RTL=path).
+# The reference's sources are passed on their own: a target-specific
+# RTL_SOURCES would also reach the synthesis stamp, which would then
+# synthesize the reference and compare it with itself.
 .PHONY: rtl-equivalence
-rtl-equivalence: RTL_SOURCES := $(addprefix $(REFERENCE_RTL)/,$(notdir $(RTL_SOURCES)))
+REFERENCE_SOURCES = $(addprefix $(REFERENCE_RTL)/,$(notdir $(RTL_SOURCES)))
 rtl-equivalence: $(BUILD)/synth/$(TOP).v
 	test -d "$(REFERENCE_RTL)"
-	$(call EQUIVALENCE,$(BUILD)/rtl_equivalence,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/stages)
+	$(call EQUIVALENCE,$(BUILD)/rtl_equivalence,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/stages,$(REFERENCE_SOURCES))
 
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the
