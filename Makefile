@@ -201,7 +201,7 @@ eco: $(BUILD)/eco/$(TOP).odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(BUILD)/route/drc.rpt $(FLOW_SETTINGS) flow/eco.tcl flow/global_route.tcl,$(SLOW_LIBS) $(FAST_LIBS) \
-	  $(ECO_FILL_CELLS) $(ECO_HOLD_MARGIN_PS))
+	  $(ECO_FILL_CELLS) $(ECO_HOLD_MARGIN_PS) $(DONT_USE_CELLS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	rm -f $(@D)/drc.rpt $(@D)/eco.txt
@@ -209,7 +209,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	  STAGE_DB=$(BUILD)/route/$(TOP).odb STAGE_SDC=$(BUILD)/route/$(TOP).sdc ROUTE_DRC=$(BUILD)/route/drc.rpt \
 	  ECO_DB=$@ ECO_DRC=$(@D)/drc.rpt ECO_REPORT=$(@D)/eco.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FILL_CELLS='$(ECO_FILL_CELLS)' \
-	  HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) DONT_USE_CELLS='$(DONT_USE_CELLS)' MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
 	  $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -5 $(@D)/eco.log; exit 1; }
 	cp $(BUILD)/route/$(TOP).sdc $(@D)/$(TOP).sdc

@@ -7,6 +7,7 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(STAGE_DB)
+set_dont_use $::env(DONT_USE_CELLS)
 read_sdc $::env(STAGE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] global_route.tcl]
