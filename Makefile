@@ -399,14 +399,20 @@ clock-report-test: $(BUILD)/place/$(TOP).def $(BUILD)/cts/$(TOP).odb
 # HOLD BUFFERS
 # The flow's hold buffers of the final netlist by the path they serve: a
 # scan hop into SI, a functional path, or both.
+# Release 1.3 holds the functional ones to release 1.2's 486, and no cell
+# may take a master that the flow's dont-use list bars (scan flops and
+# clock gates excepted, which the flow places on purpose).
+HOLD_FUNCTIONAL_MAX := 486
+HOLD_BARRED := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+HOLD_OPTIONS = --functional-max $(HOLD_FUNCTIONAL_MAX) $(foreach pattern,$(HOLD_BARRED),--barred '$(pattern)')
 .PHONY: hold-buffers hold-buffers-test
 hold-buffers: $(FINAL)/$(TOP).def
 	mkdir -p $(REPORTS)
-	python3 scripts/hold_buffers.py $(FINAL)/$(TOP).v > $(REPORTS)/hold_buffers.txt; \
+	python3 scripts/hold_buffers.py $(HOLD_OPTIONS) $(FINAL)/$(TOP).v > $(REPORTS)/hold_buffers.txt; \
 	  status=$$?; cat $(REPORTS)/hold_buffers.txt; exit $$status
 
 hold-buffers-test: $(FINAL)/$(TOP).def
-	tests/hold_buffers_fault.sh $(FINAL)/$(TOP).v $(BUILD)/hold_buffers_test
+	tests/hold_buffers_fault.sh $(FINAL)/$(TOP).v $(BUILD)/hold_buffers_test $(HOLD_OPTIONS)
 
 # SIGN-OFF
 # The whole run, then the project's own checks of what it does not measure.

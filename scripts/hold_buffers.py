@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -38,6 +39,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--prefix", default="hold", help="name prefix of the flow's hold buffers")
+    parser.add_argument("--functional-max", type=int, help="most functional hold buffers allowed")
+    parser.add_argument("--barred", action="append", default=[], help="a cell name pattern that no instance may use")
     args = parser.parse_args()
 
     cells, drivers, sinks, ports = read_netlist(args.netlist)
@@ -102,6 +105,25 @@ def main():
         sys.exit(1)
     if not holds:
         print("HOLD BUFFERS FAIL no cell named %sN in %s" % (args.prefix, args.netlist))
+        sys.exit(1)
+    failed = False
+    if args.functional_max is not None:
+        print("%-40s %6d" % ("functional allowed", args.functional_max))
+        if classes["functional"] > args.functional_max:
+            print("HOLD BUFFERS FAIL %d functional hold buffers, above %d" % (classes["functional"],
+                                                                             args.functional_max))
+            failed = True
+    barred = defaultdict(int)
+    for master in cells.values():
+        if any(fnmatch.fnmatchcase(master, pattern) for pattern in args.barred):
+            barred[master] += 1
+    if args.barred:
+        print("%-40s %6d  (%s)" % ("cells of barred masters", sum(barred.values()), " ".join(args.barred)))
+    if barred:
+        print("HOLD BUFFERS FAIL barred masters in use: %s" % ", ".join(
+            "%d %s" % (count, master) for master, count in sorted(barred.items())))
+        failed = True
+    if failed:
         sys.exit(1)
     print("HOLD BUFFERS PASS %d buffers classed" % total)
 
