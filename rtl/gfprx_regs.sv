@@ -82,14 +82,23 @@ module gfprx_regs #(
     .q   (req_sync)
   );
 
-  assign req_pending = ring_ready_sync && req_sync != ack_toggle;
+  logic        access_start;
+  logic        access_clk;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && req_pending) begin
-      access_write <= req_write;
-      access_addr <= req_addr;
-      access_wdata <= req_wdata;
-    end
+  assign req_pending = ring_ready_sync && req_sync != ack_toggle;
+  assign access_start = state == IDLE && req_pending;
+
+  gfprx_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (access_start),
+    .scan_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= req_write;
+    access_addr <= req_addr;
+    access_wdata <= req_wdata;
   end
 
   // ADDRESS DECODE
@@ -110,37 +119,58 @@ module gfprx_regs #(
 
   // GLOBAL COUNTERS
   // The event pulses are registered first, so that each 32-bit increment
-  // starts at a flop of this unit.
-  logic [4:0]  event_q;
-  logic [31:0] marker_errors;
-  logic [31:0] overflows;
-  logic [31:0] lane_resets;
-  logic [31:0] frame_losses;
-  logic [31:0] mf_losses;
-  logic        discard_q;
-  logic [31:0] discards;
+  // starts at a flop of this unit. Each counter is clocked only in reset and
+  // by its own registered event.
+  logic [4:0]       event_q;
+  logic             discard_q;
+  logic [5:0]       count_event;
+  logic [5:0]       counter_enable;
+  logic [5:0]       counter_clk;
+  logic [5:0][31:0] counters;
+  logic [31:0]      marker_errors;
+  logic [31:0]      overflows;
+  logic [31:0]      lane_resets;
+  logic [31:0]      frame_losses;
+  logic [31:0]      mf_losses;
+  logic [31:0]      discards;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       event_q <= '0;
-      marker_errors <= '0;
-      overflows <= '0;
-      lane_resets <= '0;
-      frame_losses <= '0;
-      mf_losses <= '0;
       discard_q <= 1'b0;
-      discards <= '0;
     end else begin
       event_q <= {mf_loss_event, frame_loss_event, lane_reset_event, overflow_event, marker_error_event};
-      marker_errors <= marker_errors + 32'(event_q[0]);
-      overflows <= overflows + 32'(event_q[1]);
-      lane_resets <= lane_resets + 32'(event_q[2]);
-      frame_losses <= frame_losses + 32'(event_q[3]);
-      mf_losses <= mf_losses + 32'(event_q[4]);
       discard_q <= discard;
-      discards <= discards + 32'(discard_q);
     end
   end
+
+  assign count_event = {discard_q, event_q};
+
+  for (genvar e = 0; e < 6; e++) begin : g_counter
+    assign counter_enable[e] = rst || count_event[e];
+
+    gfprx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (counter_enable[e]),
+      .scan_en (scan_en),
+      .gclk    (counter_clk[e])
+    );
+
+    always_ff @(posedge counter_clk[e]) begin
+      if (rst) begin
+        counters[e] <= '0;
+      end else begin
+        counters[e] <= counters[e] + 32'd1;
+      end
+    end
+  end
+
+  assign marker_errors = counters[0];
+  assign overflows = counters[1];
+  assign lane_resets = counters[2];
+  assign frame_losses = counters[3];
+  assign mf_losses = counters[4];
+  assign discards = counters[5];
 
   // READ MULTIPLEXER
   logic [31:0] scratch;
@@ -192,7 +222,6 @@ module gfprx_regs #(
       state <= IDLE;
       ack_toggle <= 1'b0;
       scratch <= '0;
-      count_high <= '0;
       count_req <= 1'b0;
       cal_write <= 1'b0;
       commit_write <= 1'b0;
@@ -227,19 +256,52 @@ module gfprx_regs #(
           if (count_ack) begin
             state <= IDLE;
             ack_toggle <= !ack_toggle;
-            count_high <= count_value[63:32];
           end
         end
       endcase
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == ACCESS && !access_write) begin
-      ack_rdata <= read_value;
+  // ACCESS REGISTERS
+  // The latched high half and the read data are clocked only in the cycles
+  // in which they load. The high half loads in every state of the default
+  // branch above. Scratch stays on the free clock, because it is a bare copy
+  // of the access data.
+  logic high_enable;
+  logic high_clk;
+  logic rdata_enable;
+  logic rdata_clk;
+
+  assign high_enable = rst || (state != IDLE && state != ACCESS && count_ack);
+  assign rdata_enable = (state == ACCESS && !access_write) || (state == COUNT && count_ack);
+
+  gfprx_clock_gate u_high_gate (
+    .clk     (clk),
+    .enable  (high_enable),
+    .scan_en (scan_en),
+    .gclk    (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
+    if (rst) begin
+      count_high <= '0;
+    end else begin
+      count_high <= count_value[63:32];
     end
-    if (state == COUNT && count_ack) begin
+  end
+
+  gfprx_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (rdata_enable),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (state == COUNT) begin
       ack_rdata <= count_value[31:0];
+    end else begin
+      ack_rdata <= read_value;
     end
   end
 

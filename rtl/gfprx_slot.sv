@@ -213,10 +213,24 @@ module gfprx_slot #(
   assign swap = r1_mf_start & commit_pending;
   assign entry = swap ? standby[r1_slot] : active[r1_slot];
 
-  always_ff @(posedge clk) begin
+  // The standby copy is clocked only on a ring write or in reset. The
+  // active copy loads straight from it, so it stays on the free clock.
+  logic standby_enable;
+  logic standby_clk;
+
+  assign standby_enable = rst || cal_write;
+
+  gfprx_clock_gate u_standby_gate (
+    .clk     (clk),
+    .enable  (standby_enable),
+    .scan_en (scan_en),
+    .gclk    (standby_clk)
+  );
+
+  always_ff @(posedge standby_clk) begin
     if (rst) begin
       standby <= '0;
-    end else if (cal_write && cal_slot < 5'(SLOTS)) begin
+    end else if (cal_slot < 5'(SLOTS)) begin
       standby[cal_slot] <= {cal_enable & (cal_trib < 5'(N_TRIB)), cal_trib};
     end
   end
@@ -260,6 +274,10 @@ module gfprx_slot #(
   logic [N_TRIB-1:0][4:0]  lowest_slot_next;
   logic [N_TRIB-1:0]       has_slot;
   logic [N_TRIB-1:0]       has_slot_next;
+  logic                    r2_mf_start;
+  logic                    r3_mf_start;
+  logic                    size_enable;
+  logic                    size_clk;
 
   always_comb begin
     for (int t = 0; t < N_TRIB; t++) begin
@@ -276,7 +294,20 @@ module gfprx_slot #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The active calendar changes only on the edge that takes a multiframe
+  // start into the calendar stage register. The counts are clocked in the
+  // next cycle and the periods in the one after, since a load in any other
+  // cycle would give the values already held.
+  assign size_enable = rst || r2_mf_start || r3_mf_start;
+
+  gfprx_clock_gate u_size_gate (
+    .clk     (clk),
+    .enable  (size_enable),
+    .scan_en (scan_en),
+    .gclk    (size_clk)
+  );
+
+  always_ff @(posedge size_clk) begin
     if (rst) begin
       slot_count <= '0;
       period <= '0;
@@ -325,7 +356,6 @@ module gfprx_slot #(
   logic               r2_valid;
   logic [4:0]         r2_trib;
   logic [127:0]       r2_data;
-  logic               r2_mf_start;
   logic [N_TRIB-1:0]  r2_changed;
   logic [N_TRIB-1:0]  r2_abort;
 
@@ -357,23 +387,46 @@ module gfprx_slot #(
   logic [14:0]             accumulator_next;
   logic                    r3_valid;
   logic [4:0]              r3_trib;
+  logic                    cm_enable;
+  logic                    cm_clk;
 
-  always_ff @(posedge clk) begin
+  // Cm is clocked in reset, at a multiframe start and in the cycle after a
+  // row 4 word, when JC can be accepted. The active and pending values share
+  // one gate, so that the copy between them stays on one clock branch.
+  assign cm_enable = rst || r2_mf_start || r1_jc;
+
+  gfprx_clock_gate u_cm_gate (
+    .clk     (clk),
+    .enable  (cm_enable),
+    .scan_en (scan_en),
+    .gclk    (cm_clk)
+  );
+
+  always_ff @(posedge cm_clk) begin
     if (rst) begin
       cm_active <= '0;
       cm_pending <= '0;
-      accumulator <= '0;
     end else if (r2_mf_start) begin
       for (int t = 0; t < N_TRIB; t++) begin
         cm_active[t] <= r2_changed[t] ? 15'd0 : cm_pending[t];
         cm_pending[t] <= r2_changed[t] ? 15'd0 : cm_pending[t];
-        accumulator[t] <= '0;
       end
     end else begin
       for (int t = 0; t < N_TRIB; t++) begin
         if (jc_accept && jc_owner[t]) begin
           cm_pending[t] <= jc_cm;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accumulator <= '0;
+    end else if (r2_mf_start) begin
+      accumulator <= '0;
+    end else begin
+      for (int t = 0; t < N_TRIB; t++) begin
         if (r3_valid && r3_trib == 5'(t)) begin
           accumulator[t] <= accumulator_next;
         end
@@ -422,9 +475,11 @@ module gfprx_slot #(
   always_ff @(posedge clk) begin
     if (rst) begin
       r3_valid <= 1'b0;
+      r3_mf_start <= 1'b0;
       r3_abort <= '0;
     end else begin
       r3_valid <= r2_valid;
+      r3_mf_start <= r2_mf_start;
       r3_abort <= r2_abort;
     end
   end

@@ -224,48 +224,78 @@ module gfprx_stats #(
   assign losses_sum = losses_old + 1'b1;
   assign cuts_sum = cuts_old + 1'b1;
 
+  // Each channel's accumulators are clocked only in reset and in cycles with
+  // one of its events or takes. Each accumulator keeps its own load
+  // condition, because the gate also opens for the channel's other ones.
+  logic [N_TRIB-1:0] acc_enable;
+  logic [N_TRIB-1:0] acc_clk;
+
   for (genvar c = 0; c < N_TRIB; c++) begin : g_acc
-    always_ff @(posedge clk) begin
+    assign acc_enable[c] = rst || burst_hit[c] || drop_hit[c] || loss_hit[c] || cut_hit[c] ||
+                           take_hit[c] != 3'b000;
+
+    gfprx_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (acc_enable[c]),
+      .scan_en (scan_en),
+      .gclk    (acc_clk[c])
+    );
+
+    logic [EVENT_BITS-1:0] packets;
+    logic [BYTE_BITS-1:0]  bytes;
+    logic [EVENT_BITS-1:0] errors;
+    logic [DROP_BITS-1:0]  drops;
+    logic [EVENT_BITS-1:0] losses;
+    logic [EVENT_BITS-1:0] cuts;
+
+    always_ff @(posedge acc_clk[c]) begin
       if (rst) begin
-        acc_packets[c] <= '0;
-        acc_bytes[c] <= '0;
-        acc_errors[c] <= '0;
-        acc_drops[c] <= '0;
-        acc_losses[c] <= '0;
-        acc_cuts[c] <= '0;
+        packets <= '0;
+        bytes <= '0;
+        errors <= '0;
+        drops <= '0;
+        losses <= '0;
+        cuts <= '0;
       end else begin
         if (burst_hit[c] && packet_event) begin
-          acc_packets[c] <= take_hit[c][0] ? EVENT_BITS'(1) : packets_sum[EVENT_BITS-1:0];
+          packets <= take_hit[c][0] ? EVENT_BITS'(1) : packets_sum[EVENT_BITS-1:0];
         end else if (take_hit[c][0]) begin
-          acc_packets[c] <= '0;
+          packets <= '0;
         end
         if (burst_hit[c]) begin
-          acc_bytes[c] <= take_hit[c][1] ? BYTE_BITS'(burst_bytes_q) : bytes_sum[BYTE_BITS-1:0];
+          bytes <= take_hit[c][1] ? BYTE_BITS'(burst_bytes_q) : bytes_sum[BYTE_BITS-1:0];
         end else if (take_hit[c][1]) begin
-          acc_bytes[c] <= '0;
+          bytes <= '0;
         end
         if (burst_hit[c] && error_event) begin
-          acc_errors[c] <= take_hit[c][2] ? EVENT_BITS'(1) : errors_sum[EVENT_BITS-1:0];
+          errors <= take_hit[c][2] ? EVENT_BITS'(1) : errors_sum[EVENT_BITS-1:0];
         end else if (take_hit[c][2]) begin
-          acc_errors[c] <= '0;
+          errors <= '0;
         end
         if (drop_hit[c]) begin
-          acc_drops[c] <= take_hit[c][0] ? DROP_BITS'(drop_count_q) : drops_sum[DROP_BITS-1:0];
+          drops <= take_hit[c][0] ? DROP_BITS'(drop_count_q) : drops_sum[DROP_BITS-1:0];
         end else if (take_hit[c][0]) begin
-          acc_drops[c] <= '0;
+          drops <= '0;
         end
         if (loss_hit[c]) begin
-          acc_losses[c] <= take_hit[c][1] ? EVENT_BITS'(1) : losses_sum[EVENT_BITS-1:0];
+          losses <= take_hit[c][1] ? EVENT_BITS'(1) : losses_sum[EVENT_BITS-1:0];
         end else if (take_hit[c][1]) begin
-          acc_losses[c] <= '0;
+          losses <= '0;
         end
         if (cut_hit[c]) begin
-          acc_cuts[c] <= take_hit[c][2] ? EVENT_BITS'(1) : cuts_sum[EVENT_BITS-1:0];
+          cuts <= take_hit[c][2] ? EVENT_BITS'(1) : cuts_sum[EVENT_BITS-1:0];
         end else if (take_hit[c][2]) begin
-          acc_cuts[c] <= '0;
+          cuts <= '0;
         end
       end
     end
+
+    assign acc_packets[c] = packets;
+    assign acc_bytes[c] = bytes;
+    assign acc_errors[c] = errors;
+    assign acc_drops[c] = drops;
+    assign acc_losses[c] = losses;
+    assign acc_cuts[c] = cuts;
   end
 
   // An accumulator being taken restarts, so its sum may not overflow.
@@ -336,6 +366,7 @@ module gfprx_stats #(
   logic [5:0]           add_entry;
   logic [BYTE_BITS-1:0] add_lower;
   logic [DROP_BITS-1:0] add_upper;
+  logic                 add_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -348,6 +379,17 @@ module gfprx_stats #(
       add_ack <= take_ack;
     end
     add_entry <= take_entry;
+  end
+
+  // The sums are read only after a take. A zeroing write ignores them.
+  gfprx_clock_gate u_add_gate (
+    .clk     (clk),
+    .enable  (take_valid),
+    .scan_en (scan_en),
+    .gclk    (add_clk)
+  );
+
+  always_ff @(posedge add_clk) begin
     add_lower <= take_lower;
     add_upper <= take_upper;
   end
@@ -359,6 +401,7 @@ module gfprx_stats #(
   logic [5:0]  write_entry;
   logic [63:0] lower_wdata;
   logic [63:0] upper_wdata;
+  logic        write_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -369,6 +412,18 @@ module gfprx_stats #(
       count_ack <= add_ack;
     end
     write_entry <= add_entry;
+  end
+
+  // The write data is read only by the write that follows and by a counter
+  // read, which comes with that write.
+  gfprx_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (add_valid),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (add_zero) begin
       lower_wdata <= '0;
       upper_wdata <= '0;
