@@ -46,3 +46,13 @@ endef
 
 RESET_X_RTL = $(call RESET_X,$(1),$(addprefix +incdir+,$(RTL_INCLUDES)) $(RTL_SOURCES) macros/ICGx1_ASAP7_75t_R.sv)
 RESET_X_NETLIST = $(call RESET_X,$(1),$(1)/cells.v $(2),$(SIM_NETLIST_OPTIONS),$(call CELL_MODELS,$(1)))
+
+# OPEN CYCLES OF THE CLOCK GATES
+# $(1) work folder with the gate list, $(2) log, $(3) core clock period in
+# ns. The bench's workload run on the RTL, below a top that counts each
+# gate's open cycles.
+define POWER_DUTY
+$(SIM_RUN) --timescale 1ns/1ps --top power_duty_tb +incdir+tb +incdir+$(1) $(addprefix +incdir+,$(RTL_INCLUDES)) \
+  $(RTL_SOURCES) macros/ICGx1_ASAP7_75t_R.sv $(SIM_MACROS) model/gfprx_model_pkg.sv tb/gfprx_tb_pkg.sv tb/gfprx_tb.sv \
+  tests/power_duty_tb.sv +test=workload +period_ns=$(3) > $(2) 2>&1
+endef
