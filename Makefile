@@ -446,9 +446,31 @@ power-breakdown:
 	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --tables $(POWER_TABLES) \
 	  --settings signoff/gfprx.limits.toml signoff/gfprx.toml --clocks $(CLOCK_PORTS) -o $(REPORTS)/power_breakdown.txt
 
-# A cut instances file must fail, on the tables of the last breakdown.
+# A cut instances file and an activity file without a core clock gate's
+# enable must fail, on the tables of the last breakdown.
 power-breakdown-test:
 	tests/power_breakdown_fault.sh $(POWER_SIGNOFF) $(POWER_TABLES) $(BUILD)/power_breakdown_test
+
+# EARLY POWER COUNT
+# The synthesized netlist's clock gates with the flops and macro clock pins
+# behind each, their open cycles on the workload run of the RTL, and the
+# block's power predicted from run S4's figures per pin.
+POWER_ESTIMATE ?= $(BUILD)/power_estimate
+CORE_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON))
+
+.PHONY: power-estimate power-estimate-test
+power-estimate: $(BUILD)/synth/$(TOP).v
+	rm -rf $(POWER_ESTIMATE) $(REPORTS)/power_estimate.txt && mkdir -p $(POWER_ESTIMATE)
+	python3 scripts/power_estimate.py count --netlist $< --clocks $(CLOCK_PORTS) --macro-libs $(MACRO_LIBS) --out $(POWER_ESTIMATE)
+	$(call POWER_DUTY,$(POWER_ESTIMATE),$(POWER_ESTIMATE)/sim.log,$(CORE_PERIOD)) || \
+	  { tail -20 $(POWER_ESTIMATE)/sim.log; echo "POWER ESTIMATE FAIL the workload run failed"; exit 1; }
+	python3 scripts/power_estimate.py predict --gates $(POWER_ESTIMATE)/gates.json --log $(POWER_ESTIMATE)/sim.log \
+	  --design $(DESIGN_JSON) --calibration scripts/power_estimate.toml \
+	  --settings signoff/gfprx.limits.toml signoff/gfprx.toml --macro-libs $(MACRO_LIBS) -o $(REPORTS)/power_estimate.txt
+
+# A simulation log without one gate's count must fail, on the last count.
+power-estimate-test:
+	tests/power_estimate_fault.sh $(POWER_ESTIMATE) $(BUILD)/power_estimate_test '$(MACRO_LIBS)'
 
 # CONTINUOUS INTEGRATION
 # Through global placement and scan stitch, then the checks: each mode's

@@ -32,6 +32,9 @@ FLOW_CELL = re.compile(r"^(hold|rebuffer|remap|load_slew|input|output|scan_in_bu
 PHYSICAL_NAME = re.compile(r"^(FILLER_|TAP_|PHY_EDGE_)")
 BANK = re.compile(r"^g_bank\[\d+\]$")
 COMBINATIONAL = ["synthesized logic", "logic added by the flow", "hold buffers", "tie cells", "tap, fill and decap cells"]
+REGISTER_KINDS = ["gated registers, clock pins", "gated registers, data and leakage",
+                  "free registers, clock pins", "free registers, data and leakage"]
+ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
 class Failure(Exception):
@@ -79,6 +82,41 @@ def macro_additions(paths):
     return added
 
 
+def read_activity(path):
+    # Each pin's transitions per second and fraction of time high, keyed by
+    # instance.pin or port, with Tcl's backslashes taken out.
+    path = Path(path)
+    if not path.is_file():
+        raise Failure(f"missing file {path}")
+    activity = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.startswith('set "::so::activity('):
+            continue
+        match = ACTIVITY_LINE.match(line)
+        if not match:
+            raise Failure(f"{path} line {number} cannot be read")
+        try:
+            rate, duty = float(match.group(2)), float(match.group(3))
+        except ValueError:
+            raise Failure(f"{path} line {number}: '{match.group(2)} {match.group(3)}' is not a rate and a duty")
+        if rate < 0 or not 0 <= duty <= 1:
+            raise Failure(f"{path} line {number}: rate {rate:g} or duty {duty:g} out of range")
+        activity[re.sub(r"\\(.)", r"\1", match.group(1))] = (rate, duty)
+    if not activity:
+        raise Failure(f"{path} holds no activity")
+    return activity
+
+
+def pin_activity(activity, pin, what):
+    if pin not in activity:
+        raise Failure(f"the activity file has no figures for {pin}, {what}")
+    return activity[pin]
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def unit_of(name):
     head = name.split(".")[0]
     return "g_bank[*]" if BANK.match(head) else head
@@ -108,25 +146,30 @@ class Netlist:
 
     def trace_clock(self, port):
         # Buffers, inverters and clock gates from the port to the register
-        # and macro clock pins.
+        # and macro clock pins. Each cell and each pin at the end of the
+        # tree keeps the nearest clock gate above it, or None.
         network = {}
-        nets = [port]
+        sinks = {}
+        nets = [(port, None)]
         seen = set()
         while nets:
-            net = nets.pop()
+            net, gate = nets.pop()
             if net in seen:
                 continue
             seen.add(net)
             for name, pin in self.loads.get(net, []):
                 cell = self.cell[name]
                 if CLOCK_BUFFER.match(cell) and pin == "A":
-                    network[name] = "buffer"
+                    network[name] = ("buffer", gate)
+                    below = gate
                 elif CLOCK_GATE.match(cell) and pin == "CLK":
-                    network[name] = "gate"
+                    network[name] = ("gate", gate)
+                    below = name
                 else:
+                    sinks[(name, pin)] = gate
                     continue
-                nets.extend(self.outputs[name])
-        return network
+                nets.extend((output, below) for output in self.outputs[name])
+        return network, sinks
 
 
 def assign_units(netlist, names):
@@ -222,15 +265,25 @@ def main():
         raise Failure(f"instances.tsv and the layout hold different instances, e.g. {', '.join(extra)}")
     added = macro_additions(args.settings)
 
+    activity = read_activity(signoff / "activity" / "activity.tcl")
+
     # CLOCK NETWORKS
     clock_of = {}
+    gate_above = {}
+    sink_of = {}
     for port in args.clocks:
         if port not in netlist.loads:
             raise Failure(f"clock port {port} drives nothing in the layout")
-        for name, role in netlist.trace_clock(port).items():
+        network, sinks = netlist.trace_clock(port)
+        for name, (role, gate) in network.items():
             if name in clock_of:
                 raise Failure(f"{name} lies on the trees of {clock_of[name][0]} and {port}")
             clock_of[name] = (port, role)
+            gate_above[name] = gate
+        for pin, gate in sinks.items():
+            if pin in sink_of:
+                raise Failure(f"{'.'.join(pin)} lies on the trees of {sink_of[pin][0]} and {port}")
+            sink_of[pin] = (port, gate)
 
     def clock_kind(port, role):
         if port == args.clocks[0]:
@@ -267,6 +320,20 @@ def main():
     lost = sorted(register_rows.keys() - {name for name, kind in kinds.items() if kind == "registers"})
     if lost:
         raise Failure(f"registers of the timer that are not counted as registers: {', '.join(lost[:5])}")
+
+    # GATED AND FREE REGISTERS
+    # A register is gated when a clock gate lies between its clock pin and
+    # the clock port.
+    register_gate = {}
+    untraced = []
+    for name in register_rows:
+        if (name, "CLK") in sink_of:
+            register_gate[name] = sink_of[(name, "CLK")][1]
+        else:
+            untraced.append(name)
+    if untraced:
+        raise Failure(f"{len(untraced)} registers have a clock pin on no traced clock tree: {', '.join(sorted(untraced)[:5])}")
+    register_kind = {name: "free" if gate is None else "gated" for name, gate in register_gate.items()}
 
     # REGISTER SPLIT
     # The timer's own figures for the registers must be sign-off's before
@@ -306,18 +373,21 @@ def main():
             add(f"{row['cell']}", internal, switching, leak, extra)
         elif kind == "registers":
             clock_internal = register_rows[name]["clock_internal_w"] * 1e3
-            add("registers, clock pins", clock_internal, 0.0, 0.0)
-            add("registers, data and leakage", internal - clock_internal, switching, leak, cells=0)
+            add(f"{register_kind[name]} registers, clock pins", clock_internal, 0.0, 0.0)
+            add(f"{register_kind[name]} registers, data and leakage", internal - clock_internal, switching, leak, cells=0)
         else:
             add(kind, internal, switching, leak)
         total = internal + switching + leak + extra
         unit = units[name]
         unit_cells[unit] += 1
-        if kind == "registers":
-            unit_sums[unit]["register clock pins"] += clock_internal
-        group = {"SRAM macros": "macro", "registers": "registers", "hold buffers": "hold",
+        group = {"SRAM macros": "macro", "hold buffers": "hold",
                  "synthesized logic": "logic", "logic added by the flow": "logic",
                  "tie cells": "physical", "tap, fill and decap cells": "physical"}.get(kind, "clock")
+        if kind == "registers":
+            group = f"{register_kind[name]} other"
+            unit_sums[unit][f"{register_kind[name]} clock"] += clock_internal
+            unit_sums[unit][f"{register_kind[name]} flops"] += 1
+            unit_sums[unit][group] -= clock_internal
         unit_sums[unit][group] += total
         unit_sums[unit]["total"] += total
         if kind == "SRAM macros":
@@ -334,6 +404,80 @@ def main():
             leakage[flavour]["physical cells"] += 1
             leakage[flavour]["physical"] += leak
 
+    # CORE CLOCK GATES
+    # What each gate drives, through any buffers of its own sub-tree, and
+    # the recorded activity of its pins. A missing pin fails rather than
+    # counting as still.
+    core = args.clocks[0]
+    core_rate = pin_activity(activity, core, "the core clock port")[0]
+    if core_rate <= 0:
+        raise Failure(f"the core clock {core} never toggles in the activity file")
+    behind = collections.defaultdict(lambda: collections.defaultdict(float))
+    for name, gate in register_gate.items():
+        if gate is not None:
+            behind[gate]["flops"] += 1
+            behind[gate]["registers"] += register_rows[name]["clock_internal_w"] * 1e6
+    for (name, pin), (port, gate) in sink_of.items():
+        if gate is not None and netlist.kind[name] == "BLOCK":
+            behind[gate]["macro pins"] += 1
+    for name, gate in gate_above.items():
+        if gate is not None and clock_of[name][1] == "buffer":
+            behind[gate]["tree"] += power[name]["total_w"] * 1e6
+    core_gates = sorted((name for name, (port, role) in clock_of.items() if port == core and role == "gate"),
+                        key=lambda name: (units[name], natural(name)))
+    gate_rows = []
+    gate_totals = collections.defaultdict(float)
+    for gate in core_gates:
+        enable_rate, enable_duty = pin_activity(activity, f"{gate}.ENA", "the enable of a core clock gate")
+        clock_rate = pin_activity(activity, f"{gate}.CLK", "the clock of a core clock gate")[0]
+        gated_rate = pin_activity(activity, f"{gate}.GCLK", "the gated clock of a core clock gate")[0]
+        if clock_rate <= 0:
+            raise Failure(f"the clock pin of {gate} never toggles in the activity file")
+        entry = behind[gate]
+        entry["gate"] = power[gate]["total_w"] * 1e6
+        entry["total"] = entry["registers"] + entry["tree"] + entry["gate"]
+        for key in ("flops", "macro pins", "registers", "tree", "gate", "total"):
+            gate_totals[key] += entry[key]
+        gate_rows.append([gate, units[gate], f"{entry['flops']:.0f}", f"{entry['macro pins']:.0f}",
+                          f"{100 * enable_duty:.2f}", f"{enable_rate / 1e6:.1f}", f"{100 * gated_rate / clock_rate:.2f}",
+                          f"{entry['registers']:.1f}", f"{entry['tree']:.1f}", f"{entry['gate']:.1f}", f"{entry['total']:.1f}"])
+
+    # SRAM CLOCK PINS
+    macro_pins = sorted(((name, pin) for name, pin in sink_of if netlist.kind[name] == "BLOCK"),
+                        key=lambda item: (natural(item[0]), item[1]))
+    unclocked = sorted({name for name in power if netlist.kind[name] == "BLOCK"} - {name for name, _ in macro_pins})
+    if unclocked:
+        raise Failure(f"SRAM macros with no clock pin on a traced clock tree: {', '.join(unclocked[:5])}")
+    gated_pins = collections.Counter()
+    macro_pin_rows = []
+    for name, pin in macro_pins:
+        port, gate = sink_of[(name, pin)]
+        rate, duty = pin_activity(activity, f"{name}.{pin}", "a macro clock pin")
+        port_rate = pin_activity(activity, port, "a clock port")[0]
+        if gate is not None:
+            gated_pins[power[name]["cell"]] += 1
+        macro_pin_rows.append([name, power[name]["cell"], pin, port, gate or "none", f"{rate / 1e6:.1f}", f"{100 * duty:.2f}",
+                               f"{100 * rate / port_rate:.2f}" if port_rate else "0.00"])
+
+    # FIGURES FOR THE EARLY COUNT
+    # The register clock pins' energy per clock cycle, weighted by each
+    # pin's own rate, so gated and slower clocks count as they ran. The core
+    # tree is shared over its end pins and gate clock pins in proportion to
+    # how often each is clocked.
+    clock_cycles = sum(pin_activity(activity, f"{name}.CLK", "a register clock pin")[0] / 2 for name in register_rows)
+    if clock_cycles <= 0:
+        raise Failure("no register clock pin toggles in the activity file")
+    register_clock_mw = sum(sums[key]["internal"] for key in REGISTER_KINDS if key.endswith("clock pins"))
+    core_sinks = sum(pin_activity(activity, f"{name}.{pin}", "a core clock tree pin")[0] / core_rate
+                     for (name, pin), (port, _) in sink_of.items() if port == core)
+    core_sinks += sum(pin_activity(activity, f"{gate}.CLK", "the clock of a core clock gate")[0] / core_rate for gate in core_gates)
+    core_tree_key = clock_kind(core, "buffer")
+    core_tree_mw = sum(sums[core_tree_key][column] for column in columns)
+    gate_keys = [key for key in clock_keys if key.endswith("clock gates")]
+    gate_count = sum(sums[key]["cells"] for key in gate_keys)
+    gate_mw = sum(sum(sums[key][column] for column in columns) for key in gate_keys)
+    macro_mw = sum(sum(sums[key][column] for column in columns) for key in macros)
+
     # RECONCILIATION
     # Sign-off's internal, switching and leakage parts leave out the macro
     # additions, which its groups and its total include.
@@ -344,7 +488,7 @@ def main():
         "leakage_power_mw": sum(row["leakage"] for row in sums.values()),
         "clock_power_mw": sum(sum(row[column] for column in columns) for key, row in sums.items() if key in clock_keys),
         "sequential_power_mw": sum(sum(row[column] for column in columns) for key, row in sums.items()
-                                   if key.startswith("registers")),
+                                   if key in REGISTER_KINDS),
         "combinational_power_mw": sum(sum(row[column] for column in columns) for key, row in sums.items()
                                       if key in COMBINATIONAL),
         "macro_power_mw": sum(sum(row[column] for column in columns) for key in macros for row in [sums[key]]),
@@ -370,7 +514,7 @@ def main():
 
     order = [key for key in sorted(macros)] + [clock_kind(args.clocks[0], "buffer"), clock_kind(args.clocks[0], "gate")]
     order += sorted(clock_keys - set(order))
-    order += ["registers, clock pins", "registers, data and leakage", *COMBINATIONAL]
+    order += [*REGISTER_KINDS, *COMBINATIONAL]
     rows = []
     for key in order:
         if key not in sums:
@@ -389,10 +533,16 @@ def main():
     for cell in sorted(macros):
         values = macros[cell]
         liberty = sum(values) / len(values) - float(added[cell])
+        pins = sum(1 for _, master, *_ in macro_pin_rows if master == cell)
         rows.append([cell, f"{len(values)}", fmt(liberty), fmt(float(added[cell])), fmt(sum(values) / len(values)),
-                     f"{fmt(min(values))} to {fmt(max(values))}", fmt(sum(values))])
+                     f"{fmt(min(values))} to {fmt(max(values))}", fmt(sum(values)), f"{gated_pins[cell]} of {pins}"])
     out.append("SRAM MACROS (mW)")
-    out.append(table(["macro", "count", "Liberty each", "added each", "total each", "range", "total"], rows))
+    out.append(table(["macro", "count", "Liberty each", "added each", "total each", "range", "total", "gated clock pins"], rows))
+    out.append("")
+
+    out.append("SRAM MACRO CLOCK PINS")
+    out.append("Rate is in transitions per microsecond, duty is the time high, and edges are the clock port's that reach the pin.")
+    out.append(table(["macro", "master", "pin", "clock", "clock gate", "rate", "duty %", "edges %"], macro_pin_rows))
     out.append("")
 
     rows = []
@@ -410,13 +560,35 @@ def main():
     rows = []
     for unit in sorted(unit_sums, key=lambda unit: -unit_sums[unit]["total"]):
         entry = unit_sums[unit]
-        rows.append([unit, f"{unit_cells[unit]}", fmt(entry["register clock pins"]),
-                     fmt(entry["registers"] - entry["register clock pins"]), fmt(entry["clock"]), fmt(entry["logic"]),
-                     fmt(entry["hold"]), fmt(entry["macro"]), fmt(entry["physical"]), fmt(entry["total"]),
-                     f"{100 * entry['total'] / total_mw:.1f}"])
+        rows.append([unit, f"{unit_cells[unit]}", f"{entry['gated flops']:.0f}", fmt(entry["gated clock"]),
+                     fmt(entry["gated other"] + 0.0), f"{entry['free flops']:.0f}", fmt(entry["free clock"]),
+                     fmt(entry["free other"] + 0.0), fmt(entry["clock"]), fmt(entry["logic"]), fmt(entry["hold"]),
+                     fmt(entry["macro"]), fmt(entry["physical"]), fmt(entry["total"]), f"{100 * entry['total'] / total_mw:.1f}"])
     out.append("POWER BY UNIT (mW)")
-    out.append(table(["unit", "cells", "reg clock", "reg other", "clock tree", "logic", "hold", "macros", "physical", "total", "%"],
-                     rows))
+    out.append("Registers are gated when a clock gate lies between their clock pin and the clock port.")
+    out.append(table(["unit", "cells", "gated regs", "gated clock", "gated other", "free regs", "free clock", "free other",
+                      "clock tree", "logic", "hold", "macros", "physical", "total", "%"], rows))
+    out.append("")
+
+    out.append(f"{core.upper()} CLOCK GATES (uW)")
+    out.append("ENA duty is its time high and its rate is in transitions per microsecond. Open is the share of clock")
+    out.append("edges that the gate passes. Registers are the clock pins of the flops behind the gate.")
+    gate_rows.append([f"total, {len(core_gates)} gates", "", f"{gate_totals['flops']:.0f}", f"{gate_totals['macro pins']:.0f}",
+                      "", "", "", f"{gate_totals['registers']:.1f}", f"{gate_totals['tree']:.1f}", f"{gate_totals['gate']:.1f}",
+                      f"{gate_totals['total']:.1f}"])
+    out.append(table(["clock gate", "unit", "flops", "macro pins", "ENA duty %", "ENA rate", "open %", "registers",
+                      "sub-tree", "gate", "total"], gate_rows))
+    out.append("")
+
+    out.append("FIGURES FOR THE EARLY COUNT")
+    out.append(table(["figure", "value", "unit"], [
+        ["register clock pin energy per clock cycle", f"{register_clock_mw / clock_cycles * 1e12:.4f}", "fJ"],
+        [f"{core} tree power per clocked pin", f"{core_tree_mw / core_sinks * 1e3:.4f}", "uW"],
+        ["clock gate power, each", f"{gate_mw / gate_count * 1e3:.3f}" if gate_count else "none", "uW"],
+        ["rest of the block, held", f"{total_mw - register_clock_mw - core_tree_mw - gate_mw - macro_mw:.3f}", "mW"],
+    ]))
+    out.append(f"The {core} tree is shared over {core_sinks:.1f} end and gate clock pins, counted at their own rate.")
+    out.append("The rest is the total less register clock pins, the core tree, every clock gate and the SRAM macros.")
     out.append("")
 
     out.append("RECONCILIATION WITH SIGN-OFF (mW)")
