@@ -80,9 +80,15 @@ module gfprx_scheduler
       .gclk    (entry_clk)
     );
 
+    // Each entry is its own register, since an array written under
+    // several clocks reads as a memory.
+    page_join_t entry;
+
     always_ff @(posedge entry_clk) begin
-      join_entry[i] <= load_first ? join_first : join1;
+      entry <= load_first ? join_first : join1;
     end
+
+    assign join_entry[i] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -421,13 +427,25 @@ module gfprx_scheduler
       .gclk    (entry_clk)
     );
 
+    logic [6:0] page;
+    logic [4:0] chan;
+    logic [8:0] bytes;
+    logic [2:0] flags;
+    logic [2:0] bank;
+
     always_ff @(posedge entry_clk) begin
-      dq_page[i] <= desc3_page;
-      dq_chan[i] <= desc_rdata[19:15];
-      dq_bytes[i] <= desc_rdata[14:6];
-      dq_flags[i] <= desc_rdata[5:3];
-      dq_bank[i] <= desc_rdata[2:0];
+      page <= desc3_page;
+      chan <= desc_rdata[19:15];
+      bytes <= desc_rdata[14:6];
+      flags <= desc_rdata[5:3];
+      bank <= desc_rdata[2:0];
     end
+
+    assign dq_page[i] = page;
+    assign dq_chan[i] = chan;
+    assign dq_bytes[i] = bytes;
+    assign dq_flags[i] = flags;
+    assign dq_bank[i] = bank;
   end
 
   always_ff @(posedge clk) begin
@@ -620,8 +638,13 @@ module gfprx_scheduler
       .gclk    (data_clk)
     );
 
+    logic [127:0] data;
+    logic [4:0]   chan;
+    logic [8:0]   bytes;
+    logic [3:0]   flags;
+
     always_ff @(posedge data_clk) begin
-      of_data[i] <= read_word & keep_bits;
+      data <= read_word & keep_bits;
     end
 
     // The head entry drives the port's control outputs directly, so these
@@ -636,15 +659,20 @@ module gfprx_scheduler
 
     always_ff @(posedge control_clk) begin
       if (rst) begin
-        of_chan[i] <= '0;
-        of_bytes[i] <= '0;
-        of_flags[i] <= '0;
+        chan <= '0;
+        bytes <= '0;
+        flags <= '0;
       end else begin
-        of_chan[i] <= tag2_chan;
-        of_bytes[i] <= tag2_bytes;
-        of_flags[i] <= {tag2_sop, tag2_eop, tag2_error, tag2_last};
+        chan <= tag2_chan;
+        bytes <= tag2_bytes;
+        flags <= {tag2_sop, tag2_eop, tag2_error, tag2_last};
       end
     end
+
+    assign of_data[i] = data;
+    assign of_chan[i] = chan;
+    assign of_bytes[i] = bytes;
+    assign of_flags[i] = flags;
   end
 
   always_ff @(posedge clk) begin
