@@ -56,3 +56,11 @@ $(SIM_RUN) --timescale 1ns/1ps --top power_duty_tb +incdir+tb +incdir+$(1) $(add
   $(RTL_SOURCES) macros/ICGx1_ASAP7_75t_R.sv $(SIM_MACROS) model/gfprx_model_pkg.sv tb/gfprx_tb_pkg.sv tb/gfprx_tb.sv \
   tests/power_duty_tb.sv +test=workload +period_ns=$(3) > $(2) 2>&1
 endef
+
+# LOCKSTEP
+# One lockstep run as a template for scripts/lockstep_rtl.py, which fills
+# in {args} (an argument file of sources, include folders, defines and
+# plusargs), {top} and {timescale}. A random start gives every register
+# of {dut} and below a random two-state value from {seed}.
+LOCKSTEP_SIM = $(SIM_RUN) --timescale {timescale} --top {top} -f {args}
+LOCKSTEP_RANDOM_START = --seed {seed} --two-state=random:{seed} --two-state-module {dut}
