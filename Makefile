@@ -506,6 +506,33 @@ rtl-equivalence: $(BUILD)/synth/$(TOP).v
 	test -d "$(REFERENCE_RTL)"
 	$(call EQUIVALENCE,$(BUILD)/rtl_equivalence,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/stages,$(REFERENCE_SOURCES))
 
+# LOCKSTEP
+# The RTL and another revision's RTL (REFERENCE_RTL=folder) run side by side
+# under the testbench, for each bench run of design.json and of the sign-off
+# extra bench, four at a time. The out_* outputs are compared at each rising
+# edge of core_clk and the ring_out_* outputs at each of ring_clk, from the
+# first edge after the first reset, since both revisions start unknown.
+# A difference beside a low valid in both revisions is counted, not failed.
+# scan_out is left out, since the bench holds scan_en low and the chains
+# follow each revision's own registers. LOCKSTEP_START_SEEDS="3 11" adds
+# workload runs from a random start.
+LOCKSTEP_START_SEEDS ?=
+LOCKSTEP_STARTS = $(if $(LOCKSTEP_START_SEEDS),--start-seeds $(LOCKSTEP_START_SEEDS) --seed-template '$(LOCKSTEP_RANDOM_START)')
+LOCKSTEP = python3 scripts/lockstep_rtl.py --design $(DESIGN_JSON) --simulator '$(LOCKSTEP_SIM)' \
+  --group core_clk:out_valid:out_ --group ring_clk:ring_out_valid:ring_out_ --exclude scan_out
+.PHONY: lockstep lockstep-test
+lockstep lockstep-test: SIM_THREADS := 2
+
+lockstep:
+	@test -n "$(REFERENCE_RTL)" && test -d "$(REFERENCE_RTL)" || \
+	  { echo "LOCKSTEP FAIL give the reference revision's RTL folder as REFERENCE_RTL=folder"; exit 1; }
+	$(LOCKSTEP) --reference $(REFERENCE_RTL) --work $(BUILD)/lockstep --extra-bench signoff/gfprx.toml --jobs 4 $(LOCKSTEP_STARTS)
+
+# The lockstep of rtl/ against a copy of itself must pass, and fail against
+# copies with one changed output each.
+lockstep-test:
+	tests/lockstep_fault.sh rtl $(BUILD)/lockstep_test $(LOCKSTEP)
+
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the
 # sources. Each --only run gets its own folder, because a run empties it.
@@ -561,4 +588,4 @@ ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-che
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco \
 	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
-	  $(BUILD)/ci $(BUILD)/model $(BUILD)/enable_window_fault $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x
+	  $(BUILD)/ci $(BUILD)/model $(BUILD)/enable_window_fault $(BUILD)/lockstep $(BUILD)/lockstep_test $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x
