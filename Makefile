@@ -423,7 +423,8 @@ signoff: $(VIEWS)/$(TOP).sha256
 	@status=0; \
 	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
-	  scan-shift-final reset-x-final hold-buffers hold-buffers-test power-breakdown power-breakdown-test || status=1; \
+	  scan-shift-final reset-x-final hold-buffers hold-buffers-test power-breakdown power-breakdown-test \
+	  power-estimate power-estimate-test lockstep lockstep-test || status=1; \
 	exit $$status
 
 # POWER BREAKDOWN
@@ -495,6 +496,17 @@ ci-flow: $(BUILD)/place/global.odb
 equivalence: $(BUILD)/place/global.odb
 	$(call EQUIVALENCE,$(BUILD)/equivalence,$(BUILD)/place/global.v,$(BUILD)/synth/stages)
 
+# REFERENCE RTL
+# Release 1.2's RTL from the repository's history, unless REFERENCE_RTL
+# names another folder.
+REFERENCE_REVISION ?= a2b459a
+REFERENCE_DEFAULT := $(BUILD)/reference/$(REFERENCE_REVISION)
+REFERENCE_RTL ?= $(REFERENCE_DEFAULT)/rtl
+$(REFERENCE_DEFAULT)/rtl:
+	rm -rf $(REFERENCE_DEFAULT) && mkdir -p $(REFERENCE_DEFAULT)
+	git archive $(REFERENCE_REVISION) rtl | tar -x -C $(REFERENCE_DEFAULT)
+REFERENCE_PREREQUISITE = $(filter $(REFERENCE_DEFAULT)/rtl,$(REFERENCE_RTL))
+
 # The synthesized netlist against another revision's RTL, given as a folder
 # that holds the same files as rtl/ (REFERENCE_RTL=path).
 # The reference's sources are passed on their own: a target-specific
@@ -502,7 +514,7 @@ equivalence: $(BUILD)/place/global.odb
 # synthesize the reference and compare it with itself.
 .PHONY: rtl-equivalence
 REFERENCE_SOURCES = $(addprefix $(REFERENCE_RTL)/,$(notdir $(RTL_SOURCES)))
-rtl-equivalence: $(BUILD)/synth/$(TOP).v
+rtl-equivalence: $(BUILD)/synth/$(TOP).v $(REFERENCE_PREREQUISITE)
 	test -d "$(REFERENCE_RTL)"
 	$(call EQUIVALENCE,$(BUILD)/rtl_equivalence,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/stages,$(REFERENCE_SOURCES))
 
@@ -523,7 +535,7 @@ LOCKSTEP = python3 scripts/lockstep_rtl.py --design $(DESIGN_JSON) --simulator '
 .PHONY: lockstep lockstep-test
 lockstep lockstep-test: SIM_THREADS := 2
 
-lockstep:
+lockstep: $(REFERENCE_PREREQUISITE)
 	@test -n "$(REFERENCE_RTL)" && test -d "$(REFERENCE_RTL)" || \
 	  { echo "LOCKSTEP FAIL give the reference revision's RTL folder as REFERENCE_RTL=folder"; exit 1; }
 	$(LOCKSTEP) --reference $(REFERENCE_RTL) --work $(BUILD)/lockstep --extra-bench signoff/gfprx.toml --jobs 4 $(LOCKSTEP_STARTS)
