@@ -63,11 +63,12 @@ foreach pair $macro_gates {
 # CORE AND RING TREES
 # Built together with every clock, which balances the branches behind the
 # clock gates against the rest. core_clk is rooted at its pin in the middle
-# of the south edge. Skew is bounded at 25 ps, skew on purpose included.
-# With the 1.3 gates a bound of 60 ps left the framer's gated contexts up to
-# 8 ps behind the free registers that feed them at FF, and global route then
-# added 663 functional hold buffers. At 25 ps it added 343.
-clock_tree_synthesis -buf_list $tree_buffers -max_skew 25
+# of the south edge. Skew is bounded at 40 ps of the 80 ps target, skew on
+# purpose included. The 1.3 gates made the functional hold buffers that
+# global route adds swing with the bound: 663 at 60 ps and 803 at 25 ps,
+# where the tree came out 30 ps later, against 326 at 40 ps on the same
+# netlist (run records A2, V1 to V4).
+clock_tree_synthesis -buf_list $tree_buffers -max_skew 40
 
 # LANE TREES
 # The stock lane trees are four to six levels deep, above the 120 ps
