@@ -32,6 +32,19 @@ timescale = "1ns/1ps"
 defines = ["GFPRX_N_TRIB=20"]
 plusargs = ["+test=enable_registers", "+test=enable_traffic"]
 
+# TESTBENCH FOR THE GATED LOGIC
+# Calendar commits in each core cycle around a multiframe start, and the
+# buffer reads, registers, counters and resets behind the release 1.3 clock
+# gates, all judged at the ports.
+[[extra_bench]]
+top = "gfprx_power_tb"
+files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fakeregfile_128x64.sv",
+         "macros/fakeregfile_64x64.sv", "model/gfprx_model_pkg.sv", "tb/gfprx_tb_pkg.sv",
+         "tb_power/gfprx_power_tb.sv"]
+inc = ["tb_power"]
+timescale = "1ns/1ps"
+plusargs = ["+test=commit_sweep", "+test=bank_reads", "+test=register_hold", "+test=reset_hold"]
+
 # SRAM MACROS
 # The kit's fakeregfile models have other ports than its LEF and Liberty,
 # and its fakeram model ORs a write into the stored word.
