@@ -17,8 +17,11 @@ of the plan of release 1.1, the channel enable made as an ECO on the routed
 1.0 database, before that change was written. Release 1.2 carries the
 channel enable in the RTL and lays it out with the flow, so the rows that
 concern the ECO's placement were last judged on release 1.1 (run E2), and
-their tests now run in the design's bench and sign-off. Tests are testbench runs (``+test=NAME``), assertions
-in the RTL, or checks of the flow.
+their tests now run in the design's bench and sign-off. Rows DR-P1 to
+DR-P6 come from the review of the plan of release 1.3, the power recovery
+by clock gates, and were fixed in the plan before the RTL change. Tests are
+testbench runs (``+test=NAME``), assertions in the RTL, or checks of the
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -307,6 +310,70 @@ in the RTL, or checks of the flow.
        specification derives.
      - enable_traffic in the short_packets run, judged against the window
        that the specification's stage counts give
+   * - DR-P1
+     - Falling-edge data and address registers of a bank behind a gate
+       opened by the bank's access load a cycle late, because the gate
+       latches its enable before the rising edge on which the access is
+       decided. A word then lands on another packet's address.
+     - serious
+     - The falling-edge input registers of the banks and register files
+       load in every cycle, as in 1.2. Only the macro clocks are gated, by
+       the falling-edge ce, wen or ren that the macro samples on the same
+       edge.
+     - workload and short_packets on the RTL and in gate-level simulation
+       of both netlists (run S5); lockstep against 1.2 over every bench
+       run
+   * - DR-P2
+     - A gated group whose enable is formed a cycle early and an ungated
+       flag that change on one decision can disagree: a commit bit clears
+       while the active calendar keeps its old value.
+     - serious
+     - The active calendar and its commit bit stay on the free clock. The
+       slot's Cm and size gates take the multiframe start from the one
+       flop that also clears the accumulators, and every enable is formed
+       in the cycle of its load.
+     - commit_sweep in the extra bench for the gated logic (a commit
+       written in each core cycle around a multiframe start); calendar
+   * - DR-P3
+     - A group whose D is a bare copy of registers on another branch loses
+       the hold margin of the removed multiplexer at FF.
+     - serious
+     - The active calendar, the overhead words and capture registers and
+       the scratch register are not gated. The core_clk skew bound was set
+       from the functional hold buffer count at global route (runs V1 to
+       V4), so that gating adds no hold buffers.
+     - functional hold buffer count of the final netlist against 486
+       (``make hold-buffers``, run S5)
+   * - DR-P4
+     - The named candidates alone could not reach a 15% cut of
+       standard-cell power.
+     - serious
+     - The goal is 10% (34.6 mW). The bank, register file and statistics
+       read capture, the scheduler's queues and output FIFO and the ring's
+       counters were added to the candidates, and the first synthesized
+       netlist was counted on the workload before layout.
+     - ``make power-estimate`` on the first netlist (31.6 mW predicted),
+       sign-off's power on the routed layout and ``make power-breakdown``
+       (run S5)
+   * - DR-P5
+     - New enable flops change the chains, and a chain list taken from
+       another netlist disagrees with it.
+     - minor
+     - The flow stitches the chains after global placement from the
+       netlist it holds, balanced, and writes the chain list from it. One
+       new flop (the slot's delayed multiframe start) was added.
+     - scan shift simulation through all 13 chains of the final netlist;
+       floorplan check in CI
+   * - DR-P6
+     - A registered enable forced open by the group's own reset stays open
+       in the first cycle after reset and loads a value formed from reset
+       state.
+     - serious
+     - No enable is registered. Each is the group's load condition in the
+       same cycle, with ``rst`` in it where the group has a reset value.
+     - reset runs of the locked bench, reset_hold in the extra bench for
+       the gated logic, and the four-state reset check on the final
+       netlist (run S5). The mutant draw over the new enables is open.
 
 Not judged
 ----------

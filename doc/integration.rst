@@ -300,3 +300,24 @@ Open items
 * The mutant survivors that the verification plan lists: the cut queue's
   two-cut enable, which no run reaches, and others that cannot be seen at
   the ports.
+
+Release 1.3
+-----------
+
+Release 1.3 has the function and port behaviour of release 1.2, with clock
+gates on every SRAM clock pin and on 66 register groups. For the parent it
+changes the following, and nothing else. Figures come from run S5.
+
+* The abstract LEF is byte for byte that of 1.2: outline, pins, pin order,
+  power pins and obstructions are unchanged.
+* Power on the workload at TT is 57.99 mW (1.2: 103.73 mW), 26.07 mW of it
+  in the macros. A parent that budgets each copy from the 1.2 figure can
+  lower it.
+* core_clk insertion is 270.2 ps at SS and 161.3 ps at FF, with a skew of
+  46.1 ps and 33.3 ps over flops and SRAM clock pins (1.2: 235.4 and
+  145.8 ps). The Liberty models of 1.3 carry the new clock-to-output and
+  setup figures and must replace 1.2's.
+* The lane clocks keep their structure, and the lane window slack is at
+  least 183.4 ps for setup and 207.5 ps for hold.
+* The 13 scan chains hold one more flop, and shift passes through all of
+  them on the final netlist.

@@ -790,11 +790,57 @@ Clock gates and wrappers
 ------------------------
 
 Clock gates (gfprx_clock_gate, an ICGx1 cell) sit on each tributary's
-context registers and each FIFO entry. Their test enable is scan_en. The
-falling-edge SRAM input registers are not gated, because ASAP7's gate samples
-its enable before the rising edge and a group enabled in the same cycle as
-its data would load one cycle late. The macros' ce_in and we_in decide
-instead.
+context registers, each FIFO entry, each SRAM clock pin and every register
+group listed below. Their test enable is scan_en, so every gated flop shifts
+in the shift mode.
+
+A gate's enable is the group's load condition in the same cycle, formed from
+flops by a few gates, and the group's always block has no hold branch. Where
+the group has a reset value, ``rst`` is part of the enable, so the reset
+value loads through the gate in every reset cycle and the gate closes in the
+first cycle after it. No enable is registered ahead. Where one gate serves
+registers with different conditions (a channel's list heads and tails, the
+statistics accumulators of a channel, Cm active and pending), each register
+keeps its own condition under the gated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Enable
+   * - SRAM clock (each bank, each register file's wclk and rclk)
+     - 16 pins
+     - the falling-edge ce, wen or ren that the macro samples on the same edge
+   * - Bank and register file read capture
+     - 1,024 + 148
+     - the registered read done
+   * - Scheduler join queue entries, append stage, write data
+     - 270 + 27 + 142
+     - the entry's write, a pop, an append
+   * - Scheduler descriptor queue and output FIFO entries
+     - 135 + 584
+     - the entry's push, with ``rst`` for the FIFO's control fields
+   * - Scheduler channel list heads and tails (one gate a channel)
+     - 224
+     - an append to or a link read for the channel
+   * - Slot calendar standby copy, sizes and periods, Cm
+     - 120 + 208 + 240
+     - a calendar write, a multiframe start and the cycle after, a JC word
+   * - Statistics accumulators (one gate a channel), sum and write data
+     - 384 + 148
+     - an event or a take for the channel, an add
+   * - Ring registers: access, six global counters, latched high half,
+       read data
+     - 49 + 192 + 32 + 32
+     - an access start, the counter's registered event, the count reply
+
+The falling-edge SRAM input registers are not gated, because the gate
+samples its enable before the rising edge on which the access is decided.
+Groups whose D is a bare copy of registers on another clock branch (the
+active calendar, the overhead words and capture registers, SCRATCH) stay on
+the free clock, since without the multiplexer their hold margin at FF is one
+clock-to-output delay against the skew between the branches.
 
 Every SRAM input is driven by a falling-edge register beside the macro's
 pins (gfprx_buffer_bank, gfprx_regfile_2p). Each SRAM output is captured by a
@@ -835,8 +881,9 @@ Clock trees
 -----------
 
 * core_clk is rooted at the middle of the south edge, with at most 350 ps of
-  insertion and 80 ps of skew over all flops and SRAM clock pins. The SRAM
-  clock pins hang on the register tree. Port registers (out_*, out_ready,
+  insertion and 80 ps of skew over all flops and SRAM clock pins. Each SRAM
+  clock gate stands beside its macro's clock pin and hangs on the register
+  tree, fed from the leaf of the registers that drive the macro. Port registers (out_*, out_ready,
   rst_n) must lie within 47 ps of the mean arrival (5% of the period).
 * Each lane clock pin is in the middle of its lane's pins. The lane domain is
   placed in a region beside the pins, and its tree is balanced over all of
@@ -957,8 +1004,13 @@ as a patch that the build applied to a copy, with the layout change as an
 ECO on the routed 1.0 database. Release 1.2 folds that change into rtl/, for
 the reason given by design review rows DR-E1 to DR-E5, and keeps the
 outline. Its synthesized netlist is equivalent to that of release 1.1's
-patched RTL. The floorplan takes the frozen core (``FROZEN_CORE_UM`` in the
+patched RTL (proved again after the equivalence step's reference fault was
+fixed in release 1.3). The floorplan takes the frozen core (``FROZEN_CORE_UM`` in the
 flow settings) and stops if the cells would fill it more than one point
 above the target utilization. The cells of release 1.2 would have sized the
 core at 253.42 x 167.67 um, and fill the frozen one to 56.03% at the
 floorplan.
+
+Release 1.3 changes the RTL for power, at the same function, ports and
+outline (Clock gates and wrappers). Removing the load multiplexers shrinks
+the cells, so the frozen core is filled to 55.46% at the floorplan.

@@ -914,3 +914,53 @@ control logic, every one of them with the design's bench alone. On the
 synthesized netlist gatesim passes every run, the folded tests included,
 from three random starts and from all ones. Its runs on the final routed
 netlist have not been made yet.
+
+Release 1.3
+-----------
+
+Release 1.3 adds clock gates at the same function. The locked bench and
+model are those of 1.2, so power is measured on the same workload, and the
+tests that the gated logic needs are in an extra bench (``tb_power``,
+top ``gfprx_power_tb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Seen to fail on
+   * - commit_sweep
+     - a calendar commit written in each core cycle from -3 to +3 around
+       multiframe starts goes active exactly once, never cleared without a
+       swap (DR-P2)
+     - an active calendar loaded from an enable formed a cycle early
+   * - bank_reads
+     - held and sparse output reads, every packet against the model
+     - an output FIFO gate left open one cycle after its push
+   * - register_hold
+     - SCRATCH, CHANNEL_ENABLE, the calendar and counters hold over idle
+       gaps, other writes and traffic
+     - SCRATCH loaded on any register write
+   * - reset_hold
+     - every reset value after resets in three orders, and the first
+       access in the ring's first cycle
+     - CHANNEL_ENABLE loaded in the first cycle after reset (DR-P6)
+
+All four pass on the 1.2 and 1.3 RTL. ``make lockstep`` runs 1.2's RTL
+(from history) and 1.3's side by side under the twelve runs and the two at
+N_TRIB = 20 and compares every port output after the first reset: 14 runs,
+1,556,632 cycles, no difference. Its fault test fails it on a changed ID
+register, an error flag on every end of packet, a broken source and a run
+that compares nothing. It stands in for the equivalence proof, which the
+gated macro clocks rule out (tools/).
+
+In run S5 the bench, coverage, mutants and gatesim checks pass. Coverage is
+99.88% of lines and 99.52% of branches. The mutant draw (a new draw, since
+the RTL changed) caught 26 of 30 and 16 of 20 in control logic, against 27
+and 16 in 1.2. These survivors are in the new logic and have no test or
+reason yet, which is open: a read stuck at 1 in ``read && !write0`` of a
+buffer bank (``read_q``, which now opens the read capture gate), and
+``state == IDLE`` stuck at 1 in the ring registers' access gate enable. A
+third survivor is an inverted bit of ``out_second`` in the delineator's
+header chain, logic that 1.3 did not change. The mutant draw over every new
+gate enable that design review row DR-P6 asks for has not been made.

@@ -269,3 +269,43 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,882
      - r15_release_1_2
+   * - A1 banks, register files and scheduler gated
+     - 7a7a392
+     - synthesis to GDS, sign-off power, slack, clocks
+     - +66.2 (func SS)
+     - 0
+     - +4.8 ps
+     - not read
+     - not run
+     - not read
+     - r17_release_1_3
+   * - A2 whole 1.3 RTL, skew bound 60 ps
+     - 9a5a29d
+     - synthesis to GDS, whole sign-off (rtl failed)
+     - +52.4 (func SS)
+     - 0
+     - +6.6 ps
+     - 0
+     - 0 judged markers
+     - 11,764
+     - r17_release_1_3
+   * - V1 to V4 core_clk skew bound 25, 25 without skew on purpose, 60 without, 40
+     - de9f641 and copies
+     - synthesis to global route
+     - not read
+     - 0
+     - functional hold buffers 803, 803, 323, 326
+     - 2 (V1), not read
+     - not run
+     - not read
+     - r17_release_1_3
+   * - S5 release 1.3, fresh clone, empty build folder, --record
+     - 0959f1e
+     - synthesis to GDS, views, sign-off, own checks, power breakdown, lockstep
+     - +37.6 (func SS)
+     - 0
+     - +3.7 ps (shift FF)
+     - 0
+     - 0 judged markers
+     - 11,628
+     - r17_release_1_3

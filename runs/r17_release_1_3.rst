@@ -1,0 +1,163 @@
+Release 1.3: power recovery by clock gates
+==========================================
+
+Release 1.2 drew 103.7 mW at TT on the workload run (S4), 65.3 mW of it in
+the SRAM macros, whose Liberty power is charged on every clock edge, and
+17.6 mW at the register clock pins. Release 1.3 gates each macro clock pin
+by its access and 66 register groups (3,959 flops) by their load condition,
+at the same function, ports and outline (gfprx specification, Clock gates
+and wrappers). Figures come from run S5 unless named otherwise.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - A1
+     - banks, register files and scheduler gated; flow to GDS, sign-off
+       power, slack and clocks only
+     - 60.2 mW, standard cells 34.2 mW; setup +66 ps, hold +4.8 ps
+   * - first netlist
+     - ``make power-estimate`` on the first whole 1.3 netlist, before
+       layout
+     - predicted 57.7 mW, standard cells 31.6 mW
+   * - A2
+     - whole 1.3 RTL, core_clk skew bound 60 ps, full sign-off
+     - FAIL rtl (the scheduler's gated queue arrays read as memories),
+       otherwise 27 passed; 58.3 mW; 698 functional hold buffers
+   * - V1 to V4
+     - skew bound 25, 25 with no skew on purpose, 60 with none, 40;
+       judged at global route
+     - functional hold buffers 803, 803, 323, 326
+   * - S5
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of 0959f1e,
+       empty build folder, 60 min 42 s
+     - SIGNOFF PASS gfprx, 27 passed (lock, frozen, antenna, rebuilt,
+       levels, faults, record not applicable); every own check passing
+
+A2 failed sign-off's rtl check because arrays written under one gated clock
+per entry read as memories in its RTL reader. Each entry is now a register
+of its own. A2's layout also doubled the functional hold buffers: at FF the
+framer's gated contexts lagged the free registers that feed them. At global
+route the count swung with the skew bound (V1 to V4), and 40 ps gave the
+fewest on the final netlist.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (S4)
+     - 1.3 (S5)
+   * - setup func SS / TT / FF (ps)
+     - +53.2 / +173.5 / +212.7
+     - +37.6 / +157.8 / +213.8
+   * - setup shift SS (ps)
+     - +184.7
+     - +255.6
+   * - hold worst (ps)
+     - +5.4 shift FF
+     - +3.7 shift FF (func FF +5.6)
+   * - hold buffers (scan / functional / shared / port)
+     - 747 (259 / 486 / 2 / 0)
+     - 646 (319 / 326 / 0 / 1)
+   * - cells of barred masters (HB delay cells)
+     - 67
+     - 0
+   * - core_clk skew / insertion SS (ps)
+     - 27.0 / 235.4
+     - 46.1 / 270.2
+   * - core_clk skew / insertion FF (ps)
+     - 26.4 / 145.8
+     - 33.3 / 161.3
+   * - clock slew TT (ps)
+     - 51.7
+     - 55.1
+   * - lane window slack setup / hold (ps)
+     - >= 174.1 / 201.9
+     - >= 183.4 / 207.5
+   * - synthesized cells
+     - 63,110
+     - 60,740
+   * - cell area (um2)
+     - 11,882
+     - 11,628
+   * - utilization at the floorplan
+     - 56.03%
+     - 55.46%
+   * - wire length (um)
+     - 665,301
+     - 626,342
+   * - IR drop
+     - 0.69% VDD, 0.93% VSS
+     - 0.44% worst
+   * - power (mW)
+     - 103.73
+     - 57.99
+   * - standard-cell power (mW)
+     - 38.40
+     - 31.92
+
+Power by kind
+-------------
+
+From ``make power-breakdown`` on S5, TT, workload (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.2
+     - 1.3
+   * - 8 fakeram_256x128
+     - 38.35
+     - 17.52
+   * - 2 + 2 register files
+     - 26.99
+     - 8.55
+   * - core_clk tree, buffers
+     - 7.79
+     - 6.06
+   * - core_clk clock gates
+     - 0.08
+     - 0.23
+   * - register clock pins (gated / free)
+     - 17.60
+     - 0.67 / 12.06
+   * - register data and leakage
+     - 5.54
+     - 5.66
+   * - logic (synthesized / flow-added)
+     - 5.36 / 1.50
+     - 5.39 / 1.35
+   * - lane and ring clocks
+     - 0.40
+     - 0.40
+   * - hold buffers
+     - 0.12
+     - 0.10
+
+By unit, the banks fell from 43.7 to 21.3 mW, the statistics from 15.2 to
+7.2, the page link and descriptor files from 6.9 each to 1.2 and 1.3, the
+slot from 4.2 to 3.4, the scheduler from 3.1 to 1.3. 9,379 registers are now
+behind a gate. The statistics register files stay open 37.5% of cycles,
+since the sweeper reads 24 of 64 entries without pause. The breakdown's
+gate table gives each gate's enable duty.
+
+What was left out or is open
+----------------------------
+
+* The equivalence tool cannot prove 1.3 equal to 1.2: the 16 macro clock
+  pins are compared points and now carry gated clocks (NOT-EQUIVALENT on
+  those 16), and 1,381 registers have no partner. ``make lockstep`` stands
+  in: 14 bench runs, 1,556,632 cycles, no output difference. It is not a
+  proof.
+* No release run was made for 1.3.
+* The macro figures rest on the kit's fake views and the specification's
+  estimates; glitches are left out.

@@ -19,6 +19,37 @@ in their own colour; the buffer, page-link and descriptor wrappers count as
 the assembler. Clock, repair and hold buffers carry no unit name and stay
 dark.
 
+**Release 1.3 (power recovery): sign-off run passed, release run not made.**
+Release 1.3 gates every SRAM clock pin by its access and 66 register groups
+(3,959 flops) by their load condition, at the same function, pins and
+outline (specification, Clock gates and wrappers). Run S5, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit 0959f1e with an empty
+build folder, ended in `SIGNOFF PASS gfprx: 27 passed` in 60 min 42 s, with
+every own check passing, the lockstep against release 1.2 included. The
+`--release` run of 1.3 has not been made, so 1.3 is not yet signed off for
+release; release 1.2 below stays the signed-off release.
+
+| Figure (TT, workload run) | 1.2 (S4) | 1.3 (S5) | Goal |
+|---|---|---|---|
+| Block power | 103.73 mW | 57.99 mW | at most 72.6 mW |
+| Standard-cell power (block less macros) | 38.40 mW | 31.92 mW | at most 34.6 mW |
+| SRAM macros | 65.33 mW | 26.07 mW | |
+| Register clock pins | 17.60 mW | 12.72 mW (0.67 gated, 12.06 free) | |
+| core_clk tree and gates | 7.87 mW | 6.30 mW | |
+| Functional hold buffers | 486 | 326 | at most 486 |
+| Setup func SS / hold worst | +53.2 / +5.4 ps | +37.6 / +3.7 ps | >= 0 |
+| core_clk skew / insertion SS | 27.0 / 235.4 ps | 46.1 / 270.2 ps | 80 / 350 ps |
+| Synthesized cells / utilization at floorplan | 63,110 / 56.03% | 60,740 / 55.46% | 56% +- 1 |
+| Throughput, bench cycles | 100%, 84,293 | 100%, 84,293 | 100% |
+
+The record is `runs/r17_release_1_3.rst`. What is open for 1.3: the release
+run; the equivalence tool cannot prove 1.3 equal to 1.2 (the gated macro
+clock pins differ by design and 1,381 registers have no partner), so `make
+lockstep` stands in, 14 bench runs with no output difference, which is not a
+proof; the core_clk skew bound was chosen from four runs at global route,
+and the hold buffer count swings with it. The results table below holds
+the figures up to release 1.2.
+
 **Signed off.** Release 1.2 is signed off by run S4, a whole `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of commit 57f1c14 with an empty
 build folder, which ended in `SIGNOFF PASS gfprx: 27 passed`, with the project's own checks
