@@ -545,6 +545,21 @@ lockstep: $(REFERENCE_PREREQUISITE)
 lockstep-test:
 	tests/lockstep_fault.sh rtl $(BUILD)/lockstep_test $(LOCKSTEP)
 
+# ENABLE MUTANTS
+# Each copy of a clock gate added since release 1.2 gets its enable stuck
+# at 1, its reset term removed, or for a macro or read capture gate its
+# enable a cycle late or closed on one access, one mutant at a time, under
+# every bench run of design.json and of the sign-off extra bench that
+# elaborates the copy. A mutant stops at its first failing run. The
+# unmutated copy must pass every run first. The runs use the lockstep's
+# simulator template, which takes an argument file. A run takes about 2 s,
+# so a wall-clock limit of 120 s stops a hung mutant early.
+.PHONY: enable-mutants
+enable-mutants: SIM_THREADS := 2
+enable-mutants: SIM_WALL_S := 120
+enable-mutants:
+	tests/enable_mutants.sh $(BUILD)/enable_mutants $(REFERENCE_REVISION) 4 '$(LOCKSTEP_SIM)'
+
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the
 # sources. Each --only run gets its own folder, because a run empties it.
@@ -600,4 +615,4 @@ ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-che
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco \
 	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
-	  $(BUILD)/ci $(BUILD)/model $(BUILD)/enable_window_fault $(BUILD)/lockstep $(BUILD)/lockstep_test $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x
+	  $(BUILD)/ci $(BUILD)/model $(BUILD)/enable_window_fault $(BUILD)/lockstep $(BUILD)/lockstep_test $(BUILD)/enable_mutants $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x

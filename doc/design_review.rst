@@ -373,7 +373,8 @@ flow.
        same cycle, with ``rst`` in it where the group has a reset value.
      - reset runs of the locked bench, reset_hold in the extra bench for
        the gated logic, and the four-state reset check on the final
-       netlist (run S5). The mutant draw over the new enables is open.
+       netlist (run S5), and ``make enable-mutants``, which leaves 69 of
+       241 mutants uncaught (verification plan, Release 1.3).
 
 Not judged
 ----------

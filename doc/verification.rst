@@ -962,5 +962,26 @@ reason yet, which is open: a read stuck at 1 in ``read && !write0`` of a
 buffer bank (``read_q``, which now opens the read capture gate), and
 ``state == IDLE`` stuck at 1 in the ring registers' access gate enable. A
 third survivor is an inverted bit of ``out_second`` in the delineator's
-header chain, logic that 1.3 did not change. The mutant draw over every new
-gate enable that design review row DR-P6 asks for has not been made.
+header chain, logic that 1.3 did not change. 
+``make enable-mutants`` is the draw over the new gate enables that design
+review row DR-P6 asks for. Every elaborated copy of a gate added since 1.2
+gets its enable stuck at 1, its reset term removed, or, for a macro or read
+capture gate, its enable a cycle late or closed on one kind of access, one
+mutant at a time, under every bench run that builds the copy. Of 241
+mutants, 99 were caught, 73 are equivalent by construction (a stuck-open
+gate whose registers keep their own conditions, or a macro gate whose
+macro pins decide every access) and 69 survived, so the check ends in
+ENABLE MUTANTS FAIL and is not part of ``make signoff``. The survivors are
+misses, not reasons:
+
+* reset terms removed (output FIFO control fields, standby calendar, size
+  and Cm groups, the statistics accumulators, global counters 1 to 4 and
+  the latched high half): a four-state start clears the group through the
+  gate's unknown edge, and no run resets from a running state and then
+  reads these values;
+* the copies that exist only at N_TRIB = 20 (join entries 10 to 21, lists
+  and accumulators 8 to 19), which the two runs at that size barely load;
+* the ring's access gate and latched high half stuck open, and the size
+  gate one cycle late.
+
+The draw took 541 s with four mutants at a time.
