@@ -480,7 +480,7 @@ def main():
 
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        futures = [pool.submit(run_one, run, options.simulator, design["bench"]["top"], work) for run in runs]
+        futures = [pool.submit(run_one, run, options.simulator, run["bench"]["top"], work) for run in runs]
         for future in concurrent.futures.as_completed(futures):
             run, result = future.result()
             results.append((run, result))
