@@ -288,11 +288,12 @@ as unmapped.
      - CAL_STANDBY[s]
      - RW
      - slot s (0 to 19): bits 4:0 tributary, bit 8 enable. A tributary of
-       N_TRIB or more is stored as written, with the enable clear.
+       N_TRIB or more is stored as written, with the enable clear. 0 after
+       reset.
    * - 0060 + s
      - CAL_ACTIVE[s]
      - RO
-     - active entry of slot s, same layout
+     - active entry of slot s, same layout, 0 after reset
    * - 0080 + t
      - TRIB_STATUS[t]
      - RO

@@ -35,7 +35,9 @@ plusargs = ["+test=enable_registers", "+test=enable_traffic"]
 # TESTBENCH FOR THE GATED LOGIC
 # Calendar commits in each core cycle around a multiframe start, and the
 # buffer reads, registers, counters and resets behind the release 1.3 clock
-# gates, all judged at the ports.
+# gates, all judged at the ports: a reset in traffic followed by exact
+# counters, the global event counters and the tributary sizes through a
+# reset, and re-hunts that fill the scheduler's join queue.
 [[extra_bench]]
 top = "gfprx_power_tb"
 files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fakeregfile_128x64.sv",
@@ -43,7 +45,21 @@ files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fak
          "tb_power/gfprx_power_tb.sv"]
 inc = ["tb_power"]
 timescale = "1ns/1ps"
-plusargs = ["+test=commit_sweep", "+test=bank_reads", "+test=register_hold", "+test=reset_hold"]
+plusargs = ["+test=commit_sweep", "+test=bank_reads", "+test=register_hold", "+test=reset_hold",
+            "+test=reset_counts", "+test=event_counts", "+test=reset_calendar", "+test=rehunt_joins"]
+
+# The reset in traffic and the re-hunts at N_TRIB = 20, so that the
+# channel lists, statistics accumulators and join queue entries that exist
+# only at that size carry traffic through a reset and fill.
+[[extra_bench]]
+top = "gfprx_power_tb"
+files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fakeregfile_128x64.sv",
+         "macros/fakeregfile_64x64.sv", "model/gfprx_model_pkg.sv", "tb/gfprx_tb_pkg.sv",
+         "tb_power/gfprx_power_tb.sv"]
+inc = ["tb_power"]
+timescale = "1ns/1ps"
+defines = ["GFPRX_N_TRIB=20"]
+plusargs = ["+test=reset_counts", "+test=rehunt_joins"]
 
 # SRAM MACROS
 # The kit's fakeregfile models have other ports than its LEF and Liberty,

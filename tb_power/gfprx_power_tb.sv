@@ -31,6 +31,8 @@ module gfprx_power_tb;
   logic [31:0]  lane_data [4];
   logic         lane_valid;
   logic         lane_marker;
+  logic [3:0]   lane_valids;
+  logic [3:0]   lane_markers;
   logic         out_valid;
   logic         out_ready;
   logic [127:0] out_data;
@@ -52,20 +54,20 @@ module gfprx_power_tb;
     .rst_n          (rst_n),
     .lane0_clk      (lane_clk),
     .lane0_data     (lane_data[0]),
-    .lane0_valid    (lane_valid),
-    .lane0_marker   (lane_marker),
+    .lane0_valid    (lane_valids[0]),
+    .lane0_marker   (lane_markers[0]),
     .lane1_clk      (lane_clk),
     .lane1_data     (lane_data[1]),
-    .lane1_valid    (lane_valid),
-    .lane1_marker   (lane_marker),
+    .lane1_valid    (lane_valids[1]),
+    .lane1_marker   (lane_markers[1]),
     .lane2_clk      (lane_clk),
     .lane2_data     (lane_data[2]),
-    .lane2_valid    (lane_valid),
-    .lane2_marker   (lane_marker),
+    .lane2_valid    (lane_valids[2]),
+    .lane2_marker   (lane_markers[2]),
     .lane3_clk      (lane_clk),
     .lane3_data     (lane_data[3]),
-    .lane3_valid    (lane_valid),
-    .lane3_marker   (lane_marker),
+    .lane3_valid    (lane_valids[3]),
+    .lane3_marker   (lane_markers[3]),
     .out_valid      (out_valid),
     .out_ready      (out_ready),
     .out_data       (out_data),
@@ -202,9 +204,13 @@ module gfprx_power_tb;
 
   // LANE DRIVER
   // One entry per lane cycle for all four lanes, tagged with its source step.
+  // The lanes share valid and marker, except that a test may hold a lane
+  // dead or clear the marker of one lane or of all lanes on one marker word,
+  // to raise the deskew's and the framer's loss events.
   typedef struct packed {
     logic         valid;
     logic         marker;
+    logic [3:0]   flip;            // lanes whose marker is inverted
     logic [127:0] data;
     longint       step;
   } lane_entry_t;
@@ -213,6 +219,9 @@ module gfprx_power_tb;
   bit          lane_gate;          // the driver pops the queue
   bit          lane_stray;         // a closed driver offers marker words
   lane_entry_t lane_driven;
+  bit [3:0]    lane_dead;          // these lanes offer no word
+  int          marker_flip_lane = -1;  // clears this lane's marker on the next marker word
+  bit          drop_marker;        // clears every lane's marker on the next marker word
   longint      capture_offset_ps;  // lane edge that takes a word, after its step
   longint      watch_step = -1;
   longint      watch_capture_ps;
@@ -231,6 +240,16 @@ module gfprx_power_tb;
     lane_driven = entry;
     lane_valid = entry.valid;
     lane_marker = entry.marker;
+    lane_valids = {4{entry.valid}} & ~lane_dead;
+    lane_markers = {4{entry.marker}} ^ entry.flip;
+    if (lane_gate && entry.valid && entry.marker && marker_flip_lane >= 0) begin
+      lane_markers[marker_flip_lane] = 1'b0;
+      marker_flip_lane = -1;
+    end
+    if (lane_gate && entry.valid && entry.marker && drop_marker) begin
+      lane_markers = '0;
+      drop_marker = 0;
+    end
     for (int n = 0; n < 4; n++) begin
       lane_data[n] = entry.data[127 - 32 * n -: 32];
     end
@@ -252,6 +271,7 @@ module gfprx_power_tb;
   longint source_words;
   int     insert_idle;             // idle steps before the word 0 of one multiframe
   int     insert_multiframe = -1;
+  int     rehunt_lane = -1;        // inverts this lane's marker on the next word that has none
   event   stepped;
 
   function automatic longint step_ps(longint step);
@@ -266,6 +286,7 @@ module gfprx_power_tb;
   typedef struct packed {
     logic [127:0] word;
     logic         sof;
+    logic         rehunt;          // the word was sent with one lane's marker inverted
     longint       step;
   } model_entry_t;
 
@@ -314,6 +335,8 @@ module gfprx_power_tb;
           model.commit(hold_trib, hold_enable);
         end
         hold_step = -1;
+      end else if (entry.rehunt) begin
+        model.rehunt();
       end else begin
         model.push_word(entry.word, entry.sof);
       end
@@ -358,6 +381,12 @@ module gfprx_power_tb;
     entry.valid = 1;
     entry.marker = sof;
     entry.data = word;
+    noted = '0;
+    if (rehunt_lane >= 0 && !sof) begin
+      entry.flip[rehunt_lane] = 1'b1;
+      noted.rehunt = 1;
+      rehunt_lane = -1;
+    end
     lane_fifo.push_back(entry);
     if (feed_model) begin
       noted.word = word;
@@ -577,6 +606,9 @@ module gfprx_power_tb;
   localparam bit [15:0] REG_SCRATCH = 16'h0002;
   localparam bit [15:0] REG_STATUS = 16'h0003;
   localparam bit [15:0] REG_MARKER_ERRORS = 16'h0008;
+  localparam bit [15:0] REG_OVERFLOWS = 16'h0009;
+  localparam bit [15:0] REG_FRAME_LOSSES = 16'h000B;
+  localparam bit [15:0] REG_MULTIFRAME_LOSSES = 16'h000C;
   localparam bit [15:0] REG_DISCARDS = 16'h000D;
   localparam bit [15:0] REG_OH = 16'h0010;
   localparam bit [15:0] REG_COMMIT = 16'h0020;
@@ -870,6 +902,9 @@ module gfprx_power_tb;
     lane_stray = 0;
     lane_valid = 0;
     lane_marker = 0;
+    lane_valids = '0;
+    lane_markers = '0;
+    lane_dead = '0;
     for (int n = 0; n < 4; n++) begin
       lane_data[n] = '0;
     end
@@ -896,6 +931,10 @@ module gfprx_power_tb;
       "bank_reads":    test_bank_reads();
       "register_hold": test_register_hold();
       "reset_hold":    test_reset_hold();
+      "reset_counts":  test_reset_counts();
+      "event_counts":  test_event_counts();
+      "reset_calendar": test_reset_calendar();
+      "rehunt_joins":  test_rehunt_joins();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -272,6 +272,10 @@ task automatic check_reset_values();
   for (int t = 0; t < n_trib; t++) begin
     reg_expect(REG_TRIB_STATUS + 16'(t), 32'h7FFF_0031, 32'h0, $sformatf("TRIB_STATUS[%0d] after reset", t));
   end
+  for (int s = 0; s < SLOTS; s++) begin
+    reg_expect(REG_CAL_STANDBY + 16'(s), 32'hFFFF_FFFF, 32'h0, $sformatf("CAL_STANDBY[%0d] after reset", s));
+    reg_expect(REG_CAL_ACTIVE + 16'(s), 32'hFFFF_FFFF, 32'h0, $sformatf("CAL_ACTIVE[%0d] after reset", s));
+  end
   for (int c = 0; c < 3; c++) begin
     for (int k = 0; k < 6; k++) begin
       check_counter(c, k, 0, 0);
@@ -400,4 +404,214 @@ task automatic test_reset_hold();
   reg_expect(REG_MARKER_ERRORS, 32'hFFFF_FFFF, 32'h0, "MARKER_ERRORS after the lanes' first words");
   reg_expect(REG_MARKER_ERRORS + 16'd3, 32'hFFFF_FFFF, 32'h0, "FRAME_LOSSES after the lanes' first words");
   reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after the last reset");
+endtask
+
+// RESET IN TRAFFIC, THEN EXACT COUNTERS
+// Every channel carries packets of 8 to 48 bytes. Words first wait behind
+// out_ready, then the port takes one in every cycle, so that each channel
+// ends bursts faster than the sweeper takes its accumulators, and rst_n
+// falls 100 cycles later, in mid-burst. After the minimum reset the same
+// channels run again from a new stream, without the hold, and every
+// counter must equal the port's counts of that traffic alone, so a
+// statistics accumulator, a channel list or a queue entry that kept a
+// value through the reset, or loads a cycle late, shows as a wrong count
+// or a wrong packet. At N_TRIB = 20 a channel has one slot of the
+// calendar, and its first packet can take a multiframe and more.
+task automatic test_reset_counts();
+  watchdog_us = 900.0;
+  bring_up();
+  calendar_round_robin(n_trib);
+  new_stream(17, 40);
+  for (int t = 0; t < n_trib; t++) begin
+    set_traffic(t, 8, 48, 0);
+  end
+  start_stream();
+  wait_multiframe(2);
+  wait_synced(0, n_trib - 1, 45);
+  ready_low_cycles = 1000000;
+  wait_words(1200);
+  ready_low_cycles = 0;
+  wait_core(100);
+  if (burst_left == 0) begin
+    @(negedge core_clk);
+    while (burst_left == 0) begin
+      @(negedge core_clk);
+    end
+  end
+  @(negedge core_clk);
+  rst_n = 0;
+  ring_loss_allowed = 1;
+  sb.clear_counts();
+  end_stream();
+  #(16 * 2 * RING_HALF);
+
+  calendar_round_robin(n_trib);
+  new_stream(17, 0);
+  lane_fifo.delete();
+  feed_model = 1;
+  source_on = 1;
+  fork
+    release_and_read(0);
+    open_lanes_after_release();
+  join
+  write_calendar(start_trib, start_enable, 0, SLOTS - 1);
+  if (gen.multiframe_count > 0 || words_to_multiframe() < 200) begin
+    fail("starting calendar is late for the first multiframe after the reset");
+  end
+  reg_write(REG_COMMIT, 32'h1);
+  model.commit(start_trib, start_enable);
+  for (int t = 0; t < n_trib; t++) begin
+    set_traffic(t, 8, 48, 0);
+  end
+  wait_multiframe(2);
+  wait_synced(0, n_trib - 1, 45);
+  wait_frames(2);
+  finish_traffic(0, n_trib - 1, 8);
+endtask
+
+// GLOBAL EVENT COUNTERS THROUGH A RESET
+// With the calendar empty of traffic, one lane's marker is cleared at a
+// frame start (marker mismatch), every lane's marker is cleared at one
+// (ODUC frame loss), one frame carries a wrong OMFI (multiframe loss) and
+// one lane goes dead until the others overflow. Each counter must then read
+// at least 1, and 0 after the minimum reset.
+task automatic wait_aligned(string after);
+  bit [31:0] value;
+  for (int i = 0; i < 40; i++) begin
+    reg_read(REG_STATUS, value);
+    if (value[2:0] == 3'b111) begin
+      return;
+    end
+    wait_words(200);
+  end
+  fail($sformatf("no multiframe lock after %s", after));
+endtask
+
+task automatic check_event_counter(bit [15:0] address, string name);
+  bit [31:0] value;
+  reg_read(address, value);
+  if (value == 0) begin
+    fail($sformatf("%s reads 0 after its event", name));
+  end
+endtask
+
+task automatic test_event_counts();
+  watchdog_us = 250.0;
+  bring_up();
+  calendar_round_robin(n_trib);
+  new_stream(17, 40);
+  start_stream();
+  wait_multiframe(2);
+  feed_model = 0;
+  wait_aligned("the start");
+
+  marker_flip_lane = 2;
+  wait_frames(3);
+  wait_aligned("a marker mismatch");
+  drop_marker = 1;
+  wait_frames(3);
+  wait_aligned("a lost marker");
+  gen.bad_omfi_frame = gen.frame_count + 1;
+  wait_frames(5);
+  wait_aligned("a wrong OMFI");
+  lane_dead = 4'b0010;
+  wait_words(1500);
+  lane_dead = '0;
+  wait_frames(3);
+  wait_aligned("a dead lane");
+  check_event_counter(REG_MARKER_ERRORS, "MARKER_ERRORS");
+  check_event_counter(REG_OVERFLOWS, "OVERFLOWS");
+  check_event_counter(REG_FRAME_LOSSES, "FRAME_LOSSES");
+  check_event_counter(REG_MULTIFRAME_LOSSES, "MULTIFRAME_LOSSES");
+
+  @(negedge core_clk);
+  rst_n = 0;
+  ring_loss_allowed = 1;
+  end_stream();
+  #(16 * 2 * RING_HALF);
+  release_and_read(0);
+  check_reset_values();
+endtask
+
+// SIZES THROUGH A RESET
+// Tributary 2 owns slots 10 to 19 and carries traffic. rst_n falls while
+// the source sends the frame with OMFI 1, and the source goes on with the
+// same stream after the release, so the frame with OMFI 10, which passes
+// after the multiframe has locked and before the next multiframe start,
+// carries tributary 2's JC. The calendar committed after the reset leaves
+// slots 10 to 19 disabled, so tributary 2 has had no slot since the reset
+// and its active Cm must read 0 after the swap. The model is not fed after
+// the reset; this run judges registers only.
+task automatic test_reset_calendar();
+  watchdog_us = 300.0;
+  bring_up();
+  for (int s = 0; s < SLOTS; s++) begin
+    start_trib[s] = (s < 10) ? 0 : 2;
+    start_enable[s] = 1;
+  end
+  new_stream(17, 40);
+  set_traffic(0, 8, 1500, 0);
+  set_traffic(2, 8, 1500, 0);
+  start_stream();
+  wait_multiframe(2);
+  wait_synced(0, 0, 10);
+  wait_synced(2, 2, 10);
+  reg_expect(REG_TRIB_STATUS + 16'd2, 32'h0000_0031, 32'h0000_0021, "TRIB_STATUS[2] before the reset");
+  while (gen.omfi_of(gen.frame_count) != 1) begin
+    @(stepped);
+  end
+  @(negedge core_clk);
+  rst_n = 0;
+  ring_loss_allowed = 1;
+  feed_model = 0;
+  lane_gate = 0;
+  lane_fifo.delete();
+  #(16 * 2 * RING_HALF);
+
+  for (int s = 0; s < SLOTS; s++) begin
+    start_enable[s] = (s < 10);
+  end
+  fork
+    release_and_read(0);
+    open_lanes_after_release();
+  join
+  write_calendar(start_trib, start_enable, 0, SLOTS - 1);
+  if (words_to_multiframe() < 200) begin
+    fail("calendar is late for the first multiframe after the reset");
+  end
+  reg_write(REG_COMMIT, 32'h1);
+  wait_multiframe(gen.multiframe_count + 1);
+  wait_frames(2);
+  reg_expect(REG_TRIB_STATUS + 16'd2, 32'h7FFF_0000, 32'h0, "TRIB_STATUS[2] Cm of a tributary without slots since the reset");
+endtask
+
+// RE-HUNTS UNDER LONG PACKETS
+// Every channel carries packets of 260 to 600 bytes, so that most hold a
+// full page when a re-hunt aborts every tributary. A cut then joins the
+// held page and the open one in one cycle, and the scheduler's join queue
+// fills far beyond its usual one or two entries. Ten re-hunts, a marker on
+// one lane of a word between frame starts, come at different points of the
+// queue's ring. Every packet and counter must match the model afterwards.
+// At N_TRIB = 20 a channel's first packet after a start can take over 45
+// frames, so the re-hunts follow each other by 25 frames, and the drain at
+// the end waits for every channel.
+task automatic test_rehunt_joins();
+  watchdog_us = 2000.0;
+  bring_up();
+  calendar_round_robin(n_trib);
+  new_stream(17, 40);
+  for (int t = 0; t < n_trib; t++) begin
+    set_traffic(t, 260, 600, 0);
+  end
+  start_stream();
+  wait_multiframe(2);
+  model.resync_slack = 3;
+  wait_synced(0, n_trib - 1, 90);
+  for (int r = 0; r < 10; r++) begin
+    wait_words(300 + 77 * r);
+    rehunt_lane = r % 4;
+    wait_frames(50);
+  end
+  wait_frames(2);
+  finish_traffic(0, n_trib - 1, 12);
 endtask
