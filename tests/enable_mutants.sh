@@ -65,14 +65,21 @@ SITES = {
     },
     "gfprx_scheduler.g_desc_entry.u_gate": {"open": None},
     "gfprx_scheduler.g_out_entry.u_data_gate": {"open": None},
-    "gfprx_scheduler.g_out_entry.u_control_gate": {"open": None, "no_reset": None},
+    "gfprx_scheduler.g_out_entry.u_control_gate": {
+        "open": None,
+        "no_reset": ("The port's control outputs count only with out_valid, and an entry is offered only "
+                     "after its push has loaded it, so a control field kept through reset is never "
+                     "taken. The reset keeps the outputs known for the four-state check."),
+    },
     "gfprx_slot.u_standby_gate": {"open": None, "no_reset": None},
     "gfprx_slot.u_size_gate": {
         "open": ("The active calendar changes only in reset and at a swap, which is always followed by "
                  "r2_mf_start and r3_mf_start, so a load at any other edge gives the values already "
                  "held."),
         "no_reset": None,
-        "late": None,
+        "late": ("Sizes and periods are read at the multiframe start only for a tributary that the swap "
+                 "changed, whose Cm is then 0, and an unchanged tributary keeps its period, so loading "
+                 "both a cycle later changes no decision."),
     },
     "gfprx_slot.u_cm_gate": {
         "open": ("The multiframe branch needs r2_mf_start and the JC branch needs jc_accept, which holds "
@@ -96,10 +103,33 @@ SITES = {
                  "whose acknowledge comes with that write, and every cycle with add_valid loads it."),
         "late": None,
     },
-    "gfprx_regs.u_access_gate": {"open": None},
+    "gfprx_regs.u_access_gate": {
+        "open": ("The ring node holds address, data and direction from its request toggle until it sees "
+                 "the acknowledge, so while the request is pending every load gives the values already "
+                 "held, and in IDLE nothing that loads reads the access registers."),
+    },
     "gfprx_regs.g_counter.u_gate": {"open": None, "no_reset": None},
     "gfprx_regs.u_high_gate": {"open": None, "no_reset": None},
     "gfprx_regs.u_rdata_gate": {"open": None},
+}
+# One copy's kind is equivalent where its siblings' are not.
+COPY_REASONS = {
+    ("dut.u_ring.u_regs.g_counter[2].u_gate", "no_reset"): (
+        "LANE_RESETS never leaves 0: a lane goes into reset only with rst_n, which reaches the core's "
+        "registers two cycles after the lane's ready falls, so the event arrives at the counter in a "
+        "reset cycle and loads 0 with the reset term or without it."),
+}
+# OUT OF REACH
+# A mutant that differs only in a value that no run of a few hundred
+# microseconds can reach. It is listed with its reason and does not fail the
+# check; a catch shows that the reason is wrong and fails it.
+REACH = {
+    ("gfprx_regs.u_high_gate", "open"): ("The high half differs only while a per-channel counter is 2^32 "
+                                         "or more: 4.3 GB on one channel, 0.34 s at the full 100 Gb/s, "
+                                         "against runs of under 1 ms."),
+    ("gfprx_regs.u_high_gate", "no_reset"): ("The high half kept through a reset is nonzero only after a "
+                                             "per-channel counter reached 2^32: 4.3 GB on one channel, "
+                                             "0.34 s at the full 100 Gb/s, against runs of under 1 ms."),
 }
 KIND_TEXT = {
     "open": "enable stuck at 1",
@@ -215,11 +245,18 @@ def edit(text, file_sites, mutant):
         instance = INSTANCE.match(lines[at]).group(2)
         added = [f'{indent}initial $display("enable gate %m.{instance} {site["label"]}");']
         if mutant and mutant["label"] == site["label"]:
-            scope = mutant["path"].rsplit(".", 1)[0]
+            # The path names the copy below the bench's top, so that one
+            # mutant serves every top that instantiates the design.
+            scope = "." + mutant["path"].rsplit(".", 1)[0]
             enable = site["enable"]
             kind = mutant["kind"]
             added += [f"{indent}bit mutant_selected;",
-                      f'{indent}initial mutant_selected = ($sformatf("%m") == "{scope}");']
+                      f"{indent}string mutant_here;",
+                      f"{indent}initial begin",
+                      f'{indent}  mutant_here = $sformatf("%m");',
+                      f"{indent}  mutant_selected = mutant_here.len() > {len(scope)} &&",
+                      f"{indent}    mutant_here.substr(mutant_here.len() - {len(scope)}, mutant_here.len() - 1) == \"{scope}\";",
+                      f"{indent}end"]
             if kind == "open":
                 replacement = "1'b1"
             elif kind == "no_reset":
@@ -272,17 +309,22 @@ def frame():
 
 
 # MUTANTS
-# Each copy of a gate is mutated in every run that elaborates it, as the
-# unmutated runs listed it.
+# Each copy of a gate is mutated once and run under every run that
+# elaborates it, as the unmutated runs listed it. A copy is named by its
+# path below the bench's top, so the design bench and the extra benches,
+# whose tops differ, run the same mutant.
 def mutants():
     found = {site["label"]: site for site in json.loads((work / "sites.json").read_text())}
     runs = json.loads((work / "runs.json").read_text())
     seen = {}
     for run in runs:
         log = (work / "sanity" / f"{run['name']}.log").read_text(errors="replace")
-        for path, label in re.findall(r"^enable gate (\S+) (\S+)\s*$", log, flags=re.M):
+        for full_path, label in re.findall(r"^enable gate (\S+) (\S+)\s*$", log, flags=re.M):
             if label not in found:
                 fail(f"run {run['name']} printed an unknown gate {label}")
+            if not re.match(r"^\w+\.dut\.", full_path):
+                fail(f"run {run['name']} printed a gate outside a top's dut instance: {full_path}")
+            path = full_path.split(".", 1)[1]
             seen.setdefault((label, path), [])
             if run["name"] not in seen[(label, path)]:
                 seen[(label, path)].append(run["name"])
@@ -303,12 +345,18 @@ def mutants():
                 number += 1
                 name = f"m{number:03d}"
                 reason = setting[1] if isinstance(setting, tuple) else setting
+                reason = COPY_REASONS.get((path, kind), reason)
                 mutant = {"name": name, "label": label, "path": path, "kind": kind, "reason": reason,
                           "runs": seen[(label, path)], "file": Path(site["file"]).name}
                 (folder / name).mkdir()
                 (folder / name / mutant["file"]).write_text(edit(source, file_sites, mutant))
                 (folder / name / "mutant.json").write_text(json.dumps(mutant, indent=1))
                 listing.append(name)
+    used = {(json.loads((folder / name / "mutant.json").read_text())["path"],
+             json.loads((folder / name / "mutant.json").read_text())["kind"]) for name in listing}
+    for key in COPY_REASONS:
+        if key not in used:
+            fail(f"copy reason for {key[0]} {key[1]} names no mutant")
     (work / "mutants.txt").write_text("\n".join(listing) + "\n")
     print(f"{len(listing)} mutants over {len(seen)} gate copies of {len(found)} added gates")
 
@@ -322,12 +370,20 @@ def summary():
         result = result_path.read_text().strip() if result_path.exists() else "ERROR no result"
         rows.append((mutant, result))
     survivors, errors, refuted = [], [], []
-    counts = {"CAUGHT": 0, "SURVIVED": 0, "EQUIVALENT": 0, "ERROR": 0}
+    counts = {"CAUGHT": 0, "SURVIVED": 0, "EQUIVALENT": 0, "OUT OF REACH": 0, "ERROR": 0}
     print(f"{'gate':58} {'mutation':24} outcome")
     for mutant, result in rows:
-        gate = re.sub(r"^\w+\.dut\.", "", mutant["path"])
+        gate = re.sub(r"^dut\.", "", mutant["path"])
         verdict = result.split()[0]
-        if mutant["reason"] and verdict == "SURVIVED":
+        reach = REACH.get((mutant["label"], mutant["kind"]))
+        if reach and verdict == "SURVIVED":
+            outcome = "OUT OF REACH (survived): " + reach
+            counts["OUT OF REACH"] += 1
+        elif reach and verdict == "CAUGHT":
+            outcome = result + " (listed as out of reach, so its reason is wrong)"
+            refuted.append(f"{gate} {mutant['kind']}")
+            counts["CAUGHT"] += 1
+        elif mutant["reason"] and verdict == "SURVIVED":
             outcome = "EQUIVALENT (all runs pass): " + mutant["reason"]
             counts["EQUIVALENT"] += 1
         elif mutant["reason"] and verdict == "CAUGHT":
@@ -343,7 +399,8 @@ def summary():
                 errors.append(f"{gate} {mutant['kind']}")
         print(f"{gate:58} {KIND_TEXT[mutant['kind']]:24} {outcome}")
     print(f"{len(rows)} mutants: {counts['CAUGHT']} caught, {counts['SURVIVED']} survived, "
-          f"{counts['EQUIVALENT']} equivalent, {len(errors)} did not run")
+          f"{counts['EQUIVALENT']} equivalent, {counts['OUT OF REACH']} out of reach of a short run "
+          f"(survived), {len(errors)} did not run")
     problems = []
     if survivors:
         problems.append(f"{len(survivors)} survivors: " + ", ".join(survivors))
@@ -354,7 +411,10 @@ def summary():
     if problems:
         print("ENABLE MUTANTS FAIL " + "; ".join(problems))
         sys.exit(1)
-    print("ENABLE MUTANTS PASS")
+    if counts["OUT OF REACH"]:
+        print(f"ENABLE MUTANTS PASS with {counts['OUT OF REACH']} survivors out of reach of a short run, listed above")
+    else:
+        print("ENABLE MUTANTS PASS")
 
 
 {"sites": sites, "frame": frame, "mutants": mutants, "summary": summary}[sys.argv[1]]()
