@@ -61,6 +61,16 @@ timescale = "1ns/1ps"
 defines = ["GFPRX_N_TRIB=20"]
 plusargs = ["+test=reset_counts", "+test=rehunt_joins"]
 
+# COVERAGE
+# Release 1.3 clocks the standby calendar only in reset and in the cycle of a
+# calendar write, and a calendar write needs an address below slot 20, so
+# the write's implicit hold branch, which 1.2's load enable reached in every
+# other cycle, has no input that reaches it.
+[[coverage.exclude]]
+module = "gfprx_slot"
+text = ["end else if (cal_slot < 5'(SLOTS)) begin"]
+reason = "the standby gate opens only in reset or with cal_write, which standby_hit sets only for slots below 20"
+
 # SRAM MACROS
 # The kit's fakeregfile models have other ports than its LEF and Liberty,
 # and its fakeram model ORs a write into the stored word.
