@@ -371,10 +371,12 @@ flow.
      - serious
      - No enable is registered. Each is the group's load condition in the
        same cycle, with ``rst`` in it where the group has a reset value.
-     - reset runs of the locked bench, reset_hold in the extra bench for
-       the gated logic, and the four-state reset check on the final
-       netlist (run S5), and ``make enable-mutants``, which leaves 69 of
-       241 mutants uncaught (verification plan, Release 1.3).
+     - reset runs of the locked bench; reset_hold, reset_counts,
+       event_counts and reset_calendar in the extra bench for the gated
+       logic; the four-state reset check on the final netlist (runs S5,
+       R4); and ``make enable-mutants``, which leaves 2 of 241 mutants
+       uncaught, both reset terms at N_TRIB = 20 (verification plan,
+       Release 1.3).
 
 Not judged
 ----------

@@ -921,7 +921,8 @@ Release 1.3
 Release 1.3 adds clock gates at the same function. The locked bench and
 model are those of 1.2, so power is measured on the same workload, and the
 tests that the gated logic needs are in an extra bench (``tb_power``,
-top ``gfprx_power_tb``):
+top ``gfprx_power_tb``), judged at the ports only, since sign-off's mutant
+check runs it on a flattened netlist:
 
 .. list-table::
    :header-rows: 1
@@ -942,46 +943,119 @@ top ``gfprx_power_tb``):
        gaps, other writes and traffic
      - SCRATCH loaded on any register write
    * - reset_hold
-     - every reset value after resets in three orders, and the first
-       access in the ring's first cycle
-     - CHANNEL_ENABLE loaded in the first cycle after reset (DR-P6)
+     - every reset value after resets in three orders, both calendars
+       included, and the first access in the ring's first cycle
+     - CHANNEL_ENABLE loaded in the first cycle after reset (DR-P6); the
+       standby calendar and Cm gates without their reset term
+   * - reset_counts (N_TRIB = 8 and 20)
+     - every channel carries short packets, the port drains a backlog at
+       one word a cycle, rst_n falls in mid-burst, and after a new start
+       every counter equals the port's counts exactly
+     - the statistics accumulator gates of 18 channels without their reset
+       term, the channel list gates of channels 8 to 19 a cycle late (first
+       caught by this run in the enable mutant draw)
+   * - event_counts
+     - a wrong marker on one lane, a lost marker on all, a wrong OMFI and a
+       dead lane raise MARKER_ERRORS, FRAME_LOSSES, MULTIFRAME_LOSSES and
+       OVERFLOWS, which read 0 after a reset
+     - the OVERFLOWS, FRAME_LOSSES and MULTIFRAME_LOSSES gates without
+       their reset term (MARKER_ERRORS' is caught first by the locked
+       reset_lanes run)
+   * - reset_calendar
+     - the source runs on across a reset, so a tributary that lost its
+       slots meets its old JC frame before the first multiframe start; its
+       active Cm must read 0
+     - the size gate without its reset term
+   * - rehunt_joins (N_TRIB = 8 and 20)
+     - ten re-hunts under packets of 260 to 600 bytes, 50 frames apart,
+       fill the scheduler's join queue with cut joins; every packet and
+       counter against the model
+     - each of the ten join queue entry gates that exist only at
+       N_TRIB = 20 stuck open
 
-All four pass on the 1.2 and 1.3 RTL. ``make lockstep`` runs 1.2's RTL
-(from history) and 1.3's side by side under the twelve runs and the two at
-N_TRIB = 20 and compares every port output after the first reset: 14 runs,
-1,556,632 cycles, no difference. Its fault test fails it on a changed ID
-register, an error flag on every end of packet, a broken source and a run
-that compares nothing. It stands in for the equivalence proof, which the
-gated macro clocks rule out (tools/).
+All runs pass on the 1.2 and 1.3 RTL, in the simulator and in sign-off's
+coverage check (commit b2a4c1a). The bench drives each lane's valid and
+marker, so that one lane can go dead or carry a wrong marker, and tells the
+model of a re-hunt in order with the words. ``make lockstep`` runs 1.2's
+RTL (from history) and 1.3's side by side under the twelve runs, the two at
+N_TRIB = 20 and the ten of ``tb_power``, and compares every port output
+after the first reset: 24 runs, 4,359,778 cycles, no difference (commit
+6c4bd1d). Until that commit the lockstep named the design bench's top for
+every run, so the extra bench's runs did not elaborate and ``make signoff``
+ended in LOCKSTEP FAIL after sign-off had passed (release run R4). Its
+fault test fails it on a changed ID register, an error flag on every end of
+packet, a broken source and a run that compares nothing. It stands in for
+the equivalence proof, which the gated macro clocks rule out (tools/).
 
-In run S5 the bench, coverage, mutants and gatesim checks pass. Coverage is
-99.88% of lines and 99.52% of branches. The mutant draw (a new draw, since
-the RTL changed) caught 26 of 30 and 16 of 20 in control logic, against 27
-and 16 in 1.2. These survivors are in the new logic and have no test or
-reason yet, which is open: a read stuck at 1 in ``read && !write0`` of a
-buffer bank (``read_q``, which now opens the read capture gate), and
-``state == IDLE`` stuck at 1 in the ring registers' access gate enable. A
+In runs S5 and R4 the bench, coverage, mutants and gatesim checks pass.
+Coverage is 99.88% of lines and 99.52% of branches. The mutant draw (a new
+draw, since the RTL changed) caught 26 of 30 and 16 of 20 in control logic,
+against 27 and 16 in 1.2. Two survivors are in the new logic, and both are
+equivalent at the ports:
+
+* a buffer bank's ``read`` stuck at 1 in ``read && !write0`` (``read_q``,
+  which opens the read capture gate in every cycle without a write): the
+  macro's read port changes only on a read, and every read is captured in
+  the next cycle, so a capture in any other cycle loads the word already
+  held;
+* ``state == IDLE`` stuck at 1 in the ring registers' access gate enable:
+  the ring node holds address, data and direction from its request toggle
+  until it sees the acknowledge, so a load while the request is pending
+  gives the values already held, and in IDLE nothing that loads reads the
+  access registers.
+
+No port-level test can tell either apart; they cost only clock power. A
 third survivor is an inverted bit of ``out_second`` in the delineator's
-header chain, logic that 1.3 did not change. 
+header chain and a fourth an inverted clock at one lane FIFO gate, logic
+that 1.3 did not change.
+
 ``make enable-mutants`` is the draw over the new gate enables that design
 review row DR-P6 asks for. Every elaborated copy of a gate added since 1.2
 gets its enable stuck at 1, its reset term removed, or, for a macro or read
 capture gate, its enable a cycle late or closed on one kind of access, one
-mutant at a time, under every bench run that builds the copy. Of 241
-mutants, 99 were caught, 73 are equivalent by construction (a stuck-open
-gate whose registers keep their own conditions, or a macro gate whose
-macro pins decide every access) and 69 survived, so the check ends in
-ENABLE MUTANTS FAIL and is not part of ``make signoff``. The survivors are
-misses, not reasons:
+mutant at a time, under every bench run that builds the copy. A copy is
+named by its path below the bench's top. The first script named it with
+the top, so each copy was mutated once under the design bench and once
+under the extra bench, each twin seeing only its own bench's runs: 410
+entries for 241 mutants, 100 survivors. Counted once per copy, the same
+tests left 14 survivors; the runs above and five reasons then bring the
+draw (commit 6fe9831, 1,202 s with four mutants at a time) to:
 
-* reset terms removed (output FIFO control fields, standby calendar, size
-  and Cm groups, the statistics accumulators, global counters 1 to 4 and
-  the latched high half): a four-state start clears the group through the
-  gate's unknown edge, and no run resets from a running state and then
-  reads these values;
-* the copies that exist only at N_TRIB = 20 (join entries 10 to 21, lists
-  and accumulators 8 to 19), which the two runs at that size barely load;
-* the ring's access gate and latched high half stuck open, and the size
-  gate one cycle late.
+.. list-table::
+   :header-rows: 1
 
-The draw took 541 s with four mutants at a time.
+   * - Outcome
+     - Mutants
+   * - caught
+     - 157
+   * - equivalent by construction (reason in the script)
+     - 80
+   * - out of reach of a short run
+     - 2
+   * - survived
+     - 2
+
+The equivalent ones are open macro and read capture gates (the macro's own
+enable pins decide every access, its read port holds), open gates whose
+registers keep their own load conditions, the ring's access gate stuck
+open (above), the output FIFO's control fields without reset (the port's
+control outputs count only with out_valid, and an entry is offered only
+after its push has loaded it; the reset keeps them known for the four-state
+check), the size gate a cycle late (sizes are read at a multiframe start
+only for a tributary that the swap changed, whose Cm is then 0) and the
+LANE_RESETS counter without reset (a lane goes into reset only with
+rst_n, whose core reset reaches the counter in the cycle that the event
+would, so the counter never leaves 0). Out of reach: the latched high half
+stuck open or without reset, which differs only after a per-channel counter
+reaches 2^32 (4.3 GB on one channel, 0.34 s at 100 Gb/s). The two survivors
+are misses: the statistics accumulators of channels 8 and 9 without their
+reset term, at N_TRIB = 20. reset_counts catches the other 18 copies; a
+second reset round 37 cycles later did not catch these two either, and the
+cause was not found. The check therefore still ends in ENABLE MUTANTS FAIL
+and is not part of ``make signoff``.
+
+A probe found a limit of the locked model: with re-hunts 25 frames apart at
+N_TRIB = 20, the RTL counts two cut packets on a channel where the model's
+range allows one, in 1.2's RTL and 1.3's alike, with every delivered packet
+matching. rehunt_joins therefore spaces its re-hunts by 50 frames. Which of
+the two is right was not settled.
