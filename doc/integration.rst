@@ -318,6 +318,6 @@ changes the following, and nothing else. Figures come from run S5.
   145.8 ps). The Liberty models of 1.3 carry the new clock-to-output and
   setup figures and must replace 1.2's.
 * The lane clocks keep their structure, and the lane window slack is at
-  least 183.4 ps for setup and 207.5 ps for hold.
+  least 183.4 ps for setup and 205.5 ps for hold, over SS and FF.
 * The 13 scan chains hold one more flop, and shift passes through all of
   them on the final netlist.

@@ -987,10 +987,14 @@ fault test fails it on a changed ID register, an error flag on every end of
 packet, a broken source and a run that compares nothing. It stands in for
 the equivalence proof, which the gated macro clocks rule out (tools/).
 
-In runs S5 and R4 the bench, coverage, mutants and gatesim checks pass.
-Coverage is 99.88% of lines and 99.52% of branches. The mutant draw (a new
-draw, since the RTL changed) caught 26 of 30 and 16 of 20 in control logic,
-against 27 and 16 in 1.2. Two survivors are in the new logic, and both are
+In runs S5, R4 and R6 the bench, coverage, mutants and gatesim checks
+pass. Coverage is 99.88% of lines and, in R6, 99.68% of branches (616 of
+618), the same two uncovered branches as 1.2 (627 of 629). S5 read 99.52%:
+1.3 clocks the standby calendar only in reset and with a calendar write,
+which needs a slot below 20, so the write's implicit hold branch has no
+input that reaches it, and signoff/gfprx.toml now excludes it with that
+reason. The mutant draw (a new draw, since the RTL changed) caught 26 of 30
+and 16 of 20 in control logic, against 27 and 16 in 1.2. Two survivors are in the new logic, and both are
 equivalent at the ports:
 
 * a buffer bank's ``read`` stuck at 1 in ``read && !write0`` (``read_q``,
@@ -1049,10 +1053,14 @@ would, so the counter never leaves 0). Out of reach: the latched high half
 stuck open or without reset, which differs only after a per-channel counter
 reaches 2^32 (4.3 GB on one channel, 0.34 s at 100 Gb/s). The two survivors
 are misses: the statistics accumulators of channels 8 and 9 without their
-reset term, at N_TRIB = 20. reset_counts catches the other 18 copies; a
-second reset round 37 cycles later did not catch these two either, and the
-cause was not found. The check therefore still ends in ENABLE MUTANTS FAIL
-and is not part of ``make signoff``.
+reset term, at N_TRIB = 20. reset_counts catches the other 18 copies. A
+probe of the run showed why: the core reset arrived while the sweeper was
+taking channel 8's three entries and then channel 9's, so both channels'
+accumulators were empty when the reset reached them. A second reset round
+37 cycles later did not catch them either and was not kept; a reset timed
+to a packet end of each channel would, and is not written. The check
+therefore still ends in ENABLE MUTANTS FAIL and is not part of ``make
+signoff``.
 
 A probe found a limit of the locked model: with re-hunts 25 frames apart at
 N_TRIB = 20, the RTL counts two cut packets on a channel where the model's

@@ -38,6 +38,44 @@ Runs
        empty build folder, 60 min 42 s
      - SIGNOFF PASS gfprx, 27 passed (lock, frozen, antenna, rebuilt,
        levels, faults, record not applicable); every own check passing
+   * - R4
+     - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of 9151b39
+       under /var/cache (no lock folder beside it), empty build folder,
+       69 min 46 s
+     - SIGNOFF PASS gfprx, 28 passed (lock not applicable), every figure
+       equal to S5's; then LOCKSTEP FAIL: the four runs of the extra bench
+       were started under the design bench's top and did not elaborate.
+       make signoff failed
+   * - EM1
+     - ``make enable-mutants`` at 9151b39
+     - 410 entries (each copy once per bench top), 188 caught, 122
+       equivalent, 100 survived
+   * - EM2
+     - the draw named by the copy below the bench's top, with reset,
+       event counter, size and join queue runs added
+     - 241 mutants, 146 caught, 79 equivalent, 2 out of reach, 14 survived
+   * - EM3
+     - ``make enable-mutants`` at 6fe9831, 1,202 s
+     - 157 caught, 80 equivalent, 2 out of reach, 2 survived (ENABLE
+       MUTANTS FAIL)
+   * - R6
+     - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of 9f4b769
+       beside the lock folder, empty build folder
+     - SIGNOFF PASS gfprx, 29 passed (lock compared; frozen, antenna,
+       rebuilt, levels, faults not applicable), 66 min 26 s; the same
+       layout and figures as S5 bit for bit, branch coverage 99.68% after
+       the exclusion; every own check passing, the lockstep's 24 runs
+       included
+
+R4 built the same layout bit for bit: every recorded figure equalled
+S5's, and the record check passed. Its own checks then stopped at the
+lockstep, which had taken the design bench's top for every run since the
+extra bench for the gated logic, whose top differs, was added (51823ee);
+S5 had run before that. Commit 6c4bd1d gives each run its bench's top. EM1
+to EM3 are recorded in the verification plan, Release 1.3. A release run
+of 6fe9831 was stopped before its sign-off ended, when the coverage
+exclusion of 69da665 changed the configuration; R6 is the run of the
+commit after it.
 
 A2 failed sign-off's rtl check because arrays written under one gated clock
 per entry read as memories in its RTL reader. Each entry is now a register
@@ -81,7 +119,7 @@ Before and after
      - 55.1
    * - lane window slack setup / hold (ps)
      - >= 174.1 / 201.9
-     - >= 183.4 / 207.5
+     - >= 183.4 / 205.5
    * - synthesized cells
      - 63,110
      - 60,740
@@ -156,8 +194,9 @@ What was left out or is open
 * The equivalence tool cannot prove 1.3 equal to 1.2: the 16 macro clock
   pins are compared points and now carry gated clocks (NOT-EQUIVALENT on
   those 16), and 1,381 registers have no partner. ``make lockstep`` stands
-  in: 14 bench runs, 1,556,632 cycles, no output difference. It is not a
-  proof.
-* No release run was made for 1.3.
+  in: 24 bench runs, 4,359,778 cycles, no output difference (6c4bd1d). It
+  is not a proof.
+* ``make enable-mutants`` leaves two survivors (the statistics accumulators
+  of channels 8 and 9 without their reset term, at N_TRIB = 20) and fails.
 * The macro figures rest on the kit's fake views and the specification's
   estimates; glitches are left out.

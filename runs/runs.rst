@@ -309,3 +309,23 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,628
      - r17_release_1_3
+   * - R4 release 1.3, fresh clone, --release
+     - 9151b39
+     - synthesis to GDS, views, sign-off (28 passed), own checks to the lockstep (failed)
+     - +37.6 (func SS)
+     - 0
+     - +3.7 ps (shift FF)
+     - 0
+     - 0 judged markers
+     - 11,628
+     - r17_release_1_3
+   * - R6 release 1.3, fresh clone beside the lock folder, --release
+     - 9f4b769
+     - synthesis to GDS, views, sign-off (29 passed, lock compared), every own check
+     - +37.6 (func SS)
+     - 0
+     - +3.7 ps (shift FF)
+     - 0
+     - 0 judged markers
+     - 11,628
+     - r17_release_1_3

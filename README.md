@@ -13,21 +13,28 @@ core clock of 1.0625 GHz as one flat block with 12 SRAM macros, and the
 macro pairs along the north edge, lane regions on the west strip, two-port
 macros on the south edge](doc/images/gfprx_routed.png)
 
-The picture is the routed block of release 1.2 (run P3, rebuilt bit for bit
-by S4), drawn by `make picture-routed` with the standard cells of each unit
+The picture is the routed block of release 1.3 (run S5, rebuilt bit for bit
+by R4), drawn by `make picture-routed` with the standard cells of each unit
 in their own colour; the buffer, page-link and descriptor wrappers count as
 the assembler. Clock, repair and hold buffers carry no unit name and stay
 dark.
 
-**Release 1.3 (power recovery): sign-off run passed, release run not made.**
+**Release 1.3 (power recovery): signed off.**
 Release 1.3 gates every SRAM clock pin by its access and 66 register groups
 (3,959 flops) by their load condition, at the same function, pins and
 outline (specification, Clock gates and wrappers). Run S5, `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of commit 0959f1e with an empty
 build folder, ended in `SIGNOFF PASS gfprx: 27 passed` in 60 min 42 s, with
-every own check passing, the lockstep against release 1.2 included. The
-`--release` run of 1.3 has not been made, so 1.3 is not yet signed off for
-release; release 1.2 below stays the signed-off release.
+every own check passing, the lockstep against release 1.2 included. Release
+run R4 (commit 9151b39) rebuilt the same layout bit for bit and ended in
+`SIGNOFF PASS gfprx: 28 passed`, but `make signoff` then failed in the
+lockstep, which started the extra bench's runs under the wrong top; commit
+6c4bd1d fixed it. Release run R6, `make signoff SIGNOFF_ARGS=--release` in a
+fresh clone of commit 9f4b769 beside the lock folder with an empty build
+folder, ended in `SIGNOFF PASS gfprx: 29 passed` (lock compared) in 66 min
+26 s, with the same layout bit for bit, both power goals met and every own
+check passing. Release 1.3 is signed off by S5 and R6; release 1.2 below
+stays named with its commit and rebuild command.
 
 | Figure (TT, workload run) | 1.2 (S4) | 1.3 (S5) | Goal |
 |---|---|---|---|
@@ -42,13 +49,16 @@ release; release 1.2 below stays the signed-off release.
 | Synthesized cells / utilization at floorplan | 63,110 / 56.03% | 60,740 / 55.46% | 56% +- 1 |
 | Throughput, bench cycles | 100%, 84,293 | 100%, 84,293 | 100% |
 
-The record is `runs/r17_release_1_3.rst`. What is open for 1.3: the release
-run; the equivalence tool cannot prove 1.3 equal to 1.2 (the gated macro
-clock pins differ by design and 1,381 registers have no partner), so `make
-lockstep` stands in, 14 bench runs with no output difference, which is not a
-proof; the core_clk skew bound was chosen from four runs at global route,
-and the hold buffer count swings with it. The results table below holds
-the figures up to release 1.2.
+The record is `runs/r17_release_1_3.rst`; the results table below has a
+1.3 column. What is open for 1.3: the equivalence tool cannot prove 1.3
+equal to 1.2 (the gated macro clock pins differ by design and 1,381
+registers have no partner), so `make lockstep` stands in, 24 bench runs
+with no output difference, which is not a proof; `make enable-mutants`, the
+draw over the new gate enables, leaves two survivors (the statistics
+accumulators of channels 8 and 9 without their reset term, at N_TRIB = 20)
+and fails, so it is not part of `make signoff`; the core_clk skew bound was
+chosen from four runs at global route, and the hold buffer count swings
+with it.
 
 **Signed off.** Release 1.2 is signed off by run S4, a whole `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of commit 57f1c14 with an empty
@@ -63,39 +73,41 @@ Sizing section).
 
 ## Targets and results
 
-The 1.2 figures come from run S4 at commit 57f1c14, the 1.1 figures from
+The 1.3 figures come from run S5 at commit 0959f1e, which R4 and R6
+rebuilt bit for bit (coverage from R6, after the exclusion of one
+unreachable branch), the 1.2 figures from run S4 at commit 57f1c14, the 1.1 figures from
 run E2 at commit 0609e46 and the 1.0 figures from run S3 at commit 0746ad5,
 unless another source is named. Clock and lane figures come from the
 project's clock report on each layout and its extracted SPEF at each
 corner.
 
-| Target | Required | Measured, 1.2 (S4) | Measured, 1.1 (E2) | Measured, 1.0 (S3) |
-|---|---|---|---|---|
-| Setup at SS with 5% OCV, func | positive | +53.2 ps | +26.5 ps | +34.6 ps |
-| Setup in shift | positive | +184.7 ps (SS) | +288.6 ps (SS) | +287.7 ps (SS) |
-| Hold at SS and FF, both modes | positive | +5.4 ps (shift FF), +9.0 ps (func FF), +25.3 ps (SS) | +5.2 ps (shift FF), +6.7 ps (func FF), +28.9 ps (SS) | as 1.1 |
-| core_clk skew, insertion | 80 ps, 350 ps | SS 27.0 ps, 235.4 ps; FF 26.4 ps, 145.8 ps | SS 32.3 ps, 237.7 ps; FF 32.3 ps, 149.7 ps | SS 31.8 ps, 237.5 ps; FF 32.4 ps, 149.6 ps |
-| Lane capture skew over 34 flops, SS / FF | 20 ps | 0.9 to 2.1 ps / 0.9 to 2.3 ps | 1.6 to 2.3 ps / 1.8 to 2.5 ps | as 1.1 |
-| Lane insertion at the capture flops, SS / FF | 120 ps | 86.6 to 90.0 ps / 54.9 to 58.2 ps | 86.0 to 90.1 ps / 55.0 to 58.1 ps | as 1.1 |
-| Lane insertion over all 585 sinks, SS / FF | 120 ps | 101.3 to 102.4 ps / 63.0 to 65.3 ps | 95.9 to 103.6 ps / 60.7 to 65.4 ps | as 1.1 |
-| Lane window slack, setup and hold, SS / FF | positive | at least 174.1 and 201.9 ps / 211.7 and 206.8 ps | at least 158.8 and 204.1 ps / 205.0 and 206.3 ps | as 1.1 |
+| Target | Required | Measured, 1.3 (S5) | Measured, 1.2 (S4) | Measured, 1.1 (E2) | Measured, 1.0 (S3) |
+|---|---|---|---|---|---|
+| Setup at SS with 5% OCV, func | positive | +37.6 ps | +53.2 ps | +26.5 ps | +34.6 ps |
+| Setup in shift | positive | +255.6 ps (SS) | +184.7 ps (SS) | +288.6 ps (SS) | +287.7 ps (SS) |
+| Hold at SS and FF, both modes | positive | +3.7 ps (shift FF), +5.6 ps (func FF), +21.8 ps (SS) | +5.4 ps (shift FF), +9.0 ps (func FF), +25.3 ps (SS) | +5.2 ps (shift FF), +6.7 ps (func FF), +28.9 ps (SS) | as 1.1 |
+| core_clk skew, insertion | 80 ps, 350 ps | SS 46.1 ps, 270.2 ps; FF 33.3 ps, 161.3 ps | SS 27.0 ps, 235.4 ps; FF 26.4 ps, 145.8 ps | SS 32.3 ps, 237.7 ps; FF 32.3 ps, 149.7 ps | SS 31.8 ps, 237.5 ps; FF 32.4 ps, 149.6 ps |
+| Lane capture skew over 34 flops, SS / FF | 20 ps | 1.8 to 2.5 ps / 1.5 to 2.5 ps | 0.9 to 2.1 ps / 0.9 to 2.3 ps | 1.6 to 2.3 ps / 1.8 to 2.5 ps | as 1.1 |
+| Lane insertion at the capture flops, SS / FF | 120 ps | 87.6 to 89.4 ps / 55.6 to 57.7 ps | 86.6 to 90.0 ps / 54.9 to 58.2 ps | 86.0 to 90.1 ps / 55.0 to 58.1 ps | as 1.1 |
+| Lane insertion over all 585 sinks, SS / FF | 120 ps | 101.8 to 103.0 ps / 63.8 to 65.5 ps | 101.3 to 102.4 ps / 63.0 to 65.3 ps | 95.9 to 103.6 ps / 60.7 to 65.4 ps | as 1.1 |
+| Lane window slack, setup and hold, SS / FF | positive | at least 183.4 and 206.2 ps / 213.5 and 205.5 ps | at least 174.1 and 201.9 ps / 211.7 and 206.8 ps | at least 158.8 and 204.1 ps / 205.0 and 206.3 ps | as 1.1 |
 | Deskew up to two lane cycles | shown by the testbench | run deskew passes | run deskew passes | run deskew passes |
-| Throughput, workload run | 100% | 100%; with one channel disabled every other channel's bytes delivered | as 1.2 | 100% |
-| SLVT share | at most 35% | 3.52% | 2.13% | 2.04% |
-| Static IR drop per rail | 2% (block share 1%) | VDD 0.69%, VSS 0.93% | VDD 0.69%, VSS 0.93% | VDD 0.69%, VSS 0.93% |
-| Clock slew at TT | 60 ps | 51.7 ps | 53.4 ps | 53.4 ps |
-| DRC | no marker beyond a stock block's | 0 in the 94 windows the deck ran | 0 in the 94 windows | 0 in the 94 windows |
-| Routing, LVS, antenna | clean | 0 router violations, 0 opens and shorts; LVS passes; no antenna rules in the kit | as 1.2 | as 1.2 |
-| Utilization | 56% at the floorplan | 56.03% at the floorplan, 57.33% routed | 57.36% routed | 56.0% at the floorplan, 57.28% routed |
-| Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um (frozen) | unchanged (frozen check) | die 257.58 x 171.99 um |
-| Size | estimate of about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 63,110 standard cells in the synthesized netlist (sign-off's synth_cells; the 12 macros are not counted) | 63,110 (patched copy) | 63,047 |
-| Coverage | 90% lines and branches | 99.9% lines, 99.7% branches by the design's bench | 99.76% lines, 99.52% branches | 99.8% lines, 99.5% branches |
-| Mutants | 85% of 30, 70% of 20 control | 90% (27 of 30), 80% (16 of 20) by the design's bench | 90%, 80% with the extra benches; 75% of control by the design's bench | 90%, 80% |
-| Gate-level simulation, equivalence | pass | 12 runs, the enable tests among them, from four starts on both netlists; routed netlist equal to the synthesized one | 12 runs on both netlists, the new tests on the routed netlist | 12 runs on both netlists |
+| Throughput, workload run | 100% | 100%, 84,293 cycles | 100%; with one channel disabled every other channel's bytes delivered | as 1.2 | 100% |
+| SLVT share | at most 35% | 2.77% | 3.52% | 2.13% | 2.04% |
+| Static IR drop per rail | 2% (block share 1%) | VDD 0.32%, VSS 0.44% | VDD 0.69%, VSS 0.93% | VDD 0.69%, VSS 0.93% | VDD 0.69%, VSS 0.93% |
+| Clock slew at TT | 60 ps | 55.1 ps | 51.7 ps | 53.4 ps | 53.4 ps |
+| DRC | no marker beyond a stock block's | 0 in the 94 windows | 0 in the 94 windows the deck ran | 0 in the 94 windows | 0 in the 94 windows |
+| Routing, LVS, antenna | clean | as 1.2 | 0 router violations, 0 opens and shorts; LVS passes; no antenna rules in the kit | as 1.2 | as 1.2 |
+| Utilization | 56% at the floorplan | 55.46% at the floorplan, 56.73% routed | 56.03% at the floorplan, 57.33% routed | 57.36% routed | 56.0% at the floorplan, 57.28% routed |
+| Outline | 3:2, long edges north and south | unchanged; LEF byte for byte that of 1.2 | die 257.58 x 171.99 um, core 253.26 x 167.67 um (frozen) | unchanged (frozen check) | die 257.58 x 171.99 um |
+| Size | estimate of about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 60,740 | 63,110 standard cells in the synthesized netlist (sign-off's synth_cells; the 12 macros are not counted) | 63,110 (patched copy) | 63,047 |
+| Coverage | 90% lines and branches | 99.88% lines, 99.68% branches (R6; S5 99.52% before one unreachable branch was excluded with its reason) | 99.9% lines, 99.7% branches by the design's bench | 99.76% lines, 99.52% branches | 99.8% lines, 99.5% branches |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 80% (16 of 20) by the design's bench, a new draw | 90% (27 of 30), 80% (16 of 20) by the design's bench | 90%, 80% with the extra benches; 75% of control by the design's bench | 90%, 80% |
+| Gate-level simulation, equivalence | pass | 12 runs on both netlists; routed netlist equal to the synthesized one | 12 runs, the enable tests among them, from four starts on both netlists; routed netlist equal to the synthesized one | 12 runs on both netlists, the new tests on the routed netlist | 12 runs on both netlists |
 | Timing models against the routed netlist | within 2% of the period | worst difference under 1 ps | worst difference under 1 ps | worst difference under 1 ps |
-| Power on the workload at TT | (reported) | 103.7 mW, 65.3 mW of it in the macros (breakdown below) | 103.8 mW | 103.7 mW |
+| Power on the workload at TT | (reported) | 57.99 mW, 26.07 mW of it in the macros | 103.7 mW, 65.3 mW of it in the macros (breakdown below) | 103.8 mW | 103.7 mW |
 
-The whole table of sign-off figures is `runs/signoff.csv`, recorded by S4.
+The whole table of sign-off figures is `runs/signoff.csv`, recorded by S5.
 Runs are listed in `runs/runs.rst`, with a record of each.
 
 ## Release 1.2
@@ -183,7 +195,8 @@ Open in release 1.2:
 
 | Release | Commit | Rebuild |
 |---|---|---|
-| 1.2 | a2b459a | `make signoff SIGNOFF_ARGS=--release` (views in build/views) |
+| 1.3 | 9f4b769 | `make signoff SIGNOFF_ARGS=--release` (views in build/views) |
+| 1.2 | a2b459a | `git checkout a2b459a && make signoff SIGNOFF_ARGS=--release` (views in build/views) |
 | 1.1 | 4f7372c | `git checkout 4f7372c && make views`, which builds 1.0.1 and then the ECO's hand-off set in build/eco1/views; `make signoff` signs off both |
 | 1.0.1 | a22c532 | `git checkout a22c532 && make signoff SIGNOFF_ARGS=--release` |
 
