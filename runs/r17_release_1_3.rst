@@ -77,6 +77,58 @@ of 6fe9831 was stopped before its sign-off ended, when the coverage
 exclusion of 69da665 changed the configuration; R6 is the run of the
 commit after it.
 
+Excerpt of R6's sign-off output (check, verdict, items, seconds from the
+start of the sign-off), and its goals from report.json:
+
+.. code-block:: text
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  structure    6 of 6 items passed, 63 s
+    PASS  grid         7 of 7 items passed, 68 s
+    PASS  design       14 of 14 items passed, 95 s
+    PASS  equiv        6 of 6 items passed, 141 s
+    PASS  crossings    9 of 9 items passed, 171 s
+    PASS  lvs          7 of 7 items passed, 293 s
+    PASS  coverage     4 of 4 items passed, 343 s
+    PASS  bench        20 of 20 items passed, 448 s
+    PASS  rtl          7 of 7 items passed, 605 s
+    PASS  electrical   13 of 13 items passed, 643 s
+    PASS  parasitics   3 of 3 items passed, 645 s
+    PASS  slack        39 of 39 items passed, 648 s
+    PASS  corners      11 of 11 items passed, 648 s
+    PASS  macros       15 of 15 items passed, 699 s
+    PASS  exceptions   3 of 3 items passed, 1687 s
+    PASS  clocks       40 of 40 items passed, 1688 s
+    PASS  constrained  19 of 19 items passed, 1688 s
+    PASS  sdc          25 of 25 items passed, 1688 s
+    PASS  power        8 of 8 items passed, 1778 s
+    PASS  routing      6 of 6 items passed, 2092 s
+    PASS  ir           2 of 2 items passed, 2165 s
+    PASS  gatesim      24 of 24 items passed, 2435 s
+    PASS  drc          3 of 3 items passed, 2477 s
+    PASS  mutants      2 of 2 items passed, 2707 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gfprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+      goals: bench_throughput_pct 100 (at least 100); die_area_um2 44301 (at most 44302);
+             ir_drop_pct 0.43957 (at most 1); power_mw 57.992 (at most 72.6);
+             cell_power_mw 31.921 (at most 34.6)
+
+The own checks of the same make signoff ended in MODEL CHECK PASS (four
+views, worst difference under 1 ps), CLOCK REPORT PASS (SS and FF), SCAN
+SHIFT PASS (13 chains, 14,574 shift cycles), RESET X PASS, HOLD BUFFERS
+PASS (646 classed: 319 scan, 326 functional, 1 port), POWER BREAKDOWN PASS,
+POWER ESTIMATE DONE (57.7 and 31.6 mW on the synthesized netlist),
+LOCKSTEP PASS (24 runs, 4,359,778 cycles) and each fault test's PASS.
+
 A2 failed sign-off's rtl check because arrays written under one gated clock
 per entry read as memories in its RTL reader. Each entry is now a register
 of its own. A2's layout also doubled the functional hold buffers: at FF the
