@@ -81,7 +81,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 # Outline, scan swap, pins, macros, lane regions, taps and power grid.
 FLOW_SETTINGS := flow/config.mk flow/rc.tcl tools/tools.mk
 FLOORPLAN_INPUTS := $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/floorplan.tcl \
-  flow/pdn.tcl $(FLOW_SDC) $(FUNC_SDC)
+  flow/pdn.tcl flow/spares.tcl $(FLOW_SDC) $(FUNC_SDC)
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE

@@ -39,6 +39,13 @@ export MACRO_ROWS_HALO_X = 0.54
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
+# SPARES
+# Groups of spare cells are placed before the taps, and stay where they are
+# through every later step.
+export PRE_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_GROUPS = 109
+export SPARE_FLOPS = 109
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

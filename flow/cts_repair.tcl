@@ -1,3 +1,15 @@
+# SPARE FLOPS
+# The tree builder had to reconnect their clock pins, so they become
+# dont_touch only now, ahead of every repair.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+utl::info FLW 962 "$spare_flops spare flops set dont_touch"
+
 # SCAN ORDER
 source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
 

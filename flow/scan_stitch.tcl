@@ -69,12 +69,19 @@ proc columns {flops count} {
 }
 
 # DOMAINS
-# Chains 0 to 7 take core_clk, 8 to 11 the lanes and 12 ring_clk.
+# Chains 0 to 7 take core_clk, 8 to 11 the lanes and 12 ring_clk. Spare
+# flops stay off the chains, because their scan enable is tied low and they
+# would load 0 in shift.
 set rising [dict create]
 set falling [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^SDF([HL])x} $master -> edge]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
     continue
   }
   set source [clock_source [$inst findITerm CLK]]
@@ -201,4 +208,4 @@ set total 0
 foreach chain $chains {
   incr total [llength $chain]
 }
-utl::info FLW 923 "stitched $index scan chains of $total flops"
+utl::info FLW 923 "stitched $index scan chains of $total flops, $spare_flops spare flops left out"
