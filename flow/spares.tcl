@@ -267,7 +267,7 @@ foreach point $points {
       }
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL"} {
+        if {[$mterm getSigType] in {POWER GROUND}} {
           continue
         }
         if {$kind eq "tie"} {
