@@ -92,6 +92,14 @@ result [expr {abs($utilization - 56.0) <= 1.0}] utilization \
 set target [setting TARGET_UTILIZATION]
 result [expr {$target eq "56"}] settings/TARGET_UTILIZATION "$target, target 56"
 
+# Spare cells as the floorplan placed them, to compare with the later layout.
+set floorplan_spares [dict create]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    dict set floorplan_spares [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+
 if {$floorplan_def ne $placed_def} {
   set block [load_block $placed_def]
 }
@@ -354,7 +362,8 @@ result [expr {[llength $high_wires] == 0}] routing/supply "[llength $high_wires]
 # SCAN CHAINS
 # Chain k runs from scan_in[k] to scan_out[k]: 0 to 7 on core_clk, 8 to 11 on
 # lane0_clk to lane3_clk and 12 on ring_clk. Every flop but the ten reset
-# synchronizer flops is in exactly one chain, falling-edge flops first.
+# synchronizer flops and the spare flops is in exactly one chain,
+# falling-edge flops first. No spare flop is on a chain.
 proc is_flop {master} {
   return [regexp {^(SDF|DFF)} [$master getName]]
 }
@@ -504,6 +513,8 @@ if {[dict size $chained] > 0} {
   set plain_flops {}
   set unchained {}
   set repeated {}
+  set chained_spares {}
+  set unchained_spares 0
   foreach inst $cells {
     set master [$inst getMaster]
     if {![is_flop $master]} {
@@ -515,16 +526,331 @@ if {[dict size $chained] > 0} {
     }
     incr scan_flops
     set name [$inst getName]
-    if {![dict exists $chained $name]} {
+    if {[string match spare_* $name]} {
+      if {[dict exists $chained $name]} {
+        lappend chained_spares $name
+      } else {
+        incr unchained_spares
+      }
+    } elseif {![dict exists $chained $name]} {
       lappend unchained $name
     } elseif {[dict get $chained $name] > 1} {
       lappend repeated $name
     }
   }
-  result [expr {[llength $unchained] == 0 && [llength $repeated] == 0}] scan/coverage \
-    "$scan_flops scan flops, [llength $unchained] in no chain [lrange $unchained 0 3], [llength $repeated] in two"
+  set planned_spares [setting SPARE_FLOPS]
+  result [expr {[llength $unchained] == 0 && [llength $repeated] == 0 && [llength $chained_spares] == 0 \
+    && $unchained_spares == $planned_spares}] scan/coverage \
+    "$scan_flops scan flops, [llength $unchained] in no chain [lrange $unchained 0 3], [llength $repeated] in two,\
+ $unchained_spares spare flops in no chain ($planned_spares planned), [llength $chained_spares] on a chain [lrange $chained_spares 0 3]"
   result [expr {[llength $plain_flops] == 10}] scan/plain_flops \
     "[llength $plain_flops] flops without scan, 10 expected (reset synchronizers) [lrange $plain_flops 0 3]"
+}
+
+# SPARE CELLS
+# Every group holds the planned cells, as one cluster of two rows, with
+# each input on its own tie-low net and each output open. Every spare flop
+# is clocked by core_clk.
+set spare_kinds {flop SDFHx1 xor2 XOR2x1 tie TIELOx1 ao22 AO22x1 inv INVx1 nand2 NAND2x1 nor2 NOR2x1
+  aoi22 AOI22x1 buf BUFx2 oai21 OAI21x1}
+set full_group {flop 1 xor2 1 tie 1 ao22 1 inv 2 nand2 2 nor2 2 aoi22 1 buf 1 oai21 1}
+set groups [dict create]
+set spare_cells {}
+set other_cells {}
+foreach inst $cells {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    lappend other_cells $inst
+    continue
+  }
+  if {![regexp {^(spare_g[0-9]+)_([a-z0-9]+)_[0-9]+$} $name -> group kind] || ![dict exists $spare_kinds $kind]} {
+    result 0 spares/name "$name is not a spare group's cell"
+    continue
+  }
+  dict lappend groups $group [list $kind $inst]
+  lappend spare_cells [list $kind $inst]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc inside {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The west strip runs from the core's west edge to the east edge of the lane
+# regions. Each lane's strip is its quarter of the strip, where its region
+# lies.
+set strip_right 0.0
+set lane_count 0
+foreach region [$block getRegions] {
+  if {[regexp {^lane[0-9]+_region$} [$region getName]]} {
+    incr lane_count
+    foreach box [$region getBoundaries] {
+      set strip_right [expr {max($strip_right, [um [$box xMax]])}]
+    }
+  }
+}
+result [expr {$lane_count == 4}] spares/lane_regions "$lane_count lane regions found, 4 expected"
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set quarter [expr {[um [$core dy]] / 4.0}]
+set lane_boxes [dict create]
+for {set lane 0} {$lane < 4} {incr lane} {
+  dict set lane_boxes lane$lane [list [list $core_left [expr {$core_bottom + $lane * $quarter}] $strip_right \
+    [expr {$core_bottom + ($lane + 1) * $quarter}]]]
+}
+set all_lane_boxes [concat {*}[dict values $lane_boxes]]
+
+set bad_groups {}
+set spare_flops 0
+set row_height 0.27
+foreach group [dict keys $groups] {
+  set counts [dict create]
+  set x0 1e9
+  set y0 1e9
+  set x1 -1e9
+  set y1 -1e9
+  set faults {}
+  set tie_net ""
+  foreach entry [dict get $groups $group] {
+    lassign $entry kind inst
+    dict incr counts $kind
+    if {[[$inst getMaster] getName] ne "[dict get $spare_kinds $kind]_ASAP7_75t_L"} {
+      lappend faults "[$inst getName] is [[$inst getMaster] getName]"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [um [$box xMin]])}]
+    set y0 [expr {min($y0, [um [$box yMin]])}]
+    set x1 [expr {max($x1, [um [$box xMax]])}]
+    set y1 [expr {max($y1, [um [$box yMax]])}]
+    if {$kind eq "tie"} {
+      set tie_net [[$inst findITerm L] getNet]
+    }
+  }
+  foreach entry [dict get $groups $group] {
+    lassign $entry kind inst
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$kind eq "flop" && [$mterm getName] eq "CLK"} {
+        if {[lindex [clock_of $inst] 0] ne "core_clk"} {
+          lappend faults "[$inst getName] is not clocked by core_clk"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        if {$tie_net eq "" || $tie_net eq "NULL" || $net eq "NULL" || [$net getName] ne [$tie_net getName]} {
+          lappend faults "[$inst getName]/[$mterm getName] is not on the group's tie net"
+        }
+      } elseif {$kind ne "tie" && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "[$inst getName]/[$mterm getName] drives [$net getName]"
+      }
+    }
+  }
+  set expected $full_group
+  foreach kind [lsort -unique [concat [dict keys $counts] [dict keys $expected]]] {
+    set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    set want [expr {[dict exists $expected $kind] ? [dict get $expected $kind] : 0}]
+    if {$have != $want} {
+      lappend faults "$have $kind, $want expected"
+    }
+  }
+  if {[dict exists $counts flop]} {
+    incr spare_flops [dict get $counts flop]
+  }
+  if {$x1 - $x0 > 3.3 || $y1 - $y0 > 2 * $row_height + 0.001} {
+    lappend faults "spread over [fmt [expr {$x1 - $x0}]] x [fmt [expr {$y1 - $y0}]] um"
+  }
+  if {[llength $faults] > 0} {
+    lappend bad_groups "$group: [join $faults {, }]"
+  }
+}
+# Every spare stays where the floorplan put it, with the same master, and
+# the later steps add none.
+set changed_spares {}
+foreach entry $spare_cells {
+  set inst [lindex $entry 1]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $floorplan_spares [$inst getName]]} {
+    lappend changed_spares "[$inst getName] added"
+  } elseif {[dict get $floorplan_spares [$inst getName]] ne $now} {
+    lappend changed_spares "[$inst getName] [dict get $floorplan_spares [$inst getName]] now $now"
+  }
+}
+if {[llength $spare_cells] < [dict size $floorplan_spares]} {
+  lappend changed_spares "[expr {[dict size $floorplan_spares] - [llength $spare_cells]}] removed"
+}
+result [expr {[dict size $floorplan_spares] > 0 && [llength $changed_spares] == 0}] spares/unchanged \
+  "[dict size $floorplan_spares] spare cells in [file tail $floorplan_def], [llength $changed_spares] moved, resized,\
+ added or removed since [lrange $changed_spares 0 2]"
+
+set planned_groups [setting SPARE_GROUPS]
+result [expr {[dict size $groups] == $planned_groups}] spares/groups \
+  "[dict size $groups] groups of [llength $spare_cells] cells, $planned_groups planned"
+result [expr {$spare_flops == [setting SPARE_FLOPS]}] spares/flops \
+  "$spare_flops spare flops, [setting SPARE_FLOPS] planned"
+result [expr {[llength $bad_groups] == 0}] spares/cluster \
+  "[llength $bad_groups] groups not as planned [lrange $bad_groups 0 2]"
+
+# REGIONS
+# The lane strips, and each gap narrower than 40 um between neighbouring
+# macros of a row: the bank channels and the two-port channels.
+set regions [dict create]
+foreach lane [dict keys $lane_boxes] {
+  dict set regions $lane [dict get $lane_boxes $lane]
+}
+set macro_boxes {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+    [[$inst getMaster] getName]]
+}
+set channel_count [dict create]
+foreach left [lsort -real -index 0 $macro_boxes] {
+  lassign $left lx0 ly0 lx1 ly1 lmaster
+  set nearest ""
+  foreach right $macro_boxes {
+    lassign $right rx0 ry0 rx1 ry1
+    if {$rx0 < $lx1 || $ry0 >= $ly1 || $ly0 >= $ry1} {
+      continue
+    }
+    if {$nearest eq "" || $rx0 < [lindex $nearest 0]} {
+      set nearest $right
+    }
+  }
+  if {$nearest eq ""} {
+    continue
+  }
+  lassign $nearest rx0 ry0 rx1 ry1
+  if {$rx0 - $lx1 < 2.0 || $rx0 - $lx1 >= 40.0} {
+    continue
+  }
+  set row [expr {$lmaster eq "fakeram_256x128" ? "bank_channel" : "two_port_channel"}]
+  dict incr channel_count $row
+  dict set regions $row[dict get $channel_count $row] [list [list $lx1 [expr {max($ly0, $ry0)}] $rx0 [expr {min($ly1, $ry1)}]]]
+}
+
+proc region_of {x y} {
+  global regions
+  dict for {name boxes} $regions {
+    if {[inside $x $y $boxes]} {
+      return $name
+    }
+  }
+  return core
+}
+
+# DISTANCE TO SPARES
+# From each standard cell's centre to the centre of the nearest spare of
+# each kind, in a straight line. In a lane strip the flop distance counts
+# only core_clk flops, because a lane fix takes no spare flop.
+set bucket_size 10.0
+set buckets [dict create]
+set groups_in [dict create]
+set kinds_in [dict create]
+foreach entry $spare_cells {
+  lassign $entry kind inst
+  lassign [centre_of $inst] x y
+  dict lappend buckets "[expr {int($x / $bucket_size)}],[expr {int($y / $bucket_size)}]" [list $kind $x $y]
+  set region [region_of $x $y]
+  dict incr kinds_in "$region,$kind"
+}
+foreach group [dict keys $groups] {
+  lassign [centre_of [lindex [dict get $groups $group] 0 1]] x y
+  dict incr groups_in [region_of $x $y]
+}
+
+# Before legalization a cell can stand over a macro or its halo, where it
+# will not stay, so it is left out and counted.
+set halo_x [setting MACRO_ROWS_HALO_X]
+set halo_y [setting MACRO_ROWS_HALO_Y]
+set halo_boxes [lmap box $macro_boxes {
+  lassign $box x0 y0 x1 y1
+  list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]
+}]
+set farthest [dict create]
+set counted [dict create]
+set over_macros 0
+set kinds [dict keys $spare_kinds]
+foreach inst $other_cells {
+  set master [$inst getMaster]
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  lassign [centre_of $inst] x y
+  if {[inside $x $y $halo_boxes]} {
+    incr over_macros
+    continue
+  }
+  set region [region_of $x $y]
+  dict incr counted $region
+  set column [expr {int($x / $bucket_size)}]
+  set row [expr {int($y / $bucket_size)}]
+  set nearest [dict create]
+  for {set i -2} {$i <= 2} {incr i} {
+    for {set j -2} {$j <= 2} {incr j} {
+      set key "[expr {$column + $i}],[expr {$row + $j}]"
+      if {![dict exists $buckets $key]} {
+        continue
+      }
+      foreach candidate [dict get $buckets $key] {
+        lassign $candidate kind sx sy
+        set distance [expr {hypot($sx - $x, $sy - $y)}]
+        if {![dict exists $nearest $kind] || $distance < [dict get $nearest $kind]} {
+          dict set nearest $kind $distance
+        }
+      }
+    }
+  }
+  set lane_flop_only [expr {[string match lane* $region]}]
+  foreach kind $kinds {
+    if {$kind eq "flop" && $lane_flop_only && (![is_flop $master] || [lindex [clock_of $inst] 0] ne "core_clk")} {
+      continue
+    }
+    set distance [expr {[dict exists $nearest $kind] ? [dict get $nearest $kind] : 1e9}]
+    set key "$region,$kind"
+    if {![dict exists $farthest $key] || $distance > [lindex [dict get $farthest $key] 0]} {
+      dict set farthest $key [list $distance "[$inst getName] at [fmt $x], [fmt $y]"]
+    }
+  }
+}
+
+set spare_bar 15.0
+puts "NOTE  spares/distance  $over_macros cells over a macro or its halo, not yet legal, left out"
+foreach region [concat core [lsort [dict keys $regions]]] {
+  set worst 0.0
+  set figures {}
+  set kind_counts {}
+  set worst_cell ""
+  foreach kind $kinds {
+    set key "$region,$kind"
+    lappend kind_counts "$kind [expr {[dict exists $kinds_in $key] ? [dict get $kinds_in $key] : 0}]"
+    if {![dict exists $farthest $key]} {
+      lappend figures "$kind -"
+      continue
+    }
+    lassign [dict get $farthest $key] distance cell
+    lappend figures "$kind [expr {$distance >= 1e9 ? {none within 20 um} : [fmt $distance]}]"
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_cell "$cell to $kind"
+    }
+  }
+  set cell_count [expr {[dict exists $counted $region] ? [dict get $counted $region] : 0}]
+  set group_count [expr {[dict exists $groups_in $region] ? [dict get $groups_in $region] : 0}]
+  result [expr {$cell_count > 0 && $worst <= $spare_bar}] spares/distance/$region \
+    "$cell_count cells, $group_count groups, farthest [expr {$worst >= 1e9 ? {over 20} : [fmt $worst]}] um\
+ ($worst_cell), bar [fmt $spare_bar] um; by kind: [join $figures {, }]; spare cells: [join $kind_counts {, }]"
 }
 
 if {$failures > 0} {
