@@ -2,9 +2,14 @@ include = "signoff/gfprx.limits.toml"
 design = "design.json"
 patience = 3
 
+# A placed database can stand in for the final one, for a logic run ahead
+# of the layout (-D layout=build/place/gfprx.def).
+[vars]
+layout = "build/final/gfprx.def"
+
 [files]
 synth = "build/synth/gfprx.v"
-def = "build/final/gfprx.def"
+def = "$layout"
 gds = "build/final/gfprx.gds"
 
 [routing]
