@@ -48,9 +48,11 @@ timescale = "1ns/1ps"
 plusargs = ["+test=commit_sweep", "+test=bank_reads", "+test=register_hold", "+test=reset_hold",
             "+test=reset_counts", "+test=event_counts", "+test=reset_calendar", "+test=rehunt_joins"]
 
-# The reset in traffic and the re-hunts at N_TRIB = 20, so that the
+# The resets in traffic and the re-hunts at N_TRIB = 20, so that the
 # channel lists, statistics accumulators and join queue entries that exist
-# only at that size carry traffic through a reset and fill.
+# only at that size carry traffic through a reset and fill. reset_sweep
+# resets at four sweeper positions, so that every channel's accumulators
+# hold counts at one of its resets.
 [[extra_bench]]
 top = "gfprx_power_tb"
 files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fakeregfile_128x64.sv",
@@ -59,7 +61,7 @@ files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fak
 inc = ["tb_power"]
 timescale = "1ns/1ps"
 defines = ["GFPRX_N_TRIB=20"]
-plusargs = ["+test=reset_counts", "+test=rehunt_joins"]
+plusargs = ["+test=reset_counts", "+test=reset_sweep", "+test=rehunt_joins"]
 
 # COVERAGE
 # Release 1.3 clocks the standby calendar only in reset and in the cycle of a

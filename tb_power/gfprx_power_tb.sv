@@ -932,9 +932,11 @@ module gfprx_power_tb;
       "register_hold": test_register_hold();
       "reset_hold":    test_reset_hold();
       "reset_counts":  test_reset_counts();
+      "reset_sweep":   test_reset_sweep();
       "event_counts":  test_event_counts();
       "reset_calendar": test_reset_calendar();
       "rehunt_joins":  test_rehunt_joins();
+      "rehunt_close":  test_rehunt_close();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

@@ -469,6 +469,80 @@ task automatic test_reset_counts();
   finish_traffic(0, n_trib - 1, 8);
 endtask
 
+// RESETS AT FOUR SWEEPER POSITIONS
+// The sweeper takes entry n of the statistics RAMs in core cycle n mod 64
+// after the core leaves reset, so rst_n is made to fall at a chosen phase of
+// the cycles counted from the last release. Every channel carries one-word
+// packets, so each delivers a burst about every 30 cycles, and the four
+// phases, 16 cycles apart, put every channel's accumulators at least 48
+// cycles past their last take in one of the resets. After each reset every
+// per-channel counter must read 0 once the zeroing pass and a whole sweep
+// have gone by, with no traffic since.
+localparam int SWEEP_PHASES = 4;
+
+task automatic test_reset_sweep();
+  longint last_burst [TRIB_MAX];
+  longint fall_cycle;
+  int phase;
+  watchdog_us = 1200.0;
+  bring_up();
+  calendar_round_robin(n_trib);
+  for (int round = 0; round < SWEEP_PHASES; round++) begin
+    new_stream(17, 40);
+    for (int t = 0; t < n_trib; t++) begin
+      set_traffic(t, 8, 16, 0);
+    end
+    start_stream();
+    wait_multiframe(2);
+    wait_synced(0, n_trib - 1, 45);
+    wait_frames(1);
+
+    // fall at the round's phase, with every channel delivering
+    phase = 8 + 16 * round;
+    for (int c = 0; c < TRIB_MAX; c++) begin
+      last_burst[c] = -1;
+    end
+    fork
+      begin
+        forever begin
+          @(negedge core_clk);
+          if (out_valid === 1'b1 && out_ready && out_channel < TRIB_MAX) begin
+            last_burst[out_channel] = core_cycles;
+          end
+        end
+      end
+      begin
+        wait_core(200);
+        @(negedge core_clk);
+        while (core_release_edges % 64 != phase) begin
+          @(negedge core_clk);
+        end
+      end
+    join_any
+    disable fork;
+    fall_cycle = core_cycles;
+    rst_n = 0;
+    ring_loss_allowed = 1;
+    sb.clear_counts();
+    end_stream();
+    for (int c = 0; c < n_trib; c++) begin
+      if (last_burst[c] < 0 || fall_cycle - last_burst[c] > 100) begin
+        fail($sformatf("round %0d: channel %0d delivered no burst in the 100 cycles before the reset", round, c));
+      end
+    end
+    #(16 * 2 * RING_HALF);
+
+    release_and_read(0);
+    wait_core(300);
+    for (int c = 0; c < n_trib; c++) begin
+      for (int k = 0; k < 6; k++) begin
+        check_counter(c, k, 0, 0);
+      end
+    end
+    $display("round %0d: rst_n fell at phase %0d of the sweep, every counter reads 0", round, phase);
+  end
+endtask
+
 // GLOBAL EVENT COUNTERS THROUGH A RESET
 // With the calendar empty of traffic, one lane's marker is cleared at a
 // frame start (marker mismatch), every lane's marker is cleared at one
@@ -593,9 +667,11 @@ endtask
 // one lane of a word between frame starts, come at different points of the
 // queue's ring. Every packet and counter must match the model afterwards.
 // At N_TRIB = 20 a channel's first packet after a start can take over 45
-// frames, so the re-hunts follow each other by 25 frames, and the drain at
-// the end waits for every channel.
-task automatic test_rehunt_joins();
+// frames. rehunt_joins spaces its re-hunts by 50 frames, so that every
+// channel delivers again between them, and rehunt_close by 25, so that a
+// re-hunt can meet a channel whose framer relocked in the frames before
+// the model's restart.
+task automatic rehunt_series(int spacing_frames);
   watchdog_us = 2000.0;
   bring_up();
   calendar_round_robin(n_trib);
@@ -610,8 +686,16 @@ task automatic test_rehunt_joins();
   for (int r = 0; r < 10; r++) begin
     wait_words(300 + 77 * r);
     rehunt_lane = r % 4;
-    wait_frames(50);
+    wait_frames(spacing_frames);
   end
   wait_frames(2);
   finish_traffic(0, n_trib - 1, 12);
+endtask
+
+task automatic test_rehunt_joins();
+  rehunt_series(50);
+endtask
+
+task automatic test_rehunt_close();
+  rehunt_series(25);
 endtask
