@@ -526,9 +526,9 @@ rtl-equivalence: $(BUILD)/synth/$(TOP).v $(REFERENCE_PREREQUISITE)
 # first edge after the first reset, since both revisions start unknown.
 # A difference beside a low valid in both revisions is counted, not failed.
 # scan_out is left out, since the bench holds scan_en low and the chains
-# follow each revision's own registers. LOCKSTEP_START_SEEDS="3 11" adds
-# workload runs from a random start.
-LOCKSTEP_START_SEEDS ?=
+# follow each revision's own registers. LOCKSTEP_START_SEEDS adds workload
+# runs from a random start.
+LOCKSTEP_START_SEEDS ?= 3 11
 LOCKSTEP_STARTS = $(if $(LOCKSTEP_START_SEEDS),--start-seeds $(LOCKSTEP_START_SEEDS) --seed-template '$(LOCKSTEP_RANDOM_START)')
 LOCKSTEP = python3 scripts/lockstep_rtl.py --design $(DESIGN_JSON) --simulator '$(LOCKSTEP_SIM)' \
   --group core_clk:out_valid:out_ --group ring_clk:ring_out_valid:ring_out_ --exclude scan_out
@@ -543,7 +543,7 @@ lockstep: $(REFERENCE_PREREQUISITE)
 # The lockstep of rtl/ against a copy of itself must pass, and fail against
 # copies with one changed output each.
 lockstep-test:
-	tests/lockstep_fault.sh rtl $(BUILD)/lockstep_test $(LOCKSTEP)
+	tests/lockstep_fault.sh rtl $(BUILD)/lockstep_test '$(LOCKSTEP_RANDOM_START)' $(LOCKSTEP)
 
 # ENABLE MUTANTS
 # Each copy of a clock gate added since release 1.2 gets its enable stuck

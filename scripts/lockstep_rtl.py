@@ -267,6 +267,20 @@ def shim_text(top, parameters, ports, groups, excluded, reset, unit):
         lines += [f"  // Not compared: {', '.join(excluded)}", ""]
 
     lines += [
+        "  // ASSERTIONS",
+        "  // Both revisions' assertions are held off until the first reset ends. From a",
+        "  // random start the reset pipeline can carry a one-cycle pulse that sets a",
+        "  // unit's own arming flop before any real reset has reached its registers.",
+        "  initial begin",
+        "    $assertoff(0, u_new, u_reference);",
+        f"    wait ({reset} === 1'b0);",
+        f"    wait ({reset} === 1'b1);",
+        "    $asserton(0, u_new, u_reference);",
+        "  end",
+        "",
+    ]
+
+    lines += [
         "  // COMPARISON",
         "  // Ports are sampled just before each rising edge of their clock. A group is",
         f"  // compared from the first edge at which {reset} is high after an edge at which",

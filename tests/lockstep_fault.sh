@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
-# Usage: lockstep_fault.sh RTL WORK LOCKSTEP_COMMAND...
+# Usage: lockstep_fault.sh RTL WORK SEED_TEMPLATE LOCKSTEP_COMMAND...
 # The command comes without reference and work folder, which each case adds.
+# The template gives the simulator's options for a random start.
 set -u
 rtl=$1
 work=$2
-shift 2
+seed_template=$3
+shift 3
 lockstep=("$@")
 rm -rf "$work"
 mkdir -p "$work"
@@ -37,7 +39,7 @@ run_case() {
 # The workload against an unchanged copy must pass, so that each case below
 # fails for its change alone.
 copy_reference same
-if ! run_case same; then
+if ! run_case same --start-seeds 3 11 --seed-template "$seed_template" --only workload_start_3 --only workload_start_11; then
   tail -20 "$work/same.log"
   echo "LOCKSTEP TEST FAIL the RTL against its own copy fails"
   exit 1
@@ -86,5 +88,14 @@ grep -h -m 1 ": error: " "$work/broken.run/runs/workload/sim.log"
 # group is armed. The unchanged copy must then fail on its zero count.
 copy_reference unarmed
 expect_failure unarmed "core_clk 0/0/0, ring_clk 0/0/0" --reset scan_en
+
+# ASSERTION AFTER A RANDOM START
+# The reference's write order assertion fails in every cycle. Assertions are
+# held off only until the first reset ends, so the random start must still
+# fail on it.
+change_reference start_assert gfprx_assembler.sv "    !wr1.en || wr0.en);" "    1'b0);"
+expect_failure start_assert "FAIL workload_start_3: exit 1" --start-seeds 3 --seed-template "$seed_template" \
+  --only workload_start_3
+grep -h -m 1 "concurrent assertion failed" "$work/start_assert.run/runs/workload_start_3/sim.log"
 
 echo "LOCKSTEP TEST PASS"
