@@ -424,7 +424,7 @@ signoff: $(VIEWS)/$(TOP).sha256
 	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
 	  scan-shift-final reset-x-final hold-buffers hold-buffers-test power-breakdown power-breakdown-test \
-	  power-estimate power-estimate-test lockstep lockstep-test || status=1; \
+	  power-estimate power-estimate-test lockstep lockstep-test enable-mutants rehunt-close || status=1; \
 	exit $$status
 
 # POWER BREAKDOWN
@@ -559,6 +559,17 @@ enable-mutants: SIM_THREADS := 2
 enable-mutants: SIM_WALL_S := 120
 enable-mutants:
 	tests/enable_mutants.sh $(BUILD)/enable_mutants $(REFERENCE_REVISION) 4 '$(LOCKSTEP_SIM)'
+
+# Re-hunts 25 frames apart at N_TRIB = 20, a listed miss (signoff/pending).
+# It stays out of the sign-off configuration's extra benches, where a failing
+# run would stop the coverage and mutant checks.
+.PHONY: rehunt-close
+rehunt-close:
+	mkdir -p $(BUILD)/rehunt_close
+	$(SIM_RUN) --timescale 1ns/1ps --top gfprx_power_tb +incdir+tb_power +define+GFPRX_N_TRIB=20 $(RTL_SOURCES) \
+	  macros/ICGx1_ASAP7_75t_R.sv $(SIM_MACROS) model/gfprx_model_pkg.sv tb/gfprx_tb_pkg.sv tb_power/gfprx_power_tb.sv \
+	  +test=rehunt_close +period_ns=0.94118 > $(BUILD)/rehunt_close/sim.log 2>&1; \
+	  $(call SIM_VERDICT,$(BUILD)/rehunt_close/sim.log,BENCH,^ERROR)
 
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the
