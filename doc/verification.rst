@@ -1052,18 +1052,265 @@ rst_n, whose core reset reaches the counter in the cycle that the event
 would, so the counter never leaves 0). Out of reach: the latched high half
 stuck open or without reset, which differs only after a per-channel counter
 reaches 2^32 (4.3 GB on one channel, 0.34 s at 100 Gb/s). The two survivors
-are misses: the statistics accumulators of channels 8 and 9 without their
-reset term, at N_TRIB = 20. reset_counts catches the other 18 copies. A
-probe of the run showed why: the core reset arrived while the sweeper was
-taking channel 8's three entries and then channel 9's, so both channels'
-accumulators were empty when the reset reached them. A second reset round
-37 cycles later did not catch them either and was not kept; a reset timed
-to a packet end of each channel would, and is not written. The check
-therefore still ends in ENABLE MUTANTS FAIL and is not part of ``make
-signoff``.
+were misses at release 1.3: the statistics accumulators of channels 8 and 9
+without their reset term, at N_TRIB = 20. reset_counts catches the other 18
+copies. A probe of the run showed why: the core reset arrived while the
+sweeper was taking channel 8's three entries and then channel 9's, so both
+channels' accumulators were empty when the reset reached them. The check
+therefore ended in ENABLE MUTANTS FAIL and was not part of ``make signoff``
+in release 1.3.
 
-A probe found a limit of the locked model: with re-hunts 25 frames apart at
-N_TRIB = 20, the RTL counts two cut packets on a channel where the model's
-range allows one, in 1.2's RTL and 1.3's alike, with every delivered packet
-matching. rehunt_joins therefore spaces its re-hunts by 50 frames. Which of
-the two is right was not settled.
+A probe also found that with re-hunts 25 frames apart at N_TRIB = 20 the
+RTL counts two cut packets on a channel where the model's range allows one,
+in 1.2's RTL and 1.3's alike, with every delivered packet matching.
+rehunt_joins therefore spaces its re-hunts by 50 frames. Release 1.4 below
+settles both items and the lockstep from a random start.
+
+Release 1.4
+-----------
+
+Release 1.4 keeps the RTL, the locked bench and the locked model of 1.3.
+Three items open at 1.3 are closed or listed here, with two new runs of the
+extra bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Seen to fail on
+   * - reset_sweep (N_TRIB = 20)
+     - every channel carries one-word packets, so each ends a burst about
+       every 30 core cycles. rst_n falls four times in traffic, each time at
+       another phase (8, 24, 40, 56) of the core cycles counted from the last
+       release, which is the sweeper's entry. After each reset, the zeroing
+       pass and one whole sweep, all 120 per-channel counters must read 0
+     - the statistics accumulator gates of channels 8 and 9 without their
+       reset term (EM1)
+   * - rehunt_close (N_TRIB = 20)
+     - the ten re-hunts of rehunt_joins at 25 frames apart
+     - fails on the RTL, a listed miss (below)
+
+The interface description gives the per-channel counters by the events they
+count (Register ring), and the specification has the sweeper zero both RAMs
+after reset before it counts (Statistics), so a counter read after a reset
+with no traffic since must be 0. The interface table states no reset value
+for COUNT_LO and COUNT_HI themselves.
+
+Re-hunts 25 frames apart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run F1 is rehunt_close in the simulator with a copy of the extra bench that
+also prints the model's tributary state, the RTL's framer state, multiframe
+lock and cut events (outside the repository). Every channel has one of the
+20 slots, so it receives 47.6 words per ODUC frame and one ODUflex frame of
+956 words takes 20.08 ODUC frames (21.95 us). After a re-hunt the RTL needs
+a FAS candidate and its confirmation one ODUflex frame later before a
+channel delivers again, so most re-hunts 25 frames apart find every framer
+still out of frame. Channel 0 of F1, with frames counted from the first
+source word (1.093 us each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (us)
+     - Frame
+     - RTL
+     - Model
+     - Packets cut, RTL / model range
+   * - 50.25
+     - 46.0
+     - re-hunt 1 cuts the open packet
+     - cuts its open packet of 17 bytes
+     - 1 / 1 to 1
+   * - 78.0 to 218.06
+     - 71.4 to 199.6
+     - re-hunts 2 to 7 find the framer out of frame
+     - the same
+     - 1 / 1 to 1
+   * - 221.86
+     - 203.0
+     - multiframe locked again, tributary words pass
+     - holds every tributary (resync_slack = 3)
+     -
+   * - 223.06
+     - 204.1
+     - FAS candidate
+     - still holding, the FAS is not seen
+     -
+   * - 224.32
+     - 205.3
+     -
+     - restarts the tributaries, framer searching
+     -
+   * - 245.01
+     - 224.2
+     - FAS confirmed 956 words later, in frame, then SYNC and a packet open
+     - first FAS candidate since the restart
+     -
+   * - 246.34
+     - 225.4
+     - re-hunt 8 cuts the open packet (128 bytes delivered with out_error)
+     - framer out of frame, nothing open, nothing counted
+     - 2 / 1 to 1
+
+The same sequence holds on 17 of the 20 channels, all in frame between
+244.96 and 245.09 us. Channels 9, 16 and 19 had no client byte of a packet
+at re-hunt 8 and count 1. The bench reads counter 5 as 2 where the model
+allows at most 1 (0 to 1 on channel 2), and every packet matches, because
+the packets after re-hunt 1 fall in the model's window, where a cut packet
+is allowed.
+
+We judge the RTL right by the specification's rules:
+
+* A re-hunt ends frame sync and multiframe lock, and the words after the row
+  4 OH word of the locking frame are numbered and passed (Multiframe). Cm
+  and the accumulators go on from their values (GMP), so the tributary's
+  data words flow again from the relock, 3.5 frames after the re-hunt.
+* The abort takes the framer out of frame and clears its candidate, and the
+  search goes on with the next data word. A FAS found again at the same
+  offset 956 words later takes it in frame (ODUflex framer). The candidate
+  at 223.06 us is therefore valid, and the framer is in frame at 245.01 us.
+* The interface description cuts a packet from its first client byte on
+  when its tributary is aborted and counts it once as a packet cut (Burst
+  output, and counter k = 5 under Register ring). The packet open at re-hunt
+  8 had 128 client bytes or more, so the second cut is required.
+
+The model holds every tributary for three frames after its own relock
+(``resync_slack``), because the DUT may relock up to three frames after it.
+A FAS that falls in those frames is seen by the RTL and not by the model,
+whose framer then goes in frame one ODUflex frame later. The window covers
+the packets of that difference, but the cut range grows only when the model
+itself has a packet open, so the locked model is wrong here. The correction
+for the model: a loose abort (``abort_loose`` with ``cut_exact`` 0) of a
+tributary whose channel window is still open, with no exact packet since the
+last loss of every tributary, raises ``cuts_max`` of that channel by one even
+when the model holds no open packet. The ranges of frames dropped and
+delineation losses follow the same rule where a run has them. The run stays
+in and fails (``make rehunt-close``), listed in signoff/pending with its
+figure. It is not an extra bench of the sign-off configuration, because
+sign-off's coverage and mutant checks need every run to pass unmutated and
+end in ERROR on a failing one (seen with rehunt_close there: ``error run:
+run test=rehunt_close of gfprx_power_tb does not pass``). rehunt_joins keeps
+its 50 frames.
+
+Enable mutants
+~~~~~~~~~~~~~~
+
+Run EM1 is ``make enable-mutants`` on commit 83a0c29 with one simulator
+thread a run and four runs at a time, on a machine shared with layout runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - 1.3 (commit 6fe9831)
+     - 1.4 (EM1)
+   * - mutants
+     - 241
+     - 241
+   * - caught
+     - 157
+     - 159
+   * - equivalent by construction
+     - 80
+     - 80
+   * - out of reach of a short run
+     - 2
+     - 2
+   * - survived
+     - 2
+     - 0
+   * - time
+     - 1,202 s
+     - 1,394 s
+
+EM1 ended in ``ENABLE MUTANTS PASS with 2 survivors out of reach of a short
+run``. The two former survivors are caught by reset_sweep in its first
+reset, at phase 8:
+
+.. code-block:: text
+
+   u_stats.g_acc[8].u_gate  reset term removed  CAUGHT by reset_sweep_gfprx_n_trib_20: ERROR: 60124000: channel 8 counter 0 reads 1, expected 0
+   u_stats.g_acc[9].u_gate  reset term removed  CAUGHT by reset_sweep_gfprx_n_trib_20: ERROR: 61452000: channel 9 counter 0 reads 2, expected 0
+
+A probe of reset_sweep (outside the repository) listed the channels whose
+packet or byte accumulator held a count when the reset reached the
+statistics. The four resets left out channels 0, 13, 15 and 18 in the first,
+1 to 7 in the second, 7 in the third and 12, 13, 15 to 17 in the fourth, so
+every channel held counts in at least two of them. The out-of-reach pair,
+the latched high half stuck open or without reset, keeps its reason.
+``make signoff`` now runs the draw among its own checks.
+
+Lockstep from a random start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run LS1, the lockstep with random starts from seeds 3 and 11, failed both
+start runs with every output equal (84,208 core cycles, no mismatch) and the
+bench passing. The simulator reported 11 failed assertions of the
+assembler, the scheduler and the statistics of 1.3's RTL from seed 3, and
+14 of the assembler and the scheduler of 1.2's RTL from seed 11, all at
+941 ps, the second core_clk edge. Each unit arms its assertions at its first reset cycle. From
+a random start the reset pipeline can hold a 1 ahead of a 0, so the
+internal reset pulses for one cycle before rst_n has reached it, the
+assertions arm, and the next cycle checks a random state. The fault is in
+the harness, not in the RTL, whose arming relies on the unknown start of a
+four-state run.
+
+The lockstep now holds both revisions' assertions off (``$assertoff``) until
+rst_n has been low and is high again, and the random starts from seeds 3
+and 11 run by default. In run LS2, ``make lockstep`` against release 1.2's
+RTL passed 27 runs (the 25 bench runs and the two random starts), 4,963,004
+cycles, with no mismatch. Its fault test runs both random starts against the
+RTL's own copy, which must pass, and a reference whose write order assertion
+fails in every cycle, which must fail from seed 3 after the reset. It passed
+with that case failing as planned.
+
+Sign-off function checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run SF1 is ``signoff run signoff/gfprx.toml --only
+lock,design,bench,coverage,mutants -j 6`` on commit eedaeba, with reset_sweep
+among the extra bench's runs, on a machine shared with layout runs. The lock
+check had no lock folder beside the work tree and judged nothing (N/A). The
+other four passed, and neither figure dropped against release run R6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R6 (1.3)
+     - SF1 (1.4)
+   * - Lines covered
+     - 99.88%
+     - 99.88%
+   * - Branches covered
+     - 99.68%
+     - 99.68%
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 26 of 30 (86.7%)
+   * - Mutants caught, control logic
+     - 16 of 20
+     - 16 of 20 (80.0%)
+
+The RTL is that of 1.3, so the draw is the same. The two uncovered branches
+are those of 1.3, and the eight survivors are the four of the 1.3 draw
+described above and, in control logic, the statistics take, the cut queue's
+two-cut enable, the framer's miss count and ``in_trib < N_TRIB``, each with
+its reason under Mutant survivors. The
+design's bench took 40.5 s in SF1, against 32.0 s in S4 on a loaded machine,
+with the same runs. Coverage took 444 s, the bench 452 s and the mutants
+1,061 s.
+
+Open after release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+* rehunt_close fails on the locked model's range of packets cut until the
+  model is corrected as above.
+* The interface description gives no reset value for the per-channel
+  counters in its register table.
+* The out-of-reach enable mutants (the latched high half) stay unseen.
+* Releasing assertions at the end of rst_n assumes that every unit leaves
+  reset within a few cycles of it, which holds for the specification's
+  reset pipeline of three stages.

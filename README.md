@@ -54,9 +54,10 @@ The record is `runs/r17_release_1_3.rst`; the results table below has a
 equal to 1.2 (the gated macro clock pins differ by design and 1,381
 registers have no partner), so `make lockstep` stands in, 24 bench runs
 with no output difference, which is not a proof; `make enable-mutants`, the
-draw over the new gate enables, leaves two survivors (the statistics
+draw over the new gate enables, left two survivors (the statistics
 accumulators of channels 8 and 9 without their reset term, at N_TRIB = 20)
-and fails, so it is not part of `make signoff`; the core_clk skew bound was
+and failed, so it was not part of `make signoff` until the reset_sweep run
+caught them (verification plan, Release 1.4); the core_clk skew bound was
 chosen from four runs at global route, and the hold buffer count swings
 with it.
 
@@ -293,7 +294,11 @@ sign-off and then the project's own checks: the timing model check and its
 fault test, the clock and lane report at SS and FF and its fault test, the
 write window fault test of the channel enable, the scan shift simulation
 and the four-state reset check on the final routed netlist, the hold buffer
-count and its fault test, and the power breakdown and its fault test.
+count and its fault test, the power breakdown and its fault test, the
+lockstep against release 1.2 with two random starts and its fault test, the
+enable mutant draw, and the re-hunt run 25 frames apart (`make
+rehunt-close`), which fails on the locked model and is listed in
+signoff/pending.
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. `make
 rtl-equivalence REFERENCE_RTL=folder` compares the synthesized netlist with
 another revision's RTL.
