@@ -59,7 +59,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan global place cts grt route eco final gds views ci-flow equivalence picture clean FORCE \
-  ci signoff-function signoff-early floorplan-check model-check scan-shift reset-x \
+  ci signoff-function signoff-early floorplan-check floorplan-check-final model-check scan-shift reset-x \
   clock-report clock-report-test enable-window-test signoff scan-shift-final reset-x-final
 .DELETE_ON_ERROR:
 all: place
@@ -242,8 +242,8 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, the constraints of both modes, SPEF at each
-# corner and a Liberty model for each mode and corner, with the lane report
-# at each corner and the checksums of all. Each model is written in a
+# corner, a Liberty model for each mode and corner and the spare list, with
+# the lane report at each corner and the checksums of all. Each model is written in a
 # session of its own, from its mode's constraints without the driving cell,
 # which the model would otherwise count into every arc.
 FINAL ?= $(BUILD)/final
@@ -255,7 +255,8 @@ CORNER_LIBS_slow = $(SLOW_LIBS) $(MACRO_LIBS)
 CORNER_LIBS_fast = $(FAST_LIBS) $(MACRO_LIBS)
 MODEL_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_FILES := $(MODEL_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
-  $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc)
+  $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(TOP)_$(mode).sdc) \
+  $(VIEWS)/$(TOP)_spares.csv
 LANE_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_lanes_$(corner).txt)
 VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DB=$(FINAL)/$(TOP).odb $(PNR) flow/views.tcl
 
@@ -269,7 +270,7 @@ endef
 views: $(VIEWS)/$(TOP).sha256 timing-model-check
 
 $(VIEWS)/inputs.sha: $(FINAL)/$(TOP).gds FORCE
-	$(call stamp,$@,$(FINAL)/$(TOP).def $< flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
+	$(call stamp,$@,$(FINAL)/$(TOP).def $< flow/views.tcl flow/spare_list.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
 
 $(VIEWS)/views.sha: $(VIEWS)/inputs.sha
 	rm -f $(VIEW_FILES)
@@ -284,6 +285,8 @@ $(VIEWS)/views.sha: $(VIEWS)/inputs.sha
 	  LIBS='$(CORNER_LIBS_slow)' MODE_SDC=constraints/$$mode.sdc SDC_OUT=$(VIEWS)/$(TOP)_$$mode.sdc \
 	    $(VIEW) > $(VIEWS)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
+	STAGE_DB=$(FINAL)/$(TOP).odb SPARE_LIST=$(VIEWS)/$(TOP)_spares.csv $(PNR) flow/spare_list.tcl > $(VIEWS)/spares.log 2>&1 || \
+	  { tail -5 $(VIEWS)/spares.log; exit 1; }
 	sha256sum $(VIEW_FILES) > $@
 
 # Every hand-off file with its checksum, as sha256sum -c reads it there.
@@ -423,8 +426,8 @@ signoff: $(VIEWS)/$(TOP).sha256
 	@status=0; \
 	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
-	  scan-shift-final reset-x-final hold-buffers hold-buffers-test power-breakdown power-breakdown-test \
-	  power-estimate power-estimate-test lockstep lockstep-test enable-mutants rehunt-close || status=1; \
+	  floorplan-check-final scan-shift-final reset-x-final hold-buffers hold-buffers-test power-breakdown power-breakdown-test \
+	  spare-table power-estimate power-estimate-test lockstep lockstep-test enable-mutants rehunt-close || status=1; \
 	exit $$status
 
 # POWER BREAKDOWN
@@ -446,6 +449,16 @@ power-breakdown:
 	  { echo "POWER BREAKDOWN FAIL no register figures"; grep -v STA-1212 $(POWER_TABLES)/registers.log | tail -3; exit 1; }
 	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --tables $(POWER_TABLES) \
 	  --settings signoff/gfprx.limits.toml signoff/gfprx.toml --clocks $(CLOCK_PORTS) -o $(REPORTS)/power_breakdown.txt
+
+# SPARE TABLE
+# Spare groups and cells by region and kind, with their area, leakage and
+# clock pin power, from the spare list, the final floorplan check and the
+# power breakdown's tables.
+.PHONY: spare-table
+spare-table:
+	python3 scripts/spare_table.py --spares $(VIEWS)/$(TOP)_spares.csv --regions $(BUILD)/floorplan/spare_regions.tsv \
+	  --power $(POWER_SIGNOFF)/power/instances.tsv --registers $(POWER_TABLES)/registers.tsv \
+	  --lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef -o $(REPORTS)/spare_table.txt
 
 # A cut instances file and an activity file without a core clock gate's
 # enable must fail, on the tables of the last breakdown.
@@ -600,6 +613,12 @@ floorplan-check: $(BUILD)/place/global.odb
 	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(BUILD)/place/global.def \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	tests/check_floorplan.sh $(BUILD)/place/global.def $(BUILD)/floorplan/$(TOP).def
+
+# The same check on the final database gives the spare figures as handed off.
+floorplan-check-final: $(FINAL)/$(TOP).def
+	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(FINAL)/$(TOP).def SPARE_REGIONS=$(BUILD)/floorplan/spare_regions.tsv \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD)/floorplan/final_check.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(BUILD)/floorplan/final_check.log; exit $$status
 
 # SCAN SHIFT AND RESET CHECKS
 scan-shift: $(BUILD)/place/global.odb
