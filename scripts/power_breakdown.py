@@ -31,9 +31,12 @@ FLOW_CELL = re.compile(r"^(hold|rebuffer|remap|load_slew|input|output|scan_in_bu
                        r"|^clkbuf_|^lane\d_clk_(root|leaf)\d+$|_clock\d+$")
 PHYSICAL_NAME = re.compile(r"^(FILLER_|TAP_|PHY_EDGE_)")
 BANK = re.compile(r"^g_bank\[\d+\]$")
-COMBINATIONAL = ["synthesized logic", "logic added by the flow", "hold buffers", "tie cells", "tap, fill and decap cells"]
+SPARE = re.compile(r"^spare_g\d+_")
+COMBINATIONAL = ["synthesized logic", "logic added by the flow", "hold buffers", "tie cells", "tap, fill and decap cells",
+                 "spare gates and tie cells"]
 REGISTER_KINDS = ["gated registers, clock pins", "gated registers, data and leakage",
                   "free registers, clock pins", "free registers, data and leakage"]
+SPARE_FLOP_KINDS = ["spare flops, clock pins", "spare flops, data and leakage"]
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
@@ -201,6 +204,8 @@ def assign_units(netlist, names):
     for name in names:
         if PHYSICAL_NAME.match(name):
             units[name] = "tap, fill and decap"
+        elif SPARE.match(name):
+            units[name] = "spare cells"
         elif "." in name:
             units[name] = unit_of(name)
         elif FLOW_CELL.search(name):
@@ -301,6 +306,8 @@ def main():
         cell, kind = row["cell"], netlist.kind[name]
         if kind == "BLOCK":
             kinds[name] = "SRAM macros"
+        elif SPARE.match(name):
+            kinds[name] = "spare flops" if name in register_rows else "spare gates and tie cells"
         elif PHYSICAL.match(cell):
             kinds[name] = "tap, fill and decap cells"
         elif TIE.match(cell):
@@ -317,7 +324,7 @@ def main():
             unclassified.append(f"{name} ({cell})")
     if unclassified:
         raise Failure(f"{len(unclassified)} instances are unclassified: {', '.join(unclassified[:5])}")
-    lost = sorted(register_rows.keys() - {name for name, kind in kinds.items() if kind == "registers"})
+    lost = sorted(register_rows.keys() - {name for name, kind in kinds.items() if kind in ("registers", "spare flops")})
     if lost:
         raise Failure(f"registers of the timer that are not counted as registers: {', '.join(lost[:5])}")
 
@@ -371,19 +378,20 @@ def main():
             extra = float(added[row["cell"]])
             macros[row["cell"]].append(internal + switching + leak + extra)
             add(f"{row['cell']}", internal, switching, leak, extra)
-        elif kind == "registers":
+        elif kind in ("registers", "spare flops"):
             clock_internal = register_rows[name]["clock_internal_w"] * 1e3
-            add(f"{register_kind[name]} registers, clock pins", clock_internal, 0.0, 0.0)
-            add(f"{register_kind[name]} registers, data and leakage", internal - clock_internal, switching, leak, cells=0)
+            prefix = f"{register_kind[name]} registers" if kind == "registers" else "spare flops"
+            add(f"{prefix}, clock pins", clock_internal, 0.0, 0.0)
+            add(f"{prefix}, data and leakage", internal - clock_internal, switching, leak, cells=0)
         else:
             add(kind, internal, switching, leak)
         total = internal + switching + leak + extra
         unit = units[name]
         unit_cells[unit] += 1
-        group = {"SRAM macros": "macro", "hold buffers": "hold",
+        group = {"SRAM macros": "macro", "hold buffers": "hold", "spare gates and tie cells": "logic",
                  "synthesized logic": "logic", "logic added by the flow": "logic",
                  "tie cells": "physical", "tap, fill and decap cells": "physical"}.get(kind, "clock")
-        if kind == "registers":
+        if kind in ("registers", "spare flops"):
             group = f"{register_kind[name]} other"
             unit_sums[unit][f"{register_kind[name]} clock"] += clock_internal
             unit_sums[unit][f"{register_kind[name]} flops"] += 1
@@ -488,7 +496,7 @@ def main():
         "leakage_power_mw": sum(row["leakage"] for row in sums.values()),
         "clock_power_mw": sum(sum(row[column] for column in columns) for key, row in sums.items() if key in clock_keys),
         "sequential_power_mw": sum(sum(row[column] for column in columns) for key, row in sums.items()
-                                   if key in REGISTER_KINDS),
+                                   if key in REGISTER_KINDS + SPARE_FLOP_KINDS),
         "combinational_power_mw": sum(sum(row[column] for column in columns) for key, row in sums.items()
                                       if key in COMBINATIONAL),
         "macro_power_mw": sum(sum(row[column] for column in columns) for key in macros for row in [sums[key]]),
@@ -514,7 +522,7 @@ def main():
 
     order = [key for key in sorted(macros)] + [clock_kind(args.clocks[0], "buffer"), clock_kind(args.clocks[0], "gate")]
     order += sorted(clock_keys - set(order))
-    order += [*REGISTER_KINDS, *COMBINATIONAL]
+    order += [*REGISTER_KINDS, *SPARE_FLOP_KINDS, *COMBINATIONAL]
     rows = []
     for key in order:
         if key not in sums:
