@@ -70,8 +70,28 @@ foreach {label colour patterns} $units {
   incr group
 }
 
+# SPARE GROUPS
+# Spare cells belong to no unit. Each group is marked by a white cross at
+# the centre of its cells.
+set spare_sums [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_g[0-9]+)_} [$inst getName] -> spare_group]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [expr {[dict exists $spare_sums $spare_group] ? [dict get $spare_sums $spare_group] : {0 0 0}}] sum_x sum_y cells
+  dict set spare_sums $spare_group [list [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}] \
+    [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}] [incr cells]]
+}
+dict for {spare_group sums} $spare_sums {
+  lassign $sums sum_x sum_y cells
+  gui::add_label [ord::dbu_to_microns [expr {round($sum_x / $cells)}]] \
+    [ord::dbu_to_microns [expr {round($sum_y / $cells)}]] + center #ffffff 14
+}
+puts [format "spare groups %d" [dict size $spare_sums]]
+
 # LEGEND
-# Two rows of four in a strip below the die.
+# Two rows of four in a strip below the die, and the spare mark.
 set strip 16.0
 set column [expr {$width / 4.0}]
 set index 0
@@ -81,5 +101,7 @@ foreach {label colour patterns} $units {
   gui::add_label $x $y $label "left center" $colour 11
   incr index
 }
+
+gui::add_label [expr {$width - 37.0}] -11.5 "+ spare group" "left center" #ffffff 11
 
 save_image -area [list 0 -$strip $width $height] -resolution [expr {$width / 640.0}] $::env(IMAGE)
