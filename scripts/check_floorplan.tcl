@@ -442,7 +442,8 @@ proc clock_of {inst} {
 }
 
 # Walks back from a scan output to its scan input, through buffers and
-# inverters, and returns the flops from the input to the output.
+# inverters, and returns the flops from the input to the output. Repair on
+# the routed layout can put a clock inverter (CKINVDC) on a scan path.
 proc trace_chain {index} {
   global block
   set port [$block findBTerm "scan_out\[$index\]"]
@@ -464,7 +465,7 @@ proc trace_chain {index} {
     if {[is_scan $master]} {
       lappend flops $inst
       set net [[$inst findITerm SI] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return [list "" $flops]
@@ -765,9 +766,17 @@ foreach entry $spare_cells {
   set region [region_of $x $y]
   dict incr kinds_in "$region,$kind"
 }
+set group_regions {}
 foreach group [dict keys $groups] {
   lassign [centre_of [lindex [dict get $groups $group] 0 1]] x y
   dict incr groups_in [region_of $x $y]
+  lappend group_regions "$group\t[region_of $x $y]"
+}
+if {[info exists ::env(SPARE_REGIONS)]} {
+  set handle [open $::env(SPARE_REGIONS) w]
+  puts $handle "group\tregion"
+  puts $handle [join [lsort $group_regions] "\n"]
+  close $handle
 }
 
 # Before legalization a cell can stand over a macro or its halo, where it
