@@ -19,7 +19,9 @@ channel enable in the RTL and lays it out with the flow, so the rows that
 concern the ECO's placement were last judged on release 1.1 (run E2), and
 their tests now run in the design's bench and sign-off. Rows DR-P1 to
 DR-P6 come from the review of the plan of release 1.3, the power recovery
-by clock gates, and were fixed in the plan before the RTL change. Tests are
+by clock gates, and were fixed in the plan before the RTL change. Rows
+DR-S1 to DR-S4 come from the review of the plan of release 1.4, the spare
+cells, and were fixed before the flow change. Tests are
 testbench runs (``+test=NAME``), assertions in the RTL, or checks of the
 flow.
 
@@ -377,6 +379,61 @@ flow.
        R4); and ``make enable-mutants``, which leaves 2 of 241 mutants
        uncaught, both reset terms at N_TRIB = 20 (verification plan,
        Release 1.3).
+   * - DR-S1
+     - The scan stitch takes every scan flop on a clock port, so the spare
+       flops on core_clk would fall into the core chains. With SE tied low
+       a spare flop loads 0 in shift and breaks its chain, and if the
+       stitch only skips them the scan coverage check fails on flops in no
+       chain.
+     - serious
+     - Spare instances are named ``spare_g*``. The stitch leaves them out
+       and counts them, and the floorplan check's scan coverage expects
+       exactly the planned number of unchained spare flops (109), none on a
+       chain, and no other unchained flop.
+     - floorplan check in CI on the globally placed database (13 chains
+       with the flop totals of 1.3) and on the final one; scan shift
+       simulation through all 13 chains of the final netlist (runs S6, R7)
+   * - DR-S2
+     - The tree builder reconnects every core_clk sink's clock pin to a
+       leaf net, which the database refuses on a dont_touch instance, so
+       spare flops that are dont_touch before the tree stop clock tree
+       synthesis.
+     - serious
+     - Spare gates, tie cells and tie nets are dont_touch from their
+       placement. The flops become dont_touch in the first step after the
+       tree is built, ahead of every repair.
+     - the tree step runs without the refusal; the clock report puts the
+       spare sinks inside 80 ps of skew and 350 ps of insertion; the spare
+       list, written from the final database, finds all 1,417 spare cells
+       FIRM and dont_touch, and the floorplan check finds every one where
+       the floorplan put it, with its master (runs S6, R7)
+   * - DR-S3
+     - A 20 um grid falls into only some of the four 14 um bank channels, so
+       a read capture register in a channel the grid misses would be about
+       30 um from the nearest group, across a macro.
+     - serious
+     - Every gap narrower than 40 um between neighbouring macros of a row
+       gets its own columns of groups: the four bank channels, the gap
+       between the middle pairs and the three channels between two-port
+       macros. Grid points that fall in a channel or a halo move to free
+       rows of their own grid cell. The floorplan check bars the distance
+       from every cell to each spare kind at 15 um, per region.
+     - the floorplan check's distance figures per region on the globally
+       placed database (CI) and on the final one (runs S6, R7)
+   * - DR-S4
+     - The lane strip groups have no flop, so a fix to a lane's core_clk
+       read pointer or synchronizer near the pins would be 25 to 30 um
+       from the nearest spare flop.
+     - minor
+     - The plan's fix, one group with a flop at each strip's east edge,
+       left the write pointer synchronizers, which the placer puts near
+       the pins, 17 to 20 um from a spare flop on a globally placed
+       trial database (run P1). The strip therefore gets two staggered columns of full
+       groups whose flops are on core_clk, and no spare flop on a lane
+       clock.
+     - the same distance figure, with each lane's quarter of the west
+       strip reported as its own region and the flop distance taken over
+       its core_clk flops (runs S6, R7)
 
 Not judged
 ----------

@@ -244,6 +244,10 @@ build's views folder, with the checksum of every file.
      - each mode's constraints as the timer holds them on the built tree
    * - gfprx_lanes_slow.txt, gfprx_lanes_fast.txt
      - per-lane report
+   * - gfprx_spares.csv
+     - every spare cell from release 1.4: name, group, kind, master, lower
+       left corner in um, orientation, placement status, dont_touch, tie
+       net and, for the flop, its core_clk leaf net
    * - gfprx.sha256
      - checksums of all of the above
 

@@ -939,7 +939,7 @@ Scan
 ----
 
 Every flop but the ten reset synchronizer flops becomes a scan flop (SDFH,
-SDFL). Chains stay inside one clock domain, so they need no lockup latches:
+SDFL). The spare flops are scan flops too, but stay off the chains. Chains stay inside one clock domain, so they need no lockup latches:
 8 core chains, one per lane and one for the ring, 13 in all.
 
 .. list-table::
@@ -966,6 +966,73 @@ then sees the skew between two leaves only where the chain changes leaf.
 No chain ends on a synchronizer's first stage. The RTL declares the scan ports and ties scan_out low. After
 stitching, scan_out follows the last flop of its chain in func too, and
 carries no data there.
+
+Spare cells
+-----------
+
+From release 1.4 the standard-cell area holds groups of spare cells in the
+base layers, so that a fix of a few gates and one register needs new metal
+and via masks only. Each group is two rows high and about 2.9 um wide, and
+holds these LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - inv
+     - INVx1
+     - 2
+   * - buf
+     - BUFx2
+     - 1
+   * - nand2, nor2
+     - NAND2x1, NOR2x1
+     - 2 each
+   * - aoi22, oai21, xor2
+     - AOI22x1, OAI21x1, XOR2x1
+     - 1 each
+   * - ao22
+     - AO22x1, with one of the inverters on the select as a 2:1
+       multiplexer, since the kit has none
+     - 1
+   * - flop
+     - SDFHx1 on core_clk
+     - 1
+   * - tie
+     - TIELOx1
+     - 1
+
+The 13 cells take 1.49 um2. Groups stand on these sites:
+
+* a grid of 13 columns and 9 rows over the core (19.48 x 18.63 um), one
+  point at the centre of each grid cell. A point that falls in a macro, its
+  row halo or a channel moves to the nearest free rows of its own grid cell,
+  clear of the groups placed before it, or is dropped if there are none.
+* a column down each gap narrower than 40 um between neighbouring macros of
+  a row, one group for each 20 um of its length: the four bank channels,
+  the 30 um gap between the middle pairs (two columns, one for each 24 um of
+  width) and the three channels between the two-port macros.
+* two staggered columns in the west strip, at a quarter and three quarters
+  of its width. Their flops are on core_clk like the synchronizers and read
+  pointers there. No spare flop is on a lane clock, because a lane fix
+  clocked by its own lane clock would move that lane's capture balance.
+
+This gives 109 groups, 1,417 cells and 162 um2, with 109 spare flops.
+Utilization at the floorplan rises from 55.46% to 55.80%. Every standard
+cell lies within 15 um of a spare of each kind (about 10 ps of wire at SS).
+
+The groups are placed before the taps, as FIRM cells snapped to rows and
+sites, after the rows are cut round the macros and clear of the places
+that the taps take, so the taps are those of release 1.3. Every spare
+instance name starts with ``spare_g`` and its group number. Every input is
+tied to the group's tie-low cell and every output is left open. The flop's
+clock pin is a sink of the core_clk tree from the start. The gates, tie
+cells and tie nets are dont_touch from their placement, and the flops from
+the moment the tree is built, because the tree builder must reconnect
+their clock pins. A metal-only change takes its cells from the spare list
+of the hand-off (Integration).
 
 Sizing
 ------
@@ -1014,3 +1081,7 @@ floorplan.
 Release 1.3 changes the RTL for power, at the same function, ports and
 outline (Clock gates and wrappers). Removing the load multiplexers shrinks
 the cells, so the frozen core is filled to 55.46% at the floorplan.
+
+Release 1.4 keeps the RTL and the synthesized netlist of release 1.3 and
+adds the spare groups (Spare cells), which fill the frozen core to 55.80%
+at the floorplan.
