@@ -1303,6 +1303,50 @@ design's bench took 40.5 s in SF1, against 32.0 s in S4 on a loaded machine,
 with the same runs. Coverage took 444 s, the bench 452 s and the mutants
 1,061 s.
 
+Spare cells
+~~~~~~~~~~~
+
+The spare groups are judged by the floorplan check, on the globally placed
+database in CI and on the final database in ``make signoff``, and by the
+runs that take the netlist as it stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Holds
+   * - scan/coverage
+     - every scan flop but the planned 109 spare flops is in exactly one
+       chain, and no spare flop is on a chain
+   * - spares/groups, spares/flops
+     - 109 groups and 109 spare flops, the counts that the flow settings
+       plan
+   * - spares/cluster
+     - each group has its 13 planned cells and masters within two rows and
+       3.3 um, every input on the group's own tie net from its tie cell,
+       every output open and the flop clocked by core_clk
+   * - spares/unchanged
+     - every spare cell of the floorplan is in the later database with the
+       same master, place and orientation, and none is added
+   * - spares/distance/REGION
+     - the farthest standard cell of the region is within 15 um of a spare
+       of each kind, centre to centre. Regions are the core, each gap of
+       under 40 um between neighbouring macros and each lane's quarter of
+       the west strip, where the flop distance counts only core_clk flops.
+       Cells that global placement leaves over a macro or its halo are
+       left out and counted, and none is left out on the final database
+
+``tests/check_floorplan.sh`` moves one spare inverter 30 um off its group,
+which must fail exactly spares/cluster and spares/unchanged, and removes
+one whole group with its tie net, which must fail spares/groups and nothing
+outside the spare and scan coverage items. Both cases failed as they must
+in ``make floorplan-check`` on the placed database of run T1, and run in
+CI. spares/cluster also failed on a placed trial database
+whose spare flops were unclocked (run P1). Scan shift through all 13 chains,
+the four-state reset check, the equivalence of the placed netlist to the RTL
+and sign-off's gate-level simulation of both netlists all run with the
+spares present.
+
 Open after release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~
 

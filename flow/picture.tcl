@@ -102,6 +102,6 @@ foreach {label colour patterns} $units {
   incr index
 }
 
-gui::add_label [expr {$width - 37.0}] -11.5 "+ spare group" "left center" #ffffff 11
+gui::add_label [expr {$width - 36.0}] -11.5 "+ spares" "left center" #ffffff 11
 
 save_image -area [list 0 -$strip $width $height] -resolution [expr {$width / 640.0}] $::env(IMAGE)
