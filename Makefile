@@ -59,7 +59,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan global place cts grt route eco final gds views ci-flow equivalence picture clean FORCE \
-  ci signoff-function signoff-early floorplan-check floorplan-check-final model-check scan-shift reset-x \
+  ci signoff-function signoff-early signoff-logic-placed floorplan-check floorplan-check-final model-check scan-shift reset-x \
   clock-report clock-report-test enable-window-test signoff scan-shift-final reset-x-final
 .DELETE_ON_ERROR:
 all: place
@@ -608,6 +608,12 @@ model-check:
 signoff-early: $(BUILD)/place/global.odb
 	signoff run signoff/gfprx.toml -j $(NUM_CORES) --early $(BUILD)/place/global.def \
 	  --out $(BUILD)/ci/signoff-early
+
+# Sign-off's logic group on the placed database, ahead of the clock trees
+# and routing, shows early whether a check cannot take the spare cells.
+signoff-logic-placed: $(BUILD)/place/$(TOP).def
+	signoff run signoff/gfprx.toml --only logic -D layout=$(BUILD)/place/$(TOP).def -j $(NUM_CORES) \
+	  --out $(BUILD)/signoff/logic-placed
 
 floorplan-check: $(BUILD)/place/global.odb
 	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(BUILD)/place/global.def \
