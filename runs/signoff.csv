@@ -1,20 +1,20 @@
 name,figure,value
 gfprx,bench_cycles,84293
 gfprx,bench_throughput_pct,100
-gfprx,cell_area_um2,11627.7
-gfprx,cell_power_mw,31.9212
+gfprx,cell_area_um2,11831.7
+gfprx,cell_power_mw,32.2101
 gfprx,core_area_um2,42464.1
 gfprx,die_area_um2,44301.2
 gfprx,excepted_endpoints,1273
 gfprx,exceptions,15
-gfprx,hold_slack_ns,0.00372
+gfprx,hold_slack_ns,0.006991
 gfprx,max_delays_ns,7.08404
 gfprx,period_ns,0.94118
-gfprx,power_mw,57.9924
-gfprx,setup_slack_ns,0.037604
+gfprx,power_mw,58.2828
+gfprx,setup_slack_ns,0.067165
 gfprx,synth_cells,60740
 gfprx,timed_endpoints,79033
-gfprx,wire_length_um,626342
+gfprx,wire_length_um,627158
 gfprx_eco1,bench_cycles,84293
 gfprx_eco1,bench_throughput_pct,100
 gfprx_eco1,cell_area_um2,11897
