@@ -325,3 +325,27 @@ changes the following, and nothing else. Figures come from run S5.
   least 183.4 ps for setup and 205.5 ps for hold, over SS and FF.
 * The 13 scan chains hold one more flop, and shift passes through all of
   them on the final netlist.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 laid out again with 109 groups of spare cells
+in the base layers (specification, Spare cells). Nothing changes at the
+pins. For the parent it changes the following, and nothing else. Figures
+come from run S6.
+
+* The outline, pins, pin order and power pins are those of 1.3. The base
+  layers differ from 1.3's, because every cell was placed again round the
+  groups, so the GDS, netlist, SPEF and timing models of 1.4 replace 1.3's
+  as a set.
+* The routed netlist holds 1,417 spare cells (``spare_g*``). Their outputs
+  are open, their inputs are tied low, and each group's flop is a sink of
+  core_clk. None is on a scan chain, and the 13 chains keep 1.3's flops.
+* core_clk insertion is 280.0 ps at SS and 165.5 ps at FF, with a skew of
+  54.1 and 30.4 ps (1.3: 270.2 and 161.3 ps, 46.1 and 33.3 ps). The lane
+  window slack is at least 183.4 ps for setup and 208.3 ps for hold.
+* Power on the workload at TT is 58.28 mW (1.3: 57.99 mW), of which the
+  spare flops' clock pins draw 0.15 mW.
+* gfprx_spares.csv in the views lists every spare cell with its place and
+  nets. A metal-only change takes its cells from that list, keeps every
+  cell of 1.4 where it is and changes only metal and via layers.

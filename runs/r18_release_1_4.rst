@@ -1,0 +1,249 @@
+Release 1.4: spare cells for metal-only changes
+===============================================
+
+Release 1.3 had no spare cells, so a fix after its masks would need every
+mask again. Release 1.4 lays the 1.3 netlist out again with 109 groups of
+13 spare cells fixed in the base layers before global placement (gfprx
+specification, Spare cells). The RTL, synthesized netlist, outline, pins,
+macro placement, power grid, constraints and clock plan are those of 1.3.
+Figures come from run T1 and are checked against run S6 below.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - P1
+     - floorplan, global placement and the floorplan check in the working
+       build, once for each version of the spare script
+     - see Placement trials below; last version 109 groups, FLOORPLAN PASS,
+       farthest cell 14.37 um from a spare of some kind
+   * - L1
+     - ``signoff run --only logic`` on the first placed database with
+       spares (``-D layout=...``), 4 min
+     - FAIL structure: 109 undriven pins, every spare flop's CLK. Fixed in
+       e7175d8
+   * - L2
+     - the same on the placed database after the fix
+     - size, structure, equiv, crossings and rtl pass; no [[allow]] entry
+       was needed for the spares' open outputs and tied inputs
+   * - T1
+     - ``make signoff`` in the working build at 0284340 with the spare
+       table's and the final floorplan check's later edits, 71 min 55 s,
+       sharing the machine
+     - SIGNOFF FAIL gfprx, 28 passed, failed record only (setup slack
+       +67.2 ps against 1.3's +37.6 ps recorded, outside 2%); every own
+       check that ran passed. enable-mutants, rehunt-close and the spare
+       table were not yet in its list and were run apart
+   * - S6
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of c7a53d7
+       beside the lock folder, empty build folder
+     - see Sign-off below
+
+Placement trials
+----------------
+
+P1 judged each idea on the globally placed database, with the floorplan
+check's distance per region. What each version found and what the next one
+changed:
+
+* Groups placed before the taps made the tap step leave every row that held
+  a spare uncut (ODB-0386) and drop 16 taps (1,537 against 1,553). The
+  script now inserts the taps once, which cuts the rows, notes their places,
+  removes them and keeps the groups clear of them. The tap step then gives
+  the taps of 1.3, 5,134 endcaps and 1,553 taps.
+* A 20 um grid from the core's corner, groups without flops in the lane
+  regions and one full group at each strip's east edge left the core at
+  27.6 um (a cell between two lane regions), the gap between the middle
+  bank pairs at 18.0 um and the strips at up to 18.1 um.
+* With the grid centred in its cells and the gap given two columns, an
+  east-edge column of full groups still left the lane write pointer
+  synchronizers, which the placer puts near the pins, 17.2 to 20.0 um from
+  a spare flop (DR-S4). The strip now has two staggered columns of full
+  groups on core_clk.
+* Grid points in a bank halo or channel were dropped, which left the band
+  under the bank row 19.3 um and then 19.0 um from a group. Such a point
+  now moves to free rows of its own grid cell.
+* The last version placed 109 groups (1,417 cells) and passed, with the
+  farthest cell 14.37 um from a spare (a two-port channel, to the flop).
+
+L1 then found every spare flop unclocked: the insertion loop skipped pins
+whose signal type is not SIGNAL, and a clock pin's is CLOCK. The floorplan
+check had the same filter and passed the database. Both were fixed, and the
+check's clock item failed on that database as it must. No group was left
+out to pass a check.
+
+Spare cells
+-----------
+
+From ``make spare-table`` on T1 (area from the cells' LEF, power from
+sign-off's power at TT on the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Cells
+     - Area (um2)
+     - Leakage (uW)
+     - Clock pins (uW)
+   * - core
+     - 55
+     - 715
+     - 81.79
+     - 0.641
+     - 73.46
+   * - bank channels 1 to 5 (gap between the middle pairs is 3)
+     - 5, 5, 10, 5, 5
+     - 390
+     - 44.63
+     - 0.348
+     - 40.00
+   * - lane strips 0 to 3
+     - 4, 5, 5, 4
+     - 234
+     - 26.78
+     - 0.210
+     - 23.99
+   * - two-port channels 1 to 3
+     - 2, 2, 2
+     - 78
+     - 8.91
+     - 0.069
+     - 7.99
+   * - total
+     - 109
+     - 1,417
+     - 162.10
+     - 1.270
+     - 145.43
+
+Each kind has 109 cells (inv, nand2 and nor2 218), and every group holds
+all of them. The spare flops' clock pins draw 1.33 uW each, 145 uW in all,
+and leakage of all spares is 1.27 uW. Utilization at the floorplan is
+55.80% (1.3: 55.46%).
+
+Distance from every standard cell to the nearest spare of each kind, from
+the floorplan check on T1's final database (``make floorplan-check-final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Farthest (um)
+   * - core
+     - 43,250
+     - 13.73
+   * - bank channels 1 to 5
+     - 1,747 to 6,195
+     - 11.32 to 11.46
+   * - lane strips 0 to 3
+     - 1,229 to 1,280
+     - 11.11 to 14.35
+   * - two-port channels 1 to 3
+     - 587 to 1,138
+     - 13.62 to 14.25
+
+The spare list of the views finds all 1,417 cells FIRM and dont_touch,
+and the floorplan check finds each where the floorplan put it, with its
+master. The tree step logged no refusal, and the stitch left out 109 spare
+flops.
+
+Before and after
+----------------
+
+1.3 is run S5 and 1.4 is run T1, both with the flow settings of 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (S5)
+     - 1.4 (T1)
+   * - Setup, func SS / TT / FF
+     - +37.6 / +157.8 / +213.8 ps
+     - +67.2 / +170.8 / +215.3 ps
+   * - Setup, shift SS / TT / FF
+     - +255.6 / +325.7 / +364.3 ps
+     - +239.6 / +313.4 / +355.2 ps
+   * - Hold, func SS / TT / FF
+     - +21.8 / +13.5 / +5.6 ps
+     - +26.3 / +14.6 / +7.0 ps
+   * - Hold, shift SS / TT / FF
+     - +21.8 / +12.9 / +3.7 ps
+     - +26.3 / +14.6 / +7.0 ps
+   * - Hold buffers, functional / scan / shared / port
+     - 326 / 319 / 0 / 1 (646)
+     - 408 / 377 / 5 / 0 (790)
+   * - core_clk skew / insertion, SS
+     - 46.1 / 270.2 ps
+     - 54.1 / 280.0 ps
+   * - core_clk skew / insertion, FF
+     - 33.3 / 161.3 ps
+     - 30.4 / 165.5 ps
+   * - core_clk sinks / tree buffers
+     - 16,537 / 530
+     - 16,646 / 576
+   * - Lane capture skew, SS
+     - 1.8 to 2.5 ps
+     - 2.0 to 3.5 ps
+   * - Lane capture insertion / tree insertion, SS
+     - 87.6 to 89.4 / 101.8 to 103.0 ps
+     - 88.4 to 91.0 / 100.1 to 102.3 ps
+   * - Lane window setup / hold, SS
+     - at least 183.4 / 206.2 ps
+     - at least 183.4 / 208.8 ps
+   * - Clock slew at TT
+     - 55.1 ps
+     - 49.7 ps
+   * - Cells placed (spares among them)
+     - 66,064
+     - 67,789 (1,417)
+   * - Cell area
+     - 11,628 um2
+     - 11,832 um2 (162 of it spares)
+   * - Utilization at the floorplan / routed
+     - 55.46% / 56.73%
+     - 55.80% / 57.21%
+   * - Wire length / vias
+     - 626,342 um / 769,715
+     - 627,158 um / 775,084
+   * - Power, block / standard cells / macros
+     - 57.99 / 31.92 / 26.07 mW
+     - 58.28 / 32.21 / 26.07 mW
+   * - Clock / sequential / combinational power
+     - 6.69 / 18.39 / 6.84 mW
+     - 7.09 / 18.44 / 6.67 mW
+   * - Leakage
+     - 1.637 mW
+     - 1.638 mW
+   * - SLVT share
+     - 2.77%
+     - 2.45%
+   * - IR drop VDD / VSS
+     - 0.32% / 0.44%
+     - 0.32% / 0.44%
+
+The extra 109 sinks moved the core_clk tree: insertion grew by 10 ps at SS
+and the skew by 8 ps, inside the bounds of 80 and 350 ps. Hold repair
+inserted 144 more buffers than in 1.3, 82 of them functional, and still 78 under the limit of 486. The worst setup path
+stays an assembler write register into a bank's falling-edge address
+register (wr0[136] to bank 1 in 1.3, wr1[139] to bank 4 in 1.4), now with
+30 ps more. The worst hold is a ring input at FF in both. The block's
+power rose by 0.29 mW, 0.15 mW of it at the spare flops' clock pins and
+the rest in the larger tree, and stays under both goals (72.6 and
+34.6 mW).
+
+Not checked
+-----------
+
+* No metal-only change was made with the spares in this release, so their
+  routability from a real fix is untested.
+* The 15 um figure is centre to centre in a straight line, not the length
+  of a route.
