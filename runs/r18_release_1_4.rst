@@ -6,7 +6,8 @@ mask again. Release 1.4 lays the 1.3 netlist out again with 109 groups of
 13 spare cells fixed in the base layers before global placement (gfprx
 specification, Spare cells). The RTL, synthesized netlist, outline, pins,
 macro placement, power grid, constraints and clock plan are those of 1.3.
-Figures come from run T1 and are checked against run S6 below.
+Figures come from run T1. Run S6 rebuilt its layout bit for bit, and S6's
+lane report, hold buffer count and power breakdown are identical to T1's.
 
 Runs
 ----
@@ -41,8 +42,17 @@ Runs
        table were not yet in its list and were run apart
    * - S6
      - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of c7a53d7
+       beside the lock folder, empty build folder, 101 min 19 s (sharing
+       the machine with R7 for its last 35 min)
+     - SIGNOFF PASS gfprx, 28 passed (lock compared; frozen, antenna,
+       rebuilt, levels, faults and record not applicable); layout bit for
+       bit that of T1 (DEF, floorplan DEF and routed netlist identical);
+       every own check passed but rehunt-close, the listed miss, so make
+       signoff failed
+   * - R7
+     - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of bb1af66
        beside the lock folder, empty build folder
-     - see Sign-off below
+     - see the README
 
 Placement trials
 ----------------
@@ -230,6 +240,51 @@ Before and after
      - 0.32% / 0.44%
      - 0.32% / 0.44%
 
+Power by kind at TT on the workload, from ``make power-breakdown`` (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.3 (S5)
+     - 1.4 (T1)
+   * - SRAM macros (8 + 2 + 2)
+     - 26.07
+     - 26.07
+   * - core_clk tree buffers and inverters
+     - 6.06 (530 cells)
+     - 6.44 (576 cells)
+   * - core_clk clock gates
+     - 0.23
+     - 0.25
+   * - lane and ring clock networks
+     - 0.40
+     - 0.40
+   * - register clock pins, gated / free
+     - 0.67 / 12.06
+     - 0.67 / 12.00
+   * - register data and leakage, gated / free
+     - 1.37 / 4.30
+     - 1.38 / 4.26
+   * - spare flops, clock pins
+     - none
+     - 0.145 (109 flops)
+   * - spare gates and tie cells
+     - none
+     - 0.001 (1,308 cells)
+   * - synthesized logic / added by the flow
+     - 5.39 / 1.35
+     - 5.27 / 1.29
+   * - hold buffers
+     - 0.095 (646)
+     - 0.114 (790)
+   * - leakage, LVT / RVT / SLVT / macros (uW)
+     - 59.79 / 3.77 / 27.01 / 1,546.8
+     - 61.67 / 3.80 / 25.37 / 1,546.8
+   * - total
+     - 57.99
+     - 58.28
+
 The extra 109 sinks moved the core_clk tree: insertion grew by 10 ps at SS
 and the skew by 8 ps, inside the bounds of 80 and 350 ps. Hold repair
 inserted 144 more buffers than in 1.3, 82 of them functional, and still 78 under the limit of 486. The worst setup path
@@ -247,3 +302,30 @@ Not checked
   routability from a real fix is untested.
 * The 15 um figure is centre to centre in a straight line, not the length
   of a route.
+
+Sign-off output of S6
+---------------------
+
+An excerpt of the run's log, sign-off's verdict and the own checks'
+verdicts in the order that ``make signoff`` ran them::
+
+  signoff 1.6d: gfprx (block, asap7); logs in build/signoff/full
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        39 of 39 items passed
+  PASS  clocks       40 of 40 items passed
+  PASS  gatesim      24 of 24 items passed, 3055 s
+  PASS  mutants      2 of 2 items passed, 3412 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS gfprx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  FLOORPLAN PASS
+  SCAN SHIFT PASS: 13 chains, 14574 shift cycles
+  RESET X PASS: 8 outputs known for 5000 ns after a 64 ns reset
+  HOLD BUFFERS PASS 790 buffers classed
+  POWER BREAKDOWN PASS
+  SPARE TABLE PASS
+  LOCKSTEP PASS 27 runs, 4963004 cycles compared
+  241 mutants: 159 caught, 0 survived, 80 equivalent, 2 out of reach of a short run (survived), 0 did not run
+  ENABLE MUTANTS PASS with 2 survivors out of reach of a short run, listed above
+  ERROR: 347900000: channel 0 counter 5 reads 2, expected 1
+  ERROR: 350492000: channel 2 counter 5 reads 2, expected 0 to 1
+  make[1]: *** [Makefile:582: rehunt-close] Error 1

@@ -329,3 +329,43 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,628
      - r17_release_1_3
+   * - P1 release 1.4 spare placement trials, working build
+     - uncommitted versions of 42052c5
+     - global placement, floorplan check
+     - not judged
+     - n/a
+     - not judged
+     - not routed
+     - not routed
+     - 109 groups in the last version, utilization 55.80% at the floorplan
+     - r18_release_1_4
+   * - L1 and L2 sign-off logic group on the placed database with spares
+     - 42052c5 (L1), e7175d8 (L2)
+     - detailed placement
+     - not judged
+     - n/a
+     - not judged
+     - not routed
+     - not routed
+     - L1 FAIL structure (109 spare flop clocks undriven), L2 PASS
+     - r18_release_1_4
+   * - T1 release 1.4, working build, make signoff
+     - 0284340 with later edits of own checks
+     - synthesis to GDS, views, sign-off (28 passed, record failed on 1.3's figures), own checks
+     - +67.2 (func SS)
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0 judged markers
+     - 11,832
+     - r18_release_1_4
+   * - S6 release 1.4, fresh clone beside the lock folder, --record
+     - c7a53d7
+     - synthesis to GDS, views, sign-off (28 passed, lock compared), own checks
+     - +67.2 (func SS)
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0 judged markers
+     - 11,832
+     - r18_release_1_4
