@@ -51,8 +51,16 @@ Runs
        signoff failed
    * - R7
      - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of bb1af66
-       beside the lock folder, empty build folder
-     - see the README
+       beside the lock folder, empty build folder, 92 min 41 s, sharing
+       the machine with CI
+     - SIGNOFF PASS gfprx, 29 passed at the release bars (lock compared,
+       record 18 of 18 figures within 2% of S6's); layout bit for bit that
+       of S6; every own check passed but rehunt-close, so make signoff
+       failed
+   * - CI
+     - ``.ci/run`` on a clean clone of ed9124a, empty HOME, 22 min 53 s
+     - passed: placed netlist with spares equivalent to the RTL, floorplan
+       check and its fault tests, scan shift through 13 chains, reset X
 
 Placement trials
 ----------------

@@ -369,3 +369,13 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,832
      - r18_release_1_4
+   * - R7 release 1.4, fresh clone beside the lock folder, --release
+     - bb1af66
+     - synthesis to GDS, views, sign-off (29 passed, lock and record compared), own checks (rehunt-close failed, the listed miss)
+     - +67.2 (func SS)
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0 judged markers
+     - 11,832
+     - r18_release_1_4

@@ -32,9 +32,13 @@ own check passed but one: the extra bench's run of re-hunts 25 frames apart
 the locked reference model allows one. The specification's cut rules say
 the RTL is right and the model misses a cut (verification plan, Release
 1.4), so the run stays in as a listed miss in signoff/pending, and `make
-signoff` fails on it. Release 1.4 is therefore not signed off until the
-locked model is corrected. Release 1.3 below stays signed off, with its
-commit and rebuild command.
+signoff` fails on it. Release run R7, `make signoff SIGNOFF_ARGS=--release`
+in a fresh clone of commit bb1af66 beside the lock folder with an empty
+build folder, rebuilt the same layout bit for bit and ended in `SIGNOFF PASS
+gfprx: 29 passed` (lock and record compared) in 92 min 41 s on a shared
+machine, again with rehunt-close as the only failing own check. Release 1.4
+is therefore not signed off until the locked model is corrected. Release 1.3
+below stays signed off, with its commit and rebuild command.
 
 **Release 1.3 (power recovery): signed off.**
 Release 1.3 gates every SRAM clock pin by its access and 66 register groups
@@ -265,7 +269,8 @@ Open in release 1.4:
 
 | Release | Commit | Rebuild |
 |---|---|---|
-| 1.3 | 9f4b769 | `make signoff SIGNOFF_ARGS=--release` (views in build/views) |
+| 1.4 (not signed off: rehunt-close) | bb1af66 | `make signoff SIGNOFF_ARGS=--release` (views in build/views) |
+| 1.3 | 9f4b769 | `git checkout 9f4b769 && make signoff SIGNOFF_ARGS=--release` (views in build/views) |
 | 1.2 | a2b459a | `git checkout a2b459a && make signoff SIGNOFF_ARGS=--release` (views in build/views) |
 | 1.1 | 4f7372c | `git checkout 4f7372c && make views`, which builds 1.0.1 and then the ECO's hand-off set in build/eco1/views; `make signoff` signs off both |
 | 1.0.1 | a22c532 | `git checkout a22c532 && make signoff SIGNOFF_ARGS=--release` |
