@@ -376,9 +376,10 @@ flow.
      - reset runs of the locked bench; reset_hold, reset_counts,
        event_counts and reset_calendar in the extra bench for the gated
        logic; the four-state reset check on the final netlist (runs S5,
-       R4); and ``make enable-mutants``, which leaves 2 of 241 mutants
-       uncaught, both reset terms at N_TRIB = 20 (verification plan,
-       Release 1.3).
+       R4); and ``make enable-mutants``, which left 2 of 241 mutants
+       uncaught in 1.3, both reset terms at N_TRIB = 20, and none in 1.4
+       with the reset_sweep run (runs EM1, S6; verification plan, Release
+       1.4).
    * - DR-S1
      - The scan stitch takes every scan flop on a clock port, so the spare
        flops on core_clk would fall into the core chains. With SE tied low
