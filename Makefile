@@ -427,7 +427,7 @@ signoff: $(VIEWS)/$(TOP).sha256
 	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
 	  floorplan-check-final scan-shift-final reset-x-final hold-buffers hold-buffers-test power-breakdown power-breakdown-test \
-	  spare-table power-estimate power-estimate-test lockstep lockstep-test enable-mutants rehunt-close || status=1; \
+	  spare-table power-estimate power-estimate-test lockstep lockstep-test enable-mutants cut-count-test || status=1; \
 	exit $$status
 
 # POWER BREAKDOWN
@@ -573,16 +573,35 @@ enable-mutants: SIM_WALL_S := 120
 enable-mutants:
 	tests/enable_mutants.sh $(BUILD)/enable_mutants $(REFERENCE_REVISION) 4 '$(LOCKSTEP_SIM)'
 
-# Re-hunts 25 frames apart at N_TRIB = 20, a listed miss (signoff/pending).
-# It stays out of the sign-off configuration's extra benches, where a failing
-# run would stop the coverage and mutant checks.
-.PHONY: rehunt-close
-rehunt-close:
-	mkdir -p $(BUILD)/rehunt_close
-	$(SIM_RUN) --timescale 1ns/1ps --top gfprx_power_tb +incdir+tb_power +define+GFPRX_N_TRIB=20 $(RTL_SOURCES) \
-	  macros/ICGx1_ASAP7_75t_R.sv $(SIM_MACROS) model/gfprx_model_pkg.sv tb/gfprx_tb_pkg.sv tb_power/gfprx_power_tb.sv \
-	  +test=rehunt_close +period_ns=0.94118 > $(BUILD)/rehunt_close/sim.log 2>&1; \
-	  $(call SIM_VERDICT,$(BUILD)/rehunt_close/sim.log,BENCH,^ERROR)
+# CUT COUNT FAULTS
+# The corrected reference model must still fail a cut counted without an
+# open packet and a cut counted twice.
+.PHONY: cut-count-test
+cut-count-test: SIM_THREADS := 2
+cut-count-test:
+	tests/cut_count_fault.sh $(BUILD)/cut_count_fault '$(LOCKSTEP_SIM)' 4
+
+# MODEL RANGES
+# Every run of the bench and the extra benches under release 1.4's model
+# and under model/, with each per-channel counter's range. Under the old
+# model exactly rehunt_close must fail.
+MODEL_BEFORE ?= bdda343
+MODEL_RANGES := $(BUILD)/model_ranges
+SWEEP = python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx.toml --simulator '$(LOCKSTEP_SIM)' --jobs 4 --ranges
+.PHONY: model-ranges
+model-ranges: SIM_THREADS := 2
+model-ranges:
+	rm -rf $(MODEL_RANGES) && mkdir -p $(MODEL_RANGES) $(REPORTS)
+	git show $(MODEL_BEFORE):model/gfprx_model_pkg.sv > $(MODEL_RANGES)/model_before.sv
+	$(SWEEP) --model $(MODEL_RANGES)/model_before.sv --work $(MODEL_RANGES)/before --expect fail \
+	  > $(MODEL_RANGES)/before.log 2>&1; tail -1 $(MODEL_RANGES)/before.log
+	test "$$(grep -v '^pass ' $(MODEL_RANGES)/before.log | grep -c '^[a-z]')" = 1
+	grep -q '^fail *rehunt_close_gfprx_n_trib_20:' $(MODEL_RANGES)/before.log
+	$(SWEEP) --work $(MODEL_RANGES)/after > $(MODEL_RANGES)/after.log 2>&1; status=$$?; \
+	  tail -1 $(MODEL_RANGES)/after.log; exit $$status
+	python3 scripts/bench_sweep.py compare $(MODEL_RANGES)/before/ranges.tsv $(MODEL_RANGES)/after/ranges.tsv \
+	  > $(REPORTS)/model_ranges.txt
+	cat $(REPORTS)/model_ranges.txt
 
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the

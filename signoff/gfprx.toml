@@ -57,7 +57,9 @@ plusargs = ["+test=commit_sweep", "+test=bank_reads", "+test=register_hold", "+t
 # channel lists, statistics accumulators and join queue entries that exist
 # only at that size carry traffic through a reset and fill. reset_sweep
 # resets at four sweeper positions, so that every channel's accumulators
-# hold counts at one of its resets.
+# hold counts at one of its resets. rehunt_close spaces the re-hunts by 25
+# frames, so that one can meet a channel whose framer went in frame from a
+# FAS in the frames where the model still held the tributaries.
 [[extra_bench]]
 top = "gfprx_power_tb"
 files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fakeregfile_128x64.sv",
@@ -66,7 +68,7 @@ files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fak
 inc = ["tb_power"]
 timescale = "1ns/1ps"
 defines = ["GFPRX_N_TRIB=20"]
-plusargs = ["+test=reset_counts", "+test=reset_sweep", "+test=rehunt_joins"]
+plusargs = ["+test=reset_counts", "+test=reset_sweep", "+test=rehunt_joins", "+test=rehunt_close"]
 
 # COVERAGE
 # Release 1.3 clocks the standby calendar only in reset and in the cycle of a
