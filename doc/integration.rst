@@ -252,7 +252,7 @@ build's views folder, with the checksum of every file.
      - checksums of all of the above
 
 The views of release 1.0 come from the layout of commit 538f730, which
-run S3 signed off as described in the README.
+run S3 signed off (gfprx release notes, Release 1.0).
 
 Release 1.1
 -----------
@@ -262,7 +262,7 @@ the interface description, as an ECO on the routed 1.0 database. It kept
 the outline, pins, pin order, power pins and the abstract LEF of 1.0 (the
 LEF file byte for byte), moved no 1.0 cell, and gave a core_clk insertion
 of 237.7 ps at SS and 149.7 ps at FF with a skew of 32.3 ps. Its views are
-rebuilt at its release commit (see the README).
+rebuilt at its release commit (gfprx release notes, Releases kept).
 
 Release 1.2
 -----------
@@ -270,7 +270,7 @@ Release 1.2
 Release 1.2 has the function and port behaviour of release 1.1, with the
 channel enable in the RTL and the block laid out again by the flow. For the
 parent it changes the following, and nothing else. Figures come from the
-release run named in the README.
+release run named in the gfprx release notes (Release 1.2).
 
 * The outline, pins, pin order and power pins are those of 1.0 and 1.1, and
   the abstract LEF is byte for byte that of 1.1.
