@@ -303,11 +303,12 @@ as unmapped.
      - COUNT_LO[c][k]
      - RO
      - bits 31:0 of counter k of channel c (c below N_TRIB), and latches
-       bits 63:32
+       bits 63:32. 0 after reset.
    * - 1000 + 16c + 2k + 1
      - COUNT_HI[c][k]
      - RO
-     - bits 63:32 latched by the last COUNT_LO read of any counter
+     - bits 63:32 latched by the last COUNT_LO read of any counter, 0 after
+       reset until the first COUNT_LO read
 
 The global counters (0008 to 000D) are 32 bits and wrap. A re-hunt is counted
 once, by the first of LANE_RESETS, OVERFLOWS and MARKER_ERRORS whose cause is
@@ -355,6 +356,10 @@ A COUNT_LO read returns the value that the next sweep of its counter writes
 back. It includes every event counted up to and including the cycle in which
 the request reaches the core, and may include later ones. The read waits in
 the core for up to about 69 core_clk cycles, or about 130 just after reset.
+A read that reaches the core while the counter RAMs are zeroed after reset
+(specification, Statistics) waits for the end of that pass and never returns
+what the RAMs held before. It returns the events counted since the reset
+ended, so 0 when there were none.
 
 Channel enable
 --------------
