@@ -1094,8 +1094,8 @@ extra bench:
 The interface description gives the per-channel counters by the events they
 count (Register ring), and the specification has the sweeper zero both RAMs
 after reset before it counts (Statistics), so a counter read after a reset
-with no traffic since must be 0. The interface table states no reset value
-for COUNT_LO and COUNT_HI themselves.
+with no traffic since must be 0. The register table of the interface
+description gives that reset value for COUNT_LO and COUNT_HI.
 
 Re-hunts 25 frames apart
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1352,8 +1352,11 @@ Open after release 1.4
 
 * rehunt_close fails on the locked model's range of packets cut until the
   model is corrected as above.
-* The interface description gives no reset value for the per-channel
-  counters in its register table.
+* No run reads a counter during the zeroing pass after a reset, or
+  COUNT_HI before the first COUNT_LO read after a reset. The counter reads
+  after a reset in reset, enable_workload, register_hold, reset_hold and
+  reset_sweep all follow other register accesses, by which time the pass
+  has ended.
 * The out-of-reach enable mutants (the latched high half) stay unseen.
 * Releasing assertions at the end of rst_n assumes that every unit leaves
   reset within a few cycles of it, which holds for the specification's
