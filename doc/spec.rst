@@ -1085,3 +1085,13 @@ the cells, so the frozen core is filled to 55.46% at the floorplan.
 Release 1.4 keeps the RTL and the synthesized netlist of release 1.3 and
 adds the spare groups (Spare cells), which fill the frozen core to 55.80%
 at the floorplan.
+
+Release 1.4.1 keeps the RTL, the netlist and the layout of release 1.4 and
+corrects the reference model. The model held every tributary for three
+frames after its relock and allowed a cut only for a packet that it held
+open itself, so it missed the cut that a re-hunt makes when the DUT has gone
+in frame from a FAS in those frames, one ODUflex frame before the model. It
+now allows one more cut in that case, and the re-hunt run 25 frames apart
+passes. The verification plan (Release 1.4.1) gives the rule, the ranges
+that widen and the runs that show them. The cut rules of this specification
+are unchanged.

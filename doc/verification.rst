@@ -1361,3 +1361,119 @@ Open after release 1.4
 * Releasing assertions at the end of rst_n assumes that every unit leaves
   reset within a few cycles of it, which holds for the specification's
   reset pipeline of three stages.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 keeps the RTL, netlist and layout of 1.4 and corrects the
+reference model's range of packets cut after a re-hunt. The testbench and
+the limits stay locked, and model/ and tb/ stay as they are from 1.4.1 on.
+
+What the model got wrong
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a loss of every tributary the model restarts the tributaries
+``resync_slack`` frames (three in every re-hunt run) after its own
+multiframe relock, because the DUT may relock anywhere in those frames. The
+DUT passes the tributary words from its own relock, so a FAS among the held
+words can take its framer in frame one ODUflex frame before the model's
+(Re-hunts 25 frames apart, above). The window that the re-hunt opened covers
+the packets of that difference. The cut range did not, because the model
+raised ``cuts_max`` only for a packet that it held open itself, so a
+re-hunt that met a channel in this state allowed no cut where the DUT must
+cut one. rehunt_close showed it on 17 of the 20 channels (run F1 at 1.4).
+
+The correction
+~~~~~~~~~~~~~~
+
+Each tributary counts the words that it holds back after the relock
+(``held_words``). The DUT may lead the model when the held words alone hold
+more than one ODUflex frame (956 words), or when the model's FAS candidate,
+or the candidate that took it in frame, lies less than 956 words after the
+start of the held words, so that the FAS before it fell among them. A
+re-hunt (``abort_loose`` with ``cut_exact`` 0) of a tributary that holds no
+open packet in the model, whose channel window is still open with no exact
+packet since the last loss of every tributary, and which may lead in this
+way, raises that channel's ``cuts_max`` by one. An enabled channel only is
+counted, since a discarded packet is not cut. Frame and multiframe losses
+(``cut_exact`` 1) and every other range are as before.
+
+The model cannot follow the FAS in the held frames exactly. Whether the DUT
+sees it depends on where in those frames the DUT relocked, which is set by
+the deskew's marker timing and is not known to the word. Following it would
+pick one of two outcomes that are both right, so one more allowed cut is the
+narrowest correct range.
+
+Frames dropped and delineation losses follow the same rule where a run has
+them. No run has a dropped frame or a delineation loss in a stretch where
+the DUT may lead, so the model leaves those ranges as they were, and every
+run passes with them (run MR1 below). A run that damaged the stream there
+would need them widened too.
+
+Ranges that the correction widens
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run MR1 is ``make model-ranges`` on commit 4bfe65f. It runs every run of
+the design's bench and of the three extra benches (26 runs) under 1.4's
+model (commit bdda343) and under the corrected one, with a copy of each
+bench that prints each per-channel counter read with the model's range, and
+compares the 1,460 reads of the 24 runs that read counters
+(``scripts/bench_sweep.py``). Under 1.4's model only rehunt_close failed.
+Under the corrected model all 26 runs pass, and only these ranges changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Counter
+     - 1.4 model
+     - Corrected model
+     - Channels (value read)
+   * - rehunt_close (N_TRIB = 20)
+     - packets cut
+     - 1 to 1
+     - 1 to 2
+     - 0, 1, 3 to 8, 10 to 15, 17, 18 (2), 9, 16, 19 (1)
+   * - rehunt_close (N_TRIB = 20)
+     - packets cut
+     - 0 to 1
+     - 0 to 2
+     - 2 (2)
+
+Every other range of every run is unchanged: workload, short_packets,
+deskew, reset, reset_lanes, errors, long_frames, backpressure, calendar,
+ring, abort, cuts, enable_traffic at N_TRIB = 20, the eight runs of the
+gated-logic bench, and reset_counts, reset_sweep and rehunt_joins at
+N_TRIB = 20. enable_registers reads no per-channel counter.
+
+Cut count faults
+~~~~~~~~~~~~~~~~
+
+``make cut-count-test`` (in ``make signoff``) runs the bench on copies of
+rtl/ with one change each and needs a failing run on counter 5. It runs
+cuts, abort, errors, deskew, rehunt_joins and rehunt_close at N_TRIB = 20,
+reset_lanes and short_packets, and stops at the first failure. A full run
+of all 26 runs on each copy (run CF1) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Runs that fail
+   * - cut_without_packet
+     - every abort counts a cut, whether the word or the abort sweep applies
+       it and whether or not a packet is open
+     - 21 of 26, rehunt_close included (cuts: counter 5 reads 37 where 36
+       is exact)
+   * - cut_twice
+     - a cut adds two to its accumulator
+     - 13 of 26, rehunt_close included (cuts: 72 where 36 is exact)
+
+A first form of cut_without_packet changed only the word's abort and
+passed every run, because an abort of a tributary with no word in the
+assembler is applied by the sweep. The case was changed to cover both.
+
+rehunt_close now runs in the third extra bench of the sign-off
+configuration at N_TRIB = 20, so it counts in coverage and mutants, and
+``make rehunt-close`` and its row in signoff/pending are gone.
