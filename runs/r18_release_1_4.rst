@@ -303,6 +303,203 @@ power rose by 0.29 mW, 0.15 mW of it at the spare flops' clock pins and
 the rest in the larger tree, and stays under both goals (72.6 and
 34.6 mW).
 
+Functional hold buffers, S5 to S6
+---------------------------------
+
+The functional hold buffers rose from 326 in S5 to 408 in S6 on the same
+netlist. We traced every functional buffer of both final netlists forward
+to the flop pin it feeds and back to its driver, noted which repair
+inserted it, and timed the worst FF hold path to each such pin in both
+final layouts, with the flow's written constraints and the extracted
+parasitics of the views. ``scripts/hold_compare.py`` produced both tables,
+the example path, the tree counts and the flop movement below from the two
+build folders. The ECO figures come from each run's ECO report and the
+path depths from the tree step's log::
+
+    python3 scripts/hold_compare.py S5_BUILD S6_BUILD --names S5 S6 --work build/hold_compare
+
+.. list-table:: Functional hold buffers by unit
+   :header-rows: 1
+
+   * - Unit
+     - S5
+     - S6
+     - Change
+   * - u_scheduler
+     - 5
+     - 34
+     - +29
+   * - u_gfp.u_bytemap
+     - 48
+     - 73
+     - +25
+   * - u_gfp.u_frame
+     - 0
+     - 18
+     - +18
+   * - u_slot
+     - 7
+     - 23
+     - +16
+   * - u_gfp.u_sync
+     - 11
+     - 26
+     - +15
+   * - u_gfp.u_descramble
+     - 6
+     - 19
+     - +13
+   * - u_assembler
+     - 8
+     - 16
+     - +8
+   * - u_stats and u_gfp.u_compact
+     - 1
+     - 7
+     - +6
+   * - u_gfp's own flops, u_gfp.u_header and the reset flop
+     - 15
+     - 8
+     - -7
+   * - u_gfp.u_chain
+     - 39
+     - 26
+     - -13
+   * - u_framer
+     - 41
+     - 11
+     - -30
+   * - lane capture and ring input paths
+     - 145
+     - 147
+     - +2
+   * - total (after the tree / after global route / ECO)
+     - 326 (131 / 195 / 0)
+     - 408 (156 / 242 / 10)
+     - +82
+
+The lane and ring input paths, which the flow's port bounds set, hardly
+moved. The core_clk paths changed places rather than grew evenly: 198
+endpoints gained buffers, 140 lost some and 14 kept their count. The 10
+buffers of the ECO step came with a repair that S5 did not need. After
+routing S6 held 2.8 ps at FF, under the 3 ps margin, where S5 held 4.2 ps::
+
+    S5  before  fast  setup    213.5 ps  hold      4.2 ps
+    S6  before  fast  setup    214.7 ps  hold      2.8 ps
+    S6  after   fast  setup    214.7 ps  hold      6.9 ps
+
+.. list-table:: Worst FF hold path to the core_clk endpoints whose buffers changed (medians, ps)
+   :header-rows: 1
+
+   * - Figure
+     - gained, S5
+     - gained, S6
+     - gained, change
+     - lost, S5
+     - lost, S6
+   * - launch clock arrival
+     - 121.5
+     - 122.2
+     - +1.2
+     - 122.1
+     - 124.0
+   * - capture clock arrival
+     - 142.4
+     - 147.7
+     - +5.4
+     - 147.0
+     - 145.2
+   * - capture less launch
+     - 21.2
+     - 26.0
+     - +4.8
+     - 25.2
+     - 20.9
+   * - common path credit
+     - 16.1
+     - 8.5
+     - -8.6
+     - 3.8
+     - 16.5
+   * - data path without hold buffers
+     - 43.6
+     - 42.7
+     - -0.8
+     - 43.2
+     - 44.0
+   * - slack without hold buffers
+     - 24.7
+     - 11.0
+     - -13.3
+     - 13.9
+     - 26.0
+   * - clock cells on the capture side after the paths part
+     - 1
+     - 3
+     - +2
+     - 4
+     - 1
+   * - launch and capture flop on one leaf (endpoints)
+     - 61 of 198
+     - 0
+     -
+     - 0 of 140
+     - 44
+   * - a spare flop on the capture leaf (endpoints)
+     - 0
+     - 65
+     -
+     - 0
+     - 55
+
+Clock arrivals are the timer's early launch and late capture with the 5%
+OCV derates, and the credit is its clock reconvergence pessimism removal.
+The change column is the median of each endpoint's own change. 191 of the
+198 endpoints that gained buffers have the same startpoint in both runs.
+
+The cause is the core_clk tree, not the data paths. For the endpoints
+that gained buffers, the logic between the flops is as fast as in S5
+(median change -0.8 ps), but the launching and capturing flops now part
+near the root of the tree. The common part of their clock paths shrank,
+so the credit for it fell by 8.6 ps, and the capture clock came 4.8 ps
+later against the launch. Their slack without buffers fell by 13.3 ps.
+The endpoints that lost buffers show the same change the other way round,
+and the net of the two is the rise of 82. One path of u_scheduler at FF::
+
+    u_scheduler.append[9] to u_scheduler.desc_wdata[9]
+         launch  capture  credit  data  bare slack  buffers
+    S5   113.2   134.6    7.6     44.0  16.8        0
+    S6   117.5   152.3    5.0     48.5   5.0        2
+
+    S5 launch   clkbuf_0_core_clk clkbuf_2_2__f_core_clk clkbuf_leaf_12_core_clk ...
+    S5 capture  clkbuf_0_core_clk clkbuf_2_2__f_core_clk clkbuf_leaf_11_core_clk u_write_gate ...
+    S6 launch   clkbuf_0_core_clk clkbuf_1_0_0_core_clk clkbuf_2_2__f_core_clk ...
+    S6 capture  clkbuf_0_core_clk clkbuf_1_0_0_core_clk clkbuf_2_0__f_core_clk ... u_write_gate ...
+
+The S6 tree has 576 buffers against 530 and one more level: free flops sit six buffers below the pin in S6
+and five in S5 (the tree builder reported path depths of 6 to 7 against
+5 to 6). The 109 spare flops sit on 82 free leaves shared with 3,182 other
+sinks, with no leaf of their own. A spare flop is on the capture leaf of
+one in three endpoints in both groups, those that gained buffers and
+those that lost them, so the buffers did not go to the leaves that the
+spares joined. They went to the pairs of flops that the new tree divided.
+
+What could not be settled:
+
+* Whether the 109 new sinks or the moved placement changed the tree. The
+  1,417 spare cells were fixed before global placement, and the flops moved by
+  a median of 5.2 um between S5 and S6 (90% within 19.1 um). The tree
+  builder groups sinks by place, so both act on it together. A 1.4 layout
+  with the spare flops' clock pins left open through the tree step would
+  separate them, and it was not run.
+* The figures are taken from the final layouts with extracted wires. The
+  repairs judged on estimated wires with their own pessimism, so a
+  buffered path shows more bare slack here (median 11.0 ps in S6) than
+  the repair saw against its 3 ps margin. The slow corner, where hold has
+  over 20 ps in both runs, was not examined.
+* The scan class (319 to 377) and the 5 shared buffers of S6 were not
+  traced in this way.
+
 Not checked
 -----------
 
