@@ -1477,3 +1477,9 @@ assembler is applied by the sweep. The case was changed to cover both.
 rehunt_close now runs in the third extra bench of the sign-off
 configuration at N_TRIB = 20, so it counts in coverage and mutants, and
 ``make rehunt-close`` and its row in signoff/pending are gone.
+
+Run SF2 is ``make signoff-function`` on commit 4bfe65f, with rehunt_close
+in the third extra bench, on a machine shared with layout runs. Lock,
+design, bench, coverage and mutants passed in 17 min 13 s. Coverage stays at
+99.88% of lines and 99.68% of branches, and the draw at 26 of 30 mutants
+(80% of control, 16 of 20), as in SF1, since the RTL is that of 1.3.

@@ -1,0 +1,57 @@
+Release 1.4.1: reference model corrected
+=========================================
+
+Release 1.4 passed sign-off but was not signed off, because its re-hunt run
+25 frames apart failed on the locked reference model. Release 1.4.1 corrects
+the model's range of packets cut (verification plan, Release 1.4.1), moves
+the run into the sign-off extra bench and signs the 1.4 layout off. The
+RTL, flow and layout are those of 1.4.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - MR1
+     - ``make model-ranges`` on commit 4bfe65f: the 26 runs of the design's
+       bench and the extra benches under 1.4's model and under the corrected
+       one, each counter read printed with its range
+     - under 1.4's model 25 of 26 pass and rehunt_close fails; under the
+       corrected model 26 of 26 pass; of 1,460 counter reads only the 20
+       packets-cut ranges of rehunt_close changed
+   * - CF1
+     - ``make cut-count-test`` and a sweep of all 26 runs on each of its
+       two RTL copies
+     - a cut without an open packet fails 21 runs, a cut counted twice
+       fails 13, rehunt_close among both. A first form of the first case,
+       which changed only the word's abort, passed every run
+   * - SF2
+     - ``make signoff-function`` on commit 4bfe65f, shared machine
+     - lock, design, bench, coverage and mutants pass in 17 min 13 s;
+       99.88% lines, 99.68% branches, 26 of 30 mutants (16 of 20 control)
+
+Model ranges
+------------
+
+Under 1.4's model rehunt_close failed on counter 5 of 17 channels, as in
+run F1 of release 1.4 (``build/model_ranges/before``)::
+
+   ERROR: 347900000: channel 0 counter 5 reads 2, expected 1
+   ERROR: 349168000: channel 1 counter 5 reads 2, expected 1
+   ERROR: 350492000: channel 2 counter 5 reads 2, expected 0 to 1
+   ERROR: 351760000: channel 3 counter 5 reads 2, expected 1
+
+The corrected model raised the upper bound on the 20 channels of that run
+and nowhere else. ``reports/model_ranges.txt`` of MR1::
+
+   1460 counter reads in 24 runs, 20 ranges changed
+   rehunt_close_gfprx_n_trib_20  packets cut  0 to 1  0 to 2  2 (2)
+   rehunt_close_gfprx_n_trib_20  packets cut  1 to 1  1 to 2  0 (2), 1 (2), 3 (2), ... 9 (1), ... 16 (1), ... 19 (1)
+
+Channels 9, 16 and 19, which had no client byte open at the eighth
+re-hunt, read 1 and stay inside the range. The lower bounds did not move,
+so a missing cut still fails.
