@@ -10,13 +10,29 @@ in runs/. The README gives the targets and results of the current release.
 Release 1.4.1
 -------------
 
-**Status: in progress: sign-off runs pending.**
+**Status: sign-off runs in progress.**
 
-Release 1.4.1 corrects the reference model, which allowed one cut packet on
-a channel where the specification's cut rules require two in the re-hunt run
-25 frames apart (verification plan, Re-hunts 25 frames apart). It signs off
-the layout of release 1.4 unchanged. Its sign-off runs, commit and rebuild
-command will be entered here.
+Release 1.4.1 keeps the RTL, netlist and layout of release 1.4 and corrects
+the reference model. After a re-hunt the model held every tributary for
+three frames past its own relock and allowed a cut only for a packet that it
+held open itself. The DUT may take the held words, go in frame from a FAS
+among them one ODUflex frame before the model, and then must cut a packet
+that the model does not hold. The model now allows one more cut in that
+case (verification plan, Release 1.4.1). Only the re-hunt run 25 frames
+apart changes, from 1 to 1 to 1 to 2 packets cut per channel (run MR1), and
+it passes and runs in the sign-off extra bench at N_TRIB = 20. A cut
+counted without an open packet and a cut counted twice each still fail
+runs (run CF1, ``make cut-count-test``).
+
+Run S8, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+d179f92 beside the lock folder with an empty build folder, ended in
+``SIGNOFF PASS gfprx: 28 passed`` in 99 min 28 s with every own check
+passing. It rebuilt the layout of S6 bit for bit (DEF, floorplan DEF,
+netlist, and the GDS but for its date fields), so the figures of 1.4 stand.
+
+The same release also gives the reset value of COUNT_LO and COUNT_HI in the
+interface register table and the cause of the rise in functional hold
+buffers between S5 and S6 (run record of release 1.4).
 
 Release 1.4
 -----------

@@ -33,6 +33,16 @@ Runs
      - ``make signoff-function`` on commit 4bfe65f, shared machine
      - lock, design, bench, coverage and mutants pass in 17 min 13 s;
        99.88% lines, 99.68% branches, 26 of 30 mutants (16 of 20 control)
+   * - S8
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+       d179f92 beside the lock folder, empty build folder, 99 min 28 s on a
+       machine shared with SF2's tail and R9
+     - SIGNOFF PASS gfprx, 28 passed (lock compared, 16 figures written);
+       every own check passed; layout of S6 bit for bit
+   * - R9
+     - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+       5367dd8 beside the lock folder, empty build folder
+     - see Release run below
 
 Model ranges
 ------------
@@ -55,3 +65,36 @@ and nowhere else. ``reports/model_ranges.txt`` of MR1::
 Channels 9, 16 and 19, which had no client byte open at the eighth
 re-hunt, read 1 and stay inside the range. The lower bounds did not move,
 so a missing cut still fails.
+
+Sign-off run S8
+---------------
+
+S8 rebuilt the design from synthesis in an empty build folder. Its final
+DEF, floorplan DEF and netlist equal those of S6 byte for byte, and its GDS
+differs only in the date fields of its 287 library and structure records.
+Its lane report, hold buffer count, power breakdown, spare table and early
+power count equal S6's byte for byte, so every layout figure of 1.4 stands
+for 1.4.1, and ``runs/signoff.csv`` was written again unchanged. The end
+of sign-off's output::
+
+   PASS  coverage     4 of 4 items passed, 1000 s
+   PASS  bench        20 of 20 items passed, 1232 s
+   PASS  drc          3 of 3 items passed, 2565 s
+   PASS  gatesim      24 of 24 items passed, 2616 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gfprx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks all passed, among them::
+
+   FLOORPLAN PASS
+   SCAN SHIFT PASS: 13 chains, 14574 shift cycles
+   RESET X PASS: 8 outputs known for 5000 ns after a 64 ns reset
+   HOLD BUFFERS PASS 790 buffers classed
+   LOCKSTEP PASS 28 runs, 5451753 cycles compared
+   241 mutants: 159 caught, 0 survived, 80 equivalent, 2 out of reach of a short run (survived), 0 did not run
+   ENABLE MUTANTS PASS with 2 survivors out of reach of a short run, listed above
+   CUT COUNT FAULT PASS both cases failed a run on counter 5
+
+The lockstep against release 1.2 has 28 runs, one more than in S6, since
+rehunt_close is now a run of the extra bench. The enable mutant draw runs
+every mutant under rehunt_close too and gives the same counts as in S6.

@@ -379,3 +379,43 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,832
      - r18_release_1_4
+   * - MR1 release 1.4.1, make model-ranges
+     - 4bfe65f
+     - 26 bench runs under 1.4's and the corrected model, counter ranges compared
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_release_1_4_1
+   * - CF1 release 1.4.1, cut count faults
+     - 4bfe65f
+     - make cut-count-test and all 26 runs on each faulty copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_release_1_4_1
+   * - SF2 release 1.4.1, make signoff-function
+     - 4bfe65f
+     - lock, design, bench, coverage, mutants with rehunt_close in the extra bench (all pass)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r19_release_1_4_1
+   * - S8 release 1.4.1, fresh clone beside the lock folder, --record
+     - d179f92
+     - synthesis to GDS, views, sign-off (28 passed, lock compared), own checks (all pass)
+     - +67.2 (func SS)
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0 judged markers
+     - 11,832
+     - r19_release_1_4_1

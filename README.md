@@ -21,46 +21,57 @@ unit name and stay dark. Each white cross is a group of spare cells.
 
 ## Status
 
-**Release 1.4.1: in progress: sign-off runs pending.** It corrects the
-reference model, which allowed one cut packet on a channel where the
-specification's cut rules require two in the re-hunt run 25 frames apart,
-and signs off the layout of 1.4 unchanged.
+**Release 1.4.1 (reference model corrected): sign-off runs in progress.**
+It keeps the RTL, netlist and layout of release 1.4 and corrects the
+reference model, which allowed one cut packet where the specification's cut
+rules require two after a re-hunt that meets a channel whose framer went in
+frame from a FAS in the model's three hold frames (verification plan,
+Release 1.4.1). The re-hunt run 25 frames apart now passes and runs in the
+sign-off extra bench. Run S8, `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone of commit d179f92 beside the lock folder with an empty build
+folder, ended in `SIGNOFF PASS gfprx: 28 passed` and rebuilt the layout of
+1.4 (run S6) bit for bit.
 
-**Release 1.4 (spare cells for metal-only changes): not signed off.** It
-lays the 1.3 netlist out again with 109 groups of 13 spare cells fixed in
-the base layers, with the same function and pins. Run S6 (commit c7a53d7)
-and release run R7 (commit bb1af66) built the same layout bit for bit and
-ended in SIGNOFF PASS, but the project's own re-hunt run 25 frames apart
-fails on the locked model, so `make signoff` fails. Release 1.3 (commit 9f4b769,
-runs S5 and R6) is the last release signed off. The
+**Release 1.4 (spare cells for metal-only changes)** lays the 1.3 netlist
+out again with 109 groups of 13 spare cells fixed in the base layers, with
+the same function and pins. It was not signed off, because its re-hunt run
+failed on the old model. Release 1.3 (commit 9f4b769, runs S5 and R6) is
+the last release signed off before 1.4.1. The
 [release notes](doc/release_notes.rst) give every release with its runs,
 commits and rebuild command.
 
-Closed in 1.4:
+Closed in 1.4.1:
 
-- 1,417 spare cells, every cell within 14.35 um of a spare of each kind,
-  and review rows DR-S1 to DR-S4 with their tests.
-- Sign-off's logic group on the placed database with spares passes.
-- The enable mutant draw passes and runs in `make signoff`.
-- The lockstep against 1.2 from random starts passes.
+- The model's cut range after a re-hunt that the DUT may lead, with every
+  counter range of every run compared before and after (run MR1) and two
+  cut count faults that fail runs (run CF1, `make cut-count-test`).
+- The re-hunt run 25 frames apart in the sign-off extra bench at
+  N_TRIB = 20, so it counts in coverage and mutants.
+- The reset value of COUNT_LO and COUNT_HI in the interface register table.
+- The cause of the rise in functional hold buffers from 326 to 408 (1.4
+  run record): a rebuilt core_clk tree split launch and capture clocks
+  nearer the root, not the spare flops' own paths.
 
-Open in 1.4:
+Open:
 
-- `make rehunt-close` fails on the locked model, listed in
-  signoff/pending. Release 1.4.1 corrects the model.
 - No metal-only change has been made with the spares yet.
-- Hold buffers rose from 646 to 790 with the 109 new core_clk sinks.
+- No run has a dropped frame or a delineation loss in the frames where the
+  DUT may lead the model after a relock, so the model gives those ranges no
+  allowance there.
 - Carried: 1.3 is not proved equal to 1.2 (the lockstep stands in), the
-  DRC deck samples 94 of 468 windows, and the SRAM views are typical only,
-  so paths through the macros are estimates.
+  DRC deck samples 94 of 468 windows, the SRAM views are typical only, so
+  paths through the macros are estimates, and the statistics register files
+  stay open 37.5% of cycles.
 
 ## Targets and results
 
-Clock and lane figures come from the project's clock report on the S6
-layout and its extracted SPEF at each corner. The power and hold buffer goals are
-those of release 1.3.
+Figures come from run S8 (commit d179f92), whose layout is that of run S6
+of release 1.4 bit for bit, and whose own reports equal S6's. Clock and lane
+figures come from the project's clock report on that layout and its
+extracted SPEF at each corner. The power and hold buffer goals are those of
+release 1.3.
 
-| Target | Required | Measured, 1.4 (run S6, commit c7a53d7) |
+| Target | Required | Measured, 1.4.1 (run S8, commit d179f92) |
 |---|---|---|
 | Setup at SS with 5% OCV, func | positive | +67.2 ps |
 | Setup in shift | positive | +239.6 ps (SS) |
@@ -88,7 +99,7 @@ those of release 1.3.
 | Standard-cell power (block less macros) | at most 34.6 mW | 32.21 mW |
 | Functional hold buffers | at most 486 | 408 |
 
-The sign-off figures are in `runs/signoff.csv`, recorded by S6, and every
+The sign-off figures are in `runs/signoff.csv`, recorded by S6 and written again unchanged by S8, and every
 run is listed in `runs/runs.rst` with its record.
 
 ## Building and testing
@@ -111,10 +122,10 @@ timing models, the clock and lane report at SS and FF, the floorplan check
 with its spare figures, scan shift and the four-state reset check, the hold
 buffer count, the power breakdown, the spare table, the early power count,
 the lockstep against release 1.2 with two random starts, the write window
-fault test, the enable mutant draw and `make rehunt-close`, which is listed
-in signoff/pending. The timing model check, clock report, hold buffer
-count, power breakdown, early power count and lockstep each have a fault
-test. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, and
+fault test, the enable mutant draw and the cut count faults. The timing
+model check, clock report, hold buffer count, power breakdown, early power
+count and lockstep each have a fault test. `make model-ranges` compares
+every counter range of every run under release 1.4's model and model/. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, and
 `make rtl-equivalence REFERENCE_RTL=folder` compares the synthesized
 netlist with another revision's RTL.
 
@@ -125,7 +136,7 @@ The project needs make, Python 3 and Tcl, the installed sign-off command
 Verilator and the tools named in `tools/README.rst`. `signoff` is the
 project's sign-off, and only a `make signoff` run that ends in SIGNOFF PASS
 with every own check passing signs a release off. Until then each miss
-stays listed in signoff/pending with its figure.
+is listed in signoff/pending with its figure.
 
 ## Layout of the repository
 
