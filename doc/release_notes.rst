@@ -10,7 +10,7 @@ in runs/. The README gives the targets and results of the current release.
 Release 1.4.1
 -------------
 
-**Status: sign-off runs in progress.**
+**Status: signed off** (runs S8 and R9).
 
 Release 1.4.1 keeps the RTL, netlist and layout of release 1.4 and corrects
 the reference model. After a re-hunt the model held every tributary for
@@ -29,6 +29,12 @@ d179f92 beside the lock folder with an empty build folder, ended in
 ``SIGNOFF PASS gfprx: 28 passed`` in 99 min 28 s with every own check
 passing. It rebuilt the layout of S6 bit for bit (DEF, floorplan DEF,
 netlist, and the GDS but for its date fields), so the figures of 1.4 stand.
+Release run R9, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone
+of commit 5367dd8 beside the lock folder with an empty build folder, ended
+in ``SIGNOFF PASS gfprx: 29 passed`` (lock and record compared, 18 of 18
+figures) in 97 min 27 s with every own check passing and the same layout.
+Release 1.4.1 is signed off by S8 and R9, with the layout of 1.4 unchanged.
+To rebuild it: ``git checkout 5367dd8 && make signoff SIGNOFF_ARGS=--release``.
 
 The same release also gives the reset value of COUNT_LO and COUNT_HI in the
 interface register table and the cause of the rise in functional hold
@@ -587,6 +593,10 @@ Releases kept
    * - Release
      - Commit
      - Rebuild
+   * - 1.4.1
+     - 5367dd8
+     - ``git checkout 5367dd8 && make signoff SIGNOFF_ARGS=--release``
+       (views in build/views)
    * - 1.4 (not signed off: rehunt-close)
      - bb1af66
      - ``git checkout bb1af66 && make signoff SIGNOFF_ARGS=--release``

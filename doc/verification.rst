@@ -1483,3 +1483,12 @@ in the third extra bench, on a machine shared with layout runs. Lock,
 design, bench, coverage and mutants passed in 17 min 13 s. Coverage stays at
 99.88% of lines and 99.68% of branches, and the draw at 26 of 30 mutants
 (80% of control, 16 of 20), as in SF1, since the RTL is that of 1.3.
+
+Sign-off's mutant check builds the design once, at its default of
+N_TRIB = 8, and runs every extra bench against that build, although it
+passes each bench's define to the compiler. In S8 its copy of rehunt_close
+reported 8 channels, where the coverage check's copy reported 20. The
+N_TRIB = 20 runs therefore add 8-channel runs to the mutant check, and the
+channels above 7 are judged for mutants only by ``make enable-mutants``,
+which builds each run with its own define. Coverage and the bench run at
+both sizes as configured.

@@ -41,8 +41,14 @@ Runs
        every own check passed; layout of S6 bit for bit
    * - R9
      - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
-       5367dd8 beside the lock folder, empty build folder
-     - see Release run below
+       5367dd8 beside the lock folder, empty build folder, 97 min 27 s on a
+       machine shared with CI
+     - SIGNOFF PASS gfprx, 29 passed (lock and record compared, 18 of 18);
+       every own check passed; layout of S6 bit for bit
+   * - CI
+     - ``.ci/run`` on a clean clone of commit 61056f5 with an empty HOME,
+       sharing the machine with R9
+     - passed in 25 min 15 s
 
 Model ranges
 ------------
@@ -98,3 +104,30 @@ The project's own checks all passed, among them::
 The lockstep against release 1.2 has 28 runs, one more than in S6, since
 rehunt_close is now a run of the extra bench. The enable mutant draw runs
 every mutant under rehunt_close too and gives the same counts as in S6.
+
+Release run R9
+--------------
+
+R9 ran the release bars on commit 5367dd8, which holds the records of MR1,
+CF1 and SF2 and the same sources as S8. Its final DEF, floorplan DEF,
+netlist, lane report, hold buffer count, power breakdown and spare table
+equal S6's and S8's byte for byte, and its GDS differs from theirs only in
+the date fields. Every own check passed, with the same lines as S8::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gfprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   LOCKSTEP PASS 28 runs, 5451753 cycles compared
+   ENABLE MUTANTS PASS with 2 survivors out of reach of a short run, listed above
+   CUT COUNT FAULT PASS both cases failed a run on counter 5
+
+Release 1.4.1 is signed off by S8 and R9. Its layout is that of release
+1.4 (run S6), unchanged.
+
+Not checked
+-----------
+
+* Sign-off's mutant check builds the design at N_TRIB = 8 only and runs the
+  N_TRIB = 20 extra benches against it (verification plan, Release 1.4.1).
+* No run has a dropped frame or a delineation loss where the DUT may lead
+  the model after a relock, so the model's allowance there is not tested.

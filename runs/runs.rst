@@ -419,3 +419,13 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,832
      - r19_release_1_4_1
+   * - R9 release 1.4.1, fresh clone beside the lock folder, --release
+     - 5367dd8
+     - synthesis to GDS, views, sign-off (29 passed, lock and record compared), own checks (all pass)
+     - +67.2 (func SS)
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0 judged markers
+     - 11,832
+     - r19_release_1_4_1

@@ -21,22 +21,26 @@ unit name and stay dark. Each white cross is a group of spare cells.
 
 ## Status
 
-**Release 1.4.1 (reference model corrected): sign-off runs in progress.**
-It keeps the RTL, netlist and layout of release 1.4 and corrects the
-reference model, which allowed one cut packet where the specification's cut
-rules require two after a re-hunt that meets a channel whose framer went in
-frame from a FAS in the model's three hold frames (verification plan,
-Release 1.4.1). The re-hunt run 25 frames apart now passes and runs in the
-sign-off extra bench. Run S8, `make signoff SIGNOFF_ARGS=--record` in a
-fresh clone of commit d179f92 beside the lock folder with an empty build
-folder, ended in `SIGNOFF PASS gfprx: 28 passed` and rebuilt the layout of
-1.4 (run S6) bit for bit.
+**Release 1.4.1 (reference model corrected): signed off.** It keeps the
+RTL, netlist and layout of release 1.4 and corrects the reference model,
+which allowed one cut packet where the specification's cut rules require two
+after a re-hunt that meets a channel whose framer went in frame from a FAS
+in the model's three hold frames (verification plan, Release 1.4.1). The
+re-hunt run 25 frames apart now passes and runs in the sign-off extra
+bench. Run S8, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
+commit d179f92 beside the lock folder with an empty build folder, ended in
+`SIGNOFF PASS gfprx: 28 passed` in 99 min 28 s with every own check
+passing. Release run R9, `make signoff SIGNOFF_ARGS=--release` in a fresh
+clone of commit 5367dd8 the same way, ended in `SIGNOFF PASS gfprx: 29
+passed` (lock and record compared) in 97 min 27 s with every own check
+passing. Both rebuilt the layout of 1.4 (run S6) bit for bit, so 1.4's
+layout is unchanged.
 
 **Release 1.4 (spare cells for metal-only changes)** lays the 1.3 netlist
 out again with 109 groups of 13 spare cells fixed in the base layers, with
 the same function and pins. It was not signed off, because its re-hunt run
-failed on the old model. Release 1.3 (commit 9f4b769, runs S5 and R6) is
-the last release signed off before 1.4.1. The
+failed on the old model, and 1.4.1 signs its layout off. Release 1.3
+(commit 9f4b769, runs S5 and R6) was the release signed off before 1.4.1. The
 [release notes](doc/release_notes.rst) give every release with its runs,
 commits and rebuild command.
 
@@ -58,6 +62,9 @@ Open:
 - No run has a dropped frame or a delineation loss in the frames where the
   DUT may lead the model after a relock, so the model gives those ranges no
   allowance there.
+- Sign-off's mutant check builds the design at N_TRIB = 8 only, so its
+  N_TRIB = 20 extra bench runs judge 8 channels. The project's enable
+  mutant draw builds each run at its own size.
 - Carried: 1.3 is not proved equal to 1.2 (the lockstep stands in), the
   DRC deck samples 94 of 468 windows, the SRAM views are typical only, so
   paths through the macros are estimates, and the statistics register files
@@ -111,8 +118,8 @@ coverage, mutants, with the N_TRIB = 20 bench), the flow through global
 placement with its constraint, macro and grid checks, equivalence of the
 placed netlist with the RTL, the early constraint check, the floorplan
 check, the scan shift simulation and the reset X check. On a clean clone of
-commit ed9124a with an empty HOME it passed in 22 min 53 s, sharing the
-machine with run R7.
+commit 61056f5 with an empty HOME it passed in 25 min 15 s, sharing the
+machine with run R9.
 
 `make gds` builds the routed block from committed files, through the ECO
 stage on the routed database, and `make views` the hand-off set with the
