@@ -349,3 +349,11 @@ come from run S6.
 * gfprx_spares.csv in the views lists every spare cell with its place and
   nets. A metal-only change takes its cells from that list, keeps every
   cell of 1.4 where it is and changes only metal and via layers.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes nothing that the parent sees. Its RTL, netlist,
+layout and hand-off views are those of 1.4 (runs S8 and R9 rebuilt them
+bit for bit, the GDS but for its date fields), and only the reference model
+of the verification changed. A parent that integrated 1.4 keeps its views.
