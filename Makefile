@@ -240,6 +240,89 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
+# RELEASE 1.5 METAL-ONLY ECO
+# The spare cells of the 1.4.1 final database take the function of the
+# ECO table, and only the table's nets are routed, on M2 and M3, in a
+# scratch session whose wiring is spliced into the patched database.
+# ECO_START names the folder that holds the 1.4.1 final database, DEF and
+# GDS. The stage runs on 4 threads, since sign-off runs share the machine.
+ECO_START ?= $(FINAL)
+ECO2 ?= $(BUILD)/eco2
+ECO2_SCRIPTS := flow/eco2.tcl flow/eco2_table.tcl flow/eco2_route.tcl flow/eco2_splice.tcl flow/eco2_wires.tcl
+ECO2_STAGE = ECO_TABLE=flow/eco2_table.tcl ECO_REPORT=$(ECO2)/eco.txt ECO_NETS=$(ECO2)/nets.txt \
+  ECO_PATCHED_DB=$(ECO2)/patched.odb ECO_WIRES=$(ECO2)/wires.txt ECO_DRC=$(ECO2)/route_drc.rpt
+.PHONY: eco2 eco2-gds eco2-layers eco2-timing
+eco2 eco2-gds: NUM_CORES := 4
+eco2-timing: NUM_CORES := 2
+eco2: $(ECO2)/$(TOP).def
+
+$(ECO2)/inputs.sha: $(ECO_START)/$(TOP).def FORCE
+	$(call stamp,$@,$(ECO_START)/$(TOP).odb $(ECO2_SCRIPTS),)
+
+$(ECO2)/$(TOP).def: $(ECO2)/inputs.sha
+	rm -f $(ECO2)/eco.txt $(ECO2)/nets.txt $(ECO2)/wires.txt $(ECO2)/patched.odb $(ECO2)/route_drc.rpt $(ECO2)/drc.rpt
+	$(ECO2_STAGE) STAGE_DB=$(ECO_START)/$(TOP).odb ECO_DB=$(ECO2)/patched.odb \
+	  $(PNR) flow/eco2.tcl > $(ECO2)/edit.log 2>&1 || { tail -5 $(ECO2)/edit.log; exit 1; }
+	$(ECO2_STAGE) $(PNR) flow/eco2_route.tcl > $(ECO2)/route.log 2>&1 || { tail -5 $(ECO2)/route.log; exit 1; }
+	$(ECO2_STAGE) ECO_DB=$(ECO2)/$(TOP).odb ECO_CHECK=$(ECO2)/drc.rpt \
+	  $(PNR) flow/eco2_splice.tcl > $(ECO2)/splice.log 2>&1 || { tail -5 $(ECO2)/splice.log; exit 1; }
+	cp $(ECO_START)/$(TOP).sdc $(ECO2)/$(TOP).sdc
+	grep -v "^net \|^cell \|^pin \|^route " $(ECO2)/eco.txt
+
+# The stock flow merges the GDS of a flow variant of its own.
+ECO2_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco2
+eco2-gds: $(ECO2)/$(TOP).gds
+
+$(ECO2)/$(TOP).gds: $(ECO2)/$(TOP).def
+	rm -rf $(ECO2_RESULTS) && mkdir -p $(ECO2_RESULTS) $(ORFS_WORK)/logs/asap7/$(TOP)/eco2
+	cp $< $(ECO2_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=eco2 do-gds
+	cp $(ECO2_RESULTS)/6_final.gds $@
+
+# Masks that differ between the 1.4.1 and 1.5 GDS, layer by layer. Only
+# V1, M2, V2 and M3 may.
+PYTHON_EXE ?= python3
+eco2-layers: $(ECO2)/gds_layers.txt
+
+$(ECO2)/gds_layers.txt: $(ECO2)/$(TOP).gds
+	$(PYTHON_EXE) scripts/gds_layers.py --before $(ECO_START)/$(TOP).gds --after $< \
+	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --allowed V1 M2 V2 M3 --threads 4 -o $@.new
+	mv $@.new $@
+
+# Setup and hold of the new paths and of the whole block, in each mode and
+# corner, for the start database and then for the ECO's, which is compared
+# with it endpoint by endpoint. Two sessions run at a time.
+ECO2_TIMING := $(ECO2)/timing
+ECO2_READ_PINS := u_ring.u_regs.ack_rdata\[21\]$$_DFF_P_/D u_ring.u_regs.ack_rdata\[8\]$$_DFF_P_/D
+ECO2_ENDPOINTS := spare_g065_flop_1/D $(ECO2_READ_PINS) u_ring._3974_/B u_ring._4019_/C
+# $(call eco2_timing,MODE,CORNER,DB,NAME,PINS)
+define eco2_timing
+LIBS='$(CORNER_LIBS_$(2))' STAGE_DB=$(3) MODE=$(1) MODE_SDC=constraints/$(1).sdc CORNER=$(2) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SPEF_OUT=$(ECO2_TIMING)/$(4)_$(1)_$(2).spef \
+  REPORT=$(ECO2_TIMING)/$(4)_$(1)_$(2).txt SLACKS=$(ECO2_TIMING)/$(4)_$(1)_$(2)_slacks.txt ENDPOINTS='$(5)' \
+  $(PNR) flow/eco2_report.tcl > $(ECO2_TIMING)/$(4)_$(1)_$(2).log 2>&1
+endef
+
+eco2-timing: $(ECO2)/$(TOP).def
+	rm -rf $(ECO2_TIMING) && mkdir -p $(ECO2_TIMING)
+	@for mode in $(VIEW_MODES); do \
+	  $(call eco2_timing,$${mode},slow,$(ECO_START)/$(TOP).odb,start,$(ECO2_READ_PINS)) & \
+	  $(call eco2_timing,$${mode},fast,$(ECO_START)/$(TOP).odb,start,$(ECO2_READ_PINS)) & \
+	  wait; \
+	  BEFORE_SLACKS=$(ECO2_TIMING)/start_$${mode}_slow_slacks.txt \
+	    $(call eco2_timing,$${mode},slow,$(ECO2)/$(TOP).odb,eco2,$(ECO2_ENDPOINTS)) & \
+	  BEFORE_SLACKS=$(ECO2_TIMING)/start_$${mode}_fast_slacks.txt \
+	    $(call eco2_timing,$${mode},fast,$(ECO2)/$(TOP).odb,eco2,$(ECO2_ENDPOINTS)) & \
+	  wait; \
+	done
+	@status=0; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do for name in start eco2; do \
+	  report=$(ECO2_TIMING)/$${name}_$${mode}_$${corner}.txt; \
+	  grep -q "timing report complete" $$report 2>/dev/null && cat $$report || \
+	    { echo "ECO TIMING FAIL no complete report for $$name $$mode $$corner"; status=1; }; \
+	done; done; done; \
+	exit $$status
+
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, the constraints of both modes, SPEF at each
 # corner, a Liberty model for each mode and corner and the spare list, with
