@@ -1,0 +1,288 @@
+Release 1.5: metal-only ECO layout (draft)
+==========================================
+
+Release 1.5 adds the sticky alignment-lost bit (STATUS bit 21) and the
+revision field (CONFIG bits 11:8 = 1) to the routed 1.4.1 database with the
+spare cells of 1.4 (architecture, Release 1.5). This record covers the
+layout side only: the ECO stage as a flow step on the 1.4.1 final database,
+its routing on M2 and M3, the timing of the new paths and the mask
+comparison. The RTL patch is written separately, so equivalence, the
+benches and the ECO's sign-off configuration are not run yet.
+
+The start is the 1.4.1 final database, DEF and GDS (the layout of run S6),
+copied into ``build/start141``. Every run below used
+``make eco2 eco2-gds eco2-layers eco2-timing ECO_START=build/start141`` or
+its scripts at the state of that run, on 4 threads.
+
+The change
+----------
+
+The bit is one spare flop on core_clk. Its next state is
+``rst_n & (rehunt | (lost & !clear))``, so a re-hunt in the cycle of a
+clearing write leaves the bit set (design review, DR-M4). ``rehunt`` is
+the registered marker or overflow event that increments MARKER_ERRORS or
+OVERFLOWS, and ``clear`` is a write in the ACCESS state with STATUS
+selected and write data bit 21 set. Both read terms join the OR trees of
+read data bits 21 and 8 ahead of the COUNT select, so they need no COUNT
+term of their own, and the read data registers keep their input nets.
+
+The functional nets, found by query in ``flow/eco2_table.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Net
+     - Driver, place (um)
+   * - marker event, inverted
+     - u_ring._0419_
+     - QN of u_ring.u_regs.event_q[0], 34.6 42.1
+   * - overflow event, inverted
+     - u_ring._0420_
+     - QN of u_ring.u_regs.event_q[1], 32.6 44.3
+   * - core reset, inverted
+     - net4472
+     - BUFx4 of the reset tree, 77.9 31.3, a load 1.4 um from g065
+   * - state is ACCESS
+     - u_ring._0775_
+     - AND2x2 u_ring._2623_, 103.7 16.5
+   * - access is a write
+     - u_ring._0650_
+     - inverter on u_ring.u_regs.access_write, 93.1 23.5
+   * - write data bit 21, inverted
+     - u_ring._0390_
+     - QN of u_ring.u_regs.access_wdata[21], 95.2 13.5
+   * - address bit 2, inverted
+     - u_ring._0403_
+     - QN of u_ring.u_regs.access_addr[2], 92.4 21.3
+   * - address 0003 (STATUS)
+     - net2288
+     - BUFx3 behind AND3x1 u_ring._3222_, 69.8 25.4
+   * - address 0001 or 000D (CONFIG, DISCARDS)
+     - net2619
+     - BUFx4 behind AND3x1 u_ring._3186_, 53.5 31.3
+   * - read data bit 21, an OR input
+     - u_ring._1862_
+     - AO332x1 u_ring._3718_ 63.6 23.8, into OR4 u_ring._3974_ B
+   * - read data bit 8, an OR input
+     - u_ring._1373_
+     - AO332x1 u_ring._3229_ 89.6 21.1, into OR5 u_ring._4019_ C
+
+The netlist has no decode of CONFIG alone, so bit 8 takes
+``net2619 & !addr[2]``. The read data registers sit at 96.3 15.9
+(bit 21) and 92.1 20.0 (bit 8).
+
+The spare cells, in the three groups nearest the register file whose tie
+nets stay on M1 to M3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, place (um)
+     - Cells used
+   * - g056, 30.0 48.6
+     - nand2_1 (re-hunt)
+   * - g065, 68.9 30.0
+     - flop_1, aoi22_1 (kept), oai21_1 and inv_1 (next state), inv_2,
+       ao22_1 (read bit 21)
+   * - g070, 88.4 30.0
+     - nand2_1 and nor2_1 (STATUS write with bit 21), ao22_1 (read bit 8)
+
+Ten gates and one flop, 24 nets: 10 new, 2 OR inputs and 3 tie nets routed
+whole, and 9 functional nets that keep their wiring and gain a branch.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - E3
+     - first scratch session: every other net given special wiring of its
+       own shapes, its regular wiring left in place
+     - 774,911 cut-short markers on V1 to V6, one at every via: the router
+       reads a special net's regular wiring as well as its special wiring
+   * - E4
+     - regular wiring detached for the routing and attached after, in the
+       same session
+     - the branched net u_ring._0420_ came back with its branch twice and
+       without its old wiring, since the router's new wire took the
+       detached wire's place. Dropped
+   * - E5
+     - scratch copy with the regular wiring removed, wiring carried over as
+       wire codes into the patched database; read terms at the data
+       registers, gated by COUNT; every tapped net routed whole on M2 and
+       M3, so only nets without wiring above M3 could be tapped
+     - routed, 0 markers; setup at SS -74.5 ps at ack_rdata[8] and
+       -71.6 ps at ack_rdata[21]: the CONFIG decode AND3x1 u_ring._3186_
+       drove a 54 um new wire (14.5 fF, 231 ps slew)
+   * - E6
+     - read terms moved into the OR trees; tapped nets still routed whole
+     - worst setup back to +59.9 ps at SS, but 931 endpoints lost over 1 ps;
+       ack_rdata[1] from +176.7 to +101.7 ps (STATUS decode AND3x1 from 0.6
+       to 5.2 fF), scratch[14] -42 ps, the reset tree root -26 ps
+   * - E7
+     - every tapped net keeps its wiring and gains a branch from its pin
+       nearest the new loads; buffered decodes and a reset tree branch
+       tapped; three groups
+     - 24 nets routed, 254 um of wire (M2 137, M3 117) and 315 vias, no
+       marker but 22 between a branch and its own old wiring; check_drc on
+       the joined layout 0; the timing below
+   * - E8
+     - ``signoff run --only frozen,routing`` on E7, with a trial
+       configuration in the build folder whose [frozen] table starts from
+       the 1.4.1 DEF
+     - routing PASS (0 rules, 0 opens, 0 shorts); frozen FAIL on layer/M1
+       alone; figures below
+   * - E9
+     - ``make eco2-layers`` on the E7 GDS against the 1.4.1 GDS, 3 min 47 s
+     - GDS LAYERS PASS: 39 layers, only 20/0 M2, 21/0 V1, 25/0 V2 and
+       30/0 M3 differ
+   * - E10
+     - ``signoff run --only routing`` on the 1.4.1 DEF, for the figures
+       before
+     - routing PASS, figures as S6
+
+Routing
+-------
+
+The router honours special wiring: in E3 to E7 no net outside the table
+changed, and E8 counts 24 nets rerouted, exactly the table. Holding the
+other nets costs nothing measurable, since converting all 68,360 of them
+takes under a second and the detailed route of the 24 nets 5 s.
+
+Sign-off's routing figures put the ECO at 232 um and 194 vias more than
+1.4.1 (table below), a little under the router's 254 um and 315 vias,
+since the nets routed whole lost their old wiring.
+
+Two things decide whether a net fits:
+
+* A net that loses a pin (the OR inputs and the tie nets) must be routed
+  whole, so its old wiring must stay on M1 to M3. Eleven of the 18 groups
+  round the register file have a tie net with M4 wiring (g009, g010, g054,
+  g059, g060, g061, g066, g069, g071, g074, g076), which rules them out.
+  The stage stops on such a net and names the pin, and its cells must move
+  to another group.
+* A net that only gains loads keeps its old wiring. The scratch copy holds
+  that wiring on a separate special net and routes a branch from the old
+  pin nearest the new loads. The router then reports the branch against
+  its own old wiring at that pin (22 markers in E7), which are no fault
+  once both are one net. check_drc on the joined layout and sign-off's
+  routing check both find 0.
+
+Timing
+------
+
+From ``make eco2-timing`` on E7, one session per mode and corner with the
+flow's own extraction (not sign-off's), against the 1.4.1 database read
+the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4.1
+     - 1.5 (E7)
+   * - Worst setup, func SS / FF
+     - +59.9 / +214.7 ps
+     - +59.9 / +214.7 ps
+   * - Worst setup, shift SS / FF
+     - +231.8 / +354.2 ps
+     - +231.8 / +354.1 ps
+   * - Worst hold, both modes, SS / FF
+     - +26.9 / +7.2 ps
+     - +26.9 / +7.2 ps
+   * - Alignment-lost flop D, setup SS / FF
+     - none
+     - +419.9 / +666.6 ps
+   * - Alignment-lost flop D, hold SS / FF
+     - none
+     - +86.9 / +39.6 ps
+   * - ack_rdata[21] D, setup SS / FF
+     - +155.4 / +521.2 ps
+     - +146.5 / +517.4 ps
+   * - ack_rdata[8] D, setup SS / FF
+     - +136.0 / +521.9 ps
+     - +135.9 / +518.8 ps
+   * - OR input of bit 21 / bit 8, setup SS
+     - +316.6 / +283.3 ps
+     - +237.8 / +207.8 ps
+   * - OR input of bit 21 / bit 8, hold FF
+     - n/a
+     - +78.2 / +94.0 ps
+   * - Endpoints over 1 ps worse, setup SS / FF
+     - n/a
+     - 128 / 116 of 39,156
+   * - Endpoints over 1 ps worse, hold SS / FF
+     - n/a
+     - 0 / 0
+
+The largest setup losses at SS are a scan input behind the write data
+register (+819.5 to +774.5 ps) and ack_rdata[1] through the STATUS select
+(+176.7 to +147.6 ps). No hold repair is needed, so no spare buffer is in
+the paths.
+
+Layout figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4.1 (E10)
+     - 1.5 (E7, E8, E9)
+   * - Cells added, removed, moved, resized
+     - n/a
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - n/a
+     - 24 (the table)
+   * - Router violations, opens, shorts
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Wire length, signal nets
+     - 627,158.3 um
+     - 627,390.4 um
+   * - Wire length on M2 / M3
+     - 87,805.9 / 180,215.0 um
+     - 87,928.1 / 180,324.9 um
+   * - Vias
+     - 775,084
+     - 775,278
+   * - Masks that differ
+     - n/a
+     - V1, M2, V2, M3
+   * - Spare cells and tie nets with dont_touch after the edit
+     - 1,417 and 109
+     - 1,417 and 109
+
+Sign-off's frozen check, from E8::
+
+  FAIL  frozen       12 of 13 items passed, 151 s
+          fail layer/M1: 24 changes: eco2_access_write_n (VIA12 new at 88.857 30.321), ...
+  PASS  routing      6 of 6 items passed, 406 s
+
+base_layers, pins, pin_order, outline and the layers M4 to M7 and V3 to V6
+pass. The M1 item counts each new VIA12, whose bottom enclosure is on M1,
+as a change of that layer. Every connection to a cell pin needs one, so a
+[frozen] table that names M1 cannot pass for any metal-only change here,
+while the M1 mask is unchanged (E9: the merged M1 geometry is identical).
+The plan's [frozen] layers need a change, to M4 to M7 and V3 to V6 with
+M1 shown unchanged by the mask comparison, and that goes back to review
+with rows DR-M1 and DR-M6.
+
+Not checked
+-----------
+
+* Equivalence with the patched RTL, the benches, gate-level simulation,
+  scan shift and the four-state reset check on the ECO netlist: the RTL
+  patch is not in yet.
+* Sign-off's DRC deck and LVS on the ECO GDS, power, IR drop, the clock
+  and lane report: not run. Timing above is the flow's extraction, not
+  sign-off's.
+* The floorplan check with the ECO table (DR-M3), the spare list of 1.5
+  and signoff/gfprx_eco2.toml are still to be written.
+* E8 used a trial configuration in the build folder, not committed.
