@@ -130,7 +130,8 @@ Runs
        tapped; three groups
      - 24 nets routed, 254 um of wire (M2 137, M3 117) and 315 vias, no
        marker but 22 between a branch and its own old wiring; check_drc on
-       the joined layout 0; the timing below
+       the joined layout 0; the timing below. ``make eco2`` at 52bc0e1
+       rebuilt its DEF and netlist bit for bit in 11 s
    * - E8
      - ``signoff run --only frozen,routing`` on E7, with a trial
        configuration in the build folder whose [frozen] table starts from
