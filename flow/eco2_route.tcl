@@ -41,7 +41,8 @@ close $handle
 # routes, whatever their wire type, but never special wiring. Every net
 # outside the table, and the old wiring of each branched net, becomes
 # special wiring of the same shapes, and its regular wiring is removed,
-# since the router would read both.
+# since the router would read both. The shapes are core wires, because the
+# router extends the ends of an untyped special wire by half its width.
 proc hold_as_special {net} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
