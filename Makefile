@@ -603,6 +603,37 @@ model-ranges:
 	  > $(REPORTS)/model_ranges.txt
 	cat $(REPORTS)/model_ranges.txt
 
+# RELEASE 1.5 FUNCTION
+# rtl/, model/, tb/ and tb_power/ stay as in release 1.4.1, so that the flow
+# still rebuilds its database. The copy takes every patch in eco/, the RTL
+# first, then the model, then the others by name, and fails on a patch that
+# does not apply exactly. Its design description names the copy.
+ECO2 := $(BUILD)/eco2
+ECO2_COPIED := rtl model tb tb_power macros
+ECO2_PATCHES := eco/rtl.patch eco/model.patch $(sort $(filter-out eco/rtl.patch eco/model.patch,$(wildcard eco/*.patch)))
+ECO2_INPUTS := design.json scripts/eco_design.py $(ECO2_PATCHES) $(foreach dir,$(ECO2_COPIED),$(wildcard $(dir)/*))
+.PHONY: eco2-source eco2-model-check
+eco2-source: $(ECO2)/design.json
+
+$(ECO2)/source.sha: FORCE
+	$(call stamp,$@,$(ECO2_INPUTS),$(ECO2_PATCHES))
+
+$(ECO2)/design.json: $(ECO2)/source.sha
+	rm -rf $(ECO2)/src && mkdir -p $(ECO2)/src
+	cp -r $(ECO2_COPIED) design.json $(ECO2)/src/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO2)/src < $$patch || { echo "ECO2 SOURCE FAIL $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py --copy $(ECO2)/src --copied $(ECO2_COPIED) --out $@
+
+# The patched model's loop check.
+eco2-model-check: $(ECO2)/design.json
+	rm -rf $(ECO2)/model && mkdir -p $(ECO2)/model
+	verilator --binary -Wno-fatal --top-module gfprx_model_check -Mdir $(ECO2)/model/obj \
+	  $(ECO2)/src/model/gfprx_model_pkg.sv $(ECO2)/src/model/gfprx_model_check.sv > $(ECO2)/model/build.log 2>&1
+	$(ECO2)/model/obj/Vgfprx_model_check > $(ECO2)/model/run.log 2>&1; tail -1 $(ECO2)/model/run.log
+	grep -q "^MODEL PASS" $(ECO2)/model/run.log
+
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the
 # sources. Each --only run gets its own folder, because a run empties it.
@@ -670,4 +701,4 @@ ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-che
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco \
 	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
-	  $(BUILD)/ci $(BUILD)/model $(BUILD)/enable_window_fault $(BUILD)/lockstep $(BUILD)/lockstep_test $(BUILD)/enable_mutants $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x
+	  $(BUILD)/ci $(BUILD)/model $(BUILD)/eco2 $(BUILD)/enable_window_fault $(BUILD)/lockstep $(BUILD)/lockstep_test $(BUILD)/enable_mutants $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x
