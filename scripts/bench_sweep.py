@@ -205,8 +205,8 @@ def main():
     runner.add_argument("--only", action="append", help="run only the named runs, in this order")
     runner.add_argument("--ranges", action="store_true", help="print each counter read with the model's range")
     runner.add_argument("--stop-on-fail", action="store_true", help="start no run after the first that fails")
-    runner.add_argument("--expect", choices=["pass", "fail"], default="pass",
-                        help="exit 0 when every run passes, or when at least one fails")
+    runner.add_argument("--expect", choices=["pass", "fail", "each-fails"], default="pass",
+                        help="exit 0 when every run passes, when at least one fails, or when every run ends in BENCH FAIL")
     checker = commands.add_parser("compare")
     checker.add_argument("before")
     checker.add_argument("after")
@@ -220,6 +220,13 @@ def main():
         sys.exit(1)
     if arguments.expect == "fail" and not failing:
         sys.exit(1)
+    if arguments.expect == "each-fails":
+        # A run that ends without a verdict, a build error among them, has
+        # not been seen to fail.
+        unfailed = [result["run"] for result in results if result["verdict"] != "fail"]
+        if unfailed or len(results) != total:
+            print(f"BENCH SWEEP FAIL not every run ended in BENCH FAIL: {', '.join(unfailed) or 'runs not started'}")
+            sys.exit(1)
 
 
 if __name__ == "__main__":
