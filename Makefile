@@ -612,7 +612,7 @@ ECO2 := $(BUILD)/eco2
 ECO2_COPIED := rtl model tb tb_power macros
 ECO2_PATCHES := eco/rtl.patch eco/model.patch $(sort $(filter-out eco/rtl.patch eco/model.patch,$(wildcard eco/*.patch)))
 ECO2_INPUTS := design.json scripts/eco_design.py $(ECO2_PATCHES) $(foreach dir,$(ECO2_COPIED),$(wildcard $(dir)/*))
-.PHONY: eco2-source eco2-model-check
+.PHONY: eco2-source eco2-model-check eco2-bench eco2-new-runs-fail eco2-function
 eco2-source: $(ECO2)/design.json
 
 $(ECO2)/source.sha: FORCE
@@ -633,6 +633,29 @@ eco2-model-check: $(ECO2)/design.json
 	  $(ECO2)/src/model/gfprx_model_pkg.sv $(ECO2)/src/model/gfprx_model_check.sv > $(ECO2)/model/build.log 2>&1
 	$(ECO2)/model/obj/Vgfprx_model_check > $(ECO2)/model/run.log 2>&1; tail -1 $(ECO2)/model/run.log
 	grep -q "^MODEL PASS" $(ECO2)/model/run.log
+
+# Every run of the locked bench and of the ECO configuration's extra
+# benches, the release 1.5 runs among them, on the patched copy with the
+# patched model, four at a time.
+ECO2_SWEEP = python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx_eco2.toml --simulator '$(LOCKSTEP_SIM)' --jobs 4
+eco2-bench eco2-new-runs-fail: SIM_THREADS := 2
+
+eco2-bench: $(ECO2)/design.json
+	rm -rf $(ECO2)/bench
+	$(ECO2_SWEEP) --design $(ECO2)/design.json --work $(ECO2)/bench > $(ECO2)/bench.log 2>&1; \
+	  status=$$?; cat $(ECO2)/bench.log; exit $$status
+
+# Each release 1.5 run, on the 1.4.1 RTL of rtl/ with the patched model and
+# bench, must end in BENCH FAIL.
+ECO2_NEW_RUNS := alignment_events alignment_overflow alignment_window alignment_resets revision revision_gfprx_n_trib_20
+eco2-new-runs-fail: $(ECO2)/design.json
+	rm -rf $(ECO2)/new_runs_base
+	$(ECO2_SWEEP) --design design.json --work $(ECO2)/new_runs_base $(addprefix --only ,$(ECO2_NEW_RUNS)) \
+	  --expect each-fails > $(ECO2)/new_runs_base.log 2>&1; status=$$?; cat $(ECO2)/new_runs_base.log; exit $$status
+
+# Sign-off's function checks of the ECO configuration.
+eco2-function: $(ECO2)/design.json
+	signoff run signoff/gfprx_eco2.toml --only design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/eco2-func
 
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the
