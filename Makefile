@@ -612,7 +612,7 @@ ECO2 := $(BUILD)/eco2
 ECO2_COPIED := rtl model tb tb_power macros
 ECO2_PATCHES := eco/rtl.patch eco/model.patch $(sort $(filter-out eco/rtl.patch eco/model.patch,$(wildcard eco/*.patch)))
 ECO2_INPUTS := design.json scripts/eco_design.py $(ECO2_PATCHES) $(foreach dir,$(ECO2_COPIED),$(wildcard $(dir)/*))
-.PHONY: eco2-source eco2-model-check eco2-bench eco2-new-runs-fail eco2-function
+.PHONY: eco2-source eco2-model-check eco2-bench eco2-new-runs-fail eco2-fault-test eco2-function
 eco2-source: $(ECO2)/design.json
 
 $(ECO2)/source.sha: FORCE
@@ -652,6 +652,14 @@ eco2-new-runs-fail: $(ECO2)/design.json
 	rm -rf $(ECO2)/new_runs_base
 	$(ECO2_SWEEP) --design design.json --work $(ECO2)/new_runs_base $(addprefix --only ,$(ECO2_NEW_RUNS)) \
 	  --expect each-fails > $(ECO2)/new_runs_base.log 2>&1; status=$$?; cat $(ECO2)/new_runs_base.log; exit $$status
+
+# Each release 1.5 run must catch its own change to the patched register
+# file: the set term with a loss event or without the overflow, the clear
+# on a read, on any page or without bit 21, three core_clk cycles late or
+# early, no core reset, and another revision.
+eco2-fault-test: SIM_THREADS := 2
+eco2-fault-test: $(ECO2)/design.json
+	tests/alignment_fault.sh $(ECO2)/src/rtl $(ECO2)/fault '$(LOCKSTEP_SIM)' 4
 
 # Sign-off's function checks of the ECO configuration.
 eco2-function: $(ECO2)/design.json
