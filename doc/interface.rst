@@ -215,7 +215,8 @@ ranges of the table, slots 20 to 31 of CAL_STANDBY and CAL_ACTIVE (0054 to
 COUNT_HI of c from N_TRIB up or of k = 6 and 7 are unmapped. A read of an
 unmapped COUNT_LO leaves the latched high half as it was. DISCARDS and
 CHANNEL_ENABLE belong to release 1.1, and release 1.0 treats 000D and 0021
-as unmapped.
+as unmapped. The revision in CONFIG and bit 21 of STATUS belong to release
+1.5, and earlier releases read both as 0.
 
 .. list-table::
    :header-rows: 1
@@ -231,18 +232,19 @@ as unmapped.
    * - 0001
      - CONFIG
      - RO
-     - bits 4:0 N_TRIB
+     - bits 4:0 N_TRIB, bits 11:8 revision (release 1.5: 1)
    * - 0002
      - SCRATCH
      - RW
      - any value, 0 after reset
    * - 0003
      - STATUS
-     - RO
+     - RO, bit 21 W1C
      - bit 0 deskew aligned, bit 1 ODUC frame in sync, bit 2 multiframe
        locked, bits 12:8 bits 4:0 of the last frame's OMFI byte (0 after
        reset), bits 19:16 lane N out of reset (as seen by the core), bit 20
-       calendar commit pending
+       calendar commit pending, bit 21 release 1.5: alignment lost (see
+       Alignment lost), 0 after reset
    * - 0008
      - MARKER_ERRORS
      - RO
@@ -423,6 +425,57 @@ A DISCARDS read includes every packet discarded whose reference word was
 captured more than the enable depth before the read request's byte 0 was
 taken from ring_in, and may include later ones.
 
+Alignment lost
+--------------
+
+Release 1.5 adds a sticky bit that tells the host of a lane re-hunt without
+comparing the event counters with earlier reads, and a revision field that
+tells a metal revision of the block from the base. The release is a
+metal-only change of the routed 1.4.1 block, and everything else at the
+ports and registers is as in release 1.4.1.
+
+* STATUS bit 21 is set by every re-hunt that MARKER_ERRORS or OVERFLOWS
+  counts. It stays set until the host writes STATUS with bit 21 set.
+* A write to STATUS with bit 21 clear leaves the bit, and the other STATUS
+  bits stay read-only. A write of bit 21 to any other register, and a read
+  of STATUS whatever its data bytes, leave it too.
+* An ODUC frame loss or a multiframe loss alone does not set it.
+* The core's reset (rst_n with core_clk running) clears it. A re-hunt that
+  LANE_RESETS counts does not set it. With every clock running a lane goes
+  into reset only with the core, whose reset clears the bit anyway.
+* A reset of the ring domain alone leaves it, because the register file is
+  in the core domain. The ring domain is reset alone by rst_n while core_clk
+  is held. The lanes' reset synchronizers clear with it.
+* CONFIG bits 11:8 read 1 from release 1.5 on, and bits 4:0 still give
+  N_TRIB.
+
+A ring reset alone returns the node's request toggle to 0 and leaves the
+core's acknowledge toggle as it was, which is 1 after an odd number of
+completed accesses since the last core reset. The node then takes the next
+request as already acknowledged and replies without a core access, so a
+read returns a stale value and a write is lost. After an even number of
+accesses the next request is served as usual. Release 1.4.1 behaves the
+same, and release 1.5 does not change it.
+
+Clear window
+~~~~~~~~~~~~
+
+Whether a re-hunt that meets a clearing write leaves the bit set depends on
+when its cause reached the lane pins. The cause of a marker mismatch is the
+word that carries the marker on some lanes but not all, and the cause of an
+overflow is the word that finds a lane's FIFO full. At the ports the outcome
+is bounded by two times.
+
+* A re-hunt whose cause is captured at the lane pins, on any lane, after
+  the ring_clk edge that drives the first byte of the write's reply on
+  ring_out_data leaves the bit set.
+* A re-hunt whose cause is captured at the lane pins, on the first lane to
+  carry it, more than the alignment depth before the ring_clk edge that
+  takes byte 0 of the write request from ring_in is cleared by the write.
+  The alignment depth is derived in the gfprx specification (Alignment
+  lost).
+* In between, either outcome may be seen.
+
 Where requests meet
 -------------------
 
@@ -472,3 +525,7 @@ Where requests meet
    * - Abort or page shortage and a discarded packet (release 1.1)
      - Nothing is cut or counted, and the channel's next packet is sampled
        as usual.
+   * - STATUS write with bit 21 set and a re-hunt (release 1.5)
+     - The bit is cleared or left set, as the clear window states. Inside the
+       core a re-hunt counted at the edge of the clearing write leaves it
+       set.

@@ -623,6 +623,145 @@ to CHANNEL_ENABLE at phases spread over a core cycle took effect 34.83 to
 35.76 ns after R0, and each reply's first byte left at least 16.2 ns after
 the write took effect.
 
+Alignment lost
+--------------
+
+STATUS bit 21 and the CONFIG revision (interface description, Alignment
+lost) come in release 1.5 as a metal-only change of the routed 1.4.1
+database, built from the spare cells of release 1.4 beside the register
+file in u_ring. The RTL change is therefore held to one register and a few
+gates in u_regs, with no port, state machine or other register changed.
+rtl/ stays as in release 1.4.1, and the change is a patch in eco/ that the
+build applies to a copy.
+
+* ``alignment_lost`` is reset by the core reset only, so a reset of the ring
+  domain alone (rst_n with core_clk held) leaves it.
+* It is set by ``alignment_set = event_q[0] || event_q[1]``. These are the
+  registered marker mismatch and overflow events that open the clock gates
+  of MARKER_ERRORS and OVERFLOWS, so the bit is set at the core_clk edge at
+  which either counter counts.
+* It is cleared by ``alignment_clear = state == ACCESS && access_write &&
+  status_hit && access_wdata[21]``, where ``status_hit`` is the STATUS decode
+  ``low_page && offset == 8'h03``. The clear takes effect at the edge that
+  ends ACCESS, at which the acknowledge toggles.
+* A set and a clear at the same edge leave the bit set, so a re-hunt is
+  never lost to a clear.
+* The lane reset event (``event_q[2]``) is left out. With every clock
+  running, its re-hunt comes only with the core's reset, which clears the
+  bit, so the term could not be seen at the ports.
+* ``ack_rdata`` loads ``release_bits``, ORed in after the count
+  multiplexer. Bit 21 is ``status_hit && alignment_lost``, and bits 11:8 are
+  ``config_hit`` (``low_page && offset == 8'h01``) masked by ``REVISION``,
+  which is 1. A counter address never selects CONFIG or STATUS, so counter
+  reads are unchanged, and the two terms sit at the D pins of bits 21 and 8
+  as the metal-only change adds them.
+
+The next state is ``!rst && (alignment_set || alignment_lost &&
+!alignment_clear)``. One gate form that fits a single spare group is given
+below. The ECO's table may use another, since sign-off's equivalence check
+of the ECO's netlist against the copy's synthesized one proves whichever is
+used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - Existing signals used
+   * - NOR2
+     - ``!(event_q[0] || event_q[1])``
+     - ``event_q[0]``, ``event_q[1]``
+   * - NAND2
+     - ``!(status_hit && state == ACCESS && access_write)``
+     - the STATUS decode and the ACCESS write strobe, or the nets that form
+       them
+   * - INV
+     - ``!access_wdata[21]``
+     - ``access_wdata[21]``
+   * - OAI21
+     - ``!((NAND2 || INV) && alignment_lost)``, low when the bit holds
+     - the flop's Q
+   * - AOI22
+     - ``!(NOR2 && OAI21 || rst)``, the flop's D
+     - ``rst``
+   * - SDFHx1
+     - ``alignment_lost``, SI and SE tied low
+     - core_clk
+   * - AO22
+     - ``status_hit && alignment_lost || old``, at the D pin of
+       ``ack_rdata[21]``
+     - the STATUS decode, the old D net of bit 21
+   * - NOR2 and INV
+     - ``config_hit || old``, at the D pin of ``ack_rdata[8]``
+     - the CONFIG decode, the old D net of bit 8
+
+Alignment depth
+~~~~~~~~~~~~~~~
+
+The clear window at the ports needs the longest time from the capture of a
+re-hunt's cause at the lane pins to the edge that sets the bit. For a marker
+mismatch this is a count of register stages with the same allowances as
+the enable depth, lane-to-lane skew and a synchronizer that resolves late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Clock
+     - Cycles
+   * - Lane-to-lane skew, first to last lane of one word
+     - laneN_clk
+     - 2
+   * - Capture flops of the last lane
+     - laneN_clk
+     - 0
+   * - FIFO entry and write pointer
+     - laneN_clk
+     - 1
+   * - Write pointer synchronizer, first flop: the next core_clk edge, or
+       the one after when it resolves late
+     - core_clk
+     - 2
+   * - Write pointer synchronizer, second flop
+     - core_clk
+     - 1
+   * - Deskew event register (``marker_error_event``)
+     - core_clk
+     - 1
+   * - Register file event register (``event_q``)
+     - core_clk
+     - 1
+   * - Counter and ``alignment_lost``
+     - core_clk
+     - 1
+
+The sum is 3 lane cycles and 6 core cycles, 3 x 1,142.86 + 6 x 941.18 =
+9,076 ps or 9.64 core cycles. The alignment depth is therefore **10
+core_clk cycles** (9.41 ns), counted from the lane clock edge at which the
+first lane captures the cause to the core_clk edge that sets the bit.
+
+* In ALIGNED the last lane's FIFO keeps no backlog (Enable depth), so the
+  deskew sees a mismatch in the cycle in which the second synchronizer
+  flop shows the word on the last lane.
+* The word that finds a FIFO full toggles the lane's overflow flag at the
+  next lane edge, and the flag crosses two flops like the pointer. The
+  overflow path is 1 lane cycle and 6 core cycles (6.79 ns), within the
+  depth.
+
+Clear timing
+~~~~~~~~~~~~
+
+A clearing write takes effect at the edge that ends ACCESS, no sooner than
+8 ring_clk cycles and 3 core_clk cycles after the edge R0 that takes its
+byte 0 (Write timing), which is 37 core cycles. A re-hunt whose cause was
+captured more than the alignment depth before R0 has set the bit by R0, so
+the write clears it. The acknowledge toggles at the same edge, and the
+reply's first byte leaves no sooner than the third ring_clk edge after it,
+so a re-hunt whose cause reaches the pins after that byte is counted after
+the clear and leaves the bit set. These are the interface's two bounds.
+The verification plan (Release 1.5) derives the narrower window that the
+bench's clocks give.
+
 Burst scheduler and output
 --------------------------
 
@@ -1095,3 +1234,8 @@ now allows one more cut in that case, and the re-hunt run 25 frames apart
 passes. The verification plan (Release 1.4.1) gives the rule, the ranges
 that widen and the runs that show them. The cut rules of this specification
 are unchanged.
+
+Release 1.5 leaves rtl/ as in release 1.4.1, so that the flow rebuilds the
+1.4.1 database, and makes its RTL change (Alignment lost) as a patch that
+the build applies to a copy, laid out as a metal-only change with the spare
+cells.
