@@ -634,10 +634,10 @@ eco2-model-check: $(ECO2)/design.json
 	$(ECO2)/model/obj/Vgfprx_model_check > $(ECO2)/model/run.log 2>&1; tail -1 $(ECO2)/model/run.log
 	grep -q "^MODEL PASS" $(ECO2)/model/run.log
 
-# Every run of the locked bench and of the ECO configuration's extra
-# benches, the release 1.5 runs among them, on the patched copy with the
-# patched model, four at a time.
-ECO2_SWEEP = python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx_eco2.toml --simulator '$(LOCKSTEP_SIM)' --jobs 4
+# Every run of the locked bench, of the ECO configuration's extra benches
+# and of eco/size_bench.toml, the release 1.5 runs among them, on the
+# patched copy with the patched model, four at a time.
+ECO2_SWEEP = python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx_eco2.toml --extra-bench eco/size_bench.toml --simulator '$(LOCKSTEP_SIM)' --jobs 4
 eco2-bench eco2-new-runs-fail: SIM_THREADS := 2
 
 eco2-bench: $(ECO2)/design.json

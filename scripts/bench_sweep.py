@@ -110,7 +110,12 @@ def sweep(arguments):
     model = Path(arguments.model) if arguments.model else repository / MODEL
     if not model.is_file():
         fail(f"model {model} is missing")
-    runs = bench_runs(design, arguments.extra_bench, repository)
+    runs = bench_runs(design, None, repository)
+    for settings in arguments.extra_bench or []:
+        runs += bench_runs(design, settings, repository)[len(design["bench"]["plusargs"]):]
+    names = [run["name"] for run in runs]
+    if len(set(names)) != len(names):
+        fail("two runs have the same name: " + ", ".join(sorted({name for name in names if names.count(name) > 1})))
     if arguments.only:
         known = {run["name"] for run in runs}
         missing = [name for name in arguments.only if name not in known]
@@ -196,7 +201,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     runner = commands.add_parser("run")
     runner.add_argument("--design", default="design.json")
-    runner.add_argument("--extra-bench", help="sign-off settings whose [[extra_bench]] runs are added")
+    runner.add_argument("--extra-bench", action="append",
+                        help="settings whose [[extra_bench]] runs are added, sign-off's or a list of its own; may repeat")
     runner.add_argument("--rtl", help="RTL folder in place of rtl/")
     runner.add_argument("--model", help="model package in place of " + MODEL)
     runner.add_argument("--work", required=True)

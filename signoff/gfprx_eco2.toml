@@ -38,7 +38,9 @@ plusargs = ["+test=reset_counts", "+test=reset_sweep", "+test=rehunt_joins", "+t
 
 # RELEASE 1.5 RUNS
 # STATUS bit 21 and the CONFIG revision, added to the gated-logic bench by
-# eco/tb_power.patch. The revision run also goes at N_TRIB = 20.
+# eco/tb_power.patch. The revision run at N_TRIB = 20 stands in
+# eco/size_bench.toml, because the mutant check reads the design without a
+# bench's defines and would run it on the design at N_TRIB = 8.
 [[extra_bench]]
 top = "gfprx_power_tb"
 files = ["build/eco2/src/macros/ICGx1_ASAP7_75t_R.sv", "build/eco2/src/macros/fakeram_256x128.sv",
@@ -49,17 +51,6 @@ inc = ["build/eco2/src/tb_power"]
 timescale = "1ns/1ps"
 plusargs = ["+test=alignment_events", "+test=alignment_overflow", "+test=alignment_window",
             "+test=alignment_resets", "+test=revision"]
-
-[[extra_bench]]
-top = "gfprx_power_tb"
-files = ["build/eco2/src/macros/ICGx1_ASAP7_75t_R.sv", "build/eco2/src/macros/fakeram_256x128.sv",
-         "build/eco2/src/macros/fakeregfile_128x64.sv", "build/eco2/src/macros/fakeregfile_64x64.sv",
-         "build/eco2/src/model/gfprx_model_pkg.sv", "build/eco2/src/tb/gfprx_tb_pkg.sv",
-         "build/eco2/src/tb_power/gfprx_power_tb.sv"]
-inc = ["build/eco2/src/tb_power"]
-timescale = "1ns/1ps"
-defines = ["GFPRX_N_TRIB=20"]
-plusargs = ["+test=revision"]
 
 # COVERAGE
 # Release 1.3 clocks the standby calendar only in reset and in the cycle of a
