@@ -1477,3 +1477,322 @@ assembler is applied by the sweep. The case was changed to cover both.
 rehunt_close now runs in the third extra bench of the sign-off
 configuration at N_TRIB = 20, so it counts in coverage and mutants, and
 ``make rehunt-close`` and its row in signoff/pending are gone.
+
+Release 1.5
+-----------
+
+Release 1.5 adds STATUS bit 21 (alignment lost) and the CONFIG revision as
+a metal-only change. rtl/, model/, tb/ and tb_power/ stay as in release
+1.4.1, and eco/ holds the changes as patches, which ``make eco2-source``
+applies to a copy in build/eco2/src with no fuzz. The model patch gives
+the model the revision, the sticky bit and a window for a clearing write in
+flight (``status_write_start`` and ``status_write_end``), in the way the
+channel enable's write window is held. The new runs stand in a patch to the
+copy of the gated-logic bench, which the ECO configuration
+(signoff/gfprx_eco2.toml) runs as an extra bench at N_TRIB = 8. The
+revision run at N_TRIB = 20 stands in eco/size_bench.toml, for the reason
+given under Running. The bench copy also gains a lane clock that can stop,
+a frame loss and a dead lane that the model is told of, and a re-hunt
+placed on a chosen lane edge or on the first word after a reply starts. The
+locked bench needs no patch, because its CONFIG and STATUS reads mask the
+new bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Seen to fail on the 1.4.1 RTL (run AL2)
+   * - alignment_events
+     - four channels in traffic: an ODUC frame loss and a multiframe loss
+       leave the bit clear, with FRAME_LOSSES and MULTIFRAME_LOSSES as the
+       model counts them and no re-hunt counted. A marker mismatch sets it
+       and MARKER_ERRORS reads 1. A STATUS write of all ones but bit 21,
+       bit 21 written to nine other addresses (0001, 0002, 0004, 0007, 0013,
+       0083, 0103, 1003, 8003) and a STATUS read whose data bytes carry bit
+       21 leave it, and bits 0 to 2 and 16 to 20 do not move. A write with
+       bit 21 clears it, and all ones or 0 written to the clear bit leave it
+       clear. A second mismatch sets it again. Every packet and counter
+       against the model
+     - after a marker mismatch: STATUS reads 000f1100, alignment lost
+       expected 1
+   * - alignment_overflow
+     - lane 1 carries no word for 1500 words in traffic. Halfway through,
+       the deskew is hunting, OVERFLOWS has counted, MARKER_ERRORS and
+       LANE_RESETS read 0, and the bit is set. After the lanes lock again a
+       clearing write leaves it clear for 12 frames with no new count.
+       Every packet and counter against the model
+     - alignment lost not set by the overflow: STATUS reads 000f0400
+   * - alignment_window
+     - 15 re-hunts placed around a clearing write, judged by the model's
+       window and by both of the interface's bounds (below). MARKER_ERRORS
+       reads 15
+     - trial 3: re-hunt word taken 32.039 ns after byte 0, alignment lost
+       reads 0, expected 1
+   * - alignment_resets
+     - the bit set before each reset. A core reset with the domains released
+       together and one with the core released last clear it, a ring reset
+       alone keeps it, and a core reset after that clears it. The ring's
+       first packet after each reset, in its first cycle, reads STATUS.
+       After the ring reset alone MARKER_ERRORS, LANE_RESETS and SCRATCH
+       keep their values
+     - first stream, after the re-hunt: STATUS reads 001f1200, alignment
+       lost expected 1
+   * - revision, at N_TRIB = 8 and 20
+     - CONFIG reads revision 1 and N_TRIB, taken from the define that sets
+       the top's default, after reset, after writes of all ones and of 0,
+       and as the first access after a reset in both release orders
+     - CONFIG after reset (0001) reads 00000008, expected 00000108 (and
+       00000014, expected 00000114, at N_TRIB = 20)
+
+A re-hunt is made by lane 0's marker on a word between frame starts. The
+word lies at least 24 words after a frame start and 26 before the next.
+Lane 0 then overflows while it holds the stray marker and drops it, and the
+deskew locks once, at the next frame start (specification, Deskew). Nearer
+the next start, lane 0 would not overflow in time, the deskew would lock on
+the stray marker and count a second mismatch. MARKER_ERRORS reads exactly
+one count a re-hunt in alignment_events and alignment_window.
+
+Judging the clear window
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We derive the window from the specification (Alignment depth, Clear timing,
+Write timing), with T the core_clk period, L the lane period, R0 the
+ring_clk edge that takes byte 0 of the clearing write and C the lane edge
+that takes the re-hunt's word.
+
+* The request toggles at R0 + 8 ring_clk cycles (32 ns). The core's first
+  synchronizer flop takes it at the next core_clk edge, or at the one after
+  where it resolves late, and the clear takes effect 3 core_clk cycles later,
+  at E. E therefore lies after R0 + 32 ns + 3T and no later than R0 + 32 ns
+  + 5T.
+* The bit is set at S, more than L + 4T and at most L + 6T after C. These
+  are the stage table's counts with the skew row at 0, because these runs
+  have no lane skew.
+* The bit stays set when S is at or after E, since the set wins at one
+  edge.
+
+A re-hunt is therefore cleared when C is at or before R0 + 32 ns - L - 3T,
+and left set when C is at or after R0 + 32 ns + T - L. At the bench's
+periods (941 ps and 1143 ps) these are **R0 + 28.034 ns and R0 + 31.798
+ns**, a window of four core_clk cycles. The interface alone bounds it by the
+alignment depth, 9.41 ns before R0, and by the reply's first byte, which
+left 48.0 ns after R0 in every trial. The model takes the window from these
+two times: a re-hunt whose word is taken inside it may leave the bit either
+way, and the others must give the one outcome.
+
+Each trial clears the bit, places one re-hunt and writes STATUS with bit 21
+set at a chosen ring_clk edge, and reads STATUS after the reply. A re-hunt
+before the depth is placed first, and the write then goes at the first
+ring_clk edge more than the depth after its word. A re-hunt after the reply
+goes on the first suitable word that the source makes after the reply's
+first byte. The others are aimed like the channel enable's writes, at a
+ring_clk edge and a lane edge whose distance falls in the chosen range. The
+run fails when a write's byte 0 or a re-hunt's word is not taken where it
+was aimed. In run AL1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Trials
+     - Word taken after byte 0 (ns)
+     - Cleared
+     - Left set
+   * - more than the depth before
+     - 2
+     - -12.946, -12.837
+     - 2
+     - 0
+   * - 0.1 ns to one core cycle below the window
+     - 4
+     - 27.195 to 27.709
+     - 4
+     - 0
+   * - inside the window
+     - 3
+     - 29.726, 30.760, 30.866
+     - 0
+     - 3
+   * - 0.1 ns to one core cycle above the window
+     - 4
+     - 32.039 to 32.417
+     - 0
+     - 4
+   * - after the reply's first byte
+     - 2
+     - 53.320, 53.429
+     - 0
+     - 2
+
+The simulator has no late synchronizer, so the RTL switches between 27.709
+and 29.726 ns in this run, about one to two core_clk cycles above the lower
+edge. A clear three core_clk cycles late fails the trials just above the
+window, and one three cycles early fails the trials just below it (fault
+cases below).
+
+Resets
+~~~~~~
+
+A reset of the ring domain alone is rst_n for 16 ring_clk cycles while
+core_clk and the lane clocks are held. The ring's first packet reads STATUS
+while core_clk is still held, core_clk runs again 60 ns after rst_n rises,
+and the lane clocks after the reply. Holding the lane clocks keeps the lanes
+in reset until the core has seen it, so the core holds their pointers at
+zero. The deskew is left hunting first, by stopping the source right after
+a re-hunt, so that the core counts no re-hunt when it sees the lanes in
+reset.
+
+The core's acknowledge toggle keeps its value across a ring reset alone,
+while the node's request toggle returns to 0. The run therefore makes an
+even number of accesses after the last core reset before it. In a copy of
+the bench that made the number odd and a copy of the RTL that printed each
+access in the core (run AL5, outside the repository), the STATUS read in
+the ring's first cycle returned 00000000, the data of the last read before
+the reset (LANE_RESETS), and the core made no access for it. The interface
+description (Alignment lost) states this, which release 1.4.1 shares.
+
+Fault cases
+~~~~~~~~~~~
+
+``make eco2-fault-test`` copies the patched RTL, changes the register file
+in one place and runs the run meant to catch it, which must end in BENCH
+FAIL. Run AL4 caught all ten:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Run and first error
+   * - frame_loss_sets
+     - FRAME_LOSSES' event in the set term
+     - alignment_events: after an ODUC frame loss, STATUS reads 002f0807
+   * - multiframe_loss_sets
+     - MULTIFRAME_LOSSES' event in the set term
+     - alignment_events: after a multiframe loss, STATUS reads 002f0d07
+   * - overflow_left_out
+     - the set term without the overflow event
+     - alignment_overflow: alignment lost not set by the overflow
+   * - clear_on_read
+     - the clear without the write strobe
+     - alignment_events: after a STATUS read with bit 21 in its data,
+       STATUS reads 000f0207
+   * - clear_on_any_page
+     - the clear decode without the page
+     - alignment_events: after bit 21 written to other registers, STATUS
+       reads 000f0207
+   * - clear_without_bit
+     - the clear without bit 21 of the data
+     - alignment_events: STATUS reads 000f0107 after a write of ffdfffff
+   * - clear_late
+     - the clear through three more flops
+     - alignment_window: trial 3, 32.039 ns after byte 0, reads 0
+   * - clear_early
+     - the clear at the first core_clk edge after the node's request toggle
+     - alignment_window: trial 1, 27.195 ns after byte 0, reads 1
+   * - no_core_reset
+     - no reset of the bit
+     - alignment_resets: after a core reset, STATUS reads 002f0000
+   * - revision_two
+     - revision 2
+     - revision: CONFIG reads 00000208, expected 00000108
+
+A first form of clear_early took the clear while the request waited in
+IDLE, which holds it for three cycles up to one cycle before the real
+clear. It passed the window run, and the script failed on it, as it must.
+
+Two changes cannot be seen at the ports, and no case holds them. A clear
+that wins over a set at the same edge needs a re-hunt counted in the cycle
+of the clearing write, which no run can aim (both synchronizers decide it).
+The lane reset event is left out of the set term, because with every clock
+running its re-hunt comes only with the core's reset, which clears the bit.
+
+Running
+~~~~~~~
+
+The runs below were made on commit 7c8ccde, on a machine shared with
+layout runs, with two simulator threads a run and at most four runs or
+sign-off jobs at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Outcome
+   * - AL1
+     - ``make eco2-bench``
+     - 32 of 32 passed in 27 s in the four-state simulator: the twelve runs
+       of the locked bench, the 14 runs of the sign-off configuration's
+       three extra benches and the six new runs, all on the patched copy
+       with the patched model
+   * - AL2
+     - ``make eco2-new-runs-fail``
+     - each of the six new runs ended in BENCH FAIL on the 1.4.1 RTL, with
+       the first errors in the table of runs above
+   * - AL3
+     - ``signoff run signoff/gfprx_eco2.toml --only design,bench``
+     - PASS: design 14 of 14 items, bench 20 of 20 (the twelve locked runs
+       on the patched copy, in Verilator, 92 s)
+   * - AL4
+     - ``make eco2-fault-test``
+     - all ten fault cases caught, in 18 s
+   * - AL5
+     - the bench and RTL copies of the ring reset with an odd count
+     - the stale reply described under Resets
+   * - AL6
+     - ``make eco2-function`` on commit 750c558, with the revision run at
+       N_TRIB = 20 still among the configuration's extra benches
+     - design, bench and coverage passed, mutants ended in ERROR (below)
+   * - AL7
+     - ``signoff run signoff/gfprx_eco2.toml --only mutants -j 4``
+     - PASS, 1,962 s
+
+``make eco2-model-check`` passes the patched model's loop check.
+
+Coverage in AL6 is 99.88% of lines and 99.68% of branches (1,698 of 1,700
+and 620 of 622). The two points not reached are those of release 1.4, and
+every line and branch of the new logic is reached.
+
+The mutant check of AL6 ended in ERROR before drawing a mutant: ``with no
+mutant on, run test=revision of gfprx_power_tb does not pass on the RTL as
+Yosys reads it: BENCH FAIL, after: ERROR: 264000: model: CONFIG 00000108,
+expected 00000114``. The check reads the design once, without any bench's
+defines, so in it every extra bench runs the design at N_TRIB = 8, the
+N_TRIB = 20 benches of the sign-off configuration included. Those read
+N_TRIB from CONFIG and pass at 8. The revision run compares CONFIG with the
+define and fails, as it must. It therefore moved to eco/size_bench.toml,
+which ``make eco2-bench`` and ``make eco2-new-runs-fail`` add, and the
+mutant check was run again.
+
+AL7 caught 26 of 30 (86.7%) and 15 of 20 in control logic (75.0%), one
+more control mutant proved equivalent and one set aside. No mutant of the
+draw fell in the new logic, which the fault cases cover instead. The
+survivors are those of release 1.4 (the bank read capture, the ring
+registers' access gate, the chain table's second header, the lane FIFO
+clock gate, the statistics take, the cut queue's two-cut enable, the
+framer's miss count and ``in_trib < N_TRIB``) and one that the changed draw
+brings in: bit 5 of channel 3's page count increment in the scheduler stuck
+at 0, which shows only with 32 pages or more queued for channel 3. It lies
+outside the new logic and was not drawn in release 1.4. No run was sought
+for it here, and it stays a listed survivor.
+
+Not run for release 1.5: the runs on the ECO's synthesized and routed
+netlists, scan shift and the four-state reset check on the ECO's netlist,
+and equivalence, which wait for the layout change.
+
+Weaknesses:
+
+* These runs have no lane skew, so the alignment depth's two lane cycles
+  of skew and its first-lane rule are not exercised with a clearing write
+  in flight.
+* The simulator never resolves a synchronizer late, so the allowance of one
+  core_clk cycle on each side of the window is never used.
+* The window trials use marker mismatches only. An overflow's cause is not
+  aimed at a clearing write.
+* A ring reset alone with the lane clocks running is not tried. The lanes
+  would then leave reset before core_clk runs again, and the core would not
+  see their reset.
+* The new runs stand in extra benches, so they count for coverage and
+  mutants but not at a release, and gatesim does not run them.
