@@ -686,6 +686,68 @@ model-ranges:
 	  > $(REPORTS)/model_ranges.txt
 	cat $(REPORTS)/model_ranges.txt
 
+# RELEASE 1.5 FUNCTION
+# rtl/, model/, tb/ and tb_power/ stay as in release 1.4.1, so that the flow
+# still rebuilds its database. The copy takes every patch in eco/, the RTL
+# first, then the model, then the others by name, and fails on a patch that
+# does not apply exactly. Its design description names the copy.
+ECO2 := $(BUILD)/eco2
+ECO2_COPIED := rtl model tb tb_power macros
+ECO2_PATCHES := eco/rtl.patch eco/model.patch $(sort $(filter-out eco/rtl.patch eco/model.patch,$(wildcard eco/*.patch)))
+ECO2_INPUTS := design.json scripts/eco_design.py $(ECO2_PATCHES) $(foreach dir,$(ECO2_COPIED),$(wildcard $(dir)/*))
+.PHONY: eco2-source eco2-model-check eco2-bench eco2-new-runs-fail eco2-fault-test eco2-function
+eco2-source: $(ECO2)/design.json
+
+$(ECO2)/source.sha: FORCE
+	$(call stamp,$@,$(ECO2_INPUTS),$(ECO2_PATCHES))
+
+$(ECO2)/design.json: $(ECO2)/source.sha
+	rm -rf $(ECO2)/src && mkdir -p $(ECO2)/src
+	cp -r $(ECO2_COPIED) design.json $(ECO2)/src/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO2)/src < $$patch || { echo "ECO2 SOURCE FAIL $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/eco_design.py --copy $(ECO2)/src --copied $(ECO2_COPIED) --out $@
+
+# The patched model's loop check.
+eco2-model-check: $(ECO2)/design.json
+	rm -rf $(ECO2)/model && mkdir -p $(ECO2)/model
+	verilator --binary -Wno-fatal --top-module gfprx_model_check -Mdir $(ECO2)/model/obj \
+	  $(ECO2)/src/model/gfprx_model_pkg.sv $(ECO2)/src/model/gfprx_model_check.sv > $(ECO2)/model/build.log 2>&1
+	$(ECO2)/model/obj/Vgfprx_model_check > $(ECO2)/model/run.log 2>&1; tail -1 $(ECO2)/model/run.log
+	grep -q "^MODEL PASS" $(ECO2)/model/run.log
+
+# Every run of the locked bench, of the ECO configuration's extra benches
+# and of eco/size_bench.toml, the release 1.5 runs among them, on the
+# patched copy with the patched model, four at a time.
+ECO2_SWEEP = python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx_eco2.toml --extra-bench eco/size_bench.toml --simulator '$(LOCKSTEP_SIM)' --jobs 4
+eco2-bench eco2-new-runs-fail: SIM_THREADS := 2
+
+eco2-bench: $(ECO2)/design.json
+	rm -rf $(ECO2)/bench
+	$(ECO2_SWEEP) --design $(ECO2)/design.json --work $(ECO2)/bench > $(ECO2)/bench.log 2>&1; \
+	  status=$$?; cat $(ECO2)/bench.log; exit $$status
+
+# Each release 1.5 run, on the 1.4.1 RTL of rtl/ with the patched model and
+# bench, must end in BENCH FAIL.
+ECO2_NEW_RUNS := alignment_events alignment_overflow alignment_window alignment_resets revision revision_gfprx_n_trib_20
+eco2-new-runs-fail: $(ECO2)/design.json
+	rm -rf $(ECO2)/new_runs_base
+	$(ECO2_SWEEP) --design design.json --work $(ECO2)/new_runs_base $(addprefix --only ,$(ECO2_NEW_RUNS)) \
+	  --expect each-fails > $(ECO2)/new_runs_base.log 2>&1; status=$$?; cat $(ECO2)/new_runs_base.log; exit $$status
+
+# Each release 1.5 run must catch its own change to the patched register
+# file: the set term with a loss event or without the overflow, the clear
+# on a read, on any page or without bit 21, three core_clk cycles late or
+# early, no core reset, and another revision.
+eco2-fault-test: SIM_THREADS := 2
+eco2-fault-test: $(ECO2)/design.json
+	tests/alignment_fault.sh $(ECO2)/src/rtl $(ECO2)/fault '$(LOCKSTEP_SIM)' 4
+
+# Sign-off's function checks of the ECO configuration.
+eco2-function: $(ECO2)/design.json
+	signoff run signoff/gfprx_eco2.toml --only design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/eco2-func
+
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the
 # sources. Each --only run gets its own folder, because a run empties it.
@@ -753,4 +815,4 @@ ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-che
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(ECO2) \
 	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
-	  $(BUILD)/ci $(BUILD)/model $(BUILD)/enable_window_fault $(BUILD)/lockstep $(BUILD)/lockstep_test $(BUILD)/enable_mutants $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x
+	  $(BUILD)/ci $(BUILD)/model $(BUILD)/eco2 $(BUILD)/enable_window_fault $(BUILD)/lockstep $(BUILD)/lockstep_test $(BUILD)/enable_mutants $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x

@@ -110,7 +110,12 @@ def sweep(arguments):
     model = Path(arguments.model) if arguments.model else repository / MODEL
     if not model.is_file():
         fail(f"model {model} is missing")
-    runs = bench_runs(design, arguments.extra_bench, repository)
+    runs = bench_runs(design, None, repository)
+    for settings in arguments.extra_bench or []:
+        runs += bench_runs(design, settings, repository)[len(design["bench"]["plusargs"]):]
+    names = [run["name"] for run in runs]
+    if len(set(names)) != len(names):
+        fail("two runs have the same name: " + ", ".join(sorted({name for name in names if names.count(name) > 1})))
     if arguments.only:
         known = {run["name"] for run in runs}
         missing = [name for name in arguments.only if name not in known]
@@ -196,7 +201,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     runner = commands.add_parser("run")
     runner.add_argument("--design", default="design.json")
-    runner.add_argument("--extra-bench", help="sign-off settings whose [[extra_bench]] runs are added")
+    runner.add_argument("--extra-bench", action="append",
+                        help="settings whose [[extra_bench]] runs are added, sign-off's or a list of its own; may repeat")
     runner.add_argument("--rtl", help="RTL folder in place of rtl/")
     runner.add_argument("--model", help="model package in place of " + MODEL)
     runner.add_argument("--work", required=True)
@@ -205,8 +211,8 @@ def main():
     runner.add_argument("--only", action="append", help="run only the named runs, in this order")
     runner.add_argument("--ranges", action="store_true", help="print each counter read with the model's range")
     runner.add_argument("--stop-on-fail", action="store_true", help="start no run after the first that fails")
-    runner.add_argument("--expect", choices=["pass", "fail"], default="pass",
-                        help="exit 0 when every run passes, or when at least one fails")
+    runner.add_argument("--expect", choices=["pass", "fail", "each-fails"], default="pass",
+                        help="exit 0 when every run passes, when at least one fails, or when every run ends in BENCH FAIL")
     checker = commands.add_parser("compare")
     checker.add_argument("before")
     checker.add_argument("after")
@@ -220,6 +226,13 @@ def main():
         sys.exit(1)
     if arguments.expect == "fail" and not failing:
         sys.exit(1)
+    if arguments.expect == "each-fails":
+        # A run that ends without a verdict, a build error among them, has
+        # not been seen to fail.
+        unfailed = [result["run"] for result in results if result["verdict"] != "fail"]
+        if unfailed or len(results) != total:
+            print(f"BENCH SWEEP FAIL not every run ended in BENCH FAIL: {', '.join(unfailed) or 'runs not started'}")
+            sys.exit(1)
 
 
 if __name__ == "__main__":
