@@ -246,7 +246,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
 # scratch session whose wiring is spliced into the patched database.
 # ECO_START names the folder that holds the 1.4.1 final database, DEF and
 # GDS. The stage runs on 4 threads, since sign-off runs share the machine.
-ECO_START ?= $(FINAL)
+ECO_START ?= $(BUILD)/final
 ECO2 ?= $(BUILD)/eco2
 ECO2_SCRIPTS := flow/eco2.tcl flow/eco2_table.tcl flow/eco2_route.tcl flow/eco2_splice.tcl flow/eco2_wires.tcl
 ECO2_STAGE = ECO_TABLE=flow/eco2_table.tcl ECO_REPORT=$(ECO2)/eco.txt ECO_NETS=$(ECO2)/nets.txt \
@@ -743,6 +743,22 @@ eco2-new-runs-fail: $(ECO2)/design.json
 eco2-fault-test: SIM_THREADS := 2
 eco2-fault-test: $(ECO2)/design.json
 	tests/alignment_fault.sh $(ECO2)/src/rtl $(ECO2)/fault '$(LOCKSTEP_SIM)' 4
+
+# The patched copy synthesized alone, the reference netlist of the ECO's
+# equivalence check. Synthesis keeps the same unit modules as the base.
+ECO2_RTL = $(addprefix $(ECO2)/src/,$(RTL_SOURCES))
+.PHONY: eco2-synth
+eco2-synth: $(ECO2)/synth/$(TOP).v
+
+$(ECO2)/synth/inputs.sha: $(ECO2)/design.json FORCE
+	$(call stamp,$@,$(ECO2_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(KEEP_MODULES))
+
+$(ECO2)/synth/$(TOP).v: $(ECO2)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	printf 'set top %s\nset sources {%s}\nset include_dirs {%s}\nset unit_modules {%s}\n' \
+	  $(TOP) "$(ECO2_RTL)" "$(RTL_INCLUDES)" "$(KEEP_MODULES)" > $(@D)/sources.tcl
+	$(SYNTH) $(@D) $(FUNC_SDC) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "^cells\|^area\|^registers" $(@D)/results.txt
 
 # Sign-off's function checks of the ECO configuration.
 eco2-function: $(ECO2)/design.json
