@@ -63,19 +63,17 @@ diff -ruN a/rtl/gfprx_regs.sv b/rtl/gfprx_regs.sv
  
    assign high_enable = rst || (state != IDLE && state != ACCESS && count_ack);
    assign rdata_enable = (state == ACCESS && !access_write) || (state == COUNT && count_ack);
-@@ -297,11 +324,16 @@
+@@ -297,11 +324,15 @@
      .gclk    (rdata_clk)
    );
  
-+  // The revision and bit 21 are ORed in after the count multiplexer, where
-+  // the metal-only change adds them at the D pins. A counter address never
-+  // selects CONFIG or STATUS.
++  // The revision and bit 21 join the register read value only, where the
++  // metal-only change adds them to the read multiplexer's OR terms.
 +  assign release_bits = {10'b0, status_hit && alignment_lost, 9'b0, {4{config_hit}} & REVISION, 8'b0};
 +
    always_ff @(posedge rdata_clk) begin
      if (state == COUNT) begin
--      ack_rdata <= count_value[31:0];
-+      ack_rdata <= count_value[31:0] | release_bits;
+       ack_rdata <= count_value[31:0];
      end else begin
 -      ack_rdata <= read_value;
 +      ack_rdata <= read_value | release_bits;
