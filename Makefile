@@ -252,7 +252,7 @@ ECO2_SCRIPTS := flow/eco2.tcl flow/eco2_table.tcl flow/eco2_route.tcl flow/eco2_
 ECO2_STAGE = ECO_TABLE=flow/eco2_table.tcl ECO_REPORT=$(ECO2)/eco.txt ECO_NETS=$(ECO2)/nets.txt \
   ECO_PATCHED_DB=$(ECO2)/patched.odb ECO_WIRES=$(ECO2)/wires.txt ECO_DRC=$(ECO2)/route_drc.rpt
 .PHONY: eco2 eco2-gds eco2-layers eco2-timing
-eco2 eco2-gds: NUM_CORES := 4
+eco2 eco2-gds $(ECO2)/$(TOP).def $(ECO2)/$(TOP).gds: NUM_CORES := 4
 eco2-timing: NUM_CORES := 2
 eco2: $(ECO2)/$(TOP).def
 
@@ -805,6 +805,19 @@ floorplan-check-final: $(FINAL)/$(TOP).def
 	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(FINAL)/$(TOP).def SPARE_REGIONS=$(BUILD)/floorplan/spare_regions.tsv \
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD)/floorplan/final_check.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(BUILD)/floorplan/final_check.log; exit $$status
+
+# The release 1.5 ECO database, held to the ECO table: the used spares on
+# their nets, the used flop as the one listed unchained flop, and the
+# distance figures over unused spares only. Its fault cases add a used
+# input moved back to its tie net and an unused spare on a new net.
+.PHONY: floorplan-check-eco2 floorplan-check-eco2-test
+floorplan-check-eco2: $(ECO2)/$(TOP).def
+	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(ECO2)/$(TOP).def ECO_TABLE=flow/eco2_table.tcl \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(ECO2)/floorplan_check.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(ECO2)/floorplan_check.log; exit $$status
+
+floorplan-check-eco2-test: $(ECO2)/$(TOP).def
+	ECO_TABLE=flow/eco2_table.tcl tests/check_floorplan.sh $(ECO2)/$(TOP).def $(BUILD)/floorplan/$(TOP).def
 
 # SCAN SHIFT AND RESET CHECKS
 scan-shift: $(BUILD)/place/global.odb

@@ -64,3 +64,11 @@ set eco_reconnect {
   {u_ring._3974_ B read21_joined}
   {u_ring._4019_ C read8_joined}
 }
+
+# UNCHAINED FLOP
+# The used spare flop stays off the scan chains, with SI and SE tied low as
+# placed, and the floorplan check counts it as the one functional flop that
+# scan does not reach.
+set eco_unchained {
+  {spare_g065_flop_1 "added by metal on a spare flop, and stitching it in would change a chain's length and order"}
+}

@@ -359,6 +359,152 @@ foreach net [$block getNets] {
 }
 result [expr {[llength $high_wires] == 0}] routing/supply "[llength $high_wires] supply nets above M7 [lrange $high_wires 0 3]"
 
+# ECO TABLE
+# With ECO_TABLE set, the spare cells of a metal-only change are held to
+# its table. Each listed pin must sit on the functional net that the
+# table's query finds in this layout, or on the new net eco2_NAME, and
+# each new net must hold exactly the table's pins. Every other spare pin
+# keeps the tie and open rules below.
+set eco_pins [dict create]
+set eco_used [dict create]
+set eco_flops [dict create]
+if {[info exists ::env(ECO_TABLE)]} {
+  if {[catch {source $::env(ECO_TABLE)} message] || ![info exists eco_nets] || ![info exists eco_cells] \
+    || ![info exists eco_unchained]} {
+    puts "FAIL  eco/table  $::env(ECO_TABLE) gives no nets, cells or unchained flops"
+    puts "FLOORPLAN FAIL"
+    exit 1
+  }
+  if {![info exists eco_reconnect]} {
+    set eco_reconnect {}
+  }
+  set eco_faults {}
+
+  # Registers by RTL name, without the kind that synthesis appends.
+  set registers [dict create]
+  foreach inst $cells {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[set cut [string first {$} $name]] > 0} {
+      dict lappend registers [string range $name 0 [expr {$cut - 1}]] $inst
+    }
+  }
+
+  set functional [dict create]
+  dict for {name query} $eco_nets {
+    lassign $query kind object detail
+    set net NULL
+    if {$kind in {qn inverted_qn}} {
+      set found [expr {[dict exists $registers $object] ? [dict get $registers $object] : {}}]
+      if {[llength $found] == 1} {
+        set net [[[lindex $found 0] findITerm QN] getNet]
+      }
+      if {$kind eq "inverted_qn" && $net ne "NULL"} {
+        set inverters {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+            lappend inverters [$iterm getInst]
+          }
+        }
+        set net [expr {[llength $inverters] == 1 ? [[[lindex $inverters 0] findITerm Y] getNet] : "NULL"}]
+      }
+    } elseif {$kind eq "named"} {
+      set net [$block findNet $object]
+      if {$net ne "NULL"} {
+        set drivers [lmap iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          [[$iterm getInst] getMaster] getName
+        }]
+        if {[llength $drivers] != 1 || ![string match $detail* [lindex $drivers 0]]} {
+          set net NULL
+        }
+      }
+    }
+    if {$net eq "NULL"} {
+      lappend eco_faults "$name ($kind $object) not found"
+    } else {
+      dict set functional $name [$net getName]
+    }
+  }
+
+  proc eco_net {name} {
+    global functional
+    return [expr {[dict exists $functional $name] ? [dict get $functional $name] : "eco2_$name"}]
+  }
+  foreach row $eco_cells {
+    lassign $row cell function pins
+    dict set eco_used $cell $function
+    foreach {pin net} $pins {
+      dict set eco_pins $cell/$pin [eco_net $net]
+    }
+  }
+  foreach row $eco_reconnect {
+    lassign $row cell pin net
+    dict set eco_pins $cell/$pin [eco_net $net]
+  }
+  foreach row $eco_unchained {
+    lassign $row cell reason
+    dict set eco_flops $cell $reason
+  }
+
+  # Listed pins
+  set new_nets [dict create]
+  dict for {key wanted} $eco_pins {
+    lassign [split $key /] cell pin
+    set inst [$block findInst $cell]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    if {$iterm eq "NULL"} {
+      lappend eco_faults "$key not found"
+      continue
+    }
+    set net [$iterm getNet]
+    set actual [expr {$net eq "NULL" ? "open" : [$net getName]}]
+    if {$actual ne $wanted} {
+      lappend eco_faults "$key on $actual, the table gives $wanted"
+    }
+    if {[string match eco2_* $wanted]} {
+      dict lappend new_nets $wanted $key
+    }
+  }
+
+  # New nets
+  foreach net [$block getNets] {
+    if {[string match eco2_* [$net getName]] && ![dict exists $new_nets [$net getName]]} {
+      lappend eco_faults "[$net getName] is not in the table"
+    }
+  }
+  dict for {name keys} $new_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set actual [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]]
+    if {$actual ne [lsort $keys] || [llength [$net getBTerms]] > 0} {
+      lappend eco_faults "$name holds [join $actual { }], the table gives [join [lsort $keys] { }]"
+    }
+  }
+
+  # Used spare flops
+  set used_flops [lsort [lsearch -all -inline -regexp [dict keys $eco_used] {^spare_g[0-9]+_flop_[0-9]+$}]]
+  foreach cell [dict keys $eco_used] {
+    if {![regexp {^spare_g[0-9]+_[a-z0-9]+_[0-9]+$} $cell]} {
+      lappend eco_faults "$cell is not a spare cell"
+    }
+  }
+  if {$used_flops ne [lsort [dict keys $eco_flops]]} {
+    lappend eco_faults "used flops {$used_flops}, listed unchained {[lsort [dict keys $eco_flops]]}"
+  }
+  dict for {cell reason} $eco_flops {
+    if {[string trim $reason] eq ""} {
+      lappend eco_faults "$cell has no reason"
+    }
+  }
+
+  result [expr {[llength $eco_faults] == 0}] spares/eco_table \
+    "[dict size $eco_used] used cells and [dict size $eco_pins] pins held to [file tail $::env(ECO_TABLE)],\
+ [dict size $functional] of [dict size $eco_nets] functional nets found, [dict size $new_nets] new nets;\
+ [llength $eco_faults] faults [lrange $eco_faults 0 3]"
+}
+
 # SCAN CHAINS
 # Chain k runs from scan_in[k] to scan_out[k]: 0 to 7 on core_clk, 8 to 11 on
 # lane0_clk to lane3_clk and 12 on ring_clk. Every flop but the ten reset
@@ -516,6 +662,7 @@ if {[dict size $chained] > 0} {
   set repeated {}
   set chained_spares {}
   set unchained_spares 0
+  set listed_unchained 0
   foreach inst $cells {
     set master [$inst getMaster]
     if {![is_flop $master]} {
@@ -527,7 +674,13 @@ if {[dict size $chained] > 0} {
     }
     incr scan_flops
     set name [$inst getName]
-    if {[string match spare_* $name]} {
+    if {[dict exists $eco_flops $name]} {
+      if {[dict exists $chained $name]} {
+        lappend chained_spares $name
+      } else {
+        incr listed_unchained
+      }
+    } elseif {[string match spare_* $name]} {
       if {[dict exists $chained $name]} {
         lappend chained_spares $name
       } else {
@@ -539,11 +692,15 @@ if {[dict size $chained] > 0} {
       lappend repeated $name
     }
   }
-  set planned_spares [setting SPARE_FLOPS]
+  set planned_spares [expr {[setting SPARE_FLOPS] - [dict size $eco_flops]}]
   result [expr {[llength $unchained] == 0 && [llength $repeated] == 0 && [llength $chained_spares] == 0 \
-    && $unchained_spares == $planned_spares}] scan/coverage \
+    && $unchained_spares == $planned_spares && $listed_unchained == [dict size $eco_flops]}] scan/coverage \
     "$scan_flops scan flops, [llength $unchained] in no chain [lrange $unchained 0 3], [llength $repeated] in two,\
- $unchained_spares spare flops in no chain ($planned_spares planned), [llength $chained_spares] on a chain [lrange $chained_spares 0 3]"
+ $unchained_spares spare flops in no chain ($planned_spares planned), [llength $chained_spares] on a chain [lrange $chained_spares 0 3][expr {[dict size $eco_flops] == 0 ? {} :
+ ", $listed_unchained of [dict size $eco_flops] listed functional flops in no chain"}]"
+  dict for {cell reason} $eco_flops {
+    puts "NOTE  scan/unchained  $cell, [dict get $eco_used $cell]: $reason"
+  }
   result [expr {[llength $plain_flops] == 10}] scan/plain_flops \
     "[llength $plain_flops] flops without scan, 10 expected (reset synchronizers) [lrange $plain_flops 0 3]"
 }
@@ -641,7 +798,7 @@ foreach group [dict keys $groups] {
     lassign $entry kind inst
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] in {POWER GROUND}} {
+      if {[$mterm getSigType] in {POWER GROUND} || [dict exists $eco_pins [$inst getName]/[$mterm getName]]} {
         continue
       }
       set net [$iterm getNet]
@@ -761,6 +918,9 @@ set groups_in [dict create]
 set kinds_in [dict create]
 foreach entry $spare_cells {
   lassign $entry kind inst
+  if {[dict exists $eco_used [$inst getName]]} {
+    continue
+  }
   lassign [centre_of $inst] x y
   dict lappend buckets "[expr {int($x / $bucket_size)}],[expr {int($y / $bucket_size)}]" [list $kind $x $y]
   set region [region_of $x $y]
@@ -836,6 +996,12 @@ foreach inst $other_cells {
 
 set spare_bar 15.0
 puts "NOTE  spares/distance  $over_macros cells over a macro or its halo, not yet legal, left out"
+# After a metal-only change the figures count unused spares only, which is
+# what the next fix can take. The bar holds the spare placement, which
+# spares/unchanged keeps, so it is checked on the base layout, not here.
+if {[dict size $eco_used] > 0} {
+  puts "NOTE  spares/distance  over unused spares only, [dict size $eco_used] used cells left out"
+}
 foreach region [concat core [lsort [dict keys $regions]]] {
   set worst 0.0
   set figures {}
@@ -857,9 +1023,13 @@ foreach region [concat core [lsort [dict keys $regions]]] {
   }
   set cell_count [expr {[dict exists $counted $region] ? [dict get $counted $region] : 0}]
   set group_count [expr {[dict exists $groups_in $region] ? [dict get $groups_in $region] : 0}]
-  result [expr {$cell_count > 0 && $worst <= $spare_bar}] spares/distance/$region \
-    "$cell_count cells, $group_count groups, farthest [expr {$worst >= 1e9 ? {over 20} : [fmt $worst]}] um\
+  set text "$cell_count cells, $group_count groups, farthest [expr {$worst >= 1e9 ? {over 20} : [fmt $worst]}] um\
  ($worst_cell), bar [fmt $spare_bar] um; by kind: [join $figures {, }]; spare cells: [join $kind_counts {, }]"
+  if {[dict size $eco_used] > 0 && $cell_count > 0} {
+    puts "NOTE  spares/distance/$region  [expr {$worst > $spare_bar ? {over the bar} : {within the bar}}], $text"
+  } else {
+    result [expr {$cell_count > 0 && $worst <= $spare_bar}] spares/distance/$region $text
+  }
 }
 
 if {$failures > 0} {

@@ -120,3 +120,76 @@ if ! grep -qx "spares/groups" <<<"$new_items" || grep -qvE "^(spares/.*|scan/cov
 fi
 grep "^FAIL  spares/" "$work/removed.log" | cut -c1-160
 echo "check_floorplan caught a spare moved off its group and a group removed"
+
+# ECO TABLE
+# With ECO_TABLE set, the DEF is that of a metal-only change. A used input
+# moved back to its tie net must fail exactly the table item, and an unused
+# spare input moved onto a new net must fail the table and the spare rules.
+[ -n "${ECO_TABLE:-}" ] || exit 0
+python3 - "$placed_def" "$work/tied.def" "$work/joined.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+statement = re.compile(r'^\s*-\s+(\S+)\s[^;]*;', re.M)
+connection = re.compile(r'\(\s*(spare_g\d+)_([a-z0-9]+_\d+)\s+(\w+)\s*\)')
+nets = {match.group(1): match for match in statement.finditer(text) if match.group(1).startswith(("eco2_", "spare_g"))}
+new_nets = [name for name in nets if name.startswith("eco2_")]
+if not new_nets:
+    sys.exit("no eco2_ net in " + sys.argv[1])
+used = {group + "_" + cell for name in new_nets for group, cell, pin in connection.findall(nets[name].group(0))}
+
+def move(text, cell_pin, source, target):
+    old = nets[source].group(0)
+    cut = old.replace(cell_pin, "", 1)
+    text = text.replace(old, cut, 1)
+    head = re.search(r'^\s*-\s+' + re.escape(target) + r'\s', text, re.M)
+    return text[:head.end()] + cell_pin + " " + text[head.end():]
+
+# Used input back on its tie net
+for name in sorted(new_nets):
+    inputs = [found for found in connection.finditer(nets[name].group(0)) if found.group(3) not in ("Y", "QN")]
+    if inputs:
+        break
+else:
+    sys.exit("no spare input on an eco2_ net")
+found = inputs[0]
+group = found.group(1)
+open(sys.argv[2], "w").write(move(text, found.group(0), name, group + "_tie_lo"))
+print(f"tied: {found.group(1)}_{found.group(2)}/{found.group(3)} from {name} to {group}_tie_lo")
+
+# Unused spare input onto the same new net
+tie = group + "_tie_lo"
+spare = [other for other in connection.finditer(nets[tie].group(0))
+         if other.group(1) + "_" + other.group(2) not in used and other.group(3) not in ("L", "SE", "SI")]
+if not spare:
+    sys.exit("no unused spare input on " + tie)
+other = spare[0]
+open(sys.argv[3], "w").write(move(text, other.group(0), tie, name))
+print(f"joined: {other.group(1)}_{other.group(2)}/{other.group(3)} from {tie} to {name}")
+PY
+
+if run_check "$work/tied.def" "$work/tied.log"; then
+  echo "check_floorplan passes a DEF with a used spare input back on its tie net" >&2
+  exit 1
+fi
+failed_items "$work/tied.log" >"$work/tied.items"
+new_items=$(comm -13 "$work/placed.items" "$work/tied.items")
+if [ "$new_items" != "spares/eco_table" ]; then
+  echo "new failures: ${new_items:-none}" >&2
+  echo "check_floorplan did not fail on exactly the ECO table" >&2
+  exit 1
+fi
+grep "^FAIL  spares/eco_table " "$work/tied.log" | cut -c1-300
+
+if run_check "$work/joined.def" "$work/joined.log"; then
+  echo "check_floorplan passes a DEF with an unused spare input on a new net" >&2
+  exit 1
+fi
+failed_items "$work/joined.log" >"$work/joined.items"
+new_items=$(comm -13 "$work/placed.items" "$work/joined.items")
+if [ "$new_items" != "$(printf 'spares/cluster\nspares/eco_table')" ]; then
+  echo "new failures: ${new_items:-none}" >&2
+  echo "check_floorplan did not fail on exactly the ECO table and the spare rules" >&2
+  exit 1
+fi
+grep "^FAIL  spares/" "$work/joined.log" | cut -c1-300
+echo "check_floorplan caught a used input on its tie net and an unused spare on a new net"
