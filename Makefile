@@ -838,6 +838,15 @@ scan-shift-final: $(FINAL)/$(TOP).def
 reset-x-final: $(FINAL)/$(TOP).def
 	$(call RESET_X_NETLIST,$(CHECKS_FINAL)/reset_x/final,$(FINAL)/$(TOP).v)
 
+# The same two checks on the release 1.5 ECO's routed netlist, against the
+# 1.4.1 chain list, so every chain must keep its length and ends.
+.PHONY: scan-shift-eco2 reset-x-eco2
+scan-shift-eco2: $(ECO2)/$(TOP).def
+	$(call SCAN_SHIFT,$(ECO2)/scan_shift,$(ECO2)/$(TOP).v,$(CHAINS))
+
+reset-x-eco2: $(ECO2)/$(TOP).def
+	$(call RESET_X_NETLIST,$(ECO2)/reset_x,$(ECO2)/$(TOP).v)
+
 # CONTINUOUS INTEGRATION
 ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
 
