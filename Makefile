@@ -289,6 +289,16 @@ $(ECO2)/gds_layers.txt: $(ECO2)/$(TOP).gds
 	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --allowed V1 M2 V2 M3 --threads 4 -o $@.new
 	mv $@.new $@
 
+# The spare list of the ECO database, with the used spares marked and the
+# function that each took.
+.PHONY: eco2-spares
+eco2-spares: NUM_CORES := 4
+eco2-spares: $(ECO2)/$(TOP).def
+	STAGE_DB=$(ECO2)/$(TOP).odb SPARE_LIST=$(ECO2)/$(TOP)_spares.csv ECO_TABLE=flow/eco2_table.tcl \
+	  $(PNR) flow/spare_list.tcl > $(ECO2)/spares.log 2>&1 || { tail -5 $(ECO2)/spares.log; exit 1; }
+	grep FLW-0965 $(ECO2)/spares.log
+	grep ',yes,"' $(ECO2)/$(TOP)_spares.csv
+
 # Setup and hold of the new paths and of the whole block, in each mode and
 # corner, for the start database and then for the ECO's, which is compared
 # with it endpoint by endpoint. Two sessions run at a time.
