@@ -352,6 +352,8 @@ VIEW_FILES := $(MODEL_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(
   $(VIEWS)/$(TOP)_spares.csv
 LANE_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_lanes_$(corner).txt)
 VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DB=$(FINAL)/$(TOP).odb $(PNR) flow/views.tcl
+# SPARE_TABLE names an ECO table, whose used spares the spare list marks.
+SPARE_TABLE ?=
 
 # $(call view_model,MODE,CORNER,SETTINGS)
 define view_model
@@ -378,7 +380,8 @@ $(VIEWS)/views.sha: $(VIEWS)/inputs.sha
 	  LIBS='$(CORNER_LIBS_slow)' MODE_SDC=constraints/$$mode.sdc SDC_OUT=$(VIEWS)/$(TOP)_$$mode.sdc \
 	    $(VIEW) > $(VIEWS)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
-	STAGE_DB=$(FINAL)/$(TOP).odb SPARE_LIST=$(VIEWS)/$(TOP)_spares.csv $(PNR) flow/spare_list.tcl > $(VIEWS)/spares.log 2>&1 || \
+	STAGE_DB=$(FINAL)/$(TOP).odb SPARE_LIST=$(VIEWS)/$(TOP)_spares.csv $(if $(SPARE_TABLE),ECO_TABLE=$(SPARE_TABLE)) \
+	  $(PNR) flow/spare_list.tcl > $(VIEWS)/spares.log 2>&1 || \
 	  { tail -5 $(VIEWS)/spares.log; exit 1; }
 	sha256sum $(VIEW_FILES) > $@
 
@@ -386,6 +389,16 @@ $(VIEWS)/views.sha: $(VIEWS)/inputs.sha
 $(VIEWS)/$(TOP).sha256: $(VIEWS)/views.sha $(LANE_FILES)
 	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES) $(LANE_FILES)) > $(notdir $@)
 	cat $@
+
+# RELEASE 1.5 HAND-OFF
+# The same views, lane report and model check from the ECO database, in
+# build/eco2, on 4 threads. The spare list marks the spares that the ECO
+# table used.
+ECO2_VIEWS = FINAL=$(ECO2) VIEWS=$(ECO2)/views REPORTS=$(ECO2)/reports TIMING_CHECK=$(ECO2)/timing_model \
+  SPARE_TABLE=flow/eco2_table.tcl NUM_CORES=4
+.PHONY: eco2-views
+eco2-views: $(ECO2)/$(TOP).gds
+	$(MAKE) --no-print-directory $(ECO2_VIEWS) $(ECO2)/views/$(TOP).sha256 timing-model-check
 
 # TIMING MODEL CHECK
 # Each model against the routed netlist with its SPEF, in the same mode and
