@@ -391,14 +391,14 @@ $(VIEWS)/$(TOP).sha256: $(VIEWS)/views.sha $(LANE_FILES)
 	cat $@
 
 # RELEASE 1.5 HAND-OFF
-# The same views, lane report and model check from the ECO database, in
-# build/eco2, on 4 threads. The spare list marks the spares that the ECO
-# table used.
+# The same views, lane report, model check and clock report from the ECO
+# database, in build/eco2, on 4 threads. The spare list marks the spares
+# that the ECO table used.
 ECO2_VIEWS = FINAL=$(ECO2) VIEWS=$(ECO2)/views REPORTS=$(ECO2)/reports TIMING_CHECK=$(ECO2)/timing_model \
   SPARE_TABLE=flow/eco2_table.tcl NUM_CORES=4
 .PHONY: eco2-views
 eco2-views: $(ECO2)/$(TOP).gds
-	$(MAKE) --no-print-directory $(ECO2_VIEWS) $(ECO2)/views/$(TOP).sha256 timing-model-check
+	$(MAKE) --no-print-directory $(ECO2_VIEWS) $(ECO2)/views/$(TOP).sha256 timing-model-check clock-report
 
 # TIMING MODEL CHECK
 # Each model against the routed netlist with its SPEF, in the same mode and
