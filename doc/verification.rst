@@ -1794,8 +1794,8 @@ outside the new logic and was not drawn in release 1.4. No run was sought
 for it here, and it stays a listed survivor.
 
 Not run for release 1.5: the runs on the ECO's synthesized and routed
-netlists, scan shift and the four-state reset check on the ECO's netlist,
-and equivalence, which wait for the layout change.
+netlists, and equivalence. Scan shift and the four-state reset check on the
+ECO's netlist are under Checks on the ECO database.
 
 Weaknesses:
 
@@ -1811,3 +1811,97 @@ Weaknesses:
   see their reset.
 * The new runs stand in extra benches, so they count for coverage and
   mutants but not at a release, and gatesim does not run them.
+
+Checks on the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own layout checks run on the ECO database in build/eco2 as
+they run on the 1.4.1 final database, with these differences:
+
+* The floorplan check reads the ECO table (``ECO_TABLE``). It finds the
+  table's functional nets by the table's own queries, holds each used pin
+  to its net and each new net (eco2_NAME) to exactly the table's pins, and
+  keeps the tie and open rules for every other spare pin (item
+  spares/eco_table, with spares/cluster for the rest).
+* scan/coverage expects 108 unchained spare flops and the one listed
+  functional flop, spare_g065_flop_1 (STATUS bit 21), which stays off the
+  chains because stitching it by metal would change a chain's length and
+  order.
+* The distance figures count unused spares only and are printed as notes.
+  The 15 um bar holds the spare placement, which spares/unchanged keeps,
+  and is checked on the base database.
+* Scan shift traces the ECO netlist against the 1.4.1 chain list, so every
+  chain must keep its length and end flops.
+* The spare list of the hand-off adds the columns used and function, and
+  its script stops when the table and the database disagree.
+
+The runs below were made on the ECO database of ``make eco2``, which the
+table's unchained list left bit for bit as before (DEF and netlist), with 4
+threads a tool run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Outcome
+   * - EC1
+     - ``make floorplan-check-eco2``
+     - FLOORPLAN PASS: 10 used cells and 36 pins held to the table, 11 of
+       11 functional nets found, 10 new nets, 108 spare flops and 1 listed
+       flop unchained
+   * - EC2
+     - ``make floorplan-check-eco2-test``
+     - the 1.4.1 cases and two ECO cases fail exactly as they must:
+       spare_g070_nor2_1/A moved back to its tie net fails spares/eco_table
+       alone, and the unused spare_g070_flop_1/D moved onto
+       eco2_access_write_n fails spares/eco_table and spares/cluster
+   * - EC3
+     - ``make scan-shift-eco2``
+     - SCAN SHIFT PASS, 13 chains and 14,574 shift cycles, the lengths of
+       1.4.1. With chain 12 given as 90 flops in a copy of the list it
+       failed (the netlist trace gives 89)
+   * - EC4
+     - ``make reset-x-eco2``
+     - RESET X PASS, 8 outputs known for 5,000 ns after a 64 ns reset
+   * - EC5
+     - ``make eco2-spares``
+     - 1,417 spares listed, the 10 of the table marked used. The 1.4.1
+       database with the table, and the ECO database with the table short
+       of spare_g070_nor2_1, both stopped (FLW-0966)
+   * - EC6
+     - ``make eco2-views``
+     - every view written in 2 min 53 s, the four timing model checks
+       passing and CLOCK REPORT PASS at both corners. The LEF and both
+       modes' SDC equal 1.4.1's byte for byte, and the lane figures equal
+       1.4.1's at both corners
+
+The distance figures over unused spares in EC1, against 1.4.1's over all
+spares, in the core region (the other regions are unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - 1.4.1 (um)
+     - 1.5, unused only (um)
+   * - ao22
+     - 13.71
+     - 20.93
+   * - aoi22, oai21
+     - 13.65, 13.71
+     - 18.39, 18.39
+   * - flop
+     - 13.73
+     - 18.37
+   * - inv
+     - 12.74
+     - 18.13
+   * - nand2, nor2, xor2, buf, tie
+     - 12.91 to 13.73
+     - the same
+
+The farthest cell from an unused ao22 is u_slot._11846_ at (81.27, 30.11),
+beside the three used groups, so the next fix near the register file must
+take its ao22, flop and inverters from groups farther out.
+
