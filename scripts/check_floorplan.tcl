@@ -371,7 +371,7 @@ set eco_flops [dict create]
 if {[info exists ::env(ECO_TABLE)]} {
   if {[catch {source $::env(ECO_TABLE)} message] || ![info exists eco_nets] || ![info exists eco_cells] \
     || ![info exists eco_unchained]} {
-    puts "FAIL  eco/table  $::env(ECO_TABLE) gives no nets, cells or unchained flops"
+    puts "FAIL  spares/eco_table  $::env(ECO_TABLE) gives no nets, cells or unchained flops $message"
     puts "FLOORPLAN FAIL"
     exit 1
   }
