@@ -252,7 +252,7 @@ ECO2_SCRIPTS := flow/eco2.tcl flow/eco2_table.tcl flow/eco2_route.tcl flow/eco2_
 ECO2_STAGE = ECO_TABLE=flow/eco2_table.tcl ECO_REPORT=$(ECO2)/eco.txt ECO_NETS=$(ECO2)/nets.txt \
   ECO_PATCHED_DB=$(ECO2)/patched.odb ECO_WIRES=$(ECO2)/wires.txt ECO_DRC=$(ECO2)/route_drc.rpt
 .PHONY: eco2 eco2-gds eco2-layers eco2-timing
-eco2 eco2-gds: NUM_CORES := 4
+eco2 eco2-gds $(ECO2)/$(TOP).def $(ECO2)/$(TOP).gds: NUM_CORES := 4
 eco2-timing: NUM_CORES := 2
 eco2: $(ECO2)/$(TOP).def
 
@@ -288,6 +288,16 @@ $(ECO2)/gds_layers.txt: $(ECO2)/$(TOP).gds
 	$(PYTHON_EXE) scripts/gds_layers.py --before $(ECO_START)/$(TOP).gds --after $< \
 	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --allowed V1 M2 V2 M3 --threads 4 -o $@.new
 	mv $@.new $@
+
+# The spare list of the ECO database, with the used spares marked and the
+# function that each took.
+.PHONY: eco2-spares
+eco2-spares: NUM_CORES := 4
+eco2-spares: $(ECO2)/$(TOP).def
+	STAGE_DB=$(ECO2)/$(TOP).odb SPARE_LIST=$(ECO2)/$(TOP)_spares.csv ECO_TABLE=flow/eco2_table.tcl \
+	  $(PNR) flow/spare_list.tcl > $(ECO2)/spares.log 2>&1 || { tail -5 $(ECO2)/spares.log; exit 1; }
+	grep FLW-0965 $(ECO2)/spares.log
+	grep ',yes,"' $(ECO2)/$(TOP)_spares.csv
 
 # Setup and hold of the new paths and of the whole block, in each mode and
 # corner, for the start database and then for the ECO's, which is compared
@@ -342,6 +352,8 @@ VIEW_FILES := $(MODEL_FILES) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(
   $(VIEWS)/$(TOP)_spares.csv
 LANE_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_lanes_$(corner).txt)
 VIEW = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 STAGE_DB=$(FINAL)/$(TOP).odb $(PNR) flow/views.tcl
+# SPARE_TABLE names an ECO table, whose used spares the spare list marks.
+SPARE_TABLE ?=
 
 # $(call view_model,MODE,CORNER,SETTINGS)
 define view_model
@@ -368,7 +380,8 @@ $(VIEWS)/views.sha: $(VIEWS)/inputs.sha
 	  LIBS='$(CORNER_LIBS_slow)' MODE_SDC=constraints/$$mode.sdc SDC_OUT=$(VIEWS)/$(TOP)_$$mode.sdc \
 	    $(VIEW) > $(VIEWS)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
-	STAGE_DB=$(FINAL)/$(TOP).odb SPARE_LIST=$(VIEWS)/$(TOP)_spares.csv $(PNR) flow/spare_list.tcl > $(VIEWS)/spares.log 2>&1 || \
+	STAGE_DB=$(FINAL)/$(TOP).odb SPARE_LIST=$(VIEWS)/$(TOP)_spares.csv $(if $(SPARE_TABLE),ECO_TABLE=$(SPARE_TABLE)) \
+	  $(PNR) flow/spare_list.tcl > $(VIEWS)/spares.log 2>&1 || \
 	  { tail -5 $(VIEWS)/spares.log; exit 1; }
 	sha256sum $(VIEW_FILES) > $@
 
@@ -376,6 +389,16 @@ $(VIEWS)/views.sha: $(VIEWS)/inputs.sha
 $(VIEWS)/$(TOP).sha256: $(VIEWS)/views.sha $(LANE_FILES)
 	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES) $(LANE_FILES)) > $(notdir $@)
 	cat $@
+
+# RELEASE 1.5 HAND-OFF
+# The same views, lane report, model check and clock report from the ECO
+# database, in build/eco2, on 4 threads. The spare list marks the spares
+# that the ECO table used.
+ECO2_VIEWS = FINAL=$(ECO2) VIEWS=$(ECO2)/views REPORTS=$(ECO2)/reports TIMING_CHECK=$(ECO2)/timing_model \
+  SPARE_TABLE=flow/eco2_table.tcl NUM_CORES=4
+.PHONY: eco2-views
+eco2-views: $(ECO2)/$(TOP).gds
+	$(MAKE) --no-print-directory $(ECO2_VIEWS) $(ECO2)/views/$(TOP).sha256 timing-model-check clock-report
 
 # TIMING MODEL CHECK
 # Each model against the routed netlist with its SPEF, in the same mode and
@@ -806,6 +829,19 @@ floorplan-check-final: $(FINAL)/$(TOP).def
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD)/floorplan/final_check.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(BUILD)/floorplan/final_check.log; exit $$status
 
+# The release 1.5 ECO database, held to the ECO table: the used spares on
+# their nets, the used flop as the one listed unchained flop, and the
+# distance figures over unused spares only. Its fault cases add a used
+# input moved back to its tie net and an unused spare on a new net.
+.PHONY: floorplan-check-eco2 floorplan-check-eco2-test
+floorplan-check-eco2: $(ECO2)/$(TOP).def
+	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(ECO2)/$(TOP).def ECO_TABLE=flow/eco2_table.tcl \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(ECO2)/floorplan_check.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(ECO2)/floorplan_check.log; exit $$status
+
+floorplan-check-eco2-test: $(ECO2)/$(TOP).def
+	ECO_TABLE=flow/eco2_table.tcl tests/check_floorplan.sh $(ECO2)/$(TOP).def $(BUILD)/floorplan/$(TOP).def
+
 # SCAN SHIFT AND RESET CHECKS
 scan-shift: $(BUILD)/place/global.odb
 	$(call SCAN_SHIFT,$(BUILD)/scan_shift,$(BUILD)/place/global.v,$(BUILD)/place/scan_chains.txt)
@@ -824,6 +860,15 @@ scan-shift-final: $(FINAL)/$(TOP).def
 
 reset-x-final: $(FINAL)/$(TOP).def
 	$(call RESET_X_NETLIST,$(CHECKS_FINAL)/reset_x/final,$(FINAL)/$(TOP).v)
+
+# The same two checks on the release 1.5 ECO's routed netlist, against the
+# 1.4.1 chain list, so every chain must keep its length and ends.
+.PHONY: scan-shift-eco2 reset-x-eco2
+scan-shift-eco2: $(ECO2)/$(TOP).def
+	$(call SCAN_SHIFT,$(ECO2)/scan_shift,$(ECO2)/$(TOP).v,$(CHAINS))
+
+reset-x-eco2: $(ECO2)/$(TOP).def
+	$(call RESET_X_NETLIST,$(ECO2)/reset_x,$(ECO2)/$(TOP).v)
 
 # CONTINUOUS INTEGRATION
 ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
