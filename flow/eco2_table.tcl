@@ -10,7 +10,9 @@
 #   core_reset_n        not rst_pipe[2], the core reset
 #   access              state is ACCESS
 #   status_select       address is 0003, STATUS
-#   config_or_discards  address is 0001 or 000D, CONFIG or DISCARDS
+#   page_zero           address bits 15:8 are 0
+#   offset_high_zero    address bits 7:4 are 0
+#   offset_low_one      address bits 3:0 are 0001
 #   read21_term         an input of the OR tree of read data bit 21
 #   read8_term          an input of the OR tree of read data bit 8
 set eco_nets {
@@ -20,9 +22,10 @@ set eco_nets {
   access             {named u_ring._0775_ AND2x2}
   access_write       {inverted_qn u_ring.u_regs.access_write}
   wdata21_n          {qn u_ring.u_regs.access_wdata[21]}
-  address2_n         {qn u_ring.u_regs.access_addr[2]}
   status_select      {named net2288 BUFx3}
-  config_or_discards {named net2619 BUFx4}
+  page_zero          {named u_ring._0578_ AND4x2}
+  offset_high_zero   {named net2203 AND3x2}
+  offset_low_one     {named u_ring._1058_ AND2x2}
   read21_term        {named u_ring._1862_ AO332x1}
   read8_term         {named u_ring._1373_ AO332x1}
 }
@@ -53,8 +56,12 @@ set eco_cells {
     {A lost_n Y lost}}
   {spare_g065_ao22_1 "read data bit 21 with the STATUS term"
     {A1 read21_term A2 read21_term B1 status_select B2 lost Y read21_joined}}
+  {spare_g056_nand2_2 "address outside 0000 to 000F"
+    {A page_zero B offset_high_zero Y first_page_n}}
+  {spare_g056_inv_1 "address in 0000 to 000F"
+    {A first_page_n Y first_page}}
   {spare_g070_ao22_1 "read data bit 8 with the CONFIG revision"
-    {A1 read8_term A2 read8_term B1 config_or_discards B2 address2_n Y read8_joined}}
+    {A1 read8_term A2 read8_term B1 first_page B2 offset_low_one Y read8_joined}}
 }
 
 # OR INPUTS

@@ -1,5 +1,5 @@
-Release 1.5: metal-only ECO layout (draft)
-==========================================
+Release 1.5: metal-only ECO layout (in progress)
+================================================
 
 Release 1.5 adds the sticky alignment-lost bit (STATUS bit 21) and the
 revision field (CONFIG bits 11:8 = 1) to the routed 1.4.1 database with the
@@ -146,6 +146,40 @@ Runs
      - ``signoff run --only routing`` on the 1.4.1 DEF, for the figures
        before
      - routing PASS, figures as S6
+   * - E11
+     - whole ``signoff run signoff/gfprx_eco2.toml`` on E7 with the patched
+       copy synthesized alone (61,011 cells, 18,953 registers, one more
+       than the base); stopped after 26 min, when the ECO database it read
+       was rebuilt under it
+     - lock, size, structure, design, crossings, lvs, grid, placement,
+       coverage and bench PASS; equiv FAIL on ack_rdata[21] and
+       ack_rdata[8]; frozen FAIL on layer/M1 alone
+   * - E12
+     - the RTL patch joins the read terms to the register read value only,
+       as the ECO does; ``--only equiv``
+     - ack_rdata[21] now equal; ack_rdata[8] still differs. Tracing
+       net2619 showed that it decodes 000D (DISCARDS) alone, not 0001 or
+       000D, so the ECO's bit 8 term was never true
+   * - E13
+     - bit 8 from the page decode net2201, the offset decode net2203 and
+       the low nibble decode u_ring._1058_ (0001), through a spare NAND2
+       and inverter of group g070
+     - check_drc on the joined layout: 2 shorts on the branches of
+       net2201 and net2203. The stage stops
+   * - E14
+     - the same with the NAND2 and inverter of group g056
+     - 3 end-of-line markers between the net2201 branch and u_ring._0479_
+   * - E15
+     - group g070, the page decode tapped at u_ring._0578_, the AND4 ahead
+       of the buffer of net2201
+     - 1 short on the net2203 branch
+   * - E16
+     - group g056 with u_ring._0578_ (the committed table): 27 nets
+     - 0 markers on the joined layout; ``--only equiv,frozen,structure``:
+       equiv and structure PASS, frozen FAIL on layer/M1 alone (27 new
+       VIA12); ``make eco2-layers`` GDS LAYERS PASS, only V1, M2, V2 and
+       M3 differ; ``make eco2-bench`` 32 of 32 runs pass;
+       ``make eco2-fault-test`` 10 of 10 caught
 
 Routing
 -------
@@ -275,15 +309,24 @@ The plan's [frozen] layers need a change, to M4 to M7 and V3 to V6 with
 M1 shown unchanged by the mask comparison, and that goes back to review
 with rows DR-M1 and DR-M6.
 
+The [frozen] table of signoff/gfprx_eco2.toml names M1 as the release
+asks, and the M1 item stays open in signoff/pending with a 'tool:' reason.
+``make eco2-layers`` stands in for it.
+
+The bit 8 term of E7 rested on a decode net whose function was read from
+its name in the table's comment, not traced. E12 found it by sign-off's
+equivalence, which no other check would have: the locked bench masks the
+new CONFIG bits, and the release 1.5 runs do not run on the ECO netlist.
+The table now names each decode by the registers it reads.
+
 Not checked
 -----------
 
-* Equivalence with the patched RTL, the benches, gate-level simulation,
-  scan shift and the four-state reset check on the ECO netlist: the RTL
-  patch is not in yet.
-* Sign-off's DRC deck and LVS on the ECO GDS, power, IR drop, the clock
-  and lane report: not run. Timing above is the flow's extraction, not
-  sign-off's.
-* The floorplan check with the ECO table (DR-M3), the spare list of 1.5
-  and signoff/gfprx_eco2.toml are still to be written.
-* E8 used a trial configuration in the build folder, not committed.
+* The whole sign-off of gfprx_eco2 on E16 has not run: gate-level
+  simulation, DRC deck, power, IR drop, timing at sign-off's corners and
+  mutants of the ECO configuration are open. E11's figures for the checks
+  it passed come from E7's table.
+* The release 1.5 runs on the ECO's routed netlist, and timing of the
+  E16 paths (E16 moved two cells of the bit 8 term to group g056, about
+  60 um from the read multiplexer).
+* gfprx_eco2 is not in ``make signoff`` yet.

@@ -46,10 +46,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The ECO table's 24 nets.
+# The ECO table's 27 nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 24
+max = 27
 
 # EXTRA BENCHES OF RELEASE 1.4.1
 # The sign-off configuration's three extra benches, on the patched copy.
