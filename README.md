@@ -21,6 +21,19 @@ unit name and stay dark. Each white cross is a group of spare cells.
 
 ## Status
 
+**Release 1.5 (sticky alignment loss and metal revision, a metal-only
+change on 1.4.1): in progress, not signed off.** STATUS bit 21 and the
+CONFIG revision are patches in eco/ on a copy of the 1.4.1 sources
+(`make eco2-source`, `eco2-bench`, `eco2-synth`), and `make eco2` maps them
+onto 13 spare cells of the routed 1.4.1 database, routing the table's 27
+nets on M2 and M3 alone (runs E7 to E16, commit 6a6ee24). Equivalence of the
+ECO netlist with the patched copy passes, only the V1, M2, V2 and M3 masks
+differ, and the patched bench passes 32 of 32 runs. Sign-off's frozen check
+counts each new VIA12 as an M1 change although the M1 mask is unchanged,
+which stays open as a 'tool:' row in signoff/pending. The whole sign-off of
+`signoff/gfprx_eco2.toml` has not run, and it is not yet part of `make
+signoff` (ECO record in runs/).
+
 **Release 1.4.1 (reference model corrected): signed off.** It keeps the
 RTL, netlist and layout of release 1.4 and corrects the reference model,
 which allowed one cut packet where the specification's cut rules require two
