@@ -25,7 +25,7 @@ unit name and stay dark. Each white cross is a group of spare cells.
 change on 1.4.1): in progress, not signed off.** STATUS bit 21 and the
 CONFIG revision are patches in eco/ on a copy of the 1.4.1 sources
 (`make eco2-source`, `eco2-bench`, `eco2-synth`), and `make eco2` maps them
-onto 13 spare cells of the routed 1.4.1 database, routing the table's 27
+onto 12 spare cells of the routed 1.4.1 database, routing the table's 27
 nets on M2 and M3 alone (runs E7 to E16, commit 6a6ee24). Equivalence of the
 ECO netlist with the patched copy passes, only the V1, M2, V2 and M3 masks
 differ, and the patched bench passes 32 of 32 runs. Sign-off's frozen check
