@@ -180,6 +180,16 @@ Runs
        VIA12); ``make eco2-layers`` GDS LAYERS PASS, only V1, M2, V2 and
        M3 differ; ``make eco2-bench`` 32 of 32 runs pass;
        ``make eco2-fault-test`` 10 of 10 caught
+   * - E17
+     - ``make eco2-timing``, ``floorplan-check-eco2`` and ``eco2-spares``
+       on E16
+     - worst setup and hold unchanged (func SS +59.9 ps, FF hold +7.2 ps;
+       shift SS +231.8 ps); new flop D setup +418.8 ps SS, hold +39.6 ps
+       FF; ack_rdata[8] setup at SS +136.0 to +125.5 ps; 189 endpoints at
+       SS lost over 1 ps of setup, none hold. FLOORPLAN PASS with 12 used
+       cells and 41 pins held to the table and 108 unchained spare flops;
+       over unused spares the core's farthest cell is 20.93 um from an AO22
+       (a note, not held to the 15 um bar of the base placement)
 
 Routing
 -------
@@ -326,7 +336,6 @@ Not checked
   simulation, DRC deck, power, IR drop, timing at sign-off's corners and
   mutants of the ECO configuration are open. E11's figures for the checks
   it passed come from E7's table.
-* The release 1.5 runs on the ECO's routed netlist, and timing of the
-  E16 paths (E16 moved two cells of the bit 8 term to group g056, about
-  60 um from the read multiplexer).
+* The release 1.5 runs on the ECO's routed netlist. Timing of the E16
+  paths is the flow's extraction (E17), not sign-off's.
 * gfprx_eco2 is not in ``make signoff`` yet.
