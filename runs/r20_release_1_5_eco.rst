@@ -189,7 +189,10 @@ Runs
        SS lost over 1 ps of setup, none hold. FLOORPLAN PASS with 12 used
        cells and 41 pins held to the table and 108 unchained spare flops;
        over unused spares the core's farthest cell is 20.93 um from an AO22
-       (a note, not held to the 15 um bar of the base placement)
+       (a note, not held to the 15 um bar of the base placement).
+       ``make scan-shift-eco2 reset-x-eco2``: SCAN SHIFT PASS, 13 chains
+       and 14,574 shift cycles as in 1.4.1; RESET X PASS. The views
+       (``make eco2-views``) were last written on E7's table
 
 Routing
 -------
