@@ -131,8 +131,7 @@ coverage, mutants, with the N_TRIB = 20 bench), the flow through global
 placement with its constraint, macro and grid checks, equivalence of the
 placed netlist with the RTL, the early constraint check, the floorplan
 check, the scan shift simulation and the reset X check. On a clean clone of
-commit 61056f5 with an empty HOME it passed in 25 min 15 s, sharing the
-machine with run R9.
+commit 675107f with an empty HOME it passed in 22 min 53 s.
 
 `make gds` builds the routed block from committed files, through the ECO
 stage on the routed database, and `make views` the hand-off set with the
