@@ -21,7 +21,10 @@ their tests now run in the design's bench and sign-off. Rows DR-P1 to
 DR-P6 come from the review of the plan of release 1.3, the power recovery
 by clock gates, and were fixed in the plan before the RTL change. Rows
 DR-S1 to DR-S4 come from the review of the plan of release 1.4, the spare
-cells, and were fixed before the flow change. Tests are
+cells, and were fixed before the flow change. Rows DR-M1 to DR-M6 come from
+the review of the plan of release 1.5, the metal-only change on the spare
+cells, and were fixed before the ECO was written. Release 1.5 is not yet
+signed off, so their outcomes are those of the ECO runs so far. Tests are
 testbench runs (``+test=NAME``), assertions in the RTL, or checks of the
 flow.
 
@@ -435,6 +438,70 @@ flow.
      - the same distance figure, with each lane's quarter of the west
        strip reported as its own region and the flop distance taken over
        its core_clk flops (runs S6, R7)
+   * - DR-M1
+     - An ordinary incremental route changes the upper masks: the detailed
+       router reroutes neighbours and the core_clk trunks beside the ring
+       pins, whatever their wire type, so M5 and M6 would differ from 1.4.1
+       and clock arrivals on paths with +7.0 ps of hold at FF would move.
+     - serious
+     - Every net outside the ECO's table is held as special wiring in a
+       scratch session from the 1.4.1 DEF, the table's nets are routed on
+       M2 and M3 alone and spliced into the patched database, and a net
+       that does not fit takes another group. [frozen] names M1, M4 to M7
+       and V3 to V6, and nets_rerouted is bounded by the table's nets.
+     - sign-off's frozen check: base_layers, pins, pin order, outline and
+       M4 to M7, V3 to V6 pass, 27 nets rerouted, no cell added, removed,
+       moved or resized; the GDS layer comparison changes only V1, M2, V2
+       and M3 (runs E8, E9, E16). The M1 item fails on the new VIA12, a
+       'tool:' row (DR-M6)
+   * - DR-M2
+     - dont_touch stops the reconnection of a spare pin or tie net.
+     - minor
+     - The ECO clears dont_touch on the used cells and their tie nets for
+       the edit only, sets it again, and ends with a query that finds every
+       spare cell and tie net dont_touch.
+     - the ECO stage's log: 1,417 spare cells and 109 tie nets dont_touch
+       after the edit (runs E7, E16)
+   * - DR-M3
+     - The floorplan check fails on the used spares and overstates what is
+       left.
+     - minor
+     - The check reads the ECO's table, holds the used cells to it, keeps
+       the tied rules for the rest, counts the used flop as the one listed
+       unchained functional flop and gives the distance over unused spares
+       only.
+     - ``make floorplan-check-eco2`` passes on E16 with 12 used cells and
+       41 pins held to the table; its fault cases (a used input back on its
+       tie net, an unused spare input moved) fail as they must (runs EC1,
+       E17). The distance over unused spares, 20.93 um in the core, is
+       reported and not barred
+   * - DR-M4
+     - A re-hunt in the cycle of the clearing write cannot be placed from
+       the ports.
+     - minor
+     - The outcome is stated at the ports as a window with two bounds, and
+       the core-level rule (set wins) stays in the specification.
+     - alignment_window in the release 1.5 bench, 15 re-hunts around a
+       clearing write against both bounds (run AL1); set wins is not seen
+       at the ports
+   * - DR-M5
+     - The lane-reset cause cannot be seen at the ports, so its mutant
+       would survive.
+     - minor
+     - The set term leaves the lane reset event out, and the interface says
+       that a lane reset comes only with a core reset.
+     - alignment_events and alignment_overflow (runs AL1, AL2). With
+       core_clk held a lane reset alone is possible; the interface says
+       that such a re-hunt does not set the bit
+   * - DR-M6
+     - Signal wires on M1 bring back a notch error that only a cell move
+       mends.
+     - minor
+     - The ECO's nets are routed from M2 up, and M1 is among the unchanged
+       layers.
+     - routing and DRC of the joined layout: 0 markers (run E16); the GDS
+       M1 layer is unchanged (E16 layer comparison). Sign-off's DRC deck on
+       the ECO GDS has not run yet
 
 Not judged
 ----------
