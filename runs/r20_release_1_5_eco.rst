@@ -193,6 +193,16 @@ Runs
        ``make scan-shift-eco2 reset-x-eco2``: SCAN SHIFT PASS, 13 chains
        and 14,574 shift cycles as in 1.4.1; RESET X PASS. The views
        (``make eco2-views``) were last written on E7's table
+   * - E18
+     - whole ``signoff run signoff/gfprx_eco2.toml -j 8`` on E16 (state of
+       commit 675107f), 54 min 58 s, without --record
+     - 28 passed; frozen OPEN (layer/M1 alone, the 'tool:' row); record
+       ERROR, since runs/signoff.csv has no row for gfprx_eco2 until a run
+       with --record; SIGNOFF FAIL for that reason alone. equiv, rtl,
+       gatesim (24), bench, coverage, mutants (86.7%, control 75.0%), drc,
+       lvs, routing, slack, corners, clocks, power and ir pass; setup
+       +67.2 ps, hold +7.0 ps, 58.28 mW (26.07 in the macros), IR 0.44%,
+       27 nets rerouted, no cell added or moved, as 1.4.1 to the figure
 
 Routing
 -------
@@ -335,10 +345,8 @@ The table now names each decode by the registers it reads.
 Not checked
 -----------
 
-* The whole sign-off of gfprx_eco2 on E16 has not run: gate-level
-  simulation, DRC deck, power, IR drop, timing at sign-off's corners and
-  mutants of the ECO configuration are open. E11's figures for the checks
-  it passed come from E7's table.
-* The release 1.5 runs on the ECO's routed netlist. Timing of the E16
-  paths is the flow's extraction (E17), not sign-off's.
+* gfprx_eco2 has no record row yet, so no run of it can pass until a
+  ``--record`` run on a fresh clone writes one (E18).
+* The release 1.5 runs on the ECO's routed netlist (sign-off's gatesim
+  runs the locked bench only).
 * gfprx_eco2 is not in ``make signoff`` yet.

@@ -30,9 +30,10 @@ nets on M2 and M3 alone (runs E7 to E16, commit 6a6ee24). Equivalence of the
 ECO netlist with the patched copy passes, only the V1, M2, V2 and M3 masks
 differ, and the patched bench passes 32 of 32 runs. Sign-off's frozen check
 counts each new VIA12 as an M1 change although the M1 mask is unchanged,
-which stays open as a 'tool:' row in signoff/pending. The whole sign-off of
-`signoff/gfprx_eco2.toml` has not run, and it is not yet part of `make
-signoff` (ECO record in runs/).
+which stays open as a 'tool:' row in signoff/pending. A whole sign-off run
+of `signoff/gfprx_eco2.toml` (E18) passed 28 checks with frozen open and
+failed only for want of its record row, which a `--record` run writes. It
+is not yet part of `make signoff` (ECO record in runs/).
 
 **Release 1.4.1 (reference model corrected): signed off.** It keeps the
 RTL, netlist and layout of release 1.4 and corrects the reference model,
