@@ -28,7 +28,23 @@ sdc = ["constraints/shift.sdc"]
 start = "build/final/gfprx.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M4", "M5", "M6", "M7", "V3", "V4", "V5", "V6"]
-reason = "release 1.5 is made on the spare cells of 1.4.1 and changes only V1, M2, V2 and M3"
+# The 27 nets of the ECO table (flow/eco2_table.tcl, in the order of the
+# ECO's net list). Each gains a VIA12 on a cell pin: a spare input moved off
+# its tie net, or a spare output. Sign-off counts the via's bottom
+# enclosure as an M1 change of that net, though it lies inside the pin's M1
+# shape. Only these nets may so change M1; a name that matches no change
+# fails, and the GDS layer comparison (make eco2-layers) shows that the
+# merged M1 mask is unchanged.
+except = [
+  "u_ring._0419_", "u_ring._0420_", "eco2_rehunt", "u_ring._0775_",
+  "u_ring._0650_", "eco2_access_write_n", "u_ring._0390_", "eco2_write21",
+  "eco2_lost_n", "net2288", "eco2_lost_hold", "net4472",
+  "eco2_lost_next_n", "eco2_lost_next", "eco2_lost", "u_ring._1862_",
+  "eco2_read21_joined", "u_ring._0578_", "net2203", "eco2_first_page_n",
+  "eco2_first_page", "u_ring._1373_", "u_ring._1058_", "eco2_read8_joined",
+  "spare_g056_tie_lo", "spare_g070_tie_lo", "spare_g065_tie_lo",
+]
+reason = "release 1.5 is made on the spare cells of 1.4.1 and changes only V1, M2, V2 and M3; the excepted nets are the ECO table's, whose new VIA12 on cell pins sign-off counts as M1 changes although the M1 mask is unchanged"
 
 [[goal]]
 figure = "cells_added"
