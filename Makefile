@@ -60,7 +60,7 @@ endef
 
 .PHONY: all synth floorplan global place cts grt route eco final gds views ci-flow equivalence picture clean FORCE \
   ci signoff-function signoff-early signoff-logic-placed floorplan-check floorplan-check-final model-check scan-shift reset-x \
-  clock-report clock-report-test enable-window-test signoff scan-shift-final reset-x-final
+  clock-report clock-report-test enable-window-test signoff scan-shift-final reset-x-final hold-buffers
 .DELETE_ON_ERROR:
 all: place
 
@@ -362,7 +362,7 @@ LIBS='$(CORNER_LIBS_$(2))' MODE_SDC=$(VIEWS)/$(1)_no_driver.sdc SPEF=$(VIEWS)/$(
   $(VIEW) > $(VIEWS)/$(1)_$(2).log 2>&1 || { tail -5 $(VIEWS)/$(1)_$(2).log; exit 1; }
 endef
 
-views: $(VIEWS)/$(TOP).sha256 timing-model-check
+views: $(VIEWS)/$(TOP).sha256 timing-model-check eco2-views
 
 $(VIEWS)/inputs.sha: $(FINAL)/$(TOP).gds FORCE
 	$(call stamp,$@,$(FINAL)/$(TOP).def $< flow/views.tcl flow/spare_list.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
@@ -523,17 +523,34 @@ hold-buffers: $(FINAL)/$(TOP).def
 hold-buffers-test: $(FINAL)/$(TOP).def
 	tests/hold_buffers_fault.sh $(FINAL)/$(TOP).v $(BUILD)/hold_buffers_test $(HOLD_OPTIONS)
 
+# The hold buffer classes of the ECO's netlist, which adds none.
+.PHONY: eco2-hold-buffers
+eco2-hold-buffers: $(ECO2)/$(TOP).def
+	$(MAKE) --no-print-directory FINAL=$(ECO2) REPORTS=$(ECO2)/reports hold-buffers
+
 # SIGN-OFF
-# The whole run, then the project's own checks of what it does not measure.
-# Each runs even when one before it fails, and any failure fails the target.
-# SIGNOFF_ARGS passes --record or --release to the sign-off command.
+# Both levels side by side: gfprx on the flow's final database, and
+# gfprx_eco2 on the release 1.5 ECO's, each with its own output folder and
+# log, while the project's own checks of what sign-off does not measure run
+# on both final netlists. The power tables need gfprx's sign-off output, so
+# they come last. Each check runs even when one before it fails, and any
+# failure fails the target. SIGNOFF_ARGS passes --record or --release to
+# both runs.
 SIGNOFF_ARGS ?=
-signoff: $(VIEWS)/$(TOP).sha256
-	@status=0; \
-	signoff run signoff/gfprx.toml -j 8 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
-	  floorplan-check-final scan-shift-final reset-x-final hold-buffers hold-buffers-test power-breakdown power-breakdown-test \
-	  spare-table power-estimate power-estimate-test lockstep lockstep-test enable-mutants cut-count-test || status=1; \
+SIGNOFF_OWN = timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
+  floorplan-check-final scan-shift-final reset-x-final hold-buffers hold-buffers-test \
+  lockstep lockstep-test enable-mutants cut-count-test
+ECO2_OWN = eco2-model-check eco2-bench eco2-new-runs-fail eco2-fault-test eco2-layers eco2-spares eco2-timing \
+  floorplan-check-eco2 floorplan-check-eco2-test scan-shift-eco2 reset-x-eco2 eco2-hold-buffers
+SIGNOFF_POWER = power-breakdown power-breakdown-test spare-table power-estimate power-estimate-test
+signoff: $(VIEWS)/$(TOP).sha256 eco2-views $(ECO2)/synth/$(TOP).v
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	signoff run signoff/gfprx.toml -j 6 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) > $(BUILD)/signoff/full.log 2>&1 & full=$$!; \
+	signoff run signoff/gfprx_eco2.toml -j 5 --out $(BUILD)/signoff/eco2 $(SIGNOFF_ARGS) > $(BUILD)/signoff/eco2.log 2>&1 & eco2=$$!; \
+	$(MAKE) -k $(SIGNOFF_OWN) $(ECO2_OWN) || status=1; \
+	wait $$full || status=1; cat $(BUILD)/signoff/full.log; \
+	wait $$eco2 || status=1; cat $(BUILD)/signoff/eco2.log; \
+	$(MAKE) -k $(SIGNOFF_POWER) || status=1; \
 	exit $$status
 
 # POWER BREAKDOWN
