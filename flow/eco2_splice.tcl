@@ -97,7 +97,24 @@ note "check_drc on the joined layout: $violations violations"
 
 write_db $::env(ECO_DB)
 write_def [file rootname $::env(ECO_DB)].def
-write_verilog [file rootname $::env(ECO_DB)].v
+# The netlist leaves out the cells that have no signal pin (fill, decap
+# and taps), as the flow's final netlist of 1.4.1 does.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signal 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set signal 1
+        break
+      }
+    }
+    if {!$signal} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only [file rootname $::env(ECO_DB)].v
 note "eco: $spliced nets spliced into [file tail $::env(ECO_DB)], $violations DRC violations"
 if {$violations > 0} {
   exit 1
