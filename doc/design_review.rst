@@ -23,8 +23,8 @@ by clock gates, and were fixed in the plan before the RTL change. Rows
 DR-S1 to DR-S4 come from the review of the plan of release 1.4, the spare
 cells, and were fixed before the flow change. Rows DR-M1 to DR-M6 come from
 the review of the plan of release 1.5, the metal-only change on the spare
-cells, and were fixed before the ECO was written. Release 1.5 is not yet
-signed off, so their outcomes are those of the ECO runs so far. Tests are
+cells, and were fixed before the ECO was written; their outcomes are
+those of the ECO runs and of record run S10. Tests are
 testbench runs (``+test=NAME``), assertions in the RTL, or checks of the
 flow.
 
@@ -449,11 +449,11 @@ flow.
        M2 and M3 alone and spliced into the patched database, and a net
        that does not fit takes another group. [frozen] names M1, M4 to M7
        and V3 to V6, and nets_rerouted is bounded by the table's nets.
-     - sign-off's frozen check: base_layers, pins, pin order, outline and
-       M4 to M7, V3 to V6 pass, 27 nets rerouted, no cell added, removed,
-       moved or resized; the GDS layer comparison changes only V1, M2, V2
-       and M3 (runs E8, E9, E16). The M1 item fails on the new VIA12, a
-       'tool:' row (DR-M6)
+     - sign-off's frozen check in S10: base_layers, pins, pin order,
+       outline, M1, M4 to M7 and V3 to V6 pass, the table's 27 nets named
+       under except for their new VIA12 on cell pins (run FX2); goals: 27
+       nets rerouted, no cell added, removed, moved or resized; the GDS
+       layer comparison changes only V1, M2, V2 and M3 (runs E9, E16, S10)
    * - DR-M2
      - dont_touch stops the reconnection of a spare pin or tie net.
      - minor
@@ -461,7 +461,7 @@ flow.
        the edit only, sets it again, and ends with a query that finds every
        spare cell and tie net dont_touch.
      - the ECO stage's log: 1,417 spare cells and 109 tie nets dont_touch
-       after the edit (runs E7, E16)
+       after the edit (runs E7, E16, S10)
    * - DR-M3
      - The floorplan check fails on the used spares and overstates what is
        left.
@@ -470,10 +470,10 @@ flow.
        the tied rules for the rest, counts the used flop as the one listed
        unchained functional flop and gives the distance over unused spares
        only.
-     - ``make floorplan-check-eco2`` passes on E16 with 12 used cells and
-       41 pins held to the table; its fault cases (a used input back on its
-       tie net, an unused spare input moved) fail as they must (runs EC1,
-       E17). The distance over unused spares, 20.93 um in the core, is
+     - ``make floorplan-check-eco2`` passes with 12 used cells and 41 pins
+       held to the table; its fault cases (a used input back on its tie
+       net, an unused spare input moved) fail as they must (runs EC1, E17,
+       S10). The distance over unused spares, 20.93 um in the core, is
        reported and not barred
    * - DR-M4
      - A re-hunt in the cycle of the clearing write cannot be placed from
@@ -500,8 +500,8 @@ flow.
      - The ECO's nets are routed from M2 up, and M1 is among the unchanged
        layers.
      - routing and DRC of the joined layout: 0 markers (run E16); the GDS
-       M1 layer is unchanged (E16 layer comparison). Sign-off's DRC deck on
-       the ECO GDS has not run yet
+       M1 layer is unchanged (layer comparison, E16 and S10); sign-off's
+       routing and DRC checks pass on the ECO layout (E18, S10)
 
 Not judged
 ----------

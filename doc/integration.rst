@@ -357,3 +357,38 @@ Release 1.4.1 changes nothing that the parent sees. Its RTL, netlist,
 layout and hand-off views are those of 1.4 (runs S8 and R9 rebuilt them
 bit for bit, the GDS but for its date fields), and only the reference model
 of the verification changed. A parent that integrated 1.4 keeps its views.
+
+Release 1.5
+-----------
+
+Release 1.5 adds STATUS bit 21 (alignment lost) and the CONFIG revision
+field (bits 11:8, 1 from this release), described in the interface
+description under Release 1.5, as a metal-only change of the routed 1.4.1
+block: twelve spare cells of 1.4 take the new function, and only the nets
+of the ECO's table are routed, on M2 and M3. For the parent it changes the
+following, and nothing else. Figures come from the record run named in the
+gfprx release notes (Release 1.5).
+
+* The register map: STATUS bit 21 reads 1 after a lane re-hunt and is
+  cleared by a STATUS write with bit 21 set; CONFIG bits 11:8 read 1, where
+  1.4.1 reads 0. Software that masks the reserved bits of both registers
+  sees 1.4.1's behaviour.
+* The masks that change are V1, M2, V2 and M3. Every other mask, the base
+  layers among them (every cell in its place, fill included), is that of
+  1.4.1, which the layer-by-layer comparison of the two GDS files shows
+  (``make eco2-layers``).
+* The outline, pins, pin order and power pins do not change, and the
+  abstract LEF is byte for byte that of 1.4.1.
+* The netlist, SPEF, timing models and GDS of 1.5 replace 1.4.1's as a set.
+  The core_clk tree, the lane clocks and the 13 scan chains are those of
+  1.4.1: the clock and lane report of the ECO's layout equals 1.4.1's at SS
+  and FF line for line (core_clk insertion 280.0 ps at SS and 165.5 ps at
+  FF, skew 54.1 and 30.4 ps; lane window slack at least 183.4 ps for setup
+  and 208.3 ps for hold). The new flop is a sink of core_clk that 1.4.1's
+  tree already reached as a spare.
+* The spare list of the 1.5 views marks the twelve spares used, with the
+  function that each took. The other 1,405 stay tied and can take a later
+  change.
+
+``make views`` writes the 1.5 hand-off set beside 1.4.1's, in the build's
+``eco2/views`` folder, with the same files and checksums.

@@ -7,6 +7,35 @@ runs and commits that sign it off and what it left open, newest first. Every
 run named here has a line in the run table (``runs/runs.rst``) and a record
 in runs/. The README gives the targets and results of the current release.
 
+Release 1.5
+-----------
+
+**Status: signed off by run S10; release run R11 below.**
+
+Release 1.5 adds STATUS bit 21 (alignment lost: set by every deskew
+re-hunt, cleared by a STATUS write with bit 21 set) and CONFIG bits 11:8
+(revision, 1) as a metal-only change of the routed 1.4.1 database. The
+1.4.1 RTL, model, testbench and flow stay as they are, so make still
+rebuilds 1.4.1; eco/ holds the changes as patches that make applies to a
+copy in the build folder, which is synthesized alone as the equivalence
+reference. The ECO stage (``make eco2``) gives 12 spare cells of groups
+g056, g065 and g070 the function of its table (``flow/eco2_table.tcl``),
+routes the table's 27 nets on M2 and M3 with every other net held, and
+splices them into a copy of the 1.4.1 database. No cell is added, removed,
+moved or resized; only the V1, M2, V2 and M3 masks change; pins, LEF and
+outline do not (integration notes, Release 1.5).
+
+Run S10, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+e993903 beside the lock folder with an empty build folder, ended in
+``SIGNOFF PASS gfprx: 28 passed`` and ``SIGNOFF PASS gfprx_eco2: 29
+passed`` in 100 min 37 s, with every own check of both levels passing. It
+rebuilt the 1.4.1 layout bit for bit and wrote gfprx_eco2's figures to
+runs/signoff.csv for the first time. The frozen table names M1, M4 to M7
+and V3 to V6 as unchanged; the 27 new VIA12 on cell pins, which sign-off
+counts as M1 changes of their nets, stand in its ``except`` list with the
+reason, and the layer comparison of the two GDS files shows the M1 mask
+unchanged.
+
 Release 1.4.1
 -------------
 

@@ -1793,8 +1793,15 @@ at 0, which shows only with 32 pages or more queued for channel 3. It lies
 outside the new logic and was not drawn in release 1.4. No run was sought
 for it here, and it stays a listed survivor.
 
-Not run for release 1.5: the runs on the ECO's synthesized and routed
-netlists, and equivalence. Scan shift and the four-state reset check on the
+Record run S10 (make signoff on a fresh clone of commit e993903) ran all
+of the above again as own checks of the ECO level, with the same outcomes
+(32 of 32, each of the six new runs failing on 1.4.1, ten of ten fault
+cases), and sign-off's checks of gfprx_eco2: equivalence of the ECO's
+routed netlist with the patched copy's synthesized netlist, the locked
+bench's twelve runs in gate-level simulation of the ECO's synthesized and
+routed netlists (24 of 24 items), coverage as AL6, and the mutant draw as
+AL7 with the same survivors. The release 1.5 runs themselves do not run on
+the ECO's netlists. Scan shift and the four-state reset check on the
 ECO's netlist are under Checks on the ECO database.
 
 Weaknesses:

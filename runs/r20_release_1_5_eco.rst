@@ -1,13 +1,14 @@
-Release 1.5: metal-only ECO layout (in progress)
-================================================
+Release 1.5: metal-only ECO
+===========================
 
 Release 1.5 adds the sticky alignment-lost bit (STATUS bit 21) and the
 revision field (CONFIG bits 11:8 = 1) to the routed 1.4.1 database with the
 spare cells of 1.4 (architecture, Release 1.5). This record covers the
-layout side only: the ECO stage as a flow step on the 1.4.1 final database,
-its routing on M2 and M3, the timing of the new paths and the mask
-comparison. The RTL patch is written separately, so equivalence, the
-benches and the ECO's sign-off configuration are not run yet.
+ECO stage as a flow step on the 1.4.1 final database, its routing on M2 and
+M3, the timing of the new paths, the mask comparison and the sign-off runs
+of both levels (E3 to E18 in the working build, then S10 and R11 in fresh
+clones). The runs of the patched bench are in the verification plan
+(Release 1.5).
 
 The start is the 1.4.1 final database, DEF and GDS (the layout of run S6),
 copied into ``build/start141``. Every run below used
@@ -333,8 +334,16 @@ M1 shown unchanged by the mask comparison, and that goes back to review
 with rows DR-M1 and DR-M6.
 
 The [frozen] table of signoff/gfprx_eco2.toml names M1 as the release
-asks, and the M1 item stays open in signoff/pending with a 'tool:' reason.
-``make eco2-layers`` stands in for it.
+asks. Up to E18 the M1 item stood open in signoff/pending with a 'tool:'
+reason. Run FX1 tried it again with the same sign-off version (1.6d) and
+got the same 27 changes. The frozen table's ``except`` list, which the
+sign-off help gives for a fix or an ECO, names the changes that a run may
+make: FX2 named the table's 27 nets there, with the reason in the
+configuration, and the M1 item then passed with a note that the list
+allows 27 changes, while an item of its own fails any name that matches no
+change. The pending row is gone. The list covers those nets only, so an M1
+change on any other net still fails, and ``make eco2-layers`` shows that
+the merged M1 mask of the 27 nets' cells is unchanged.
 
 The bit 8 term of E7 rested on a decode net whose function was read from
 its name in the table's comment, not traced. E12 found it by sign-off's
@@ -342,11 +351,169 @@ equivalence, which no other check would have: the locked bench masks the
 new CONFIG bits, and the release 1.5 runs do not run on the ECO netlist.
 The table now names each decode by the registers it reads.
 
+Closing runs
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - FX1
+     - ``signoff run signoff/gfprx_eco2.toml --only frozen`` on E16 with the
+       pending row, sign-off 1.6d, 1 min 37 s
+     - OPEN: layer/M1, the same 27 VIA12 changes; 12 of 13 items pass
+   * - FX2
+     - the same with the table's 27 nets under ``frozen.except``, 1 min 34 s
+     - PASS, 14 of 14 items, M1 among them; note ``layer/M1: frozen.except
+       allows 27 changes``; item listed: 0 names that match no change
+   * - NL1
+     - ``make eco2-hold-buffers`` on E16, the hold buffer check on the ECO
+       netlist
+     - HOLD BUFFERS FAIL on barred masters: the spliced database's netlist
+       held 110,210 fill, 78,281 decap and 6,687 tap instances, which
+       1.4.1's final netlist leaves out (the FILLERxp5 masters match a
+       barred pattern). The splice now writes the netlist without cells
+       that have no signal pin (commit e993903); the DEF and database are
+       unchanged, and the netlist has 1.4.1's masters and counts.
+       HOLD BUFFERS PASS 790 buffers classed
+   * - S10
+     - ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+       e993903 beside the lock folder, empty build folder, 100 min 37 s
+     - SIGNOFF PASS gfprx: 28 passed; SIGNOFF PASS gfprx_eco2: 29 passed;
+       every own check of both levels passed. gfprx_eco2's 16 figures
+       written to runs/signoff.csv for the first time, gfprx's written again
+       unchanged
+   * - R11
+     - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
+       50ad589 beside the lock folder, empty build folder
+     - see Release run R11
+
+Sign-off run S10
+----------------
+
+S10 is the first run in which ``make signoff`` builds and signs off both
+levels, gfprx and gfprx_eco2 side by side, and runs the project's own
+checks on both final netlists beside them. It rebuilt the 1.4.1 layout of
+S8 bit for bit (final DEF and netlist; lane report, hold buffer count,
+power breakdown, spare table and early power count byte for byte), and the
+ECO's DEF equals E16's. The end of each level's output::
+
+   PASS  frozen       14 of 14 items passed, 291 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gfprx_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gfprx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of the ECO level, from the same log::
+
+   BENCH SWEEP 32 of 32 runs passed, 0 not started
+   BENCH SWEEP 0 of 6 runs passed, 0 not started          (the new runs on the 1.4.1 RTL)
+   ALIGNMENT FAULT PASS all 10 cases caught
+   GDS LAYERS PASS: 39 layers compared, 4 changed as allowed (20/0 21/0 25/0 30/0), 0 changed outside V1 M2 V2 M3 (none)
+   PASS  spares/eco_table  12 used cells and 41 pins held to eco2_table.tcl, 12 of 12 functional nets found, 12 new nets; 0 faults
+   FLOORPLAN PASS
+   SCAN SHIFT PASS: 13 chains, 14574 shift cycles
+   RESET X PASS: 8 outputs known for 5000 ns after a 64 ns reset
+   HOLD BUFFERS PASS 790 buffers classed
+   MODEL CHECK PASS func/slow    (and func/fast, shift/slow, shift/fast)
+   CLOCK REPORT PASS             (SS and FF)
+
+The floorplan check's fault cases on the ECO database (a used input back
+on its tie net, an unused spare joined to a new net) failed as they must.
+The clock and lane report of the ECO's layout equals 1.4.1's at SS and FF
+line for line but for the names of its inputs, and the abstract LEF of the
+1.5 views equals 1.4.1's byte for byte.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Sign-off's figures of S10 at both levels (TT power on the workload,
+parasitics extracted from each layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4.1 (gfprx, S10)
+     - 1.5 (gfprx_eco2, S10)
+   * - Setup, func SS / TT / FF
+     - +67.2 / +170.8 / +215.3 ps
+     - +67.2 / +170.8 / +215.3 ps
+   * - Setup, shift SS / TT / FF
+     - +239.6 / +313.4 / +355.3 ps
+     - +239.6 / +312.5 / +355.3 ps
+   * - Hold, func SS / TT / FF
+     - +26.3 / +14.6 / +7.0 ps
+     - +26.3 / +14.6 / +7.0 ps
+   * - Hold, shift SS / TT / FF
+     - +26.3 / +14.6 / +7.0 ps
+     - +26.3 / +14.6 / +7.0 ps
+   * - Recovery, func SS
+     - +283.9 ps
+     - +283.9 ps
+   * - New flop D, setup SS / hold FF (make eco2-timing)
+     - none
+     - +418.8 / +39.6 ps
+   * - ack_rdata[21] / [8] D, setup SS (make eco2-timing)
+     - +155.4 / +136.0 ps
+     - +149.7 / +125.5 ps
+   * - core_clk insertion and skew, SS / FF
+     - 280.0 and 54.1 / 165.5 and 30.4 ps
+     - the same
+   * - Lane window slack, setup / hold (worst of SS and FF)
+     - 183.4 / 208.3 ps
+     - the same
+   * - Timed endpoints
+     - 79,033
+     - 79,035
+   * - Spare cells used
+     - none
+     - 12 of 1,417 (groups g056, g065, g070)
+   * - Nets rerouted
+     - n/a
+     - 27 (the table), on M2 and M3
+   * - Cells added, removed, moved, resized
+     - n/a
+     - 0, 0, 0, 0
+   * - Masks that differ
+     - n/a
+     - V1, M2, V2, M3
+   * - Wire length, signal nets
+     - 627,160 um
+     - 627,568 um
+   * - Power on the workload at TT, block / standard cells
+     - 58.28 / 32.21 mW
+     - 58.28 / 32.21 mW
+   * - IR drop, VDD / VSS
+     - 0.32% / 0.44%
+     - 0.32% / 0.44%
+   * - Synthesized cells (reference netlist)
+     - 60,740
+     - 60,665 (the patched copy alone)
+   * - Lines, branches
+     - 99.88%, 99.68%
+     - 99.88%, 99.68%
+   * - Mutants, all / control
+     - 86.7% / 80.0%
+     - 86.7% / 75.0%
+
+The worst paths of every mode and corner are the same paths as 1.4.1's.
+At TT three worst figures move by under 1 ps on unchanged paths (shift
+setup from scan_in[1] into a bank's write data register, -0.9 ps; func
+recovery -0.9 ps; func output setup +0.9 ps), while SS and FF read the
+same; the cause was not traced. The new and read paths' slacks come from
+``make eco2-timing`` in S10, with the flow's own extraction.
+The ECO level's mutant draw is its own (the patched copy), with the
+survivors given in the verification plan (Release 1.5).
+
 Not checked
 -----------
 
-* gfprx_eco2 has no record row yet, so no run of it can pass until a
-  ``--record`` run on a fresh clone writes one (E18).
-* The release 1.5 runs on the ECO's routed netlist (sign-off's gatesim
-  runs the locked bench only).
-* gfprx_eco2 is not in ``make signoff`` yet.
+* The release 1.5 runs on the ECO's routed netlist: sign-off's gatesim runs
+  the locked bench on it (24 of 24 items in S10), not the extra benches.
+* The distance over unused spares after the ECO, 20.93 um in the core, is
+  a note and not held to the base placement's 15 um bar.

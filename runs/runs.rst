@@ -429,3 +429,43 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,832
      - r19_release_1_4_1
+   * - E3 to E16 release 1.5 metal-only ECO trials, working build
+     - 52bc0e1 to 675107f
+     - ECO stage on the 1.4.1 final database: edit, route of the table's nets on M2 and M3, splice (E16: 27 nets, 0 markers)
+     - +59.9 (func SS, flow's extraction)
+     - 0
+     - +7.2 ps (FF)
+     - 0
+     - 0 router markers (E16)
+     - 11,832
+     - r20_release_1_5_eco
+   * - E17 and E18 release 1.5 ECO timing and whole sign-off of gfprx_eco2, working build
+     - 675107f
+     - sign-off of gfprx_eco2 without --record (28 passed, frozen open on M1, record missing)
+     - +67.2 (func SS)
+     - 0
+     - +7.0 ps (FF)
+     - 0
+     - 0 judged markers
+     - 11,832
+     - r20_release_1_5_eco
+   * - FX1, FX2 and NL1 release 1.5 frozen M1 item again, the except list, the ECO netlist
+     - 7670b04, e993903
+     - frozen open under the pending row, then PASS with the table's nets excepted; ECO netlist without fill
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r20_release_1_5_eco
+   * - S10 release 1.5, fresh clone beside the lock folder, --record
+     - e993903
+     - synthesis to GDS, ECO, views of both levels, sign-off of gfprx (28 passed) and gfprx_eco2 (29 passed), own checks of both (all pass)
+     - +67.2 (func SS, both levels)
+     - 0
+     - +7.0 ps (FF, both levels)
+     - 0
+     - 0 judged markers
+     - 11,832
+     - r20_release_1_5_eco

@@ -22,18 +22,19 @@ unit name and stay dark. Each white cross is a group of spare cells.
 ## Status
 
 **Release 1.5 (sticky alignment loss and metal revision, a metal-only
-change on 1.4.1): in progress, not signed off.** STATUS bit 21 and the
-CONFIG revision are patches in eco/ on a copy of the 1.4.1 sources
-(`make eco2-source`, `eco2-bench`, `eco2-synth`), and `make eco2` maps them
-onto 12 spare cells of the routed 1.4.1 database, routing the table's 27
-nets on M2 and M3 alone (runs E7 to E16, commit 6a6ee24). Equivalence of the
-ECO netlist with the patched copy passes, only the V1, M2, V2 and M3 masks
-differ, and the patched bench passes 32 of 32 runs. Sign-off's frozen check
-counts each new VIA12 as an M1 change although the M1 mask is unchanged,
-which stays open as a 'tool:' row in signoff/pending. A whole sign-off run
-of `signoff/gfprx_eco2.toml` (E18) passed 28 checks with frozen open and
-failed only for want of its record row, which a `--record` run writes. It
-is not yet part of `make signoff` (ECO record in runs/).
+change on 1.4.1): signed off by run S10, release run R11 pending.** STATUS
+bit 21 and the CONFIG revision (bits 11:8 = 1) are patches in eco/ on a
+copy of the 1.4.1 sources, and `make eco2` maps them onto 12 spare cells of
+the routed 1.4.1 database, routing the table's 27 nets on M2 and M3 alone.
+No cell is added, removed, moved or resized, and only the V1, M2, V2 and M3
+masks differ from 1.4.1's. Run S10, `make signoff SIGNOFF_ARGS=--record` in
+a fresh clone of commit e993903 beside the lock folder with an empty build
+folder, ended in `SIGNOFF PASS gfprx: 28 passed` and `SIGNOFF PASS
+gfprx_eco2: 29 passed` in 100 min 37 s with every own check of both levels
+passing. The frozen table names M1 as unchanged; the 27 new VIA12 on cell
+pins, which sign-off counts as M1 changes of their nets, are named in its
+`except` list with the reason, and the GDS comparison shows the M1 mask
+unchanged (ECO record in runs/).
 
 **Release 1.4.1 (reference model corrected): signed off.** It keeps the
 RTL, netlist and layout of release 1.4 and corrects the reference model,
@@ -58,6 +59,10 @@ failed on the old model, and 1.4.1 signs its layout off. Release 1.3
 [release notes](doc/release_notes.rst) give every release with its runs,
 commits and rebuild command.
 
+Closed in 1.5 (S10): the metal-only change itself, with sign-off's
+equivalence of the ECO netlist with the patched copy, the frozen table and
+goals, and the own checks on both final netlists in `make signoff`.
+
 Closed in 1.4.1:
 
 - The model's cut range after a re-hunt that the DUT may lead, with every
@@ -72,7 +77,10 @@ Closed in 1.4.1:
 
 Open:
 
-- No metal-only change has been made with the spares yet.
+- The release 1.5 runs are extra benches: sign-off's gate-level
+  simulation runs the locked bench on the ECO netlist, not them. The
+  distance over unused spares after the ECO is 20.93 um in the core, a
+  note rather than a bar.
 - No run has a dropped frame or a delineation loss in the frames where the
   DUT may lead the model after a relock, so the model gives those ranges no
   allowance there.
@@ -86,42 +94,47 @@ Open:
 
 ## Targets and results
 
-Figures come from run S8 (commit d179f92), whose layout is that of run S6
-of release 1.4 bit for bit, and whose own reports equal S6's. Clock and lane
+Figures of 1.4.1 come from run S8 (commit d179f92), whose layout is that of
+run S6 of release 1.4 bit for bit, and whose own reports equal S6's; run
+S10 rebuilt them bit for bit. Figures of 1.5 come from S10's sign-off of
+gfprx_eco2 and its own checks on the ECO database, with a metal-only
+change: no cell added, removed, moved or resized, 27 nets rerouted (at most
+the table's 27), masks V1, M2, V2 and M3 only. Clock and lane
 figures come from the project's clock report on that layout and its
 extracted SPEF at each corner. The power and hold buffer goals are those of
 release 1.3.
 
-| Target | Required | Measured, 1.4.1 (run S8, commit d179f92) |
-|---|---|---|
-| Setup at SS with 5% OCV, func | positive | +67.2 ps |
-| Setup in shift | positive | +239.6 ps (SS) |
-| Hold at SS and FF, both modes | positive | +7.0 ps (func and shift FF), +26.3 ps (SS) |
-| core_clk skew, insertion | 80 ps, 350 ps | SS 54.1 ps, 280.0 ps; FF 30.4 ps, 165.5 ps |
-| Lane capture skew over 34 flops, SS / FF | 20 ps | 2.0 to 3.5 ps / 2.2 to 3.4 ps |
-| Lane insertion at the capture flops, SS / FF | 120 ps | 88.4 to 91.0 ps / 56.6 to 58.9 ps |
-| Lane insertion over all 585 sinks, SS / FF | 120 ps | 100.1 to 102.3 ps / 62.7 to 64.5 ps |
-| Lane window slack, setup and hold, SS / FF | positive | at least 183.4 and 208.8 ps / 214.7 and 208.3 ps |
-| Deskew up to two lane cycles | shown by the testbench | run deskew passes |
-| Throughput, workload run | 100% | 100%, 84,293 cycles |
-| SLVT share | at most 35% | 2.45% |
-| Static IR drop per rail | 2% (block share 1%) | VDD 0.32%, VSS 0.44% |
-| Clock slew at TT | 60 ps | 49.7 ps |
-| DRC | no marker beyond a stock block's | 0 in the 94 windows |
-| Routing, LVS, antenna | clean | as 1.2: 0 router violations, 0 opens and shorts, LVS passes, no antenna rules in the kit |
-| Utilization | 56% at the floorplan | 55.80% at the floorplan, 57.21% routed |
-| Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um, as frozen |
-| Size | about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 60,740 (the netlist of 1.3); 1,417 spare cells added by the floorplan |
-| Coverage | 90% lines and branches | 99.88% lines, 99.68% branches |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 80% (16 of 20), the draw of 1.3 |
-| Gate-level simulation, equivalence | pass | 12 runs on both netlists, spares present; routed netlist equal to the synthesized one |
-| Timing models against the routed netlist | within 2% of the period | worst difference under 1 ps |
-| Power on the workload at TT | at most 72.6 mW | 58.28 mW, 26.07 mW of it in the macros |
-| Standard-cell power (block less macros) | at most 34.6 mW | 32.21 mW |
-| Functional hold buffers | at most 486 | 408 |
+| Target | Required | Measured, 1.4.1 (run S8, commit d179f92) | 1.5 (run S10, gfprx_eco2) |
+|---|---|---|---|
+| Setup at SS with 5% OCV, func | positive | +67.2 ps | +67.2 ps |
+| Setup in shift | positive | +239.6 ps (SS) | +239.6 ps (SS) |
+| Hold at SS and FF, both modes | positive | +7.0 ps (func and shift FF), +26.3 ps (SS) | +7.0 ps (FF), +26.3 ps (SS) |
+| core_clk skew, insertion | 80 ps, 350 ps | SS 54.1 ps, 280.0 ps; FF 30.4 ps, 165.5 ps | as 1.4.1 |
+| Lane capture skew over 34 flops, SS / FF | 20 ps | 2.0 to 3.5 ps / 2.2 to 3.4 ps | as 1.4.1 |
+| Lane insertion at the capture flops, SS / FF | 120 ps | 88.4 to 91.0 ps / 56.6 to 58.9 ps | as 1.4.1 |
+| Lane insertion over all 585 sinks, SS / FF | 120 ps | 100.1 to 102.3 ps / 62.7 to 64.5 ps | as 1.4.1 |
+| Lane window slack, setup and hold, SS / FF | positive | at least 183.4 and 208.8 ps / 214.7 and 208.3 ps | as 1.4.1 |
+| Deskew up to two lane cycles | shown by the testbench | run deskew passes | run deskew passes |
+| Throughput, workload run | 100% | 100%, 84,293 cycles | 100%, 84,293 cycles |
+| SLVT share | at most 35% | 2.45% | 2.45% (no cell changed) |
+| Static IR drop per rail | 2% (block share 1%) | VDD 0.32%, VSS 0.44% | VDD 0.32%, VSS 0.44% |
+| Clock slew at TT | 60 ps | 49.7 ps | 49.7 ps |
+| DRC | no marker beyond a stock block's | 0 in the 94 windows | 0 in the 94 windows |
+| Routing, LVS, antenna | clean | as 1.2: 0 router violations, 0 opens and shorts, LVS passes, no antenna rules in the kit | 0 router violations, 0 opens and shorts, LVS passes |
+| Utilization | 56% at the floorplan | 55.80% at the floorplan, 57.21% routed | as 1.4.1 (no cell added) |
+| Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um, as frozen | as frozen (frozen check: 0 changes) |
+| Size | about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 60,740 (the netlist of 1.3); 1,417 spare cells added by the floorplan | the routed cells of 1.4.1, none added; patched copy synthesized alone 60,665; 12 of the 1,417 spares used |
+| Coverage | 90% lines and branches | 99.88% lines, 99.68% branches | 99.88% lines, 99.68% branches (patched copy) |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 80% (16 of 20), the draw of 1.3 | 86.7% (26 of 30), 75% (15 of 20), the patched copy's draw |
+| Gate-level simulation, equivalence | pass | 12 runs on both netlists, spares present; routed netlist equal to the synthesized one | 12 runs on both netlists; ECO netlist equal to the patched copy's synthesized one |
+| Timing models against the routed netlist | within 2% of the period | worst difference under 1 ps | worst difference under 1 ps |
+| Power on the workload at TT | at most 72.6 mW | 58.28 mW, 26.07 mW of it in the macros | 58.28 mW |
+| Standard-cell power (block less macros) | at most 34.6 mW | 32.21 mW | 32.21 mW |
+| Functional hold buffers | at most 486 | 408 | 408 (none added) |
 
-The sign-off figures are in `runs/signoff.csv`, recorded by S6 and written again unchanged by S8, and every
-run is listed in `runs/runs.rst` with its record.
+The sign-off figures are in `runs/signoff.csv`: gfprx's recorded by S6
+and written again unchanged by S8 and S10, gfprx_eco2's recorded by S10.
+Every run is listed in `runs/runs.rst` with its record.
 
 ## Building and testing
 
@@ -137,12 +150,16 @@ commit 675107f with an empty HOME it passed in 22 min 53 s.
 `make gds` builds the routed block from committed files, through the ECO
 stage on the routed database, and `make views` the hand-off set with the
 timing model check and the per-lane report. `make signoff` runs the whole
-sign-off and then the project's own checks on the final database: the
+sign-off of both levels, gfprx and the release 1.5 ECO's gfprx_eco2, side
+by side, with the project's own checks on both final databases: the
 timing models, the clock and lane report at SS and FF, the floorplan check
 with its spare figures, scan shift and the four-state reset check, the hold
 buffer count, the power breakdown, the spare table, the early power count,
 the lockstep against release 1.2 with two random starts, the write window
-fault test, the enable mutant draw and the cut count faults. The timing
+fault test, the enable mutant draw and the cut count faults; and for the
+ECO the patched bench, the new runs on the 1.4.1 RTL, their fault cases,
+the GDS layer comparison, the spare list, the new paths' timing, and the
+floorplan, scan shift, reset and hold buffer checks. The timing
 model check, clock report, hold buffer count, power breakdown, early power
 count and lockstep each have a fault test. `make model-ranges` compares
 every counter range of every run under release 1.4's model and model/. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, and
