@@ -18,6 +18,8 @@ rebuilt bit for bit), drawn by `make picture-routed` with the standard cells
 of each unit in their own colour; the buffer, page-link and descriptor
 wrappers count as the assembler. Clock, repair and hold buffers carry no
 unit name and stay dark. Each white cross is a group of spare cells.
+Release 1.5 keeps these base layers and adds 27 short nets on M2 and M3
+near the register file, too small to show at this scale.
 
 ## Status
 
