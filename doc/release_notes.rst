@@ -10,7 +10,7 @@ in runs/. The README gives the targets and results of the current release.
 Release 1.5
 -----------
 
-**Status: signed off by run S10; release run R11 below.**
+**Status: signed off** (runs S10 and R11).
 
 Release 1.5 adds STATUS bit 21 (alignment lost: set by every deskew
 re-hunt, cleared by a STATUS write with bit 21 set) and CONFIG bits 11:8
@@ -35,6 +35,14 @@ and V3 to V6 as unchanged; the 27 new VIA12 on cell pins, which sign-off
 counts as M1 changes of their nets, stand in its ``except`` list with the
 reason, and the layer comparison of the two GDS files shows the M1 mask
 unchanged.
+
+Release run R11, ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone
+of commit 50ad589 beside the lock folder with an empty build folder, ended
+in ``SIGNOFF PASS gfprx: 29 passed`` and ``SIGNOFF PASS gfprx_eco2: 30
+passed`` (lock and record compared at both, 18 of 18 figures each) in
+101 min 47 s, with every own check of both levels passing and S10's
+layouts byte for byte. Release 1.5 is signed off by S10 and R11. To
+rebuild it: ``git checkout 50ad589 && make signoff SIGNOFF_ARGS=--release``.
 
 Release 1.4.1
 -------------

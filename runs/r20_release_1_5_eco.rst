@@ -387,8 +387,12 @@ Closing runs
        unchanged
    * - R11
      - ``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of commit
-       50ad589 beside the lock folder, empty build folder
-     - see Release run R11
+       50ad589 beside the lock folder, empty build folder, 101 min 47 s on
+       a machine shared with CI
+     - SIGNOFF PASS gfprx: 29 passed; SIGNOFF PASS gfprx_eco2: 30 passed
+       (lock and record compared at both, 18 of 18 figures each); every
+       own check of both levels passed; layouts and reports of S10 byte
+       for byte
 
 Sign-off run S10
 ----------------
@@ -427,6 +431,26 @@ on its tie net, an unused spare joined to a new net) failed as they must.
 The clock and lane report of the ECO's layout equals 1.4.1's at SS and FF
 line for line but for the names of its inputs, and the abstract LEF of the
 1.5 views equals 1.4.1's byte for byte.
+
+Release run R11
+~~~~~~~~~~~~~~~
+
+R11 ran the release bars on commit 50ad589, which holds S10's record rows
+and the same sources as S10. Its final DEF, ECO DEF and ECO netlist, the
+lane reports of both levels, the hold buffer count, power breakdown, spare
+table, GDS layer comparison and 1.5 spare list equal S10's byte for byte.
+From its output::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gfprx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS gfprx_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.5 is signed off by S10 and R11. To rebuild it:
+``git checkout 50ad589 && make signoff SIGNOFF_ARGS=--release``.
 
 Before and after
 ~~~~~~~~~~~~~~~~

@@ -469,3 +469,13 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,832
      - r20_release_1_5_eco
+   * - R11 release 1.5, fresh clone beside the lock folder, --release
+     - 50ad589
+     - synthesis to GDS, ECO, views of both levels, sign-off of gfprx (29 passed) and gfprx_eco2 (30 passed), lock and record compared, own checks of both (all pass)
+     - +67.2 (func SS, both levels)
+     - 0
+     - +7.0 ps (FF, both levels)
+     - 0
+     - 0 judged markers
+     - 11,832
+     - r20_release_1_5_eco

@@ -24,7 +24,7 @@ near the register file, too small to show at this scale.
 ## Status
 
 **Release 1.5 (sticky alignment loss and metal revision, a metal-only
-change on 1.4.1): signed off by run S10, release run R11 pending.** STATUS
+change on 1.4.1): signed off by runs S10 and R11.** STATUS
 bit 21 and the CONFIG revision (bits 11:8 = 1) are patches in eco/ on a
 copy of the 1.4.1 sources, and `make eco2` maps them onto 12 spare cells of
 the routed 1.4.1 database, routing the table's 27 nets on M2 and M3 alone.
@@ -33,7 +33,12 @@ masks differ from 1.4.1's. Run S10, `make signoff SIGNOFF_ARGS=--record` in
 a fresh clone of commit e993903 beside the lock folder with an empty build
 folder, ended in `SIGNOFF PASS gfprx: 28 passed` and `SIGNOFF PASS
 gfprx_eco2: 29 passed` in 100 min 37 s with every own check of both levels
-passing. The frozen table names M1 as unchanged; the 27 new VIA12 on cell
+passing. Release run R11, `make signoff SIGNOFF_ARGS=--release` in a fresh
+clone of commit 50ad589 the same way, ended in `SIGNOFF PASS gfprx: 29
+passed` and `SIGNOFF PASS gfprx_eco2: 30 passed` (lock and record compared
+at both) in 101 min 47 s with every own check passing and S10's layouts
+byte for byte. To rebuild: `git checkout 50ad589 && make signoff
+SIGNOFF_ARGS=--release`. The frozen table names M1 as unchanged; the 27 new VIA12 on cell
 pins, which sign-off counts as M1 changes of their nets, are named in its
 `except` list with the reason, and the GDS comparison shows the M1 mask
 unchanged (ECO record in runs/).
@@ -61,7 +66,7 @@ failed on the old model, and 1.4.1 signs its layout off. Release 1.3
 [release notes](doc/release_notes.rst) give every release with its runs,
 commits and rebuild command.
 
-Closed in 1.5 (S10): the metal-only change itself, with sign-off's
+Closed in 1.5 (S10, R11): the metal-only change itself, with sign-off's
 equivalence of the ECO netlist with the patched copy, the frozen table and
 goals, and the own checks on both final netlists in `make signoff`.
 
@@ -147,7 +152,7 @@ coverage, mutants, with the N_TRIB = 20 bench), the flow through global
 placement with its constraint, macro and grid checks, equivalence of the
 placed netlist with the RTL, the early constraint check, the floorplan
 check, the scan shift simulation and the reset X check. On a clean clone of
-commit 675107f with an empty HOME it passed in 22 min 53 s.
+commit fdb2d61 with an empty HOME it passed in 22 min 21 s.
 
 `make gds` builds the routed block from committed files, through the ECO
 stage on the routed database, and `make views` the hand-off set with the
