@@ -180,7 +180,8 @@ The project needs make, Python 3 and Tcl, the installed sign-off command
 Verilator and the tools named in `tools/README.rst`. `signoff` is the
 project's sign-off, and only a `make signoff` run that ends in SIGNOFF PASS
 with every own check passing signs a release off. Until then each miss
-is listed in signoff/pending with its figure.
+is listed in signoff/pending with its figure; since commit 4ca841e no row
+is open and the file is absent.
 
 ## Layout of the repository
 
