@@ -46,6 +46,9 @@ module gfprx_regs #(
 );
 
   localparam logic [31:0] ID = 32'h4750_5258;
+  // CONFIG bits 11:8: 0 before release 1.5, 1 for its metal revision of
+  // the 1.4.1 base layers, 2 for the base layers of release 2.0.
+  localparam logic [3:0]  REVISION = 4'd2;
 
   // REQUEST HANDSHAKE
   // A request is pending while the synchronized toggle differs from the
@@ -105,6 +108,8 @@ module gfprx_regs #(
   logic       low_page;
   logic [7:0] offset;
   logic       scratch_hit;
+  logic       config_hit;
+  logic       status_hit;
   logic       commit_hit;
   logic       standby_hit;
   logic       counter_hit;
@@ -112,6 +117,8 @@ module gfprx_regs #(
   assign low_page = access_addr[15:8] == 8'h00;
   assign offset = access_addr[7:0];
   assign scratch_hit = low_page && offset == 8'h02;
+  assign config_hit = low_page && offset == 8'h01;
+  assign status_hit = low_page && offset == 8'h03;
   assign commit_hit = low_page && offset == 8'h20;
   assign standby_hit = low_page && offset[7:5] == 3'b010 && offset[4:0] < 5'd20;
   assign counter_hit = access_addr[15:9] == 7'h08 && access_addr[8:4] < 5'(N_TRIB) &&
@@ -172,21 +179,42 @@ module gfprx_regs #(
   assign mf_losses = counters[4];
   assign discards = counters[5];
 
+  // ALIGNMENT LOST
+  // A re-hunt counted in the cycle of a clearing write leaves the bit set.
+  // The lane reset event is left out, because a lane goes into reset only
+  // with the core, which clears the bit.
+  logic alignment_set;
+  logic alignment_clear;
+  logic alignment_lost;
+
+  assign alignment_set = event_q[0] || event_q[1];
+  assign alignment_clear = state == ACCESS && access_write && status_hit && access_wdata[21];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alignment_lost <= 1'b0;
+    end else if (alignment_set) begin
+      alignment_lost <= 1'b1;
+    end else if (alignment_clear) begin
+      alignment_lost <= 1'b0;
+    end
+  end
+
   // READ MULTIPLEXER
   logic [31:0] scratch;
   logic [31:0] count_high;
   logic [31:0] status;
   logic [31:0] read_value;
 
-  assign status = {11'b0, commit_pending, lane_ready, 3'b0, omfi, 5'b0, mf_locked, frame_sync,
-                   aligned};
+  assign status = {10'b0, alignment_lost, commit_pending, lane_ready, 3'b0, omfi, 5'b0, mf_locked,
+                   frame_sync, aligned};
 
   always_comb begin
     read_value = '0;
     read_value |= {32{low_page && offset == 8'h00}} & ID;
-    read_value |= {32{low_page && offset == 8'h01}} & 32'(N_TRIB);
+    read_value |= {32{config_hit}} & {20'b0, REVISION, 8'(N_TRIB)};
     read_value |= {32{low_page && offset == 8'h02}} & scratch;
-    read_value |= {32{low_page && offset == 8'h03}} & status;
+    read_value |= {32{status_hit}} & status;
     read_value |= {32{low_page && offset == 8'h08}} & marker_errors;
     read_value |= {32{low_page && offset == 8'h09}} & overflows;
     read_value |= {32{low_page && offset == 8'h0A}} & lane_resets;

@@ -25,6 +25,7 @@ module gfprx_power_tb;
   logic   ring_clk;
   logic   lane_clk;
   bit     core_run = 1;
+  bit     lane_run = 1;
 
   // DUT PORTS
   logic         rst_n;
@@ -136,6 +137,7 @@ module gfprx_power_tb;
   initial begin
     lane_clk = 0;
     forever begin
+      wait (lane_run);
       #(LANE_LOW) lane_clk = 1;
       #(LANE_HIGH) lane_clk = 0;
     end
@@ -211,6 +213,7 @@ module gfprx_power_tb;
     logic         valid;
     logic         marker;
     logic [3:0]   flip;            // lanes whose marker is inverted
+    logic [3:0]   dead;            // lanes that carry no word in this entry
     logic [127:0] data;
     longint       step;
   } lane_entry_t;
@@ -240,7 +243,7 @@ module gfprx_power_tb;
     lane_driven = entry;
     lane_valid = entry.valid;
     lane_marker = entry.marker;
-    lane_valids = {4{entry.valid}} & ~lane_dead;
+    lane_valids = {4{entry.valid}} & ~lane_dead & ~entry.dead;
     lane_markers = {4{entry.marker}} ^ entry.flip;
     if (lane_gate && entry.valid && entry.marker && marker_flip_lane >= 0) begin
       lane_markers[marker_flip_lane] = 1'b0;
@@ -272,7 +275,19 @@ module gfprx_power_tb;
   int     insert_idle;             // idle steps before the word 0 of one multiframe
   int     insert_multiframe = -1;
   int     rehunt_lane = -1;        // inverts this lane's marker on the next word that has none
+  longint rehunt_step = -1;        // inverts lane 0's marker on the word of this step
+  bit     rehunt_on_reply;         // places that re-hunt once the next reply starts
+  bit     rehunt_armed;
+  bit     loss_marker;             // clears every lane's marker on the next frame start, and tells the model
+  int     dead_words;              // lane 1 carries none of these words, and the model skips them after a re-hunt
+  bit     dead_noted;
   event   stepped;
+
+  // A re-hunt word lies at least 24 words past a frame start and 26 before
+  // the next, so that lane 0 overflows while it holds the stray marker and
+  // the deskew locks once, at the next frame start.
+  localparam int REHUNT_FIRST_INDEX = 24;
+  localparam int REHUNT_LAST_INDEX = FRAME_WORDS - 26;
 
   function automatic longint step_ps(longint step);
     return SOURCE_PHASE_PS + LANE_PS * step;
@@ -308,6 +323,10 @@ module gfprx_power_tb;
   bit            hold_commit_after;
   int            hold_trib [SLOTS];
   bit            hold_enable [SLOTS];
+  longint        clear_from_ps = -1; // lane capture times that bound a clearing STATUS write's window
+  longint        clear_to_ps;
+  bit [31:0]     clear_value;
+  bit            clear_open;
 
   function automatic void feed_outputs();
     longint safe;
@@ -323,6 +342,19 @@ module gfprx_power_tb;
     model_entry_t entry;
     while (model_backlog.size() > 0) begin
       entry = model_backlog[0];
+      if (clear_from_ps >= 0) begin
+        longint capture;
+        capture = step_ps(entry.step) + capture_offset_ps;
+        if (!clear_open && capture > clear_from_ps) begin
+          model.status_write_start(clear_value);
+          clear_open = 1;
+        end
+        if (clear_open && capture >= clear_to_ps) begin
+          model.status_write_end();
+          clear_open = 0;
+          clear_from_ps = -1;
+        end
+      end
       if (entry.step == hold_step) begin
         if (!hold_released) begin
           break;
@@ -372,6 +404,12 @@ module gfprx_power_tb;
       feed_model_backlog();
       return;
     end
+    if (rehunt_armed && gen.word_index >= REHUNT_FIRST_INDEX && gen.word_index <= REHUNT_LAST_INDEX) begin
+      rehunt_step = source_step;
+      watch_step = source_step;
+      watch_capture_ps = -1;
+      rehunt_armed = 0;
+    end
     source_words++;
     count_before = gen.multiframe_count;
     word = gen.next_word(sof);
@@ -387,8 +425,25 @@ module gfprx_power_tb;
       noted.rehunt = 1;
       rehunt_lane = -1;
     end
+    if (source_step == rehunt_step) begin
+      entry.flip[0] = 1'b1;
+      noted.rehunt = 1;
+    end
+    if (loss_marker && sof) begin
+      entry.flip = 4'hF;
+      sof = 0;
+      loss_marker = 0;
+    end
+    if (dead_words > 0) begin
+      entry.dead = 4'b0010;
+      noted.rehunt = !dead_noted;
+      dead_noted = 1;
+      dead_words--;
+    end else begin
+      dead_noted = 0;
+    end
     lane_fifo.push_back(entry);
-    if (feed_model) begin
+    if (feed_model && (entry.dead == 0 || noted.rehunt)) begin
       noted.word = word;
       noted.sof = sof;
       noted.step = source_step;
@@ -509,6 +564,8 @@ module gfprx_power_tb;
   bit        ring_loss_allowed;
   longint    ring_request_ps;      // edge that took byte 0 of the last request
   longint    ring_reply_ps;
+  longint    reply_first_ps;       // edge that drove the first byte of the last reply
+  int        ring_accesses;        // completed accesses, each of which toggles the acknowledge
 
   always @(negedge ring_clk) begin
     if (rst_n !== 1'b1 || ring_release_edges < 2) begin
@@ -519,6 +576,11 @@ module gfprx_power_tb;
     end else if (ring_out_valid === 1'b1) begin
       ring_collect = {ring_collect[55:0], ring_out_data};
       ring_count++;
+      if (ring_count == 1) begin
+        reply_first_ps = now_ps() - RING_PS / 2;
+        rehunt_armed = rehunt_on_reply;
+        rehunt_on_reply = 0;
+      end
       if (ring_count == 8) begin
         ring_rx.push(ring_collect);
         ring_reply_ps = now_ps();
@@ -567,6 +629,9 @@ module gfprx_power_tb;
     ring_send({8'h00, 7'h00, write, address, value});
     ring_wait(reply, ok);
     result = reply[31:0];
+    if (ok) begin
+      ring_accesses++;
+    end
     if (!ok) begin
       if (!ring_loss_allowed) begin
         fail($sformatf("ring access to %04h timed out", address));
@@ -892,6 +957,7 @@ module gfprx_power_tb;
 
   `include "gfprx_power_commit.svh"
   `include "gfprx_power_tests.svh"
+  `include "gfprx_power_alignment.svh"
 
   // RUN SELECTION
   initial begin
@@ -937,6 +1003,11 @@ module gfprx_power_tb;
       "reset_calendar": test_reset_calendar();
       "rehunt_joins":  test_rehunt_joins();
       "rehunt_close":  test_rehunt_close();
+      "alignment_events": test_alignment_events();
+      "alignment_overflow": test_alignment_overflow();
+      "alignment_window": test_alignment_window();
+      "alignment_resets": test_alignment_resets();
+      "revision":      test_revision();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
