@@ -1,5 +1,29 @@
+# CORE CLOCK PERIOD
+# One layout serves two speed grades of core_clk: 941.18 ps (1.0625 GHz)
+# and 833.33 ps (1.2 GHz). CORE_PERIOD_PS, a Tcl or environment variable,
+# gives the period in ps: sign-off sets it in each mode's variables, and the
+# layout flow exports the make variable of the same name. Without it the
+# period is 941.18 ps.
+if {[info exists ::CORE_PERIOD_PS]} {
+  set core_period $::CORE_PERIOD_PS
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+} else {
+  set core_period 941.18
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "func.sdc: CORE_PERIOD_PS is not a period in ps: $core_period"
+}
+puts "func.sdc: core_clk period $core_period ps"
+
+# The budgets on core_clk keep their share of the period at 1.0625 GHz: the
+# parent's registers run on the same clock. Each is its 1.0625 GHz value
+# times period / 941.18 ps, never a rounded share, so that at 941.18 ps the
+# scale is exactly 1 and the budgets are exactly 425, 470 and 450 ps.
+set core_scale [expr {$core_period / 941.18}]
+
 # CLOCKS
-create_clock -name core_clk -period 941.18 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -59,15 +83,18 @@ foreach lane {0 1 2 3} {
 }
 
 # BURST OUTPUT, EAST EDGE
+# out_* 425 ps and out_ready 470 ps at 1.0625 GHz; 376.30 and 416.14 ps at
+# 1.2 GHz.
 set core_port_clock [at_mean_arrival core_clk]
 set burst_outputs [get_ports {out_valid out_data[*] out_channel[*] out_sop out_eop out_error out_bytes[*]}]
-set_output_delay {*}$core_port_clock -max 425 $burst_outputs
+set_output_delay {*}$core_port_clock -max [expr {425 * $core_scale}] $burst_outputs
 set_output_delay {*}$core_port_clock -min 0 $burst_outputs
-set_input_delay {*}$core_port_clock -max 470 [get_ports out_ready]
+set_input_delay {*}$core_port_clock -max [expr {470 * $core_scale}] [get_ports out_ready]
 set_input_delay {*}$core_port_clock -min 0 [get_ports out_ready]
 
 # RESET, SOUTH EDGE
-set_input_delay {*}$core_port_clock -max 450 [get_ports rst_n]
+# 450 ps at 1.0625 GHz, 398.43 ps at 1.2 GHz.
+set_input_delay {*}$core_port_clock -max [expr {450 * $core_scale}] [get_ports rst_n]
 set_input_delay {*}$core_port_clock -min 0 [get_ports rst_n]
 
 # RING, SOUTH EDGE
@@ -94,16 +121,24 @@ set_false_path -to [get_ports {scan_out[*]}]
 # CLOCK CROSSINGS
 # Lane and ring signals reach the core through two-flop synchronizers, or as
 # FIFO words and held ring data that a synchronized pointer or toggle
-# qualifies. One core period, the faster clock of each pair, bounds the skew
-# between Gray pointer bits and keeps held data ahead of its qualifier.
+# qualifies. A Gray pointer steps once per edge of the clock that launches
+# it, so a bound under that clock's period keeps its bits less than one step
+# apart where they are sampled, and keeps held data ahead of its qualifier.
+# Into core_clk the launching clocks are the lanes (1142.86 ps) and the ring
+# (4000 ps), whose periods do not change with the grade, and 941.18 ps lies
+# under both at either grade.
 set_max_delay -ignore_clock_latency 941.18 -from [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk ring_clk}] -to [get_clocks core_clk]
 
 # The clocks are unrelated, so these crossings have no hold relation.
 set_false_path -hold -from [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk ring_clk}] -to [get_clocks core_clk]
 
 # Read pointers, the acknowledge toggle and the held read data go back to
-# the lanes and the ring under the same bound and for the same reason.
-set_max_delay -ignore_clock_latency 941.18 -from [get_clocks core_clk] -to [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk ring_clk}]
+# the lanes and the ring, launched by core_clk, so the bound is one core
+# period and takes the period variable: at 833.33 ps a read pointer bit on a
+# 900 ps path, legal under a 941.18 ps bound, could reach a lane after the
+# next core step of another bit, and the lane would see the pointer two
+# steps off and overwrite an unread entry.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk ring_clk}]
 
 # The clocks are unrelated, so these crossings have no hold relation.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk ring_clk}]
