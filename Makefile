@@ -4,6 +4,13 @@ include tools/sim.mk
 TOP := gfprx
 BUILD := build
 NUM_CORES := 8
+
+# CORE CLOCK PERIOD
+# func.sdc reads the core_clk period in ps from CORE_PERIOD_PS: 941.18 for
+# the 1.0625 GHz grade, 833.33 for the 1.2 GHz one. Every stage's stamp holds
+# it, so a change of grade redoes the layout from synthesis.
+CORE_PERIOD_PS ?= 941.18
+export CORE_PERIOD_PS
 export NUM_CORES
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -34,6 +41,7 @@ EQUIVALENCE_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
 # DONT_USE_CELLS goes on the command line, where the platform cannot
 # overwrite it. Flip-flops with a Q output have no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+STAGE_SETTINGS = $(DONT_USE_CELLS) core_period=$(CORE_PERIOD_PS)
 ORFS_WORK := $(abspath $(BUILD))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
@@ -68,7 +76,7 @@ all: place
 synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$@,$(DESIGN_JSON) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(KEEP_MODULES))
+	$(call stamp,$@,$(DESIGN_JSON) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(KEEP_MODULES) core_period=$(CORE_PERIOD_PS))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
@@ -85,7 +93,7 @@ FLOORPLAN_INPUTS := $(FLOW_SETTINGS) flow/outline.tcl flow/scan_swap.tcl flow/pi
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v FORCE
-	$(call stamp,$@,$< $(FLOORPLAN_INPUTS),$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOORPLAN_INPUTS),$(STAGE_SETTINGS))
 
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	mkdir -p $(ORFS_RESULTS)
@@ -103,7 +111,7 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 global: $(BUILD)/place/global.odb
 
 $(BUILD)/place/global.sha: $(BUILD)/floorplan/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/scan_stitch.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/scan_stitch.tcl,$(STAGE_SETTINGS))
 
 $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
 	$(call clear_stock,[3-6]_* $(STOCK_GRT_FILES) $(STOCK_ROUTE_FILES))
@@ -116,7 +124,7 @@ $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
 place: $(BUILD)/place/timing.txt $(BUILD)/place/$(TOP).png
 
 $(BUILD)/place/inputs.sha: $(BUILD)/place/global.odb FORCE
-	$(call stamp,$@,$< $(FLOW_SETTINGS),$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOW_SETTINGS),$(STAGE_SETTINGS))
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
 	$(call clear_stock,3_4_* 3_5_* 3_place* 3_detailed_place.rpt 3_resizer.rpt [456]_* $(STOCK_GRT_FILES) $(STOCK_ROUTE_FILES))
@@ -134,7 +142,7 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl $(FLOW_SDC) $(FUNC_SDC),$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl $(FLOW_SDC) $(FUNC_SDC),$(STAGE_SETTINGS))
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 	$(call clear_stock,[456]_* $(STOCK_GRT_FILES) $(STOCK_ROUTE_FILES))
@@ -155,7 +163,7 @@ $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha
 grt: $(BUILD)/grt/$(TOP).odb
 
 $(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/global_route.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOW_SETTINGS) flow/global_route.tcl,$(STAGE_SETTINGS))
 
 $(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha
 	rm -f $(@D)/congestion.rpt $(@D)/congestion.txt
@@ -174,7 +182,7 @@ $(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha
 route: $(BUILD)/route/$(TOP).odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/grt/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(FLOW_SETTINGS) tools/route_repair.tcl,$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOW_SETTINGS) tools/route_repair.tcl,$(STAGE_SETTINGS))
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 	$(call clear_stock,$(STOCK_ROUTE_FILES))
@@ -201,7 +209,7 @@ eco: $(BUILD)/eco/$(TOP).odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(BUILD)/route/drc.rpt $(FLOW_SETTINGS) flow/eco.tcl flow/global_route.tcl,$(SLOW_LIBS) $(FAST_LIBS) \
-	  $(ECO_FILL_CELLS) $(ECO_HOLD_MARGIN_PS) $(DONT_USE_CELLS))
+	  $(ECO_FILL_CELLS) $(ECO_HOLD_MARGIN_PS) $(STAGE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	rm -f $(@D)/drc.rpt $(@D)/eco.txt
@@ -220,7 +228,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 final: $(BUILD)/final/$(TOP).def
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(FLOW_SETTINGS),$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(FLOW_SETTINGS),$(STAGE_SETTINGS))
 
 $(BUILD)/final/$(TOP).def: $(BUILD)/final/inputs.sha
 	$(call clear_stock,6_*)
@@ -362,10 +370,10 @@ LIBS='$(CORNER_LIBS_$(2))' MODE_SDC=$(VIEWS)/$(1)_no_driver.sdc SPEF=$(VIEWS)/$(
   $(VIEW) > $(VIEWS)/$(1)_$(2).log 2>&1 || { tail -5 $(VIEWS)/$(1)_$(2).log; exit 1; }
 endef
 
-views: $(VIEWS)/$(TOP).sha256 timing-model-check eco2-views
+views: $(VIEWS)/$(TOP).sha256 timing-model-check
 
 $(VIEWS)/inputs.sha: $(FINAL)/$(TOP).gds FORCE
-	$(call stamp,$@,$(FINAL)/$(TOP).def $< flow/views.tcl flow/spare_list.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
+	$(call stamp,$@,$(FINAL)/$(TOP).def $< flow/views.tcl flow/spare_list.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS) core_period=$(CORE_PERIOD_PS))
 
 $(VIEWS)/views.sha: $(VIEWS)/inputs.sha
 	rm -f $(VIEW_FILES)
@@ -390,16 +398,6 @@ $(VIEWS)/$(TOP).sha256: $(VIEWS)/views.sha $(LANE_FILES)
 	cd $(VIEWS) && sha256sum $(notdir $(VIEW_FILES) $(LANE_FILES)) > $(notdir $@)
 	cat $@
 
-# RELEASE 1.5 HAND-OFF
-# The same views, lane report, model check and clock report from the ECO
-# database, in build/eco2, on 4 threads. The spare list marks the spares
-# that the ECO table used.
-ECO2_VIEWS = FINAL=$(ECO2) VIEWS=$(ECO2)/views REPORTS=$(ECO2)/reports TIMING_CHECK=$(ECO2)/timing_model \
-  SPARE_TABLE=flow/eco2_table.tcl NUM_CORES=4
-.PHONY: eco2-views
-eco2-views: $(ECO2)/$(TOP).gds
-	$(MAKE) --no-print-directory $(ECO2_VIEWS) $(ECO2)/views/$(TOP).sha256 timing-model-check clock-report
-
 # TIMING MODEL CHECK
 # Each model against the routed netlist with its SPEF, in the same mode and
 # corner. The pins must agree within 2% of their clock's period.
@@ -412,7 +410,7 @@ MODEL_CHECK = python3 scripts/model_check.py --timer '$(PNR)' --netlist $(VIEWS)
 timing-model-check: $(TIMING_CHECK)/summary.txt
 
 $(TIMING_CHECK)/inputs.sha: $(VIEWS)/$(TOP).sha256 FORCE
-	$(call stamp,$@,$< scripts/model_check.py scripts/pin_timing.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS))
+	$(call stamp,$@,$< scripts/model_check.py scripts/pin_timing.tcl $(FUNC_SDC) $(SHIFT_SDC),$(SLOW_LIBS) $(FAST_LIBS) core_period=$(CORE_PERIOD_PS))
 
 $(TIMING_CHECK)/summary.txt: $(TIMING_CHECK)/inputs.sha
 	rm -rf $(TIMING_CHECK)/func $(TIMING_CHECK)/shift $@.new
@@ -428,7 +426,7 @@ timing-model-check-test: $(VIEWS)/$(TOP).sha256
 
 # PLACED TIMING AND PICTURE
 $(BUILD)/place/report.sha: $(BUILD)/place/$(TOP).odb FORCE
-	$(call stamp,$@,$< flow/report.tcl,$(SLOW_LIBS))
+	$(call stamp,$@,$< flow/report.tcl,$(SLOW_LIBS) core_period=$(CORE_PERIOD_PS))
 
 $(BUILD)/place/timing.txt: $(BUILD)/place/report.sha
 	STAGE_DB=$(@D)/$(TOP).odb STAGE_SDC=$(@D)/$(TOP).sdc LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' REPORT=$@ \
@@ -477,7 +475,7 @@ CLOCK_REPORT = openroad -exit -no_init -no_splash -threads 2 scripts/clock_repor
 
 $(REPORTS)/inputs.sha: $(VIEWS)/views.sha FORCE
 	$(call stamp,$@,$(FINAL)/$(TOP).def $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef) \
-	  scripts/clock_report.tcl $(FUNC_SDC),$(SLOW_LIBS) $(FAST_LIBS))
+	  scripts/clock_report.tcl $(FUNC_SDC),$(SLOW_LIBS) $(FAST_LIBS) core_period=$(CORE_PERIOD_PS))
 
 $(REPORTS)/lanes.txt: $(REPORTS)/inputs.sha
 	rm -rf $(foreach corner,$(VIEW_CORNERS),$(REPORTS)/$(corner))
@@ -523,33 +521,23 @@ hold-buffers: $(FINAL)/$(TOP).def
 hold-buffers-test: $(FINAL)/$(TOP).def
 	tests/hold_buffers_fault.sh $(FINAL)/$(TOP).v $(BUILD)/hold_buffers_test $(HOLD_OPTIONS)
 
-# The hold buffer classes of the ECO's netlist, which adds none.
-.PHONY: eco2-hold-buffers
-eco2-hold-buffers: $(ECO2)/$(TOP).def
-	$(MAKE) --no-print-directory FINAL=$(ECO2) REPORTS=$(ECO2)/reports hold-buffers
-
 # SIGN-OFF
-# Both levels side by side: gfprx on the flow's final database, and
-# gfprx_eco2 on the release 1.5 ECO's, each with its own output folder and
-# log, while the project's own checks of what sign-off does not measure run
-# on both final netlists. The power tables need gfprx's sign-off output, so
-# they come last. Each check runs even when one before it fails, and any
-# failure fails the target. SIGNOFF_ARGS passes --record or --release to
-# both runs.
+# gfprx on the flow's final database, while the project's own checks of
+# what sign-off does not measure run beside it on the final netlist. The
+# power tables need sign-off's output, so they come last. Each check runs
+# even when one before it fails, and any failure fails the target.
+# SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_OWN = timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
   floorplan-check-final scan-shift-final reset-x-final hold-buffers hold-buffers-test \
-  lockstep lockstep-test enable-mutants cut-count-test
-ECO2_OWN = eco2-model-check eco2-bench eco2-new-runs-fail eco2-fault-test eco2-layers eco2-spares eco2-timing \
-  floorplan-check-eco2 floorplan-check-eco2-test scan-shift-eco2 reset-x-eco2 eco2-hold-buffers
+  lockstep lockstep-test enable-mutants cut-count-test alignment-fault-test size-bench \
+  fold-equivalence fold-equivalence-test grade-design-check
 SIGNOFF_POWER = power-breakdown power-breakdown-test spare-table power-estimate power-estimate-test
-signoff: $(VIEWS)/$(TOP).sha256 eco2-views $(ECO2)/synth/$(TOP).v
+signoff: $(VIEWS)/$(TOP).sha256
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	signoff run signoff/gfprx.toml -j 6 --out $(BUILD)/signoff/full $(SIGNOFF_ARGS) > $(BUILD)/signoff/full.log 2>&1 & full=$$!; \
-	signoff run signoff/gfprx_eco2.toml -j 5 --out $(BUILD)/signoff/eco2 $(SIGNOFF_ARGS) > $(BUILD)/signoff/eco2.log 2>&1 & eco2=$$!; \
-	$(MAKE) -k $(SIGNOFF_OWN) $(ECO2_OWN) || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN) || status=1; \
 	wait $$full || status=1; cat $(BUILD)/signoff/full.log; \
-	wait $$eco2 || status=1; cat $(BUILD)/signoff/eco2.log; \
 	$(MAKE) -k $(SIGNOFF_POWER) || status=1; \
 	exit $$status
 
@@ -571,7 +559,7 @@ power-breakdown:
 	  grep -q "^POWER REGISTERS PASS" $(POWER_TABLES)/registers.log || \
 	  { echo "POWER BREAKDOWN FAIL no register figures"; grep -v STA-1212 $(POWER_TABLES)/registers.log | tail -3; exit 1; }
 	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --tables $(POWER_TABLES) \
-	  --settings signoff/gfprx.limits.toml signoff/gfprx.toml --clocks $(CLOCK_PORTS) -o $(REPORTS)/power_breakdown.txt
+	  --settings signoff/gfprx.limits.toml signoff/gfprx_common.toml signoff/gfprx.toml --clocks $(CLOCK_PORTS) -o $(REPORTS)/power_breakdown.txt
 
 # SPARE TABLE
 # Spare groups and cells by region and kind, with their area, leakage and
@@ -603,7 +591,7 @@ power-estimate: $(BUILD)/synth/$(TOP).v
 	  { tail -20 $(POWER_ESTIMATE)/sim.log; echo "POWER ESTIMATE FAIL the workload run failed"; exit 1; }
 	python3 scripts/power_estimate.py predict --gates $(POWER_ESTIMATE)/gates.json --log $(POWER_ESTIMATE)/sim.log \
 	  --design $(DESIGN_JSON) --calibration scripts/power_estimate.toml \
-	  --settings signoff/gfprx.limits.toml signoff/gfprx.toml --macro-libs $(MACRO_LIBS) -o $(REPORTS)/power_estimate.txt
+	  --settings signoff/gfprx.limits.toml signoff/gfprx_common.toml signoff/gfprx.toml --macro-libs $(MACRO_LIBS) -o $(REPORTS)/power_estimate.txt
 
 # A simulation log without one gate's count must fail, on the last count.
 power-estimate-test:
@@ -654,10 +642,31 @@ rtl-equivalence: $(BUILD)/synth/$(TOP).v $(REFERENCE_PREREQUISITE)
 	test -d "$(REFERENCE_RTL)"
 	$(call EQUIVALENCE,$(BUILD)/rtl_equivalence,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/stages,$(REFERENCE_SOURCES))
 
+# RELEASE 1.5 REFERENCE
+# Release 1.5's RTL as signed off: the sources of its release commit with
+# its RTL patch, which must apply exactly. The copy at revision 2 differs
+# from it in the CONFIG revision constant alone.
+RELEASE_15 ?= 50ad589
+RELEASE_15_DIR := $(BUILD)/release_1_5
+RELEASE_15_SOURCES = $(addprefix $(RELEASE_15_DIR)/,$(RTL_SOURCES))
+REVISION_LINE = localparam logic \[3:0\]  REVISION = 4'd
+
+$(RELEASE_15_DIR)/patched:
+	rm -rf $(RELEASE_15_DIR) && mkdir -p $(RELEASE_15_DIR)
+	git archive $(RELEASE_15) rtl eco/rtl.patch | tar -x -C $(RELEASE_15_DIR)
+	patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(RELEASE_15_DIR) < $(RELEASE_15_DIR)/eco/rtl.patch
+	cp -r $(RELEASE_15_DIR)/rtl $(RELEASE_15_DIR)/rtl_rev2
+	sed -i "s/$(REVISION_LINE)1;/$(REVISION_LINE)2;/" $(RELEASE_15_DIR)/rtl_rev2/gfprx_regs.sv
+	grep -q "REVISION = 4'd2;" $(RELEASE_15_DIR)/rtl_rev2/gfprx_regs.sv
+	touch $@
+
 # LOCKSTEP
-# The RTL and another revision's RTL (REFERENCE_RTL=folder) run side by side
-# under the testbench, for each bench run of design.json and of the sign-off
-# extra bench, four at a time. The out_* outputs are compared at each rising
+# The RTL and another revision's RTL run side by side under the testbench,
+# for each bench run of design.json and of the sign-off extra bench, four at
+# a time. The reference is release 1.5's RTL at revision 2, so that the
+# folded register file is held to 1.5's function cycle by cycle, unless
+# LOCKSTEP_RTL names another folder (release 1.2's, for the releases up to
+# 1.5). The out_* outputs are compared at each rising
 # edge of core_clk and the ring_out_* outputs at each of ring_clk, from the
 # first edge after the first reset, since both revisions start unknown.
 # A difference beside a low valid in both revisions is counted, not failed.
@@ -671,10 +680,12 @@ LOCKSTEP = python3 scripts/lockstep_rtl.py --design $(DESIGN_JSON) --simulator '
 .PHONY: lockstep lockstep-test
 lockstep lockstep-test: SIM_THREADS := 2
 
-lockstep: $(REFERENCE_PREREQUISITE)
-	@test -n "$(REFERENCE_RTL)" && test -d "$(REFERENCE_RTL)" || \
-	  { echo "LOCKSTEP FAIL give the reference revision's RTL folder as REFERENCE_RTL=folder"; exit 1; }
-	$(LOCKSTEP) --reference $(REFERENCE_RTL) --work $(BUILD)/lockstep --extra-bench signoff/gfprx.toml --jobs 4 $(LOCKSTEP_STARTS)
+LOCKSTEP_DEFAULT := $(RELEASE_15_DIR)/rtl_rev2
+LOCKSTEP_RTL ?= $(LOCKSTEP_DEFAULT)
+lockstep: $(if $(filter $(LOCKSTEP_DEFAULT),$(LOCKSTEP_RTL)),$(RELEASE_15_DIR)/patched)
+	@test -n "$(LOCKSTEP_RTL)" && test -d "$(LOCKSTEP_RTL)" || \
+	  { echo "LOCKSTEP FAIL give the reference revision's RTL folder as LOCKSTEP_RTL=folder"; exit 1; }
+	$(LOCKSTEP) --reference $(LOCKSTEP_RTL) --work $(BUILD)/lockstep --extra-bench signoff/gfprx_common.toml --jobs 4 $(LOCKSTEP_STARTS)
 
 # The lockstep of rtl/ against a copy of itself must pass, and fail against
 # copies with one changed output each.
@@ -710,7 +721,7 @@ cut-count-test:
 # model exactly rehunt_close must fail.
 MODEL_BEFORE ?= bdda343
 MODEL_RANGES := $(BUILD)/model_ranges
-SWEEP = python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx.toml --simulator '$(LOCKSTEP_SIM)' --jobs 4 --ranges
+SWEEP = python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx_common.toml --simulator '$(LOCKSTEP_SIM)' --jobs 4 --ranges
 .PHONY: model-ranges
 model-ranges: SIM_THREADS := 2
 model-ranges:
@@ -726,83 +737,52 @@ model-ranges:
 	  > $(REPORTS)/model_ranges.txt
 	cat $(REPORTS)/model_ranges.txt
 
-# RELEASE 1.5 FUNCTION
-# rtl/, model/, tb/ and tb_power/ stay as in release 1.4.1, so that the flow
-# still rebuilds its database. The copy takes every patch in eco/, the RTL
-# first, then the model, then the others by name, and fails on a patch that
-# does not apply exactly. Its design description names the copy.
-ECO2 := $(BUILD)/eco2
-ECO2_COPIED := rtl model tb tb_power macros
-ECO2_PATCHES := eco/rtl.patch eco/model.patch $(sort $(filter-out eco/rtl.patch eco/model.patch,$(wildcard eco/*.patch)))
-ECO2_INPUTS := design.json scripts/eco_design.py $(ECO2_PATCHES) $(foreach dir,$(ECO2_COPIED),$(wildcard $(dir)/*))
-.PHONY: eco2-source eco2-model-check eco2-bench eco2-new-runs-fail eco2-fault-test eco2-function
-eco2-source: $(ECO2)/design.json
+# FOLD EQUIVALENCE
+# rtl/ with its revision constant at FOLD_REVISION, synthesized alone,
+# against release 1.5's RTL. At 1 they must be equal. At 2, HEAD's value,
+# they must differ, and only at read data bits 8 and 9, the CONFIG bits in
+# which revisions 1 and 2 differ.
+FOLD := $(BUILD)/fold
+FOLD_REVISION ?= 1
+FOLD_SYNTH = $(FOLD)/rev$(FOLD_REVISION)/synth
+.PHONY: fold-equivalence fold-equivalence-test
+.PRECIOUS: $(FOLD)/rev%/synth/inputs.sha $(FOLD)/rev%/synth/$(TOP).v
+fold-equivalence: $(FOLD_SYNTH)/$(TOP).v $(RELEASE_15_DIR)/patched
+	$(call EQUIVALENCE,$(FOLD)/equivalence_rev$(FOLD_REVISION),$<,$(FOLD_SYNTH)/stages,$(RELEASE_15_SOURCES))
 
-$(ECO2)/source.sha: FORCE
-	$(call stamp,$@,$(ECO2_INPUTS),$(ECO2_PATCHES))
+$(FOLD)/rev%/synth/inputs.sha: FORCE
+	$(call stamp,$@,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(KEEP_MODULES) core_period=$(CORE_PERIOD_PS))
 
-$(ECO2)/design.json: $(ECO2)/source.sha
-	rm -rf $(ECO2)/src && mkdir -p $(ECO2)/src
-	cp -r $(ECO2_COPIED) design.json $(ECO2)/src/
-	for patch in $(ECO2_PATCHES); do \
-	  patch -p1 -s --fuzz=0 --no-backup-if-mismatch -d $(ECO2)/src < $$patch || { echo "ECO2 SOURCE FAIL $$patch does not apply"; exit 1; }; \
-	done
-	python3 scripts/eco_design.py --copy $(ECO2)/src --copied $(ECO2_COPIED) --out $@
-
-# The patched model's loop check.
-eco2-model-check: $(ECO2)/design.json
-	rm -rf $(ECO2)/model && mkdir -p $(ECO2)/model
-	verilator --binary -Wno-fatal --top-module gfprx_model_check -Mdir $(ECO2)/model/obj \
-	  $(ECO2)/src/model/gfprx_model_pkg.sv $(ECO2)/src/model/gfprx_model_check.sv > $(ECO2)/model/build.log 2>&1
-	$(ECO2)/model/obj/Vgfprx_model_check > $(ECO2)/model/run.log 2>&1; tail -1 $(ECO2)/model/run.log
-	grep -q "^MODEL PASS" $(ECO2)/model/run.log
-
-# Every run of the locked bench, of the ECO configuration's extra benches
-# and of eco/size_bench.toml, the release 1.5 runs among them, on the
-# patched copy with the patched model, four at a time.
-ECO2_SWEEP = python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx_eco2.toml --extra-bench eco/size_bench.toml --simulator '$(LOCKSTEP_SIM)' --jobs 4
-eco2-bench eco2-new-runs-fail: SIM_THREADS := 2
-
-eco2-bench: $(ECO2)/design.json
-	rm -rf $(ECO2)/bench
-	$(ECO2_SWEEP) --design $(ECO2)/design.json --work $(ECO2)/bench > $(ECO2)/bench.log 2>&1; \
-	  status=$$?; cat $(ECO2)/bench.log; exit $$status
-
-# Each release 1.5 run, on the 1.4.1 RTL of rtl/ with the patched model and
-# bench, must end in BENCH FAIL.
-ECO2_NEW_RUNS := alignment_events alignment_overflow alignment_window alignment_resets revision revision_gfprx_n_trib_20
-eco2-new-runs-fail: $(ECO2)/design.json
-	rm -rf $(ECO2)/new_runs_base
-	$(ECO2_SWEEP) --design design.json --work $(ECO2)/new_runs_base $(addprefix --only ,$(ECO2_NEW_RUNS)) \
-	  --expect each-fails > $(ECO2)/new_runs_base.log 2>&1; status=$$?; cat $(ECO2)/new_runs_base.log; exit $$status
-
-# Each release 1.5 run must catch its own change to the patched register
-# file: the set term with a loss event or without the overflow, the clear
-# on a read, on any page or without bit 21, three core_clk cycles late or
-# early, no core reset, and another revision.
-eco2-fault-test: SIM_THREADS := 2
-eco2-fault-test: $(ECO2)/design.json
-	tests/alignment_fault.sh $(ECO2)/src/rtl $(ECO2)/fault '$(LOCKSTEP_SIM)' 4
-
-# The patched copy synthesized alone, the reference netlist of the ECO's
-# equivalence check. Synthesis keeps the same unit modules as the base.
-ECO2_RTL = $(addprefix $(ECO2)/src/,$(RTL_SOURCES))
-.PHONY: eco2-synth
-eco2-synth: $(ECO2)/synth/$(TOP).v
-
-$(ECO2)/synth/inputs.sha: $(ECO2)/design.json FORCE
-	$(call stamp,$@,$(ECO2_RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(KEEP_MODULES))
-
-$(ECO2)/synth/$(TOP).v: $(ECO2)/synth/inputs.sha
-	rm -rf $(@D)/stages
+$(FOLD)/rev%/synth/$(TOP).v: $(FOLD)/rev%/synth/inputs.sha
+	rm -rf $(FOLD)/rev$*/rtl $(@D)/stages && mkdir -p $(FOLD)/rev$*/rtl
+	cp $(RTL_SOURCES) $(FOLD)/rev$*/rtl/
+	sed -i "s/$(REVISION_LINE)2;/$(REVISION_LINE)$*;/" $(FOLD)/rev$*/rtl/gfprx_regs.sv
+	grep -q "REVISION = 4'd$*;" $(FOLD)/rev$*/rtl/gfprx_regs.sv || \
+	  { echo "FOLD FAIL the revision constant of rtl/gfprx_regs.sv is not 4'd2"; exit 1; }
 	printf 'set top %s\nset sources {%s}\nset include_dirs {%s}\nset unit_modules {%s}\n' \
-	  $(TOP) "$(ECO2_RTL)" "$(RTL_INCLUDES)" "$(KEEP_MODULES)" > $(@D)/sources.tcl
+	  $(TOP) "$(addprefix $(FOLD)/rev$*/,$(RTL_SOURCES))" "$(RTL_INCLUDES)" "$(KEEP_MODULES)" > $(@D)/sources.tcl
 	$(SYNTH) $(@D) $(FUNC_SDC) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "^cells\|^area\|^registers" $(@D)/results.txt
 
-# Sign-off's function checks of the ECO configuration.
-eco2-function: $(ECO2)/design.json
-	signoff run signoff/gfprx_eco2.toml --only design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/eco2-func
+fold-equivalence-test: $(RELEASE_15_DIR)/patched
+	@if $(MAKE) --no-print-directory fold-equivalence FOLD_REVISION=2; then \
+	  echo "FOLD EQUIVALENCE TEST FAIL revision 2 was found equal to release 1.5"; exit 1; fi
+	python3 tests/fold_points.py $(FOLD)/equivalence_rev2/report.json
+
+# STATUS BIT 21 AND REVISION
+# Each change to the register file's new terms must be caught by its run.
+# The revision run at N_TRIB = 20 is a bench of its own, since the mutant
+# check reads the design without a bench's defines.
+.PHONY: alignment-fault-test size-bench
+alignment-fault-test: SIM_THREADS := 2
+alignment-fault-test:
+	tests/alignment_fault.sh rtl $(BUILD)/alignment_fault '$(LOCKSTEP_SIM)' 4
+
+size-bench: SIM_THREADS := 2
+size-bench:
+	rm -rf $(BUILD)/size_bench
+	python3 scripts/bench_sweep.py run --extra-bench tb_power/size_bench.toml --only revision_gfprx_n_trib_20 \
+	  --simulator '$(LOCKSTEP_SIM)' --jobs 1 --work $(BUILD)/size_bench
 
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the
@@ -846,19 +826,6 @@ floorplan-check-final: $(FINAL)/$(TOP).def
 	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(BUILD)/floorplan/final_check.log 2>&1; \
 	  status=$$?; grep -v '^\[' $(BUILD)/floorplan/final_check.log; exit $$status
 
-# The release 1.5 ECO database, held to the ECO table: the used spares on
-# their nets, the used flop as the one listed unchained flop, and the
-# distance figures over unused spares only. Its fault cases add a used
-# input moved back to its tie net and an unused spare on a new net.
-.PHONY: floorplan-check-eco2 floorplan-check-eco2-test
-floorplan-check-eco2: $(ECO2)/$(TOP).def
-	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(ECO2)/$(TOP).def ECO_TABLE=flow/eco2_table.tcl \
-	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(ECO2)/floorplan_check.log 2>&1; \
-	  status=$$?; grep -v '^\[' $(ECO2)/floorplan_check.log; exit $$status
-
-floorplan-check-eco2-test: $(ECO2)/$(TOP).def
-	ECO_TABLE=flow/eco2_table.tcl tests/check_floorplan.sh $(ECO2)/$(TOP).def $(BUILD)/floorplan/$(TOP).def
-
 # SCAN SHIFT AND RESET CHECKS
 scan-shift: $(BUILD)/place/global.odb
 	$(call SCAN_SHIFT,$(BUILD)/scan_shift,$(BUILD)/place/global.v,$(BUILD)/place/scan_chains.txt)
@@ -878,19 +845,19 @@ scan-shift-final: $(FINAL)/$(TOP).def
 reset-x-final: $(FINAL)/$(TOP).def
 	$(call RESET_X_NETLIST,$(CHECKS_FINAL)/reset_x/final,$(FINAL)/$(TOP).v)
 
-# The same two checks on the release 1.5 ECO's routed netlist, against the
-# 1.4.1 chain list, so every chain must keep its length and ends.
-.PHONY: scan-shift-eco2 reset-x-eco2
-scan-shift-eco2: $(ECO2)/$(TOP).def
-	$(call SCAN_SHIFT,$(ECO2)/scan_shift,$(ECO2)/$(TOP).v,$(CHAINS))
-
-reset-x-eco2: $(ECO2)/$(TOP).def
-	$(call RESET_X_NETLIST,$(ECO2)/reset_x,$(ECO2)/$(TOP).v)
+# GRADE DESIGN DESCRIPTION
+# design_1200.json must be design.json but for core_clk's period and target
+# at the 1.2 GHz grade, and the check must refuse a copy with any other
+# difference.
+.PHONY: grade-design-check
+grade-design-check:
+	python3 scripts/grade_design.py design.json design_1200.json --port core_clk --period-ns 0.83333
+	python3 scripts/grade_design.py design.json design_1200.json --port core_clk --period-ns 0.83333 --fault-test
 
 # CONTINUOUS INTEGRATION
-ci: model-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
+ci: model-check grade-design-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(ECO2) \
-	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs \
-	  $(BUILD)/ci $(BUILD)/model $(BUILD)/eco2 $(BUILD)/enable_window_fault $(BUILD)/lockstep $(BUILD)/lockstep_test $(BUILD)/enable_mutants $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(METAL_ECO) \
+	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs $(FOLD) $(RELEASE_15_DIR) $(BUILD)/size_bench \
+	  $(BUILD)/alignment_fault $(BUILD)/ci $(BUILD)/model $(BUILD)/enable_window_fault $(BUILD)/lockstep $(BUILD)/lockstep_test $(BUILD)/enable_mutants $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x

@@ -118,6 +118,10 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# Port registers stay within 5% of the core period of the mean arrival:
+# 47 ps at 941.18 ps, 41.7 ps at 833.33 ps.
+set PORT_OFFSET_PS [expr {min($PORT_OFFSET_PS, 0.05 * [get_property [get_clocks core_clk] period])}]
+
 # The SDC sets output loads, which the timer only takes up with parasitics
 # read after it, so the SPEF comes last.
 if {$spef_file ne ""} {
@@ -454,7 +458,7 @@ if {[dict size $port_times] == 0} {
   }
   value core_clk.port_registers [dict size $port_times]
   value core_clk.port_offset_ps [ps $worst]
-  info_line core_clk/port_registers "[dict size $port_times] registers, furthest [ps $worst] ps from the mean of [ps $flop_mean] at $worst_pin, limit $PORT_OFFSET_PS"
+  info_line core_clk/port_registers "[dict size $port_times] registers, furthest [ps $worst] ps from the mean of [ps $flop_mean] at $worst_pin, limit [ps $PORT_OFFSET_PS]"
 }
 
 # LANE CAPTURE FLOPS

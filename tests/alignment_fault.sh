@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-# Usage: alignment_fault.sh PATCHED_RTL WORK SIMULATOR_TEMPLATE [JOBS]
-# Each case copies the patched RTL of release 1.5, changes the register
-# file in one place and runs the release 1.5 run that must catch it, which
-# must end in BENCH FAIL.
-patched=$1
+# Usage: alignment_fault.sh RTL WORK SIMULATOR_TEMPLATE [JOBS]
+# Each case copies the RTL, changes the register file in one place and runs
+# the STATUS bit 21 or revision run that must catch it, which must end in
+# BENCH FAIL.
+source_rtl=$1
 work=$2
 simulator=$3
 jobs=${4:-4}
@@ -18,7 +18,7 @@ run_case() {
   local name=$1 run=$2 before=$3 after=$4
   local copy=$work/$name/rtl
   mkdir -p "$copy"
-  cp "$patched"/*.sv "$copy/"
+  cp "$source_rtl"/*.sv "$copy/"
   if ! python3 - "$copy/$file" "$before" "$after" <<'PYTHON'
 import sys
 path, before, after = sys.argv[1:]
@@ -31,7 +31,7 @@ PYTHON
     echo "ALIGNMENT FAULT FAIL $name: the text to change is not found once in $file"
     exit 1
   fi
-  if python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx_eco2.toml --rtl "$copy" --work "$work/$name" \
+  if python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx_common.toml --rtl "$copy" --work "$work/$name" \
        --simulator "$simulator" --jobs "$jobs" --expect each-fails --only "$run" >"$work/$name.log" 2>&1; then
     echo "case $name caught by $run:"
     grep -h -m 1 '^ERROR' "$work/$name/runs/$run/sim.log" || true
@@ -72,6 +72,6 @@ run_case clear_early alignment_window "$clear_line" \
 # RESET AND REVISION
 run_case no_core_reset alignment_resets "      alignment_lost <= 1'b0;
     end else if (alignment_set) begin" "    end else if (alignment_set) begin"
-run_case revision_two revision "localparam logic [3:0]  REVISION = 4'd1;" "localparam logic [3:0]  REVISION = 4'd2;"
+run_case revision_three revision "localparam logic [3:0]  REVISION = 4'd2;" "localparam logic [3:0]  REVISION = 4'd3;"
 
 echo "ALIGNMENT FAULT PASS all $caught cases caught"

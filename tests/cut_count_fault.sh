@@ -32,7 +32,7 @@ path, before, after = sys.argv[1:]
 text = open(path).read()
 open(path, "w").write(text.replace(before, after))
 PYTHON
-  if python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx.toml --rtl "$copy" --work "$work/$name" \
+  if python3 scripts/bench_sweep.py run --extra-bench signoff/gfprx_common.toml --rtl "$copy" --work "$work/$name" \
        --simulator "$simulator" --jobs "$jobs" --stop-on-fail --expect fail "${runs[@]}" >"$work/$name.log" 2>&1; then
     if grep -q 'counter 5 reads' "$work"/"$name"/runs/*/sim.log; then
       echo "case $name caught:"

@@ -284,7 +284,7 @@ def frame():
 
     # RUNS
     design = json.loads((repository / "design.json").read_text())
-    settings = tomllib.loads((repository / "signoff/gfprx.toml").read_text())
+    settings = tomllib.loads((repository / "signoff/gfprx_common.toml").read_text())
     benches = [(design["bench"], [])] + [(extra, extra.get("defines", [])) for extra in settings.get("extra_bench", [])]
     arguments = work / "frame" / "args"
     arguments.mkdir()

@@ -10,7 +10,7 @@ rm -rf "$work" && mkdir -p "$work/signoff/power" "$work/enable/power" "$work/ena
 
 breakdown() {
   python3 scripts/power_breakdown.py --signoff "$1" --tables "$tables" \
-    --settings signoff/gfprx.limits.toml signoff/gfprx.toml \
+    --settings signoff/gfprx.limits.toml signoff/gfprx_common.toml signoff/gfprx.toml \
     --clocks core_clk lane0_clk lane1_clk lane2_clk lane3_clk ring_clk -o "$2"
 }
 

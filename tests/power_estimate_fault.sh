@@ -9,7 +9,7 @@ rm -rf "$work" && mkdir -p "$work"
 
 predict() {
   python3 scripts/power_estimate.py predict --gates "$counts/gates.json" --log "$1" --design design.json \
-    --calibration scripts/power_estimate.toml --settings signoff/gfprx.limits.toml signoff/gfprx.toml \
+    --calibration scripts/power_estimate.toml --settings signoff/gfprx.limits.toml signoff/gfprx_common.toml signoff/gfprx.toml \
     --macro-libs $macro_libs -o "$2"
 }
 

@@ -1,974 +1,0 @@
-include = "signoff/gfprx.limits.toml"
-design = "build/eco2/design.json"
-patience = 3
-
-# The patched copy's synthesized netlist and the ECO's layout on the 1.4.1
-# final database.
-[files]
-synth = "build/eco2/synth/gfprx.v"
-def = "build/eco2/gfprx.def"
-gds = "build/eco2/gfprx.gds"
-
-[routing]
-top_supply_layer = "M7"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# METAL-ONLY CHANGE
-# Every cell of 1.4.1 in its place, fill included, and only the table's
-# nets routed again, on M2 and M3.
-[frozen]
-start = "build/final/gfprx.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M4", "M5", "M6", "M7", "V3", "V4", "V5", "V6"]
-# The 27 nets of the ECO table (flow/eco2_table.tcl, in the order of the
-# ECO's net list). Each gains a VIA12 on a cell pin: a spare input moved off
-# its tie net, or a spare output. Sign-off counts the via's bottom
-# enclosure as an M1 change of that net, though it lies inside the pin's M1
-# shape. Only these nets may so change M1; a name that matches no change
-# fails, and the GDS layer comparison (make eco2-layers) shows that the
-# merged M1 mask is unchanged.
-except = [
-  "u_ring._0419_", "u_ring._0420_", "eco2_rehunt", "u_ring._0775_",
-  "u_ring._0650_", "eco2_access_write_n", "u_ring._0390_", "eco2_write21",
-  "eco2_lost_n", "net2288", "eco2_lost_hold", "net4472",
-  "eco2_lost_next_n", "eco2_lost_next", "eco2_lost", "u_ring._1862_",
-  "eco2_read21_joined", "u_ring._0578_", "net2203", "eco2_first_page_n",
-  "eco2_first_page", "u_ring._1373_", "u_ring._1058_", "eco2_read8_joined",
-  "spare_g056_tie_lo", "spare_g070_tie_lo", "spare_g065_tie_lo",
-]
-reason = "release 1.5 is made on the spare cells of 1.4.1 and changes only V1, M2, V2 and M3; the excepted nets are the ECO table's, whose new VIA12 on cell pins sign-off counts as M1 changes although the M1 mask is unchanged"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The ECO table's 27 nets.
-[[goal]]
-figure = "nets_rerouted"
-max = 27
-
-# EXTRA BENCHES OF RELEASE 1.4.1
-# The sign-off configuration's three extra benches, on the patched copy.
-[[extra_bench]]
-top = "gfprx_tb"
-files = ["build/eco2/src/macros/ICGx1_ASAP7_75t_R.sv", "build/eco2/src/macros/fakeram_256x128.sv",
-         "build/eco2/src/macros/fakeregfile_128x64.sv", "build/eco2/src/macros/fakeregfile_64x64.sv",
-         "build/eco2/src/model/gfprx_model_pkg.sv", "build/eco2/src/tb/gfprx_tb_pkg.sv", "build/eco2/src/tb/gfprx_tb.sv"]
-inc = ["build/eco2/src/tb"]
-timescale = "1ns/1ps"
-defines = ["GFPRX_N_TRIB=20"]
-plusargs = ["+test=enable_registers", "+test=enable_traffic"]
-
-[[extra_bench]]
-top = "gfprx_power_tb"
-files = ["build/eco2/src/macros/ICGx1_ASAP7_75t_R.sv", "build/eco2/src/macros/fakeram_256x128.sv",
-         "build/eco2/src/macros/fakeregfile_128x64.sv", "build/eco2/src/macros/fakeregfile_64x64.sv",
-         "build/eco2/src/model/gfprx_model_pkg.sv", "build/eco2/src/tb/gfprx_tb_pkg.sv",
-         "build/eco2/src/tb_power/gfprx_power_tb.sv"]
-inc = ["build/eco2/src/tb_power"]
-timescale = "1ns/1ps"
-plusargs = ["+test=commit_sweep", "+test=bank_reads", "+test=register_hold", "+test=reset_hold",
-            "+test=reset_counts", "+test=event_counts", "+test=reset_calendar", "+test=rehunt_joins"]
-
-[[extra_bench]]
-top = "gfprx_power_tb"
-files = ["build/eco2/src/macros/ICGx1_ASAP7_75t_R.sv", "build/eco2/src/macros/fakeram_256x128.sv",
-         "build/eco2/src/macros/fakeregfile_128x64.sv", "build/eco2/src/macros/fakeregfile_64x64.sv",
-         "build/eco2/src/model/gfprx_model_pkg.sv", "build/eco2/src/tb/gfprx_tb_pkg.sv",
-         "build/eco2/src/tb_power/gfprx_power_tb.sv"]
-inc = ["build/eco2/src/tb_power"]
-timescale = "1ns/1ps"
-defines = ["GFPRX_N_TRIB=20"]
-plusargs = ["+test=reset_counts", "+test=reset_sweep", "+test=rehunt_joins", "+test=rehunt_close"]
-
-# RELEASE 1.5 RUNS
-# STATUS bit 21 and the CONFIG revision, added to the gated-logic bench by
-# eco/tb_power.patch. The revision run at N_TRIB = 20 stands in
-# eco/size_bench.toml, because the mutant check reads the design without a
-# bench's defines and would run it on the design at N_TRIB = 8.
-[[extra_bench]]
-top = "gfprx_power_tb"
-files = ["build/eco2/src/macros/ICGx1_ASAP7_75t_R.sv", "build/eco2/src/macros/fakeram_256x128.sv",
-         "build/eco2/src/macros/fakeregfile_128x64.sv", "build/eco2/src/macros/fakeregfile_64x64.sv",
-         "build/eco2/src/model/gfprx_model_pkg.sv", "build/eco2/src/tb/gfprx_tb_pkg.sv",
-         "build/eco2/src/tb_power/gfprx_power_tb.sv"]
-inc = ["build/eco2/src/tb_power"]
-timescale = "1ns/1ps"
-plusargs = ["+test=alignment_events", "+test=alignment_overflow", "+test=alignment_window",
-            "+test=alignment_resets", "+test=revision"]
-
-# COVERAGE
-# Release 1.3 clocks the standby calendar only in reset and in the cycle of a
-# calendar write, and a calendar write needs an address below slot 20, so
-# the write's implicit hold branch, which 1.2's load enable reached in every
-# other cycle, has no input that reaches it.
-[[coverage.exclude]]
-module = "gfprx_slot"
-text = ["end else if (cal_slot < 5'(SLOTS)) begin"]
-reason = "the standby gate opens only in reset or with cal_write, which standby_hit sets only for slots below 20"
-
-# SRAM MACROS
-# The kit's fakeregfile models have other ports than its LEF and Liberty,
-# and its fakeram model ORs a write into the stored word.
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/eco2/src/macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["build/eco2/src/macros/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["build/eco2/src/macros/fakeregfile_64x64.sv"]
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
-
-# CLOCK CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.write_gray", "u_lane*.read_gray"]
-reason = "lane FIFO pointers cross in Gray code, the write pointer into core_clk and the read pointer back"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_lane*.g_entry[*].word"]
-gated_by = ["u_lane*.u_write_sync.q"]
-reason = "a FIFO entry is read only once the synchronized write pointer has passed it"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_lane*.u_lane_reset.rst_n_sync", "u_ring.u_ring_reset.rst_n_sync", "u_lane*.overflow_toggle"]
-reason = "lane and ring reset state and the lane overflow toggle, into core_clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.u_node.req_toggle", "u_ring.u_regs.ack_toggle"]
-reason = "ring request toggle into core_clk and its acknowledge toggle back"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_node.command", "u_ring.u_node.address", "u_ring.u_node.data"]
-gated_by = ["u_ring.u_regs.u_req_sync.q"]
-reason = "a claimed packet's command, address and data are held until the core has seen the request toggle"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.u_regs.ack_rdata"]
-gated_by = ["u_ring.u_node.u_ack_sync.q"]
-reason = "read data is held until the ring side has seen the acknowledge toggle"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n clears the lane and ring reset synchronizers asynchronously"
-
-# POWER
-# Feed points are where a parent's M8 straps, 20 um apart for each net, cross
-# the block's M7 power pins: VDD at y = 10 to 150 um and VSS at y = 20 to
-# 160 um, on every M7 strap of the 257.58 x 171.99 um outline. The layout
-# flow's power_sources.tcl prints them from the final DEF, and they must be
-# written again whenever the outline or the M7 pitch changes.
-[power]
-workload = "test=workload"
-sources.VDD = [
-  ["M7", 5.184, 10.0],
-  ["M7", 10.584, 10.0],
-  ["M7", 15.984, 10.0],
-  ["M7", 21.384, 10.0],
-  ["M7", 26.784, 10.0],
-  ["M7", 32.184, 10.0],
-  ["M7", 37.584, 10.0],
-  ["M7", 42.984, 10.0],
-  ["M7", 48.384, 10.0],
-  ["M7", 53.784, 10.0],
-  ["M7", 59.184, 10.0],
-  ["M7", 64.584, 10.0],
-  ["M7", 69.984, 10.0],
-  ["M7", 75.384, 10.0],
-  ["M7", 80.784, 10.0],
-  ["M7", 86.184, 10.0],
-  ["M7", 91.584, 10.0],
-  ["M7", 96.984, 10.0],
-  ["M7", 102.384, 10.0],
-  ["M7", 107.784, 10.0],
-  ["M7", 113.184, 10.0],
-  ["M7", 118.584, 10.0],
-  ["M7", 123.984, 10.0],
-  ["M7", 129.384, 10.0],
-  ["M7", 134.784, 10.0],
-  ["M7", 140.184, 10.0],
-  ["M7", 145.584, 10.0],
-  ["M7", 150.984, 10.0],
-  ["M7", 156.384, 10.0],
-  ["M7", 161.784, 10.0],
-  ["M7", 167.184, 10.0],
-  ["M7", 172.584, 10.0],
-  ["M7", 177.984, 10.0],
-  ["M7", 183.384, 10.0],
-  ["M7", 188.784, 10.0],
-  ["M7", 194.184, 10.0],
-  ["M7", 199.584, 10.0],
-  ["M7", 204.984, 10.0],
-  ["M7", 210.384, 10.0],
-  ["M7", 215.784, 10.0],
-  ["M7", 221.184, 10.0],
-  ["M7", 226.584, 10.0],
-  ["M7", 231.984, 10.0],
-  ["M7", 237.384, 10.0],
-  ["M7", 242.784, 10.0],
-  ["M7", 248.184, 10.0],
-  ["M7", 253.584, 10.0],
-  ["M7", 5.184, 30.0],
-  ["M7", 10.584, 30.0],
-  ["M7", 15.984, 30.0],
-  ["M7", 21.384, 30.0],
-  ["M7", 26.784, 30.0],
-  ["M7", 32.184, 30.0],
-  ["M7", 37.584, 30.0],
-  ["M7", 42.984, 30.0],
-  ["M7", 48.384, 30.0],
-  ["M7", 53.784, 30.0],
-  ["M7", 59.184, 30.0],
-  ["M7", 64.584, 30.0],
-  ["M7", 69.984, 30.0],
-  ["M7", 75.384, 30.0],
-  ["M7", 80.784, 30.0],
-  ["M7", 86.184, 30.0],
-  ["M7", 91.584, 30.0],
-  ["M7", 96.984, 30.0],
-  ["M7", 102.384, 30.0],
-  ["M7", 107.784, 30.0],
-  ["M7", 113.184, 30.0],
-  ["M7", 118.584, 30.0],
-  ["M7", 123.984, 30.0],
-  ["M7", 129.384, 30.0],
-  ["M7", 134.784, 30.0],
-  ["M7", 140.184, 30.0],
-  ["M7", 145.584, 30.0],
-  ["M7", 150.984, 30.0],
-  ["M7", 156.384, 30.0],
-  ["M7", 161.784, 30.0],
-  ["M7", 167.184, 30.0],
-  ["M7", 172.584, 30.0],
-  ["M7", 177.984, 30.0],
-  ["M7", 183.384, 30.0],
-  ["M7", 188.784, 30.0],
-  ["M7", 194.184, 30.0],
-  ["M7", 199.584, 30.0],
-  ["M7", 204.984, 30.0],
-  ["M7", 210.384, 30.0],
-  ["M7", 215.784, 30.0],
-  ["M7", 221.184, 30.0],
-  ["M7", 226.584, 30.0],
-  ["M7", 231.984, 30.0],
-  ["M7", 237.384, 30.0],
-  ["M7", 242.784, 30.0],
-  ["M7", 248.184, 30.0],
-  ["M7", 253.584, 30.0],
-  ["M7", 5.184, 50.0],
-  ["M7", 10.584, 50.0],
-  ["M7", 15.984, 50.0],
-  ["M7", 21.384, 50.0],
-  ["M7", 26.784, 50.0],
-  ["M7", 32.184, 50.0],
-  ["M7", 37.584, 50.0],
-  ["M7", 42.984, 50.0],
-  ["M7", 48.384, 50.0],
-  ["M7", 53.784, 50.0],
-  ["M7", 59.184, 50.0],
-  ["M7", 64.584, 50.0],
-  ["M7", 69.984, 50.0],
-  ["M7", 75.384, 50.0],
-  ["M7", 80.784, 50.0],
-  ["M7", 86.184, 50.0],
-  ["M7", 91.584, 50.0],
-  ["M7", 96.984, 50.0],
-  ["M7", 102.384, 50.0],
-  ["M7", 107.784, 50.0],
-  ["M7", 113.184, 50.0],
-  ["M7", 118.584, 50.0],
-  ["M7", 123.984, 50.0],
-  ["M7", 129.384, 50.0],
-  ["M7", 134.784, 50.0],
-  ["M7", 140.184, 50.0],
-  ["M7", 145.584, 50.0],
-  ["M7", 150.984, 50.0],
-  ["M7", 156.384, 50.0],
-  ["M7", 161.784, 50.0],
-  ["M7", 167.184, 50.0],
-  ["M7", 172.584, 50.0],
-  ["M7", 177.984, 50.0],
-  ["M7", 183.384, 50.0],
-  ["M7", 188.784, 50.0],
-  ["M7", 194.184, 50.0],
-  ["M7", 199.584, 50.0],
-  ["M7", 204.984, 50.0],
-  ["M7", 210.384, 50.0],
-  ["M7", 215.784, 50.0],
-  ["M7", 221.184, 50.0],
-  ["M7", 226.584, 50.0],
-  ["M7", 231.984, 50.0],
-  ["M7", 237.384, 50.0],
-  ["M7", 242.784, 50.0],
-  ["M7", 248.184, 50.0],
-  ["M7", 253.584, 50.0],
-  ["M7", 5.184, 70.0],
-  ["M7", 10.584, 70.0],
-  ["M7", 15.984, 70.0],
-  ["M7", 21.384, 70.0],
-  ["M7", 26.784, 70.0],
-  ["M7", 32.184, 70.0],
-  ["M7", 37.584, 70.0],
-  ["M7", 42.984, 70.0],
-  ["M7", 48.384, 70.0],
-  ["M7", 53.784, 70.0],
-  ["M7", 59.184, 70.0],
-  ["M7", 64.584, 70.0],
-  ["M7", 69.984, 70.0],
-  ["M7", 75.384, 70.0],
-  ["M7", 80.784, 70.0],
-  ["M7", 86.184, 70.0],
-  ["M7", 91.584, 70.0],
-  ["M7", 96.984, 70.0],
-  ["M7", 102.384, 70.0],
-  ["M7", 107.784, 70.0],
-  ["M7", 113.184, 70.0],
-  ["M7", 118.584, 70.0],
-  ["M7", 123.984, 70.0],
-  ["M7", 129.384, 70.0],
-  ["M7", 134.784, 70.0],
-  ["M7", 140.184, 70.0],
-  ["M7", 145.584, 70.0],
-  ["M7", 150.984, 70.0],
-  ["M7", 156.384, 70.0],
-  ["M7", 161.784, 70.0],
-  ["M7", 167.184, 70.0],
-  ["M7", 172.584, 70.0],
-  ["M7", 177.984, 70.0],
-  ["M7", 183.384, 70.0],
-  ["M7", 188.784, 70.0],
-  ["M7", 194.184, 70.0],
-  ["M7", 199.584, 70.0],
-  ["M7", 204.984, 70.0],
-  ["M7", 210.384, 70.0],
-  ["M7", 215.784, 70.0],
-  ["M7", 221.184, 70.0],
-  ["M7", 226.584, 70.0],
-  ["M7", 231.984, 70.0],
-  ["M7", 237.384, 70.0],
-  ["M7", 242.784, 70.0],
-  ["M7", 248.184, 70.0],
-  ["M7", 253.584, 70.0],
-  ["M7", 5.184, 90.0],
-  ["M7", 10.584, 90.0],
-  ["M7", 15.984, 90.0],
-  ["M7", 21.384, 90.0],
-  ["M7", 26.784, 90.0],
-  ["M7", 32.184, 90.0],
-  ["M7", 37.584, 90.0],
-  ["M7", 42.984, 90.0],
-  ["M7", 48.384, 90.0],
-  ["M7", 53.784, 90.0],
-  ["M7", 59.184, 90.0],
-  ["M7", 64.584, 90.0],
-  ["M7", 69.984, 90.0],
-  ["M7", 75.384, 90.0],
-  ["M7", 80.784, 90.0],
-  ["M7", 86.184, 90.0],
-  ["M7", 91.584, 90.0],
-  ["M7", 96.984, 90.0],
-  ["M7", 102.384, 90.0],
-  ["M7", 107.784, 90.0],
-  ["M7", 113.184, 90.0],
-  ["M7", 118.584, 90.0],
-  ["M7", 123.984, 90.0],
-  ["M7", 129.384, 90.0],
-  ["M7", 134.784, 90.0],
-  ["M7", 140.184, 90.0],
-  ["M7", 145.584, 90.0],
-  ["M7", 150.984, 90.0],
-  ["M7", 156.384, 90.0],
-  ["M7", 161.784, 90.0],
-  ["M7", 167.184, 90.0],
-  ["M7", 172.584, 90.0],
-  ["M7", 177.984, 90.0],
-  ["M7", 183.384, 90.0],
-  ["M7", 188.784, 90.0],
-  ["M7", 194.184, 90.0],
-  ["M7", 199.584, 90.0],
-  ["M7", 204.984, 90.0],
-  ["M7", 210.384, 90.0],
-  ["M7", 215.784, 90.0],
-  ["M7", 221.184, 90.0],
-  ["M7", 226.584, 90.0],
-  ["M7", 231.984, 90.0],
-  ["M7", 237.384, 90.0],
-  ["M7", 242.784, 90.0],
-  ["M7", 248.184, 90.0],
-  ["M7", 253.584, 90.0],
-  ["M7", 5.184, 110.0],
-  ["M7", 10.584, 110.0],
-  ["M7", 15.984, 110.0],
-  ["M7", 21.384, 110.0],
-  ["M7", 26.784, 110.0],
-  ["M7", 32.184, 110.0],
-  ["M7", 37.584, 110.0],
-  ["M7", 42.984, 110.0],
-  ["M7", 48.384, 110.0],
-  ["M7", 53.784, 110.0],
-  ["M7", 59.184, 110.0],
-  ["M7", 64.584, 110.0],
-  ["M7", 69.984, 110.0],
-  ["M7", 75.384, 110.0],
-  ["M7", 80.784, 110.0],
-  ["M7", 86.184, 110.0],
-  ["M7", 91.584, 110.0],
-  ["M7", 96.984, 110.0],
-  ["M7", 102.384, 110.0],
-  ["M7", 107.784, 110.0],
-  ["M7", 113.184, 110.0],
-  ["M7", 118.584, 110.0],
-  ["M7", 123.984, 110.0],
-  ["M7", 129.384, 110.0],
-  ["M7", 134.784, 110.0],
-  ["M7", 140.184, 110.0],
-  ["M7", 145.584, 110.0],
-  ["M7", 150.984, 110.0],
-  ["M7", 156.384, 110.0],
-  ["M7", 161.784, 110.0],
-  ["M7", 167.184, 110.0],
-  ["M7", 172.584, 110.0],
-  ["M7", 177.984, 110.0],
-  ["M7", 183.384, 110.0],
-  ["M7", 188.784, 110.0],
-  ["M7", 194.184, 110.0],
-  ["M7", 199.584, 110.0],
-  ["M7", 204.984, 110.0],
-  ["M7", 210.384, 110.0],
-  ["M7", 215.784, 110.0],
-  ["M7", 221.184, 110.0],
-  ["M7", 226.584, 110.0],
-  ["M7", 231.984, 110.0],
-  ["M7", 237.384, 110.0],
-  ["M7", 242.784, 110.0],
-  ["M7", 248.184, 110.0],
-  ["M7", 253.584, 110.0],
-  ["M7", 5.184, 130.0],
-  ["M7", 10.584, 130.0],
-  ["M7", 15.984, 130.0],
-  ["M7", 21.384, 130.0],
-  ["M7", 26.784, 130.0],
-  ["M7", 32.184, 130.0],
-  ["M7", 37.584, 130.0],
-  ["M7", 42.984, 130.0],
-  ["M7", 48.384, 130.0],
-  ["M7", 53.784, 130.0],
-  ["M7", 59.184, 130.0],
-  ["M7", 64.584, 130.0],
-  ["M7", 69.984, 130.0],
-  ["M7", 75.384, 130.0],
-  ["M7", 80.784, 130.0],
-  ["M7", 86.184, 130.0],
-  ["M7", 91.584, 130.0],
-  ["M7", 96.984, 130.0],
-  ["M7", 102.384, 130.0],
-  ["M7", 107.784, 130.0],
-  ["M7", 113.184, 130.0],
-  ["M7", 118.584, 130.0],
-  ["M7", 123.984, 130.0],
-  ["M7", 129.384, 130.0],
-  ["M7", 134.784, 130.0],
-  ["M7", 140.184, 130.0],
-  ["M7", 145.584, 130.0],
-  ["M7", 150.984, 130.0],
-  ["M7", 156.384, 130.0],
-  ["M7", 161.784, 130.0],
-  ["M7", 167.184, 130.0],
-  ["M7", 172.584, 130.0],
-  ["M7", 177.984, 130.0],
-  ["M7", 183.384, 130.0],
-  ["M7", 188.784, 130.0],
-  ["M7", 194.184, 130.0],
-  ["M7", 199.584, 130.0],
-  ["M7", 204.984, 130.0],
-  ["M7", 210.384, 130.0],
-  ["M7", 215.784, 130.0],
-  ["M7", 221.184, 130.0],
-  ["M7", 226.584, 130.0],
-  ["M7", 231.984, 130.0],
-  ["M7", 237.384, 130.0],
-  ["M7", 242.784, 130.0],
-  ["M7", 248.184, 130.0],
-  ["M7", 253.584, 130.0],
-  ["M7", 5.184, 150.0],
-  ["M7", 10.584, 150.0],
-  ["M7", 15.984, 150.0],
-  ["M7", 21.384, 150.0],
-  ["M7", 26.784, 150.0],
-  ["M7", 32.184, 150.0],
-  ["M7", 37.584, 150.0],
-  ["M7", 42.984, 150.0],
-  ["M7", 48.384, 150.0],
-  ["M7", 53.784, 150.0],
-  ["M7", 59.184, 150.0],
-  ["M7", 64.584, 150.0],
-  ["M7", 69.984, 150.0],
-  ["M7", 75.384, 150.0],
-  ["M7", 80.784, 150.0],
-  ["M7", 86.184, 150.0],
-  ["M7", 91.584, 150.0],
-  ["M7", 96.984, 150.0],
-  ["M7", 102.384, 150.0],
-  ["M7", 107.784, 150.0],
-  ["M7", 113.184, 150.0],
-  ["M7", 118.584, 150.0],
-  ["M7", 123.984, 150.0],
-  ["M7", 129.384, 150.0],
-  ["M7", 134.784, 150.0],
-  ["M7", 140.184, 150.0],
-  ["M7", 145.584, 150.0],
-  ["M7", 150.984, 150.0],
-  ["M7", 156.384, 150.0],
-  ["M7", 161.784, 150.0],
-  ["M7", 167.184, 150.0],
-  ["M7", 172.584, 150.0],
-  ["M7", 177.984, 150.0],
-  ["M7", 183.384, 150.0],
-  ["M7", 188.784, 150.0],
-  ["M7", 194.184, 150.0],
-  ["M7", 199.584, 150.0],
-  ["M7", 204.984, 150.0],
-  ["M7", 210.384, 150.0],
-  ["M7", 215.784, 150.0],
-  ["M7", 221.184, 150.0],
-  ["M7", 226.584, 150.0],
-  ["M7", 231.984, 150.0],
-  ["M7", 237.384, 150.0],
-  ["M7", 242.784, 150.0],
-  ["M7", 248.184, 150.0],
-  ["M7", 253.584, 150.0]
-]
-sources.VSS = [
-  ["M7", 4.160, 20.0],
-  ["M7", 9.560, 20.0],
-  ["M7", 14.960, 20.0],
-  ["M7", 20.360, 20.0],
-  ["M7", 25.760, 20.0],
-  ["M7", 31.160, 20.0],
-  ["M7", 36.560, 20.0],
-  ["M7", 41.960, 20.0],
-  ["M7", 47.360, 20.0],
-  ["M7", 52.760, 20.0],
-  ["M7", 58.160, 20.0],
-  ["M7", 63.560, 20.0],
-  ["M7", 68.960, 20.0],
-  ["M7", 74.360, 20.0],
-  ["M7", 79.760, 20.0],
-  ["M7", 85.160, 20.0],
-  ["M7", 90.560, 20.0],
-  ["M7", 95.960, 20.0],
-  ["M7", 101.360, 20.0],
-  ["M7", 106.760, 20.0],
-  ["M7", 112.160, 20.0],
-  ["M7", 117.560, 20.0],
-  ["M7", 122.960, 20.0],
-  ["M7", 128.360, 20.0],
-  ["M7", 133.760, 20.0],
-  ["M7", 139.160, 20.0],
-  ["M7", 144.560, 20.0],
-  ["M7", 149.960, 20.0],
-  ["M7", 155.360, 20.0],
-  ["M7", 160.760, 20.0],
-  ["M7", 166.160, 20.0],
-  ["M7", 171.560, 20.0],
-  ["M7", 176.960, 20.0],
-  ["M7", 182.360, 20.0],
-  ["M7", 187.760, 20.0],
-  ["M7", 193.160, 20.0],
-  ["M7", 198.560, 20.0],
-  ["M7", 203.960, 20.0],
-  ["M7", 209.360, 20.0],
-  ["M7", 214.760, 20.0],
-  ["M7", 220.160, 20.0],
-  ["M7", 225.560, 20.0],
-  ["M7", 230.960, 20.0],
-  ["M7", 236.360, 20.0],
-  ["M7", 241.760, 20.0],
-  ["M7", 247.160, 20.0],
-  ["M7", 252.560, 20.0],
-  ["M7", 4.160, 40.0],
-  ["M7", 9.560, 40.0],
-  ["M7", 14.960, 40.0],
-  ["M7", 20.360, 40.0],
-  ["M7", 25.760, 40.0],
-  ["M7", 31.160, 40.0],
-  ["M7", 36.560, 40.0],
-  ["M7", 41.960, 40.0],
-  ["M7", 47.360, 40.0],
-  ["M7", 52.760, 40.0],
-  ["M7", 58.160, 40.0],
-  ["M7", 63.560, 40.0],
-  ["M7", 68.960, 40.0],
-  ["M7", 74.360, 40.0],
-  ["M7", 79.760, 40.0],
-  ["M7", 85.160, 40.0],
-  ["M7", 90.560, 40.0],
-  ["M7", 95.960, 40.0],
-  ["M7", 101.360, 40.0],
-  ["M7", 106.760, 40.0],
-  ["M7", 112.160, 40.0],
-  ["M7", 117.560, 40.0],
-  ["M7", 122.960, 40.0],
-  ["M7", 128.360, 40.0],
-  ["M7", 133.760, 40.0],
-  ["M7", 139.160, 40.0],
-  ["M7", 144.560, 40.0],
-  ["M7", 149.960, 40.0],
-  ["M7", 155.360, 40.0],
-  ["M7", 160.760, 40.0],
-  ["M7", 166.160, 40.0],
-  ["M7", 171.560, 40.0],
-  ["M7", 176.960, 40.0],
-  ["M7", 182.360, 40.0],
-  ["M7", 187.760, 40.0],
-  ["M7", 193.160, 40.0],
-  ["M7", 198.560, 40.0],
-  ["M7", 203.960, 40.0],
-  ["M7", 209.360, 40.0],
-  ["M7", 214.760, 40.0],
-  ["M7", 220.160, 40.0],
-  ["M7", 225.560, 40.0],
-  ["M7", 230.960, 40.0],
-  ["M7", 236.360, 40.0],
-  ["M7", 241.760, 40.0],
-  ["M7", 247.160, 40.0],
-  ["M7", 252.560, 40.0],
-  ["M7", 4.160, 60.0],
-  ["M7", 9.560, 60.0],
-  ["M7", 14.960, 60.0],
-  ["M7", 20.360, 60.0],
-  ["M7", 25.760, 60.0],
-  ["M7", 31.160, 60.0],
-  ["M7", 36.560, 60.0],
-  ["M7", 41.960, 60.0],
-  ["M7", 47.360, 60.0],
-  ["M7", 52.760, 60.0],
-  ["M7", 58.160, 60.0],
-  ["M7", 63.560, 60.0],
-  ["M7", 68.960, 60.0],
-  ["M7", 74.360, 60.0],
-  ["M7", 79.760, 60.0],
-  ["M7", 85.160, 60.0],
-  ["M7", 90.560, 60.0],
-  ["M7", 95.960, 60.0],
-  ["M7", 101.360, 60.0],
-  ["M7", 106.760, 60.0],
-  ["M7", 112.160, 60.0],
-  ["M7", 117.560, 60.0],
-  ["M7", 122.960, 60.0],
-  ["M7", 128.360, 60.0],
-  ["M7", 133.760, 60.0],
-  ["M7", 139.160, 60.0],
-  ["M7", 144.560, 60.0],
-  ["M7", 149.960, 60.0],
-  ["M7", 155.360, 60.0],
-  ["M7", 160.760, 60.0],
-  ["M7", 166.160, 60.0],
-  ["M7", 171.560, 60.0],
-  ["M7", 176.960, 60.0],
-  ["M7", 182.360, 60.0],
-  ["M7", 187.760, 60.0],
-  ["M7", 193.160, 60.0],
-  ["M7", 198.560, 60.0],
-  ["M7", 203.960, 60.0],
-  ["M7", 209.360, 60.0],
-  ["M7", 214.760, 60.0],
-  ["M7", 220.160, 60.0],
-  ["M7", 225.560, 60.0],
-  ["M7", 230.960, 60.0],
-  ["M7", 236.360, 60.0],
-  ["M7", 241.760, 60.0],
-  ["M7", 247.160, 60.0],
-  ["M7", 252.560, 60.0],
-  ["M7", 4.160, 80.0],
-  ["M7", 9.560, 80.0],
-  ["M7", 14.960, 80.0],
-  ["M7", 20.360, 80.0],
-  ["M7", 25.760, 80.0],
-  ["M7", 31.160, 80.0],
-  ["M7", 36.560, 80.0],
-  ["M7", 41.960, 80.0],
-  ["M7", 47.360, 80.0],
-  ["M7", 52.760, 80.0],
-  ["M7", 58.160, 80.0],
-  ["M7", 63.560, 80.0],
-  ["M7", 68.960, 80.0],
-  ["M7", 74.360, 80.0],
-  ["M7", 79.760, 80.0],
-  ["M7", 85.160, 80.0],
-  ["M7", 90.560, 80.0],
-  ["M7", 95.960, 80.0],
-  ["M7", 101.360, 80.0],
-  ["M7", 106.760, 80.0],
-  ["M7", 112.160, 80.0],
-  ["M7", 117.560, 80.0],
-  ["M7", 122.960, 80.0],
-  ["M7", 128.360, 80.0],
-  ["M7", 133.760, 80.0],
-  ["M7", 139.160, 80.0],
-  ["M7", 144.560, 80.0],
-  ["M7", 149.960, 80.0],
-  ["M7", 155.360, 80.0],
-  ["M7", 160.760, 80.0],
-  ["M7", 166.160, 80.0],
-  ["M7", 171.560, 80.0],
-  ["M7", 176.960, 80.0],
-  ["M7", 182.360, 80.0],
-  ["M7", 187.760, 80.0],
-  ["M7", 193.160, 80.0],
-  ["M7", 198.560, 80.0],
-  ["M7", 203.960, 80.0],
-  ["M7", 209.360, 80.0],
-  ["M7", 214.760, 80.0],
-  ["M7", 220.160, 80.0],
-  ["M7", 225.560, 80.0],
-  ["M7", 230.960, 80.0],
-  ["M7", 236.360, 80.0],
-  ["M7", 241.760, 80.0],
-  ["M7", 247.160, 80.0],
-  ["M7", 252.560, 80.0],
-  ["M7", 4.160, 100.0],
-  ["M7", 9.560, 100.0],
-  ["M7", 14.960, 100.0],
-  ["M7", 20.360, 100.0],
-  ["M7", 25.760, 100.0],
-  ["M7", 31.160, 100.0],
-  ["M7", 36.560, 100.0],
-  ["M7", 41.960, 100.0],
-  ["M7", 47.360, 100.0],
-  ["M7", 52.760, 100.0],
-  ["M7", 58.160, 100.0],
-  ["M7", 63.560, 100.0],
-  ["M7", 68.960, 100.0],
-  ["M7", 74.360, 100.0],
-  ["M7", 79.760, 100.0],
-  ["M7", 85.160, 100.0],
-  ["M7", 90.560, 100.0],
-  ["M7", 95.960, 100.0],
-  ["M7", 101.360, 100.0],
-  ["M7", 106.760, 100.0],
-  ["M7", 112.160, 100.0],
-  ["M7", 117.560, 100.0],
-  ["M7", 122.960, 100.0],
-  ["M7", 128.360, 100.0],
-  ["M7", 133.760, 100.0],
-  ["M7", 139.160, 100.0],
-  ["M7", 144.560, 100.0],
-  ["M7", 149.960, 100.0],
-  ["M7", 155.360, 100.0],
-  ["M7", 160.760, 100.0],
-  ["M7", 166.160, 100.0],
-  ["M7", 171.560, 100.0],
-  ["M7", 176.960, 100.0],
-  ["M7", 182.360, 100.0],
-  ["M7", 187.760, 100.0],
-  ["M7", 193.160, 100.0],
-  ["M7", 198.560, 100.0],
-  ["M7", 203.960, 100.0],
-  ["M7", 209.360, 100.0],
-  ["M7", 214.760, 100.0],
-  ["M7", 220.160, 100.0],
-  ["M7", 225.560, 100.0],
-  ["M7", 230.960, 100.0],
-  ["M7", 236.360, 100.0],
-  ["M7", 241.760, 100.0],
-  ["M7", 247.160, 100.0],
-  ["M7", 252.560, 100.0],
-  ["M7", 4.160, 120.0],
-  ["M7", 9.560, 120.0],
-  ["M7", 14.960, 120.0],
-  ["M7", 20.360, 120.0],
-  ["M7", 25.760, 120.0],
-  ["M7", 31.160, 120.0],
-  ["M7", 36.560, 120.0],
-  ["M7", 41.960, 120.0],
-  ["M7", 47.360, 120.0],
-  ["M7", 52.760, 120.0],
-  ["M7", 58.160, 120.0],
-  ["M7", 63.560, 120.0],
-  ["M7", 68.960, 120.0],
-  ["M7", 74.360, 120.0],
-  ["M7", 79.760, 120.0],
-  ["M7", 85.160, 120.0],
-  ["M7", 90.560, 120.0],
-  ["M7", 95.960, 120.0],
-  ["M7", 101.360, 120.0],
-  ["M7", 106.760, 120.0],
-  ["M7", 112.160, 120.0],
-  ["M7", 117.560, 120.0],
-  ["M7", 122.960, 120.0],
-  ["M7", 128.360, 120.0],
-  ["M7", 133.760, 120.0],
-  ["M7", 139.160, 120.0],
-  ["M7", 144.560, 120.0],
-  ["M7", 149.960, 120.0],
-  ["M7", 155.360, 120.0],
-  ["M7", 160.760, 120.0],
-  ["M7", 166.160, 120.0],
-  ["M7", 171.560, 120.0],
-  ["M7", 176.960, 120.0],
-  ["M7", 182.360, 120.0],
-  ["M7", 187.760, 120.0],
-  ["M7", 193.160, 120.0],
-  ["M7", 198.560, 120.0],
-  ["M7", 203.960, 120.0],
-  ["M7", 209.360, 120.0],
-  ["M7", 214.760, 120.0],
-  ["M7", 220.160, 120.0],
-  ["M7", 225.560, 120.0],
-  ["M7", 230.960, 120.0],
-  ["M7", 236.360, 120.0],
-  ["M7", 241.760, 120.0],
-  ["M7", 247.160, 120.0],
-  ["M7", 252.560, 120.0],
-  ["M7", 4.160, 140.0],
-  ["M7", 9.560, 140.0],
-  ["M7", 14.960, 140.0],
-  ["M7", 20.360, 140.0],
-  ["M7", 25.760, 140.0],
-  ["M7", 31.160, 140.0],
-  ["M7", 36.560, 140.0],
-  ["M7", 41.960, 140.0],
-  ["M7", 47.360, 140.0],
-  ["M7", 52.760, 140.0],
-  ["M7", 58.160, 140.0],
-  ["M7", 63.560, 140.0],
-  ["M7", 68.960, 140.0],
-  ["M7", 74.360, 140.0],
-  ["M7", 79.760, 140.0],
-  ["M7", 85.160, 140.0],
-  ["M7", 90.560, 140.0],
-  ["M7", 95.960, 140.0],
-  ["M7", 101.360, 140.0],
-  ["M7", 106.760, 140.0],
-  ["M7", 112.160, 140.0],
-  ["M7", 117.560, 140.0],
-  ["M7", 122.960, 140.0],
-  ["M7", 128.360, 140.0],
-  ["M7", 133.760, 140.0],
-  ["M7", 139.160, 140.0],
-  ["M7", 144.560, 140.0],
-  ["M7", 149.960, 140.0],
-  ["M7", 155.360, 140.0],
-  ["M7", 160.760, 140.0],
-  ["M7", 166.160, 140.0],
-  ["M7", 171.560, 140.0],
-  ["M7", 176.960, 140.0],
-  ["M7", 182.360, 140.0],
-  ["M7", 187.760, 140.0],
-  ["M7", 193.160, 140.0],
-  ["M7", 198.560, 140.0],
-  ["M7", 203.960, 140.0],
-  ["M7", 209.360, 140.0],
-  ["M7", 214.760, 140.0],
-  ["M7", 220.160, 140.0],
-  ["M7", 225.560, 140.0],
-  ["M7", 230.960, 140.0],
-  ["M7", 236.360, 140.0],
-  ["M7", 241.760, 140.0],
-  ["M7", 247.160, 140.0],
-  ["M7", 252.560, 140.0],
-  ["M7", 4.160, 160.0],
-  ["M7", 9.560, 160.0],
-  ["M7", 14.960, 160.0],
-  ["M7", 20.360, 160.0],
-  ["M7", 25.760, 160.0],
-  ["M7", 31.160, 160.0],
-  ["M7", 36.560, 160.0],
-  ["M7", 41.960, 160.0],
-  ["M7", 47.360, 160.0],
-  ["M7", 52.760, 160.0],
-  ["M7", 58.160, 160.0],
-  ["M7", 63.560, 160.0],
-  ["M7", 68.960, 160.0],
-  ["M7", 74.360, 160.0],
-  ["M7", 79.760, 160.0],
-  ["M7", 85.160, 160.0],
-  ["M7", 90.560, 160.0],
-  ["M7", 95.960, 160.0],
-  ["M7", 101.360, 160.0],
-  ["M7", 106.760, 160.0],
-  ["M7", 112.160, 160.0],
-  ["M7", 117.560, 160.0],
-  ["M7", 122.960, 160.0],
-  ["M7", 128.360, 160.0],
-  ["M7", 133.760, 160.0],
-  ["M7", 139.160, 160.0],
-  ["M7", 144.560, 160.0],
-  ["M7", 149.960, 160.0],
-  ["M7", 155.360, 160.0],
-  ["M7", 160.760, 160.0],
-  ["M7", 166.160, 160.0],
-  ["M7", 171.560, 160.0],
-  ["M7", 176.960, 160.0],
-  ["M7", 182.360, 160.0],
-  ["M7", 187.760, 160.0],
-  ["M7", 193.160, 160.0],
-  ["M7", 198.560, 160.0],
-  ["M7", 203.960, 160.0],
-  ["M7", 209.360, 160.0],
-  ["M7", 214.760, 160.0],
-  ["M7", 220.160, 160.0],
-  ["M7", 225.560, 160.0],
-  ["M7", 230.960, 160.0],
-  ["M7", 236.360, 160.0],
-  ["M7", 241.760, 160.0],
-  ["M7", 247.160, 160.0],
-  ["M7", 252.560, 160.0]
-]
-
-# The block's grid gets 1% of the 2% drop budget, and the parent keeps the
-# other 1%.
-[[goal]]
-figure = "ir_drop_pct"
-max = 1
-
-# POWER RECOVERY, RELEASE 1.3
-# On the workload at TT: the block 30% below release 1.2's 103.7 mW, and
-# its standard cells 10% below 1.2's 38.4 mW, so that the cut does not rest
-# on the macros alone.
-[[goal]]
-figure = "power_mw"
-max = 72.6
-
-[[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 34.6
