@@ -24,7 +24,12 @@ DR-S1 to DR-S4 come from the review of the plan of release 1.4, the spare
 cells, and were fixed before the flow change. Rows DR-M1 to DR-M6 come from
 the review of the plan of release 1.5, the metal-only change on the spare
 cells, and were fixed before the ECO was written; their outcomes are
-those of the ECO runs and of record run S10. Tests are
+those of the ECO runs and of record run S10. Rows DR-G1 to DR-G5 come from
+the review of the plan of release 2.0, step 1, which folds release 1.5 into
+the sources and measures a 1.2 GHz grade of core_clk on the same layout.
+They were fixed in the plan before the constraints and the 1.2 GHz
+sign-off configuration were written, and their outcomes come from runs G1,
+G2 and S11. Tests are
 testbench runs (``+test=NAME``), assertions in the RTL, or checks of the
 flow.
 
@@ -502,6 +507,72 @@ flow.
      - routing and DRC of the joined layout: 0 markers (run E16); the GDS
        M1 layer is unchanged (layer comparison, E16 and S10); sign-off's
        routing and DRC checks pass on the ECO layout (E18, S10)
+   * - DR-G1
+     - The crossing bounds from core_clk into the lane and ring domains
+       stay at 941.18 ps at the faster grade. At 833.33 ps the read pointer
+       steps on two core edges 833.33 ps apart. With bit 0 on a 900 ps path
+       and bit 1 on a 50 ps path, a lane edge between their arrivals
+       samples a pointer two steps off, the full test sees two extra free
+       entries, and a write overwrites an unread entry without an overflow
+       count. Sign-off checks that a bound exists, not its value.
+     - serious
+     - The bound from core_clk into the lane and ring clocks is one core
+       period and takes the same period variable as the clock. The bound
+       into core_clk stays at 941.18 ps, under the lane and ring periods
+       that launch it, which do not change. The specification derives both
+       for both grades (Timing budget, Crossing bounds).
+     - sign-off's timing of gfprx_1200 with the constraints as read (run
+       G1); the specification's derivation
+   * - DR-G2
+     - One design description gives both sign-off configurations the
+       1.0625 GHz bench period. The command gives every bench run the
+       period of the description's first clock, so the bench, throughput
+       figure and power workload of gfprx_1200 would run at 941.18 ps, and
+       833.33 ps would never be simulated.
+     - serious
+     - gfprx_1200 reads its own design description, design_1200.json, which
+       is design.json but for core_clk's period and target at 0.83333 ns.
+     - the bench log of gfprx_1200 printing the 0.83333 ns core_clk period,
+       with its throughput figure (run G1); ``make grade-design-check`` in
+       CI and in ``make signoff``, which also refuses three altered copies
+       of the description
+   * - DR-G3
+     - Release 1.4.1 fills the frozen 42,464 um2 core to 55.80%, so 56%
+       leaves about 85 um2 (about 230 scan flops). Two retimed stages of the
+       128-bit word with channel and valid (about 98 um2) would pass it, and
+       so would a netlist synthesized for 833.33 ps whose cells grow by more
+       than about 0.7%.
+     - serious
+     - Step 1 measures the floorplan utilization of the netlist synthesized
+       for the grade, and step 2 gives all netlist growth that room, with
+       retiming inside it or area recovered elsewhere in the netlist. SLVT
+       swaps and sizing after the floorplan do not count toward it
+       (specification, RTL freeze).
+     - the floorplan check's utilization of the netlist of run G2 at the
+       floorplan, and of every later 2.0 run
+   * - DR-G4
+     - Port registers must lie within 5% of the period of the mean core_clk
+       arrival, 47 ps at 1.0625 GHz and 41.7 ps at 1.2 GHz. Delaying the
+       out_ready capture registers by 45 ps to ease the 416.14 ps input
+       budget would pass gfprx and fail gfprx_1200.
+     - minor
+     - The project's clock report holds port registers to 5% of the core
+       period of the build (47 ps at 941.18 ps, 41.7 ps at 833.33 ps), the
+       specification states both bars, and port registers stay out of
+       useful skew (Clock trees).
+     - the clock report's bar and sign-off's clocks check in gfprx_1200
+       (run G1)
+   * - DR-G5
+     - The plan printed rst_n's budget at 1.2 GHz as 398.4 ps, under the
+       limit of 47.81% of 833.33 ps (398.415 ps). Constraints built from
+       the rounded shares would give 424.94, 469.93 and 449.98 ps at
+       941.18 ps, under gfprx's locked 425, 470 and 450 ps.
+     - minor
+     - The constraints compute each budget as its 1.0625 GHz value times
+       period / 941.18 ps, which is exactly 425, 470 and 450 ps at
+       941.18 ps and 376.30, 416.14 and 398.43 ps at 833.33 ps. The
+       specification derives them (Timing budget, Core port budgets).
+     - sign-off's sdc check in gfprx (run S11) and in gfprx_1200 (run G1)
 
 Not judged
 ----------

@@ -376,7 +376,7 @@ gfprx release notes (Release 1.5).
 * The masks that change are V1, M2, V2 and M3. Every other mask, the base
   layers among them (every cell in its place, fill included), is that of
   1.4.1, which the layer-by-layer comparison of the two GDS files shows
-  (``make eco2-layers``).
+  (``make eco2-layers`` at the release commit).
 * The outline, pins, pin order and power pins do not change, and the
   abstract LEF is byte for byte that of 1.4.1.
 * The netlist, SPEF, timing models and GDS of 1.5 replace 1.4.1's as a set.
@@ -390,5 +390,59 @@ gfprx release notes (Release 1.5).
   function that each took. The other 1,405 stay tied and can take a later
   change.
 
-``make views`` writes the 1.5 hand-off set beside 1.4.1's, in the build's
-``eco2/views`` folder, with the same files and checksums.
+At the release commit of 1.5, 50ad589, ``make views`` writes the 1.5
+hand-off set beside 1.4.1's, in the build's ``eco2/views`` folder, with the
+same files and checksums.
+
+Release 2.0, step 1
+-------------------
+
+Release 2.0 is to be the base revision for a 400G framer that clocks its
+core at 1.2 GHz, while its FEC decoder and control ring stay as they are.
+One layout is to serve that framer and the 1.0625 GHz one, on the outline,
+pins, macro placement and power grid of 1.4.1. Step 1 holds the sources and
+measures the grade. No 2.0 layout exists at 1.2 GHz yet, and nothing is
+handed off from the head. A parent keeps the views of release 1.5 until a
+2.0 release is signed off. These are the changes that a parent will see,
+as far as the sources fix them:
+
+* CONFIG bits 11:8 read 2, where 1.5 reads 1. STATUS bit 21 behaves as in
+  1.5 (interface description, Alignment lost). Software that tells the
+  layers apart by the revision must accept 2.
+* The alignment-lost flop is an ordinary scan flop. The core chains of a
+  2.0 layout will therefore differ from 1.4.1's by one flop in one chain,
+  where 1.5 kept 1.4.1's chains. The chain file of the 2.0 views will give
+  the lengths.
+* The func constraints take the core_clk period from CORE_PERIOD_PS
+  (941.18 ps when unset), and the budgets on core_clk scale with it, as
+  below. The views' SDC is written at the period of the build. The lane
+  window, the ring's 1.6 ns, the scan budgets and the minimum reset length
+  do not change.
+* The port budgets count from the mean arrival at the port registers, as
+  before, and the registers are held within 5% of the core_clk period of
+  it, 47 ps at 1.0625 GHz and 41.7 ps at 1.2 GHz.
+
+.. list-table:: Budgets outside the block on core_clk (func)
+   :header-rows: 1
+
+   * - Pins
+     - 1.0625 GHz (941.18 ps)
+     - 1.2 GHz (833.33 ps)
+   * - Burst output (out_*)
+     - 425 ps
+     - 376.30 ps
+   * - Burst ready (out_ready)
+     - 470 ps
+     - 416.14 ps
+   * - Reset (rst_n)
+     - 450 ps
+     - 398.43 ps
+
+Each budget is its 1.0625 GHz value times period / 941.18 ps, so it keeps
+its share of the period, and the specification (Timing budget, Core port
+budgets) derives them. A parent that runs the block at 1.2 GHz must meet
+the 1.2 GHz column with its own registers on the same clock.
+
+The head no longer builds the 1.5 hand-off. It is rebuilt from the release
+commit with ``git checkout 50ad589 && make signoff SIGNOFF_ARGS=--release``,
+which writes it in the build's ``eco2/views`` folder as before.

@@ -41,7 +41,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0625 GHz
+     - core clock, 1.0625 GHz, or 1.2 GHz in the speed grade of release
+       2.0
    * - rst_n
      - in
      - 1
@@ -215,7 +216,7 @@ ranges of the table, slots 20 to 31 of CAL_STANDBY and CAL_ACTIVE (0054 to
 COUNT_HI of c from N_TRIB up or of k = 6 and 7 are unmapped. A read of an
 unmapped COUNT_LO leaves the latched high half as it was. DISCARDS and
 CHANNEL_ENABLE belong to release 1.1, and release 1.0 treats 000D and 0021
-as unmapped. The revision in CONFIG and bit 21 of STATUS belong to release
+as unmapped. The revision in CONFIG and bit 21 of STATUS came with release
 1.5, and earlier releases read both as 0.
 
 .. list-table::
@@ -232,7 +233,8 @@ as unmapped. The revision in CONFIG and bit 21 of STATUS belong to release
    * - 0001
      - CONFIG
      - RO
-     - bits 4:0 N_TRIB, bits 11:8 revision (release 1.5: 1)
+     - bits 4:0 N_TRIB, bits 11:8 revision (2 from release 2.0, 1 in
+       release 1.5, 0 before)
    * - 0002
      - SCRATCH
      - RW
@@ -243,8 +245,8 @@ as unmapped. The revision in CONFIG and bit 21 of STATUS belong to release
      - bit 0 deskew aligned, bit 1 ODUC frame in sync, bit 2 multiframe
        locked, bits 12:8 bits 4:0 of the last frame's OMFI byte (0 after
        reset), bits 19:16 lane N out of reset (as seen by the core), bit 20
-       calendar commit pending, bit 21 release 1.5: alignment lost (see
-       Alignment lost), 0 after reset
+       calendar commit pending, bit 21 alignment lost (see Alignment
+       lost), 0 after reset
    * - 0008
      - MARKER_ERRORS
      - RO
@@ -428,11 +430,11 @@ taken from ring_in, and may include later ones.
 Alignment lost
 --------------
 
-Release 1.5 adds a sticky bit that tells the host of a lane re-hunt without
-comparing the event counters with earlier reads, and a revision field that
-tells a metal revision of the block from the base. The release is a
-metal-only change of the routed 1.4.1 block, and everything else at the
-ports and registers is as in release 1.4.1.
+A sticky bit tells the host of a lane re-hunt without comparing the event
+counters with earlier reads, and a revision field tells one revision of the
+block's layers from another. Both came in release 1.5, a metal-only change
+of the routed 1.4.1 block, and are part of the register map from then on.
+Everything else at the ports and registers is as in release 1.4.1.
 
 * STATUS bit 21 is set by every re-hunt that MARKER_ERRORS or OVERFLOWS
   counts. It stays set until the host writes STATUS with bit 21 set.
@@ -446,8 +448,9 @@ ports and registers is as in release 1.4.1.
 * A reset of the ring domain alone leaves it, because the register file is
   in the core domain. The ring domain is reset alone by rst_n while core_clk
   is held. The lanes' reset synchronizers clear with it.
-* CONFIG bits 11:8 read 1 from release 1.5 on, and bits 4:0 still give
-  N_TRIB.
+* CONFIG bits 11:8 give the revision: 2 from release 2.0, whose base
+  layers are new, 1 in release 1.5, a metal revision of the 1.4.1 base
+  layers, and 0 before. Bits 4:0 still give N_TRIB.
 
 A ring reset alone returns the node's request toggle to 0 and leaves the
 core's acknowledge toggle as it was, which is 1 after an odd number of
@@ -455,7 +458,7 @@ completed accesses since the last core reset. The node then takes the next
 request as already acknowledged and replies without a core access, so a
 read returns a stale value and a write is lost. After an even number of
 accesses the next request is served as usual. Release 1.4.1 behaves the
-same, and release 1.5 does not change it.
+same, and neither release 1.5 nor release 2.0 changes it.
 
 Clear window
 ~~~~~~~~~~~~

@@ -7,6 +7,59 @@ runs and commits that sign it off and what it left open, newest first. Every
 run named here has a line in the run table (``runs/runs.rst``) and a record
 in runs/. The README gives the targets and results of the current release.
 
+Release 2.0, step 1 (head, not a release)
+-----------------------------------------
+
+**Status: sources only.** Nothing of the head is laid out at 1.2 GHz or
+signed off, and release 1.5 stays the current release.
+
+Release 2.0 is to be the base revision for a 400G framer that clocks its
+core at 1.2 GHz (833.33 ps). It is to be one layout that meets that period
+and still serves the 1.0625 GHz framer, on the frozen outline, pins, macro
+placement and power grid (specification, Timing budget, Speed grades).
+Step 1 folds release 1.5 into the sources, constrains both grades and
+measures the grade. Three commits make it:
+
+* 6f93b6c folds release 1.5 into rtl/, model/ and tb_power/. STATUS bit 21
+  (alignment lost, write one to clear, set by a count of MARKER_ERRORS or
+  OVERFLOWS) is an ordinary register of the register file, which the flow
+  scans like any other, so the core chains of a 2.0 layout gain one flop.
+  CONFIG bits 11:8 read 2 for the base layers of release 2.0 (1 in release
+  1.5, 0 before). model/ takes 1.5's model patch unchanged and the revision
+  value 2, and nothing else. tb_power/ takes 1.5's runs alignment_events,
+  alignment_overflow, alignment_window, alignment_resets and revision, and
+  the revision run expects the model's value.
+* 68be11f makes the func constraints take the core_clk period from
+  CORE_PERIOD_PS (941.18 ps when unset). The out_*, out_ready and rst_n
+  budgets are 425, 470 and 450 ps times period / 941.18 ps (376.30, 416.14
+  and 398.43 ps at 833.33 ps), and the bound from core_clk into the lane
+  and ring clocks is one core period (design review, DR-G1 and DR-G5).
+  What both grades share moves to a common sign-off file. gfprx keeps the
+  locked limits at 941.18 ps, and the new gfprx_1200 takes the 1.2 GHz
+  limits, 833.33 ps and its own design description, design_1200.json,
+  whose core_clk period and target are 0.83333 ns, so that its bench,
+  throughput figure and power workload run at that period (DR-G2). The
+  grade has no power goal until its closure plan.
+* 9b98794 takes the release 1.5 ECO configuration, the patches in eco/ and
+  the copy of the sources out of the head. ``make signoff`` signs off gfprx
+  alone with the own checks beside it. The make variable CORE_PERIOD_PS
+  moves the flow between grades and enters every stage's stamp. The clock
+  report holds port registers to 5% of the core period (DR-G4). New own
+  checks in ``make signoff``: fold-equivalence and fold-equivalence-test,
+  alignment-fault-test, size-bench and grade-design-check (also in ``make
+  ci``), and the lockstep now runs against release 1.5's RTL at revision 2
+  (verification plan, Release 2.0, step 1).
+
+The metal-only ECO scripts of release 1.5 stay, made generic for the next
+fix (``make metal-eco`` and its companions, with ``make metal-eco-test``
+on a small test table). No ECO table is open at the head.
+
+Runs G1 (sign-off timing of the routed 1.4.1 layout at 833.33 ps) and G2
+(the folded sources synthesized and placed at 833.33 ps) measure the grade.
+Run S11 is ``make signoff`` at 1.0625 GHz on the folded sources, the
+baseline of release 2.0. Runs FN1 (the function checks) and FQ1 (the fold
+equivalence) check the fold.
+
 Release 1.5
 -----------
 
@@ -18,12 +71,13 @@ re-hunt, cleared by a STATUS write with bit 21 set) and CONFIG bits 11:8
 1.4.1 RTL, model, testbench and flow stay as they are, so make still
 rebuilds 1.4.1; eco/ holds the changes as patches that make applies to a
 copy in the build folder, which is synthesized alone as the equivalence
-reference. The ECO stage (``make eco2``) gives 12 spare cells of groups
-g056, g065 and g070 the function of its table (``flow/eco2_table.tcl``),
-routes the table's 27 nets on M2 and M3 with every other net held, and
-splices them into a copy of the 1.4.1 database. No cell is added, removed,
-moved or resized; only the V1, M2, V2 and M3 masks change; pins, LEF and
-outline do not (integration notes, Release 1.5).
+reference. The ECO stage (``make eco2`` at the release commit) gives 12
+spare cells of groups g056, g065 and g070 the function of its table
+(``flow/eco2_table.tcl``), routes the table's 27 nets on M2 and M3 with
+every other net held, and splices them into a copy of the 1.4.1 database.
+No cell is added, removed, moved or resized; only the V1, M2, V2 and M3
+masks change; pins, LEF and outline do not (integration notes, Release
+1.5).
 
 Run S10, ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
 e993903 beside the lock folder with an empty build folder, ended in
@@ -73,9 +127,19 @@ figures) in 97 min 27 s with every own check passing and the same layout.
 Release 1.4.1 is signed off by S8 and R9, with the layout of 1.4 unchanged.
 To rebuild it: ``git checkout 5367dd8 && make signoff SIGNOFF_ARGS=--release``.
 
-The same release also gives the reset value of COUNT_LO and COUNT_HI in the
-interface register table and the cause of the rise in functional hold
-buffers between S5 and S6 (run record of release 1.4).
+Closed in release 1.4.1:
+
+* The model's cut range after a re-hunt that the DUT may lead, with every
+  counter range of every run compared before and after the correction
+  (run MR1), and two cut count faults that fail runs (run CF1, ``make
+  cut-count-test``).
+* The re-hunt run 25 frames apart stands in the sign-off extra bench at
+  N_TRIB = 20, so it counts in coverage and mutants.
+* The reset value of COUNT_LO and COUNT_HI in the interface register table.
+* The cause of the rise in functional hold buffers from 326 (S5) to 408
+  (S6): the rebuilt core_clk tree split launch and capture clocks nearer
+  the root, and the spare flops' own paths did not cause it (run record of
+  release 1.4).
 
 Release 1.4
 -----------
@@ -119,8 +183,9 @@ commit bb1af66 beside the lock folder with an empty build folder, rebuilt
 the same layout bit for bit and ended in ``SIGNOFF PASS gfprx: 29 passed``
 (lock and record compared) in 92 min 41 s on a shared machine, again with
 rehunt-close as the only failing own check. Release 1.4 is therefore not
-signed off until the locked model is corrected. Release 1.3 stays signed
-off, with its commit and rebuild command.
+signed off until the locked model is corrected. Release 1.3 stayed the
+signed-off release, with its commit and rebuild command, until release
+1.4.1 signed 1.4's layout off.
 
 Figures come from S6 at commit c7a53d7 and from T1, whose layout S6 rebuilt
 bit for bit (``runs/r18_release_1_4.rst``).
@@ -630,6 +695,10 @@ Releases kept
    * - Release
      - Commit
      - Rebuild
+   * - 1.5
+     - 50ad589
+     - ``git checkout 50ad589 && make signoff SIGNOFF_ARGS=--release``
+       (1.4.1's views in build/views, 1.5's in build/eco2/views)
    * - 1.4.1
      - 5367dd8
      - ``git checkout 5367dd8 && make signoff SIGNOFF_ARGS=--release``

@@ -4,8 +4,10 @@ gfprx receive mapper
 gfprx takes one 100G ODUC slice from the line-side FEC decoder on four
 source-synchronous lanes and delivers the client packets of up to N_TRIB
 ODUflex(GFP-F) tributaries as one 128-bit burst stream. It is built in ASAP7
-for a core clock of 1.0625 GHz (941.18 ps). The 400G framer places four
-copies. The block is one flat level, ``gfprx``, with 12 SRAM macros.
+for a core clock of 1.0625 GHz (941.18 ps), and from release 2.0 the same
+layout is to serve a 1.2 GHz grade (833.33 ps) as well (Timing budget,
+Speed grades). The 400G framer places four copies. The block is one flat
+level, ``gfprx``, with 12 SRAM macros.
 
 What is seen at the ports and registers is given in the interface
 description (its own document). This note gives the internal structure, the
@@ -550,7 +552,9 @@ The sum is 3 lane cycles and 23 core cycles, 3 x 1,142.86 + 23 x 941.18 =
 25,076 ps or 26.64 core cycles. The enable depth is therefore **27 core_clk
 cycles** (25.41 ns), counted from the lane clock edge at which the first
 lane captures the packet's reference word to the core_clk edge that loads
-the assembler's input register.
+the assembler's input register. In the 1.2 GHz grade the sum is
+3 x 1,142.86 + 23 x 833.33 = 22,595 ps or 27.11 core cycles, so the enable
+depth is **28 core_clk cycles** (23.33 ns).
 
 * Deskew reads the four lanes in the cycle in which the last of them shows
   the word. The core reads faster than a lane writes, so in ALIGNED the last
@@ -615,27 +619,26 @@ therefore takes effect no sooner than 8 ring_clk cycles and 3 core_clk
 cycles after R0 (34.82 ns, 37 core_clk cycles), and a read samples its
 register at the same edge. That is at least 8 cycles more than the enable
 depth with the two edges into DISCARDS, so the interface's old-value bound
-and its DISCARDS read bound hold. The acknowledge toggles at the same edge
-and crosses two ring_clk flops, and the node drives the reply's first byte no
-sooner than the third ring_clk edge after it, so a write has always taken
-effect before its reply leaves. In simulation of the patched RTL, 40 writes
-to CHANNEL_ENABLE at phases spread over a core cycle took effect 34.83 to
-35.76 ns after R0, and each reply's first byte left at least 16.2 ns after
-the write took effect.
+and its DISCARDS read bound hold. In the 1.2 GHz grade it is 34.50 ns, more
+than 41 core_clk cycles, and the margin over the depth grows to 11 cycles.
+The acknowledge toggles at the same edge and crosses two ring_clk flops, and
+the node drives the reply's first byte no sooner than the third ring_clk
+edge after it, so a write has always taken effect before its reply leaves.
+In simulation of the patched RTL, 40 writes to CHANNEL_ENABLE at phases
+spread over a core cycle took effect 34.83 to 35.76 ns after R0, and each
+reply's first byte left at least 16.2 ns after the write took effect.
 
 Alignment lost
 --------------
 
 STATUS bit 21 and the CONFIG revision (interface description, Alignment
-lost) come in release 1.5 as a metal-only change of the routed 1.4.1
-database, built from the spare cells of release 1.4 beside the register
-file in u_ring. The RTL change is therefore held to one register and a few
-gates in u_regs, with no port, state machine or other register changed.
-rtl/ stays as in release 1.4.1, and the change is a patch in eco/ that the
-build applies to a copy.
+lost) belong to the register file in u_ring (gfprx_regs). No port, state
+machine or other register takes part.
 
-* ``alignment_lost`` is reset by the core reset only, so a reset of the ring
-  domain alone (rst_n with core_clk held) leaves it.
+* ``alignment_lost`` is an ordinary register of the core domain, reset by
+  the core reset only, so a reset of the ring domain alone (rst_n with
+  core_clk held) leaves it. The flow swaps it for a scan flop and stitches
+  it into a core chain like any other register.
 * It is set by ``alignment_set = event_q[0] || event_q[1]``. These are the
   registered marker mismatch and overflow events that open the clock gates
   of MARKER_ERRORS and OVERFLOWS, so the bit is set at the core_clk edge at
@@ -645,55 +648,26 @@ build applies to a copy.
   ``low_page && offset == 8'h03``. The clear takes effect at the edge that
   ends ACCESS, at which the acknowledge toggles.
 * A set and a clear at the same edge leave the bit set, so a re-hunt is
-  never lost to a clear.
+  never lost to a clear. The next state is ``!rst && (alignment_set ||
+  alignment_lost && !alignment_clear)``.
 * The lane reset event (``event_q[2]``) is left out. With every clock
   running, its re-hunt comes only with the core's reset, which clears the
   bit, so the term could not be seen at the ports.
-* ``ack_rdata`` loads ``release_bits``, ORed in after the count
-  multiplexer. Bit 21 is ``status_hit && alignment_lost``, and bits 11:8 are
-  ``config_hit`` (``low_page && offset == 8'h01``) masked by ``REVISION``,
-  which is 1. A counter address never selects CONFIG or STATUS, so counter
-  reads are unchanged, and the two terms sit at the D pins of bits 21 and 8
-  as the metal-only change adds them.
+* The read multiplexer gives the bit in STATUS bit 21. CONFIG gives
+  ``REVISION`` in bits 11:8 beside N_TRIB in bits 7:0, whose bits 7:5 read
+  0 at every accepted N_TRIB. ``REVISION`` is a constant of gfprx_regs: 0
+  before release 1.5, 1 for its metal revision of the 1.4.1 base layers,
+  and 2 for the base layers of release 2.0.
 
-The next state is ``!rst && (alignment_set || alignment_lost &&
-!alignment_clear)``. One gate form that fits a single spare group is given
-below. The ECO's table may use another, since sign-off's equivalence check
-of the ECO's netlist against the copy's synthesized one proves whichever is
-used.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Function
-     - Existing signals used
-   * - NOR2
-     - ``!(event_q[0] || event_q[1])``
-     - ``event_q[0]``, ``event_q[1]``
-   * - NAND2
-     - ``!(status_hit && state == ACCESS && access_write)``
-     - the STATUS decode and the ACCESS write strobe, or the nets that form
-       them
-   * - INV
-     - ``!access_wdata[21]``
-     - ``access_wdata[21]``
-   * - OAI21
-     - ``!((NAND2 || INV) && alignment_lost)``, low when the bit holds
-     - the flop's Q
-   * - AOI22
-     - ``!(NOR2 && OAI21 || rst)``, the flop's D
-     - ``rst``
-   * - SDFHx1
-     - ``alignment_lost``, SI and SE tied low
-     - core_clk
-   * - AO22
-     - ``status_hit && alignment_lost || old``, at the D pin of
-       ``ack_rdata[21]``
-     - the STATUS decode, the old D net of bit 21
-   * - NOR2 and INV
-     - ``config_hit || old``, at the D pin of ``ack_rdata[8]``
-     - the CONFIG decode, the old D net of bit 8
+Release 1.5 made this change as a metal-only change of the routed 1.4.1
+database, with twelve spare cells beside the register file. Its RTL change
+was held to the one register and a few gates, which ORed bits 21 and 8 into
+``ack_rdata`` after the count multiplexer, and the flop stayed off the scan
+chains. Release 2.0 folds the change into the RTL. The two terms join the
+read multiplexer itself, the flop is scanned, and the revision is 2. The
+fold is checked by proving the folded RTL, with its revision set to 1,
+equal to release 1.5's RTL, and at 2 the two must differ at read data bits
+8 and 9 alone (verification plan, Release 2.0, step 1).
 
 Alignment depth
 ~~~~~~~~~~~~~~~
@@ -738,7 +712,9 @@ the enable depth, lane-to-lane skew and a synchronizer that resolves late:
 The sum is 3 lane cycles and 6 core cycles, 3 x 1,142.86 + 6 x 941.18 =
 9,076 ps or 9.64 core cycles. The alignment depth is therefore **10
 core_clk cycles** (9.41 ns), counted from the lane clock edge at which the
-first lane captures the cause to the core_clk edge that sets the bit.
+first lane captures the cause to the core_clk edge that sets the bit. In
+the 1.2 GHz grade the sum is 3 x 1,142.86 + 6 x 833.33 = 8,429 ps or 10.11
+core cycles, so the alignment depth is **11 core_clk cycles** (9.17 ns).
 
 * In ALIGNED the last lane's FIFO keeps no backlog (Enable depth), so the
   deskew sees a mismatch in the cycle in which the second synchronizer
@@ -753,14 +729,14 @@ Clear timing
 
 A clearing write takes effect at the edge that ends ACCESS, no sooner than
 8 ring_clk cycles and 3 core_clk cycles after the edge R0 that takes its
-byte 0 (Write timing), which is 37 core cycles. A re-hunt whose cause was
-captured more than the alignment depth before R0 has set the bit by R0, so
-the write clears it. The acknowledge toggles at the same edge, and the
-reply's first byte leaves no sooner than the third ring_clk edge after it,
-so a re-hunt whose cause reaches the pins after that byte is counted after
-the clear and leaves the bit set. These are the interface's two bounds.
-The verification plan (Release 1.5) derives the narrower window that the
-bench's clocks give.
+byte 0 (Write timing), which is 37 core cycles (41 in the 1.2 GHz grade).
+A re-hunt whose cause was captured more than the alignment depth before R0
+has set the bit by R0, so the write clears it. The acknowledge toggles at
+the same edge, and the reply's first byte leaves no sooner than the third
+ring_clk edge after it, so a re-hunt whose cause reaches the pins after
+that byte is counted after the clear and leaves the bit set. These are the
+interface's two bounds. The verification plan (Release 1.5) derives the
+narrower window that the bench's clocks give.
 
 Burst scheduler and output
 --------------------------
@@ -860,7 +836,7 @@ Clocks
      - Sinks (estimate)
    * - core_clk
      - core_clk
-     - 941.18 ps
+     - 941.18 ps, or 833.33 ps in the 1.2 GHz grade
      - 28 ps, 8 ps
      - 10,000 flops, 12 SRAMs
    * - lane0_clk to lane3_clk
@@ -890,9 +866,10 @@ Resets
 
 rst_n is the only reset, active low.
 
-* Core. rst_n is registered at the south edge, timed at 450 ps on core_clk,
-  and spread as a pipelined synchronous reset of three stages. Every core
-  flop with a reset is cleared by the fifth core_clk edge after rst_n falls.
+* Core. rst_n is registered at the south edge, timed at 450 ps on core_clk
+  (398.43 ps in the 1.2 GHz grade, Core port budgets), and spread as a
+  pipelined synchronous reset of three stages. Every core flop with a reset
+  is cleared by the fifth core_clk edge after rst_n falls.
 * Lanes and ring. Each takes rst_n through its own two-flop synchronizer with
   asynchronous clear, and its flops have a synchronous reset from it. These
   ten flops are the only ones without scan, since ASAP7's scan flops have no
@@ -906,7 +883,8 @@ core_clk edges (4.7 ns) to clear its flops, each lane one lane_clk edge
 (1.1 ns) and then two core_clk edges until the deskew sees the lane in
 reset, and the ring side three ring_clk edges (12 ns) to clear its flops and
 its acknowledge synchronizer. The longest is the ring's 12 ns, so 64 ns
-leaves room for a clock at its slowest.
+leaves room for a clock at its slowest. In the 1.2 GHz grade the core's
+five edges take 4.2 ns, and the length is unchanged.
 
 Release order is free. The domains leave reset in any order and each copes:
 
@@ -1016,14 +994,137 @@ setup - 30 ps and hold slack is 250 + (Dd - Dc) - hold - 8 ps. Dd is kept
 short and Dc at most 120 ps, and data delay is added only if hold fails at
 FF.
 
+Speed grades
+~~~~~~~~~~~~
+
+Release 2.0 is to be the base revision for a framer that clocks its core at
+1.2 GHz (833.33 ps), while its FEC decoder and control ring stay as they
+are. One layout must meet core_clk at 833.33 ps and still serve the
+1.0625 GHz framer, on the frozen outline, pins, macro placement and power
+grid. The lanes and their pin windows, ring_clk, scan shift, the uncertainties and
+every other target are the same in both grades. The func constraints take
+the core_clk period from one variable (CORE_PERIOD_PS, 941.18 ps when
+unset), and every figure below that depends on it is derived from it.
+
+At 833.33 ps a core stage has 833 ps, less 28 ps of uncertainty, 90 to
+115 ps of scan flop overhead and the 5% derate, which leaves about 670 ps of
+logic and wire, about 21 LVT gates at SS. The half-cycle path into the
+falling-edge SRAM input registers loses 54 ps and keeps about 260 ps. The
+hold margin from a rising-edge launch to those registers is half a period,
+so it falls by 54 ps to about 416 ps. No other hold check depends on the
+period.
+
+The levers, cheapest first, are SLVT on the worst paths (2.45% of the
+cells in release 1.4.1, run S8, against the 35% allowed), sizing and useful
+skew within the core_clk targets (port registers excepted, Clock trees),
+placing the half-cycle write-select logic nearer the channels, and RTL
+retiming of a class of paths that the flow cannot close. Retiming must fit
+the room at the floorplan that RTL freeze gives.
+
+Core port budgets
+~~~~~~~~~~~~~~~~~
+
+The parent's registers run on the same core_clk, so each budget on core_clk
+keeps its share of the period. It is its 1.0625 GHz value times
+period / 941.18 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - 941.18 ps
+     - 833.33 ps
+     - 1.2 GHz limit (share, rounded down)
+   * - out_valid, out_data, out_channel, out_sop, out_eop, out_error,
+       out_bytes
+     - output delay
+     - 425 ps
+     - 376.30 ps
+     - 45.15%, 376.248 ps
+   * - out_ready
+     - input delay
+     - 470 ps
+     - 416.14 ps
+     - 49.93%, 416.082 ps
+   * - rst_n
+     - input delay
+     - 450 ps
+     - 398.43 ps
+     - 47.81%, 398.415 ps
+
+The constraints compute each budget from its 1.0625 GHz value and never
+from a rounded share. At 941.18 ps the scale is then exactly 1, and the
+budgets are the locked 425, 470 and 450 ps. The shares would give 424.94,
+469.93 and 449.98 ps there, under the locked values, and sign-off's
+constraint check would fail them. At 833.33 ps the exact values lie just
+above the rounded-down shares of the 1.2 GHz limits, so they meet them.
+Every minimum is 0. The lane window and the ring's 1.6 ns do not depend on
+core_clk.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+A Gray pointer steps at most once per edge of the clock that launches it.
+If every bit reaches the far side within one period of that clock, the
+change launched at edge k arrives no later than edge k+1, and the change
+launched at edge k+1 arrives after it. The far side then never sees the
+pointer more than one step off, and held data stays ahead of the toggle or
+pointer that qualifies it. The bounds ignore clock latency, and the
+crossings have no hold relation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - 941.18 ps grade
+     - 833.33 ps grade
+   * - core_clk (read pointers, acknowledge toggle, held read data)
+     - lane clocks, ring_clk
+     - 941.18 ps
+     - 833.33 ps
+   * - lane clocks, ring_clk (write pointers, overflow flags, reset
+       states, request toggle, held request)
+     - core_clk
+     - 941.18 ps
+     - 941.18 ps
+   * - rst_n
+     - lane and ring reset synchronizers
+     - 1142.86 ps
+     - 1142.86 ps
+
+* The bound from core_clk is one core period and takes the period
+  variable. Left at 941.18 ps it would fail at 833.33 ps. The read pointer
+  can step on two core edges 833.33 ps apart. With bit 0 on a 900 ps path
+  (legal under 941.18 ps) and bit 1 on a 50 ps path, bit 1's change arrives
+  883 ps after the first edge, before bit 0's at 900 ps. A lane edge
+  between the two samples a pointer two steps off, the full test sees two
+  extra free entries, and a write overwrites an unread entry without an
+  overflow count.
+* The bound into core_clk is set by the launching clocks, the lanes
+  (1142.86 ps) and the ring (4000 ps), whose periods do not change with the
+  grade. 941.18 ps lies under both, so it stays in both grades.
+* rst_n clears the lane and ring synchronizers asynchronously. One lane
+  period keeps the assertion well inside the minimum reset length in both
+  grades.
+
+Sign-off checks that each crossing has a bound, not its value, so these
+values rest on the constraints and on this derivation.
+
 Clock trees
 -----------
 
 * core_clk is rooted at the middle of the south edge, with at most 350 ps of
   insertion and 80 ps of skew over all flops and SRAM clock pins. Each SRAM
   clock gate stands beside its macro's clock pin and hangs on the register
-  tree, fed from the leaf of the registers that drive the macro. Port registers (out_*, out_ready,
-  rst_n) must lie within 47 ps of the mean arrival (5% of the period).
+  tree, fed from the leaf of the registers that drive the macro. Port
+  registers (out_*, out_ready, rst_n) must lie within 5% of the core_clk
+  period of the mean arrival, which is 47 ps at 941.18 ps and 41.7 ps at
+  833.33 ps. One layout must meet both bars, so port registers take no
+  useful skew. Delaying the out_ready capture registers by 45 ps to ease
+  their 416.14 ps budget at 1.2 GHz, for example, would pass at 1.0625 GHz
+  and fail at 1.2 GHz.
 * Each lane clock pin is in the middle of its lane's pins. The lane domain is
   placed in a region beside the pins, and its tree is balanced over all of
   it. Insertion is at most 120 ps, and skew over the 34 capture flops at most
@@ -1078,8 +1179,11 @@ Scan
 ----
 
 Every flop but the ten reset synchronizer flops becomes a scan flop (SDFH,
-SDFL). The spare flops are scan flops too, but stay off the chains. Chains stay inside one clock domain, so they need no lockup latches:
-8 core chains, one per lane and one for the ring, 13 in all.
+SDFL). The spare flops are scan flops too, but stay off the chains. Chains
+stay inside one clock domain, so they need no lockup latches: 8 core
+chains, one per lane and one for the ring, 13 in all. From release 2.0 the
+alignment-lost flop is on a core chain, so the core chains of a 2.0 layout
+hold one flop more than those of 1.4.1.
 
 .. list-table::
    :header-rows: 1
@@ -1235,7 +1339,19 @@ passes. The verification plan (Release 1.4.1) gives the rule, the ranges
 that widen and the runs that show them. The cut rules of this specification
 are unchanged.
 
-Release 1.5 leaves rtl/ as in release 1.4.1, so that the flow rebuilds the
-1.4.1 database, and makes its RTL change (Alignment lost) as a patch that
-the build applies to a copy, laid out as a metal-only change with the spare
+Release 1.5 left rtl/ as in release 1.4.1, so that the flow rebuilt the
+1.4.1 database, and made its RTL change (Alignment lost) as a patch that
+the build applied to a copy, laid out as a metal-only change with the spare
 cells.
+
+Release 2.0 folds that change into rtl/ with the revision at 2 and keeps the
+frozen outline for both speed grades (Speed grades). Utilization at the
+floorplan stays at most 56%. Release 1.4.1 fills the 42,464 um2 core to
+55.80% (run S6), which leaves about 85 um2, or about 230 scan flops, for all
+growth of the synthesized netlist. Two retimed stages of the 128-bit word
+with its channel and valid (about 98 um2) would not fit, nor would a netlist
+synthesized for 833.33 ps whose cells grow by more than about 0.7%. A
+netlist synthesized for 833.33 ps is therefore measured at the floorplan
+before any closure work (run G2), and retiming must fit the room or recover
+area elsewhere in the netlist. SLVT swaps keep their footprint, and sizing
+and buffering after the floorplan do not count toward it.

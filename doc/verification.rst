@@ -12,8 +12,9 @@ Testbench
 ---------
 
 * core_clk takes its period from ``+period_ns`` (941 ps at the bench's 1 ps
-  resolution). The lane clocks run at 1143 ps and ring_clk at 4 ns. Each
-  lane clock can be stopped and restarted with its own phase.
+  resolution, and 833 ps in the 1.2 GHz configuration). The lane clocks run
+  at 1143 ps and ring_clk at 4 ns. Each lane clock can be stopped and
+  restarted with its own phase.
 * A source steps once per lane cycle and queues the four parts of each word,
   one queue per lane. Each lane takes its part at the falling edge of its own
   clock, half a cycle away from the capture edge. A word skew is a number of
@@ -378,7 +379,8 @@ idle, and the second test starts with its own reset and stream.
 
 The workload run is unchanged and keeps every channel enabled, so its
 figures stay those of release 1.0. The N_TRIB = 20 build has a bench of its
-own in ``signoff/gfprx.toml`` (an extra bench), which sets the define
+own in the sign-off configuration (an extra bench, in
+``signoff/gfprx_common.toml`` from release 2.0), which sets the define
 ``GFPRX_N_TRIB`` that gives the top its default N_TRIB, because a bench may
 not override the top's parameters. It runs enable_registers and
 enable_traffic. Extra benches count for coverage and mutants but not at a
@@ -992,8 +994,8 @@ pass. Coverage is 99.88% of lines and, in R6, 99.68% of branches (616 of
 618), the same two uncovered branches as 1.2 (627 of 629). S5 read 99.52%:
 1.3 clocks the standby calendar only in reset and with a calendar write,
 which needs a slot below 20, so the write's implicit hold branch has no
-input that reaches it, and signoff/gfprx.toml now excludes it with that
-reason. The mutant draw (a new draw, since the RTL changed) caught 26 of 30
+input that reaches it, and the sign-off configuration now excludes it with
+that reason (``signoff/gfprx_common.toml`` from release 2.0). The mutant draw (a new draw, since the RTL changed) caught 26 of 30
 and 16 of 20 in control logic, against 27 and 16 in 1.2. Two survivors are in the new logic, and both are
 equivalent at the ports:
 
@@ -1367,7 +1369,8 @@ Release 1.4.1
 
 Release 1.4.1 keeps the RTL, netlist and layout of 1.4 and corrects the
 reference model's range of packets cut after a re-hunt. The testbench and
-the limits stay locked, and model/ and tb/ stay as they are from 1.4.1 on.
+the limits stay locked, and model/ and tb/ stay as they are from 1.4.1 on,
+until release 2.0 folds release 1.5 into model/ (Release 2.0, step 1).
 
 What the model got wrong
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1497,12 +1500,15 @@ Release 1.5
 -----------
 
 Release 1.5 adds STATUS bit 21 (alignment lost) and the CONFIG revision as
-a metal-only change. rtl/, model/, tb/ and tb_power/ stay as in release
-1.4.1, and eco/ holds the changes as patches, which ``make eco2-source``
-applies to a copy in build/eco2/src with no fuzz. The model patch gives
-the model the revision, the sticky bit and a window for a clearing write in
-flight (``status_write_start`` and ``status_write_end``), in the way the
-channel enable's write window is held. The new runs stand in a patch to the
+a metal-only change. The make targets and files that this section names
+are those of its release commit, 50ad589, and release 2.0 folds the runs
+into tb_power/ (Release 2.0, step 1). rtl/, model/, tb/ and tb_power/ stay
+as in release 1.4.1, and eco/ holds the changes as patches, which ``make
+eco2-source`` applies to a copy in build/eco2/src with no fuzz. The model
+patch gives the model the revision, the sticky bit and a window for a
+clearing write in flight (``status_write_start`` and
+``status_write_end``), in the way the channel enable's write window is
+held. The new runs stand in a patch to the
 copy of the gated-logic bench, which the ECO configuration
 (signoff/gfprx_eco2.toml) runs as an extra bench at N_TRIB = 8. The
 revision run at N_TRIB = 20 stands in eco/size_bench.toml, for the reason
@@ -1912,3 +1918,126 @@ The farthest cell from an unused ao22 is u_slot._11846_ at (81.27, 30.11),
 beside the three used groups, so the next fix near the register file must
 take its ao22, flop and inverters from groups farther out.
 
+Release 2.0, step 1
+-------------------
+
+Release 2.0 folds release 1.5 into the sources at commit 6f93b6c. rtl/
+carries STATUS bit 21 and the revision, now 2, in the register file
+(specification, Alignment lost). model/ takes release 1.5's model patch
+unchanged and the revision value 2, and nothing else. tb_power/ takes the
+release 1.5 runs from their patch, and the revision run expects the
+model's value. tb/ does not change, because its CONFIG and STATUS reads
+mask the new bits. The runs, their window and their fault cases are those
+of Release 1.5 above.
+
+* The five runs (alignment_events, alignment_overflow, alignment_window,
+  alignment_resets and revision) stand in an extra bench that both sign-off
+  configurations share, beside the other extra benches. Sign-off's coverage
+  and mutant checks therefore count them. As extra benches they do not bind
+  at a release, and gate-level simulation does not run them.
+* The revision run at N_TRIB = 20 is a bench of its own (``make
+  size-bench``). Sign-off's mutant check reads the design without a bench's
+  defines, and the run compares CONFIG with the define, so it would fail
+  there (run AL6).
+* model/ and tb/ are locked again as they stand at the fold commit 6f93b6c,
+  before the closure work of step 2 starts, so that no check moves with the
+  design.
+
+Fold checks
+~~~~~~~~~~~
+
+Each check runs in ``make signoff``, and the check of the design
+description also in ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it holds
+     - Why
+   * - ``make fold-equivalence``
+     - rtl/ with its revision constant set to 1, synthesized alone, is
+       proved equal by the equivalence checker to release 1.5's RTL (the
+       sources of its release commit 50ad589 with its RTL patch applied
+       without fuzz)
+     - The fold moved bit 21 and the revision from an OR after the count
+       multiplexer into the read multiplexer, and the register is now a
+       scan flop. At revision 1 nothing may differ.
+   * - ``make fold-equivalence-test``
+     - the same comparison at revision 2 must fail, with read data bits 8
+       and 9 of the register file (``ack_rdata``) as its only differing
+       points
+     - Revisions 1 and 2 differ in those two bits alone, so the check shows
+       that the proof sees the revision and that the fold changed nothing
+       else.
+   * - ``make lockstep``
+     - rtl/ and release 1.5's RTL with its revision set to 2 run side by
+       side under every run of the design's bench and of the shared extra
+       benches, the release 1.5 runs among them, and from two random
+       starts. out_* are compared at each core_clk edge and ring_out_* at
+       each ring_clk edge
+     - It holds the folded register file to 1.5's function cycle by cycle
+       at the ports, in every run. Release 1.2's RTL stays the lockstep
+       reference of the releases up to 1.5 (``LOCKSTEP_RTL=folder``), whose
+       records stand.
+   * - ``make alignment-fault-test``
+     - the ten fault cases of Release 1.5 (Fault cases) on rtl/ in place
+       of the patched copy, with revision_three (revision 3 in place of 2)
+       in place of revision_two
+     - The runs must still catch each change of the new terms now that
+       they run on the folded RTL.
+   * - ``make size-bench``
+     - the revision run at N_TRIB = 20 on rtl/
+     - The mutant check cannot run it (above).
+   * - ``make grade-design-check``
+     - design_1200.json is design.json but for core_clk's period and target
+       at 0.83333 ns, and three altered copies of it are refused
+     - The bench period of the 1.2 GHz configuration rests on that file
+       alone (design review, DR-G2).
+
+Run FQ1 is the fold equivalence and its test, and run FN1 the function
+checks of the folded sources.
+
+The 1.2 GHz configuration's bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+gfprx_1200 reads design_1200.json, so the sign-off command gives every bench
+run of that configuration, the extra benches included, ``+period_ns=0.83333``.
+The bench sets core_clk to 833 ps, the nearest period at its 1 ps
+resolution, and prints ``core_clk period 0.83333 ns`` at the start of each
+run's log. The lanes stay at 1143 ps and ring_clk at 4 ns. The workload's
+throughput figure and the power workload of gfprx_1200 then come at the
+grade's period, and run G1 gives them.
+
+The bench computes its windows from its own core_clk period, so they move
+with the grade. From the derivations under Judging the write window and
+Judging the clear window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound, after R0
+     - 941 ps (gfprx)
+     - 833 ps (gfprx_1200)
+   * - CHANNEL_ENABLE write, old value at or before and new value at or
+       after
+     - 12.037 ns, 15.801 ns
+     - 14.197 ns, 17.529 ns
+   * - STATUS bit 21 clear, cleared at or before and left set at or after
+     - 28.034 ns, 31.798 ns
+     - 28.358 ns, 31.690 ns
+
+Both windows stay four core_clk cycles wide. The interface's old-value
+bounds follow the specification's depths, 27 and 10 core_clk cycles at
+1.0625 GHz and 28 and 11 at 1.2 GHz (specification, Enable depth and
+Alignment depth).
+
+Weaknesses:
+
+* alignment_window places its trials before the depth by 10 core_clk
+  cycles of the bench's period, 8.33 ns at 833 ps, where the 1.2 GHz
+  alignment depth is 11 cycles (9.17 ns). Those trials still lie far ahead
+  of the derived window, so their outcome is fixed, but at 833 ps they are
+  not placed beyond the interface's bound.
+* The 1.2 GHz configuration has no power goal until the closure plan gives
+  one, so its power workload is measured and not bounded.

@@ -7,7 +7,8 @@ tributary slots by a calendar with GMP, frames each ODUflex tributary,
 delineates its GFP-F frames and delivers the client packets of N_TRIB
 channels as one 128-bit valid/ready burst stream. It is built in ASAP7 for a
 core clock of 1.0625 GHz as one flat block with 12 SRAM macros, and the
-400G framer places four copies.
+400G framer places four copies. Release 2.0 adds a 1.2 GHz speed grade on
+the same layout.
 
 ![Routed gfprx, standard cells coloured by unit over the macros: buffer
 macro pairs along the north edge, lane regions on the west strip, two-port
@@ -23,10 +24,10 @@ near the register file, too small to show at this scale.
 
 ## Status
 
-**Release 1.5 (sticky alignment loss and metal revision, a metal-only
-change on 1.4.1): signed off by runs S10 and R11.** STATUS
-bit 21 and the CONFIG revision (bits 11:8 = 1) are patches in eco/ on a
-copy of the 1.4.1 sources, and `make eco2` maps them onto 12 spare cells of
+**Current release: 1.5 (sticky alignment loss and metal revision, a
+metal-only change on 1.4.1), signed off by runs S10 and R11.** STATUS bit
+21 and the CONFIG revision (bits 11:8 = 1) were patches in eco/ on a copy
+of the 1.4.1 sources, and the ECO stage mapped them onto 12 spare cells of
 the routed 1.4.1 database, routing the table's 27 nets on M2 and M3 alone.
 No cell is added, removed, moved or resized, and only the V1, M2, V2 and M3
 masks differ from 1.4.1's. Run S10, `make signoff SIGNOFF_ARGS=--record` in
@@ -37,57 +38,43 @@ passing. Release run R11, `make signoff SIGNOFF_ARGS=--release` in a fresh
 clone of commit 50ad589 the same way, ended in `SIGNOFF PASS gfprx: 29
 passed` and `SIGNOFF PASS gfprx_eco2: 30 passed` (lock and record compared
 at both) in 101 min 47 s with every own check passing and S10's layouts
-byte for byte. To rebuild: `git checkout 50ad589 && make signoff
-SIGNOFF_ARGS=--release`. The frozen table names M1 as unchanged; the 27 new VIA12 on cell
-pins, which sign-off counts as M1 changes of their nets, are named in its
-`except` list with the reason, and the GDS comparison shows the M1 mask
-unchanged (ECO record in runs/).
-
-**Release 1.4.1 (reference model corrected): signed off.** It keeps the
-RTL, netlist and layout of release 1.4 and corrects the reference model,
-which allowed one cut packet where the specification's cut rules require two
-after a re-hunt that meets a channel whose framer went in frame from a FAS
-in the model's three hold frames (verification plan, Release 1.4.1). The
-re-hunt run 25 frames apart now passes and runs in the sign-off extra
-bench. Run S8, `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
-commit d179f92 beside the lock folder with an empty build folder, ended in
-`SIGNOFF PASS gfprx: 28 passed` in 99 min 28 s with every own check
-passing. Release run R9, `make signoff SIGNOFF_ARGS=--release` in a fresh
-clone of commit 5367dd8 the same way, ended in `SIGNOFF PASS gfprx: 29
-passed` (lock and record compared) in 97 min 27 s with every own check
-passing. Both rebuilt the layout of 1.4 (run S6) bit for bit, so 1.4's
-layout is unchanged.
-
-**Release 1.4 (spare cells for metal-only changes)** lays the 1.3 netlist
-out again with 109 groups of 13 spare cells fixed in the base layers, with
-the same function and pins. It was not signed off, because its re-hunt run
-failed on the old model, and 1.4.1 signs its layout off. Release 1.3
-(commit 9f4b769, runs S5 and R6) was the release signed off before 1.4.1. The
-[release notes](doc/release_notes.rst) give every release with its runs,
-commits and rebuild command.
+byte for byte. The frozen table names M1 as unchanged; the 27 new VIA12 on
+cell pins, which sign-off counts as M1 changes of their nets, are named in
+its `except` list with the reason, and the GDS comparison shows the M1 mask
+unchanged (ECO record in runs/). Release 1.5 is rebuilt with `git checkout
+50ad589 && make signoff SIGNOFF_ARGS=--release`, and earlier releases with
+the commands in the [release notes](doc/release_notes.rst), which give
+every release with its runs and commits.
 
 Closed in 1.5 (S10, R11): the metal-only change itself, with sign-off's
 equivalence of the ECO netlist with the patched copy, the frozen table and
 goals, and the own checks on both final netlists in `make signoff`.
 
-Closed in 1.4.1:
-
-- The model's cut range after a re-hunt that the DUT may lead, with every
-  counter range of every run compared before and after (run MR1) and two
-  cut count faults that fail runs (run CF1, `make cut-count-test`).
-- The re-hunt run 25 frames apart in the sign-off extra bench at
-  N_TRIB = 20, so it counts in coverage and mutants.
-- The reset value of COUNT_LO and COUNT_HI in the interface register table.
-- The cause of the rise in functional hold buffers from 326 to 408 (1.4
-  run record): a rebuilt core_clk tree split launch and capture clocks
-  nearer the root, not the spare flops' own paths.
+**Head: the sources of release 2.0, step 1, not yet laid out at 1.2 GHz.**
+Release 2.0 is to be one layout that meets core_clk at 1.2 GHz (833.33 ps)
+and still serves the 1.0625 GHz framer, on the frozen outline, pins, macro
+placement and power grid. The head folds release 1.5 into rtl/, model/ and
+tb_power/ (STATUS bit 21 an ordinary scan flop, CONFIG revision 2), and its
+constraints serve both grades from one period variable, with the budgets
+on core_clk scaled by the period (specification, Timing budget). The
+sign-off configurations are `gfprx` (1.0625 GHz, the limits locked since
+1.0) and `gfprx_1200` (the 1.2 GHz limits). Step 1 measures the grade in
+run G1, sign-off timing of the routed 1.4.1 layout at 833.33 ps, and run
+G2, the folded sources synthesized and placed at 833.33 ps. Run S11,
+`make signoff` at 1.0625 GHz on the folded sources, is the baseline of
+release 2.0.
 
 Open:
 
-- The release 1.5 runs are extra benches: sign-off's gate-level
-  simulation runs the locked bench on the ECO netlist, not them. The
-  distance over unused spares after the ECO is 20.93 um in the core, a
-  note rather than a bar.
+- The 1.2 GHz grade is measured, not closed. Closure (step 2) follows a
+  plan made from runs G1 and G2 and reviewed before work starts.
+- The power goals of the 1.2 GHz grade come with its closure plan, and
+  until then `gfprx_1200` has none.
+- In release 1.5 the new runs are extra benches, so sign-off's gate-level
+  simulation ran the locked bench on the ECO netlist, not them. At the head
+  they stand in the shared extra benches, which coverage and mutants count
+  and gate-level simulation does not run. The distance over unused spares
+  after the 1.5 ECO is 20.93 um in the core, a note rather than a bar.
 - No run has a dropped frame or a delineation loss in the frames where the
   DUT may lead the model after a relock, so the model gives those ranges no
   allowance there.
@@ -147,31 +134,54 @@ Every run is listed in `runs/runs.rst` with its record.
 
 Test command: `make ci`
 
-It runs the model loop check, the sign-off function checks (bench,
-coverage, mutants, with the N_TRIB = 20 bench), the flow through global
-placement with its constraint, macro and grid checks, equivalence of the
-placed netlist with the RTL, the early constraint check, the floorplan
-check, the scan shift simulation and the reset X check. On a clean clone of
-commit fdb2d61 with an empty HOME it passed in 22 min 21 s.
+It runs the model loop check, the check of the 1.2 GHz design description,
+the sign-off function checks (bench, coverage, mutants, with the
+N_TRIB = 20 bench), the flow through global placement with its constraint,
+macro and grid checks, equivalence of the placed netlist with the RTL, the
+early constraint check, the floorplan check, the scan shift simulation and
+the reset X check. On a clean clone of commit fdb2d61 with an empty HOME it
+passed in 22 min 21 s.
 
 `make gds` builds the routed block from committed files, through the ECO
 stage on the routed database, and `make views` the hand-off set with the
 timing model check and the per-lane report. `make signoff` runs the whole
-sign-off of both levels, gfprx and the release 1.5 ECO's gfprx_eco2, side
-by side, with the project's own checks on both final databases: the
-timing models, the clock and lane report at SS and FF, the floorplan check
-with its spare figures, scan shift and the four-state reset check, the hold
-buffer count, the power breakdown, the spare table, the early power count,
-the lockstep against release 1.2 with two random starts, the write window
-fault test, the enable mutant draw and the cut count faults; and for the
-ECO the patched bench, the new runs on the 1.4.1 RTL, their fault cases,
-the GDS layer comparison, the spare list, the new paths' timing, and the
-floorplan, scan shift, reset and hold buffer checks. The timing
-model check, clock report, hold buffer count, power breakdown, early power
-count and lockstep each have a fault test. `make model-ranges` compares
-every counter range of every run under release 1.4's model and model/. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, and
-`make rtl-equivalence REFERENCE_RTL=folder` compares the synthesized
-netlist with another revision's RTL.
+sign-off of gfprx (`signoff/gfprx.toml`) on the final database, with the
+project's own checks beside it: the timing models, the clock and lane
+report at SS and FF (port registers within 5% of the core period), the
+floorplan check with its spare figures, scan shift and the four-state
+reset check, the hold buffer count, the lockstep against release 1.5's RTL
+at revision 2 with two random starts, the write window fault test, the
+enable mutant draw, the cut count faults, the STATUS bit 21 and revision
+fault cases (`make alignment-fault-test`), the revision run at N_TRIB = 20
+(`make size-bench`), the fold equivalence with release 1.5's RTL and its
+test (`make fold-equivalence`, `make fold-equivalence-test`) and the check
+of the 1.2 GHz design description (`make grade-design-check`). The power
+breakdown, the spare table and the early power count follow sign-off. The
+timing model check, clock report, hold buffer count, power breakdown, early
+power count and lockstep each have a fault test. `make signoff
+SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
+
+The make variable `CORE_PERIOD_PS` (941.18 by default) gives the core_clk
+period in ps to the constraints of every stage and enters every stage's
+stamp, so `make gds CORE_PERIOD_PS=833.33`, or any other target with it,
+builds at the 1.2 GHz grade from synthesis on, and a change of grade in one
+build folder redoes the layout. `signoff run
+signoff/gfprx_1200.toml` signs a final database off against the 1.2 GHz
+limits (`-D build=FOLDER -D layout=FOLDER/final/gfprx.def` for another
+build folder).
+
+The metal-only ECO stage stays for the next fix, with no ECO table open at
+the head. `make metal-eco` maps an ECO table onto the spare cells of the
+final database and routes the table's nets with every other net held, and
+`make metal-eco-gds`, `make metal-eco-layers` (the GDS layer comparison),
+`make metal-eco-spares`, `make metal-eco-timing` and `make
+floorplan-check-metal-eco` follow it. `make metal-eco-test` runs the fault
+tests of the edit, the held-wire route and splice, the layer comparison and
+the table-reading floorplan check on a small test table.
+
+`make model-ranges` compares every counter range of every run under release
+1.4's model and model/, and `make rtl-equivalence REFERENCE_RTL=folder`
+compares the synthesized netlist with another revision's RTL.
 
 ## Tools
 
@@ -190,10 +200,10 @@ is open and the file is absent.
 | `doc/` | specification, interface, design review, integration notes, verification plan, release notes |
 | `rtl/` | RTL, one module per file |
 | `macros/` | behavioural models of the SRAM macros and the clock gate cell, for simulation |
-| `model/`, `tb/`, `tb_power/` | reference model, self-checking testbench and the extra bench for the gated logic |
+| `model/`, `tb/`, `tb_power/` | reference model, self-checking testbench and the extra bench for the gated logic and STATUS bit 21 |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | floorplan, pins, power grid, scan and report scripts, flow settings |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of both speed grades, locked limits and open items |
 | `scripts/`, `tests/` | the project's own checks and their fault tests |
 | `tools/` | the commands of synthesis, place and route, simulation and equivalence, with their versions (see `tools/README.rst`) |
 | `runs/` | table and records of the runs |
