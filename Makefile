@@ -248,97 +248,139 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# RELEASE 1.5 METAL-ONLY ECO
-# The spare cells of the 1.4.1 final database take the function of the
-# ECO table, and only the table's nets are routed, on M2 and M3, in a
-# scratch session whose wiring is spliced into the patched database.
-# ECO_START names the folder that holds the 1.4.1 final database, DEF and
-# GDS. The stage runs on 4 threads, since sign-off runs share the machine.
+# METAL-ONLY ECO
+# The spare cells of a routed database take the function of an ECO table,
+# and only the table's nets are routed, on M2 and M3, in a scratch session
+# whose wiring is spliced into the patched database. ECO_START names the
+# folder of the start database, DEF and GDS, and ECO_TABLE the table. The
+# stage runs on 4 threads, since sign-off runs share the machine.
+METAL_ECO ?= $(BUILD)/metal_eco
 ECO_START ?= $(BUILD)/final
-ECO2 ?= $(BUILD)/eco2
-ECO2_SCRIPTS := flow/eco2.tcl flow/eco2_table.tcl flow/eco2_route.tcl flow/eco2_splice.tcl flow/eco2_wires.tcl
-ECO2_STAGE = ECO_TABLE=flow/eco2_table.tcl ECO_REPORT=$(ECO2)/eco.txt ECO_NETS=$(ECO2)/nets.txt \
-  ECO_PATCHED_DB=$(ECO2)/patched.odb ECO_WIRES=$(ECO2)/wires.txt ECO_DRC=$(ECO2)/route_drc.rpt
-.PHONY: eco2 eco2-gds eco2-layers eco2-timing
-eco2 eco2-gds $(ECO2)/$(TOP).def $(ECO2)/$(TOP).gds: NUM_CORES := 4
-eco2-timing: NUM_CORES := 2
-eco2: $(ECO2)/$(TOP).def
+ECO_TABLE ?=
+METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_splice.tcl flow/metal_eco_wires.tcl
+METAL_ECO_STAGE = ECO_TABLE=$(ECO_TABLE) ECO_REPORT=$(METAL_ECO)/eco.txt ECO_NETS=$(METAL_ECO)/nets.txt \
+  ECO_PATCHED_DB=$(METAL_ECO)/patched.odb ECO_WIRES=$(METAL_ECO)/wires.txt ECO_DRC=$(METAL_ECO)/route_drc.rpt
+.PHONY: metal-eco metal-eco-table metal-eco-gds metal-eco-layers metal-eco-spares metal-eco-timing \
+  floorplan-check-metal-eco metal-eco-test
+metal-eco metal-eco-gds metal-eco-spares metal-eco-test $(METAL_ECO)/$(TOP).def $(METAL_ECO)/$(TOP).gds: NUM_CORES := 4
+metal-eco-timing: NUM_CORES := 2
+metal-eco: $(METAL_ECO)/$(TOP).def
 
-$(ECO2)/inputs.sha: $(ECO_START)/$(TOP).def FORCE
-	$(call stamp,$@,$(ECO_START)/$(TOP).odb $(ECO2_SCRIPTS),)
+metal-eco-table:
+	@test -n "$(ECO_TABLE)" || { echo "METAL ECO FAIL ECO_TABLE is empty, name the ECO table (make metal-eco ECO_TABLE=FILE)"; exit 1; }
+	@test -f "$(ECO_TABLE)" || { echo "METAL ECO FAIL ECO_TABLE $(ECO_TABLE) not found"; exit 1; }
 
-$(ECO2)/$(TOP).def: $(ECO2)/inputs.sha
-	rm -f $(ECO2)/eco.txt $(ECO2)/nets.txt $(ECO2)/wires.txt $(ECO2)/patched.odb $(ECO2)/route_drc.rpt $(ECO2)/drc.rpt
-	$(ECO2_STAGE) STAGE_DB=$(ECO_START)/$(TOP).odb ECO_DB=$(ECO2)/patched.odb \
-	  $(PNR) flow/eco2.tcl > $(ECO2)/edit.log 2>&1 || { tail -5 $(ECO2)/edit.log; exit 1; }
-	$(ECO2_STAGE) $(PNR) flow/eco2_route.tcl > $(ECO2)/route.log 2>&1 || { tail -5 $(ECO2)/route.log; exit 1; }
-	$(ECO2_STAGE) ECO_DB=$(ECO2)/$(TOP).odb ECO_CHECK=$(ECO2)/drc.rpt \
-	  $(PNR) flow/eco2_splice.tcl > $(ECO2)/splice.log 2>&1 || { tail -5 $(ECO2)/splice.log; exit 1; }
-	cp $(ECO_START)/$(TOP).sdc $(ECO2)/$(TOP).sdc
-	grep -v "^net \|^cell \|^pin \|^route " $(ECO2)/eco.txt
+$(METAL_ECO)/inputs.sha: $(ECO_START)/$(TOP).def metal-eco-table FORCE
+	$(call stamp,$@,$(ECO_START)/$(TOP).odb $(METAL_ECO_SCRIPTS) $(ECO_TABLE),)
+
+$(METAL_ECO)/$(TOP).def: $(METAL_ECO)/inputs.sha
+	rm -f $(addprefix $(METAL_ECO)/,eco.txt nets.txt wires.txt patched.odb route_drc.rpt drc.rpt)
+	$(METAL_ECO_STAGE) STAGE_DB=$(ECO_START)/$(TOP).odb ECO_DB=$(METAL_ECO)/patched.odb \
+	  $(PNR) flow/metal_eco.tcl > $(METAL_ECO)/edit.log 2>&1 || { tail -5 $(METAL_ECO)/edit.log; exit 1; }
+	$(METAL_ECO_STAGE) $(PNR) flow/metal_eco_route.tcl > $(METAL_ECO)/route.log 2>&1 || \
+	  { tail -5 $(METAL_ECO)/route.log; exit 1; }
+	$(METAL_ECO_STAGE) ECO_DB=$(METAL_ECO)/$(TOP).odb ECO_CHECK=$(METAL_ECO)/drc.rpt \
+	  $(PNR) flow/metal_eco_splice.tcl > $(METAL_ECO)/splice.log 2>&1 || { tail -5 $(METAL_ECO)/splice.log; exit 1; }
+	cp $(ECO_START)/$(TOP).sdc $(METAL_ECO)/$(TOP).sdc
+	grep -v "^net \|^cell \|^pin \|^route " $(METAL_ECO)/eco.txt
 
 # The stock flow merges the GDS of a flow variant of its own.
-ECO2_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco2
-eco2-gds: $(ECO2)/$(TOP).gds
+METAL_ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/metal_eco
+metal-eco-gds: $(METAL_ECO)/$(TOP).gds
 
-$(ECO2)/$(TOP).gds: $(ECO2)/$(TOP).def
-	rm -rf $(ECO2_RESULTS) && mkdir -p $(ECO2_RESULTS) $(ORFS_WORK)/logs/asap7/$(TOP)/eco2
-	cp $< $(ECO2_RESULTS)/6_final.def
-	$(ORFS) FLOW_VARIANT=eco2 do-gds
-	cp $(ECO2_RESULTS)/6_final.gds $@
+$(METAL_ECO)/$(TOP).gds: $(METAL_ECO)/$(TOP).def
+	rm -rf $(METAL_ECO_RESULTS) && mkdir -p $(METAL_ECO_RESULTS) $(ORFS_WORK)/logs/asap7/$(TOP)/metal_eco
+	cp $< $(METAL_ECO_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=metal_eco do-gds > $(METAL_ECO)/gds.log 2>&1 || { tail -5 $(METAL_ECO)/gds.log; exit 1; }
+	cp $(METAL_ECO_RESULTS)/6_final.gds $@
 
-# Masks that differ between the 1.4.1 and 1.5 GDS, layer by layer. Only
+# Masks that differ between the start and ECO GDS, layer by layer. Only
 # V1, M2, V2 and M3 may.
 PYTHON_EXE ?= python3
-eco2-layers: $(ECO2)/gds_layers.txt
+ASAP7_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+METAL_ECO_LAYERS := V1 M2 V2 M3
+metal-eco-layers: $(METAL_ECO)/gds_layers.txt
 
-$(ECO2)/gds_layers.txt: $(ECO2)/$(TOP).gds
-	$(PYTHON_EXE) scripts/gds_layers.py --before $(ECO_START)/$(TOP).gds --after $< \
-	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --allowed V1 M2 V2 M3 --threads 4 -o $@.new
+$(METAL_ECO)/gds_layers.txt: $(METAL_ECO)/$(TOP).gds
+	$(PYTHON_EXE) scripts/gds_layers.py --before $(ECO_START)/$(TOP).gds --after $< --lyp $(ASAP7_LYP) \
+	  --allowed $(METAL_ECO_LAYERS) --threads 4 -o $@.new > $(METAL_ECO)/gds_layers.log 2>&1 || \
+	  { tail -5 $(METAL_ECO)/gds_layers.log; exit 1; }
 	mv $@.new $@
+	tail -1 $@
 
 # The spare list of the ECO database, with the used spares marked and the
 # function that each took.
-.PHONY: eco2-spares
-eco2-spares: NUM_CORES := 4
-eco2-spares: $(ECO2)/$(TOP).def
-	STAGE_DB=$(ECO2)/$(TOP).odb SPARE_LIST=$(ECO2)/$(TOP)_spares.csv ECO_TABLE=flow/eco2_table.tcl \
-	  $(PNR) flow/spare_list.tcl > $(ECO2)/spares.log 2>&1 || { tail -5 $(ECO2)/spares.log; exit 1; }
-	grep FLW-0965 $(ECO2)/spares.log
-	grep ',yes,"' $(ECO2)/$(TOP)_spares.csv
+metal-eco-spares: $(METAL_ECO)/$(TOP).def
+	STAGE_DB=$(METAL_ECO)/$(TOP).odb SPARE_LIST=$(METAL_ECO)/$(TOP)_spares.csv ECO_TABLE=$(ECO_TABLE) \
+	  $(PNR) flow/spare_list.tcl > $(METAL_ECO)/spares.log 2>&1 || { tail -5 $(METAL_ECO)/spares.log; exit 1; }
+	grep FLW-0965 $(METAL_ECO)/spares.log
+	grep ',yes,"' $(METAL_ECO)/$(TOP)_spares.csv
 
-# Setup and hold of the new paths and of the whole block, in each mode and
-# corner, for the start database and then for the ECO's, which is compared
-# with it endpoint by endpoint. Two sessions run at a time.
-ECO2_TIMING := $(ECO2)/timing
-ECO2_READ_PINS := u_ring.u_regs.ack_rdata\[21\]$$_DFF_P_/D u_ring.u_regs.ack_rdata\[8\]$$_DFF_P_/D
-ECO2_ENDPOINTS := spare_g065_flop_1/D $(ECO2_READ_PINS) u_ring._3974_/B u_ring._4019_/C
-# $(call eco2_timing,MODE,CORNER,DB,NAME,PINS)
-define eco2_timing
+# Setup and hold of the whole block in each mode and corner, for the start
+# database and then for the ECO's, which is compared with it endpoint by
+# endpoint. ECO_ENDPOINTS lists the ECO's own pins, whose worst paths are
+# reported too (a dollar sign in a name is written twice). Two sessions
+# run at a time.
+ECO_ENDPOINTS ?=
+METAL_ECO_TIMING := $(METAL_ECO)/timing
+# $(call metal_eco_timing,MODE,CORNER,DB,NAME)
+define metal_eco_timing
 LIBS='$(CORNER_LIBS_$(2))' STAGE_DB=$(3) MODE=$(1) MODE_SDC=constraints/$(1).sdc CORNER=$(2) \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SPEF_OUT=$(ECO2_TIMING)/$(4)_$(1)_$(2).spef \
-  REPORT=$(ECO2_TIMING)/$(4)_$(1)_$(2).txt SLACKS=$(ECO2_TIMING)/$(4)_$(1)_$(2)_slacks.txt ENDPOINTS='$(5)' \
-  $(PNR) flow/eco2_report.tcl > $(ECO2_TIMING)/$(4)_$(1)_$(2).log 2>&1
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SPEF_OUT=$(METAL_ECO_TIMING)/$(4)_$(1)_$(2).spef \
+  REPORT=$(METAL_ECO_TIMING)/$(4)_$(1)_$(2).txt SLACKS=$(METAL_ECO_TIMING)/$(4)_$(1)_$(2)_slacks.txt \
+  ENDPOINTS='$(ECO_ENDPOINTS)' $(PNR) flow/metal_eco_report.tcl > $(METAL_ECO_TIMING)/$(4)_$(1)_$(2).log 2>&1
 endef
 
-eco2-timing: $(ECO2)/$(TOP).def
-	rm -rf $(ECO2_TIMING) && mkdir -p $(ECO2_TIMING)
+metal-eco-timing: $(METAL_ECO)/$(TOP).def
+	rm -rf $(METAL_ECO_TIMING) && mkdir -p $(METAL_ECO_TIMING)
 	@for mode in $(VIEW_MODES); do \
-	  $(call eco2_timing,$${mode},slow,$(ECO_START)/$(TOP).odb,start,$(ECO2_READ_PINS)) & \
-	  $(call eco2_timing,$${mode},fast,$(ECO_START)/$(TOP).odb,start,$(ECO2_READ_PINS)) & \
+	  $(call metal_eco_timing,$${mode},slow,$(ECO_START)/$(TOP).odb,start) & \
+	  $(call metal_eco_timing,$${mode},fast,$(ECO_START)/$(TOP).odb,start) & \
 	  wait; \
-	  BEFORE_SLACKS=$(ECO2_TIMING)/start_$${mode}_slow_slacks.txt \
-	    $(call eco2_timing,$${mode},slow,$(ECO2)/$(TOP).odb,eco2,$(ECO2_ENDPOINTS)) & \
-	  BEFORE_SLACKS=$(ECO2_TIMING)/start_$${mode}_fast_slacks.txt \
-	    $(call eco2_timing,$${mode},fast,$(ECO2)/$(TOP).odb,eco2,$(ECO2_ENDPOINTS)) & \
+	  BEFORE_SLACKS=$(METAL_ECO_TIMING)/start_$${mode}_slow_slacks.txt \
+	    $(call metal_eco_timing,$${mode},slow,$(METAL_ECO)/$(TOP).odb,eco) & \
+	  BEFORE_SLACKS=$(METAL_ECO_TIMING)/start_$${mode}_fast_slacks.txt \
+	    $(call metal_eco_timing,$${mode},fast,$(METAL_ECO)/$(TOP).odb,eco) & \
 	  wait; \
 	done
 	@status=0; \
-	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do for name in start eco2; do \
-	  report=$(ECO2_TIMING)/$${name}_$${mode}_$${corner}.txt; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do for name in start eco; do \
+	  report=$(METAL_ECO_TIMING)/$${name}_$${mode}_$${corner}.txt; \
 	  grep -q "timing report complete" $$report 2>/dev/null && cat $$report || \
-	    { echo "ECO TIMING FAIL no complete report for $$name $$mode $$corner"; status=1; }; \
+	    { tail -3 $$report 2>/dev/null; echo "ECO TIMING FAIL no complete report for $$name $$mode $$corner"; status=1; }; \
 	done; done; done; \
+	exit $$status
+
+# The ECO database held to its table: the used spares on their nets, any
+# used flop as a listed unchained flop, and the distance figures over
+# unused spares only.
+floorplan-check-metal-eco: $(METAL_ECO)/$(TOP).def
+	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(METAL_ECO)/$(TOP).def ECO_TABLE=$(ECO_TABLE) \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(METAL_ECO)/floorplan_check.log 2>&1; \
+	  status=$$?; grep -v '^\[' $(METAL_ECO)/floorplan_check.log; exit $$status
+
+# The metal-only scripts on the start database with a small test table,
+# which must pass with every other net's wiring kept, and must refuse a
+# missing spare and a query that finds nothing. The floorplan check must
+# pass the test ECO and fail its edited copies, and the GDS comparison must
+# pass the start GDS against itself and fail an M4 shape and a renamed top
+# cell. The GDS test runs beside the others.
+METAL_ECO_TEST := $(METAL_ECO)/test
+METAL_ECO_TEST_TABLE := tests/cases/metal_eco_table.tcl
+metal-eco-test: $(ECO_START)/$(TOP).def $(ECO_START)/$(TOP).gds
+	@rm -rf $(METAL_ECO_TEST) && mkdir -p $(METAL_ECO_TEST); status=0; \
+	PYTHON_EXE=$(PYTHON_EXE) tests/gds_layers_fault.sh $(ECO_START)/$(TOP).gds $(ASAP7_LYP) $(METAL_ECO_TEST)/gds \
+	  > $(METAL_ECO_TEST)/gds_layers.log 2>&1 & gds=$$!; \
+	PNR='$(PNR)' TOP=$(TOP) tests/metal_eco_fault.sh $(ECO_START) $(METAL_ECO_TEST)/eco $(METAL_ECO_TEST_TABLE) \
+	  > $(METAL_ECO_TEST)/eco.log 2>&1 || status=1; \
+	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(METAL_ECO_TEST)/eco/good/$(TOP).def ECO_TABLE=$(METAL_ECO_TEST_TABLE) \
+	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(METAL_ECO_TEST)/floorplan_check.log 2>&1 || status=1; \
+	ECO_TABLE=$(METAL_ECO_TEST_TABLE) tests/check_floorplan.sh $(METAL_ECO_TEST)/eco/good/$(TOP).def \
+	  $(BUILD)/floorplan/$(TOP).def > $(METAL_ECO_TEST)/check_floorplan.log 2>&1 || status=1; \
+	wait $$gds || status=1; \
+	for log in eco floorplan_check check_floorplan gds_layers; do \
+	  echo "== $$log"; grep -h "PASS\|FAIL\|caught" $(METAL_ECO_TEST)/$$log.log | grep -v "^PASS  " | cut -c1-200; \
+	done; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -531,7 +573,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OWN = timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
   floorplan-check-final scan-shift-final reset-x-final hold-buffers hold-buffers-test \
   lockstep lockstep-test enable-mutants cut-count-test alignment-fault-test size-bench \
-  fold-equivalence fold-equivalence-test grade-design-check
+  fold-equivalence fold-equivalence-test grade-design-check metal-eco-test
 SIGNOFF_POWER = power-breakdown power-breakdown-test spare-table power-estimate power-estimate-test
 signoff: $(VIEWS)/$(TOP).sha256
 	@mkdir -p $(BUILD)/signoff; status=0; \

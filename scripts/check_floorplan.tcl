@@ -362,7 +362,7 @@ result [expr {[llength $high_wires] == 0}] routing/supply "[llength $high_wires]
 # ECO TABLE
 # With ECO_TABLE set, the spare cells of a metal-only change are held to
 # its table. Each listed pin must sit on the functional net that the
-# table's query finds in this layout, or on the new net eco2_NAME, and
+# table's query finds in this layout, or on the new net eco_NAME, and
 # each new net must hold exactly the table's pins. Every other spare pin
 # keeps the tie and open rules below.
 set eco_pins [dict create]
@@ -428,7 +428,7 @@ if {[info exists ::env(ECO_TABLE)]} {
 
   proc eco_net {name} {
     global functional
-    return [expr {[dict exists $functional $name] ? [dict get $functional $name] : "eco2_$name"}]
+    return [expr {[dict exists $functional $name] ? [dict get $functional $name] : "eco_$name"}]
   }
   foreach row $eco_cells {
     lassign $row cell function pins
@@ -461,14 +461,14 @@ if {[info exists ::env(ECO_TABLE)]} {
     if {$actual ne $wanted} {
       lappend eco_faults "$key on $actual, the table gives $wanted"
     }
-    if {[string match eco2_* $wanted]} {
+    if {[string match eco_* $wanted]} {
       dict lappend new_nets $wanted $key
     }
   }
 
   # New nets
   foreach net [$block getNets] {
-    if {[string match eco2_* [$net getName]] && ![dict exists $new_nets [$net getName]]} {
+    if {[string match eco_* [$net getName]] && ![dict exists $new_nets [$net getName]]} {
       lappend eco_faults "[$net getName] is not in the table"
     }
   }

@@ -38,6 +38,8 @@ def main():
     names = layer_names(args.lyp)
     before, before_top = load(args.before)
     after, after_top = load(args.after)
+    if before_top.name != after_top.name:
+        raise SystemExit(f"GDS LAYERS FAIL top cells differ: {before_top.name} and {after_top.name}")
     if before.dbu != after.dbu:
         raise SystemExit(f"GDS LAYERS FAIL database units differ: {before.dbu} and {after.dbu}")
 

@@ -131,10 +131,10 @@ import re, sys
 text = open(sys.argv[1]).read()
 statement = re.compile(r'^\s*-\s+(\S+)\s[^;]*;', re.M)
 connection = re.compile(r'\(\s*(spare_g\d+)_([a-z0-9]+_\d+)\s+(\w+)\s*\)')
-nets = {match.group(1): match for match in statement.finditer(text) if match.group(1).startswith(("eco2_", "spare_g"))}
-new_nets = [name for name in nets if name.startswith("eco2_")]
+nets = {match.group(1): match for match in statement.finditer(text) if match.group(1).startswith(("eco_", "spare_g"))}
+new_nets = [name for name in nets if name.startswith("eco_")]
 if not new_nets:
-    sys.exit("no eco2_ net in " + sys.argv[1])
+    sys.exit("no eco_ net in " + sys.argv[1])
 used = {group + "_" + cell for name in new_nets for group, cell, pin in connection.findall(nets[name].group(0))}
 
 def move(text, cell_pin, source, target):
@@ -150,7 +150,7 @@ for name in sorted(new_nets):
     if inputs:
         break
 else:
-    sys.exit("no spare input on an eco2_ net")
+    sys.exit("no spare input on an eco_ net")
 found = inputs[0]
 group = found.group(1)
 open(sys.argv[2], "w").write(move(text, found.group(0), name, group + "_tie_lo"))

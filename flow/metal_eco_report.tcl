@@ -17,15 +17,26 @@ set tag "$::env(MODE) $::env(CORNER)"
 # WHOLE DESIGN
 puts $report [format "%s: worst setup %.1f ps, worst hold %.1f ps" $tag [worst_slack -max] [worst_slack -min]]
 
-# NEW PATHS
-# The spare flop's data pin, the read data registers and the pins where the
-# spare gates join the read multiplexer, with the start of each worst path.
-foreach pattern $::env(ENDPOINTS) {
-  set pin [get_pins $pattern]
+# NAMED ENDPOINTS
+# The ECO's own pins, with the start of each worst path. A pin that is not
+# an endpoint is timed through. In the start database a new path's pin
+# may still be tied, and has no timed path.
+set endpoints [expr {[info exists ::env(ENDPOINTS)] ? $::env(ENDPOINTS) : {}}]
+foreach pattern $endpoints {
+  set pin [get_pins -quiet $pattern]
+  if {[llength $pin] != 1} {
+    puts $report "$tag endpoint $pattern matches [llength $pin] pins, one expected"
+    close $report
+    exit 1
+  }
   foreach {kind delay} {setup max hold min} {
     set path [find_timing_paths -to $pin -path_delay $delay]
     if {$path eq ""} {
       set path [find_timing_paths -through $pin -path_delay $delay]
+    }
+    if {$path eq ""} {
+      puts $report [format "%s %-5s %-44s no timed path" $tag $kind [get_full_name $pin]]
+      continue
     }
     set start [get_full_name [get_property $path startpoint]]
     puts $report [format "%s %-5s %-44s %8.1f ps from %s" $tag $kind [get_full_name $pin] \

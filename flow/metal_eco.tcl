@@ -1,5 +1,4 @@
 read_db $::env(STAGE_DB)
-source $::env(ECO_TABLE)
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) w]
 
@@ -13,6 +12,17 @@ proc note {text} {
 proc fail {text} {
   note "ECO FAIL $text"
   exit 1
+}
+
+# ECO TABLE
+if {[catch {source $::env(ECO_TABLE)} message]} {
+  fail "$::env(ECO_TABLE) cannot be read: $message"
+}
+if {![info exists eco_nets] || ![info exists eco_cells] || [llength $eco_cells] == 0} {
+  fail "$::env(ECO_TABLE) gives no eco_nets or no eco_cells"
+}
+if {![info exists eco_reconnect]} {
+  set eco_reconnect {}
 }
 
 # REGISTERS BY RTL NAME
@@ -117,14 +127,30 @@ foreach row $eco_cells {
   dict set tie_nets $group $tie
 }
 
+# NEW NETS
+# Every table name that is not a functional net becomes the net eco_NAME.
+# A name already in the database would silently join that net, so it
+# stops the edit.
+set table_names [lmap row $eco_reconnect {lindex $row 2}]
+foreach row $eco_cells {
+  foreach {pin net_name} [lindex $row 2] {
+    lappend table_names $net_name
+  }
+}
+foreach net_name [lsort -unique $table_names] {
+  if {![dict exists $functional $net_name] && [$block findNet eco_$net_name] ne "NULL"} {
+    fail "new net eco_$net_name is already in the database"
+  }
+}
+
 proc table_net {name} {
   global functional block
   if {[dict exists $functional $name]} {
     return [dict get $functional $name]
   }
-  set net [$block findNet eco2_$name]
+  set net [$block findNet eco_$name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block eco2_$name]
+    set net [odb::dbNet_create $block eco_$name]
   }
   return $net
 }
@@ -174,7 +200,7 @@ foreach row $eco_reconnect {
   }
   $iterm disconnect
   $iterm connect [table_net $net_name]
-  note [format "pin   %-20s now on eco2_%s" $inst_name/$pin $net_name]
+  note [format "pin   %-20s now on %s" $inst_name/$pin [[$iterm getNet] getName]]
 }
 
 foreach inst $used_cells {

@@ -1,5 +1,5 @@
 read_db $::env(ECO_PATCHED_DB)
-source [file join [file dirname [info script]] eco2_wires.tcl]
+source [file join [file dirname [info script]] metal_eco_wires.tcl]
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) a]
 
@@ -98,7 +98,7 @@ note "check_drc on the joined layout: $violations violations"
 write_db $::env(ECO_DB)
 write_def [file rootname $::env(ECO_DB)].def
 # The netlist leaves out the cells that have no signal pin (fill, decap
-# and taps), as the flow's final netlist of 1.4.1 does.
+# and taps), as the flow's final netlist does.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

@@ -2,7 +2,7 @@
 # This session is never written back. Only the table nets' new wiring
 # leaves it, as lists that the splice encodes into the patched database.
 read_db $::env(ECO_PATCHED_DB)
-source [file join [file dirname [info script]] eco2_wires.tcl]
+source [file join [file dirname [info script]] metal_eco_wires.tcl]
 set block [ord::get_db_block]
 set report [open $::env(ECO_REPORT) a]
 
@@ -121,7 +121,7 @@ foreach net [$block getNets] {
 note "held as special wiring: $held nets"
 
 # ROUTING ON M2 AND M3
-# M1 keeps the cells' pins and rails, and M4 to M7 stay those of 1.4.1.
+# M1 keeps the cells' pins and rails, and M4 to M7 stay as they are.
 set bottom_layer M2
 set top_layer M3
 set_routing_layers -signal $bottom_layer-$top_layer
