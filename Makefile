@@ -270,7 +270,7 @@ metal-eco-table:
 	@test -n "$(ECO_TABLE)" || { echo "METAL ECO FAIL ECO_TABLE is empty, name the ECO table (make metal-eco ECO_TABLE=FILE)"; exit 1; }
 	@test -f "$(ECO_TABLE)" || { echo "METAL ECO FAIL ECO_TABLE $(ECO_TABLE) not found"; exit 1; }
 
-$(METAL_ECO)/inputs.sha: $(ECO_START)/$(TOP).def metal-eco-table FORCE
+$(METAL_ECO)/inputs.sha: metal-eco-table $(ECO_START)/$(TOP).def FORCE
 	$(call stamp,$@,$(ECO_START)/$(TOP).odb $(METAL_ECO_SCRIPTS) $(ECO_TABLE),)
 
 $(METAL_ECO)/$(TOP).def: $(METAL_ECO)/inputs.sha
@@ -886,6 +886,41 @@ scan-shift-final: $(FINAL)/$(TOP).def
 
 reset-x-final: $(FINAL)/$(TOP).def
 	$(call RESET_X_NETLIST,$(CHECKS_FINAL)/reset_x/final,$(FINAL)/$(TOP).v)
+
+# 1.2 GHZ GRADE
+# Sign-off's timing, power and bench of the 1.2 GHz configuration on the
+# routed layout of a build folder (GRADE_BUILD), each --only run in its own
+# output folder, and the failing endpoints by class: on the database and
+# slow-corner parasitics that sign-off's timing read, or on this build's
+# placement with estimated wires and ideal clocks. The placed database is
+# the router's, which the class report reads with it. Until the grade is
+# closed a FAIL verdict is a measurement, and only a run that ends without
+# a verdict fails these targets.
+GRADE_BUILD ?= $(BUILD)
+GRADE_OUT ?= $(BUILD)/grade
+GRADE_PERIOD_PS := 833.33
+GRADE_SIGNOFF = signoff run signoff/gfprx_1200.toml -D build=$(GRADE_BUILD) -D layout=$(GRADE_BUILD)/final/$(TOP).def
+PATH_CLASSES = LIBS='$(SLOW_LIBS) $(MACRO_LIBS)' MODE_SDC=$(FUNC_SDC) CORE_PERIOD_PS=$(GRADE_PERIOD_PS)
+.PHONY: grade-timing grade-power grade-bench grade-classes place-classes
+grade-timing grade-power grade-bench:
+	@mkdir -p $(GRADE_OUT)
+	$(GRADE_SIGNOFF) -j 4 --only $(or $(GRADE_ONLY_$@),$(subst grade-,,$@)) --out $(GRADE_OUT)/$(subst grade-,,$@) \
+	  > $(GRADE_OUT)/$(subst grade-,,$@).log 2>&1; cat $(GRADE_OUT)/$(subst grade-,,$@).log
+	grep -q '^SIGNOFF \(PASS\|OPEN\|PARTIAL\|FAIL\) ' $(GRADE_OUT)/$(subst grade-,,$@).log
+GRADE_ONLY_grade-power := power,ir
+GRADE_ONLY_grade-bench := lock,design,bench
+
+grade-classes:
+	$(PATH_CLASSES) STAGE_DB=$(GRADE_OUT)/timing/layout/final.odb SPEF=$(GRADE_OUT)/timing/parasitics/SS.spef \
+	  REPORT=$(GRADE_OUT)/classes.rpt PATHS=$(GRADE_OUT)/classes.paths \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/path_classes.tcl > $(GRADE_OUT)/classes.log 2>&1 || \
+	  { tail -5 $(GRADE_OUT)/classes.log; exit 1; }
+	sed -n '/^SUMMARY/,/^WORST PATHS/p' $(GRADE_OUT)/classes.rpt
+
+place-classes: $(BUILD)/place/$(TOP).odb
+	$(PATH_CLASSES) STAGE_DB=$< SPEF= REPORT=$(BUILD)/place/classes.rpt PATHS=$(BUILD)/place/classes.paths \
+	  $(PNR) scripts/path_classes.tcl > $(BUILD)/place/classes.log 2>&1 || { tail -5 $(BUILD)/place/classes.log; exit 1; }
+	sed -n '/^SUMMARY/,/^WORST PATHS/p' $(BUILD)/place/classes.rpt
 
 # GRADE DESIGN DESCRIPTION
 # design_1200.json must be design.json but for core_clk's period and target

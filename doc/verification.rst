@@ -1833,7 +1833,7 @@ they run on the 1.4.1 final database, with these differences:
 
 * The floorplan check reads the ECO table (``ECO_TABLE``). It finds the
   table's functional nets by the table's own queries, holds each used pin
-  to its net and each new net (eco2_NAME) to exactly the table's pins, and
+  to its net and each new net (eco2_NAME here, eco_NAME in the scripts at the head) to exactly the table's pins, and
   keeps the tie and open rules for every other spare pin (item
   spares/eco_table, with spares/cluster for the rest).
 * scan/coverage expects 108 unchained spare flops and the one listed
