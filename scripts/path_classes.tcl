@@ -577,6 +577,38 @@ if {[catch {
     lappend out ""
   }
 
+  # INTERFACES
+  # The worst setup and hold path of each interface whose budget or bound
+  # follows the core period, failing or not. The crossings have no hold
+  # relation, which the constraints declare false.
+  set core_outputs [get_ports {out_valid out_data[*] out_channel[*] out_sop out_eop out_error out_bytes[*]}]
+  set far_clocks [get_clocks {lane0_clk lane1_clk lane2_clk lane3_clk ring_clk}]
+  set interfaces [list \
+    "out_* outputs, core_clk"             [list -to $core_outputs] \
+    "out_ready input, core_clk"           [list -from [get_ports out_ready]] \
+    "rst_n input, core_clk"               [list -from [get_ports rst_n] -to [get_clocks core_clk]] \
+    "core_clk into lane and ring clocks"  [list -from [all_registers -clock core_clk] -to $far_clocks] \
+    "lane and ring clocks into core_clk"  [list -from $far_clocks -to [get_clocks core_clk]] \
+    "rst_n into lane and ring clocks"     [list -from [get_ports rst_n] -to $far_clocks]]
+  lappend out "INTERFACES"
+  lappend out [format "%-38s %10s %10s  %s" Interface "Setup ps" "Hold ps" "Worst setup endpoint"]
+  foreach {name selection} $interfaces {
+    set worst {}
+    foreach side {max min} {
+      if {$side eq "min" && [string match "* into *" $name]} {
+        lappend worst "false"
+        continue
+      }
+      set found [find_timing_paths -path_delay $side -group_path_count 1 {*}$selection]
+      if {[llength $found] == 0} { error "no $side path for the interface $name" }
+      set path [lindex $found 0]
+      lappend worst [format %.1f [get_property $path slack]]
+      if {$side eq "max"} { set endpoint [get_full_name [get_property $path endpoint]] }
+    }
+    lappend out [format "%-38s %10s %10s  %s" $name {*}$worst $endpoint]
+  }
+  lappend out ""
+
   lappend out "Run time [expr {[clock seconds] - $started}] s, of which loading and timing [expr {$timed - $started}] s."
   lappend out "path classes complete"
 
