@@ -807,8 +807,9 @@ $(FOLD)/rev%/synth/$(TOP).v: $(FOLD)/rev%/synth/inputs.sha
 	grep -h "^cells\|^area\|^registers" $(@D)/results.txt
 
 fold-equivalence-test: $(RELEASE_15_DIR)/patched
-	@if $(MAKE) --no-print-directory fold-equivalence FOLD_REVISION=2; then \
-	  echo "FOLD EQUIVALENCE TEST FAIL revision 2 was found equal to release 1.5"; exit 1; fi
+	@mkdir -p $(FOLD); if $(MAKE) --no-print-directory fold-equivalence FOLD_REVISION=2 > $(FOLD)/test.log 2>&1; then \
+	  tail -3 $(FOLD)/test.log; echo "FOLD EQUIVALENCE TEST FAIL revision 2 was found equal to release 1.5"; exit 1; fi
+	@grep "Verdict" $(FOLD)/test.log
 	python3 tests/fold_points.py $(FOLD)/equivalence_rev2/report.json
 
 # STATUS BIT 21 AND REVISION
