@@ -522,7 +522,9 @@ flow.
        that launch it, which do not change. The specification derives both
        for both grades (Timing budget, Crossing bounds).
      - sign-off's timing of gfprx_1200 with the constraints as read (run
-       G1); the specification's derivation
+       G1): the bound from core_clk reads 833.33 ps and its worst path has
+       +596.3 ps, the bound into core_clk +394.3 ps (class report G1c);
+       the specification's derivation
    * - DR-G2
      - One design description gives both sign-off configurations the
        1.0625 GHz bench period. The command gives every bench run the
@@ -532,10 +534,12 @@ flow.
      - serious
      - gfprx_1200 reads its own design description, design_1200.json, which
        is design.json but for core_clk's period and target at 0.83333 ns.
-     - the bench log of gfprx_1200 printing the 0.83333 ns core_clk period,
-       with its throughput figure (run G1); ``make grade-design-check`` in
-       CI and in ``make signoff``, which also refuses three altered copies
-       of the description
+     - the workload log of gfprx_1200 prints ``core_clk period 0.83333 ns``
+       and counts 95,264 core cycles (run G1p), and its bench gives
+       throughput 100% at 95,265 cycles (run G1b, where run test=reset
+       misses on the locked bench's own limit, run RD1);
+       ``make grade-design-check`` in CI and in ``make signoff``, which also
+       refuses three altered copies of the description
    * - DR-G3
      - Release 1.4.1 fills the frozen 42,464 um2 core to 55.80%, so 56%
        leaves about 85 um2 (about 230 scan flops). Two retimed stages of the
@@ -549,7 +553,8 @@ flow.
        swaps and sizing after the floorplan do not count toward it
        (specification, RTL freeze).
      - the floorplan check's utilization of the netlist of run G2 at the
-       floorplan, and of every later 2.0 run
+       floorplan: 55.81%, about 4 of the 85 um² (55.78% for the folded
+       sources at 941.18 ps, run L16), and of every later 2.0 run
    * - DR-G4
      - Port registers must lie within 5% of the period of the mean core_clk
        arrival, 47 ps at 1.0625 GHz and 41.7 ps at 1.2 GHz. Delaying the
@@ -560,8 +565,9 @@ flow.
        period of the build (47 ps at 941.18 ps, 41.7 ps at 833.33 ps), the
        specification states both bars, and port registers stay out of
        useful skew (Clock trees).
-     - the clock report's bar and sign-off's clocks check in gfprx_1200
-       (run G1)
+     - sign-off's clocks check in gfprx_1200 passes, with the 606 core
+       port registers within 6.6 ps of their mean arrival at SS against
+       41.7 ps (run G1); the clock report's bar
    * - DR-G5
      - The plan printed rst_n's budget at 1.2 GHz as 398.4 ps, under the
        limit of 47.81% of 833.33 ps (398.415 ps). Constraints built from
@@ -572,7 +578,8 @@ flow.
        period / 941.18 ps, which is exactly 425, 470 and 450 ps at
        941.18 ps and 376.30, 416.14 and 398.43 ps at 833.33 ps. The
        specification derives them (Timing budget, Core port budgets).
-     - sign-off's sdc check in gfprx (run S11) and in gfprx_1200 (run G1)
+     - sign-off's sdc check passes in gfprx, 25 of 25 items (run S11), and
+       in gfprx_1200, 25 of 25 (run G1)
 
 Not judged
 ----------

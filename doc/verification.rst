@@ -1995,8 +1995,13 @@ description also in ``make ci``.
      - The bench period of the 1.2 GHz configuration rests on that file
        alone (design review, DR-G2).
 
-Run FQ1 is the fold equivalence and its test, and run FN1 the function
-checks of the folded sources.
+Run FQ1 is the fold equivalence and its test: at revision 1 the checker
+proves rtl/ equal to release 1.5's RTL, and at revision 2 it lists
+``ack_rdata[8]`` and ``[9]`` as the only differing points. Run FN1, the
+function checks of the folded sources (``signoff run signoff/gfprx.toml
+--only lock,design,bench,coverage,mutants``), passed at 99.88% of lines,
+99.68% of branches, 86.7% of mutants and 75.0% of control mutants, with
+throughput 100% (release 2.0 step 1 run record).
 
 The 1.2 GHz configuration's bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2007,7 +2012,13 @@ The bench sets core_clk to 833 ps, the nearest period at its 1 ps
 resolution, and prints ``core_clk period 0.83333 ns`` at the start of each
 run's log. The lanes stay at 1143 ps and ring_clk at 4 ns. The workload's
 throughput figure and the power workload of gfprx_1200 then come at the
-grade's period, and run G1 gives them.
+grade's period. Runs G1p and G1b gave them: throughput 100% at 95,265
+core cycles, and 19 of the 20 bench items. Run test=reset misses at
+833.33 ps, because its last phase seeds a new stream from the lane cycles
+sent so far, which the faster core changes, and that stream gives a 6-slot
+tributary a false GFP-F header whose PRESYNC outlasts the bench's ten-frame
+limit; the RTL follows the model cycle for cycle (run RD1). The bench is
+locked, and the correction is its owner's.
 
 The bench computes its windows from its own core_clk period, so they move
 with the grade. From the derivations under Judging the write window and

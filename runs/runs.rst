@@ -479,3 +479,73 @@ standard cells after the scan swap, macros excluded.
      - 0 judged markers
      - 11,832
      - r20_release_1_5_eco
+   * - FQ1 fold equivalence, revision 1 and 2 against release 1.5's RTL
+     - 9b98794, fbfa611
+     - synthesis of rtl/ at each revision, equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,692 synthesized (revision 1)
+     - r21_release_2_0_step1
+   * - FN1 function checks of the folded sources
+     - 9b98794
+     - bench, coverage, mutants (PARTIAL, 5 passed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_release_2_0_step1
+   * - G1 sign-off timing of gfprx_1200 on run S10's routed 1.4.1 layout
+     - 68be11f
+     - timing at 833.33 ps, both modes, SS/TT/FF (FAIL, slack)
+     - -8.8 (3 endpoints, u_gfp)
+     - -12.4
+     - +7.0 ps (FF), +26.3 ps (SS)
+     - as S10
+     - not judged
+     - as S10
+     - r21_release_2_0_step1
+   * - G1p, G1b power, IR and bench of gfprx_1200 on the same layout
+     - 68be11f, fbfa611
+     - power 61.53 mW, IR 0.36% / 0.48%; bench 19 of 20 items
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_release_2_0_step1
+   * - G2 folded sources synthesized and placed at 833.33 ps
+     - 9b98794
+     - detailed placement, ideal clocks
+     - -6.4 (1 endpoint, deskew)
+     - -6.4
+     - not judged
+     - not routed
+     - not routed
+     - 55.81% at the floorplan
+     - r21_release_2_0_step1
+   * - G2r run S10's placement timed at 833.33 ps
+     - e0879ad (report)
+     - detailed placement, ideal clocks
+     - -47.3 (48 endpoints)
+     - -664.0
+     - not judged
+     - not routed
+     - not routed
+     - 55.80% at the floorplan
+     - r21_release_2_0_step1
+   * - L16 folded sources laid out at 1.0625 GHz
+     - 9b98794
+     - synthesis to GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55.78% at the floorplan
+     - r21_release_2_0_step1

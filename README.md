@@ -58,11 +58,16 @@ tb_power/ (STATUS bit 21 an ordinary scan flop, CONFIG revision 2), and its
 constraints serve both grades from one period variable, with the budgets
 on core_clk scaled by the period (specification, Timing budget). The
 sign-off configurations are `gfprx` (1.0625 GHz, the limits locked since
-1.0) and `gfprx_1200` (the 1.2 GHz limits). Step 1 measures the grade in
-run G1, sign-off timing of the routed 1.4.1 layout at 833.33 ps, and run
-G2, the folded sources synthesized and placed at 833.33 ps. Run S11,
-`make signoff` at 1.0625 GHz on the folded sources, is the baseline of
-release 2.0.
+1.0) and `gfprx_1200` (the 1.2 GHz limits). Step 1 measured the grade.
+On the routed 1.4.1 layout (run G1) sign-off's timing of `gfprx_1200`
+fails at three endpoints in the GFP-F delineator by 8.8 ps at most (TNS
+-12.4 ps), with hold, ports, crossing bounds, clocks and constraints
+passing, and the block takes 61.53 mW on the workload at 1.2 GHz against
+58.28 mW. The folded sources synthesized and placed at 833.33 ps (run G2)
+miss at one endpoint by 6.4 ps before any timing repair, at 55.81% of the
+core at the floorplan, so synthesis for the grade takes about 4 of the
+85 um² left under 56%. The classes of the failing paths, their causes and
+the proposed fixes are in the step 1 run record; none needs RTL retiming.
 
 Open:
 
