@@ -542,7 +542,21 @@ against a target of 80 ps and the 606 core port registers must stay within
 and fixes the paths themselves. RTL retiming is held in reserve: one
 retimed stage of the 128-bit word with channel and valid takes about
 49 um², over half of the 81 um² left at the floorplan, and no class above
-needs it.
+needs it. Such a stage would keep the throughput and add one core cycle
+to the delivery latency. The locked bench judges the CHANNEL_ENABLE and
+STATUS clear windows at the ports with bounds derived from the pipeline's
+depth in core cycles (verification plan), so a stage ahead of the
+assembler would move those bounds, and the bench and model would have to
+be shown to accept it before it is chosen. Duplicating a register keeps
+both latency and throughput.
+
+The port class deserves a watch although it passes in G1: in S11's layout
+at 1.0625 GHz the worst path of the block runs from out_ready into the
+scheduler's output FIFO count with +46.0 ps, and at 833.33 ps its input
+budget gives back only 54 ps of the 108 ps that the period loses. The fix
+is the path's own (sizing and SLVT on the count's next-state logic, and
+the capture register kept at the east edge), not skew, since the port
+registers are held within 41.7 ps of the mean.
 
 Baseline: make signoff at 1.0625 GHz
 ------------------------------------
@@ -613,7 +627,8 @@ pending file, so its verdict is FAIL rather than OPEN.
 
 The new worst path is a port path. At 833.33 ps its input budget shrinks by
 54 ps with the period shrinking by 108 ps, so on this layout it would stand
-near -8 ps: the port class joins the watch list of step 2 (below).
+near -8 ps: the port class joins the watch list of step 2 (Causes and
+proposed fixes).
 
 HC1: functional hold buffers of the folded sources
 --------------------------------------------------

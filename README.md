@@ -68,6 +68,11 @@ miss at one endpoint by 6.4 ps before any timing repair, at 55.81% of the
 core at the floorplan, so synthesis for the grade takes about 4 of the
 85 um² left under 56%. The classes of the failing paths, their causes and
 the proposed fixes are in the step 1 run record; none needs RTL retiming.
+The baseline of release 2.0 is run S11, `make signoff` at 1.0625 GHz in a
+fresh clone of commit fbfa611 beside the lock folder with an empty build
+folder: `SIGNOFF FAIL gfprx: 28 passed; failed: record` in 105 min 51 s,
+every own check passing but the hold buffer count and its fault test
+(Open, below).
 
 Open:
 
@@ -75,6 +80,16 @@ Open:
   plan made from runs G1 and G2 and reviewed before work starts.
 - The power goals of the 1.2 GHz grade come with its closure plan, and
   until then `gfprx_1200` has none.
+- The baseline of the folded sources at 1.0625 GHz (run S11) misses two
+  figures, listed in `signoff/pending`: sign-off's record, since the worst
+  setup path (out_ready into the scheduler) has +46.0 ps against the
+  recorded +67.2 ps, and the project's hold buffer count, 605 functional
+  buffers against 486, from a shallower core_clk tree (run HC1). Step 2
+  lays the block out again.
+- The locked bench's run test=reset misses at 833.33 ps: its last phase
+  seeds a new stream from elapsed lane cycles, and that stream's false
+  GFP-F header outlasts the ten-frame limit, with the RTL following the
+  model cycle for cycle (run RD1). The correction is the bench owner's.
 - In release 1.5 the new runs are extra benches, so sign-off's gate-level
   simulation ran the locked bench on the ECO netlist, not them. At the head
   they stand in the shared extra benches, which coverage and mutants count
@@ -103,35 +118,37 @@ figures come from the project's clock report on that layout and its
 extracted SPEF at each corner. The power and hold buffer goals are those of
 release 1.3.
 
-| Target | Required | Measured, 1.4.1 (run S8, commit d179f92) | 1.5 (run S10, gfprx_eco2) |
-|---|---|---|---|
-| Setup at SS with 5% OCV, func | positive | +67.2 ps | +67.2 ps |
-| Setup in shift | positive | +239.6 ps (SS) | +239.6 ps (SS) |
-| Hold at SS and FF, both modes | positive | +7.0 ps (func and shift FF), +26.3 ps (SS) | +7.0 ps (FF), +26.3 ps (SS) |
-| core_clk skew, insertion | 80 ps, 350 ps | SS 54.1 ps, 280.0 ps; FF 30.4 ps, 165.5 ps | as 1.4.1 |
-| Lane capture skew over 34 flops, SS / FF | 20 ps | 2.0 to 3.5 ps / 2.2 to 3.4 ps | as 1.4.1 |
-| Lane insertion at the capture flops, SS / FF | 120 ps | 88.4 to 91.0 ps / 56.6 to 58.9 ps | as 1.4.1 |
-| Lane insertion over all 585 sinks, SS / FF | 120 ps | 100.1 to 102.3 ps / 62.7 to 64.5 ps | as 1.4.1 |
-| Lane window slack, setup and hold, SS / FF | positive | at least 183.4 and 208.8 ps / 214.7 and 208.3 ps | as 1.4.1 |
-| Deskew up to two lane cycles | shown by the testbench | run deskew passes | run deskew passes |
-| Throughput, workload run | 100% | 100%, 84,293 cycles | 100%, 84,293 cycles |
-| SLVT share | at most 35% | 2.45% | 2.45% (no cell changed) |
-| Static IR drop per rail | 2% (block share 1%) | VDD 0.32%, VSS 0.44% | VDD 0.32%, VSS 0.44% |
-| Clock slew at TT | 60 ps | 49.7 ps | 49.7 ps |
-| DRC | no marker beyond a stock block's | 0 in the 94 windows | 0 in the 94 windows |
-| Routing, LVS, antenna | clean | as 1.2: 0 router violations, 0 opens and shorts, LVS passes, no antenna rules in the kit | 0 router violations, 0 opens and shorts, LVS passes |
-| Utilization | 56% at the floorplan | 55.80% at the floorplan, 57.21% routed | as 1.4.1 (no cell added) |
-| Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um, as frozen | as frozen (frozen check: 0 changes) |
-| Size | about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 60,740 (the netlist of 1.3); 1,417 spare cells added by the floorplan | the routed cells of 1.4.1, none added; patched copy synthesized alone 60,665; 12 of the 1,417 spares used |
-| Coverage | 90% lines and branches | 99.88% lines, 99.68% branches | 99.88% lines, 99.68% branches (patched copy) |
-| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 80% (16 of 20), the draw of 1.3 | 86.7% (26 of 30), 75% (15 of 20), the patched copy's draw |
-| Gate-level simulation, equivalence | pass | 12 runs on both netlists, spares present; routed netlist equal to the synthesized one | 12 runs on both netlists; ECO netlist equal to the patched copy's synthesized one |
-| Timing models against the routed netlist | within 2% of the period | worst difference under 1 ps | worst difference under 1 ps |
-| Power on the workload at TT | at most 72.6 mW | 58.28 mW, 26.07 mW of it in the macros | 58.28 mW |
-| Standard-cell power (block less macros) | at most 34.6 mW | 32.21 mW | 32.21 mW |
-| Functional hold buffers | at most 486 | 408 | 408 (none added) |
+| Target | Required | Measured, 1.4.1 (run S8, commit d179f92) | 1.5 (run S10, gfprx_eco2) | 2.0 sources at 1.0625 GHz (run S11) |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, func | positive | +67.2 ps | +67.2 ps | +46.0 ps |
+| Setup in shift | positive | +239.6 ps (SS) | +239.6 ps (SS) | +244.0 ps (SS) |
+| Hold at SS and FF, both modes | positive | +7.0 ps (func and shift FF), +26.3 ps (SS) | +7.0 ps (FF), +26.3 ps (SS) | +6.9 ps (shift FF), +29.1 ps (SS) |
+| core_clk skew, insertion | 80 ps, 350 ps | SS 54.1 ps, 280.0 ps; FF 30.4 ps, 165.5 ps | as 1.4.1 | SS 52.2 ps, 264.7 ps; FF 28.7 ps, 155.9 ps |
+| Lane capture skew over 34 flops, SS / FF | 20 ps | 2.0 to 3.5 ps / 2.2 to 3.4 ps | as 1.4.1 | 2.2 to 2.6 ps (SS) |
+| Lane insertion at the capture flops, SS / FF | 120 ps | 88.4 to 91.0 ps / 56.6 to 58.9 ps | as 1.4.1 | 88.0 to 90.7 ps (SS) |
+| Lane insertion over all 585 sinks, SS / FF | 120 ps | 100.1 to 102.3 ps / 62.7 to 64.5 ps | as 1.4.1 | 101.5 to 103.3 ps (SS) |
+| Lane window slack, setup and hold, SS / FF | positive | at least 183.4 and 208.8 ps / 214.7 and 208.3 ps | as 1.4.1 | at least 168.6 and 210.7 ps (SS) |
+| Deskew up to two lane cycles | shown by the testbench | run deskew passes | run deskew passes | run deskew passes |
+| Throughput, workload run | 100% | 100%, 84,293 cycles | 100%, 84,293 cycles | 100%, 84,293 cycles |
+| SLVT share | at most 35% | 2.45% | 2.45% (no cell changed) | 3.12% |
+| Static IR drop per rail | 2% (block share 1%) | VDD 0.32%, VSS 0.44% | VDD 0.32%, VSS 0.44% | VDD 0.32%, VSS 0.44% |
+| Clock slew at TT | 60 ps | 49.7 ps | 49.7 ps | 54.2 ps |
+| DRC | no marker beyond a stock block's | 0 in the 94 windows | 0 in the 94 windows | 0 in the 94 windows |
+| Routing, LVS, antenna | clean | as 1.2: 0 router violations, 0 opens and shorts, LVS passes, no antenna rules in the kit | 0 router violations, 0 opens and shorts, LVS passes | 0 router violations, 0 opens and shorts, LVS passes |
+| Utilization | 56% at the floorplan | 55.80% at the floorplan, 57.21% routed | as 1.4.1 (no cell added) | 55.78% at the floorplan, 57.24% routed |
+| Outline | 3:2, long edges north and south | die 257.58 x 171.99 um, core 253.26 x 167.67 um, as frozen | as frozen (frozen check: 0 changes) | as frozen |
+| Size | about 48,000 cells, corrected to the count at N_TRIB = 8; ceiling 96,000 | 60,740 (the netlist of 1.3); 1,417 spare cells added by the floorplan | the routed cells of 1.4.1, none added; patched copy synthesized alone 60,665; 12 of the 1,417 spares used | 60,739 synthesized (sign-off's count), 68,075 placed with the spares |
+| Coverage | 90% lines and branches | 99.88% lines, 99.68% branches | 99.88% lines, 99.68% branches (patched copy) | 99.88% lines, 99.68% branches |
+| Mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30), 80% (16 of 20), the draw of 1.3 | 86.7% (26 of 30), 75% (15 of 20), the patched copy's draw | 86.7%, 75.0% control |
+| Gate-level simulation, equivalence | pass | 12 runs on both netlists, spares present; routed netlist equal to the synthesized one | 12 runs on both netlists; ECO netlist equal to the patched copy's synthesized one | 24 items on both netlists; routed netlist equal to the synthesized one |
+| Timing models against the routed netlist | within 2% of the period | worst difference under 1 ps | worst difference under 1 ps | pass, each mode and corner |
+| Power on the workload at TT | at most 72.6 mW | 58.28 mW, 26.07 mW of it in the macros | 58.28 mW | 57.95 mW, 26.07 mW of it in the macros |
+| Standard-cell power (block less macros) | at most 34.6 mW | 32.21 mW | 32.21 mW | 31.88 mW |
+| Functional hold buffers | at most 486 | 408 | 408 (none added) | 605, a listed miss (run HC1) |
 
-The sign-off figures are in `runs/signoff.csv`: gfprx's recorded by S6
+The last column is the baseline of the release 2.0 sources at 1.0625 GHz,
+run S11, from its sign-off and own checks; it is no release, and its
+misses are listed in `signoff/pending`. The sign-off figures are in `runs/signoff.csv`: gfprx's recorded by S6
 and written again unchanged by S8 and S10, gfprx_eco2's recorded by S10.
 Every run is listed in `runs/runs.rst` with its record.
 
