@@ -830,8 +830,11 @@ size-bench:
 # FUNCTION CHECKS
 # The sign-off command's bench, coverage and mutant checks need only the
 # sources. Each --only run gets its own folder, because a run empties it.
+# The mutant check is most of CI's time since the release 1.5 runs joined
+# the extra benches, and runs alone there, so it takes 12 threads.
+FUNCTION_JOBS := 12
 signoff-function:
-	signoff run signoff/gfprx.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	signoff run signoff/gfprx.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) \
 	  --out $(BUILD)/ci/signoff-function
 
 # The channel enable traffic must fail an enable write 3 core cycles late or
