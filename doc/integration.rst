@@ -409,10 +409,12 @@ as far as the sources fix them:
 * CONFIG bits 11:8 read 2, where 1.5 reads 1. STATUS bit 21 behaves as in
   1.5 (interface description, Alignment lost). Software that tells the
   layers apart by the revision must accept 2.
-* The alignment-lost flop is an ordinary scan flop. The core chains of a
-  2.0 layout will therefore differ from 1.4.1's by one flop in one chain,
-  where 1.5 kept 1.4.1's chains. The chain file of the 2.0 views will give
-  the lengths.
+* The alignment-lost flop is an ordinary scan flop, where 1.5 kept it off
+  1.4.1's chains. In the baseline layout of the 2.0 sources at 1.0625 GHz
+  (run S11) core chain 7 holds 2,060 flops against 2,059, the other twelve
+  chains keep their lengths, and the order within each chain follows the
+  new placement. The chain file of the 2.0 views will give the lengths of
+  the released layout.
 * The func constraints take the core_clk period from CORE_PERIOD_PS
   (941.18 ps when unset), and the budgets on core_clk scale with it, as
   below. The views' SDC is written at the period of the build. The lane
