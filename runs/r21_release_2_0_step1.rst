@@ -574,6 +574,14 @@ hand-off views, and sign-off judged gfprx::
             fail setup_slack_ns: 0.046045, recorded as 0.067165 (within 0.0188)
     SIGNOFF FAIL gfprx (not signed off): 28 passed; failed: record
 
+S12 ran the same in a fresh clone of 0fd1304, with ``make metal-eco-test``
+among the own checks (91 min 6 s): the same verdict, ``SIGNOFF FAIL gfprx
+(not signed off): 28 passed; failed: record``, the final DEF, netlist and
+hold buffer report byte for byte S11's, the same two own checks failing,
+and the metal-only fault tests passing on the 2.0 final database (68,670
+nets outside the test table kept their wiring, and every fault case
+failed as it must).
+
 Every check passes but the record: the worst setup path, from out_ready
 into the scheduler's output FIFO count, has +46.0 ps where release 1.4
 recorded +67.2 ps, more than the 18.8 ps that the record allows. Of the

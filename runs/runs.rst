@@ -549,3 +549,33 @@ standard cells after the scan swap, macros excluded.
      - n/a
      - 55.78% at the floorplan
      - r21_release_2_0_step1
+   * - S11 folded sources, make signoff at 1.0625 GHz, fresh clone beside the lock folder
+     - fbfa611
+     - synthesis to GDS, views, sign-off of gfprx (FAIL: 28 passed, record failed), own checks (all pass but the hold buffer count and its test)
+     - +46.0 (func SS)
+     - 0
+     - +6.9 ps (shift FF), +29.1 ps (SS)
+     - 0
+     - 0 judged markers
+     - 11,846
+     - r21_release_2_0_step1
+   * - S12 the same with the metal-only fault tests
+     - 0fd1304
+     - as S11, layout byte for byte S11's; metal-eco-test passes
+     - +46.0 (func SS)
+     - 0
+     - +6.9 ps (shift FF), +29.1 ps (SS)
+     - 0
+     - 0 judged markers
+     - 11,846
+     - r21_release_2_0_step1
+   * - HC1, RD1, MT1 hold buffer comparison S10 to S11, the reset run at 833.33 ps, the metal-only scripts on S10's database
+     - fbfa611, 50ecc0a
+     - analysis: tree and hold paths; bench with debug prints; metal-only targets and fault tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r21_release_2_0_step1

@@ -72,7 +72,9 @@ The baseline of release 2.0 is run S11, `make signoff` at 1.0625 GHz in a
 fresh clone of commit fbfa611 beside the lock folder with an empty build
 folder: `SIGNOFF FAIL gfprx: 28 passed; failed: record` in 105 min 51 s,
 every own check passing but the hold buffer count and its fault test
-(Open, below).
+(Open, below). Run S12, the same in a fresh clone of commit 0fd1304 with
+the metal-only fault tests among the own checks, rebuilt S11's layout
+byte for byte and ended the same way in 91 min 6 s.
 
 Open:
 
