@@ -178,8 +178,9 @@ at revision 2 with two random starts, the write window fault test, the
 enable mutant draw, the cut count faults, the STATUS bit 21 and revision
 fault cases (`make alignment-fault-test`), the revision run at N_TRIB = 20
 (`make size-bench`), the fold equivalence with release 1.5's RTL and its
-test (`make fold-equivalence`, `make fold-equivalence-test`) and the check
-of the 1.2 GHz design description (`make grade-design-check`). The power
+test (`make fold-equivalence`, `make fold-equivalence-test`), the check
+of the 1.2 GHz design description (`make grade-design-check`) and the
+metal-only fault tests (`make metal-eco-test`). The power
 breakdown, the spare table and the early power count follow sign-off. The
 timing model check, clock report, hold buffer count, power breakdown, early
 power count and lockstep each have a fault test. `make signoff
@@ -192,7 +193,12 @@ builds at the 1.2 GHz grade from synthesis on, and a change of grade in one
 build folder redoes the layout. `signoff run
 signoff/gfprx_1200.toml` signs a final database off against the 1.2 GHz
 limits (`-D build=FOLDER -D layout=FOLDER/final/gfprx.def` for another
-build folder).
+build folder). `make grade-timing`, `make grade-power` and `make
+grade-bench` (with `GRADE_BUILD=FOLDER`) run its timing, power and bench on
+a build folder's layout, each in its own output folder, and `make
+grade-classes` and `make place-classes` put the failing endpoints of the
+grade in classes with their worst paths, on the routed database that
+sign-off read or on the placement.
 
 The metal-only ECO stage stays for the next fix, with no ECO table open at
 the head. `make metal-eco` maps an ECO table onto the spare cells of the
