@@ -52,7 +52,7 @@ Runs
      - bench 19 of 20: run test=reset fails; throughput 100% (95,265
        cycles)
    * - G1c
-     - e0879ad and the interface table of the next commit
+     - 81823a5
      - ``make grade-classes GRADE_OUT=G1_OUT``
      - 3 failing endpoints in two classes, sign-off's WNS and TNS exactly
    * - G2
