@@ -163,8 +163,9 @@ the sign-off function checks (bench, coverage, mutants, with the
 N_TRIB = 20 bench), the flow through global placement with its constraint,
 macro and grid checks, equivalence of the placed netlist with the RTL, the
 early constraint check, the floorplan check, the scan shift simulation and
-the reset X check. On a clean clone of commit fdb2d61 with an empty HOME it
-passed in 22 min 21 s.
+the reset X check. On a clean clone of commit 8976f85 with an empty HOME it
+passed in 22 min 32 s, with the function checks on 12 threads (on 8, a
+clean clone of 22a7ce9 took 30 min 55 s beside run S12).
 
 `make gds` builds the routed block from committed files, through the ECO
 stage on the routed database, and `make views` the hand-off set with the
