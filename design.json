@@ -20,6 +20,7 @@
     "rtl/gfprx_lane_rx.sv",
     "rtl/gfprx_regfile_2p.sv",
     "rtl/gfprx_regs.sv",
+    "rtl/gfprx_release_sync.sv",
     "rtl/gfprx_reset_sync.sv",
     "rtl/gfprx_ring.sv",
     "rtl/gfprx_ring_node.sv",

@@ -49,7 +49,14 @@ module gfprx_lane_rx (
   end
 
   // WRITE SIDE
+  // The read pointer's synchronizer runs through the lane reset, so that
+  // after its release the lane sees the core's pointer as it is. The lane
+  // starts writing once that pointer is at zero, which the core holds from
+  // the moment it sees the lane reset, even if core_clk was held meanwhile.
   logic [4:0] read_gray_lane;
+  logic       in_step;
+  logic       started;
+  logic       lane_on;
   logic       full;
   logic       write;
   logic       overflow_toggle;
@@ -58,25 +65,29 @@ module gfprx_lane_rx (
     .WIDTH (5)
   ) u_read_sync (
     .clk (lane_clk),
-    .rst (lane_rst),
+    .rst (1'b0),
     .d   (read_gray),
     .q   (read_gray_lane)
   );
 
+  assign in_step = (read_gray_lane == 5'd0);
+  assign lane_on = started | in_step;
   assign full = (write_gray == {~read_gray_lane[4:3], read_gray_lane[2:0]});
-  assign write = capture_valid & lane_rst_n & ~full;
+  assign write = capture_valid & lane_rst_n & lane_on & ~full;
 
   always_ff @(posedge lane_clk) begin
     if (lane_rst) begin
       write_bin <= '0;
       write_gray <= '0;
+      started <= 1'b0;
       overflow_toggle <= 1'b0;
     end else begin
+      started <= lane_on;
       if (write) begin
         write_bin <= write_bin + 5'd1;
         write_gray <= (write_bin + 5'd1) ^ ((write_bin + 5'd1) >> 1);
       end
-      if (capture_valid && full) begin
+      if (capture_valid && lane_on && full) begin
         overflow_toggle <= ~overflow_toggle;
       end
     end
@@ -106,15 +117,16 @@ module gfprx_lane_rx (
   // CORE SIDE STATE
   logic core_hold;
 
-  gfprx_sync u_ready_sync (
-    .clk (core_clk),
-    .rst (core_rst),
-    .d   (lane_rst_n),
-    .q   (ready)
+  gfprx_release_sync u_ready_sync (
+    .clk      (core_clk),
+    .rst_n    (lane_rst_n),
+    .clear    (core_rst),
+    .released (ready)
   );
 
-  // Pointers stay at zero until the lane's release has been seen, so a
-  // lane whose clock stopped over stale entries is never read.
+  // Pointers stay at zero from the lane reset until its release has been
+  // seen, so a lane whose clock stopped over stale entries is never read,
+  // and a lane reset inside a hold of core_clk restarts both pointers.
   assign core_hold = core_rst | ~ready;
 
   // READ SIDE

@@ -54,9 +54,12 @@ module gfprx_regs #(
   // A request is pending while the synchronized toggle differs from the
   // acknowledge. Address and data are held by the ring node until the
   // acknowledge, and are copied here once the toggle has been seen.
-  // The toggle is ignored until the ring domain's release has been seen,
-  // because a ring_clk that stopped during reset leaves the node's toggle
-  // and held access stale until its flops are cleared.
+  // The toggle is ignored from a reset of the ring domain until its release
+  // has been seen, because a ring_clk that stopped during reset leaves the
+  // node's toggle and held access stale until its flops are cleared. That
+  // reset also returns the acknowledge to 0, the node's toggle after reset,
+  // and ends an access in progress, even when it came while core_clk was
+  // held.
   typedef enum logic [1:0] {
     IDLE,
     ACCESS,
@@ -71,11 +74,11 @@ module gfprx_regs #(
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
 
-  gfprx_sync u_ring_ready_sync (
-    .clk (clk),
-    .rst (rst),
-    .d   (ring_ready),
-    .q   (ring_ready_sync)
+  gfprx_release_sync u_ring_ready_sync (
+    .clk      (clk),
+    .rst_n    (ring_ready),
+    .clear    (rst),
+    .released (ring_ready_sync)
   );
 
   gfprx_sync u_req_sync (
@@ -181,14 +184,15 @@ module gfprx_regs #(
 
   // ALIGNMENT LOST
   // A re-hunt counted in the cycle of a clearing write leaves the bit set.
-  // The lane reset event is left out, because a lane goes into reset only
-  // with the core, which clears the bit.
+  // The lane reset event is left out: a lane goes into reset with the
+  // core, which clears the bit, or with the ring domain alone, which leaves
+  // it.
   logic alignment_set;
   logic alignment_clear;
   logic alignment_lost;
 
   assign alignment_set = event_q[0] || event_q[1];
-  assign alignment_clear = state == ACCESS && access_write && status_hit && access_wdata[21];
+  assign alignment_clear = state == ACCESS && ring_ready_sync && access_write && status_hit && access_wdata[21];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -250,6 +254,12 @@ module gfprx_regs #(
       state <= IDLE;
       ack_toggle <= 1'b0;
       scratch <= '0;
+      count_req <= 1'b0;
+      cal_write <= 1'b0;
+      commit_write <= 1'b0;
+    end else if (!ring_ready_sync) begin
+      state <= IDLE;
+      ack_toggle <= 1'b0;
       count_req <= 1'b0;
       cal_write <= 1'b0;
       commit_write <= 1'b0;
@@ -343,7 +353,7 @@ module gfprx_regs #(
   // CHANNEL ENABLE
   // The assembler holds the register, so that it sits beside the input
   // register that it masks.
-  assign enable_write = (state == ACCESS) && access_write && low_page && offset == 8'h21;
+  assign enable_write = (state == ACCESS) && ring_ready_sync && access_write && low_page && offset == 8'h21;
   assign enable_data = access_wdata[N_TRIB-1:0];
 
 endmodule

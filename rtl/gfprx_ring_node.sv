@@ -47,9 +47,10 @@ module gfprx_ring_node (
   // PACKET DECISION
   // The hop count is in the register while the command byte is at the
   // input, so a packet is forwarded, passed or claimed on both together.
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     CAPTURE,
+    STEP,
     WAIT,
     SEND
   } state_t;
@@ -90,6 +91,11 @@ module gfprx_ring_node (
   // CLAIMED PACKET
   // A packet that arrives while one is held is dropped. The ring master has
   // one packet in flight, so this only happens after a master time-out.
+  // The acknowledge synchronizer runs through the node's reset, and a
+  // request is raised only while the acknowledge equals the request toggle.
+  // After a reset of the ring domain alone, the core's acknowledge may stand
+  // at 1 until core_clk runs and the core returns it to 0, and the claimed
+  // packet waits in STEP until then.
   logic       ack_sync;
   logic       ack_seen;
   logic [2:0] send_pos;
@@ -99,7 +105,7 @@ module gfprx_ring_node (
 
   gfprx_sync u_ack_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (ack_toggle),
     .q   (ack_sync)
   );
@@ -122,6 +128,16 @@ module gfprx_ring_node (
           if (!byte_valid) begin
             state <= IDLE;
           end else if (byte_pos == 3'd7) begin
+            if (ack_seen) begin
+              state <= WAIT;
+              req_toggle <= !req_toggle;
+            end else begin
+              state <= STEP;
+            end
+          end
+        end
+        STEP: begin
+          if (ack_seen) begin
             state <= WAIT;
             req_toggle <= !req_toggle;
           end

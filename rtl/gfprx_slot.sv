@@ -170,8 +170,25 @@ module gfprx_slot #(
     end
   end
 
+  // MULTIFRAME PHASE
+  // Word j of a multiframe is known only from its start to the next loss of
+  // lock. After a relock in mid-multiframe the accumulators do not hold
+  // (j x Cm) mod P_t, so a tributary whose Cm is below its period passes no
+  // word until the next multiframe start. One whose Cm equals the period
+  // has every word as data, and goes on.
+  logic mf_phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mf_phase <= 1'b0;
+    end else begin
+      mf_phase <= mf_start | (mf_phase & mf_locked);
+    end
+  end
+
   // FRAME STAGE REGISTER
   logic         r1_valid;
+  logic         r1_phase;
   logic [4:0]   r1_slot;
   logic [127:0] r1_data;
   logic         r1_mf_start;
@@ -181,6 +198,7 @@ module gfprx_slot #(
   always_ff @(posedge clk) begin
     if (rst) begin
       r1_valid <= 1'b0;
+      r1_phase <= 1'b0;
       r1_mf_start <= 1'b0;
       r1_abort_all <= 1'b0;
       r1_jc <= 1'b0;
@@ -188,6 +206,7 @@ module gfprx_slot #(
       mf_loss_event <= 1'b0;
     end else begin
       r1_valid <= payload_word & mf_locked;
+      r1_phase <= mf_start | mf_phase;
       r1_mf_start <= mf_start;
       r1_abort_all <= in_rehunt | frame_loss | mf_loss;
       r1_jc <= row4_word & lock_after;
@@ -354,6 +373,7 @@ module gfprx_slot #(
 
   // CALENDAR STAGE REGISTER
   logic               r2_valid;
+  logic               r2_phase;
   logic [4:0]         r2_trib;
   logic [127:0]       r2_data;
   logic [N_TRIB-1:0]  r2_changed;
@@ -362,11 +382,13 @@ module gfprx_slot #(
   always_ff @(posedge clk) begin
     if (rst) begin
       r2_valid <= 1'b0;
+      r2_phase <= 1'b0;
       r2_mf_start <= 1'b0;
       r2_changed <= '0;
       r2_abort <= '0;
     end else begin
       r2_valid <= r1_valid & entry[5];
+      r2_phase <= r1_phase;
       r2_mf_start <= r1_mf_start;
       r2_changed <= swap ? changed : '0;
       r2_abort <= {N_TRIB{r1_abort_all}} | (swap ? changed : '0);
@@ -386,6 +408,7 @@ module gfprx_slot #(
   logic [N_TRIB-1:0][14:0] accumulator;
   logic [14:0]             accumulator_next;
   logic                    r3_valid;
+  logic                    r3_phase;
   logic [4:0]              r3_trib;
   logic                    cm_enable;
   logic                    cm_clk;
@@ -475,10 +498,12 @@ module gfprx_slot #(
   always_ff @(posedge clk) begin
     if (rst) begin
       r3_valid <= 1'b0;
+      r3_phase <= 1'b0;
       r3_mf_start <= 1'b0;
       r3_abort <= '0;
     end else begin
       r3_valid <= r2_valid;
+      r3_phase <= r2_phase;
       r3_mf_start <= r2_mf_start;
       r3_abort <= r2_abort;
     end
@@ -497,11 +522,13 @@ module gfprx_slot #(
   logic [14:0] sum;
   logic [15:0] excess;
   logic        data_word;
+  logic        pass_word;
 
   assign sum = r3_accumulator + r3_cm;
   assign excess = {1'b0, r3_accumulator} + r3_cm_minus_period;
   assign data_word = ~excess[15] & (r3_cm != 15'd0);
   assign accumulator_next = data_word ? excess[14:0] : sum;
+  assign pass_word = data_word & (r3_phase | (r3_cm_minus_period == 16'd0));
 
   // OUTPUT
   always_ff @(posedge clk) begin
@@ -509,7 +536,7 @@ module gfprx_slot #(
       out_valid <= 1'b0;
       out_abort <= '0;
     end else begin
-      out_valid <= r3_valid & data_word;
+      out_valid <= r3_valid & pass_word;
       out_abort <= r3_abort;
     end
   end
