@@ -36,18 +36,20 @@ foreach inst [$block getInsts] {
 
 # CHECK
 # The only flip-flops left without scan are the two of each reset
-# synchronizer, which have an asynchronous clear.
+# synchronizer and of each release synchronizer, which have an asynchronous
+# clear: the lane and ring reset synchronizers, and the core's view of each
+# of those resets.
 set plain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
     lappend plain [$inst getName]
-    if {![string match DFFASRHQN* $master] || ![regexp {\.(meta|rst_n_sync)\y} [$inst getName]]} {
+    if {![string match DFFASRHQN* $master] || ![regexp {\.(meta|rst_n_sync|released)\y} [$inst getName]]} {
       utl::error FLW 911 "[$inst getName] ($master) is not a reset synchronizer flop and has no scan"
     }
   }
 }
-if {[llength $plain] != 10} {
-  utl::error FLW 912 "[llength $plain] flops stay without scan, 10 expected"
+if {[llength $plain] != 20} {
+  utl::error FLW 912 "[llength $plain] flops stay without scan, 20 expected"
 }
-utl::info FLW 913 "$swapped flops swapped to scan, [llength $plain] reset synchronizer flops kept"
+utl::info FLW 913 "$swapped flops swapped to scan, [llength $plain] reset and release synchronizer flops kept"

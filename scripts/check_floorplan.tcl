@@ -701,8 +701,8 @@ if {[dict size $chained] > 0} {
   dict for {cell reason} $eco_flops {
     puts "NOTE  scan/unchained  $cell, [dict get $eco_used $cell]: $reason"
   }
-  result [expr {[llength $plain_flops] == 10}] scan/plain_flops \
-    "[llength $plain_flops] flops without scan, 10 expected (reset synchronizers) [lrange $plain_flops 0 3]"
+  result [expr {[llength $plain_flops] == 20}] scan/plain_flops \
+    "[llength $plain_flops] flops without scan, 20 expected (reset and release synchronizers) [lrange $plain_flops 0 3]"
 }
 
 # SPARE CELLS

@@ -128,8 +128,13 @@ reason = "a FIFO entry is read only once the synchronized write pointer has pass
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane*.u_lane_reset.rst_n_sync", "u_ring.u_ring_reset.rst_n_sync", "u_lane*.overflow_toggle"]
-reason = "lane and ring reset state and the lane overflow toggle, into core_clk"
+from = ["u_lane*.overflow_toggle"]
+reason = "the lane overflow toggle, into core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lane*.u_lane_reset.rst_n_sync", "u_ring.u_ring_reset.rst_n_sync"]
+reason = "the lane and ring reset states clear the core's release synchronizers asynchronously, which release two core_clk edges later"
 
 [[crossing]]
 scheme = "synchroniser"
