@@ -319,7 +319,8 @@ once, by the first of LANE_RESETS, OVERFLOWS and MARKER_ERRORS whose cause is
 present, and never as a frame or multiframe loss. Overflows and lane resets
 while the lanes are not aligned are not counted. OVERFLOWS counts re-hunts,
 not dropped words, and every overflow episode while the lanes are aligned is
-counted at least once.
+counted at least once, but for one that a lane reset ends while core_clk is
+held, whose re-hunt LANE_RESETS counts (Alignment lost).
 
 The per-channel counters are 64 bits and wrap:
 
@@ -443,22 +444,22 @@ Everything else at the ports and registers is as in release 1.4.1.
   of STATUS whatever its data bytes, leave it too.
 * An ODUC frame loss or a multiframe loss alone does not set it.
 * The core's reset (rst_n with core_clk running) clears it. A re-hunt that
-  LANE_RESETS counts does not set it. With every clock running a lane goes
-  into reset only with the core, whose reset clears the bit anyway.
+  LANE_RESETS counts does not set it.
 * A reset of the ring domain alone leaves it, because the register file is
   in the core domain. The ring domain is reset alone by rst_n while core_clk
-  is held. The lanes' reset synchronizers clear with it.
+  is held, and the lanes go into reset with it. When rst_n falls while
+  core_clk is held and the lane clocks run, the lane FIFOs overflow and the
+  lanes go into reset. When core_clk runs again the re-hunt is counted once,
+  by LANE_RESETS, and bit 21 is left as it was.
 * CONFIG bits 11:8 give the revision: 2 from release 2.0, whose base
   layers are new, 1 in release 1.5, a metal revision of the 1.4.1 base
   layers, and 0 before. Bits 4:0 still give N_TRIB.
 
-A ring reset alone returns the node's request toggle to 0 and leaves the
-core's acknowledge toggle as it was, which is 1 after an odd number of
-completed accesses since the last core reset. The node then takes the next
-request as already acknowledged and replies without a core access, so a
-read returns a stale value and a write is lost. After an even number of
-accesses the next request is served as usual. Release 1.4.1 behaves the
-same, and neither release 1.5 nor release 2.0 changes it.
+After a reset of the ring domain alone, a request that the node claims while
+core_clk is still held waits in the node and is served once, by a register
+access, when core_clk runs again, whatever the number of accesses since the
+last core reset. The core carries out no access that the master did not
+send.
 
 Clear window
 ~~~~~~~~~~~~

@@ -155,13 +155,22 @@ one-cycle overflow event for every change it sees. Two drops within one
 synchronizer window can therefore cancel out and raise no event.
 
 The lane domain takes rst_n through its own two-flop reset synchronizer
-with asynchronous clear. The core synchronizes the output of that
-synchronizer (lane reset state) with two more flops. While a lane is in
-reset, and until its release has been seen in core_clk, the core holds that
-lane's read pointer and its copy of the write pointer at zero and treats the
-lane as empty. The lane also shows empty while the core is in reset. A lane
-whose clock stopped with stale entries is then never read. A pop of an empty
-lane is ignored.
+with asynchronous clear. The core sees that synchronizer's output (lane
+reset state) through a release synchronizer: two core_clk flops that the
+lane reset clears at once and that release two core_clk edges after the
+lane's release, so a lane reset that begins and ends while core_clk is held
+is seen when core_clk runs again. While a lane is in reset, and until its
+release has been seen in core_clk, the core holds that lane's read pointer
+and its copy of the write pointer at zero and treats the lane as empty. The
+lane also shows empty while the core is in reset. A lane whose clock stopped
+with stale entries is then never read. A pop of an empty lane is ignored.
+
+The lane's synchronizer of the read pointer is not reset with the lane, so
+after its release the lane sees the core's pointer as it is. The lane
+writes no word, and counts no overflow, until that pointer is at zero, and
+from then on until its next reset. Both pointers therefore restart
+together, and no entry written before the lane's reset is read, even when
+the lane was reset while core_clk was held.
 
 The capture flops have no reset. A word captured at the lane clock edge that
 releases the lane's reset synchronizer is written into the FIFO at the next
@@ -279,8 +288,12 @@ words of that frame.
   accumulator is cleared. After reset, and after a calendar change of the
   tributary, the active and pending Cm are 0, so the tributary carries no
   data until a JC has been received in one whole multiframe.
-* Frame loss, multiframe loss and re-hunt leave Cm and the accumulators as
-  they are. After a relock in mid-multiframe they go on from their values.
+* Frame loss, multiframe loss and re-hunt leave Cm as it is. The place j of
+  a word in the period is known from a multiframe start to the next loss of
+  multiframe lock. After a relock in mid-multiframe a tributary whose active
+  Cm is below P_t therefore passes no word until the next multiframe start,
+  which clears its accumulator. One whose Cm equals P_t has every word as
+  data and goes on at once.
 * Each slot word of t adds Cm to the accumulator. If the sum reaches P_t the
   word is data and P_t is subtracted, otherwise the word is stuff. This is the
   data/stuff rule of ITU-T G.709 (generic mapping procedure annex), word j of
@@ -643,16 +656,16 @@ machine or other register takes part.
   registered marker mismatch and overflow events that open the clock gates
   of MARKER_ERRORS and OVERFLOWS, so the bit is set at the core_clk edge at
   which either counter counts.
-* It is cleared by ``alignment_clear = state == ACCESS && access_write &&
-  status_hit && access_wdata[21]``, where ``status_hit`` is the STATUS decode
+* It is cleared by ``alignment_clear = state == ACCESS && ring_ready_sync &&
+  access_write && status_hit && access_wdata[21]``, where ``status_hit`` is the STATUS decode
   ``low_page && offset == 8'h03``. The clear takes effect at the edge that
   ends ACCESS, at which the acknowledge toggles.
 * A set and a clear at the same edge leave the bit set, so a re-hunt is
   never lost to a clear. The next state is ``!rst && (alignment_set ||
   alignment_lost && !alignment_clear)``.
 * The lane reset event (``event_q[2]``) is left out. With every clock
-  running, its re-hunt comes only with the core's reset, which clears the
-  bit, so the term could not be seen at the ports.
+  running its re-hunt comes only with the core's reset, which clears the
+  bit. After a reset of the ring domain alone it leaves the bit as it was.
 * The read multiplexer gives the bit in STATUS bit 21. CONFIG gives
   ``REVISION`` in bits 11:8 beside N_TRIB in bits 7:0, whose bits 7:5 read
   0 at every accepted N_TRIB. ``REVISION`` is a constant of gfprx_regs: 0
@@ -821,7 +834,9 @@ the hop byte waits in the input register. A claimed packet is held while the
 access crosses to core_clk: a request toggle with held address, command and
 data, and an acknowledge toggle back with held read data, each through a
 two-flop synchronizer. The node then sends the packet on with the read data
-and the done bit.
+and the done bit. A claimed packet raises the request only while the
+acknowledge that the node sees equals its request toggle, and otherwise
+waits for that in a state of its own (Resets).
 
 Clocks
 ------
@@ -855,7 +870,8 @@ but differ in phase by up to 2.3 ns, and the design does not rely on their
 relation. The crossings are the lane FIFO pointers and read data, the lane
 reset state and overflow flags, the ring request and acknowledge toggles with
 their held data, the ring reset state, and rst_n into the lane and ring
-domains. ring_clk takes the
+domains. The lane and ring reset states reach core_clk as the asynchronous
+clear of the core's release synchronizers. ring_clk takes the
 lanes' uncertainty, because the requirements give none for it.
 
 The modes are ``func`` and ``shift``. In shift every clock port carries
@@ -871,20 +887,22 @@ rst_n is the only reset, active low.
   pipelined synchronous reset of three stages. Every core flop with a reset
   is cleared by the fifth core_clk edge after rst_n falls.
 * Lanes and ring. Each takes rst_n through its own two-flop synchronizer with
-  asynchronous clear, and its flops have a synchronous reset from it. These
-  ten flops are the only ones without scan, since ASAP7's scan flops have no
+  asynchronous clear, and its flops have a synchronous reset from it. The
+  core sees each of these five resets through a release synchronizer of two
+  core_clk flops that the reset clears asynchronously. These twenty flops
+  are the only ones without scan, since ASAP7's scan flops have no
   asynchronous reset, and every other flop has a synchronous reset or none.
 * A lane clock that stops keeps its domain in reset from rst_n until it runs
   again. The core treats that lane as empty until it sees the release.
 
 Minimum length. rst_n must stay low for 16 ring_clk cycles (64 ns) with all
-clocks running. The reset synchronizers assert at once. The core needs five
-core_clk edges (4.7 ns) to clear its flops, each lane one lane_clk edge
-(1.1 ns) and then two core_clk edges until the deskew sees the lane in
-reset, and the ring side three ring_clk edges (12 ns) to clear its flops and
-its acknowledge synchronizer. The longest is the ring's 12 ns, so 64 ns
-leaves room for a clock at its slowest. In the 1.2 GHz grade the core's
-five edges take 4.2 ns, and the length is unchanged.
+clocks running. The reset and release synchronizers assert at once. The
+core needs five core_clk edges (4.7 ns) to clear its flops, each lane one
+lane_clk edge (1.1 ns), and the ring side one ring_clk edge to clear its
+flops and then two more (8 ns) until its acknowledge synchronizer shows the
+core's cleared acknowledge, 13 ns in all. The longest is the ring's 13 ns,
+so 64 ns leaves room for a clock at its slowest. In the 1.2 GHz grade the
+core's five edges take 4.2 ns, and the length is unchanged.
 
 Release order is free. The domains leave reset in any order and each copes:
 
@@ -896,9 +914,28 @@ Release order is free. The domains leave reset in any order and each copes:
   core's toggle synchronizer is cleared with the core and takes the request
   after its release. A request in flight when rst_n falls is lost, and the
   ring master times out.
-* The core also synchronizes the ring domain's reset state and ignores the
-  request toggle until it has seen the ring's release. A ring_clk that
-  stopped across rst_n then cannot make the core replay a stale access.
+* The core's view of the ring domain's reset is a release synchronizer that
+  the ring's reset clears at once. From then until it has seen the ring's
+  release the core ignores the request toggle, holds its acknowledge toggle
+  at 0, the node's toggle after reset, and ends an access in progress. A
+  ring_clk that stopped across rst_n then cannot make the core replay a
+  stale access.
+
+Reset of the ring domain alone. rst_n low while core_clk is held resets the
+ring and lane domains, and with them the core's release synchronizers, but
+not the core. The core sees both resets when core_clk runs again:
+
+* Each lane's pointers restart as above. Deskew, if aligned, re-hunts once,
+  counted by LANE_RESETS. With the lane clocks running the lane FIFOs fill
+  and overflow while core_clk is held; that episode ends with the lanes'
+  reset and is not counted. Packets in flight are cut by the re-hunt.
+* The node, after its release, raises a request only while the acknowledge
+  that it sees equals its own request toggle, and its acknowledge
+  synchronizer is not reset with it. A packet claimed while the core still
+  holds an acknowledge of 1 waits in the node until the core returns it to
+  0, and is then served once, by a register access. The core never starts
+  an access that the master did not send.
+* The register file keeps its state, STATUS bit 21 included.
 
 No port accepts a transfer while its domain is in reset: lane words are
 ignored, out_valid and ring_out_valid are low.
@@ -1178,9 +1215,9 @@ Floorplan
 Scan
 ----
 
-Every flop but the ten reset synchronizer flops becomes a scan flop (SDFH,
-SDFL). The spare flops are scan flops too, but stay off the chains. Chains
-stay inside one clock domain, so they need no lockup latches: 8 core
+Every flop but the twenty reset and release synchronizer flops becomes a
+scan flop (SDFH, SDFL). The spare flops are scan flops too, but stay off the
+chains. Chains stay inside one clock domain, so they need no lockup latches: 8 core
 chains, one per lane and one for the ring, 13 in all. From release 2.0 the
 alignment-lost flop is on a core chain, so the core chains of a 2.0 layout
 hold one flop more than those of 1.4.1.
