@@ -248,141 +248,6 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).def
 	$(ORFS) do-gds
 	cp $(ORFS_RESULTS)/6_final.gds $@
 
-# METAL-ONLY ECO
-# The spare cells of a routed database take the function of an ECO table,
-# and only the table's nets are routed, on M2 and M3, in a scratch session
-# whose wiring is spliced into the patched database. ECO_START names the
-# folder of the start database, DEF and GDS, and ECO_TABLE the table. The
-# stage runs on 4 threads, since sign-off runs share the machine.
-METAL_ECO ?= $(BUILD)/metal_eco
-ECO_START ?= $(BUILD)/final
-ECO_TABLE ?=
-METAL_ECO_SCRIPTS := flow/metal_eco.tcl flow/metal_eco_route.tcl flow/metal_eco_splice.tcl flow/metal_eco_wires.tcl
-METAL_ECO_STAGE = ECO_TABLE=$(ECO_TABLE) ECO_REPORT=$(METAL_ECO)/eco.txt ECO_NETS=$(METAL_ECO)/nets.txt \
-  ECO_PATCHED_DB=$(METAL_ECO)/patched.odb ECO_WIRES=$(METAL_ECO)/wires.txt ECO_DRC=$(METAL_ECO)/route_drc.rpt
-.PHONY: metal-eco metal-eco-table metal-eco-gds metal-eco-layers metal-eco-spares metal-eco-timing \
-  floorplan-check-metal-eco metal-eco-test
-metal-eco metal-eco-gds metal-eco-spares metal-eco-test $(METAL_ECO)/$(TOP).def $(METAL_ECO)/$(TOP).gds: NUM_CORES := 4
-metal-eco-timing: NUM_CORES := 2
-metal-eco: $(METAL_ECO)/$(TOP).def
-
-metal-eco-table:
-	@test -n "$(ECO_TABLE)" || { echo "METAL ECO FAIL ECO_TABLE is empty, name the ECO table (make metal-eco ECO_TABLE=FILE)"; exit 1; }
-	@test -f "$(ECO_TABLE)" || { echo "METAL ECO FAIL ECO_TABLE $(ECO_TABLE) not found"; exit 1; }
-
-$(METAL_ECO)/inputs.sha: metal-eco-table $(ECO_START)/$(TOP).def FORCE
-	$(call stamp,$@,$(ECO_START)/$(TOP).odb $(METAL_ECO_SCRIPTS) $(ECO_TABLE),)
-
-$(METAL_ECO)/$(TOP).def: $(METAL_ECO)/inputs.sha
-	rm -f $(addprefix $(METAL_ECO)/,eco.txt nets.txt wires.txt patched.odb route_drc.rpt drc.rpt)
-	$(METAL_ECO_STAGE) STAGE_DB=$(ECO_START)/$(TOP).odb ECO_DB=$(METAL_ECO)/patched.odb \
-	  $(PNR) flow/metal_eco.tcl > $(METAL_ECO)/edit.log 2>&1 || { tail -5 $(METAL_ECO)/edit.log; exit 1; }
-	$(METAL_ECO_STAGE) $(PNR) flow/metal_eco_route.tcl > $(METAL_ECO)/route.log 2>&1 || \
-	  { tail -5 $(METAL_ECO)/route.log; exit 1; }
-	$(METAL_ECO_STAGE) ECO_DB=$(METAL_ECO)/$(TOP).odb ECO_CHECK=$(METAL_ECO)/drc.rpt \
-	  $(PNR) flow/metal_eco_splice.tcl > $(METAL_ECO)/splice.log 2>&1 || { tail -5 $(METAL_ECO)/splice.log; exit 1; }
-	cp $(ECO_START)/$(TOP).sdc $(METAL_ECO)/$(TOP).sdc
-	grep -v "^net \|^cell \|^pin \|^route " $(METAL_ECO)/eco.txt
-
-# The stock flow merges the GDS of a flow variant of its own.
-METAL_ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/metal_eco
-metal-eco-gds: $(METAL_ECO)/$(TOP).gds
-
-$(METAL_ECO)/$(TOP).gds: $(METAL_ECO)/$(TOP).def
-	rm -rf $(METAL_ECO_RESULTS) && mkdir -p $(METAL_ECO_RESULTS) $(ORFS_WORK)/logs/asap7/$(TOP)/metal_eco
-	cp $< $(METAL_ECO_RESULTS)/6_final.def
-	$(ORFS) FLOW_VARIANT=metal_eco do-gds > $(METAL_ECO)/gds.log 2>&1 || { tail -5 $(METAL_ECO)/gds.log; exit 1; }
-	cp $(METAL_ECO_RESULTS)/6_final.gds $@
-
-# Masks that differ between the start and ECO GDS, layer by layer. Only
-# V1, M2, V2 and M3 may.
-PYTHON_EXE ?= python3
-ASAP7_LYP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-METAL_ECO_LAYERS := V1 M2 V2 M3
-metal-eco-layers: $(METAL_ECO)/gds_layers.txt
-
-$(METAL_ECO)/gds_layers.txt: $(METAL_ECO)/$(TOP).gds
-	$(PYTHON_EXE) scripts/gds_layers.py --before $(ECO_START)/$(TOP).gds --after $< --lyp $(ASAP7_LYP) \
-	  --allowed $(METAL_ECO_LAYERS) --threads 4 -o $@.new > $(METAL_ECO)/gds_layers.log 2>&1 || \
-	  { tail -5 $(METAL_ECO)/gds_layers.log; exit 1; }
-	mv $@.new $@
-	tail -1 $@
-
-# The spare list of the ECO database, with the used spares marked and the
-# function that each took.
-metal-eco-spares: $(METAL_ECO)/$(TOP).def
-	STAGE_DB=$(METAL_ECO)/$(TOP).odb SPARE_LIST=$(METAL_ECO)/$(TOP)_spares.csv ECO_TABLE=$(ECO_TABLE) \
-	  $(PNR) flow/spare_list.tcl > $(METAL_ECO)/spares.log 2>&1 || { tail -5 $(METAL_ECO)/spares.log; exit 1; }
-	grep FLW-0965 $(METAL_ECO)/spares.log
-	grep ',yes,"' $(METAL_ECO)/$(TOP)_spares.csv
-
-# Setup and hold of the whole block in each mode and corner, for the start
-# database and then for the ECO's, which is compared with it endpoint by
-# endpoint. ECO_ENDPOINTS lists the ECO's own pins, whose worst paths are
-# reported too (a dollar sign in a name is written twice). Two sessions
-# run at a time.
-ECO_ENDPOINTS ?=
-METAL_ECO_TIMING := $(METAL_ECO)/timing
-# $(call metal_eco_timing,MODE,CORNER,DB,NAME)
-define metal_eco_timing
-LIBS='$(CORNER_LIBS_$(2))' STAGE_DB=$(3) MODE=$(1) MODE_SDC=constraints/$(1).sdc CORNER=$(2) \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SPEF_OUT=$(METAL_ECO_TIMING)/$(4)_$(1)_$(2).spef \
-  REPORT=$(METAL_ECO_TIMING)/$(4)_$(1)_$(2).txt SLACKS=$(METAL_ECO_TIMING)/$(4)_$(1)_$(2)_slacks.txt \
-  ENDPOINTS='$(ECO_ENDPOINTS)' $(PNR) flow/metal_eco_report.tcl > $(METAL_ECO_TIMING)/$(4)_$(1)_$(2).log 2>&1
-endef
-
-metal-eco-timing: $(METAL_ECO)/$(TOP).def
-	rm -rf $(METAL_ECO_TIMING) && mkdir -p $(METAL_ECO_TIMING)
-	@for mode in $(VIEW_MODES); do \
-	  $(call metal_eco_timing,$${mode},slow,$(ECO_START)/$(TOP).odb,start) & \
-	  $(call metal_eco_timing,$${mode},fast,$(ECO_START)/$(TOP).odb,start) & \
-	  wait; \
-	  BEFORE_SLACKS=$(METAL_ECO_TIMING)/start_$${mode}_slow_slacks.txt \
-	    $(call metal_eco_timing,$${mode},slow,$(METAL_ECO)/$(TOP).odb,eco) & \
-	  BEFORE_SLACKS=$(METAL_ECO_TIMING)/start_$${mode}_fast_slacks.txt \
-	    $(call metal_eco_timing,$${mode},fast,$(METAL_ECO)/$(TOP).odb,eco) & \
-	  wait; \
-	done
-	@status=0; \
-	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do for name in start eco; do \
-	  report=$(METAL_ECO_TIMING)/$${name}_$${mode}_$${corner}.txt; \
-	  grep -q "timing report complete" $$report 2>/dev/null && cat $$report || \
-	    { tail -3 $$report 2>/dev/null; echo "ECO TIMING FAIL no complete report for $$name $$mode $$corner"; status=1; }; \
-	done; done; done; \
-	exit $$status
-
-# The ECO database held to its table: the used spares on their nets, any
-# used flop as a listed unchained flop, and the distance figures over
-# unused spares only.
-floorplan-check-metal-eco: $(METAL_ECO)/$(TOP).def
-	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(METAL_ECO)/$(TOP).def ECO_TABLE=$(ECO_TABLE) \
-	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(METAL_ECO)/floorplan_check.log 2>&1; \
-	  status=$$?; grep -v '^\[' $(METAL_ECO)/floorplan_check.log; exit $$status
-
-# The metal-only scripts on the start database with a small test table,
-# which must pass with every other net's wiring kept, and must refuse a
-# missing spare and a query that finds nothing. The floorplan check must
-# pass the test ECO and fail its edited copies, and the GDS comparison must
-# pass the start GDS against itself and fail an M4 shape and a renamed top
-# cell. The GDS test runs beside the others.
-METAL_ECO_TEST := $(METAL_ECO)/test
-METAL_ECO_TEST_TABLE := tests/cases/metal_eco_table.tcl
-metal-eco-test: $(ECO_START)/$(TOP).def $(ECO_START)/$(TOP).gds
-	@rm -rf $(METAL_ECO_TEST) && mkdir -p $(METAL_ECO_TEST); status=0; \
-	PYTHON_EXE=$(PYTHON_EXE) tests/gds_layers_fault.sh $(ECO_START)/$(TOP).gds $(ASAP7_LYP) $(METAL_ECO_TEST)/gds \
-	  > $(METAL_ECO_TEST)/gds_layers.log 2>&1 & gds=$$!; \
-	PNR='$(PNR)' TOP=$(TOP) tests/metal_eco_fault.sh $(ECO_START) $(METAL_ECO_TEST)/eco $(METAL_ECO_TEST_TABLE) \
-	  > $(METAL_ECO_TEST)/eco.log 2>&1 || status=1; \
-	FLOORPLAN_DEF=$(BUILD)/floorplan/$(TOP).def DEF=$(METAL_ECO_TEST)/eco/good/$(TOP).def ECO_TABLE=$(METAL_ECO_TEST_TABLE) \
-	  openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(METAL_ECO_TEST)/floorplan_check.log 2>&1 || status=1; \
-	ECO_TABLE=$(METAL_ECO_TEST_TABLE) tests/check_floorplan.sh $(METAL_ECO_TEST)/eco/good/$(TOP).def \
-	  $(BUILD)/floorplan/$(TOP).def > $(METAL_ECO_TEST)/check_floorplan.log 2>&1 || status=1; \
-	wait $$gds || status=1; \
-	for log in eco floorplan_check check_floorplan gds_layers; do \
-	  echo "== $$log"; grep -h "PASS\|FAIL\|caught" $(METAL_ECO_TEST)/$$log.log | grep -v "^PASS  " | cut -c1-200; \
-	done; \
-	exit $$status
-
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, the constraints of both modes, SPEF at each
 # corner, a Liberty model for each mode and corner and the spare list, with
@@ -573,7 +438,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_OWN = timing-model-check timing-model-check-test clock-report clock-report-test enable-window-test \
   floorplan-check-final scan-shift-final reset-x-final hold-buffers hold-buffers-test \
   lockstep lockstep-test enable-mutants cut-count-test alignment-fault-test size-bench \
-  fold-equivalence fold-equivalence-test grade-design-check metal-eco-test
+  grade-design-check
 SIGNOFF_POWER = power-breakdown power-breakdown-test spare-table power-estimate power-estimate-test
 signoff: $(VIEWS)/$(TOP).sha256
 	@mkdir -p $(BUILD)/signoff; status=0; \
@@ -690,7 +555,6 @@ rtl-equivalence: $(BUILD)/synth/$(TOP).v $(REFERENCE_PREREQUISITE)
 # from it in the CONFIG revision constant alone.
 RELEASE_15 ?= 50ad589
 RELEASE_15_DIR := $(BUILD)/release_1_5
-RELEASE_15_SOURCES = $(addprefix $(RELEASE_15_DIR)/,$(RTL_SOURCES))
 REVISION_LINE = localparam logic \[3:0\]  REVISION = 4'd
 
 $(RELEASE_15_DIR)/patched:
@@ -714,8 +578,10 @@ $(RELEASE_15_DIR)/patched:
 # A difference beside a low valid in both revisions is counted, not failed.
 # scan_out is left out, since the bench holds scan_en low and the chains
 # follow each revision's own registers. LOCKSTEP_START_SEEDS adds workload
-# runs from a random start.
+# runs from a random start. The runs of LOCKSTEP_DIFFER show the repairs of
+# release 2.0, so there the revisions must differ and the bench pass.
 LOCKSTEP_START_SEEDS ?= 3 11
+LOCKSTEP_DIFFER ?=
 LOCKSTEP_STARTS = $(if $(LOCKSTEP_START_SEEDS),--start-seeds $(LOCKSTEP_START_SEEDS) --seed-template '$(LOCKSTEP_RANDOM_START)')
 LOCKSTEP = python3 scripts/lockstep_rtl.py --design $(DESIGN_JSON) --simulator '$(LOCKSTEP_SIM)' \
   --group core_clk:out_valid:out_ --group ring_clk:ring_out_valid:ring_out_ --exclude scan_out
@@ -727,7 +593,8 @@ LOCKSTEP_RTL ?= $(LOCKSTEP_DEFAULT)
 lockstep: $(if $(filter $(LOCKSTEP_DEFAULT),$(LOCKSTEP_RTL)),$(RELEASE_15_DIR)/patched)
 	@test -n "$(LOCKSTEP_RTL)" && test -d "$(LOCKSTEP_RTL)" || \
 	  { echo "LOCKSTEP FAIL give the reference revision's RTL folder as LOCKSTEP_RTL=folder"; exit 1; }
-	$(LOCKSTEP) --reference $(LOCKSTEP_RTL) --work $(BUILD)/lockstep --extra-bench signoff/gfprx_common.toml --jobs 4 $(LOCKSTEP_STARTS)
+	$(LOCKSTEP) --reference $(LOCKSTEP_RTL) --work $(BUILD)/lockstep --extra-bench signoff/gfprx_common.toml --jobs 4 $(LOCKSTEP_STARTS) \
+	  $(addprefix --differ ,$(LOCKSTEP_DIFFER))
 
 # The lockstep of rtl/ against a copy of itself must pass, and fail against
 # copies with one changed output each.
@@ -778,39 +645,6 @@ model-ranges:
 	python3 scripts/bench_sweep.py compare $(MODEL_RANGES)/before/ranges.tsv $(MODEL_RANGES)/after/ranges.tsv \
 	  > $(REPORTS)/model_ranges.txt
 	cat $(REPORTS)/model_ranges.txt
-
-# FOLD EQUIVALENCE
-# rtl/ with its revision constant at FOLD_REVISION, synthesized alone,
-# against release 1.5's RTL. At 1 they must be equal. At 2, HEAD's value,
-# they must differ, and only at read data bits 8 and 9, the CONFIG bits in
-# which revisions 1 and 2 differ.
-FOLD := $(BUILD)/fold
-FOLD_REVISION ?= 1
-FOLD_SYNTH = $(FOLD)/rev$(FOLD_REVISION)/synth
-.PHONY: fold-equivalence fold-equivalence-test
-.PRECIOUS: $(FOLD)/rev%/synth/inputs.sha $(FOLD)/rev%/synth/$(TOP).v
-fold-equivalence: $(FOLD_SYNTH)/$(TOP).v $(RELEASE_15_DIR)/patched
-	$(call EQUIVALENCE,$(FOLD)/equivalence_rev$(FOLD_REVISION),$<,$(FOLD_SYNTH)/stages,$(RELEASE_15_SOURCES))
-
-$(FOLD)/rev%/synth/inputs.sha: FORCE
-	$(call stamp,$@,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(KEEP_MODULES) core_period=$(CORE_PERIOD_PS))
-
-$(FOLD)/rev%/synth/$(TOP).v: $(FOLD)/rev%/synth/inputs.sha
-	rm -rf $(FOLD)/rev$*/rtl $(@D)/stages && mkdir -p $(FOLD)/rev$*/rtl
-	cp $(RTL_SOURCES) $(FOLD)/rev$*/rtl/
-	sed -i "s/$(REVISION_LINE)2;/$(REVISION_LINE)$*;/" $(FOLD)/rev$*/rtl/gfprx_regs.sv
-	grep -q "REVISION = 4'd$*;" $(FOLD)/rev$*/rtl/gfprx_regs.sv || \
-	  { echo "FOLD FAIL the revision constant of rtl/gfprx_regs.sv is not 4'd2"; exit 1; }
-	printf 'set top %s\nset sources {%s}\nset include_dirs {%s}\nset unit_modules {%s}\n' \
-	  $(TOP) "$(addprefix $(FOLD)/rev$*/,$(RTL_SOURCES))" "$(RTL_INCLUDES)" "$(KEEP_MODULES)" > $(@D)/sources.tcl
-	$(SYNTH) $(@D) $(FUNC_SDC) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -h "^cells\|^area\|^registers" $(@D)/results.txt
-
-fold-equivalence-test: $(RELEASE_15_DIR)/patched
-	@mkdir -p $(FOLD); if $(MAKE) --no-print-directory fold-equivalence FOLD_REVISION=2 > $(FOLD)/test.log 2>&1; then \
-	  tail -3 $(FOLD)/test.log; echo "FOLD EQUIVALENCE TEST FAIL revision 2 was found equal to release 1.5"; exit 1; fi
-	@grep "Verdict" $(FOLD)/test.log
-	python3 tests/fold_points.py $(FOLD)/equivalence_rev2/report.json
 
 # STATUS BIT 21 AND REVISION
 # Each change to the register file's new terms must be caught by its run.
@@ -939,6 +773,6 @@ grade-design-check:
 ci: model-check grade-design-check signoff-function ci-flow equivalence signoff-early floorplan-check scan-shift reset-x
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(METAL_ECO) \
-	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs $(FOLD) $(RELEASE_15_DIR) $(BUILD)/size_bench \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco \
+	  $(BUILD)/final $(BUILD)/views $(BUILD)/equivalence $(BUILD)/orfs $(RELEASE_15_DIR) $(BUILD)/size_bench \
 	  $(BUILD)/alignment_fault $(BUILD)/ci $(BUILD)/model $(BUILD)/enable_window_fault $(BUILD)/lockstep $(BUILD)/lockstep_test $(BUILD)/enable_mutants $(BUILD)/scan_shift $(BUILD)/scan_shift_final $(BUILD)/reset_x

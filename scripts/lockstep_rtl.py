@@ -355,7 +355,7 @@ def argument_file(run, repository, sources, work):
     return path
 
 
-def judge(log_text, status):
+def judge(log_text, status, differ=False):
     result = {"status": status, "bench": "none", "verdict": "none", "compared": 0}
     if re.search(r"^BENCH PASS\s*$", log_text, flags=re.M):
         result["bench"] = "pass"
@@ -370,7 +370,10 @@ def judge(log_text, status):
     groups = re.findall(r"^lockstep group (\w+) .*: (\d+) cycles compared, (\d+) mismatches, (\d+) idle differences\s*$",
                         log_text, flags=re.M)
     result["groups"] = {clock: tuple(map(int, figures)) for clock, *figures in groups}
-    result["passed"] = bool(status == 0 and result["bench"] == "pass" and result["verdict"] == "pass"
+    # A run named with --differ shows a change of the project RTL on purpose:
+    # its bench must pass on the project RTL and the revisions must differ.
+    wanted = "fail" if differ else "pass"
+    result["passed"] = bool(status == 0 and result["bench"] == "pass" and result["verdict"] == wanted
                             and result["groups"]
                             and all(compared > 0 for compared, _, _ in result["groups"].values()))
     return result
@@ -387,7 +390,7 @@ def run_one(run, template, top, work):
     started = time.monotonic()
     with open(log, "w") as handle:
         status = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT).returncode
-    result = judge(log.read_text(errors="replace"), status)
+    result = judge(log.read_text(errors="replace"), status, run.get("differ", False))
     result["seconds"] = time.monotonic() - started
     return run, result
 
@@ -395,7 +398,8 @@ def run_one(run, template, top, work):
 def report(run, result):
     groups_text = ", ".join(f"{clock} {compared}/{mismatches}/{idle}"
                             for clock, (compared, mismatches, idle) in result["groups"].items())
-    print(f"{'pass' if result['passed'] else 'FAIL'} {run['name']}: exit {result['status']}, "
+    print(f"{'pass' if result['passed'] else 'FAIL'} {run['name']}{' (must differ)' if run.get('differ') else ''}: "
+          f"exit {result['status']}, "
           f"bench {result['bench']}, lockstep {result['verdict']}, "
           f"cycles/mismatches/idle {groups_text or 'none'}, {result['seconds']:.0f} s", flush=True)
 
@@ -412,6 +416,8 @@ def main():
     parser.add_argument("--reset", default="rst_n")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", action="append", help="run only the named runs")
+    parser.add_argument("--differ", action="append", default=[],
+                        help="a run in which the revisions must differ, with the bench passing")
     parser.add_argument("--start-seeds", type=int, nargs="*", default=[],
                         help="also run the first bench run from a random start with each seed")
     parser.add_argument("--seed-template", default="", help="simulator options for a random start, with {seed} and {dut}")
@@ -489,7 +495,11 @@ def main():
         if unknown:
             fail("no such run: " + " ".join(sorted(unknown)))
         runs = [run for run in runs if run["name"] in options.only]
+    unknown = set(options.differ) - {run["name"] for run in runs}
+    if unknown:
+        fail("no such run to differ: " + " ".join(sorted(unknown)))
     for run in runs:
+        run["differ"] = run["name"] in options.differ
         run["arguments"] = argument_file(run, repository, sources, work)
 
     results = []
@@ -503,6 +513,8 @@ def main():
     # VERDICT
     failed = sorted(run["name"] for run, result in results if not result["passed"])
     for name in failed:
+        if name in options.differ:
+            print(f"{name}: the revisions were to differ here, with the bench passing")
         lines = (work / "runs" / name / "sim.log").read_text(errors="replace").splitlines()
         shown = [line for line in lines if re.match(r"lockstep mismatch |  \w+ new \S+ reference ", line)][:12]
         print(f"{name}:")
@@ -511,7 +523,9 @@ def main():
     if failed:
         print(f"LOCKSTEP FAIL {len(failed)} of {len(results)} runs: {' '.join(failed)}")
         sys.exit(1)
-    print(f"LOCKSTEP PASS {len(results)} runs, {compared} cycles compared")
+    differing = sum(1 for run, _ in results if run["differ"])
+    print(f"LOCKSTEP PASS {len(results)} runs, {compared} cycles compared"
+          + (f", {differing} of them differing as named" if differing else ""))
 
 
 if __name__ == "__main__":
