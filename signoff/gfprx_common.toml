@@ -82,6 +82,20 @@ timescale = "1ns/1ps"
 plusargs = ["+test=alignment_events", "+test=alignment_overflow", "+test=alignment_window",
             "+test=alignment_resets", "+test=revision"]
 
+# RELOCK WITH CM BELOW P_T
+# Three channels at a Cm of 85% to 95% of P_t, and one loss of the
+# multiframe early in a multiframe: a wrong OMFI, a frame start without its
+# marker or a stray marker on one lane. Besides the model, every packet that
+# leaves without out_error must equal a client frame sent on its channel.
+[[extra_bench]]
+top = "gfprx_power_tb"
+files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fakeregfile_128x64.sv",
+         "macros/fakeregfile_64x64.sv", "model/gfprx_model_pkg.sv", "tb/gfprx_tb_pkg.sv",
+         "tb_power/gfprx_power_tb.sv"]
+inc = ["tb_power"]
+timescale = "1ns/1ps"
+plusargs = ["+test=relock_omfi", "+test=relock_frame", "+test=relock_marker"]
+
 # COVERAGE
 # Release 1.3 clocks the standby calendar only in reset and in the cycle of a
 # calendar write, and a calendar write needs an address below slot 20, so

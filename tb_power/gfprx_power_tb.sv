@@ -270,6 +270,7 @@ module gfprx_power_tb;
   // WORD SOURCE
   bit     source_on;
   bit     feed_model;
+  int     lane_idle_percent;       // source steps without a word
   longint source_step = -1;
   longint source_words;
   int     insert_idle;             // idle steps before the word 0 of one multiframe
@@ -393,7 +394,7 @@ module gfprx_power_tb;
     source_step++;
     entry = '0;
     entry.step = source_step;
-    if (!source_on) begin
+    if (!source_on || (lane_idle_percent > 0 && bench_random.chance(lane_idle_percent))) begin
       lane_fifo.push_back(entry);
       feed_model_backlog();
       return;
@@ -480,6 +481,7 @@ module gfprx_power_tb;
   longint held_cycles;             // cycles with a word offered and not taken
   int     take_gap;                // cycles since the last word was taken
   longint gap_words;               // words taken after 50 cycles or more without one
+  bit     sent_check_on;           // taken words also go to the check against the frames sent
 
   function automatic void clear_port_counts();
     port_words = 0;
@@ -519,6 +521,9 @@ module gfprx_power_tb;
         entry.count = out_bytes;
         entry.at = now_ps();
         output_backlog.push_back(entry);
+        if (sent_check_on) begin
+          sent_check_word(entry);
+        end
         port_words++;
         if (take_gap >= 50) begin
           gap_words++;
@@ -958,6 +963,7 @@ module gfprx_power_tb;
   `include "gfprx_power_commit.svh"
   `include "gfprx_power_tests.svh"
   `include "gfprx_power_alignment.svh"
+  `include "gfprx_power_relock.svh"
 
   // RUN SELECTION
   initial begin
@@ -1008,6 +1014,9 @@ module gfprx_power_tb;
       "alignment_window": test_alignment_window();
       "alignment_resets": test_alignment_resets();
       "revision":      test_revision();
+      "relock_omfi":   test_relock_omfi();
+      "relock_frame":  test_relock_frame();
+      "relock_marker": test_relock_marker();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
