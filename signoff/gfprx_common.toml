@@ -96,6 +96,20 @@ inc = ["tb_power"]
 timescale = "1ns/1ps"
 plusargs = ["+test=relock_omfi", "+test=relock_frame", "+test=relock_marker"]
 
+# RING AND LANE DOMAINS RESET ALONE
+# rst_n while core_clk is held: an access sent in the ring node's first
+# cycle after the ring's release, at both parities of the access count, a
+# clearing STATUS write as the last access, and lane resets in traffic at
+# sixteen words of an ODUC frame with every packet checked byte for byte.
+[[extra_bench]]
+top = "gfprx_power_tb"
+files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fakeregfile_128x64.sv",
+         "macros/fakeregfile_64x64.sv", "model/gfprx_model_pkg.sv", "tb/gfprx_tb_pkg.sv",
+         "tb_power/gfprx_power_tb.sv"]
+inc = ["tb_power"]
+timescale = "1ns/1ps"
+plusargs = ["+test=domain_ring", "+test=domain_lanes"]
+
 # COVERAGE
 # Release 1.3 clocks the standby calendar only in reset and in the cycle of a
 # calendar write, and a calendar write needs an address below slot 20, so

@@ -964,6 +964,7 @@ module gfprx_power_tb;
   `include "gfprx_power_tests.svh"
   `include "gfprx_power_alignment.svh"
   `include "gfprx_power_relock.svh"
+  `include "gfprx_power_domain.svh"
 
   // RUN SELECTION
   initial begin
@@ -1017,6 +1018,8 @@ module gfprx_power_tb;
       "relock_omfi":   test_relock_omfi();
       "relock_frame":  test_relock_frame();
       "relock_marker": test_relock_marker();
+      "domain_ring":   test_domain_ring();
+      "domain_lanes":  test_domain_lanes();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
