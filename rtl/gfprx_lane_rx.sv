@@ -49,11 +49,17 @@ module gfprx_lane_rx (
   end
 
   // WRITE SIDE
-  // The read pointer's synchronizer runs through the lane reset, so that
-  // after its release the lane sees the core's pointer as it is. The lane
-  // starts writing once that pointer is at zero, which the core holds from
-  // the moment it sees the lane reset, even if core_clk was held meanwhile.
+  // After its reset the lane starts writing once the core's read pointer is
+  // at zero and the core has clocked since it saw the lane reset, or has
+  // seen the release: with core_clk running that holds at the release, and
+  // after a lane reset inside a hold of core_clk only once core_clk runs
+  // again, whatever pointer the hold left. The synchronizers run through
+  // the lane reset, so that they show the core as it is at the release.
   logic [4:0] read_gray_lane;
+  logic [1:0] core_state;
+  logic       hold_seen;
+  logic       core_seen;
+  logic       core_ready;
   logic       in_step;
   logic       started;
   logic       lane_on;
@@ -70,7 +76,17 @@ module gfprx_lane_rx (
     .q   (read_gray_lane)
   );
 
-  assign in_step = (read_gray_lane == 5'd0);
+  gfprx_sync #(
+    .WIDTH (2)
+  ) u_core_sync (
+    .clk (lane_clk),
+    .rst (1'b0),
+    .d   ({hold_seen, ready}),
+    .q   (core_state)
+  );
+
+  assign {core_seen, core_ready} = core_state;
+  assign in_step = (read_gray_lane == 5'd0) & (core_seen | core_ready);
   assign lane_on = started | in_step;
   assign full = (write_gray == {~read_gray_lane[4:3], read_gray_lane[2:0]});
   assign write = capture_valid & lane_rst_n & lane_on & ~full;
@@ -128,6 +144,12 @@ module gfprx_lane_rx (
   // seen, so a lane whose clock stopped over stale entries is never read,
   // and a lane reset inside a hold of core_clk restarts both pointers.
   assign core_hold = core_rst | ~ready;
+
+  // Set by a core_clk edge that finds the lane reset seen and its release
+  // not yet, at which the read pointer is held at zero.
+  always_ff @(posedge core_clk) begin
+    hold_seen <= ~ready;
+  end
 
   // READ SIDE
   logic [4:0] write_gray_core;
