@@ -165,12 +165,17 @@ and its copy of the write pointer at zero and treats the lane as empty. The
 lane also shows empty while the core is in reset. A lane whose clock stopped
 with stale entries is then never read. A pop of an empty lane is ignored.
 
-The lane's synchronizer of the read pointer is not reset with the lane, so
-after its release the lane sees the core's pointer as it is. The lane
-writes no word, and counts no overflow, until that pointer is at zero, and
-from then on until its next reset. Both pointers therefore restart
-together, and no entry written before the lane's reset is read, even when
-the lane was reset while core_clk was held.
+After its reset the lane writes no word, and counts no overflow, until it
+sees the core's read pointer at zero together with either ``hold_seen`` (a
+core flop set by each core_clk edge at which the core sees the lane in
+reset and its release not yet) or the core's view of its release. From then
+on it writes until its next reset. The three reach the lane through
+synchronizers that are not reset with it, so they show the core as it is
+at the release. With core_clk running, the core has clocked through the
+lane reset, and the word after the release is written as before. After a
+lane reset inside a hold of core_clk the lane waits until core_clk runs
+again, whatever pointer the hold left. Both pointers therefore restart
+together, and no entry written before the lane's reset is read.
 
 The capture flops have no reset. A word captured at the lane clock edge that
 releases the lane's reset synchronizer is written into the FIFO at the next
@@ -871,7 +876,8 @@ relation. The crossings are the lane FIFO pointers and read data, the lane
 reset state and overflow flags, the ring request and acknowledge toggles with
 their held data, the ring reset state, and rst_n into the lane and ring
 domains. The lane and ring reset states reach core_clk as the asynchronous
-clear of the core's release synchronizers. ring_clk takes the
+clear of the core's release synchronizers, and the core's view of each lane
+reset goes back into its lane clock. ring_clk takes the
 lanes' uncertainty, because the requirements give none for it.
 
 The modes are ``func`` and ``shift``. In shift every clock port carries

@@ -160,6 +160,11 @@ from = ["u_lane*.overflow_toggle"]
 reason = "the lane overflow toggle, into core_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.u_ready_sync.released", "u_lane*.hold_seen"]
+reason = "the core's view of the lane reset, back into the lane clock, where the lane waits for it after its reset"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_lane*.u_lane_reset.rst_n_sync", "u_ring.u_ring_reset.rst_n_sync"]
 reason = "the lane and ring reset states clear the core's release synchronizers asynchronously, which release two core_clk edges later"
