@@ -202,14 +202,18 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 flow_setting = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk)
 # Fill comes back in all three Vt flavours, as the stock fill step places it.
 # Hold slack under the margin counts as a miss, since sign-off's extraction
-# read hold up to 1.2 ps lower than the stage's own (run P1).
+# read hold up to 1.2 ps lower than the stage's own (run P1). Setup under
+# its margin counts too: sign-off's record of release 1.4 allows the worst
+# setup slack at SS 18.8 ps below its +67.2 ps, so +48.4 ps, and the
+# stage's own extraction read setup 4.4 ps below sign-off's (run S13).
 ECO_FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_HOLD_MARGIN_PS := 3
+ECO_SETUP_MARGIN_PS := 55
 eco: $(BUILD)/eco/$(TOP).odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(BUILD)/route/drc.rpt $(FLOW_SETTINGS) flow/eco.tcl flow/global_route.tcl,$(SLOW_LIBS) $(FAST_LIBS) \
-	  $(ECO_FILL_CELLS) $(ECO_HOLD_MARGIN_PS) $(STAGE_SETTINGS))
+	  $(ECO_FILL_CELLS) $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS) $(STAGE_SETTINGS))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	rm -f $(@D)/drc.rpt $(@D)/eco.txt
@@ -217,7 +221,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	  STAGE_DB=$(BUILD)/route/$(TOP).odb STAGE_SDC=$(BUILD)/route/$(TOP).sdc ROUTE_DRC=$(BUILD)/route/drc.rpt \
 	  ECO_DB=$@ ECO_DRC=$(@D)/drc.rpt ECO_REPORT=$(@D)/eco.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules FILL_CELLS='$(ECO_FILL_CELLS)' \
-	  HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) DONT_USE_CELLS='$(DONT_USE_CELLS)' MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
+	  HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) DONT_USE_CELLS='$(DONT_USE_CELLS)' MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER) \
 	  MIN_CLK_ROUTING_LAYER=$(call flow_setting,MIN_CLK_ROUTING_LAYER) \
 	  $(PNR) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -5 $(@D)/eco.log; exit 1; }
 	cp $(BUILD)/route/$(TOP).sdc $(@D)/$(TOP).sdc

@@ -34,10 +34,11 @@ proc signal_nets {inst} {
 }
 
 # TIMING TARGETS
-# Setup and hold on extracted wires at both corners. Endpoints that miss,
-# or hold within the margin, are repaired, the new cells placed and their
-# nets routed below.
+# Setup and hold on extracted wires at both corners. Endpoints under the
+# setup or hold margin are repaired, the new cells placed and their nets
+# routed below.
 set hold_margin $::env(HOLD_MARGIN_PS)
+set setup_margin $::env(SETUP_MARGIN_PS)
 proc timing_figures {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file rootname $::env(ECO_DB)].spef
@@ -57,7 +58,7 @@ set figures [timing_figures]
 set timing_misses 0
 foreach {corner setup hold} $figures {
   note [format "before  %-5s setup %8.1f ps  hold %8.1f ps" $corner $setup $hold]
-  if {$setup < 0 || $hold < $hold_margin} {
+  if {$setup < $setup_margin || $hold < $hold_margin} {
     incr timing_misses
   }
 }
@@ -69,7 +70,7 @@ if {$timing_misses} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -hold -hold_margin $hold_margin
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
   detailed_placement
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -79,7 +80,7 @@ if {$timing_misses} {
   }
   note "timing: [llength [lsort -unique $touched_nets]] nets of new or resized cells to route again"
 } else {
-  note "timing: no endpoint misses or hold under the margin at either corner"
+  note "timing: no setup or hold under the margins at either corner"
 }
 
 # DRC TARGETS
