@@ -101,6 +101,9 @@ plusargs = ["+test=relock_omfi", "+test=relock_frame", "+test=relock_marker"]
 # cycle after the ring's release, at both parities of the access count, a
 # clearing STATUS write as the last access, and lane resets in traffic at
 # sixteen words of an ODUC frame with every packet checked byte for byte.
+# domain_lanes_zero stops core_clk where every lane's read pointer is zero,
+# three times with a frame start among the 16 words that the lanes capture
+# after their release.
 [[extra_bench]]
 top = "gfprx_power_tb"
 files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fakeregfile_128x64.sv",
@@ -108,7 +111,7 @@ files = ["macros/ICGx1_ASAP7_75t_R.sv", "macros/fakeram_256x128.sv", "macros/fak
          "tb_power/gfprx_power_tb.sv"]
 inc = ["tb_power"]
 timescale = "1ns/1ps"
-plusargs = ["+test=domain_ring", "+test=domain_lanes"]
+plusargs = ["+test=domain_ring", "+test=domain_lanes", "+test=domain_lanes_zero"]
 
 # COVERAGE
 # Release 1.3 clocks the standby calendar only in reset and in the cycle of a

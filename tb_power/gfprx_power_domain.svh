@@ -326,8 +326,9 @@ end
 // deskew reads a chosen word of the ODUC frame, while the lane clocks and
 // lane data keep running, so the lanes reset and restart during the stop.
 // The core must see the lanes' reset when core_clk runs again: LANE_RESETS
-// counts the re-hunt once, OVERFLOWS does not count and STATUS bit 21 stays
-// clear. Every packet is checked byte for byte at the port and by the model.
+// counts the re-hunt once, OVERFLOWS does not count, FRAME_LOSSES does not
+// change and STATUS bit 21 stays clear. Every packet is checked byte for
+// byte at the port and by the model.
 //
 // The model re-hunts in place of the first word not read before the stop.
 // A word captured at lane edge L is written at L + 1 lane cycle, passes two
@@ -338,16 +339,53 @@ end
 // start captured at least RESUME_MARGIN_PS after core_clk runs again. The
 // lanes wait for the core before they write, so a frame start captured
 // during the stop is lost. The chosen words keep every frame start out of
-// that margin and out of the first RELEASE_MARGIN_PS after rst_n rises,
-// where a lane whose read pointer happens to be zero may write, so that the
-// model never has to guess.
+// that margin and out of the first RELEASE_MARGIN_PS after rst_n rises, as
+// the lanes leave reset, so that the model never has to guess.
 localparam int LANE_STOPS = 16;
 localparam longint STOP_SPACING_PS = 20000000;
 localparam longint RESUME_MARGIN_PS = 40000;
 localparam longint RELEASE_MARGIN_PS = 30000;
+localparam longint QUIET_LEAD_PS = 5000;
 int stop_words [LANE_STOPS] = '{0, 1, 62, 125, 239, 300, 360, 420, 478, 540, 640, 717, 770, 805, 880, 955};
 
-task automatic lane_stop(int number, int word, inout int lane_resets);
+typedef struct {
+  int first_word;                // frame words that the last word read may be
+  int last_word;
+  bit zero;                      // every read pointer at zero after that read
+  int held_first;                // word numbers after the lanes' release that hold a frame start, or -1
+  int held_last;
+} lane_stop_t;
+
+function automatic longint captured_at(longint step);
+  return step_ps(step) + capture_offset_ps;
+endfunction
+
+// First source step whose word is captured at or after a time.
+function automatic longint step_captured_from(longint at);
+  return (at - SOURCE_PHASE_PS - capture_offset_ps + LANE_PS - 1) / LANE_PS;
+endfunction
+
+// The first frame start captured after rst_n rises, as a word number from
+// the lanes' release at the second lane edge after the rise. Word 0 is the
+// one captured at that edge, and -1 the one at the edge before.
+function automatic longint held_frame_start(longint last_read, int last_index, longint rise);
+  longint first;
+  first = step_captured_from(rise + 1);
+  return (FRAME_WORDS - (longint'(last_index) + first - last_read) % FRAME_WORDS) % FRAME_WORDS - 1;
+endfunction
+
+// A stop wants that frame start among the lanes' first words or out of the
+// release margin. A zero stop that wants neither carries no words there.
+function automatic bit held_start_ok(lane_stop_t plan, longint last_read, int last_index, longint rise);
+  longint held;
+  held = held_frame_start(last_read, last_index, rise);
+  if (plan.held_first >= 0) begin
+    return held >= plan.held_first && held <= plan.held_last;
+  end
+  return plan.zero || captured_at(step_captured_from(rise + 1) + held + 1) >= rise + RELEASE_MARGIN_PS;
+endfunction
+
+task automatic lane_stop(int number, lane_stop_t plan, inout int lane_resets);
   longint last_read;
   longint write_at;
   longint stop_at;
@@ -355,10 +393,15 @@ task automatic lane_stop(int number, int word, inout int lane_resets);
   longint capture;
   longint sync_step;
   longint step;
+  longint words;
+  longint held;
   int last_index;
   bit [31:0] value;
+  bit [31:0] frame_losses;
   model_entry_t entry;
   model_entry_t kept[$];
+
+  reg_read(REG_FRAME_LOSSES, frame_losses);
 
   // An even count leaves the acknowledge at 0 for the ring's reset.
   if (ring_accesses % 2 != 0) begin
@@ -368,12 +411,14 @@ task automatic lane_stop(int number, int word, inout int lane_resets);
   // the last word read before the stop, in a frame where the writes of it
   // and of the next word fall clear of core_clk edges
   forever begin
-    while (step_index(source_step + 40) != word) begin
-      @(stepped);
-    end
     last_read = source_step + 40;
-    write_at = step_ps(last_read) + capture_offset_ps + LANE_PS;
-    if (core_edge_distance(write_at) > EDGE_MARGIN_PS && core_edge_distance(write_at + LANE_PS) > EDGE_MARGIN_PS) begin
+    last_index = step_index(last_read);
+    write_at = captured_at(last_read) + LANE_PS;
+    stop_at = core_edge_after(write_at) + 2 * core_ps;
+    if (last_index >= plan.first_word && last_index <= plan.last_word
+        && core_edge_distance(write_at) > EDGE_MARGIN_PS && core_edge_distance(write_at + LANE_PS) > EDGE_MARGIN_PS
+        && (!plan.zero || 5'(last_read - first_word_step + 1) == 5'd0)
+        && held_start_ok(plan, last_read, last_index, stop_at + STOP_FALL_PS + STOP_LOW_PS)) begin
       break;
     end
     @(stepped);
@@ -382,8 +427,14 @@ task automatic lane_stop(int number, int word, inout int lane_resets);
   hold_commit_before = 0;
   hold_commit_after = 0;
   hold_step = source_step + 1;
-  last_index = step_index(last_read);
-  stop_at = core_edge_after(write_at) + 2 * core_ps;
+
+  // no words while the lanes start
+  if (plan.zero) begin
+    quiet_first = step_captured_from((plan.held_first < 0 ? stop_at + STOP_FALL_PS + STOP_LOW_PS : stop_at + STOP_RUN_PS)
+                                     - QUIET_LEAD_PS);
+    quiet_last = step_captured_from(stop_at + STOP_RUN_PS + core_ps + RESUME_MARGIN_PS) - 1;
+  end
+
   wait_until_ps(stop_at - core_ps / 2);
   @(posedge core_clk);
   if (now_ps() != stop_at) begin
@@ -394,27 +445,38 @@ task automatic lane_stop(int number, int word, inout int lane_resets);
   pulse_while_stopped(0, 0);
   @(posedge core_clk);
   restart_ps = now_ps();
+  held = held_frame_start(last_read, last_index, rise_ps);
+  if (plan.held_first >= 0 && (held < plan.held_first || held > plan.held_last)) begin
+    fail($sformatf("stop %0d: the first frame start after rst_n rises is word %0d from the lanes' release, expected %0d to %0d",
+                   number, held, plan.held_first, plan.held_last));
+  end
 
   // the frame start that the lanes take first
   sync_step = -1;
-  step = last_read + 1;
-  while (sync_step < 0) begin
-    if ((last_index + step - last_read) % FRAME_WORDS == 0) begin
-      capture = step_ps(step) + capture_offset_ps;
+  words = 0;
+  for (step = last_read + 1; sync_step < 0; step++) begin
+    if (step >= quiet_first && step <= quiet_last) begin
+      continue;
+    end
+    words++;
+    if ((last_index + words) % FRAME_WORDS == 0) begin
+      capture = captured_at(step);
       if (capture >= restart_ps + RESUME_MARGIN_PS) begin
         sync_step = step;
       end else if (capture > restart_ps - LANE_PS) begin
         fail($sformatf("stop %0d: a frame start is captured %0.3f ns after core_clk runs again, inside the margin",
                        number, (capture - restart_ps) / 1000.0));
-      end else if (capture > rise_ps && capture < rise_ps + RELEASE_MARGIN_PS) begin
+      end else if (plan.held_first < 0 && capture > rise_ps && capture < rise_ps + RELEASE_MARGIN_PS) begin
         fail($sformatf("stop %0d: a frame start is captured %0.3f ns after rst_n rises, as the lanes leave reset",
                        number, (capture - rise_ps) / 1000.0));
       end
     end
-    step++;
   end
-  $display("stop %0d: core_clk stopped at %0.3f us after frame word %0d, the lanes sync on a frame start captured %0.3f ns after it runs again",
-           number, stop_edge_ps / 1.0e6, last_index, (step_ps(sync_step) + capture_offset_ps - restart_ps) / 1000.0);
+  $display("stop %0d: core_clk stopped at %0.3f us after frame word %0d%0s, the lanes sync on a frame start captured %0.3f ns after it runs again",
+           number, stop_edge_ps / 1.0e6, last_index,
+           !plan.zero ? "" : plan.held_first < 0 ? " with the read pointers at 0 by the word count"
+                      : $sformatf(" with the read pointers at 0 by the word count and a frame start at word %0d after the lanes' release", held),
+           (captured_at(sync_step) - restart_ps) / 1000.0);
   while (source_step < sync_step) begin
     @(stepped);
   end
@@ -437,12 +499,11 @@ task automatic lane_stop(int number, int word, inout int lane_resets);
   reg_expect(REG_LANE_RESETS, 32'hFFFF_FFFF, 32'(lane_resets), $sformatf("LANE_RESETS after stop %0d", number));
   reg_expect(REG_OVERFLOWS, 32'hFFFF_FFFF, 32'h0, $sformatf("OVERFLOWS after stop %0d", number));
   reg_expect(REG_MARKER_ERRORS, 32'hFFFF_FFFF, 32'h0, $sformatf("MARKER_ERRORS after stop %0d", number));
+  reg_expect(REG_FRAME_LOSSES, 32'hFFFF_FFFF, frame_losses, $sformatf("FRAME_LOSSES after stop %0d", number));
   reg_expect(REG_STATUS, STATUS_LOST, 32'h0, $sformatf("STATUS after stop %0d", number));
 endtask
 
-task automatic test_domain_lanes();
-  int lane_resets;
-  watchdog_us = 500.0;
+task automatic start_lane_traffic();
   bring_up();
   calendar_round_robin(4);
   new_stream(17, 40);
@@ -454,19 +515,72 @@ task automatic test_domain_lanes();
   wait_multiframe(2);
   model.resync_slack = 3;
   wait_synced(0, 3, 12);
-  lane_resets = 0;
-  for (int n = 0; n < LANE_STOPS; n++) begin
-    if (n > 0) begin
-      wait_until_ps(stop_edge_ps + STOP_SPACING_PS - 1000000);
-    end
-    lane_stop(n, stop_words[n], lane_resets);
-  end
+endtask
+
+task automatic finish_lane_traffic(int least_whole);
   wait_frames(4);
   finish_traffic(0, 3, 12);
   reg_expect(REG_FRAME_LOSSES, 32'hFFFF_FFFF, 32'(model.frame_losses), "FRAME_LOSSES after the stops");
   reg_expect(REG_MULTIFRAME_LOSSES, 32'hFFFF_FFFF, 32'(model.multiframe_losses), "MULTIFRAME_LOSSES after the stops");
   $display("%0d packets compared whole at the port, %0d cut", checked_whole, checked_cut);
-  if (checked_whole < 1000) begin
+  if (checked_whole < least_whole) begin
     fail($sformatf("only %0d whole packets compared", checked_whole));
   end
+endtask
+
+task automatic test_domain_lanes();
+  int lane_resets;
+  watchdog_us = 500.0;
+  start_lane_traffic();
+  lane_resets = 0;
+  for (int n = 0; n < LANE_STOPS; n++) begin
+    if (n > 0) begin
+      wait_until_ps(stop_edge_ps + STOP_SPACING_PS - 1000000);
+    end
+    lane_stop(n, '{stop_words[n], stop_words[n], 0, -1, -1}, lane_resets);
+  end
+  finish_lane_traffic(1000);
+endtask
+
+// LANE RESETS AT A READ POINTER OF ZERO
+// As domain_lanes, but every stop follows a core_clk edge after which the
+// read pointer of every lane is zero. A lane that started on that pointer
+// alone would write during the stop, fill its FIFO and go on after a gap.
+// In the first stop and every second one after it, the first frame start
+// after rst_n rises also lies within the 16 words that the lanes capture
+// from their release on, so that such a lane would lock on it and lose the
+// frame after the gap. The lanes must wait for core_clk instead, and the
+// counters, STATUS and every packet are checked as in domain_lanes.
+//
+// The pointers are not seen at the ports, so the bench counts the words
+// written since the lanes started. A lane that has started writes every
+// word, so the count holds from the first word after a gap in which the
+// lanes start: the one before the stream, and one in each stop. After a
+// stop with a frame start among the lanes' first words the gap runs from
+// QUIET_LEAD_PS before core_clk runs again to RESUME_MARGIN_PS after it.
+// A lane that wrote during that stop would be 16 words ahead, so in the
+// stop after it the gap starts QUIET_LEAD_PS before rst_n rises, and every
+// lane starts in it whenever it starts.
+localparam int ZERO_STOPS = 6;
+lane_stop_t zero_stops [ZERO_STOPS] = '{
+  '{0, FRAME_WORDS - 1, 1, 1, 4},
+  '{0, 31, 1, -1, -1},
+  '{0, FRAME_WORDS - 1, 1, 6, 10},
+  '{300, 331, 1, -1, -1},
+  '{0, FRAME_WORDS - 1, 1, 11, 14},
+  '{640, 671, 1, -1, -1}
+};
+
+task automatic test_domain_lanes_zero();
+  int lane_resets;
+  watchdog_us = 300.0;
+  start_lane_traffic();
+  lane_resets = 0;
+  for (int n = 0; n < ZERO_STOPS; n++) begin
+    if (n > 0) begin
+      wait_until_ps(stop_edge_ps + STOP_SPACING_PS - 1000000);
+    end
+    lane_stop(n, zero_stops[n], lane_resets);
+  end
+  finish_lane_traffic(1000);
 endtask

@@ -282,6 +282,10 @@ module gfprx_power_tb;
   bit     loss_marker;             // clears every lane's marker on the next frame start, and tells the model
   int     dead_words;              // lane 1 carries none of these words, and the model skips them after a re-hunt
   bit     dead_noted;
+  longint quiet_first = -1;        // steps from this one to quiet_last carry no word
+  longint quiet_last = -1;
+  longint first_word_step = -1;    // first word after the last step without one
+  bit     word_gap = 1;
   event   stepped;
 
   // A re-hunt word lies at least 24 words past a frame start and 26 before
@@ -394,16 +398,23 @@ module gfprx_power_tb;
     source_step++;
     entry = '0;
     entry.step = source_step;
-    if (!source_on || (lane_idle_percent > 0 && bench_random.chance(lane_idle_percent))) begin
+    if (!source_on || (lane_idle_percent > 0 && bench_random.chance(lane_idle_percent))
+        || (source_step >= quiet_first && source_step <= quiet_last)) begin
+      word_gap = 1;
       lane_fifo.push_back(entry);
       feed_model_backlog();
       return;
     end
     if (insert_idle > 0 && start_word_next() && gen.multiframe_count + 1 == insert_multiframe) begin
       insert_idle--;
+      word_gap = 1;
       lane_fifo.push_back(entry);
       feed_model_backlog();
       return;
+    end
+    if (word_gap) begin
+      first_word_step = source_step;
+      word_gap = 0;
     end
     if (rehunt_armed && gen.word_index >= REHUNT_FIRST_INDEX && gen.word_index <= REHUNT_LAST_INDEX) begin
       rehunt_step = source_step;
@@ -1020,6 +1031,7 @@ module gfprx_power_tb;
       "relock_marker": test_relock_marker();
       "domain_ring":   test_domain_ring();
       "domain_lanes":  test_domain_lanes();
+      "domain_lanes_zero": test_domain_lanes_zero();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
