@@ -585,7 +585,7 @@ $(RELEASE_15_DIR)/patched:
 # runs from a random start. The runs of LOCKSTEP_DIFFER show the repairs of
 # release 2.0, so there the revisions must differ and the bench pass.
 LOCKSTEP_START_SEEDS ?= 3 11
-LOCKSTEP_DIFFER ?= relock_omfi relock_frame relock_marker domain_ring domain_lanes
+LOCKSTEP_DIFFER ?= relock_omfi relock_frame relock_marker domain_ring domain_lanes domain_lanes_zero
 LOCKSTEP_STARTS = $(if $(LOCKSTEP_START_SEEDS),--start-seeds $(LOCKSTEP_START_SEEDS) --seed-template '$(LOCKSTEP_RANDOM_START)')
 LOCKSTEP = python3 scripts/lockstep_rtl.py --design $(DESIGN_JSON) --simulator '$(LOCKSTEP_SIM)' \
   --group core_clk:out_valid:out_ --group ring_clk:ring_out_valid:ring_out_ --exclude scan_out

@@ -89,6 +89,12 @@ grep -h -m 1 ": error: " "$work/broken.run/runs/workload/sim.log"
 copy_reference unarmed
 expect_failure unarmed "core_clk 0/0/0, ring_clk 0/0/0" --reset scan_en
 
+# NAMED DIFFERENCE THAT DOES NOT SHOW
+# A run named as one where the revisions must differ fails against an
+# unchanged copy.
+copy_reference no_difference
+expect_failure no_difference "workload: the revisions were to differ here" --differ workload
+
 # ASSERTION AFTER A RANDOM START
 # The reference's write order assertion fails in every cycle. Assertions are
 # held off only until the first reset ends, so the random start must still
