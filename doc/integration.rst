@@ -136,9 +136,9 @@ Reset
 rst_n is the block's only reset, active low, and timed on core_clk. The
 parent must drive it from a core_clk register and hold it low for at least
 16 ring_clk cycles (64 ns) with all clocks running. Inside, the core needs
-five core_clk edges to clear, each lane one edge of its own clock and then
-two core_clk edges before deskew sees the lane in reset, and the ring side
-three ring_clk edges.
+five core_clk edges to clear, each lane one edge of its own clock, and the
+ring side one ring_clk edge and then two more until it sees the core's
+cleared acknowledge. The core sees a lane or ring reset at once.
 
 Release order is free. The core, the four lane domains and the ring domain
 leave reset in any order, and the four copies need no sequence among
@@ -146,6 +146,13 @@ themselves. A lane whose clock is stopped stays in reset until the clock
 runs again. While a domain is in reset its inputs are ignored, and
 out_valid and ring_out_valid are low. A ring packet that a copy has claimed
 when rst_n falls is lost, so the ring master must time out on it.
+
+The ring domain can be reset alone, by rst_n while core_clk is held
+(interface description, Alignment lost). The lanes reset with it, and the
+core sees both resets when core_clk runs again: a re-hunt counted by
+LANE_RESETS cuts the packets in flight, the register file keeps its
+contents, and a request that a copy claims while core_clk is held is served
+once core_clk runs.
 
 Register ring
 -------------
@@ -193,8 +200,9 @@ every scan flop inverts (SI to QN), so a chain of odd length inverts the
 data. The chains are ordered by clock leaf after the trees are built; the
 first and last flop of each are listed in the build's chain file, and the
 scan shift simulation of the project shifts a pattern through every chain
-of the final routed netlist. The ten reset synchronizer flops are the only
-flops outside the chains.
+of the final routed netlist. The twenty reset and release synchronizer
+flops, which have an asynchronous clear, are the only flops outside the
+chains.
 
 Power
 -----
