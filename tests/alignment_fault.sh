@@ -50,19 +50,19 @@ run_case multiframe_loss_sets alignment_events "$set_line" "assign alignment_set
 run_case overflow_left_out alignment_overflow "$set_line" "assign alignment_set = event_q[0];"
 
 # CLEAR TERM
-clear_line="assign alignment_clear = state == ACCESS && access_write && status_hit && access_wdata[21];"
+clear_line="assign alignment_clear = state == ACCESS && ring_ready_sync && access_write && status_hit && access_wdata[21];"
 run_case clear_on_read alignment_events "$clear_line" \
-  "assign alignment_clear = state == ACCESS && status_hit && access_wdata[21];"
+  "assign alignment_clear = state == ACCESS && ring_ready_sync && status_hit && access_wdata[21];"
 run_case clear_on_any_page alignment_events "$clear_line" \
-  "assign alignment_clear = state == ACCESS && access_write && offset == 8'h03 && access_wdata[21];"
+  "assign alignment_clear = state == ACCESS && ring_ready_sync && access_write && offset == 8'h03 && access_wdata[21];"
 run_case clear_without_bit alignment_events "$clear_line" \
-  "assign alignment_clear = state == ACCESS && access_write && status_hit;"
+  "assign alignment_clear = state == ACCESS && ring_ready_sync && access_write && status_hit;"
 
 # The clear three core_clk cycles late, and three early, taken from the
 # node's request toggle at the first edge after it.
 run_case clear_late alignment_window "$clear_line" \
   "logic [2:0] clear_delay;
-  always_ff @(posedge clk) clear_delay <= {clear_delay[1:0], state == ACCESS && access_write && status_hit && access_wdata[21]};
+  always_ff @(posedge clk) clear_delay <= {clear_delay[1:0], state == ACCESS && ring_ready_sync && access_write && status_hit && access_wdata[21]};
   assign alignment_clear = clear_delay[2];"
 run_case clear_early alignment_window "$clear_line" \
   "logic toggle_seen;
