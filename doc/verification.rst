@@ -1664,14 +1664,15 @@ zero. The deskew is left hunting first, by stopping the source right after
 a re-hunt, so that the core counts no re-hunt when it sees the lanes in
 reset.
 
-The core's acknowledge toggle keeps its value across a ring reset alone,
-while the node's request toggle returns to 0. The run therefore makes an
-even number of accesses after the last core reset before it. In a copy of
-the bench that made the number odd and a copy of the RTL that printed each
-access in the core (run AL5, outside the repository), the STATUS read in
-the ring's first cycle returned 00000000, the data of the last read before
-the reset (LANE_RESETS), and the core made no access for it. The interface
-description (Alignment lost) states this, which release 1.4.1 shares.
+In release 1.5 the core's acknowledge toggle kept its value across a ring
+reset alone, while the node's request toggle returned to 0, so the run
+makes an even number of accesses after the last core reset before it. In a
+copy of the bench that made the number odd and a copy of the RTL that
+printed each access in the core (run AL5, outside the repository), the
+STATUS read in the ring's first cycle returned 00000000, the data of the
+last read before the reset (LANE_RESETS), and the core made no access for
+it. The repairs of release 2.0 mend this, and domain_ring tries both
+parities (Release 2.0, repairs).
 
 Fault cases
 ~~~~~~~~~~~
@@ -1819,9 +1820,10 @@ Weaknesses:
   core_clk cycle on each side of the window is never used.
 * The window trials use marker mismatches only. An overflow's cause is not
   aimed at a clearing write.
-* A ring reset alone with the lane clocks running is not tried. The lanes
-  would then leave reset before core_clk runs again, and the core would not
-  see their reset.
+* A ring reset alone with the lane clocks running is not tried here. In
+  release 1.5 the lanes would leave reset before core_clk runs again, and
+  the core would not see their reset; from release 2.0 domain_lanes and
+  domain_lanes_zero try it (Release 2.0, repairs).
 * The new runs stand in extra benches, so they count for coverage and
   mutants but not at a release, and gatesim does not run them.
 
