@@ -895,7 +895,10 @@ rst_n is the only reset, active low.
 * Lanes and ring. Each takes rst_n through its own two-flop synchronizer with
   asynchronous clear, and its flops have a synchronous reset from it. The
   core sees each of these five resets through a release synchronizer of two
-  core_clk flops that the reset clears asynchronously. These twenty flops
+  core_clk flops that the reset clears asynchronously. Their clear reaches
+  the core flops behind them at any point of a core_clk cycle, so those may
+  take it a cycle apart; rst_n resets the core within five core_clk edges
+  anyway, and inside a hold of core_clk no edge comes. These twenty flops
   are the only ones without scan, since ASAP7's scan flops have no
   asynchronous reset, and every other flop has a synchronous reset or none.
 * A lane clock that stops keeps its domain in reset from rst_n until it runs
