@@ -153,7 +153,15 @@ at any time.
   marks a packet that was cut.
 * Bursts of one channel come in packet order, and a packet's bursts come in
   byte order. Bursts of other channels may come between them.
+* The words of a burst are consecutive transfers.
 * Channels with a queued page are served round robin, one burst each.
+
+The output carries one word per core_clk cycle. Loads that need more, such
+as back-to-back 17 or 18-byte client frames on one tributary at the full
+lane rate at 1.0625 GHz (about 1.05 and 1.01 words per cycle), run out of
+pages, and the packets that meet no free page are cut. Back-to-back frames
+of any other single size fit, and at 1.2 GHz these two need 0.93 and 0.90
+words per cycle.
 
 A packet is cut, and ends with out_eop and out_error, when its tributary is
 aborted (see the specification) or when no free page is left for it. A packet
@@ -199,7 +207,8 @@ for a read the register's value in bytes 4 to 7 (for a write, the data as
 written). The ring master has one packet in flight and sends the next only
 when the last has come back. Valid is low for at least one cycle between
 packets, and a packet that arrives while the node holds a claimed one is
-dropped (this only follows a master time-out). While the ring domain is in
+dropped, whatever its hop count and command (this only follows a master
+time-out). While the ring domain is in
 reset ring_out_valid is low and the inputs are ignored. After reset the node
 neither takes nor forwards a packet until ring_in_valid has been low for one
 cycle (during the reset or after it), so the tail of a packet cut by the reset
@@ -210,7 +219,8 @@ Registers
 ---------
 
 Registers are 32 bits, addressed by register number. Writes to read-only or
-unmapped registers are ignored, and unmapped registers read 0. Within the
+unmapped registers are ignored, and unmapped registers read 0. Bits that the
+table does not name read 0. Within the
 ranges of the table, slots 20 to 31 of CAL_STANDBY and CAL_ACTIVE (0054 to
 005F, 0074 to 007F), TRIB_STATUS of t from N_TRIB up, and COUNT_LO and
 COUNT_HI of c from N_TRIB up or of k = 6 and 7 are unmapped. A read of an
@@ -402,7 +412,7 @@ new value depends on when its first client byte reaches the assembler. At
 the ports this is bounded by two times.
 
 * The new value is used by every packet whose first client byte is captured
-  at the lane pins, on any lane, after the ring_clk edge that drives the
+  at the lane pins, on the lane that carries it, after the ring_clk edge that drives the
   first byte of the write's reply on ring_out_data.
 * The old value is used by every packet whose reference word is captured at
   the lane pins, on the first lane to carry it, more than the enable depth
@@ -470,8 +480,8 @@ word that carries the marker on some lanes but not all, and the cause of an
 overflow is the word that finds a lane's FIFO full. At the ports the outcome
 is bounded by two times.
 
-* A re-hunt whose cause is captured at the lane pins, on any lane, after
-  the ring_clk edge that drives the first byte of the write's reply on
+* A re-hunt whose cause is captured at the lane pins, on the last lane to
+  carry it, after the ring_clk edge that drives the first byte of the write's reply on
   ring_out_data leaves the bit set.
 * A re-hunt whose cause is captured at the lane pins, on the first lane to
   carry it, more than the alignment depth before the ring_clk edge that

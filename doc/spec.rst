@@ -328,7 +328,8 @@ columns 1 to 6 of row 1, at any byte offset relative to the 16-byte words.
 * In frame. Only the expected place of each frame's FAS is checked. Five
   consecutive misses take the framer OOF, and an abort is sent for the
   tributary. The word of the fifth miss is neither passed nor searched, the
-  candidate is cleared, and the search starts with the next word. A FAS
+  candidate is cleared, and the search starts with the next word. Its last 5
+  bytes are searched with the next word. A FAS
   found resets the miss count.
 * An abort received for the tributary takes the framer OOF at once and
   clears the candidate.
