@@ -112,13 +112,10 @@ SITES = {
     "gfprx_regs.u_high_gate": {"open": None, "no_reset": None},
     "gfprx_regs.u_rdata_gate": {"open": None},
 }
-# One copy's kind is equivalent where its siblings' are not.
-COPY_REASONS = {
-    ("dut.u_ring.u_regs.g_counter[2].u_gate", "no_reset"): (
-        "LANE_RESETS never leaves 0: a lane goes into reset only with rst_n, which reaches the core's "
-        "registers two cycles after the lane's ready falls, so the event arrives at the counter in a "
-        "reset cycle and loads 0 with the reset term or without it."),
-}
+# One copy's kind is equivalent where its siblings' are not. None is now:
+# LANE_RESETS counts the lane reset of a hold of core_clk, so its gate's
+# reset term is needed like its siblings'.
+COPY_REASONS = {}
 # OUT OF REACH
 # A mutant that differs only in a value that no run of a few hundred
 # microseconds can reach. It is listed with its reason and does not fail the
