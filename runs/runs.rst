@@ -579,3 +579,83 @@ standard cells after the scan swap, macros excluded.
      - n/a
      - n/a
      - r21_release_2_0_step1
+   * - RL1 to RL3, RT1 to RT3, RA1 repairs against abf644e: lockstep, the repairs' runs, the lane start trial
+     - 23bddfa, 0e7bf24, 76e139c, 2378c76
+     - simulation: lockstep, bench runs on both RTLs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_release_2_0_repairs
+   * - P1 repaired sources placed, crossings, equivalence, early checks
+     - 0e7bf24
+     - global and detailed placement
+     - +32.5 / +152.2 / +648.0
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 66,810 cells, 55.82% at the floorplan
+     - r22_release_2_0_repairs
+   * - S13, S13e, S14 repaired sources laid out, then with the ECO setup margin
+     - 038c1af, 27d221a
+     - final database and views; sign-off slack, clocks, electrical
+     - +47.5, +60.2, +60.0 (func SS)
+     - 0
+     - +5.4, +6.0, +6.9 ps (func FF)
+     - 0
+     - not judged
+     - n/a
+     - r22_release_2_0_repairs
+   * - FN2 function checks of the repaired sources
+     - 27d221a
+     - sign-off bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_release_2_0_repairs
+   * - S15 repaired sources, make signoff at 1.0625 GHz, fresh clone beside the lock folder
+     - 4e79506
+     - sign-off: SIGNOFF FAIL, 28 passed, record failed (excepted endpoints, wire length, a stale pending row)
+     - +60.0 (func SS)
+     - 0
+     - +5.1 ps (shift FF), +27.2 ps (SS)
+     - 0
+     - 0 judged markers
+     - 11,846
+     - r22_release_2_0_repairs
+   * - G3 the 1.2 GHz grade on S15's layout
+     - 4e79506
+     - sign-off timing of gfprx_1200, class report
+     - -37.9 (func SS), 49 endpoints
+     - -361.2
+     - +27.2 ps (SS)
+     - 0
+     - n/a
+     - n/a
+     - r22_release_2_0_repairs
+   * - CI16 .ci/run on a clean clone with an empty HOME
+     - 4e79506
+     - make ci: function checks, flow to global placement, equivalence, early checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_release_2_0_repairs
+   * - EM1 enable mutant draw with the corrected list
+     - 67c4f5d
+     - simulation: 241 mutants over the bench and extra bench runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r22_release_2_0_repairs
