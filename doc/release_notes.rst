@@ -7,11 +7,62 @@ runs and commits that sign it off and what it left open, newest first. Every
 run named here has a line in the run table (``runs/runs.rst``) and a record
 in runs/. The README gives the targets and results of the current release.
 
-Release 2.0, step 1 (head, not a release)
------------------------------------------
+Release 2.0, repairs (head, not a release)
+------------------------------------------
 
-**Status: sources only.** Nothing of the head is laid out at 1.2 GHz or
-signed off, and release 1.5 stays the current release.
+**Status: laid out at 1.0625 GHz (run S15), not at 1.2 GHz.** Release 1.5
+stays the current release.
+
+Three defects of the step 1 sources (abf644e) delivered wrong data or lost a
+register write with a good reply. The repairs change the RTL of a block
+that had been laid out, so the block is laid out again, once, by a new run
+of the flow:
+
+* GMP after a relock (23bddfa). After a relock in mid-multiframe a
+  tributary whose Cm is below its period passes no word until the next
+  multiframe start, since its accumulator no longer holds (j x Cm) mod P_t;
+  one whose Cm equals its period goes on at once. Before, stuff words were
+  passed as data until that start, in packets of the right length with
+  out_error low.
+* A reset of the ring domain alone (23bddfa). The core sees it when
+  core_clk runs again, returns its acknowledge toggle to 0 and serves a
+  request claimed during the hold once, by a register access; before,
+  after an odd number of accesses such a request was answered without an
+  access, or the core repeated the last access by itself.
+* The same reset with the lane clocks running (23bddfa, 0e7bf24). The
+  core sees the lanes' reset when core_clk runs again, both FIFO pointers
+  restart together and the re-hunt is counted by LANE_RESETS, with STATUS
+  bit 21 left as it was; before, the core read stale entries, OVERFLOWS
+  counted and bit 21 was set, and some packets left with wrong bytes.
+
+The core's view of each lane and ring reset is a release synchronizer with
+an asynchronous clear, so twenty flops now stay off the scan chains, where
+ten did. The project's own bench gains six runs, relock_omfi,
+relock_frame, relock_marker, domain_ring, domain_lanes and
+domain_lanes_zero, which fail on abf644e and pass after the repairs
+(verification plan, Release 2.0, repairs). The lockstep against release
+1.5's RTL at revision 2 holds every earlier run cycle for cycle and requires
+these six to differ. The ECO stage on the routed database also repairs
+setup under 55 ps (27d221a), which sign-off's record of release 1.4 needs.
+
+The fold equivalence checks and the metal-only ECO targets leave the
+Makefile, since the repaired RTL differs from release 1.5 on purpose and the
+new layout needs no metal-only change. Their scripts stay in flow/ and
+tests/, and they run at commit abf644e.
+
+Run S15 (``make signoff`` in a fresh clone of 4e79506) ended in
+``SIGNOFF FAIL gfprx (not signed off): 28 passed; failed: record``: setup
++60.0 ps and 372 functional hold buffers pass, and the record fails on the
+endpoints under timing exceptions (1,325 against 1,273 within 2%), the
+routed wire length (2.40% above release 1.4's) and a pending row that no
+longer fails. Both figures are listed in signoff/pending. The run record
+gives the figures.
+
+Release 2.0, step 1
+-------------------
+
+**Status: sources only, superseded by the repairs above.** Step 1 laid
+nothing out at 1.2 GHz and signed nothing off.
 
 Release 2.0 is to be the base revision for a 400G framer that clocks its
 core at 1.2 GHz (833.33 ps). It is to be one layout that meets that period
