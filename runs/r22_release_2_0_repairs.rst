@@ -41,12 +41,12 @@ Runs
        the byte check); with the repair all pass, also with seeds 2 to 7
        and at N_TRIB = 20
    * - RT2
-     - 25bb79f on abf644e and on 23bddfa
+     - 1a66e1f on abf644e and on 23bddfa
      - domain_ring, domain_lanes
      - on abf644e 6 and 66 errors; with the repair both pass. A probe at a
        stop with the read pointer at zero gave FRAME_LOSSES 1 (below)
    * - RA1
-     - a trial on 25bb79f, not committed
+     - a trial on 1a66e1f, not committed
      - the lane waiting for the core's release, synchronized back, before
        its first write
      - reset, reset_hold and reset_counts fail: the first frame after a
